@@ -1,0 +1,369 @@
+Hiunchuli-FH specification
+==========================
+
+Hiunchuli-FH is the dual-feed market-data arbiter of a trading SmartNIC. It takes
+the receive streams of four 25GbE ports, which carry the A and B copies of up to
+64 multicast market-data channels, and delivers one event stream in which each
+channel's packets appear once and in sequence order, with every gap flagged. It
+is built in ASAP7 at a 1.0 GHz core clock.
+
+Ports, registers and the event format are given in *Hiunchuli-FH interface*.
+This document gives the behaviour, the structure, and the budgets that the
+implementation is held to.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Contents
+     - Estimate
+     - Start utilization
+     - Signal layers
+   * - ``fh_lane`` (``u_lane0`` .. ``u_lane3``)
+     - crossing FIFO, parser, match table, staging, lane registers
+     - 23,000 cells
+     - 58%
+     - M1-M5
+   * - ``fh_top``
+     - sequencer, packet buffer, event output, APB bridge, time count, core clock trunk and regional gates, 11 SRAMs
+     - 17,000 cells of its own
+     - 52%
+     - M1-M7
+
+M8 and M9 carry power only. The lane's match-table depth ``MATCH_ENTRIES``
+(default 32, accepted 16 to 48) sets its size, and the top instantiates the
+lane without overrides.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func`` period
+     - ``shift`` period
+     - Setup / hold uncertainty
+   * - ``core_clk``
+     - 1.000 ns
+     - 10 ns
+     - 30 / 10 ps
+   * - ``rx_clk0`` .. ``rx_clk3`` (``rx_clk`` in a lane)
+     - 2.560 ns
+     - 10 ns
+     - 75 / 10 ps
+   * - ``apb_clk``
+     - 10 ns
+     - 10 ns
+     - 300 / 10 ps
+
+The three kinds of clock are asynchronous to each other, and so are the four
+receive clocks. In ``shift`` mode ``scan_en`` is 1, every clock runs at 100 MHz
+and every clock gate is held open through its test enable. Each scan chain lies
+in one clock domain, so there are no lockup latches, and no chain ends on the
+first stage of a synchronizer. Timing is signed off at SS (0.63 V, 100 C) with
+5% OCV for setup and hold, and at FF for hold.
+
+Resets
+------
+
+Each domain has its own active-low reset input. Each is synchronized into its
+domain by a two-flop synchronizer and used as a synchronous reset. Every clock
+gate's enable is ORed with its domain's synchronized reset, so every region is
+clocked throughout a reset.
+
+Every reset must be held low for at least 100 ns with all clocks running. That
+is 10 ``apb_clk`` cycles, 39 ``rx_clk`` cycles and 100 ``core_clk`` cycles, and
+covers the longest chain that a reset must clear: the two-flop synchronizer of a
+reset into the slowest foreign domain that must see it (30 ns for ``apb_clk``),
+the crossing FIFO's handshake (under 20 ns), and the regional gate enables and
+pipelines (under 10 ns).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect when asserted alone
+   * - ``core_rst_n``
+     - Resets the sequencer, packet buffer, event output, top registers, every lane's parser, match table, staging and lane registers, and the read side of every crossing FIFO. Every channel becomes unsynchronized and every parked packet is lost. ``evt_axis_tvalid`` is 0 from the first cycle in which the synchronized reset is active, and an event in progress is cut off without its last beat. Each lane's receive side sees the reset, drops the frame in progress and every frame that starts until the core side is ready again, and counts them in ``RX_DROPPED``. The APB bridge completes every access during the reset with ``apb_pslverr``.
+   * - ``rx_rst_nN``
+     - Resets lane N's receive side and its crossing FIFO as one unit. The core side sees the reset, ends a packet in progress with ``pld_error`` on a closing beat, and then waits. Frames on port N are ignored until the reset has ended and both sides of the FIFO have seen it end, and the writer then starts at the next frame start. The sequencer and other lanes are not affected.
+   * - ``apb_rst_n``
+     - Resets the APB side of the register bridge. An access in progress is abandoned, and the core side drops its request or its pending response. Core registers keep their values.
+
+After ``core_rst_n`` ends, the block takes frames again once the lanes' FIFOs
+have finished their handshake, within 20 ns. After ``apb_rst_n`` ends, an access
+that starts in the first cycle is held with ``apb_pready`` low until the bridge
+is out of reset, and then completes.
+
+Lane partition
+--------------
+
+A lane processes one port. Its units, in data-flow order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Unit
+     - Function
+   * - ``fh_lane_rx``
+     - Registers the receive stream and writes the crossing FIFO. A frame that does not fit is dropped whole at its start: at a frame start the writer needs 8 free entries, else the frame is dropped and counted. A frame that fills the FIFO part way is closed in the one entry held back for it, with last and error set, and the rest of the frame up to ``tlast`` is discarded and counted.
+   * - ``fh_cdc_fifo``
+     - 16 entries of 74 bits (data, keep, last, error), Gray pointers and two-flop synchronizers. It is reset as one unit: each side's reset is synchronized into the other, both pointers are held at zero until each side has seen the other's reset end, and the writer then restarts at a frame start.
+   * - ``fh_lane_parse``
+     - Parses Ethernet, an optional 802.1Q tag, IPv4, UDP and the feed header on 64-bit beats, and stamps the frame's first beat with ``time_count``.
+   * - ``fh_lane_match``
+     - ``MATCH_ENTRIES`` entries of {IPv4 group, UDP port, channel, valid}, compared in parallel once the UDP port is in. The lowest matching index wins.
+   * - ``fh_lane_stage``
+     - Realigns the UDP payload to 128-bit beats, drops Ethernet padding, and holds at least 8 beats until the top takes them. It checks that the frame held the UDP length; a frame that ends short, or with ``tuser``, ends with ``pld_error``.
+   * - ``fh_lane_regs``
+     - Match-table registers and counters on the core-domain configuration bus.
+
+With or without the VLAN tag, the sequence number and message count end in beat
+6 of the frame (bytes 48 to 55), so the lane can offer the header one cycle after
+beat 6 leaves the crossing FIFO. The match result is ready by then, because the
+UDP port ends in beat 4 or 5.
+
+A minimum-size packet is a 64-byte frame, delivered as 60 bytes in 8 beats. At
+line rate a port carries 37.2 million such packets a second, which is one
+header every 26.9 core cycles a port, or every 6.7 cycles for four ports. The
+receive clock delivers a beat every 2.56 ns, 8 bytes a beat, against 16 bytes a
+core cycle on the lane's payload port, so a lane's payload port has 5 times the
+port's rate.
+
+Sequencer
+---------
+
+Window state
+~~~~~~~~~~~~
+
+Each channel's window state is held in two 64x64 two-port SRAMs addressed by
+channel. ``u_window_seq`` holds the next expected sequence number (NE).
+``u_window_state`` holds a 32-bit bitmap (bit i stands for NE + i), a 24-bit gap
+deadline, and the flags armed and flushing. These flags live in flops, cleared
+by reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flag
+     - Meaning
+   * - ``synchronized``
+     - the channel's SRAM words are valid
+   * - ``busy``
+     - an event of the channel (cut-through, release or gap) is on the output; a cut-through stays busy until its commit step
+   * - ``head``
+     - copy of bitmap bit 0, for the release picker
+
+The offset of a sequence number s is s - NE, taken as a signed 64-bit number.
+
+Header decisions
+~~~~~~~~~~~~~~~~
+
+A header from a lane is decided against the window by the first matching row:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Condition
+     - Action
+   * - channel not synchronized
+     - park
+   * - offset negative
+     - drop as duplicate
+   * - offset 0 to 31, bit set
+     - drop as duplicate
+   * - offset 0, bit clear, not busy
+     - cut through, set ``busy``
+   * - offset 0 to 31, bit clear
+     - park
+   * - offset 32 or more
+     - park
+
+A park reserves the packet's cells, ceil((32 + length) / 256), from the free
+count. If too few are free, the packet is dropped and counted in
+``PARK_DROPS``. A parked packet does not enter the window at its decision. Its
+lane's in-flight register holds its channel, sequence number, first cell and
+cell count while it is written, and the packet enters the window only in its
+end step, after its last beat is written and the frame ended good. A parked
+frame that ends bad is freed and leaves the window untouched.
+
+This rule is the fix for several faults of the first plan (see *Hiunchuli-FH
+design review*): a frame with a corrupted sequence number can no longer
+synchronize a channel, raise an overrun or be taken as a duplicate's original,
+and a packet is never released or freed while it is still being written.
+
+Steps
+~~~~~
+
+Slots alternate strictly. Even slots take a lane header, round-robin over the
+four capture registers. Odd slots take one step, in this priority:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Step
+     - Action
+   * - commit
+     - A cut-through packet has ended. Good end: NE advances by one and the bitmap shifts by one. A standby copy in the old bit 0 has its cells freed. Bad end: the window is unchanged, so a standby in bit 0 is released next and a hole stays under the gap timer. Either way ``busy`` is cleared here, together with the window update.
+   * - end
+     - A parked packet has ended good. It waits while its channel is busy. Then: not synchronized: the channel is synchronized at the packet's sequence number, NE = s, bitmap = 1. Offset negative or bit set: the packet is freed as a duplicate. Offset 0 to 31, bit clear: the bit is set and the descriptor slot written. Offset 32 or more: with parked packets, the channel is set flushing and the packet is freed. With none, a gap event covers NE to s - 1, NE = s, bitmap = 1, and the channel is busy for the gap event.
+   * - release
+     - A synchronized channel with bit 0 set and not busy. Its descriptor slot is read, the packet is sent on stream 4, NE advances by one, the bitmap shifts, and the channel is busy until the event's last beat.
+   * - timer
+     - The scan visits one channel. If it is synchronized, armed (or flushing), not busy, bit 0 is clear and the deadline has passed (or it is flushing), a gap event covers the hole from NE to the first set bit, NE moves to that bit, and the channel is busy for the gap event. Flushing ends when the bitmap is empty.
+
+Whenever NE advances, the timer is restarted with the full timeout if the bitmap
+is still non-empty, and disarmed if it is empty. A packet set into an empty
+bitmap above bit 0 arms the timer. The timer never acts on a busy channel, so a
+packet being cut through is never reported missing.
+
+Pipeline
+~~~~~~~~
+
+Each decision or step reads both window SRAMs by channel in one cycle, compares,
+tests the window and updates the bitmap in the next, and writes back in the
+cycle after. Results of the two operations ahead are forwarded, so back-to-back
+operations on one channel see each other's state. The check-and-release loop is
+one cycle.
+
+The descriptor SRAM has no write mask. Its word ``{channel, seq[4:3]}`` holds
+eight 16-bit slots ``{first cell[6:0], cell count[3:0]}`` for ``seq[2:0]``. An end
+step reads the word in its decision cycle and writes it in the next, which is an
+even slot, and no header uses the descriptor SRAM, so every access has a cycle
+of its own.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Latency of an in-order packet without contention (``core_clk`` edges)
+   :header-rows: 1
+
+   * - Edge
+     - Register
+   * - 0
+     - sequence-number beat (beat 6) leaves the crossing FIFO
+   * - 1
+     - lane header register (``hdr_*``)
+   * - 2
+     - header capture register beside the sequencer
+   * - 3
+     - slot pick, window SRAM read address clocked in
+   * - 4
+     - decision register
+   * - 5
+     - event header beat 0
+   * - 6
+     - output register at the east edge (``evt_axis_*``)
+   * - 7
+     - reserve, for one slot wait
+
+The limit is 7 cycles. Headers are served once every two cycles, and a header
+waits at most one cycle for its slot, against one header every 6.7 cycles at
+line rate.
+
+Packet buffer
+-------------
+
+The buffer holds 128 cells of 256 bytes in eight 256x128 SRAMs. Beat b (0 to 15)
+of cell c lies in bank b mod 8 at address 2c + b / 8. Cells are chained by a
+128 x 7-bit link table in flops and taken from a free-cell bitmap. A parked
+packet's first cell starts with its two event header beats. Each bank serves
+one access a cycle, the reader first, and the writers wait in per-lane beat
+queues. The release reader keeps a beat queue ahead of the output and frees each
+cell once read. The packet-buffer clock gate is enabled each cycle from
+next-cycle occupancy and pending writes, ORed with the synchronized reset.
+
+Event output
+------------
+
+The output arbitrates per beat among the four cut-through streams and stream 4,
+cut-through first, and feeds a two-entry skid buffer at the east edge, so
+``evt_axis_tready`` reaches only that buffer's state flop and select.
+
+Clocking
+--------
+
+``core_clk`` enters at the southwest corner. Its trunk is the project's own,
+with placed buffers and a double-width, double-spacing rule on M6 and M7. It
+runs east along the south band to the centre, where it feeds the sequencer and
+packet-buffer gates, and north to an H branch that feeds the four lane gates at
+the lanes' south edges. The six regional gates (``fh_clock_gate``, test enable on
+``scan_en``) sit at the trunk taps, with delay cells on the short centre branch
+so that their trunk arrivals lie within the window below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Limit
+     - Planned
+   * - trunk, pin to any gate
+     -
+     - 300 ps
+   * - regional gate
+     -
+     - 40 ps
+   * - region tree, gate to flop or SRAM pin
+     -
+     - 180 ps
+   * - total insertion, ``core_clk``
+     - 600 ps
+     - 540 ps
+   * - trunk arrivals at the six gates
+     - 40 ps
+     - 20 ps
+   * - gate delay mismatch
+     -
+     - 10 ps
+   * - spread within a region
+     - 80 ps
+     - 50 ps
+   * - skew across the block
+     - 100 ps
+     - 90 ps (20 + 10 + 50 + margin)
+   * - port registers against their clock's mean arrival
+     - 30 ps
+     -
+   * - ``rx_clk`` insertion / skew
+     - 350 / 80 ps
+     -
+
+A region flop is clocked one gate delay and one region tree after its gate's
+trunk arrival, and the gates' arrivals differ by up to 20 ps. A gate enable is
+launched from a register in its region and must arrive before the gate's clock
+rises. The enable therefore has the period less the region tree, the 20 ps
+window, setup and uncertainty: about 660 ps at SS with OCV. Only the OR with the
+scan and reset terms may follow the enable's register.
+
+Floorplan
+---------
+
+The outline is twice as wide as tall, first estimated at 336 x 168 um. The four
+lanes, about 74 x 84 um each, sit in a row along the north edge, 12 um apart.
+The south band, about 336 x 82 um, is shorter than a 256x128 SRAM (84 um), so
+those SRAMs are turned to R90 and R270 (84 x 16.72 um). Four banks lie west and
+four east of the centre, each group as two rows of two facing across a channel
+that carries their bank logic. The sequencer, the window SRAMs and the
+descriptor SRAM lie in the centre, under the point where the four lanes' buses
+converge. APB, the time count and the trunk root lie at the west end, the event
+output at the east edge.
+
+Utilization is the project's own figure. A lane's is its cells over its core.
+The top's is its own standard cells and SRAMs over the die area outside the
+lane outlines.
+
+Power
+-----
+
+The lanes' grid runs on M1 to M5 with pins on M5. The top adds M6 and M7 straps
+and an M8 and M9 mesh fed from bumps on a 50 um pitch per rail. The static drop
+limit of 3% is shared as 1% in a lane and 2% in the top, with 4 mW per 256x128
+and 1.5 mW per 64x64 macro. SLVT is at most 28% of cells.

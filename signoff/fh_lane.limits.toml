@@ -1,0 +1,43 @@
+# Hiunchuli-FH lane partition (fh_lane): limits from the specification.
+# Partition port budgets, crossings, utilization, skew and insertion delay
+# are the project's own and are not set here.
+kind = "block"
+kit = "asap7"
+
+# Planned size: twice the lane estimate of 23,000 cells.
+cells = 46000
+
+# The lane's share of the 3% static drop; the top holds the other 2%.
+[limits]
+ir_drop_pct = 1.0
+
+# Lanes route on M1-M5 only.
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+# Functional mode
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "rx_clk*"
+modes = ["func"]
+period_ns = 2.56
+uncertainty_ns = [0.010, 0.075]
+
+# Scan shift at 100 MHz on every clock pin
+[[timing.clock]]
+name = "core_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "rx_clk*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.075]
