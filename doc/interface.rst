@@ -266,11 +266,6 @@ bits, wrap, and are cleared only by reset.
      - RO
      - 128
      - bits 7:0: packet-buffer cells not reserved
-   * - 0x000C
-     - ``CLOCK_ENABLE``
-     - RW
-     - 0x0000000F
-     - bit n: lane n's core clock region runs; a stopped lane takes no frames and is clocked again during a core reset
    * - 0x0010
      - ``CUT_THROUGH``
      - RO
@@ -342,7 +337,7 @@ Each lane's registers lie at 0x1000 + 0x1000 x n for lane n, and take the low
      - ``RX_DROPPED``
      - RO
      - 0
-     - frames dropped whole at their start (crossing FIFO short of room, or side in reset)
+     - frames dropped whole at their start (crossing FIFO short of room), or cut off by a reset of either side
    * - 0x808
      - ``RX_TRUNCATED``
      - RO

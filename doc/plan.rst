@@ -75,9 +75,9 @@ domain by a two-flop synchronizer and used as a synchronous reset. Every clock
 gate's enable is ORed with its domain's synchronized reset, so every region is
 clocked throughout a reset.
 
-Every reset must be held low for at least 100 ns with all clocks running. That
-is 10 ``apb_clk`` cycles, 39 ``rx_clk`` cycles and 100 ``core_clk`` cycles, and
-covers the longest chain that a reset must clear: the two-flop synchronizer of a
+Every reset must be held low for at least 100 ns with all clocks running,
+counted in its own clock: 100 ``core_clk`` cycles, 40 ``rx_clk`` cycles or 10
+``apb_clk`` cycles. That covers the longest chain that a reset must clear: the two-flop synchronizer of a
 reset into the slowest foreign domain that must see it (30 ns for ``apb_clk``),
 the crossing FIFO's handshake (under 20 ns), and the regional gate enables and
 pipelines (under 10 ns).
@@ -89,7 +89,7 @@ pipelines (under 10 ns).
    * - Reset
      - Effect when asserted alone
    * - ``core_rst_n``
-     - Resets the sequencer, packet buffer, event output, top registers, every lane's parser, match table, staging and lane registers, and the read side of every crossing FIFO. Every channel becomes unsynchronized and every parked packet is lost. ``evt_axis_tvalid`` is 0 from the first cycle in which the synchronized reset is active, and an event in progress is cut off without its last beat. Each lane's receive side sees the reset, drops the frame in progress and every frame that starts until the core side is ready again, and counts them in ``RX_DROPPED``. The APB bridge completes every access during the reset with ``apb_pslverr``.
+     - Resets the sequencer, packet buffer, event output, top registers, every lane's parser, match table, staging and lane registers, and the read side of every crossing FIFO. Every channel becomes unsynchronized and every parked packet is lost. ``evt_axis_tvalid`` is 0 from the first cycle in which the synchronized reset is active, and an event in progress is cut off without its last beat. Each lane's receive side sees the reset, drops the frame in progress and every frame that starts until the core side is ready again, and counts each in ``RX_DROPPED``. The APB bridge completes every access during the reset with ``apb_pslverr``.
    * - ``rx_rst_nN``
      - Resets lane N's receive side and its crossing FIFO as one unit. The core side sees the reset, ends a packet in progress with ``pld_error`` on a closing beat, and then waits. Frames on port N are ignored until the reset has ended and both sides of the FIFO have seen it end, and the writer then starts at the next frame start. The sequencer and other lanes are not affected.
    * - ``apb_rst_n``
@@ -145,7 +145,7 @@ Window state
 Each channel's window state is held in two 64x64 two-port SRAMs addressed by
 channel. ``u_window_seq`` holds the next expected sequence number (NE).
 ``u_window_state`` holds a 32-bit bitmap (bit i stands for NE + i), a 24-bit gap
-deadline, and the flags armed and flushing. These flags live in flops, cleared
+deadline, and the flags armed, expired and flushing. These flags live in flops, cleared
 by reset:
 
 .. list-table::
@@ -188,7 +188,9 @@ A header from a lane is decided against the window by the first matching row:
 
 A park reserves the packet's cells, ceil((32 + length) / 256), from the free
 count. If too few are free, the packet is dropped and counted in
-``PARK_DROPS``. A parked packet does not enter the window at its decision. Its
+``PARK_DROPS``. The in-flight register keeps both the reservation and the
+cells taken so far. A frame that ends bad, or short, puts back exactly the
+cells it took and returns its whole reservation to the free count. A parked packet does not enter the window at its decision. Its
 lane's in-flight register holds its channel, sequence number, first cell and
 cell count while it is written, and the packet enters the window only in its
 end step, after its last beat is written and the frame ended good. A parked
@@ -214,16 +216,19 @@ four capture registers. Odd slots take one step, in this priority:
    * - commit
      - A cut-through packet has ended. Good end: NE advances by one and the bitmap shifts by one. A standby copy in the old bit 0 has its cells freed. Bad end: the window is unchanged, so a standby in bit 0 is released next and a hole stays under the gap timer. Either way ``busy`` is cleared here, together with the window update.
    * - end
-     - A parked packet has ended good. It waits while its channel is busy. Then: not synchronized: the channel is synchronized at the packet's sequence number, NE = s, bitmap = 1. Offset negative or bit set: the packet is freed as a duplicate. Offset 0 to 31, bit clear: the bit is set and the descriptor slot written. Offset 32 or more: with parked packets, the channel is set flushing and the packet is freed. With none, a gap event covers NE to s - 1, NE = s, bitmap = 1, and the channel is busy for the gap event.
+     - A parked packet has ended good. Not synchronized: the channel is synchronized at the packet's sequence number, NE = s, bitmap = 1. Offset negative or bit set: the packet is freed as a duplicate. Offset 0 to 31, bit clear: the bit is set and the descriptor slot written. Offset 32 or more: if the bitmap is not empty, the channel is set flushing and the packet is freed. If another lane's in-flight register holds a packet of the channel below s, the packet is freed. Otherwise the step waits while the channel is busy, and then a gap event covers NE to s - 1, NE = s, bitmap = 1, and the channel is busy for the gap event. Only this last case waits.
    * - release
      - A synchronized channel with bit 0 set and not busy. Its descriptor slot is read, the packet is sent on stream 4, NE advances by one, the bitmap shifts, and the channel is busy until the event's last beat.
    * - timer
-     - The scan visits one channel. If it is synchronized, armed (or flushing), not busy, bit 0 is clear and the deadline has passed (or it is flushing), a gap event covers the hole from NE to the first set bit, NE moves to that bit, and the channel is busy for the gap event. Flushing ends when the bitmap is empty.
+     - The scan visits one channel. If its bitmap is empty, flushing is cleared and nothing else happens. If the deadline has passed, the sticky flag expired is set. If the channel is synchronized, armed, expired (or flushing), not busy, bit 0 is clear and no lane's in-flight register holds the channel's NE, a gap event covers the hole from NE up to the first set bit or the lowest sequence number held by an in-flight register of the channel, whichever is lower. NE moves there and the channel is busy for the gap event.
 
-Whenever NE advances, the timer is restarted with the full timeout if the bitmap
-is still non-empty, and disarmed if it is empty. A packet set into an empty
-bitmap above bit 0 arms the timer. The timer never acts on a busy channel, so a
-packet being cut through is never reported missing.
+Whenever NE advances, the timer is restarted with the full timeout (expired
+cleared) if the bitmap is still non-empty, and disarmed if it is empty. Any step
+whose write-back leaves the bitmap empty clears flushing. The flag expired keeps
+a passed deadline through an output stall of any length, because the 24-bit
+deadline compare is only valid within 2^23 cycles. A packet set into an empty
+bitmap above bit 0 arms the timer. The timer never acts on a busy channel, nor on a hole whose packet is being
+parked, so a packet that is still arriving is never reported missing.
 
 Pipeline
 ~~~~~~~~
@@ -336,10 +341,15 @@ so that their trunk arrivals lie within the window below.
      - 350 / 80 ps
      -
 
-A region flop is clocked one gate delay and one region tree after its gate's
-trunk arrival, and the gates' arrivals differ by up to 20 ps. A gate enable is
-launched from a register in its region and must arrive before the gate's clock
-rises. The enable therefore has the period less the region tree, the 20 ps
+Only the packet-buffer gate switches in normal operation. The lane and
+sequencer gates have their enable tied high, so they act as the regions' clock
+roots with the scan and reset terms. The packet-buffer gate's enable is
+launched from a register in the sequencer region, whose gate is always open, so
+the enable never stops its own clock, and the reset synchronizer that is ORed
+into every gate sits on the ungated trunk. A region flop is clocked one gate
+delay and one region tree after its gate's trunk arrival, and the gates'
+arrivals differ by up to 20 ps. The enable must arrive before the packet-buffer
+gate's clock rises. The enable therefore has the period less the region tree, the 20 ps
 window, setup and uncertainty: about 660 ps at SS with OCV. Only the OR with the
 scan and reset terms may follow the enable's register.
 
@@ -350,8 +360,9 @@ The outline is twice as wide as tall, first estimated at 336 x 168 um. The four
 lanes, about 74 x 84 um each, sit in a row along the north edge, 12 um apart.
 The south band, about 336 x 82 um, is shorter than a 256x128 SRAM (84 um), so
 those SRAMs are turned to R90 and R270 (84 x 16.72 um). Four banks lie west and
-four east of the centre, each group as two rows of two facing across a channel
-that carries their bank logic. The sequencer, the window SRAMs and the
+four east of the centre, each group a column of four, as two facing pairs across
+a channel that carries their bank logic, about 84 x 79 um a group (4 x 16.72 um
+plus a channel of 12 um). That leaves about 150 um of the band for the centre. The sequencer, the window SRAMs and the
 descriptor SRAM lie in the centre, under the point where the four lanes' buses
 converge. APB, the time count and the trunk root lie at the west end, the event
 output at the east edge.

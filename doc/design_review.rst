@@ -1,0 +1,181 @@
+Design review
+=============
+
+The plan of Hiunchuli-FH was reviewed twice against the requirements by working
+concrete cases through it. Each row gives the failing case, its severity, the
+change made (or the reason for none) and the test or run that covers it. Bench
+runs are named by their ``+test`` argument (see ``tb/runs.txt``). The Murphi
+models are those of ``make model``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A reset of one side of the crossing FIFO alone left the other side's pointer, so the reader saw 23 stale entries or re-read a payload beat as a frame start.
+     - high
+     - The FIFO is reset as one unit. Each side's reset is synchronized into the other, both pointers stay at zero until each side has seen the other's reset end, and the writer restarts at a frame start. The minimum reset length covers the handshake.
+     - bench ``reset_alone``, ``reset_min``
+   * - R2
+     - A cut-through frame that ended bad had already advanced the next expected number, so the good copy on the other feed was dropped as a duplicate.
+     - high
+     - Next expected advances only in the commit step of a good end. The other copy parks as a standby and is released after a bad end.
+     - bench ``bad_frames``; model ``feed_protocol``
+   * - R3
+     - A parked packet could be released while its lane was still writing it.
+     - high
+     - A parked packet enters the window only in its end step, after its last beat is written, so no release can reach it earlier. The per-lane in-flight register holds it until then.
+     - bench ``skew_loss``; model ``seq_pipeline``
+   * - R4
+     - A channel's next packet could be cut through ahead of its released packet or gap event under an output stall.
+     - high
+     - A per-channel busy flag covers every event of the channel. A header at offset 0 on a busy channel parks, and an overrun packet follows its gap event.
+     - bench ``stalls``; model ``feed_protocol``
+   * - R5
+     - A gated region with a stale enable missed its synchronous reset, and a stale valid left ``evt_axis_tvalid`` unknown.
+     - high
+     - Every clock gate's enable is ORed with its domain's synchronized reset inside ``fh_clock_gate``.
+     - bench ``reset_min``; four-state simulation
+   * - R6
+     - A frame that filled the crossing FIFO part way could not be dropped whole and ran into the next frame, marked good.
+     - high
+     - The FIFO holds one entry back to close such a frame with last and error set, and the rest of the frame is discarded and counted.
+     - bench ``stalls``
+   * - R7
+     - The south band (82 um) is shorter than a 256x128 SRAM (84 um).
+     - high
+     - The bank SRAMs are turned to R90 and R270. A single turned macro was routed and gridded alone first.
+     - macro trial and first top floorplan, in the run records
+   * - R8
+     - The skew budgets did not add up to the 100 ps block limit.
+     - medium
+     - 20 ps planned at the gates, 10 ps gate mismatch, 50 ps planned spread in every region around one target insertion, port registers within 30 ps of their mean arrival.
+     - clock reports after clock tree synthesis (not yet run)
+   * - R9
+     - A burst of four parks needed two descriptor accesses a cycle.
+     - medium
+     - Slots alternate strictly, and with parks entering the window at their end steps only odd-slot steps touch the descriptor SRAM. The read-modify-write takes the following even cycle.
+     - model ``seq_pipeline``; bench ``workload`` (``decision_cycles``)
+   * - R10
+     - The second copy of a packet arriving while its channel was busy was parked again.
+     - low
+     - The duplicate row (bit set) comes first. With parks entering the window at their end steps, a second copy that ends on a set bit is freed as a duplicate.
+     - bench ``busy_copies``
+   * - R11
+     - A flop at 540 ps insertion seemed unable to meet a 500 ps output delay.
+     - not a fault
+     - None. Port budgets count from the mean clock arrival at the port registers, so insertion cancels. The output register stays at the east edge.
+     - sign-off timing (not yet run)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A commit freed the cells of a standby copy that its lane was still writing, so the cells were handed out twice.
+     - high
+     - A standby enters the window only at its end step. A commit frees only a standby that is already in the window. One still arriving is freed as a duplicate at its own end, once.
+     - bench ``busy_copies``
+   * - S2
+     - A frame with a corrupted sequence number synchronized a channel or raised an overrun at its decision, and the abort at its bad end did not undo it, silencing the channel.
+     - high
+     - Synchronization, overrun and flush are decided in the end step, which only a frame that ended good reaches.
+     - bench ``bad_frames``; model ``feed_protocol``
+   * - S3
+     - ``busy`` cleared at the last beat of a cut-through, before its commit, so a second copy was cut through as well and the next packet was lost.
+     - high
+     - ``busy`` of a cut-through is cleared in its commit step, together with the window update.
+     - bench ``busy_copies``; model ``seq_pipeline``
+   * - S4
+     - A good copy was dropped as a duplicate of a parked copy that later ended bad.
+     - high
+     - The first copy does not set its bit until its end step, so the second copy parks too and the first good end wins.
+     - bench ``bad_frames``
+   * - S5
+     - The gap timer flagged a packet that was being cut through, and a new hole inherited an old deadline.
+     - medium
+     - The timer acts only on a channel that is not busy and whose next expected packet is not being parked. The timer restarts with the full timeout whenever next expected advances with packets still parked.
+     - bench ``gaps``
+   * - S6
+     - After an output stall longer than 65,536 cycles, the sequencer extended a 16-bit arrival stamp to the wrong 64-bit time.
+     - medium
+     - The lanes take the full 64-bit time count and send a 64-bit stamp, and the extension step is gone.
+     - bench ``stalls``
+
+Review of the revised sequencer
+-------------------------------
+
+The second review changed the sequencer (parks enter the window at their end
+steps, the 64-bit stamp, the timer rules), so the revised plan was reviewed
+again in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - Stopping a lane's clock by register left its configuration access unanswered and its cut-through uncommitted, so the bus and the channel hung.
+     - high
+     - The software lane stop is removed. The lane and sequencer gates have their enable tied high, and only the packet-buffer gate switches.
+     - bench ``apb``
+   * - V2
+     - The packet-buffer gate's enable register, if clocked by the gate itself, would stop its own clock after the buffer emptied.
+     - high
+     - The enable register sits in the sequencer region, whose gate is always open, and the reset term comes from the ungated trunk.
+     - bench ``workload``, ``reset_min``
+   * - V3
+     - Two groups of "two rows of two" turned SRAMs would fill the whole die width.
+     - high
+     - Each group is one column of four turned SRAMs, two facing pairs across a channel, about 84 x 79 um.
+     - first top floorplan
+   * - V4
+     - A gap could cover a packet of a higher sequence number that was still being parked, which was then freed as a duplicate.
+     - medium
+     - A gap ends below the lowest sequence number that an in-flight register holds for the channel. An overrun that finds such a packet below it is freed instead of raising a gap.
+     - bench ``gaps``
+   * - V5
+     - An end step that waited while its channel was busy held its lane's next header, and minimum-size frames on that port were dropped.
+     - medium
+     - Only the end step that would raise a gap event waits for busy to clear.
+     - bench ``workload``, ``skew_loss``
+   * - V6
+     - The cells of a parked frame that ended bad were not defined: freeing the reservation walked stale links, freeing only the cells taken leaked the rest.
+     - medium
+     - The in-flight register keeps the reservation and the cells taken. A bad end puts back exactly the cells taken and returns the whole reservation.
+     - bench ``bad_frames``
+   * - V7
+     - The flushing flag stayed set after the bitmap emptied, so a later hole was flagged at once.
+     - medium
+     - Every write-back that leaves the bitmap empty clears flushing, and a timer visit to an empty bitmap clears it too.
+     - bench ``gaps``
+   * - V8
+     - After an output stall of over 2^23 cycles the 24-bit deadline compare read "not passed" and a gap came milliseconds late.
+     - low
+     - The timer scan sets a sticky expired flag once the deadline has passed, kept until the timer restarts.
+     - not covered by a bench run (a stall of 8 ms is too long for the bench); reasoning only
+   * - V9
+     - The minimum reset length in receive cycles (39) was below 100 ns, and a frame cut off by a core reset had no defined counter.
+     - low
+     - Minimum lengths are given in each clock's own cycles, rounded up (40 ``rx_clk`` cycles). A frame cut off by a reset counts in ``RX_DROPPED``.
+     - bench ``reset_min``
