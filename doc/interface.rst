@@ -238,7 +238,9 @@ copy or inside a gap.
 Registers
 ---------
 
-Registers are 32 bits wide and word aligned. Reads of unused bits return 0.
+Registers are 32 bits wide and word aligned. An access to a top register
+completes in about 5 ``apb_clk`` cycles from its setup phase, and a lane
+register takes a few ``core_clk`` cycles more. Reads of unused bits return 0.
 Writes to read-only registers are ignored. An access to an address outside
 the map completes with ``apb_pslverr`` set and read data 0. Counters are 32
 bits, wrap, and are cleared only by reset.
@@ -447,6 +449,10 @@ Where requests meet
      - Round-robin among the writers. The order of beats is kept within each lane.
    * - APB access while ``core_rst_n`` is low
      - Completes within 8 ``apb_clk`` cycles with ``apb_pslverr`` set and read data 0. Nothing is written.
+   * - APB access to a lane that gives no ``cfg_ack``
+     - The bridge waits 32 ``core_clk`` cycles for ``cfg_ack``, then completes the access with ``apb_pslverr`` set and read data 0. A write may or may not have taken effect. This cannot happen in normal operation and guards the bus only.
+   * - ``apb_rst_n`` during an access whose request has crossed into the core domain
+     - The access is still performed in the core (a write takes effect), and only its response is dropped. The next access waits until the old one has finished.
    * - APB access in the first cycle after ``apb_rst_n`` ends
      - ``apb_pready`` stays low until the bridge is out of reset, then the access completes normally.
    * - Output stall during a cut-through
