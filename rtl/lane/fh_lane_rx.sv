@@ -1,0 +1,152 @@
+// Lane receive side
+
+module fh_lane_rx (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic [63:0] rx_axis_tdata,
+  input  logic [7:0]  rx_axis_tkeep,
+  input  logic        rx_axis_tvalid,
+  input  logic        rx_axis_tlast,
+  input  logic        rx_axis_tuser,
+  input  logic        write_hold,
+  input  logic [4:0]  write_used,
+  output logic        write_enable,
+  output logic [63:0] write_data,
+  output logic [7:0]  write_keep,
+  output logic        write_last,
+  output logic        write_error,
+  output logic [15:0] frames_gray,
+  output logic [15:0] dropped_gray,
+  output logic [15:0] truncated_gray
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    WRITE,
+    DISCARD
+  } frame_state_t;
+
+  frame_state_t state;
+  frame_state_t state_next;
+
+  logic        beat_valid;
+  logic [63:0] beat_data;
+  logic [7:0]  beat_keep;
+  logic        beat_last;
+  logic        beat_user;
+  logic        start_room;
+  logic        body_room;
+  logic        close_frame;
+  logic        count_frame;
+  logic        count_drop;
+  logic        count_truncate;
+
+  // Register the receive stream
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= rx_axis_tvalid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_data <= rx_axis_tdata;
+    beat_keep <= rx_axis_tkeep;
+    beat_last <= rx_axis_tlast;
+    beat_user <= rx_axis_tuser;
+  end
+
+  // A frame starts with 8 free entries, and the body keeps one entry back for closing
+  assign start_room = write_used <= 5'd8;
+  assign body_room  = write_used <= 5'd14;
+
+  // Decide each beat
+  always_comb begin
+    state_next     = state;
+    write_enable   = 1'b0;
+    close_frame    = 1'b0;
+    count_frame    = 1'b0;
+    count_drop     = 1'b0;
+    count_truncate = 1'b0;
+    case (state)
+      IDLE: begin
+        if (beat_valid) begin
+          count_frame = 1'b1;
+          if (write_hold || !start_room) begin
+            count_drop = 1'b1;
+            if (!beat_last) begin
+              state_next = DISCARD;
+            end
+          end else begin
+            write_enable = 1'b1;
+            if (!beat_last) begin
+              state_next = WRITE;
+            end
+          end
+        end
+      end
+      WRITE: begin
+        if (write_hold) begin
+          count_drop = 1'b1;
+          if (beat_valid && beat_last) begin
+            state_next = IDLE;
+          end else begin
+            state_next = DISCARD;
+          end
+        end else if (beat_valid) begin
+          write_enable = 1'b1;
+          if (beat_last) begin
+            state_next = IDLE;
+          end else if (!body_room) begin
+            close_frame    = 1'b1;
+            count_truncate = 1'b1;
+            state_next     = DISCARD;
+          end
+        end
+      end
+      default: begin
+        if (beat_valid && beat_last) begin
+          state_next = IDLE;
+        end
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= IDLE;
+    end else begin
+      state <= state_next;
+    end
+  end
+
+  // Close a truncated frame in the entry held back for it
+  assign write_data  = beat_data;
+  assign write_keep  = beat_keep;
+  assign write_last  = beat_last | close_frame;
+  assign write_error = (beat_last & beat_user) | close_frame;
+
+  // Count frames for the lane registers
+  fh_lane_gray_counter #(.WIDTH(16)) u_frames (
+    .clk       (clk),
+    .rst       (rst),
+    .increment (count_frame),
+    .gray      (frames_gray)
+  );
+
+  fh_lane_gray_counter #(.WIDTH(16)) u_dropped (
+    .clk       (clk),
+    .rst       (rst),
+    .increment (count_drop),
+    .gray      (dropped_gray)
+  );
+
+  fh_lane_gray_counter #(.WIDTH(16)) u_truncated (
+    .clk       (clk),
+    .rst       (rst),
+    .increment (count_truncate),
+    .gray      (truncated_gray)
+  );
+
+endmodule
