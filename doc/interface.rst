@@ -242,8 +242,10 @@ Registers are 32 bits wide and word aligned. An access to a top register
 completes in about 5 ``apb_clk`` cycles from its setup phase, and a lane
 register takes a few ``core_clk`` cycles more. Reads of unused bits return 0.
 Writes to read-only registers are ignored. An access to an address outside
-the map completes with ``apb_pslverr`` set and read data 0. Counters are 32
-bits, wrap, and are cleared only by reset.
+the map completes with ``apb_pslverr`` set and read data 0. Counters wrap. The
+top counters and the lane's core-side counters are 32 bits and are cleared by
+``core_rst_n``. The receive-side counters are 16 bits and are cleared by their
+port's ``rx_rst_nN`` only.
 
 .. list-table:: Top registers (``apb_paddr`` 0x0000 to 0x0FFF, core domain)
    :header-rows: 1
@@ -334,7 +336,7 @@ Each lane's registers lie at 0x1000 + 0x1000 x n for lane n, and take the low
      - ``RX_FRAMES``
      - RO
      - 0
-     - frames started by the receive side
+     - frames started while the receive side is out of reset, dropped frames included
    * - 0x804
      - ``RX_DROPPED``
      - RO
@@ -349,7 +351,7 @@ Each lane's registers lie at 0x1000 + 0x1000 x n for lane n, and take the low
      - ``PARSE_DISCARDS``
      - RO
      - 0
-     - frames that the parser did not carry
+     - frames that the parser did not carry, and frames cut off by a receive reset before their header
    * - 0x810
      - ``HEADERS``
      - RO
@@ -366,7 +368,9 @@ ignore writes, without an error. The receive-side counters are 16 bits wide,
 held in Gray code in the receive domain, and read through synchronizers, so a
 read may return a value up to 4 counts old.
 
-When two valid entries match one frame, the lowest index wins. A channel may
+When two valid entries match one frame, the lowest index wins. A write to the
+table while frames flow takes effect between frames or within one, so a frame
+may be classified by the old or the new entry; the order is free. A channel may
 appear in several entries. The A and B copies of a channel reach the block on
 different lanes, each lane mapping its own group and port to the channel.
 
@@ -425,8 +429,9 @@ captured by, registers in the lane.
 A packet's header is offered before its first payload beat, and every carried
 frame gives one header and at least one payload beat. The header of the next
 packet may be offered while payload beats of the previous one are still
-pending. The top must accept no new ``cfg_req`` until the ``cfg_ack`` of the
-previous one.
+pending. The top must send no new ``cfg_req`` until the ``cfg_ack`` of the previous
+one, and sends none while the lane's core side is in reset, which it does not
+acknowledge.
 
 Where requests meet
 -------------------

@@ -95,8 +95,9 @@ pipelines (under 10 ns).
    * - ``apb_rst_n``
      - Resets the APB side of the register bridge. An access in progress is abandoned, and the core side drops its request or its pending response. Core registers keep their values.
 
-After ``core_rst_n`` ends, the block takes frames again once the lanes' FIFOs
-have finished their handshake, within 20 ns. After ``apb_rst_n`` ends, an access
+After ``core_rst_n`` or ``rx_rst_nN`` ends, the lane takes frames again once
+its FIFO has finished its handshake, within 25 ns. Beat 6 "leaves the crossing
+FIFO" when it leaves the FIFO's storage for its read register. After ``apb_rst_n`` ends, an access
 that starts in the first cycle is held with ``apb_pready`` low until the bridge
 is out of reset, and then completes.
 
