@@ -1,0 +1,733 @@
+// Sequencer
+
+module fh_seq (
+  input  logic              clk,
+  input  logic              rst,
+  input  logic              scan_en,
+
+  input  logic [3:0]        hdr_valid,
+  output logic [3:0]        hdr_ready,
+  input  logic [3:0][5:0]   hdr_channel,
+  input  logic [3:0][63:0]  hdr_seq,
+  input  logic [3:0][15:0]  hdr_count,
+  input  logic [3:0][10:0]  hdr_length,
+  input  logic [3:0][63:0]  hdr_stamp,
+
+  output logic [3:0][5:0]   header_channel,
+  output logic [3:0][63:0]  header_seq,
+  output logic [3:0][15:0]  header_count,
+  output logic [3:0][10:0]  header_length,
+  output logic [3:0][63:0]  header_stamp,
+
+  output logic [3:0]        steer_start,
+  output logic              steer_cut,
+  output logic              steer_park,
+  input  logic [3:0]        steer_done,
+
+  input  logic [3:0]        cut_end,
+  input  logic              cut_end_error,
+
+  input  logic [3:0]        park_end,
+  input  logic              park_end_error,
+  input  logic [3:0][6:0]   park_first_cell,
+  input  logic [3:0][2:0]   park_cells,
+
+  output logic [3:0]        free_pending,
+  input  logic [3:0]        free_taken,
+
+  input  logic [7:0]        free_cells,
+  output logic              reserve_valid,
+  output logic [2:0]        reserve_cells,
+  output logic              return_valid,
+  output logic [2:0]        return_cells,
+
+  output logic              window_read,
+  output logic [5:0]        window_read_address,
+  input  logic [63:0]       window_seq_read_data,
+  // Bits 63:58 of the state word are spare
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [63:0]       window_state_read_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic              window_write,
+  output logic [5:0]        window_write_address,
+  output logic [63:0]       window_seq_write_data,
+  output logic [63:0]       window_state_write_data,
+
+  output logic              desc_end_read,
+  output logic [7:0]        desc_end_address,
+  output logic [2:0]        desc_end_slot,
+  output logic [10:0]       desc_end_entry,
+  output logic              desc_end_enter,
+  output logic              desc_release_read,
+  output logic [7:0]        desc_release_address,
+  output logic [2:0]        desc_release_slot,
+  input  logic [6:0]        desc_release_cell,
+
+  output logic              event_valid,
+  output logic              event_gap,
+  output logic              event_ready,
+  output logic [5:0]        event_channel,
+  output logic [63:0]       event_seq,
+  output logic [63:0]       event_count,
+  output logic [63:0]       event_stamp,
+  output logic [6:0]        event_cell,
+  input  logic              event_taken,
+
+  input  logic              event_end,
+  input  logic [5:0]        event_end_channel,
+
+  input  logic [63:0]       time_count,
+  input  logic [22:0]       gap_timeout,
+  output logic [7:0]        count_event
+);
+
+  localparam logic [2:0] KIND_NONE    = 3'd0;
+  localparam logic [2:0] KIND_HEADER  = 3'd1;
+  localparam logic [2:0] KIND_COMMIT  = 3'd2;
+  localparam logic [2:0] KIND_END     = 3'd3;
+  localparam logic [2:0] KIND_RELEASE = 3'd4;
+  localparam logic [2:0] KIND_TIMER   = 3'd5;
+
+  localparam logic [2:0] PARK_IDLE    = 3'd0;
+  localparam logic [2:0] PARK_WRITING = 3'd1;
+  localparam logic [2:0] PARK_GOOD    = 3'd2;
+  localparam logic [2:0] PARK_BAD     = 3'd3;
+  localparam logic [2:0] PARK_FREEING = 3'd4;
+
+  // Header capture
+  logic [3:0]       capture_valid;
+  logic [3:0]       capture_decided;
+  logic [3:0]       capture_cut;
+  logic [3:0]       capture_load;
+  logic [3:0]       capture_free;
+  logic [3:0]       capture_valid_next;
+  logic [3:0]       header_resolved;
+  logic [3:0]       commit_done;
+
+  // In-flight parks
+  logic [3:0][2:0]  park_state;
+  logic [3:0][5:0]  park_channel;
+  logic [3:0][63:0] park_seq;
+  logic [3:0][2:0]  park_reserved;
+
+  // Cut-through ends waiting for their commit
+  logic [3:0]       commit_pending;
+  logic [3:0]       commit_error;
+
+  // Channel flags
+  logic [63:0]      synchronized;
+  logic [63:0]      busy;
+  logic [63:0]      head;
+
+  // Slot picks
+  logic             step_edge;
+  logic [3:0]       header_waiting;
+  logic             header_pick_valid;
+  logic [1:0]       header_pick_lane;
+  logic [1:0]       header_turn;
+
+  logic [3:0]       commit_request;
+  logic [3:0]       end_request;
+  logic [3:0]       park_channel_busy;
+  logic             release_request;
+  logic [2:0]       pick_kind;
+  logic [1:0]       pick_lane;
+  logic [5:0]       pick_channel;
+  logic [5:0]       scan_channel;
+
+  logic [63:0]      release_ready;
+  logic [63:0]      release_above;
+  logic             release_above_found;
+  logic [5:0]       release_above_index;
+  logic             release_any_found;
+  logic [5:0]       release_any_index;
+  logic             release_candidate_valid;
+  logic [5:0]       release_candidate_channel;
+  logic [5:0]       release_turn;
+
+  logic [2:0]       step_kind;
+  logic [1:0]       step_lane;
+  logic [5:0]       step_channel;
+
+  // Operation in its decision cycle
+  logic [2:0]       op_kind;
+  logic [1:0]       op_lane;
+  logic [5:0]       op_channel;
+  logic [63:0]      op_seq;
+  logic [2:0]       op_cells;
+  logic [3:0]       op_lane_mask;
+  logic [63:0]      op_channel_mask;
+
+  // Latest window write, forwarded until the SRAM holds it
+  logic             window_last_valid;
+  logic [5:0]       window_last_channel;
+  logic [63:0]      window_last_ne;
+  logic [63:0]      window_last_state;
+
+  // Timer
+  logic [23:0]      now;
+  logic [23:0]      restart_deadline;
+
+  // Window as this operation sees it
+  logic             forward;
+  logic [63:0]      next_expected;
+  logic [57:0]      state;
+  logic [31:0]      bitmap;
+  logic [23:0]      deadline;
+  logic             armed;
+  logic             flushing;
+  logic             bitmap_empty;
+
+  logic [63:0]      offset;
+  logic             offset_negative;
+  logic             offset_in_window;
+  logic             offset_zero;
+  logic             offset_beyond;
+  logic             slot_set;
+  logic             channel_synchronized;
+  logic             channel_busy;
+  logic             event_free;
+  logic             deadline_passed;
+  logic             first_set_found;
+  logic [4:0]       first_set;
+
+  // Outcomes
+  logic             is_header;
+  logic             is_commit;
+  logic             is_end;
+  logic             is_release;
+  logic             is_timer;
+
+  logic             header_duplicate;
+  logic             header_cut;
+  logic             header_park_wanted;
+  logic             header_retry;
+  logic             header_no_room;
+  logic             header_park;
+  logic             header_drop;
+
+  logic             commit_valid;
+  logic             commit_good;
+
+  logic             end_bad;
+  logic             end_ready;
+  logic             end_sync;
+  logic             end_duplicate;
+  logic             end_enter;
+  logic             end_flush;
+  logic             end_overrun_gap;
+  logic             end_free;
+
+  logic             release_go;
+
+  logic             timer_eligible;
+  logic             timer_clear;
+  logic             timer_gap;
+
+  logic             advance;
+  logic             jump;
+  logic             window_update;
+  logic             set_busy;
+  logic             gap_now;
+  logic [4:0]       shift_amount;
+  logic [31:0]      shifted_bitmap;
+  logic [63:0]      advanced_ne;
+  logic [31:0]      entered_bitmap;
+  logic [63:0]      new_ne;
+  logic [31:0]      new_bitmap;
+  logic [23:0]      new_deadline;
+  logic             new_armed;
+  logic             new_flushing;
+
+  logic             release_read_pending;
+  logic             release_fill_pending;
+  logic [4:0]       event_slot;
+
+  // Capture each header as it arrives, held until its packet is done
+  assign capture_load       = hdr_valid & hdr_ready;
+  assign capture_free       = (steer_done & ~capture_cut) | commit_done;
+  assign capture_valid_next = (capture_valid & ~capture_free) | capture_load;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      capture_valid   <= '0;
+      capture_decided <= '0;
+      capture_cut     <= '0;
+      hdr_ready       <= '0;
+    end else begin
+      capture_valid   <= capture_valid_next;
+      capture_decided <= (capture_decided | header_resolved) & ~capture_load;
+      capture_cut     <= (capture_cut | (header_resolved & {4{header_cut}})) & ~capture_load;
+      hdr_ready       <= ~capture_valid_next;
+    end
+  end
+
+  // Load the capture register on every edge while it is empty, so its gate
+  // enable is the ready flop rather than the handshake
+  for (genvar lane = 0; lane < 4; lane++) begin : g_capture
+    logic capture_clk;
+
+    fh_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (hdr_ready[lane]),
+      .reset       (rst),
+      .test_enable (scan_en),
+      .gated_clk   (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
+      header_channel[lane] <= hdr_channel[lane];
+      header_seq[lane]     <= hdr_seq[lane];
+      header_count[lane]   <= hdr_count[lane];
+      header_length[lane]  <= hdr_length[lane];
+      header_stamp[lane]   <= hdr_stamp[lane];
+    end
+  end
+
+  // Pick a waiting header, round-robin from the lane after the last one
+  assign header_waiting = capture_valid & ~capture_decided;
+
+  always_comb begin
+    header_pick_valid = 1'b0;
+    header_pick_lane  = header_turn;
+    for (int distance = 3; distance >= 0; distance--) begin
+      if (header_waiting[2'(header_turn + 2'(distance))]) begin
+        header_pick_valid = 1'b1;
+        header_pick_lane  = 2'(header_turn + 2'(distance));
+      end
+    end
+  end
+
+  // Pick the next step, leaving out the request now being decided
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      park_channel_busy[lane] = busy[park_channel[lane]];
+    end
+  end
+
+  assign commit_request  = commit_pending & ~(op_lane_mask & {4{op_kind == KIND_COMMIT}});
+  assign release_request = release_candidate_valid & ~event_valid
+                         & ~((op_kind == KIND_RELEASE) & (op_channel == release_candidate_channel));
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      end_request[lane] = ((park_state[lane] == PARK_BAD) | ((park_state[lane] == PARK_GOOD) & ~park_channel_busy[lane]))
+                        & ~((op_kind == KIND_END) & op_lane_mask[lane]);
+    end
+  end
+
+  always_comb begin
+    pick_kind    = KIND_TIMER;
+    pick_lane    = 2'd0;
+    pick_channel = scan_channel;
+    if (release_request) begin
+      pick_kind    = KIND_RELEASE;
+      pick_channel = release_candidate_channel;
+    end
+    for (int lane = 3; lane >= 0; lane--) begin
+      if (end_request[lane]) begin
+        pick_kind    = KIND_END;
+        pick_lane    = 2'(lane);
+        pick_channel = park_channel[lane];
+      end
+    end
+    for (int lane = 3; lane >= 0; lane--) begin
+      if (commit_request[lane]) begin
+        pick_kind    = KIND_COMMIT;
+        pick_lane    = 2'(lane);
+        pick_channel = header_channel[lane];
+      end
+    end
+  end
+
+  // Read the descriptor word of a good end one cycle ahead of its window read
+  assign desc_end_read    = ~step_edge & (pick_kind == KIND_END) & (park_state[pick_lane] == PARK_GOOD);
+  assign desc_end_address = {park_channel[pick_lane], park_seq[pick_lane][4:3]};
+  assign desc_end_slot    = park_seq[pick_lane][2:0];
+  assign desc_end_entry   = {park_first_cell[pick_lane], 1'b0, park_cells[pick_lane]};
+
+  // Release candidate, round-robin over the channels
+  assign release_ready = head & synchronized & ~busy;
+  assign release_above = release_ready & ({64{1'b1}} << release_turn);
+
+  fh_first_one #(.WIDTH(64), .INDEX_WIDTH(6)) u_release_above (
+    .bits  (release_above),
+    .found (release_above_found),
+    .index (release_above_index)
+  );
+
+  fh_first_one #(.WIDTH(64), .INDEX_WIDTH(6)) u_release_any (
+    .bits  (release_ready),
+    .found (release_any_found),
+    .index (release_any_index)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      release_candidate_valid <= 1'b0;
+    end else begin
+      release_candidate_valid <= release_any_found;
+    end
+    release_candidate_channel <= release_above_found ? release_above_index : release_any_index;
+  end
+
+  // Alternate the slots: headers on one edge, steps on the next
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      step_edge    <= 1'b0;
+      header_turn  <= 2'd0;
+      scan_channel <= 6'd0;
+      release_turn <= 6'd0;
+      step_kind    <= KIND_NONE;
+      op_kind      <= KIND_NONE;
+    end else begin
+      step_edge <= ~step_edge;
+      if (step_edge) begin
+        op_kind <= step_kind;
+      end else begin
+        op_kind   <= header_pick_valid ? KIND_HEADER : KIND_NONE;
+        step_kind <= pick_kind;
+        if (header_pick_valid) begin
+          header_turn <= header_pick_lane + 2'd1;
+        end
+        if (pick_kind == KIND_TIMER) begin
+          scan_channel <= scan_channel + 6'd1;
+        end
+        if (pick_kind == KIND_RELEASE) begin
+          release_turn <= pick_channel + 6'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step_edge) begin
+      op_lane    <= step_lane;
+      op_channel <= step_channel;
+      op_seq     <= park_seq[step_lane];
+      op_cells   <= park_reserved[step_lane];
+    end else begin
+      step_lane    <= pick_lane;
+      step_channel <= pick_channel;
+      op_lane      <= header_pick_lane;
+      op_channel   <= header_channel[header_pick_lane];
+      op_seq       <= header_seq[header_pick_lane];
+      op_cells     <= 3'((header_length[header_pick_lane] + 11'd287) >> 8);
+    end
+  end
+
+  // Window SRAMs sample the address on the edge that loads the operation
+  assign window_read         = step_edge ? (step_kind != KIND_NONE) : header_pick_valid;
+  assign window_read_address = step_edge ? step_channel : header_channel[header_pick_lane];
+
+  assign window_write_address    = window_last_channel;
+  assign window_seq_write_data   = window_last_ne;
+  assign window_state_write_data = window_last_state;
+
+  always_comb begin
+    op_lane_mask    = '0;
+    op_channel_mask = '0;
+    op_lane_mask[op_lane]       = 1'b1;
+    op_channel_mask[op_channel] = 1'b1;
+  end
+
+  // Window state, with the latest write forwarded
+  assign forward       = window_last_valid & (window_last_channel == op_channel);
+  assign next_expected = forward ? window_last_ne : window_seq_read_data;
+  assign state         = forward ? window_last_state[57:0] : window_state_read_data[57:0];
+  assign bitmap        = state[31:0];
+  assign deadline      = state[55:32];
+  assign armed         = state[56];
+  assign flushing      = state[57];
+  assign bitmap_empty  = (bitmap == 32'd0);
+
+  // Compare
+  assign offset           = op_seq - next_expected;
+  assign offset_negative  = offset[63];
+  assign offset_in_window = ~offset[63] & (offset[62:5] == 58'd0);
+  assign offset_zero      = offset_in_window & (offset[4:0] == 5'd0);
+  assign offset_beyond    = ~offset[63] & ~offset_in_window;
+  assign slot_set         = bitmap[offset[4:0]];
+
+  assign channel_synchronized = synchronized[op_channel];
+  assign channel_busy         = busy[op_channel];
+  assign event_free           = ~event_valid;
+  assign deadline_passed      = (24'(now - deadline) < 24'h800000);
+
+  fh_first_one #(.WIDTH(32), .INDEX_WIDTH(5)) u_first_set (
+    .bits  (bitmap),
+    .found (first_set_found),
+    .index (first_set)
+  );
+
+  assign is_header  = (op_kind == KIND_HEADER);
+  assign is_commit  = (op_kind == KIND_COMMIT);
+  assign is_end     = (op_kind == KIND_END);
+  assign is_release = (op_kind == KIND_RELEASE);
+  assign is_timer   = (op_kind == KIND_TIMER);
+
+  // Header decision
+  assign header_duplicate   = is_header & channel_synchronized & (offset_negative | (offset_in_window & slot_set));
+  assign header_cut         = is_header & channel_synchronized & offset_zero & ~slot_set & ~channel_busy;
+  assign header_park_wanted = is_header & ~header_duplicate & ~header_cut;
+  assign header_retry       = header_park_wanted & (park_state[op_lane] != PARK_IDLE);
+  assign header_no_room     = header_park_wanted & ~header_retry & (free_cells < {5'd0, op_cells});
+  assign header_park        = header_park_wanted & ~header_retry & ~header_no_room;
+  assign header_drop        = header_duplicate | header_no_room;
+  assign header_resolved    = op_lane_mask & {4{header_cut | header_park | header_drop}};
+
+  // Commit of a cut-through packet
+  assign commit_valid = is_commit & commit_pending[op_lane];
+  assign commit_good  = commit_valid & ~commit_error[op_lane];
+  assign commit_done  = op_lane_mask & {4{commit_valid}};
+
+  // End of a parked packet, which waits while its channel is busy
+  assign end_bad         = is_end & (park_state[op_lane] == PARK_BAD);
+  assign end_ready       = is_end & (park_state[op_lane] == PARK_GOOD) & ~channel_busy;
+  assign end_sync        = end_ready & ~channel_synchronized;
+  assign end_duplicate   = end_ready & channel_synchronized & (offset_negative | (offset_in_window & slot_set));
+  assign end_enter       = end_ready & channel_synchronized & offset_in_window & ~slot_set;
+  assign end_flush       = end_ready & channel_synchronized & offset_beyond & ~bitmap_empty;
+  assign end_overrun_gap = end_ready & channel_synchronized & offset_beyond & bitmap_empty & event_free;
+  assign end_free        = end_bad | end_duplicate | end_flush;
+
+  // Release of bit 0
+  assign release_go = is_release & channel_synchronized & bitmap[0] & ~channel_busy & event_free;
+
+  // Timer visit
+  assign timer_eligible = is_timer & channel_synchronized & (armed | flushing) & ~channel_busy & ~bitmap[0];
+  assign timer_clear    = timer_eligible & bitmap_empty;
+  assign timer_gap      = timer_eligible & first_set_found & (flushing | deadline_passed) & event_free;
+
+  // New window state
+  assign advance        = commit_good | release_go | timer_gap;
+  assign jump           = end_sync | end_overrun_gap;
+  assign window_update  = advance | jump | end_enter | end_flush | timer_clear;
+  assign set_busy       = header_cut | release_go | timer_gap | end_overrun_gap;
+  assign gap_now        = timer_gap | end_overrun_gap;
+  assign shift_amount   = is_timer ? first_set : 5'd1;
+  assign shifted_bitmap = bitmap >> shift_amount;
+  assign advanced_ne    = next_expected + {59'd0, shift_amount};
+  assign entered_bitmap = bitmap | (32'd1 << offset[4:0]);
+
+  always_comb begin
+    new_ne       = next_expected;
+    new_bitmap   = bitmap;
+    new_deadline = deadline;
+    new_armed    = armed;
+    new_flushing = flushing;
+    if (advance) begin
+      new_ne       = advanced_ne;
+      new_bitmap   = shifted_bitmap;
+      new_deadline = restart_deadline;
+      new_armed    = (shifted_bitmap != 32'd0);
+      new_flushing = flushing & (shifted_bitmap != 32'd0);
+    end
+    if (jump) begin
+      new_ne       = op_seq;
+      new_bitmap   = 32'd1;
+      new_deadline = restart_deadline;
+      new_armed    = end_overrun_gap;
+      new_flushing = 1'b0;
+    end
+    if (end_enter) begin
+      new_bitmap = entered_bitmap;
+      if (bitmap_empty & ~offset_zero) begin
+        new_deadline = restart_deadline;
+        new_armed    = 1'b1;
+      end
+    end
+    if (end_flush) begin
+      new_flushing = 1'b1;
+    end
+    if (timer_clear) begin
+      new_armed    = 1'b0;
+      new_flushing = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      window_last_valid <= 1'b0;
+      window_write      <= 1'b0;
+    end else begin
+      window_write <= window_update;
+      if (window_update) begin
+        window_last_valid <= 1'b1;
+      end
+    end
+    if (window_update) begin
+      window_last_channel <= op_channel;
+      window_last_ne      <= new_ne;
+      window_last_state   <= {6'd0, new_flushing, new_armed, new_deadline, new_bitmap};
+    end
+  end
+
+  // Restart value of the gap deadline, as of the edge that stores it
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      now <= 24'd0;
+    end else begin
+      now <= now + 24'd1;
+    end
+    restart_deadline <= now + 24'd1 + {1'b0, gap_timeout};
+  end
+
+  // Channel flags
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      synchronized <= '0;
+      busy         <= '0;
+      head         <= '0;
+    end else begin
+      synchronized <= synchronized | (op_channel_mask & {64{end_sync}});
+      busy         <= (busy & ~(op_channel_mask & {64{commit_valid}})
+                           & ~({63'd0, event_end} << event_end_channel))
+                    | (op_channel_mask & {64{set_busy}});
+      head         <= (head & ~(op_channel_mask & {64{window_update}}))
+                    | (op_channel_mask & {64{window_update & new_bitmap[0]}});
+    end
+  end
+
+  // In-flight parks and pending commits
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      park_state     <= '0;
+      commit_pending <= '0;
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (header_park & op_lane_mask[lane]) begin
+          park_state[lane] <= PARK_WRITING;
+        end
+        if (park_end[lane]) begin
+          park_state[lane] <= park_end_error ? PARK_BAD : PARK_GOOD;
+        end
+        if (op_lane_mask[lane] & (end_enter | end_sync | end_overrun_gap)) begin
+          park_state[lane] <= PARK_IDLE;
+        end
+        if (op_lane_mask[lane] & end_free) begin
+          park_state[lane] <= PARK_FREEING;
+        end
+        if (free_taken[lane]) begin
+          park_state[lane] <= PARK_IDLE;
+        end
+      end
+      commit_pending <= (commit_pending & ~commit_done) | cut_end;
+    end
+  end
+
+  // An idle park register follows the operation, and holds it from the park decision on
+  for (genvar lane = 0; lane < 4; lane++) begin : g_park
+    logic park_clk;
+
+    fh_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (park_state[lane] == PARK_IDLE),
+      .reset       (rst),
+      .test_enable (scan_en),
+      .gated_clk   (park_clk)
+    );
+
+    always_ff @(posedge park_clk) begin
+      park_channel[lane]  <= op_channel;
+      park_seq[lane]      <= op_seq;
+      park_reserved[lane] <= op_cells;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      if (cut_end[lane]) begin
+        commit_error[lane] <= cut_end_error;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      free_pending[lane] = (park_state[lane] == PARK_FREEING);
+    end
+  end
+
+  // Event for stream 4, one at a time: a release waits for its descriptor
+  assign desc_end_enter       = end_enter | end_sync | end_overrun_gap;
+  assign desc_release_read    = release_read_pending;
+  assign desc_release_address = {event_channel, event_slot[4:3]};
+  assign desc_release_slot    = event_slot[2:0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      event_valid          <= 1'b0;
+      event_ready          <= 1'b0;
+      release_read_pending <= 1'b0;
+      release_fill_pending <= 1'b0;
+    end else begin
+      release_read_pending <= release_go;
+      release_fill_pending <= release_read_pending;
+      if (release_go | gap_now) begin
+        event_valid <= 1'b1;
+        event_ready <= gap_now;
+      end else if (event_taken) begin
+        event_valid <= 1'b0;
+      end
+      if (release_fill_pending) begin
+        event_ready <= 1'b1;
+      end
+    end
+  end
+
+  // A free event register follows every decision and holds the one that fills it
+  logic event_clk;
+
+  fh_clock_gate u_event_gate (
+    .clk         (clk),
+    .enable      (~event_valid),
+    .reset       (rst),
+    .test_enable (scan_en),
+    .gated_clk   (event_clk)
+  );
+
+  always_ff @(posedge event_clk) begin
+    event_gap     <= gap_now;
+    event_channel <= op_channel;
+    event_slot    <= next_expected[4:0];
+    event_seq     <= next_expected;
+    event_count   <= timer_gap ? {59'd0, first_set} : offset;
+    event_stamp   <= time_count;
+  end
+
+  always_ff @(posedge clk) begin
+    if (release_fill_pending) begin
+      event_cell <= desc_release_cell;
+    end
+  end
+
+  // Decision results for steering, the cell count and the counters
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      steer_start   <= '0;
+      steer_cut     <= 1'b0;
+      steer_park    <= 1'b0;
+      reserve_valid <= 1'b0;
+      return_valid  <= 1'b0;
+      count_event   <= '0;
+    end else begin
+      steer_start    <= header_resolved;
+      steer_cut      <= header_cut;
+      steer_park     <= header_park;
+      reserve_valid  <= header_park;
+      return_valid   <= end_free;
+      count_event[0] <= header_cut;
+      count_event[1] <= end_enter | end_sync | end_overrun_gap;
+      count_event[2] <= release_go;
+      count_event[3] <= gap_now;
+      count_event[4] <= header_duplicate | end_duplicate;
+      count_event[5] <= end_flush | end_overrun_gap;
+      count_event[6] <= header_no_room;
+      count_event[7] <= (commit_valid & ~commit_good) | end_bad;
+    end
+    reserve_cells <= op_cells;
+    return_cells  <= op_cells - park_cells[op_lane];
+  end
+
+endmodule
