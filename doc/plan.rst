@@ -231,6 +231,21 @@ deadline compare is only valid within 2^23 cycles. A packet set into an empty
 bitmap above bit 0 arms the timer. The timer never acts on a busy channel, nor on a hole whose packet is being
 parked, so a packet that is still arriving is never reported missing.
 
+Ordering details
+~~~~~~~~~~~~~~~~
+
+The top takes a lane's next header only once the lane's previous packet is
+settled: after the commit step of a cut-through, or after the last payload beat
+of a park or a drop. A step that cannot act yet (a gap-raising end step on a
+busy channel, or a release or gap while the stream-4 event register is full)
+does nothing and is picked again later. ``busy`` of a release or gap clears when
+the event's last beat wins the output arbiter. A gap event is stamped with
+``time_count`` at the step's decision.
+
+A packet refused for lack of cells leaves its hole unmarked. The hole is flagged
+by the timer once a later packet of the channel has been parked. If no later
+packet of the channel arrives, the hole is never reported.
+
 Pipeline
 ~~~~~~~~
 
