@@ -360,7 +360,7 @@ Each lane's registers lie at 0x1000 + 0x1000 x n for lane n, and take the low
    * - 0x814
      - ``MATCH_ENTRIES``
      - RO
-     - 32
+     - 20
      - number of match-table entries
 
 Entries i from ``MATCH_ENTRIES`` to 255 and other unused offsets read 0 and

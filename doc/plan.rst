@@ -34,8 +34,31 @@ Structure
      - M1-M7
 
 M8 and M9 carry power only. The lane's match-table depth ``MATCH_ENTRIES``
-(default 32, accepted 16 to 48) sets its size, and the top instantiates the
-lane without overrides.
+(accepted 16 to 48) sets its size, and the top instantiates the lane without
+overrides. The first synthesis of the lane gave these logic cells, buffers and
+ties aside:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``MATCH_ENTRIES``
+     - 16
+     - 20
+     - 24
+     - 32
+     - 48
+   * - lane logic cells
+     - 21,552
+     - 22,650
+     - 23,470
+     - 26,044
+     - 30,563
+
+The default is therefore 20, the nearest to the 23,000-cell estimate, so each
+port can join up to 20 channels. The top's own logic (core, registers, bridge)
+came to about 24,000 cells in its first synthesis, against the estimate of
+17,000. The sequencer subsystem alone is 21,500, of which the link table and
+the fine clock gating are the largest parts.
 
 Clocks and modes
 ----------------

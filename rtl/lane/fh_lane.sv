@@ -1,7 +1,7 @@
 // Lane partition
 
 module fh_lane #(
-  parameter int MATCH_ENTRIES = 32
+  parameter int MATCH_ENTRIES = 20
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
