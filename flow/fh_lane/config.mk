@@ -1,0 +1,62 @@
+# Lane partition flow settings
+
+export FH_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+# Design
+export DESIGN_NAME = fh_lane
+export DESIGN_NICKNAME = fh_lane
+export PLATFORM = asap7
+export VERILOG_FILES = $(sort $(wildcard $(FH_ROOT)/rtl/common/*.sv)) \
+                       $(sort $(wildcard $(FH_ROOT)/rtl/lane/*.sv))
+export SDC_FILE = $(FH_ROOT)/constraints/fh_lane.sdc
+export NUM_CORES = 4
+
+# Corners
+# Synthesis maps at the slow corner. Placement repairs against slow and fast.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# Synthesis
+# LVT comes first, so flops and clock buffers are LVT.
+export ASAP7_USE_VT = LVT RVT SLVT
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export ADDER_MAP_FILE =
+
+# Keep DFFHQx4 out, because it has no scan twin. The platform assigns this list
+# after the design settings, so the override is needed to keep it.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# Floorplan
+# The top places this outline, so it stays fixed. It was sized from the first
+# synthesis (MATCH_ENTRIES 32) to 58% start utilization, in the plan's aspect.
+export DIE_AREA = 0 0 84.456 95.58
+export CORE_AREA = 1.08 1.08 83.376 94.5
+export LANE_START_UTILIZATION = 58
+export POST_FLOORPLAN_TCL = $(FH_ROOT)/flow/fh_lane/floorplan.tcl
+export PDN_TCL = $(FH_ROOT)/flow/fh_lane/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+
+# Pins
+# South pins span the east four fifths of the edge, over the sequencer, when
+# lanes 0 and 1 are placed R0 and lanes 2 and 3 MY.
+export LANE_NORTH_PINS = rx_*
+export LANE_SOUTH_PIN_SPAN = 0.20 1.00
+export LANE_NORTH_PIN_SPAN = 0.10 0.90
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PRE_IO_PLACEMENT_TCL = $(FH_ROOT)/flow/fh_lane/pins.tcl
+export PLACE_PINS_ARGS = -exclude left:* -exclude right:* -corner_avoidance 2
+
+# Placement
+export PLACE_DENSITY_LB_ADDON = 0.20
+export POST_GLOBAL_PLACE_TCL = $(FH_ROOT)/flow/common/scan_stitch.tcl
+export SCAN_CHAINS = 0 core_clk 1 rx_clk
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_BUFFER_CELL = BUFx2_ASAP7_75t_L

@@ -1,0 +1,49 @@
+# Block top flow targets
+
+TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+TOP_CONFIG := $(TOP_ROOT)/flow/fh_top/config.mk
+TOP_WORK := build/fh_top
+TOP_RESULTS := $(TOP_WORK)/results/asap7/fh_top/base
+TOP_SYNTH_V := $(TOP_RESULTS)/1_2_yosys.v
+TOP_FLOORPLAN_ODB := $(TOP_RESULTS)/2_floorplan.odb
+TOP_PLACED_ODB := $(TOP_RESULTS)/3_place.odb
+TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
+           WORK_HOME=$(TOP_ROOT)/$(TOP_WORK)
+TOP_TRIAL := $(TOP_WORK)/macro_trial
+TOP_LANE_VIEWS ?= $(TOP_ROOT)/build/fh_lane/results/asap7/fh_lane/base
+TOP_LANE_STUB := $(TOP_ROOT)/$(TOP_WORK)/lane_stub/fh_lane.v
+export TOP_LANE_VIEWS TOP_LANE_STUB
+
+.PHONY: top-synth top-floorplan top-place top-report top-macro-trial top-clean
+
+# Write the lane's port list from its Liberty view
+$(TOP_LANE_STUB): $(TOP_LANE_VIEWS)/fh_lane_slow.lib
+	mkdir -p $(dir $@)
+	TMPDIR=/tmp yosys -q -p "read_liberty -lib $<; write_verilog -blackboxes $@"
+
+top-synth: $(TOP_LANE_STUB)
+	$(TOP_ORFS) synth
+
+top-floorplan: $(TOP_LANE_STUB)
+	$(TOP_ORFS) floorplan
+
+top-place: $(TOP_LANE_STUB)
+	$(TOP_ORFS) place
+
+# Report outline, utilization, channels, macros, pin sides and gates
+top-report: top-place
+	TOP_ODB=$(TOP_PLACED_ODB) openroad -no_init -exit scripts/top_floorplan_report.tcl
+
+# Route one turned SRAM alone, and the upright control
+top-macro-trial:
+	for orient in R90 R270 R0; do \
+	  mkdir -p $(TOP_TRIAL)/$$orient && \
+	  TRIAL_DIR=$(TOP_TRIAL)/$$orient TRIAL_ORIENT=$$orient \
+	    openroad -no_init -exit scripts/top_macro_trial.tcl \
+	    > $(TOP_TRIAL)/$$orient/trial.log 2>&1; \
+	  grep -E "Macro at|Pins under|V4 supply|Router" $(TOP_TRIAL)/$$orient/trial.log; \
+	done
+
+top-clean:
+	rm -rf $(TOP_ROOT)/$(TOP_WORK)/results $(TOP_ROOT)/$(TOP_WORK)/logs \
+	  $(TOP_ROOT)/$(TOP_WORK)/objects $(TOP_ROOT)/$(TOP_WORK)/reports

@@ -1,0 +1,80 @@
+# Block top flow settings
+
+export FH_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+# Design
+export DESIGN_NAME = fh_top
+export DESIGN_NICKNAME = fh_top
+export PLATFORM = asap7
+# The lane enters as a port-only module written from its Liberty view, since
+# the lane's own RTL carries a parameter that its Liberty cell lacks.
+export TOP_LANE_STUB ?= $(FH_ROOT)/build/fh_top/lane_stub/fh_lane.v
+export VERILOG_FILES = $(sort $(wildcard $(FH_ROOT)/rtl/common/*.sv)) \
+                       $(sort $(wildcard $(FH_ROOT)/rtl/top/*.sv)) \
+                       $(TOP_LANE_STUB)
+export SDC_FILE ?= $(FH_ROOT)/constraints/fh_top.sdc
+export NUM_CORES = 4
+
+# Lane and SRAM views
+# The lane's abstract and timing views come from the lane flow. TOP_LANE_VIEWS
+# may point elsewhere while that flow has not written them.
+export TOP_LANE_VIEWS ?= $(FH_ROOT)/build/fh_lane/results/asap7/fh_lane/base
+KIT_LEF = $(PLATFORM_DIR)/lef
+KIT_LIB = $(PLATFORM_DIR)/lib/NLDM
+export ADDITIONAL_LEFS = $(KIT_LEF)/fakeram_256x128.lef \
+                         $(KIT_LEF)/fakeregfile_64x64.lef \
+                         $(TOP_LANE_VIEWS)/fh_lane.lef
+SRAM_LIBS = $(KIT_LIB)/fakeram_256x128.lib $(KIT_LIB)/fakeregfile_64x64.lib
+export ADDITIONAL_LIBS = $(SRAM_LIBS) $(TOP_LANE_VIEWS)/fh_lane_slow.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Corners
+# Synthesis maps at the slow corner. Placement repairs against slow and fast.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TOP_LANE_VIEWS)/fh_lane_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TOP_LANE_VIEWS)/fh_lane_fast.lib
+
+# Synthesis
+# LVT comes first, so flops and clock buffers are LVT.
+export ASAP7_USE_VT = LVT RVT SLVT
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export ADDER_MAP_FILE =
+
+# Keep DFFHQx4 out, because it has no scan twin. The platform assigns this list
+# after the design settings, so the override is needed to keep it.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# Floorplan
+# The outline follows from the lane's size and the synthesized area. The SRAMs
+# stand at R0 and MY, since the router reaches no pin of a turned fakeram.
+export TOP_START_UTILIZATION = 52
+export TOP_LANE_ORIENT = R0 R0 MY MY
+export TOP_LANE_CHANNEL = 12
+export TOP_NORTH_STRIP = 2.16
+export TOP_GATE_STRIP = 4.0
+export TOP_SRAM_CHANNEL = 10.0
+export TOP_SRAM_BACK_GAP = 2.0
+export TOP_WEST_STRIP = 10.0
+export TOP_EAST_STRIP = 10.0
+export PRE_FLOORPLAN_TCL = $(FH_ROOT)/scripts/top_floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FH_ROOT)/flow/fh_top/post_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FH_ROOT)/scripts/top_macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(FH_ROOT)/scripts/top_pins.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export PDN_TCL = $(FH_ROOT)/scripts/top_pdn.tcl
+export POST_PDN_TCL = $(FH_ROOT)/scripts/top_gates.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY_LB_ADDON = 0.20
+export POST_GLOBAL_PLACE_TCL = $(FH_ROOT)/flow/fh_top/post_global_place.tcl
+export TOP_SCAN_BUFFER = $(MIN_BUF_CELL_AND_PORTS)
+export SCAN_CHAINS = 8 core_clk 9 core_clk 10 core_clk 11 apb_clk
+export SCAN_ENABLE_PORT = scan_en

@@ -1,0 +1,121 @@
+# Block top pins
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr { double([$die dx]) / $dbu }]
+set die_height [expr { double([$die dy]) / $dbu }]
+set core [$block getCoreArea]
+set core_x0 [expr { double([$core xMin]) / $dbu }]
+set core_y0 [expr { double([$core yMin]) / $dbu }]
+
+# Spread ports evenly over a stretch of one edge
+proc top_pin_row { names side from to } {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set die_width [expr { double([$die dx]) / [$block getDbUnitsPerMicron] }]
+  set die_height [expr { double([$die dy]) / [$block getDbUnitsPerMicron] }]
+  set count [llength $names]
+  if { $count == 0 } {
+    return
+  }
+  set step [expr { ($to - $from) / double($count) }]
+  set position [expr { $from + $step / 2.0 }]
+  foreach name $names {
+    switch $side {
+      north { place_pin -pin_name $name -layer M5 -location [list $position $die_height] \
+                -pin_size {0.024 0.216} }
+      south { place_pin -pin_name $name -layer M5 -location [list $position 0] \
+                -pin_size {0.024 0.216} }
+      west  { place_pin -pin_name $name -layer M4 -location [list 0 $position] \
+                -pin_size {0.216 0.024} }
+      east  { place_pin -pin_name $name -layer M4 -location [list $die_width $position] \
+                -pin_size {0.216 0.024} }
+    }
+    set position [expr { $position + $step }]
+  }
+}
+
+# List the bits of the ports that match a pattern, in bus order
+proc top_ports { pattern } {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if { [string match $pattern [$bterm getName]] } {
+      lappend names [$bterm getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+# Place each receive port above its lane pin
+#
+# A port whose net reaches a pin on a lane's north edge is placed on the
+# die's north edge straight above that pin, so the MAC's wires drop onto
+# the lane on M5 alone.
+set north_count 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net == "NULL" } {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { ![string match fh_lane* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set lane_box [$inst getBBox]
+    set pin_box [$iterm getBBox]
+    if { [$pin_box yMin] < ([$lane_box yMin] + [$lane_box yMax]) / 2 } {
+      continue
+    }
+    set x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu }]
+    place_pin -pin_name [$bterm getName] -layer M5 -location [list $x $die_height] \
+      -pin_size {0.024 0.216}
+    incr north_count
+    break
+  }
+}
+puts "Top pins: $north_count receive ports above their lanes"
+
+# Place the core clock at the southwest corner
+place_pin -pin_name core_clk -layer M5 -location [list [expr { $core_x0 + 1.0 }] 0] \
+  -pin_size {0.024 0.216}
+
+# Place APB, time count and resets on the west edge
+#
+# The time count sits low, beside the time register at the west end of
+# the band, and APB above it, toward the bridge.
+set band_top [expr { $die_height / 2.0 }]
+set west_low [concat [list core_rst_n] [top_ports time_count*]]
+set west_high [concat [list apb_clk apb_rst_n] [top_ports apb_p*] \
+  [list {scan_in[11]} {scan_out[11]}]]
+top_pin_row $west_low west [expr { $core_y0 + 2.0 }] $band_top
+top_pin_row $west_high west $band_top [expr { $die_height - 2.0 }]
+
+# Place the event stream on the east edge, over the band
+top_pin_row [top_ports evt_axis_*] east [expr { $core_y0 + 2.0 }] \
+  [expr { $band_top + 20.0 }]
+
+# Place the scan ports on the south edge, west of the centre
+set scan_south {}
+foreach name [concat [list scan_en] [top_ports scan_in*] [top_ports scan_out*]] {
+  if { $name != {scan_in[11]} && $name != {scan_out[11]} } {
+    lappend scan_south $name
+  }
+}
+top_pin_row $scan_south south [expr { $core_x0 + 4.0 }] [expr { $die_width / 2.0 - 20.0 }]
+
+# Check that every port is placed
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if { [$bterm getSigType] == "POWER" || [$bterm getSigType] == "GROUND" } {
+    continue
+  }
+  if { [llength [$bterm getBPins]] == 0 } {
+    lappend unplaced [$bterm getName]
+  }
+}
+if { $unplaced != {} } {
+  utl::error FLW 740 "Ports without a place: [lrange $unplaced 0 9]"
+}
+puts "Top pins: [llength [$block getBTerms]] ports placed"
