@@ -52,8 +52,8 @@ First review
    * - R7
      - The south band (82 um) is shorter than a 256x128 SRAM (84 um).
      - high
-     - The bank SRAMs are turned to R90 and R270. A single turned macro was routed and gridded alone first.
-     - macro trial and first top floorplan, in the run records
+     - The bank SRAMs were to be turned to R90 and R270. The single-macro trial found no pin access when turned (DRT-0073), so the plan's fallback holds: R0 and MY in an 84 um band, a larger die, and the top's utilization below target as a listed miss.
+     - run record *Turned SRAM trial*; first top floorplan
    * - R8
      - The skew budgets did not add up to the 100 ps block limit.
      - medium
@@ -147,7 +147,7 @@ again in the same way.
    * - V3
      - Two groups of "two rows of two" turned SRAMs would fill the whole die width.
      - high
-     - Each group is one column of four turned SRAMs, two facing pairs across a channel, about 84 x 79 um.
+     - The SRAMs are no longer turned (R7), so the banks stand upright at R0 and MY as facing pairs across 10 um channels.
      - first top floorplan
    * - V4
      - A gap could cover a packet of a higher sequence number that was still being parked, which was then freed as a duplicate.

@@ -395,16 +395,22 @@ scan and reset terms may follow the enable's register.
 Floorplan
 ---------
 
-The outline is twice as wide as tall, first estimated at 336 x 168 um. The four
-lanes, about 74 x 84 um each, sit in a row along the north edge, 12 um apart.
-The south band, about 336 x 82 um, is shorter than a 256x128 SRAM (84 um), so
-those SRAMs are turned to R90 and R270 (84 x 16.72 um). Four banks lie west and
-four east of the centre, each group a column of four, as two facing pairs across
-a channel that carries their bank logic, about 84 x 79 um a group (4 x 16.72 um
-plus a channel of 12 um). That leaves about 150 um of the band for the centre. The sequencer, the window SRAMs and the
-descriptor SRAM lie in the centre, under the point where the four lanes' buses
-converge. APB, the time count and the trunk root lie at the west end, the event
-output at the east edge.
+The outline is twice as wide as tall. The four lanes sit in a row along the
+north edge, at most 12 um apart, under a strip that holds the receive ports'
+input buffers. The SRAMs lie in a band along the south edge. APB, the time count
+and the trunk root lie at the west end, the event output at the east edge.
+
+The plan first turned the 256x128 SRAMs to R90 and R270 (84 x 16.72 um) to fit
+an 82 um band. A single turned macro, routed alone, got no pin access at either
+orientation (see the run record *Turned SRAM trial*): every pin is a 24 nm M4
+square on the macro's outline, the M4 tracks run along the pin edge once turned,
+and the router keeps no V4 access point whose M5 pad overhangs the outline. The
+SRAMs therefore stay at R0 and MY, 16.72 x 84 um, in an 84 um band flush with
+the south core edge. Four banks lie west and four east of the centre, as facing
+R0/MY pairs across 10 um channels, and ``u_desc`` and the two window register
+files sit in the centre under the lanes' buses. The die grows to about
+353 x 177 um, and the top's start utilization falls below its 52% target, which
+stays a listed miss.
 
 Utilization is the project's own figure. A lane's is its cells over its core.
 The top's is its own standard cells and SRAMs over the die area outside the
