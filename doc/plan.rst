@@ -265,6 +265,13 @@ does nothing and is picked again later. ``busy`` of a release or gap clears when
 the event's last beat wins the output arbiter. A gap event is stamped with
 ``time_count`` at the step's decision.
 
+A cut-through packet has ended, and its commit step is requested, when its
+last beat wins the output arbiter, not when the lane delivers it, so no later
+event of the channel on a higher-priority stream can overtake that beat under
+a stall. An end step tests ``busy`` in its decision cycle, not only when it is
+picked, because a header decided in the pick cycle can have just started a
+cut-through of the channel.
+
 A packet refused for lack of cells leaves its hole unmarked. The hole is flagged
 by the timer once a later packet of the channel has been parked. If no later
 packet of the channel arrives, the hole is never reported.

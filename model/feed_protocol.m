@@ -1,0 +1,709 @@
+-- Feed protocol model
+--
+-- The model holds one channel fed by two lanes, which carry its A and B
+-- copies. A lane sends up to three frames, each with any sequence number
+-- from 0 to 5, so a copy can be lost, repeated or reordered, and one frame
+-- a lane may end bad with any number. The window is 4 bits wide and the
+-- packet buffer holds 3 packets of one cell each. Sequence numbers do not
+-- wrap, so every offset is exact. Header decisions, steps, payload ends and
+-- output beats are atomic messages taken in any order. The gap deadline is
+-- a free choice, so an armed timer step may fire at any time.
+--
+-- The output is observed where beats win the arbiter (cut-through streams
+-- by lane first, then stream 4). Events of the channel must not overlap.
+-- Each event must start at the next number not yet delivered good or
+-- covered by a gap, so packets come in order, at most once and with every
+-- skipped number flagged, and a gap must not cover a packet delivered good.
+-- A cell must be in use exactly while a lane, a window bit or the release
+-- reader owns it. A message that the state does not expect is an error.
+-- From every state, once the inputs stop, the channel must be able to
+-- drain, with every parked packet released or freed and every cell free.
+--
+-- Result: 5,151,203 states and no error, in about 70 s on 4 threads. The
+-- standby case of the commit step (bit 0 set at a commit) is never reached,
+-- because an end step waits while the channel is busy. A standby copy
+-- enters the window only at its own end step after the commit, and until
+-- then it is not protected from the gap timer: if the deadline has passed
+-- when a cut-through ends bad, the timer may declare the gap first, and the
+-- standby is then freed as a duplicate.
+--
+-- Where the rules are silent, the model takes these choices:
+-- * A cut-through requests its commit when its last beat wins the output
+--   arbiter, and a release or gap clears busy at the same point. Anything
+--   earlier lets a later event of the channel on a stream of higher priority
+--   overtake that last beat.
+-- * A lane keeps its in-flight park register until its end step and takes
+--   no header meanwhile. A lane with only a commit pending may take one.
+-- * Synchronizing writes armed and flushing as well, because the window
+--   words of a channel that is not synchronized hold no valid data.
+-- * Flushing ends and the timer is disarmed whenever the bitmap empties.
+--
+-- Left out: other channels, the descriptor SRAM, packet lengths and cell
+-- chains, the middle beats of an event, deadline values, message counts,
+-- stamps, resets, and all timing, which the pipeline model covers.
+--
+-- Each switch below breaks one rule. Set it to true, or run
+-- model/run_models.sh --broken NAME, to see the failure written beside it.
+-- The shortest traces are these:
+-- * BROKEN_CUT_BUSY_AT_LAST_BEAT clears busy at a cut-through's last beat.
+--   Lane 0 parks 0, which synchronizes the channel and is released. Lane 0
+--   cuts 1 through and it ends good. Before the commit, another copy of 1
+--   finds offset 0 on a channel that is not busy and is cut through again.
+-- * BROKEN_PARK_AT_DECISION sets a parked packet's bit at its decision.
+--   Lane 0 parks 0 and synchronizes the channel. Lane 0 parks 1, which sets
+--   bit 1 at once, and then ends bad. Its cell is freed while bit 1 still
+--   points at it, so a release would send a freed cell.
+-- * BROKEN_COMMIT_AT_LANE_END commits when the lane's last beat is taken.
+--   The channel is synchronized at 0 and 0 is released. Lane 1 cuts 1
+--   through and ends it bad. The commit runs while that last beat still
+--   waits at the arbiter, lane 0's copy of 1 is cut through, and its first
+--   beat on stream 0 wins over the last beat on stream 1.
+-- * BROKEN_END_DURING_CUT_THROUGH lets an end step run during a cut-through.
+--   Lane 0 parks 0 and lane 1 parks 5, both good. 0 synchronizes the channel
+--   and is released. Lane 0 cuts 1 through. The end step of 5 finds offset 4
+--   with no parked packet and issues a gap for 1 to 4 while 1 is on the
+--   output.
+-- * BROKEN_TIMER_SEES_LAST_BEAT lets the timer act between a cut-through's
+--   last beat and its commit. Lane 0 parks 0 and lane 1 parks 2. 0
+--   synchronizes the channel and is released, and 2 waits in bit 1 with the
+--   timer armed. Lane 0 cuts 1 through and it ends bad. After the last beat
+--   the timer issues a gap for 1, and the commit then finds busy held by the
+--   gap. With a good end the same race gives a gap over a delivered packet.
+-- * BROKEN_BAD_COMMIT_ADVANCES advances next expected at a bad end. The
+--   channel is synchronized at 0 and 0 is released. Lane 0 cuts 1 through
+--   and it ends bad. Lane 0 then cuts 2 through, and 1 is never delivered
+--   and never reported as a gap.
+-- * BROKEN_RELEASE_BUSY_AT_READER clears busy when the release reader
+--   issues the last beat. 0 synchronizes the channel and is released, and
+--   its last beat waits at the arbiter. Lane 0 cuts 1 through, and its first
+--   beat on stream 0 wins over the release's last beat on stream 4.
+-- * BROKEN_NO_TIMER_ARM leaves the timer disarmed when a packet enters an
+--   empty bitmap above bit 0. Lane 1 parks 1 and lane 0 parks 0, and 1
+--   synchronizes the channel. Lane 1 parks 4, and the inputs stop. 1 is
+--   released, 0 is freed as a duplicate, and 4 enters bit 2 of an empty
+--   window. Nothing ever releases it.
+
+const
+  -- Sizes
+  LANES: 2;
+  SEQS: 6;
+  WINDOW: 4;
+  CELLS: 3;
+  FRAMES_PER_LANE: 3;
+  BAD_FRAMES_PER_LANE: 1;
+
+  -- Rules broken on purpose
+  BROKEN_CUT_BUSY_AT_LAST_BEAT: false;    -- packet delivered twice
+  BROKEN_PARK_AT_DECISION: false;         -- a cell is in use exactly while a packet owns it
+  BROKEN_COMMIT_AT_LANE_END: false;       -- events of one channel overlap
+  BROKEN_END_DURING_CUT_THROUGH: false;   -- events of one channel overlap
+  BROKEN_TIMER_SEES_LAST_BEAT: false;     -- commit without a cut-through
+  BROKEN_BAD_COMMIT_ADVANCES: false;      -- event out of sequence order
+  BROKEN_RELEASE_BUSY_AT_READER: false;   -- events of one channel overlap
+  BROKEN_NO_TIMER_ARM: false;             -- every parked packet is released or freed once inputs stop
+
+type
+  lane_t: 0..LANES-1;
+  stream_t: 0..LANES;
+  seq_t: 0..SEQS-1;
+  next_t: 0..SEQS;
+  count_t: 1..SEQS;
+  offset_t: -SEQS..SEQS;
+  bit_t: 0..WINDOW-1;
+  cell_t: 0..CELLS-1;
+  frames_t: 0..FRAMES_PER_LANE;
+  bad_t: 0..BAD_FRAMES_PER_LANE;
+
+  phase_t: enum { IDLE, CUT, PARK, DROP, WRITTEN };
+  busy_t: enum { NOT_BUSY, CUT_BUSY, EVENT_BUSY };
+  cell_state_t: enum { UNUSED, WRITING, STORED };
+  kind_t: enum { CUT_EVENT, RELEASE_EVENT, GAP_EVENT };
+  beat_t: enum { NO_BEAT, FIRST_BEAT, LAST_BEAT };
+
+  lane_r: record
+    phase: phase_t;
+    seq: seq_t;
+    cell: cell_t;
+    frames_left: frames_t;
+    bad_left: bad_t;
+    commit: boolean;
+    commit_good: boolean;
+  end;
+
+  cell_r: record
+    state: cell_state_t;
+    seq: seq_t;
+  end;
+
+  stream_r: record
+    beat: beat_t;
+    open: boolean;
+    kind: kind_t;
+    seq: seq_t;
+    count: count_t;
+    good: boolean;
+    cell: cell_t;
+  end;
+
+var
+  lanes: array [lane_t] of lane_r;
+  cells: array [cell_t] of cell_r;
+  streams: array [stream_t] of stream_r;
+
+  -- Window state of the channel
+  synchronized: boolean;
+  busy: busy_t;
+  next_expected: next_t;
+  bitmap: array [bit_t] of boolean;
+  slots: array [bit_t] of cell_t;
+  armed: boolean;
+  flushing: boolean;
+
+  -- Output observer
+  output_open: boolean;
+  output_next: next_t;
+  delivered: array [seq_t] of boolean;
+
+-- Window helpers
+
+function bitmap_empty(): boolean;
+begin
+  for i: bit_t do
+    if bitmap[i] then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
+procedure free_cell(c: cell_t);
+begin
+  if cells[c].state = UNUSED then
+    error "cell freed twice";
+  end;
+  undefine cells[c];
+  cells[c].state := UNUSED;
+end;
+
+-- Advance next expected and restart or disarm the timer
+procedure advance(distance: count_t);
+begin
+  for i: bit_t do
+    if i + distance < WINDOW then
+      bitmap[i] := bitmap[i + distance];
+    else
+      bitmap[i] := false;
+    end;
+  end;
+  next_expected := next_expected + distance;
+  if bitmap_empty() then
+    armed := false;
+    flushing := false;
+  else
+    armed := true;
+  end;
+end;
+
+-- Event issue
+
+procedure issue_event(x: stream_t; kind: kind_t; s: seq_t);
+begin
+  if streams[x].beat != NO_BEAT | streams[x].open then
+    error "stream already carries an event";
+  end;
+  streams[x].beat := FIRST_BEAT;
+  streams[x].kind := kind;
+  streams[x].seq := s;
+end;
+
+procedure issue_gap(s: seq_t; count: count_t);
+begin
+  issue_event(LANES, GAP_EVENT, s);
+  streams[LANES].count := count;
+  busy := EVENT_BUSY;
+end;
+
+-- Output observer
+
+procedure observe_start(x: stream_t);
+var
+  s: seq_t;
+begin
+  s := streams[x].seq;
+  if output_open then
+    error "events of one channel overlap";
+  end;
+  if streams[x].kind = GAP_EVENT then
+    for i: seq_t do
+      if i >= s & i < s + streams[x].count then
+        assert !delivered[i] "gap over a delivered packet";
+      end;
+    end;
+  else
+    assert !delivered[s] "packet delivered twice";
+  end;
+  if isundefined(output_next) then
+    output_next := s;
+  end;
+  assert s = output_next "event out of sequence order";
+  output_open := true;
+end;
+
+procedure observe_end(x: stream_t);
+var
+  s: seq_t;
+begin
+  s := streams[x].seq;
+  output_open := false;
+  if streams[x].kind = GAP_EVENT then
+    output_next := s + streams[x].count;
+  elsif streams[x].good then
+    delivered[s] := true;
+    output_next := s + 1;
+  end;
+end;
+
+-- Header decision
+
+procedure lane_idle(l: lane_t);
+begin
+  lanes[l].phase := IDLE;
+  undefine lanes[l].seq;
+  undefine lanes[l].cell;
+end;
+
+procedure enter_window(s: seq_t; c: cell_t; offset: offset_t);
+begin
+  if offset > 0 & bitmap_empty() & !BROKEN_NO_TIMER_ARM then
+    armed := true;
+  end;
+  bitmap[offset] := true;
+  slots[s % WINDOW] := c;
+end;
+
+procedure park(l: lane_t; s: seq_t);
+var
+  offset: offset_t;
+begin
+  for c: cell_t do
+    if lanes[l].phase = IDLE & cells[c].state = UNUSED then
+      cells[c].state := WRITING;
+      cells[c].seq := s;
+      lanes[l].phase := PARK;
+      lanes[l].cell := c;
+    end;
+  end;
+
+  -- Refuse the park when no cell is free
+  if lanes[l].phase = IDLE then
+    lanes[l].phase := DROP;
+  end;
+
+  if BROKEN_PARK_AT_DECISION & lanes[l].phase = PARK & synchronized then
+    offset := s - next_expected;
+    if offset >= 0 & offset < WINDOW then
+      if !bitmap[offset] then
+        enter_window(s, lanes[l].cell, offset);
+      end;
+    end;
+  end;
+end;
+
+procedure decide_header(l: lane_t; s: seq_t);
+var
+  offset: offset_t;
+begin
+  lanes[l].seq := s;
+  if !synchronized then
+    park(l, s);
+  else
+    offset := s - next_expected;
+    if offset < 0 then
+      lanes[l].phase := DROP;
+    elsif offset < WINDOW & bitmap[offset] then
+      lanes[l].phase := DROP;
+    elsif offset = 0 & busy = NOT_BUSY then
+      lanes[l].phase := CUT;
+      busy := CUT_BUSY;
+      issue_event(l, CUT_EVENT, s);
+    else
+      park(l, s);
+    end;
+  end;
+end;
+
+-- Steps
+
+procedure set_commit(l: lane_t; good: boolean);
+begin
+  if lanes[l].commit then
+    error "second commit pending on one lane";
+  end;
+  lanes[l].commit := true;
+  lanes[l].commit_good := good;
+end;
+
+procedure commit_step(l: lane_t);
+begin
+  if !BROKEN_CUT_BUSY_AT_LAST_BEAT then
+    if busy != CUT_BUSY then
+      error "commit without a cut-through";
+    end;
+    busy := NOT_BUSY;
+  end;
+
+  -- Free a standby copy in the old bit 0 on a good end
+  if lanes[l].commit_good | BROKEN_BAD_COMMIT_ADVANCES then
+    if bitmap[0] then
+      free_cell(slots[next_expected % WINDOW]);
+      undefine slots[next_expected % WINDOW];
+    end;
+    advance(1);
+  end;
+
+  lanes[l].commit := false;
+  undefine lanes[l].commit_good;
+end;
+
+procedure end_step(l: lane_t);
+var
+  s: seq_t;
+  c: cell_t;
+  offset: offset_t;
+begin
+  s := lanes[l].seq;
+  c := lanes[l].cell;
+  if cells[c].state != STORED then
+    error "end step without a written packet";
+  end;
+  assert cells[c].seq = s "end step on another packet's cell";
+
+  if !synchronized then
+    synchronized := true;
+    next_expected := s;
+    for i: bit_t do
+      bitmap[i] := false;
+    end;
+    undefine slots;
+    bitmap[0] := true;
+    slots[s % WINDOW] := c;
+    armed := false;
+    flushing := false;
+  else
+    offset := s - next_expected;
+    if offset < 0 then
+      free_cell(c);
+    elsif offset < WINDOW then
+      if bitmap[offset] then
+        free_cell(c);
+      else
+        enter_window(s, c, offset);
+      end;
+    elsif !bitmap_empty() then
+      flushing := true;
+      free_cell(c);
+    else
+      -- Overrun with nothing parked: gap first, then the packet at offset 0
+      issue_gap(next_expected, offset);
+      next_expected := s;
+      bitmap[0] := true;
+      slots[s % WINDOW] := c;
+      armed := true;
+    end;
+  end;
+
+  lane_idle(l);
+end;
+
+procedure release_step();
+var
+  c: cell_t;
+  index: bit_t;
+begin
+  index := next_expected % WINDOW;
+  if isundefined(slots[index]) then
+    error "release of an empty descriptor slot";
+  end;
+  c := slots[index];
+  if cells[c].state = UNUSED then
+    error "release of a freed packet";
+  end;
+  if cells[c].state = WRITING then
+    error "release of a packet still being written";
+  end;
+  assert cells[c].seq = next_expected "descriptor slot holds another packet";
+
+  issue_event(LANES, RELEASE_EVENT, next_expected);
+  streams[LANES].cell := c;
+  busy := EVENT_BUSY;
+  undefine slots[index];
+  advance(1);
+end;
+
+procedure timer_step();
+var
+  first: 0..WINDOW;
+begin
+  first := 0;
+  for i: bit_t do
+    if first = 0 & bitmap[i] then
+      first := i;
+    end;
+  end;
+  if first = 0 then
+    error "timer step on a window with no parked packet";
+  end;
+  issue_gap(next_expected, first);
+  advance(first);
+end;
+
+-- Initial state
+
+startstate "reset"
+begin
+  for l: lane_t do
+    undefine lanes[l];
+    lanes[l].phase := IDLE;
+    lanes[l].frames_left := FRAMES_PER_LANE;
+    lanes[l].bad_left := BAD_FRAMES_PER_LANE;
+    lanes[l].commit := false;
+  end;
+  for c: cell_t do
+    undefine cells[c];
+    cells[c].state := UNUSED;
+  end;
+  for x: stream_t do
+    undefine streams[x];
+    streams[x].beat := NO_BEAT;
+    streams[x].open := false;
+  end;
+
+  -- Window SRAM words are not valid until the channel synchronizes
+  synchronized := false;
+  busy := NOT_BUSY;
+  undefine next_expected;
+  undefine bitmap;
+  undefine slots;
+  undefine armed;
+  undefine flushing;
+
+  output_open := false;
+  undefine output_next;
+  for s: seq_t do
+    delivered[s] := false;
+  end;
+end;
+
+-- Lane inputs
+
+ruleset l: lane_t; s: seq_t do
+  rule "header"
+    lanes[l].phase = IDLE
+    & lanes[l].frames_left > 0
+    & streams[l].beat = NO_BEAT
+    & !streams[l].open
+  ==>
+  begin
+    lanes[l].frames_left := lanes[l].frames_left - 1;
+    decide_header(l, s);
+  end;
+end;
+
+ruleset l: lane_t; good: boolean do
+  rule "payload ends"
+    (lanes[l].phase = CUT & streams[l].open & streams[l].beat = NO_BEAT
+     | lanes[l].phase = PARK
+     | lanes[l].phase = DROP)
+    & (good | lanes[l].bad_left > 0)
+  ==>
+  begin
+    if !good then
+      lanes[l].bad_left := lanes[l].bad_left - 1;
+    end;
+
+    if lanes[l].phase = CUT then
+      streams[l].beat := LAST_BEAT;
+      streams[l].good := good;
+      if BROKEN_COMMIT_AT_LANE_END then
+        set_commit(l, good);
+      end;
+      lane_idle(l);
+    elsif lanes[l].phase = PARK then
+      if good then
+        cells[lanes[l].cell].state := STORED;
+        lanes[l].phase := WRITTEN;
+      else
+        free_cell(lanes[l].cell);
+        lane_idle(l);
+      end;
+    else
+      lane_idle(l);
+    end;
+  end;
+end;
+
+-- Stopping the inputs leaves frames in progress to end
+rule "inputs stop"
+  exists l: lane_t do lanes[l].frames_left > 0 end
+==>
+begin
+  for l: lane_t do
+    lanes[l].frames_left := 0;
+  end;
+end;
+
+-- Output arbiter: cut-through streams by lane, then stream 4
+
+ruleset x: stream_t do
+  rule "output beat"
+    streams[x].beat != NO_BEAT
+    & forall y: stream_t do y >= x | streams[y].beat = NO_BEAT end
+  ==>
+  begin
+    if streams[x].beat = FIRST_BEAT then
+      observe_start(x);
+      streams[x].open := true;
+      streams[x].beat := NO_BEAT;
+      if streams[x].kind = GAP_EVENT then
+        streams[x].beat := LAST_BEAT;
+        streams[x].good := true;
+      end;
+    else
+      observe_end(x);
+      if streams[x].kind = CUT_EVENT then
+        if !BROKEN_COMMIT_AT_LANE_END then
+          set_commit(x, streams[x].good);
+        end;
+        if BROKEN_CUT_BUSY_AT_LAST_BEAT then
+          busy := NOT_BUSY;
+        end;
+      elsif !BROKEN_RELEASE_BUSY_AT_READER | streams[x].kind = GAP_EVENT then
+        if busy != EVENT_BUSY then
+          error "last beat of an event on a channel that is not busy";
+        end;
+        busy := NOT_BUSY;
+      end;
+      undefine streams[x];
+      streams[x].beat := NO_BEAT;
+      streams[x].open := false;
+    end;
+  end;
+end;
+
+-- Release reader frees each cell once read
+rule "release read ends"
+  streams[LANES].open
+  & streams[LANES].beat = NO_BEAT
+  & streams[LANES].kind = RELEASE_EVENT
+==>
+begin
+  free_cell(streams[LANES].cell);
+  undefine streams[LANES].cell;
+  streams[LANES].beat := LAST_BEAT;
+  streams[LANES].good := true;
+  if BROKEN_RELEASE_BUSY_AT_READER then
+    busy := NOT_BUSY;
+  end;
+end;
+
+-- Sequencer steps
+
+ruleset l: lane_t do
+  rule "commit step"
+    lanes[l].commit
+  ==>
+  begin
+    commit_step(l);
+  end;
+
+  rule "end step"
+    lanes[l].phase = WRITTEN
+    & (busy = NOT_BUSY | busy = CUT_BUSY & BROKEN_END_DURING_CUT_THROUGH)
+  ==>
+  begin
+    end_step(l);
+  end;
+end;
+
+rule "release step"
+  synchronized
+  & busy = NOT_BUSY
+  & bitmap[0]
+==>
+begin
+  release_step();
+end;
+
+-- The deadline is a free choice, so the step may fire at any time once armed
+rule "timer step"
+  synchronized
+  & (busy = NOT_BUSY
+     | busy = CUT_BUSY & BROKEN_TIMER_SEES_LAST_BEAT & exists l: lane_t do lanes[l].commit end)
+  & !bitmap[0]
+  & (armed | flushing)
+==>
+begin
+  timer_step();
+end;
+
+-- Properties
+
+function quiet(): boolean;
+begin
+  for l: lane_t do
+    if lanes[l].phase != IDLE | lanes[l].commit then
+      return false;
+    end;
+  end;
+  for x: stream_t do
+    if streams[x].beat != NO_BEAT | streams[x].open then
+      return false;
+    end;
+  end;
+  for c: cell_t do
+    if cells[c].state != UNUSED then
+      return false;
+    end;
+  end;
+  if synchronized then
+    if !bitmap_empty() then
+      return false;
+    end;
+  end;
+  return busy = NOT_BUSY;
+end;
+
+function cell_owned(c: cell_t): boolean;
+begin
+  for l: lane_t do
+    if lanes[l].phase = PARK | lanes[l].phase = WRITTEN then
+      if lanes[l].cell = c then
+        return true;
+      end;
+    end;
+  end;
+  if synchronized then
+    for i: bit_t do
+      if bitmap[i] then
+        if slots[(next_expected + i) % WINDOW] = c then
+          return true;
+        end;
+      end;
+    end;
+  end;
+  if (streams[LANES].beat = FIRST_BEAT | streams[LANES].open & streams[LANES].beat = NO_BEAT)
+     & streams[LANES].kind = RELEASE_EVENT then
+    if streams[LANES].cell = c then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+invariant "a cell is in use exactly while a packet owns it"
+  forall c: cell_t do
+    (cells[c].state = UNUSED) = !cell_owned(c)
+  end;
+
+liveness "every parked packet is released or freed once inputs stop"
+  quiet();
