@@ -71,7 +71,17 @@
   "seconds": 40,
   "timescale": "1ns/1ps",
   "plusargs": [
-   "+test=workload"
+   "+test=workload +seed=1",
+   "+test=skew_loss +seed=2",
+   "+test=gaps +seed=3",
+   "+test=buffer_full +seed=4",
+   "+test=bad_frames +seed=5",
+   "+test=stalls +seed=6",
+   "+test=busy_copies +seed=7",
+   "+test=long_frames +seed=8",
+   "+test=apb +seed=10",
+   "+test=reset_alone +seed=11",
+   "+test=reset_min +seed=12 +verilator+rand+reset+2"
   ]
  },
  "spec": "doc/plan.rst",
