@@ -32,17 +32,17 @@ xcheck:
 	tests/xcheck/run_xcheck.sh
 
 # Early sign-off of constraints and taps
-early-lane: lane-place
-	$(SIGNOFF) run signoff/fh_lane.toml --early $(LANE_PLACED_ODB) --out $(BUILD)/signoff/early_lane
+early-lane: lane-gp
+	$(SIGNOFF) run signoff/fh_lane.toml --early $(LANE_GP_ODB) --out $(BUILD)/signoff/early_lane
 
 early-top: top-synth
 	$(SIGNOFF) run signoff/fh_top.toml --early $(TOP_SYNTH_V) --out $(BUILD)/signoff/early_top
 
 # Placed design against the floorplan and scan targets
-floorplan-check: lane-place
-	$(PYTHON_EXE) scripts/check_floorplan.py --level fh_lane --odb $(LANE_PLACED_ODB)
+floorplan-check: lane-gp
+	$(PYTHON_EXE) scripts/check_floorplan.py --level fh_lane --odb $(LANE_GP_ODB)
 
-ci: function xcheck early-lane early-top floorplan-check
+ci: function xcheck lane-gp floorplan-check early-lane early-top
 
 signoff:
 	$(SIGNOFF) run signoff/fh_lane.toml --out $(BUILD)/signoff/fh_lane

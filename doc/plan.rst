@@ -160,6 +160,47 @@ receive clock delivers a beat every 2.56 ns, 8 bytes a beat, against 16 bytes a
 core cycle on the lane's payload port, so a lane's payload port has 5 times the
 port's rate.
 
+Lane port budgets
+-----------------
+
+Every lane port toward the top is a register-to-register path on ``core_clk``,
+from a lane register to a sequencer capture register 100 to 250 um away, or
+back. The lane is given 400 ps of the 1,000 ps period and the top the other
+600 ps. In the lane's constraints this is an input and output delay of 600 ps
+(minimum 0) against the mean ``core_clk`` arrival at the lane's registers.
+
+.. list-table:: The top's 600 ps at SS with 5% OCV
+   :header-rows: 1
+
+   * - Item
+     - Allowance
+   * - buffered wire, 250 um on M4 and M5, a repeater every 60 um
+     - 120 ps
+   * - port buffers at both ends of the route
+     - 40 ps
+   * - launch register's clock to output, for paths into the lane
+     - 70 ps
+   * - capture register's setup, for paths out of the lane
+     - 30 ps
+   * - setup uncertainty of ``core_clk``
+     - 30 ps
+   * - skew between a lane region and the sequencer region (block limit)
+     - 100 ps
+   * - total
+     - 320 ps
+
+That leaves about 280 ps for the top's route detours and any gate in front of
+a capture register. The lane's 400 ps holds the launch register's clock to
+output, its port buffer and the route to the south pin (up to 95 um), or on
+the input side the port buffer and a few gates in front of a capture register.
+For hold, each side stands on its own, and the top's flat timing covers the
+skew between regions.
+
+The receive stream enters the lane with an input delay of 1,100 ps against
+``rx_clk``: the block's 1,000 ps for the MAC plus 100 ps for the top's port
+buffer and the short route from the block's north edge to the lane. Scan ports
+get half of their chain clock's period on each side.
+
 Sequencer
 ---------
 
@@ -418,6 +459,11 @@ R0/MY pairs across 10 um channels, and ``u_desc`` and the two window register
 files sit in the centre under the lanes' buses. The die grows to about
 353 x 177 um, and the top's start utilization falls below its 52% target, which
 stays a listed miss.
+
+The lane's outline is 79.056 x 86.94 um (core 76.896 x 84.78 um), sized from
+its synthesis at 20 match entries to 57.9% start utilization with scan flops.
+It is the shortest lane that still fits four across the top with channels of
+at most 12 um.
 
 Utilization is the project's own figure. A lane's is its cells over its core.
 The top's is its own standard cells and SRAMs over the die area outside the

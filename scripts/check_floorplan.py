@@ -50,6 +50,12 @@ puts "FACT die [box [$block getDieArea]]"
 puts "FACT core [box [$block getCoreArea]]"
 
 # Instances
+set first_row [lindex [$block getRows] 0]
+set site_width [[$first_row getSite] getWidth]
+set row_height [[$first_row getSite] getHeight]
+lassign [$first_row getOrigin] row_x row_y
+set off_grid 0
+set standard_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set cell [$master getName]
@@ -62,13 +68,22 @@ foreach inst [$block getInsts] {
     set bbox [$inst getBBox]
     set core [$block getCoreArea]
     if {[$bbox xMin] < [$core xMin] || [$bbox yMin] < [$core yMin] || [$bbox xMax] > [$core xMax] || [$bbox yMax] > [$core yMax]} {
-      puts "FACT outside_core [$inst getName]"
+      set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+      set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+      set centre_out [expr {$x < [$core xMin] || $y < [$core yMin] || $x > [$core xMax] || $y > [$core yMax]}]
+      puts "FACT outside_core [$inst getName] $centre_out"
+    }
+    incr standard_cells
+    if {([$bbox xMin] - $row_x) % $site_width || ([$bbox yMin] - $row_y) % $row_height} {
+      incr off_grid
     }
     if {[$master isSequential] && ![string match ICG* $cell] && ![string match SDFH* $cell]} {
       puts "FACT unscanned [$inst getName] $cell"
     }
   }
 }
+
+puts "FACT off_grid $off_grid $standard_cells"
 
 # Pins
 foreach bterm [$block getBTerms] {
@@ -270,7 +285,15 @@ def check_lane(facts, settings, report):
     # Placement and macros
     print("placement")
     report.expect(not by_kind.get("unplaced"), f"{len(by_kind.get('unplaced', []))} cells unplaced")
-    report.expect(not by_kind.get("outside_core"), f"{len(by_kind.get('outside_core', []))} cells outside the core")
+    # Before legalization a cell may still hang over the core's edge, so only
+    # its centre is held to the core then.
+    off_grid, standard_cells = (int(value) for value in by_kind["off_grid"][0])
+    legalized = off_grid == 0
+    report.figure(f"{off_grid} of {standard_cells} cells off the row grid, "
+                  f"{'legalized' if legalized else 'taken as globally placed'}")
+    outside = [name for name, centre_out in by_kind.get("outside_core", []) if legalized or centre_out == "1"]
+    rule = "cells" if legalized else "cell centres"
+    report.expect(not outside, f"{len(outside)} {rule} outside the core")
     report.expect(not by_kind.get("macro"), f"{len(by_kind.get('macro', []))} macros, none planned in a lane")
 
     # Pins by side, with the east and west edges and the corners kept clear

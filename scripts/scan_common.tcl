@@ -102,3 +102,24 @@ proc scan_port_net {block name} {
   }
   return $net
 }
+
+# The timer's pin of a port, found by the port's name in the database.
+proc scan_port_pin {block name} {
+  if {[$block findBTerm $name] eq "NULL"} {
+    error "scan: no port $name"
+  }
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL"} {
+    error "scan: the timer has no pin for port $name"
+  }
+  return $pin
+}
+
+# The timer's net for a database net.
+proc scan_timing_net {net} {
+  set found [sta::find_net [$net getName]]
+  if {$found eq "NULL"} {
+    error "scan: the timer has no net [$net getName]"
+  }
+  return $found
+}

@@ -17,7 +17,7 @@ sdc = ["constraints/fh_lane.sdc"]
 
 # Partition port budgets
 # The lane takes 400 ps of each core_clk path toward the sequencer and the top
-# the other 600 ps (Hiunchuli-FH specification, section Lane partition budgets).
+# the other 600 ps (Hiunchuli-FH specification, section Lane port budgets).
 [[timing.port]]
 name = "hdr_*"
 input_ns = [0.0, 0.6]
@@ -40,6 +40,12 @@ input_ns = [0.0, 0.6]
 [[timing.port]]
 name = "rx_axis_*"
 input_ns = [0.0, 1.1]
+
+# Scan ports get half of their chain clock's period on each side
+[[timing.port]]
+name = "scan_*"
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
 
 [[timing.port]]
 name = "*"

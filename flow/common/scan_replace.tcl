@@ -19,12 +19,20 @@ if {$enable_net eq "NULL"} {
 }
 
 # Swap the flops
+# SRAMs and hardened lanes are sequential too, and carry their own scan or
+# none. They are passed over by their LEF class.
 set replaced 0
+set macros 0
 set others {}
 foreach inst [$block getInsts] {
-  set cell [[$inst getMaster] getName]
+  set master [$inst getMaster]
+  set cell [$master getName]
+  if {[$master isBlock]} {
+    incr macros
+    continue
+  }
   if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_([A-Z]+)$} $cell -> drive flavor]} {
-    if {[[$inst getMaster] isSequential] && ![string match ICG* $cell] && ![string match SDFH* $cell]} {
+    if {[$master isSequential] && ![string match ICG* $cell] && ![string match SDFH* $cell]} {
       dict incr others $cell
     }
     continue
@@ -51,7 +59,7 @@ foreach inst [$block getInsts] {
 }
 
 # Report
-puts "scan_replace: $replaced flops replaced by SDFH"
+puts "scan_replace: $replaced flops replaced by SDFH, $macros macros passed over"
 dict for {cell count} $others {
   puts "scan_replace: $count $cell left without scan"
 }

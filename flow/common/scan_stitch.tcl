@@ -7,6 +7,23 @@ source $::env(FH_ROOT)/scripts/scan_common.tcl
 
 set block [ord::get_db_block]
 
+# Pick the port buffer
+# The flow erases MIN_BUF_CELL_AND_PORTS after synthesis, so SCAN_BUFFER_CELL
+# names the cell. Its first word is taken, and a level that still carries
+# MIN_BUF_CELL_AND_PORTS at this stage may rely on that instead.
+set buffer_cell ""
+foreach variable {SCAN_BUFFER_CELL MIN_BUF_CELL_AND_PORTS} {
+  if {$buffer_cell eq "" && [info exists ::env($variable)]} {
+    set buffer_cell [lindex $::env($variable) 0]
+  }
+}
+if {$buffer_cell eq ""} {
+  error "scan_stitch: set SCAN_BUFFER_CELL to the buffer for the scan ports"
+}
+if {[[ord::get_db] findMaster $buffer_cell] eq "NULL"} {
+  error "scan_stitch: no buffer cell $buffer_cell"
+}
+
 # Order flops along a U through the core: up the west half in bands, back
 # down the east half, each band in alternate directions.
 proc scan_order {block flops} {
@@ -71,8 +88,6 @@ proc scan_remove_dead {net} {
     }
   }
 }
-
-set buffer_cell $::env(SCAN_BUFFER_CELL)
 
 # Read the chain list
 set chains {}
@@ -184,11 +199,13 @@ dict for {clock flops} $members {
 
 # Buffer both scan ports of every chain next to their pins
 # The connections above bypassed the parasitics estimate, so renew it first.
+# Ports and nets are handed over by the names that the database gives,
+# because some timer queries refuse a port object (STA-0100).
 estimate_parasitics -placement
 foreach index $stitched {
-  set scan_in_net [get_nets [[scan_port_net $block "scan_in\[$index\]"] getName]]
+  set scan_in_net [scan_timing_net [scan_port_net $block "scan_in\[$index\]"]]
   insert_buffer -buffer_cell $buffer_cell -net $scan_in_net \
     -location [scan_pin_location $block "scan_in\[$index\]"] -buffer_name scan_in_buffer_$index
-  insert_buffer -buffer_cell $buffer_cell -load_pins [get_ports "scan_out\[$index\]"] \
+  insert_buffer -buffer_cell $buffer_cell -load_pins [scan_port_pin $block "scan_out\[$index\]"] \
     -location [scan_pin_location $block "scan_out\[$index\]"] -buffer_name scan_out_buffer_$index
 }

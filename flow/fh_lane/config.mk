@@ -33,10 +33,12 @@ export ADDER_MAP_FILE =
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 # Floorplan
-# The top places this outline, so it stays fixed. It was sized from the first
-# synthesis (MATCH_ENTRIES 32) to 58% start utilization, in the plan's aspect.
-export DIE_AREA = 0 0 84.456 95.58
-export CORE_AREA = 1.08 1.08 83.376 94.5
+# The top places this outline, so it stays fixed. It holds the synthesis at
+# MATCH_ENTRIES 20 at 58% start utilization. The lane is as short as it can
+# be while four of them with 12 um channels still fit across the top, whose
+# width is twice the height of its stack of lane, gate strip and SRAM band.
+export DIE_AREA = 0 0 79.056 86.94
+export CORE_AREA = 1.08 1.08 77.976 85.86
 export LANE_START_UTILIZATION = 58
 export POST_FLOORPLAN_TCL = $(FH_ROOT)/flow/fh_lane/floorplan.tcl
 export PDN_TCL = $(FH_ROOT)/flow/fh_lane/pdn.tcl
@@ -59,4 +61,6 @@ export PLACE_DENSITY_LB_ADDON = 0.20
 export POST_GLOBAL_PLACE_TCL = $(FH_ROOT)/flow/common/scan_stitch.tcl
 export SCAN_CHAINS = 0 core_clk 1 rx_clk
 export SCAN_ENABLE_PORT = scan_en
+# The flow erases MIN_BUF_CELL_AND_PORTS before placement, so the scan port
+# buffer is named here.
 export SCAN_BUFFER_CELL = BUFx2_ASAP7_75t_L
