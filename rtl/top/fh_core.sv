@@ -66,6 +66,10 @@ module fh_core (
   logic [3:0][2:0]   park_cells;
   logic [3:0]        free_pending;
   logic [3:0]        free_taken;
+  logic              standby_free;
+  logic [6:0]        standby_first_cell;
+  logic [2:0]        standby_cells;
+  logic              standby_taken;
 
   // Cell reservations
   logic              reserve_valid;
@@ -89,10 +93,11 @@ module fh_core (
   logic [2:0]        desc_end_slot;
   logic [10:0]       desc_end_entry;
   logic              desc_end_enter;
-  logic              desc_release_read;
-  logic [7:0]        desc_release_address;
-  logic [2:0]        desc_release_slot;
-  logic [6:0]        desc_release_cell;
+  logic              desc_lookup_read;
+  logic [7:0]        desc_lookup_address;
+  logic [2:0]        desc_lookup_slot;
+  logic [6:0]        desc_lookup_cell;
+  logic [2:0]        desc_lookup_cells;
   logic              desc_enable;
   logic              desc_write;
   logic [7:0]        desc_address;
@@ -155,6 +160,10 @@ module fh_core (
     .park_cells              (park_cells),
     .free_pending            (free_pending),
     .free_taken              (free_taken),
+    .standby_free            (standby_free),
+    .standby_first_cell      (standby_first_cell),
+    .standby_cells           (standby_cells),
+    .standby_taken           (standby_taken),
     .free_cells              (free_cells),
     .reserve_valid           (reserve_valid),
     .reserve_cells           (reserve_cells),
@@ -173,10 +182,11 @@ module fh_core (
     .desc_end_slot           (desc_end_slot),
     .desc_end_entry          (desc_end_entry),
     .desc_end_enter          (desc_end_enter),
-    .desc_release_read       (desc_release_read),
-    .desc_release_address    (desc_release_address),
-    .desc_release_slot       (desc_release_slot),
-    .desc_release_cell       (desc_release_cell),
+    .desc_lookup_read        (desc_lookup_read),
+    .desc_lookup_address     (desc_lookup_address),
+    .desc_lookup_slot        (desc_lookup_slot),
+    .desc_lookup_cell        (desc_lookup_cell),
+    .desc_lookup_cells       (desc_lookup_cells),
     .event_valid             (event_valid),
     .event_gap               (event_gap),
     .event_ready             (event_ready),
@@ -232,10 +242,11 @@ module fh_core (
     .end_slot        (desc_end_slot),
     .end_entry       (desc_end_entry),
     .end_enter       (desc_end_enter),
-    .release_read    (desc_release_read),
-    .release_address (desc_release_address),
-    .release_slot    (desc_release_slot),
-    .release_cell    (desc_release_cell),
+    .lookup_read     (desc_lookup_read),
+    .lookup_address  (desc_lookup_address),
+    .lookup_slot     (desc_lookup_slot),
+    .lookup_cell     (desc_lookup_cell),
+    .lookup_cells    (desc_lookup_cells),
     .sram_enable     (desc_enable),
     .sram_write      (desc_write),
     .sram_address    (desc_address),
@@ -244,45 +255,49 @@ module fh_core (
   );
 
   fh_pbuf u_pbuf (
-    .clk               (clk),
-    .pbuf_clk          (pbuf_clk),
-    .rst               (rst),
-    .pbuf_clock_enable (pbuf_clock_enable),
-    .reserve_valid     (reserve_valid),
-    .reserve_cells     (reserve_cells),
-    .return_valid      (return_valid),
-    .return_cells      (return_cells),
-    .free_cells        (free_cells),
-    .head_valid        (head_valid),
-    .head_park         (head_park),
-    .head_data         (head_data),
-    .head_last         (head_last),
-    .head_error        (head_error),
-    .park_pop          (park_pop),
-    .park_end          (park_end),
-    .park_end_error    (park_end_error),
-    .park_first_cell   (park_first_cell),
-    .park_cells        (park_cells),
-    .free_pending      (free_pending),
-    .free_taken        (free_taken),
-    .event_valid       (event_valid),
-    .event_gap         (event_gap),
-    .event_ready       (event_ready),
-    .event_channel     (event_channel),
-    .event_cell        (event_cell),
-    .release_taken     (release_taken),
-    .queue_count       (queue_count),
-    .beat_valid        (beat_valid),
-    .beat_data         (beat_data),
-    .beat_bytes        (beat_bytes),
-    .beat_last         (beat_last),
-    .beat_channel      (beat_channel),
-    .reader_idle       (reader_idle),
-    .bank_enable       (bank_enable),
-    .bank_write        (bank_write),
-    .bank_address      (bank_address),
-    .bank_write_data   (bank_write_data),
-    .bank_read_data    (bank_read_data)
+    .clk                (clk),
+    .pbuf_clk           (pbuf_clk),
+    .rst                (rst),
+    .pbuf_clock_enable  (pbuf_clock_enable),
+    .reserve_valid      (reserve_valid),
+    .reserve_cells      (reserve_cells),
+    .return_valid       (return_valid),
+    .return_cells       (return_cells),
+    .free_cells         (free_cells),
+    .head_valid         (head_valid),
+    .head_park          (head_park),
+    .head_data          (head_data),
+    .head_last          (head_last),
+    .head_error         (head_error),
+    .park_pop           (park_pop),
+    .park_end           (park_end),
+    .park_end_error     (park_end_error),
+    .park_first_cell    (park_first_cell),
+    .park_cells         (park_cells),
+    .free_pending       (free_pending),
+    .free_taken         (free_taken),
+    .standby_free       (standby_free),
+    .standby_first_cell (standby_first_cell),
+    .standby_cells      (standby_cells),
+    .standby_taken      (standby_taken),
+    .event_valid        (event_valid),
+    .event_gap          (event_gap),
+    .event_ready        (event_ready),
+    .event_channel      (event_channel),
+    .event_cell         (event_cell),
+    .release_taken      (release_taken),
+    .queue_count        (queue_count),
+    .beat_valid         (beat_valid),
+    .beat_data          (beat_data),
+    .beat_bytes         (beat_bytes),
+    .beat_last          (beat_last),
+    .beat_channel       (beat_channel),
+    .reader_idle        (reader_idle),
+    .bank_enable        (bank_enable),
+    .bank_write         (bank_write),
+    .bank_address       (bank_address),
+    .bank_write_data    (bank_write_data),
+    .bank_read_data     (bank_read_data)
   );
 
   fh_evt_out u_evt_out (

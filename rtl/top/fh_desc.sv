@@ -11,10 +11,11 @@ module fh_desc (
   input  logic [10:0]  end_entry,
   input  logic         end_enter,
 
-  input  logic         release_read,
-  input  logic [7:0]   release_address,
-  input  logic [2:0]   release_slot,
-  output logic [6:0]   release_cell,
+  input  logic         lookup_read,
+  input  logic [7:0]   lookup_address,
+  input  logic [2:0]   lookup_slot,
+  output logic [6:0]   lookup_cell,
+  output logic [2:0]   lookup_cells,
 
   output logic         sram_enable,
   output logic         sram_write,
@@ -35,16 +36,16 @@ module fh_desc (
   logic [7:0]   write_address;
   logic [127:0] write_data;
 
-  logic [2:0]   release_slot_held;
+  logic [2:0]   lookup_slot_held;
 
   // Share the single port: end-step reads on header edges, writes and
-  // release reads on step edges, at most one of them on any edge
-  assign sram_enable     = end_read | write_valid | release_read;
+  // lookups on step edges, at most one of them on any edge
+  assign sram_enable     = end_read | write_valid | lookup_read;
   assign sram_write      = write_valid;
   assign sram_write_data = write_data;
 
   always_comb begin
-    sram_address = release_address;
+    sram_address = lookup_address;
     if (end_read) begin
       sram_address = end_address;
     end else if (write_valid) begin
@@ -77,8 +78,8 @@ module fh_desc (
       read_slot    <= end_slot;
       read_entry   <= end_entry;
     end
-    if (release_read) begin
-      release_slot_held <= release_slot;
+    if (lookup_read) begin
+      lookup_slot_held <= lookup_slot;
     end
   end
 
@@ -96,7 +97,8 @@ module fh_desc (
     write_data    <= merged_word;
   end
 
-  // First cell of the released packet, valid in the cycle after its read
-  assign release_cell = sram_read_data[16*release_slot_held+4 +: 7];
+  // First cell and cell count of the slot, valid in the cycle after its read
+  assign lookup_cell  = sram_read_data[16*lookup_slot_held+4 +: 7];
+  assign lookup_cells = sram_read_data[16*lookup_slot_held +: 3];
 
 endmodule

@@ -209,20 +209,27 @@ module fh_evt_out (
       skid_valid      <= 1'b0;
     end else if (load_output) begin
       evt_axis_tvalid <= skid_valid | pick_valid;
-      evt_axis_tkeep  <= skid_valid ? skid_keep : pick_keep;
-      evt_axis_tlast  <= skid_valid ? skid_last : pick_last;
-      evt_axis_tid    <= skid_valid ? skid_tid : pick_tid;
-      evt_axis_tuser  <= skid_valid ? skid_user : pick_user;
+      evt_axis_tkeep  <= skid_valid ? skid_keep : (pick_keep & {16{pick_valid}});
+      evt_axis_tlast  <= skid_valid ? skid_last : (pick_last & pick_valid);
+      evt_axis_tid    <= skid_valid ? skid_tid : (pick_tid & {3{pick_valid}});
+      evt_axis_tuser  <= skid_valid ? skid_user : (pick_user & pick_valid);
       skid_valid      <= 1'b0;
     end else if (pick_valid) begin
       skid_valid <= 1'b1;
     end
   end
 
+  // Load the data only with a beat, and clear it in reset, so that the
+  // unreset queue entries never reach the pins
   always_ff @(posedge clk) begin
-    if (load_output) begin
+    if (rst) begin
+      evt_axis_tdata <= '0;
+    end else if (load_output & (skid_valid | pick_valid)) begin
       evt_axis_tdata <= skid_valid ? skid_data : pick_data;
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (~load_output & pick_valid) begin
       skid_data <= pick_data;
       skid_keep <= pick_keep;

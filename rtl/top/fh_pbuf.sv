@@ -26,6 +26,10 @@ module fh_pbuf (
 
   input  logic [3:0]        free_pending,
   output logic [3:0]        free_taken,
+  input  logic              standby_free,
+  input  logic [6:0]        standby_first_cell,
+  input  logic [2:0]        standby_cells,
+  output logic              standby_taken,
 
   input  logic              event_valid,
   input  logic              event_gap,
@@ -85,6 +89,7 @@ module fh_pbuf (
                          | write_active
                          | read_active
                          | (free_pending != 4'd0)
+                         | standby_free
                          | (event_valid & ~event_gap)
                          | ((head_valid & head_park) != 4'd0);
     end
@@ -93,31 +98,35 @@ module fh_pbuf (
   assign running = pbuf_clock_enable;
 
   fh_pbuf_cells u_cells (
-    .clk              (clk),
-    .pbuf_clk         (pbuf_clk),
-    .rst              (rst),
-    .running          (running),
-    .reserve_valid    (reserve_valid),
-    .reserve_cells    (reserve_cells),
-    .return_valid     (return_valid),
-    .return_cells     (return_cells),
-    .free_cells       (free_cells),
-    .allocate         (allocate),
-    .next_free        (next_free),
-    .allocate_ok      (allocate_ok),
-    .link_write       (link_write),
-    .link_write_cell  (link_write_cell),
-    .link_write_next  (link_write_next),
-    .reader_link      (reader_link),
-    .reader_cell      (reader_cell),
-    .link_next        (link_next),
-    .reader_free      (reader_free),
-    .reader_free_cell (reader_cell),
-    .free_pending     (free_pending),
-    .park_first_cell  (park_first_cell),
-    .park_cells       (park_cells),
-    .free_taken       (free_taken),
-    .active           (cells_active)
+    .clk                (clk),
+    .pbuf_clk           (pbuf_clk),
+    .rst                (rst),
+    .running            (running),
+    .reserve_valid      (reserve_valid),
+    .reserve_cells      (reserve_cells),
+    .return_valid       (return_valid),
+    .return_cells       (return_cells),
+    .free_cells         (free_cells),
+    .allocate           (allocate),
+    .next_free          (next_free),
+    .allocate_ok        (allocate_ok),
+    .link_write         (link_write),
+    .link_write_cell    (link_write_cell),
+    .link_write_next    (link_write_next),
+    .reader_link        (reader_link),
+    .reader_cell        (reader_cell),
+    .link_next          (link_next),
+    .reader_free        (reader_free),
+    .reader_free_cell   (reader_cell),
+    .free_pending       (free_pending),
+    .park_first_cell    (park_first_cell),
+    .park_cells         (park_cells),
+    .free_taken         (free_taken),
+    .standby_free       (standby_free),
+    .standby_first_cell (standby_first_cell),
+    .standby_cells      (standby_cells),
+    .standby_taken      (standby_taken),
+    .active             (cells_active)
   );
 
   fh_pbuf_write u_write (

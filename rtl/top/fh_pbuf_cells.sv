@@ -31,6 +31,11 @@ module fh_pbuf_cells (
   input  logic [3:0][2:0] park_cells,
   output logic [3:0]      free_taken,
 
+  input  logic            standby_free,
+  input  logic [6:0]      standby_first_cell,
+  input  logic [2:0]      standby_cells,
+  output logic            standby_taken,
+
   output logic            active
 );
 
@@ -50,7 +55,10 @@ module fh_pbuf_cells (
   logic [2:0]       engine_remaining;
   logic             engine_step;
   logic             engine_take;
-  logic [1:0]       engine_lane;
+  logic [2:0]       engine_source;
+  logic [4:0]       engine_request;
+  logic [4:0][6:0]  engine_first_cell;
+  logic [4:0][2:0]  engine_cells;
 
   logic             freed;
   logic [6:0]       freed_cell;
@@ -99,21 +107,29 @@ module fh_pbuf_cells (
     end
   end
 
-  // Free engine: walk the chain of a park that ended bad or was dropped
+  // Free engine: walk the chain of a park that ended bad or was dropped,
+  // or of a standby copy that a good commit made redundant
+  assign engine_request    = {standby_free, free_pending};
+  assign engine_first_cell = {standby_first_cell, park_first_cell};
+  assign engine_cells      = {standby_cells, park_cells};
+
   always_comb begin
-    engine_take = 1'b0;
-    engine_lane = 2'd0;
-    for (int lane = 3; lane >= 0; lane--) begin
-      if (free_pending[lane] & ~engine_active) begin
-        engine_take = 1'b1;
-        engine_lane = 2'(lane);
+    engine_take   = 1'b0;
+    engine_source = 3'd0;
+    for (int source = 4; source >= 0; source--) begin
+      if (engine_request[source] & ~engine_active) begin
+        engine_take   = 1'b1;
+        engine_source = 3'(source);
       end
     end
   end
 
   always_comb begin
-    free_taken = '0;
-    free_taken[engine_lane] = engine_take & running;
+    free_taken    = '0;
+    standby_taken = engine_take & running & (engine_source == 3'd4);
+    for (int lane = 0; lane < 4; lane++) begin
+      free_taken[lane] = engine_take & running & (engine_source == 3'(lane));
+    end
   end
 
   always_ff @(posedge pbuf_clk) begin
@@ -125,8 +141,8 @@ module fh_pbuf_cells (
       engine_active <= 1'b0;
     end
     if (engine_take) begin
-      engine_cell      <= park_first_cell[engine_lane];
-      engine_remaining <= park_cells[engine_lane];
+      engine_cell      <= engine_first_cell[engine_source];
+      engine_remaining <= engine_cells[engine_source];
     end else if (engine_step) begin
       engine_cell      <= link_next;
       engine_remaining <= engine_remaining - 3'd1;

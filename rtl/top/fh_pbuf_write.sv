@@ -48,13 +48,15 @@ module fh_pbuf_write (
   logic [127:0]     grant_data;
   logic [3:0][6:0]  first_cell;
   logic [3:0][2:0]  cells;
+  logic [3:0]       lane_beat;
 
   // A lane is eligible when its bank is not the reader's and a new cell is at hand
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      needs_cell[lane] = (beat[lane] == 4'd0);
+      lane_beat        = beat[lane];
+      needs_cell[lane] = (lane_beat == 4'd0);
       eligible[lane]   = head_valid[lane] & head_park[lane]
-                       & ~reader_bank[beat[lane][2:0]]
+                       & ~reader_bank[lane_beat[2:0]]
                        & (~needs_cell[lane] | allocate_ok);
     end
   end

@@ -34,6 +34,10 @@ module fh_seq (
 
   output logic [3:0]        free_pending,
   input  logic [3:0]        free_taken,
+  output logic              standby_free,
+  output logic [6:0]        standby_first_cell,
+  output logic [2:0]        standby_cells,
+  input  logic              standby_taken,
 
   input  logic [7:0]        free_cells,
   output logic              reserve_valid,
@@ -44,7 +48,7 @@ module fh_seq (
   output logic              window_read,
   output logic [5:0]        window_read_address,
   input  logic [63:0]       window_seq_read_data,
-  // Bits 63:58 of the state word are spare
+  // Bits 63:59 of the state word are spare
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0]       window_state_read_data,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -58,10 +62,11 @@ module fh_seq (
   output logic [2:0]        desc_end_slot,
   output logic [10:0]       desc_end_entry,
   output logic              desc_end_enter,
-  output logic              desc_release_read,
-  output logic [7:0]        desc_release_address,
-  output logic [2:0]        desc_release_slot,
-  input  logic [6:0]        desc_release_cell,
+  output logic              desc_lookup_read,
+  output logic [7:0]        desc_lookup_address,
+  output logic [2:0]        desc_lookup_slot,
+  input  logic [6:0]        desc_lookup_cell,
+  input  logic [2:0]        desc_lookup_cells,
 
   output logic              event_valid,
   output logic              event_gap,
@@ -109,6 +114,7 @@ module fh_seq (
   logic [3:0][5:0]  park_channel;
   logic [3:0][63:0] park_seq;
   logic [3:0][2:0]  park_reserved;
+  logic [3:0]       park_blocked;
 
   // Cut-through ends waiting for their commit
   logic [3:0]       commit_pending;
@@ -133,6 +139,7 @@ module fh_seq (
   logic [2:0]       pick_kind;
   logic [1:0]       pick_lane;
   logic [5:0]       pick_channel;
+  logic [4:0]       pick_slot;
   logic [5:0]       scan_channel;
 
   logic [63:0]      release_ready;
@@ -162,7 +169,7 @@ module fh_seq (
   logic             window_last_valid;
   logic [5:0]       window_last_channel;
   logic [63:0]      window_last_ne;
-  logic [63:0]      window_last_state;
+  logic [58:0]      window_last_state;
 
   // Timer
   logic [23:0]      now;
@@ -171,11 +178,12 @@ module fh_seq (
   // Window as this operation sees it
   logic             forward;
   logic [63:0]      next_expected;
-  logic [57:0]      state;
+  logic [58:0]      state;
   logic [31:0]      bitmap;
   logic [23:0]      deadline;
   logic             armed;
   logic             flushing;
+  logic             expired;
   logic             bitmap_empty;
 
   logic [63:0]      offset;
@@ -188,8 +196,29 @@ module fh_seq (
   logic             channel_busy;
   logic             event_free;
   logic             deadline_passed;
+  // The search is never empty when the timer acts
+  /* verilator lint_off UNUSEDSIGNAL */
   logic             first_set_found;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [4:0]       first_set;
+
+  // Parks of this channel in flight
+  logic [3:0]       inflight_live;
+  logic [3:0]       inflight_near;
+  logic [3:0]       inflight_below;
+  logic [63:0]      inflight_seq;
+  logic [58:0]      next_high_plus;
+  logic             inflight_wraps;
+  logic [58:0]      inflight_high;
+  logic [4:0]       inflight_slot;
+  // Only the sign of the distance to the ending packet is used
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0]      inflight_distance;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [31:0]      inflight_bits;
+  logic             inflight_at_next;
+  logic             inflight_below_any;
+  logic [31:0]      timer_search;
 
   // Outcomes
   logic             is_header;
@@ -208,20 +237,29 @@ module fh_seq (
 
   logic             commit_valid;
   logic             commit_good;
+  logic             standby_go;
+  logic             standby_read;
+  logic             standby_fill;
+  logic             standby_busy;
 
   logic             end_bad;
-  logic             end_ready;
+  logic             end_good;
   logic             end_sync;
   logic             end_duplicate;
   logic             end_enter;
   logic             end_flush;
+  logic             end_overrun;
+  logic             end_overrun_free;
   logic             end_overrun_gap;
+  logic             end_wait;
   logic             end_free;
 
   logic             release_go;
 
-  logic             timer_eligible;
+  logic             timer_visit;
   logic             timer_clear;
+  logic             timer_expire;
+  logic             timer_due;
   logic             timer_gap;
 
   logic             advance;
@@ -238,10 +276,12 @@ module fh_seq (
   logic [23:0]      new_deadline;
   logic             new_armed;
   logic             new_flushing;
+  logic             new_expired;
 
   logic             release_read_pending;
   logic             release_fill_pending;
-  logic [4:0]       event_slot;
+  logic [7:0]       lookup_address;
+  logic [2:0]       lookup_slot;
 
   // Capture each header as it arrives, held until its packet is done
   assign capture_load       = hdr_valid & hdr_ready;
@@ -305,13 +345,17 @@ module fh_seq (
     end
   end
 
-  assign commit_request  = commit_pending & ~(op_lane_mask & {4{op_kind == KIND_COMMIT}});
+  // Hold back commits while a standby's cells are still being handed over
+  assign commit_request  = commit_pending & ~(op_lane_mask & {4{op_kind == KIND_COMMIT}}) & ~{4{standby_busy}};
   assign release_request = release_candidate_valid & ~event_valid
                          & ~((op_kind == KIND_RELEASE) & (op_channel == release_candidate_channel));
 
+  // Ask again for an end that waits to raise a gap only once its channel and
+  // the event register are free, so that it cannot crowd out other steps
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      end_request[lane] = ((park_state[lane] == PARK_BAD) | ((park_state[lane] == PARK_GOOD) & ~park_channel_busy[lane]))
+      end_request[lane] = ((park_state[lane] == PARK_BAD)
+                        | ((park_state[lane] == PARK_GOOD) & ~(park_blocked[lane] & (park_channel_busy[lane] | event_valid))))
                         & ~((op_kind == KIND_END) & op_lane_mask[lane]);
     end
   end
@@ -341,9 +385,10 @@ module fh_seq (
   end
 
   // Read the descriptor word of a good end one cycle ahead of its window read
+  assign pick_slot        = 5'(park_seq[pick_lane]);
   assign desc_end_read    = ~step_edge & (pick_kind == KIND_END) & (park_state[pick_lane] == PARK_GOOD);
-  assign desc_end_address = {park_channel[pick_lane], park_seq[pick_lane][4:3]};
-  assign desc_end_slot    = park_seq[pick_lane][2:0];
+  assign desc_end_address = {park_channel[pick_lane], pick_slot[4:3]};
+  assign desc_end_slot    = pick_slot[2:0];
   assign desc_end_entry   = {park_first_cell[pick_lane], 1'b0, park_cells[pick_lane]};
 
   // Release candidate, round-robin over the channels
@@ -422,7 +467,7 @@ module fh_seq (
 
   assign window_write_address    = window_last_channel;
   assign window_seq_write_data   = window_last_ne;
-  assign window_state_write_data = window_last_state;
+  assign window_state_write_data = {5'd0, window_last_state};
 
   always_comb begin
     op_lane_mask    = '0;
@@ -434,11 +479,12 @@ module fh_seq (
   // Window state, with the latest write forwarded
   assign forward       = window_last_valid & (window_last_channel == op_channel);
   assign next_expected = forward ? window_last_ne : window_seq_read_data;
-  assign state         = forward ? window_last_state[57:0] : window_state_read_data[57:0];
+  assign state         = forward ? window_last_state : window_state_read_data[58:0];
   assign bitmap        = state[31:0];
   assign deadline      = state[55:32];
   assign armed         = state[56];
   assign flushing      = state[57];
+  assign expired       = state[58];
   assign bitmap_empty  = (bitmap == 32'd0);
 
   // Compare
@@ -454,8 +500,34 @@ module fh_seq (
   assign event_free           = ~event_valid;
   assign deadline_passed      = (24'(now - deadline) < 24'h800000);
 
+  // Find parks of this channel not yet through their end step. A park is in
+  // the window when its bits 63:5 equal those of next expected, plus one if
+  // its low bits wrap, which avoids a 64-bit subtractor per lane.
+  assign next_high_plus = next_expected[63:5] + 59'd1;
+
+  always_comb begin
+    inflight_bits  = '0;
+    inflight_below = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      inflight_live[lane] = ((park_state[lane] == PARK_WRITING) | (park_state[lane] == PARK_GOOD))
+                          & (park_channel[lane] == op_channel);
+      inflight_seq        = park_seq[lane];
+      inflight_wraps      = (inflight_seq[4:0] < next_expected[4:0]);
+      inflight_high       = inflight_wraps ? next_high_plus : next_expected[63:5];
+      inflight_slot       = inflight_seq[4:0] - next_expected[4:0];
+      inflight_distance   = inflight_seq - op_seq;
+      inflight_near[lane] = inflight_live[lane] & (inflight_seq[63:5] == inflight_high);
+      inflight_bits       = inflight_bits | ({31'd0, inflight_near[lane]} << inflight_slot);
+      inflight_below[lane] = inflight_live[lane] & ~op_lane_mask[lane] & inflight_distance[63];
+    end
+  end
+
+  assign inflight_at_next   = inflight_bits[0];
+  assign inflight_below_any = (inflight_below != 4'd0);
+  assign timer_search       = bitmap | inflight_bits;
+
   fh_first_one #(.WIDTH(32), .INDEX_WIDTH(5)) u_first_set (
-    .bits  (bitmap),
+    .bits  (timer_search),
     .found (first_set_found),
     .index (first_set)
   );
@@ -476,33 +548,40 @@ module fh_seq (
   assign header_drop        = header_duplicate | header_no_room;
   assign header_resolved    = op_lane_mask & {4{header_cut | header_park | header_drop}};
 
-  // Commit of a cut-through packet
-  assign commit_valid = is_commit & commit_pending[op_lane];
+  // Commit of a cut-through packet; a good end frees a standby copy in bit 0
+  assign commit_valid = is_commit & commit_pending[op_lane] & ~standby_busy;
   assign commit_good  = commit_valid & ~commit_error[op_lane];
   assign commit_done  = op_lane_mask & {4{commit_valid}};
+  assign standby_go   = commit_good & bitmap[0];
 
-  // End of a parked packet, which waits while its channel is busy
-  assign end_bad         = is_end & (park_state[op_lane] == PARK_BAD);
-  assign end_ready       = is_end & (park_state[op_lane] == PARK_GOOD) & ~channel_busy;
-  assign end_sync        = end_ready & ~channel_synchronized;
-  assign end_duplicate   = end_ready & channel_synchronized & (offset_negative | (offset_in_window & slot_set));
-  assign end_enter       = end_ready & channel_synchronized & offset_in_window & ~slot_set;
-  assign end_flush       = end_ready & channel_synchronized & offset_beyond & ~bitmap_empty;
-  assign end_overrun_gap = end_ready & channel_synchronized & offset_beyond & bitmap_empty & event_free;
-  assign end_free        = end_bad | end_duplicate | end_flush;
+  // End of a parked packet; only the end that raises a gap waits
+  assign end_bad          = is_end & (park_state[op_lane] == PARK_BAD);
+  assign end_good         = is_end & (park_state[op_lane] == PARK_GOOD);
+  assign end_sync         = end_good & ~channel_synchronized;
+  assign end_duplicate    = end_good & channel_synchronized & (offset_negative | (offset_in_window & slot_set));
+  assign end_enter        = end_good & channel_synchronized & offset_in_window & ~slot_set;
+  assign end_flush        = end_good & channel_synchronized & offset_beyond & ~bitmap_empty;
+  assign end_overrun      = end_good & channel_synchronized & offset_beyond & bitmap_empty;
+  assign end_overrun_free = end_overrun & inflight_below_any;
+  assign end_overrun_gap  = end_overrun & ~inflight_below_any & ~channel_busy & event_free;
+  assign end_wait         = end_overrun & ~inflight_below_any & (channel_busy | ~event_free);
+  assign end_free         = end_bad | end_duplicate | end_flush | end_overrun_free;
 
   // Release of bit 0
   assign release_go = is_release & channel_synchronized & bitmap[0] & ~channel_busy & event_free;
 
-  // Timer visit
-  assign timer_eligible = is_timer & channel_synchronized & (armed | flushing) & ~channel_busy & ~bitmap[0];
-  assign timer_clear    = timer_eligible & bitmap_empty;
-  assign timer_gap      = timer_eligible & first_set_found & (flushing | deadline_passed) & event_free;
+  // Timer visit: an empty bitmap only clears the flags, a passed deadline
+  // is kept as expired, and the gap waits for a free channel and hole
+  assign timer_visit  = is_timer & channel_synchronized;
+  assign timer_clear  = timer_visit & bitmap_empty & (armed | flushing | expired);
+  assign timer_expire = timer_visit & ~bitmap_empty & armed & ~expired & deadline_passed;
+  assign timer_due    = (armed & (expired | deadline_passed)) | flushing;
+  assign timer_gap    = timer_visit & ~bitmap_empty & timer_due & ~channel_busy & ~bitmap[0] & ~inflight_at_next & event_free;
 
   // New window state
   assign advance        = commit_good | release_go | timer_gap;
   assign jump           = end_sync | end_overrun_gap;
-  assign window_update  = advance | jump | end_enter | end_flush | timer_clear;
+  assign window_update  = advance | jump | end_enter | end_flush | timer_clear | timer_expire;
   assign set_busy       = header_cut | release_go | timer_gap | end_overrun_gap;
   assign gap_now        = timer_gap | end_overrun_gap;
   assign shift_amount   = is_timer ? first_set : 5'd1;
@@ -516,12 +595,16 @@ module fh_seq (
     new_deadline = deadline;
     new_armed    = armed;
     new_flushing = flushing;
+    new_expired  = expired;
+    if (timer_expire) begin
+      new_expired = 1'b1;
+    end
     if (advance) begin
       new_ne       = advanced_ne;
       new_bitmap   = shifted_bitmap;
       new_deadline = restart_deadline;
       new_armed    = (shifted_bitmap != 32'd0);
-      new_flushing = flushing & (shifted_bitmap != 32'd0);
+      new_expired  = 1'b0;
     end
     if (jump) begin
       new_ne       = op_seq;
@@ -529,19 +612,26 @@ module fh_seq (
       new_deadline = restart_deadline;
       new_armed    = end_overrun_gap;
       new_flushing = 1'b0;
+      new_expired  = 1'b0;
     end
     if (end_enter) begin
       new_bitmap = entered_bitmap;
       if (bitmap_empty & ~offset_zero) begin
         new_deadline = restart_deadline;
         new_armed    = 1'b1;
+        new_expired  = 1'b0;
       end
     end
     if (end_flush) begin
       new_flushing = 1'b1;
     end
     if (timer_clear) begin
-      new_armed    = 1'b0;
+      new_armed   = 1'b0;
+      new_expired = 1'b0;
+    end
+
+    // Clear flushing whenever the write-back leaves the bitmap empty
+    if (new_bitmap == 32'd0) begin
       new_flushing = 1'b0;
     end
   end
@@ -559,7 +649,7 @@ module fh_seq (
     if (window_update) begin
       window_last_channel <= op_channel;
       window_last_ne      <= new_ne;
-      window_last_state   <= {6'd0, new_flushing, new_armed, new_deadline, new_bitmap};
+      window_last_state   <= {new_expired, new_flushing, new_armed, new_deadline, new_bitmap};
     end
   end
 
@@ -593,6 +683,7 @@ module fh_seq (
   always_ff @(posedge clk) begin
     if (rst) begin
       park_state     <= '0;
+      park_blocked   <= '0;
       commit_pending <= '0;
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
@@ -600,7 +691,11 @@ module fh_seq (
           park_state[lane] <= PARK_WRITING;
         end
         if (park_end[lane]) begin
-          park_state[lane] <= park_end_error ? PARK_BAD : PARK_GOOD;
+          park_state[lane]   <= park_end_error ? PARK_BAD : PARK_GOOD;
+          park_blocked[lane] <= 1'b0;
+        end
+        if (op_lane_mask[lane] & end_wait) begin
+          park_blocked[lane] <= 1'b1;
         end
         if (op_lane_mask[lane] & (end_enter | end_sync | end_overrun_gap)) begin
           park_state[lane] <= PARK_IDLE;
@@ -649,12 +744,43 @@ module fh_seq (
     end
   end
 
-  // Event for stream 4, one at a time: a release waits for its descriptor
-  assign desc_end_enter       = end_enter | end_sync | end_overrun_gap;
-  assign desc_release_read    = release_read_pending;
-  assign desc_release_address = {event_channel, event_slot[4:3]};
-  assign desc_release_slot    = event_slot[2:0];
+  // Look up the slot of bit 0 for a release or a standby to free. The read
+  // takes the cycle after the decision, which an end step would use for its
+  // write, so only one of them can fall in any cycle.
+  assign desc_end_enter      = end_enter | end_sync | end_overrun_gap;
+  assign desc_lookup_read    = release_read_pending | standby_read;
+  assign desc_lookup_address = lookup_address;
+  assign desc_lookup_slot    = lookup_slot;
 
+  always_ff @(posedge clk) begin
+    lookup_address <= {op_channel, next_expected[4:3]};
+    lookup_slot    <= next_expected[2:0];
+  end
+
+  // Standby copy freed by a good commit, handed to the free engine
+  assign standby_busy = standby_read | standby_fill | standby_free;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      standby_read <= 1'b0;
+      standby_fill <= 1'b0;
+      standby_free <= 1'b0;
+    end else begin
+      standby_read <= standby_go;
+      standby_fill <= standby_read;
+      if (standby_fill) begin
+        standby_free <= 1'b1;
+      end else if (standby_taken) begin
+        standby_free <= 1'b0;
+      end
+    end
+    if (standby_fill) begin
+      standby_first_cell <= desc_lookup_cell;
+      standby_cells      <= desc_lookup_cells;
+    end
+  end
+
+  // Event for stream 4, one at a time: a release waits for its descriptor
   always_ff @(posedge clk) begin
     if (rst) begin
       event_valid          <= 1'b0;
@@ -690,7 +816,6 @@ module fh_seq (
   always_ff @(posedge event_clk) begin
     event_gap     <= gap_now;
     event_channel <= op_channel;
-    event_slot    <= next_expected[4:0];
     event_seq     <= next_expected;
     event_count   <= timer_gap ? {59'd0, first_set} : offset;
     event_stamp   <= time_count;
@@ -698,7 +823,7 @@ module fh_seq (
 
   always_ff @(posedge clk) begin
     if (release_fill_pending) begin
-      event_cell <= desc_release_cell;
+      event_cell <= desc_lookup_cell;
     end
   end
 
@@ -721,8 +846,8 @@ module fh_seq (
       count_event[1] <= end_enter | end_sync | end_overrun_gap;
       count_event[2] <= release_go;
       count_event[3] <= gap_now;
-      count_event[4] <= header_duplicate | end_duplicate;
-      count_event[5] <= end_flush | end_overrun_gap;
+      count_event[4] <= header_duplicate | end_duplicate | standby_go;
+      count_event[5] <= end_flush | end_overrun_free | end_overrun_gap;
       count_event[6] <= header_no_room;
       count_event[7] <= (commit_valid & ~commit_good) | end_bad;
     end
