@@ -279,7 +279,7 @@ port's ``rx_rst_nN`` only.
      - ``PARKED``
      - RO
      - 0
-     - parked packets entered into the window
+     - parked packets entered into the window; a standby copy that a good commit frees counts here and in ``DUPLICATES``
    * - 0x0018
      - ``RELEASED``
      - RO
@@ -447,7 +447,7 @@ Where requests meet
    * - A park and a release of one window slot
      - A parked packet enters the window only at its end step, and a release needs the slot's bit set, so they cannot meet. A park that ends on a set bit is freed as a duplicate.
    * - A descriptor word written while read
-     - The write of an end step's read-modify-write takes the cycle after its read, and the next step's read comes later, so every read sees the last write.
+     - A read of a word whose write is still in flight takes the written data by forwarding, so every read sees the last write.
    * - A packet-buffer bank wanted by the reader and a writer
      - The reader wins. The writer's beat waits in its lane's queue.
    * - Two lanes' writers on one bank

@@ -281,11 +281,11 @@ four capture registers. Odd slots take one step, in this priority:
    * - commit
      - A cut-through packet has ended. Good end: NE advances by one and the bitmap shifts by one. A standby copy in the old bit 0 has its cells freed. Bad end: the window is unchanged, so a standby in bit 0 is released next and a hole stays under the gap timer. Either way ``busy`` is cleared here, together with the window update.
    * - end
-     - A parked packet has ended good. Not synchronized: the channel is synchronized at the packet's sequence number, NE = s, bitmap = 1. Offset negative or bit set: the packet is freed as a duplicate. Offset 0 to 31, bit clear: the bit is set and the descriptor slot written. Offset 32 or more: if the bitmap is not empty, the channel is set flushing and the packet is freed. If another lane's in-flight register holds a packet of the channel below s, the packet is freed. Otherwise the step waits while the channel is busy, and then a gap event covers NE to s - 1, NE = s, bitmap = 1, and the channel is busy for the gap event. Only this last case waits.
+     - A parked packet has ended good. Not synchronized: the channel is synchronized at the packet's sequence number, NE = s, bitmap = 1. Offset negative or bit set: the packet is freed as a duplicate. Offset 0 to 31, bit clear: the bit is set and the descriptor slot written. Offset 32 or more: if the bitmap is not empty, the channel is set flushing and the packet is freed. If another lane's in-flight register holds a packet of the channel below s (a late duplicate below NE included), the packet is freed. Otherwise the step waits while the channel is busy, and then a gap event covers NE to s - 1, NE = s, bitmap = 1, and the channel is busy for the gap event. Only this last case waits.
    * - release
      - A synchronized channel with bit 0 set and not busy. Its descriptor slot is read, the packet is sent on stream 4, NE advances by one, the bitmap shifts, and the channel is busy until the event's last beat.
    * - timer
-     - The scan visits one channel. If its bitmap is empty, flushing is cleared and nothing else happens. If the deadline has passed, the sticky flag expired is set. If the channel is synchronized, armed, expired (or flushing), not busy, bit 0 is clear and no lane's in-flight register holds the channel's NE, a gap event covers the hole from NE up to the first set bit or the lowest sequence number held by an in-flight register of the channel, whichever is lower. NE moves there and the channel is busy for the gap event.
+     - The scan visits one channel. If its bitmap is empty, flushing is cleared and nothing else happens. If the deadline has passed, the sticky flag expired is set. If the channel is synchronized, either armed and expired or flushing, not busy, bit 0 is clear and no lane's in-flight register holds the channel's NE, a gap event covers the hole from NE up to the first set bit or the lowest sequence number held by an in-flight register of the channel, whichever is lower. NE moves there and the channel is busy for the gap event.
 
 Whenever NE advances, the timer is restarted with the full timeout (expired
 cleared) if the bitmap is still non-empty, and disarmed if it is empty. Any step
@@ -327,10 +327,15 @@ operations on one channel see each other's state. The check-and-release loop is
 one cycle.
 
 The descriptor SRAM has no write mask. Its word ``{channel, seq[4:3]}`` holds
-eight 16-bit slots ``{first cell[6:0], cell count[3:0]}`` for ``seq[2:0]``. An end
-step reads the word in its decision cycle and writes it in the next, which is an
-even slot, and no header uses the descriptor SRAM, so every access has a cycle
-of its own.
+eight 16-bit slots ``{first cell[6:0], cell count[3:0]}`` for ``seq[2:0]``. No
+header uses the descriptor SRAM. An end step's read is clocked in at the edge
+that ends its pick cycle, one cycle ahead of its window read, and its write at
+the edge that ends the cycle after its decision. A release or a commit reads the
+slot of bit 0 at that same later edge after its own decision. End-step reads
+therefore fall only on edges that end step-decision cycles, and writes and bit-0
+reads only on edges that end header-decision cycles, so the port serves at most
+one access an edge. A read of a word whose write is still in flight takes the
+written data by forwarding.
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
