@@ -10,11 +10,12 @@ TOP_PLACED_ODB := $(TOP_RESULTS)/3_place.odb
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
            WORK_HOME=$(TOP_ROOT)/$(TOP_WORK)
 TOP_TRIAL := $(TOP_WORK)/macro_trial
-TOP_LANE_VIEWS ?= $(TOP_ROOT)/build/fh_lane/results/asap7/fh_lane/base
+TOP_LANE_VIEWS ?= $(TOP_ROOT)/build/fh_lane/views
 TOP_LANE_STUB := $(TOP_ROOT)/$(TOP_WORK)/lane_stub/fh_lane.v
 export TOP_LANE_VIEWS TOP_LANE_STUB
 
-.PHONY: top-synth top-floorplan top-place top-report top-macro-trial top-clean
+.PHONY: top-synth top-floorplan top-place top-repair top-timing top-report top-image \
+        top-macro-trial top-clean
 
 # Write the lane's port list from its Liberty view
 $(TOP_LANE_STUB): $(TOP_LANE_VIEWS)/fh_lane_slow.lib
@@ -30,9 +31,29 @@ top-floorplan: $(TOP_LANE_STUB)
 top-place: $(TOP_LANE_STUB)
 	$(TOP_ORFS) place
 
+# Place and repair setup in one run of the flow
+top-repair: $(TOP_LANE_STUB)
+	$(TOP_ORFS) place_repair_timing
+
+# Report placed timing at the slow corner and the worst core_clk paths
+TOP_TIMING_ODB ?= $(TOP_ROOT)/$(TOP_RESULTS)/3_6_place_repair_timing.odb
+top-timing:
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/scripts/top_timing.tcl RUN_LOG_NAME_STEM=top_timing \
+	  TOP_TIMING_ODB=$(TOP_TIMING_ODB) TOP_TIMING_REPORT=$(TOP_ROOT)/$(TOP_WORK)/worst_paths.txt \
+	  SIGNOFF_MODE=func
+
 # Report outline, utilization, channels, macros, pin sides and gates
 top-report: top-place
 	TOP_ODB=$(TOP_PLACED_ODB) openroad -no_init -exit scripts/top_floorplan_report.tcl
+
+# Draw the placed top and reduce it to 1000 pixels and 32 colours
+#
+# The viewer leaves out cells smaller than a few pixels, so the picture is
+# drawn at three times the width and scaled down.
+top-image:
+	TOP_IMAGE_ODB=$(TOP_TIMING_ODB) TOP_IMAGE_WIDTH=3000 TOP_IMAGE_FILE=$(TOP_WORK)/top_placed.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash scripts/top_image.tcl
+	convert $(TOP_WORK)/top_placed.png -resize 1000x -colors 32 runs/top_placed.png
 
 # Route one turned SRAM alone, and the upright control
 top-macro-trial:

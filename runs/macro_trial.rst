@@ -85,10 +85,15 @@ Decision
 The turned floorplan is dropped. The SRAMs stay at R0 and MY with their pins on
 a long vertical edge, in a south band 84 um tall flush with the core's south
 edge, and the die grows to keep the 2:1 outline. The first estimates gave
-346 x 173 um and about 47% utilization. The first floorplan of the synthesized
-top, with the lane's 74.088 x 84.24 um outline, came to 353.16 x 176.58 um and
-49.3% after placement, against the 52% target. This is an estimate, since the
-lane's views were a placeholder of that outline, and it stands as a listed miss.
+346 x 173 um and about 47% utilization.
+
+The die height is then the stack of the lane row, the band and the strips
+between them, and every micron of it moves the top's utilization by about one
+point. With the placed lane's views (79.056 x 86.94 um) and the strips cut to
+two rows above the lanes and four below them, the die comes to
+353.16 x 176.58 um. The top's utilization is 51.7% after floorplan and 52.0%
+after placement and setup repair, against the 52% target. These figures rest on
+views of the placed, not routed, lane.
 
 Not checked
 -----------

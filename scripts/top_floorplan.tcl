@@ -39,21 +39,22 @@ foreach inst [$block getInsts] {
 
 # Size the die
 #
-# The height is the larger of two figures: the one that gives the start
-# utilization, and the stack of core margin, the strip for the receive
-# port buffers, lane row, the strip for the lane gates, the SRAM band at
-# R0 and the core margin. The outline stays
-# twice as wide as tall, and every edge lands on the row grid.
+# The height is the largest of three figures: the one that gives the start
+# utilization, the stack of core margin, the strip for the receive port
+# buffers, lane row, the strip for the lane gates, the SRAM band at R0 and
+# the core margin, and half the width of the lane row with its narrowest
+# channels. The outline stays twice as wide as tall, and every edge lands
+# on the row grid.
 set margin 1.08
 set row_height 0.27
 set gate_strip $::env(TOP_GATE_STRIP)
-set channel_limit $::env(TOP_LANE_CHANNEL)
+set channel_minimum $::env(TOP_LANE_CHANNEL_MIN)
 set target [expr { $::env(TOP_START_UTILIZATION) / 100.0 }]
 set height_util [expr { sqrt(($cell_area + $sram_area) / $target / 2.0 \
   + 2.0 * $lane_width * $lane_height) }]
 set north_strip $::env(TOP_NORTH_STRIP)
 set height_stack [expr { 2 * $margin + $north_strip + $lane_height + $gate_strip + $sram_height }]
-set height_row [expr { (4 * $lane_width + 3 * $channel_limit + 2 * $margin) / 2.0 }]
+set height_row [expr { (4 * $lane_width + 3 * $channel_minimum + 2 * $margin) / 2.0 }]
 set height [expr { max($height_util, $height_stack, $height_row) }]
 set rows [expr { int(ceil(($height - 2 * $margin) / $row_height)) }]
 set height [expr { 2 * $margin + $rows * $row_height }]
@@ -63,8 +64,8 @@ set free_area [expr { $width * $height - 4 * $lane_width * $lane_height }]
 set utilization [expr { 100.0 * ($cell_area + $sram_area) / $free_area }]
 puts [format "Top outline: lane %.3f x %.3f um, cells %.0f um2, SRAMs %.0f um2" \
   $lane_width $lane_height $cell_area $sram_area]
-puts [format "Top outline: height %.2f um for utilization, %.2f um for the stack" \
-  $height_util $height_stack]
+puts [format "Top outline: height %.2f um for utilization, %.2f um for the stack, %.2f um for the row" \
+  $height_util $height_stack $height_row]
 puts [format "Top outline: die %.3f x %.3f um, start utilization %.1f%% (target %.0f%%)" \
   $width $height $utilization [expr { 100 * $target }]]
 

@@ -158,6 +158,10 @@ if { $upright != {} } {
 }
 
 # Grid over the lanes, whose supply pins are their M5 straps
+#
+# The halo above and below the lanes matches the row halo. A full micron
+# there leaves a sliver of core above the lane row too thin for any M5
+# strap, and pdngen then stops with PDN-0179.
 set lane_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
@@ -168,6 +172,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 set lane_masters [lsort -unique $lane_masters]
 if { $lane_masters != {} } {
   define_pdn_grid -macro -name lanes -voltage_domains CORE -cells $lane_masters \
-    -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
+    -halo {1.0 0.54 1.0 0.54} -grid_over_boundary
   add_pdn_connect -grid lanes -layers {M5 M6}
 }

@@ -81,20 +81,32 @@ puts "Top pins: $north_count receive ports above their lanes"
 place_pin -pin_name core_clk -layer M5 -location [list [expr { $core_x0 + 1.0 }] 0] \
   -pin_size {0.024 0.216}
 
+# Find the bottom of the lane row
+#
+# The lane row spans the core from edge to edge, so the side pins stay
+# beside the band below it, where their buffers and registers stand.
+set band_top $die_height
+foreach inst [$block getInsts] {
+  if { [string match fh_lane* [[$inst getMaster] getName]] } {
+    set band_top [expr { min($band_top, double([[$inst getBBox] yMin]) / $dbu) }]
+  }
+}
+set band_top [expr { $band_top - 1.0 }]
+
 # Place APB, time count and resets on the west edge
 #
 # The time count sits low, beside the time register at the west end of
 # the band, and APB above it, toward the bridge.
-set band_top [expr { $die_height / 2.0 }]
 set west_low [concat [list core_rst_n] [top_ports time_count*]]
 set west_high [concat [list apb_clk apb_rst_n] [top_ports apb_p*] \
   [list {scan_in[11]} {scan_out[11]}]]
-top_pin_row $west_low west [expr { $core_y0 + 2.0 }] $band_top
-top_pin_row $west_high west $band_top [expr { $die_height - 2.0 }]
+set west_split [expr { $core_y0 + 2.0 + ($band_top - $core_y0 - 2.0) * [llength $west_low] \
+  / ([llength $west_low] + [llength $west_high]) }]
+top_pin_row $west_low west [expr { $core_y0 + 2.0 }] $west_split
+top_pin_row $west_high west $west_split $band_top
 
-# Place the event stream on the east edge, over the band
-top_pin_row [top_ports evt_axis_*] east [expr { $core_y0 + 2.0 }] \
-  [expr { $band_top + 20.0 }]
+# Place the event stream on the east edge, beside the band
+top_pin_row [top_ports evt_axis_*] east [expr { $core_y0 + 2.0 }] $band_top
 
 # Place the scan ports on the south edge, west of the centre
 set scan_south {}

@@ -12,13 +12,12 @@ export TOP_LANE_STUB ?= $(FH_ROOT)/build/fh_top/lane_stub/fh_lane.v
 export VERILOG_FILES = $(sort $(wildcard $(FH_ROOT)/rtl/common/*.sv)) \
                        $(sort $(wildcard $(FH_ROOT)/rtl/top/*.sv)) \
                        $(TOP_LANE_STUB)
-export SDC_FILE ?= $(FH_ROOT)/constraints/fh_top.sdc
+export SDC_FILE = $(FH_ROOT)/constraints/fh_top.sdc
 export NUM_CORES = 4
 
 # Lane and SRAM views
-# The lane's abstract and timing views come from the lane flow. TOP_LANE_VIEWS
-# may point elsewhere while that flow has not written them.
-export TOP_LANE_VIEWS ?= $(FH_ROOT)/build/fh_lane/results/asap7/fh_lane/base
+# The lane's abstract and timing views come from the lane flow.
+export TOP_LANE_VIEWS ?= $(FH_ROOT)/build/fh_lane/views
 KIT_LEF = $(PLATFORM_DIR)/lef
 KIT_LIB = $(PLATFORM_DIR)/lib/NLDM
 export ADDITIONAL_LEFS = $(KIT_LEF)/fakeram_256x128.lef \
@@ -54,9 +53,14 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP
 # stand at R0 and MY, since the router reaches no pin of a turned fakeram.
 export TOP_START_UTILIZATION = 52
 export TOP_LANE_ORIENT = R0 R0 MY MY
+# The die height is the stack of lane row, strips and SRAM band, and every
+# micron of it moves the top's utilization by about one point. The strips
+# therefore keep only a few rows beyond the row halo: two above the lanes
+# for the receive ports' buffers, four below them for the lane gates.
 export TOP_LANE_CHANNEL = 12
-export TOP_NORTH_STRIP = 2.16
-export TOP_GATE_STRIP = 4.0
+export TOP_LANE_CHANNEL_MIN = 5.4
+export TOP_NORTH_STRIP = 1.08
+export TOP_GATE_STRIP = 2.16
 export TOP_SRAM_CHANNEL = 10.0
 export TOP_SRAM_BACK_GAP = 2.0
 export TOP_WEST_STRIP = 10.0
@@ -66,7 +70,7 @@ export POST_FLOORPLAN_TCL = $(FH_ROOT)/flow/fh_top/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FH_ROOT)/scripts/top_macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(FH_ROOT)/scripts/top_pins.tcl
 export MACRO_ROWS_HALO_X = 1.0
-export MACRO_ROWS_HALO_Y = 1.0
+export MACRO_ROWS_HALO_Y = 0.54
 export PDN_TCL = $(FH_ROOT)/scripts/top_pdn.tcl
 export POST_PDN_TCL = $(FH_ROOT)/scripts/top_gates.tcl
 export MIN_ROUTING_LAYER = M2
@@ -75,6 +79,7 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 export PLACE_DENSITY_LB_ADDON = 0.20
 export POST_GLOBAL_PLACE_TCL = $(FH_ROOT)/flow/fh_top/post_global_place.tcl
-export TOP_SCAN_BUFFER = $(MIN_BUF_CELL_AND_PORTS)
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FH_ROOT)/flow/fh_top/pre_place_repair.tcl
+export SCAN_BUFFER_CELL = BUFx2_ASAP7_75t_L
 export SCAN_CHAINS = 8 core_clk 9 core_clk 10 core_clk 11 apb_clk
 export SCAN_ENABLE_PORT = scan_en
