@@ -35,8 +35,15 @@ xcheck:
 early-lane: lane-gp
 	$(SIGNOFF) run signoff/fh_lane.toml --early $(LANE_GP_ODB) --out $(BUILD)/signoff/early_lane
 
-early-top: top-synth
-	$(SIGNOFF) run signoff/fh_top.toml --early $(TOP_SYNTH_V) --out $(BUILD)/signoff/early_top
+# CI synthesizes the top against views of the lane's global placement
+CI_LANE_VIEWS := $(LANE_GP_WORK)/views
+CI_TOP_WORK := build/ci_top
+
+early-top: lane-gp
+	$(MAKE) --no-print-directory lane-views-only LANE_VIEWS=$(CI_LANE_VIEWS) LANE_PLACED_ODB=$(LANE_GP_ODB)
+	$(MAKE) --no-print-directory top-synth TOP_LANE_VIEWS=$(CURDIR)/$(CI_LANE_VIEWS) TOP_WORK=$(CI_TOP_WORK)
+	$(SIGNOFF) run signoff/fh_top.toml -D lane_views=$(CI_LANE_VIEWS) \
+	  --early $(CI_TOP_WORK)/results/asap7/fh_top/base/1_2_yosys.v --out $(BUILD)/signoff/early_top
 
 # Placed design against the floorplan and scan targets
 floorplan-check: lane-gp

@@ -57,6 +57,11 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
+# The SRAMs have a typical view only, so they carry 10% instead of 5%
+set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late -cell_delay 1.10 $sram_cells
+
 # Drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -115,6 +120,16 @@ scan_delays 11 $apb_outside $apb_period
 # fall under the crossing bounds below.
 set_input_delay {*}$core_outside -max [expr {$core_period / 2}] [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+
+# scan_en also reaches the scan muxes of the lanes' receive registers. It
+# changes only between shift and capture, several slow cycles apart, so bound
+# it like a crossing and skip hold. Only the flow leaves scan_en free; the
+# sign-off modes hold it by case analysis, and then no such path exists.
+if {!$top_mode_named} {
+  set rx_clocks [get_clocks {rx_clk0 rx_clk1 rx_clk2 rx_clk3}]
+  set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_en] -to $rx_clocks
+  set_false_path -hold -from [get_ports scan_en] -to $rx_clocks
+}
 
 # Raw resets
 # Each reset enters two-flop synchronizers, here and in the lanes, and is

@@ -12,7 +12,7 @@ PYTHON_EXE ?= python3
 # Liberty files of one corner (SLOW or FAST), as the flow reads them
 lane_libs = $(shell $(LANE_ORFS) print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES: //p')
 
-.PHONY: lane-synth lane-floorplan lane-place lane-views lane-gp lane-clean
+.PHONY: lane-synth lane-floorplan lane-place lane-views lane-views-only lane-gp lane-clean
 
 lane-synth:
 	$(LANE_ORFS) synth
@@ -28,6 +28,10 @@ LANE_VIEWS := $(LANE_WORK)/views
 LANE_VIEW_RUN = openroad -no_init -no_splash -threads 4 -exit $(LANE_ROOT)/flow/fh_lane/views.tcl
 
 lane-views: lane-place
+	$(MAKE) --no-print-directory lane-views-only
+
+# The views alone, from whatever LANE_PLACED_ODB names
+lane-views-only:
 	mkdir -p $(LANE_VIEWS)
 	sed '/^set_driving_cell /d' constraints/fh_lane.sdc > $(LANE_VIEWS)/fh_lane_views.sdc
 	test $$(diff constraints/fh_lane.sdc $(LANE_VIEWS)/fh_lane_views.sdc | grep -c '^<') -eq 1
@@ -39,7 +43,11 @@ lane-views: lane-place
 	  VIEW_LIBS="$(call lane_libs,FAST)" VIEW_ODB=$(LANE_PLACED_ODB) \
 	  VIEW_SDC=$(LANE_VIEWS)/fh_lane_views.sdc VIEW_DIR=$(LANE_VIEWS) \
 	  $(LANE_VIEW_RUN) > $(LANE_VIEWS)/fast.log 2>&1 || (tail -20 $(LANE_VIEWS)/fast.log; false)
-	grep -h "^views:" $(LANE_VIEWS)/slow.log $(LANE_VIEWS)/fast.log
+	VIEW_CORNER=typ VIEW_CONDITION="TT, 0.70 V, 25 C" VIEW_LEF=0 \
+	  VIEW_LIBS="$(subst _SS_,_TT_,$(call lane_libs,SLOW))" VIEW_ODB=$(LANE_PLACED_ODB) \
+	  VIEW_SDC=$(LANE_VIEWS)/fh_lane_views.sdc VIEW_DIR=$(LANE_VIEWS) \
+	  $(LANE_VIEW_RUN) > $(LANE_VIEWS)/typ.log 2>&1 || (tail -20 $(LANE_VIEWS)/typ.log; false)
+	grep -h "^views:" $(LANE_VIEWS)/slow.log $(LANE_VIEWS)/fast.log $(LANE_VIEWS)/typ.log
 
 # CI: the lane from a clean build through global placement, then its checks
 LANE_GP_WORK := build/lane_gp

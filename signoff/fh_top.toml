@@ -2,6 +2,9 @@ include = "signoff/fh_top.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+lane_views = "build/fh_lane/views"
+
 [files]
 synth = "build/fh_top/results/asap7/fh_top/base/1_2_yosys.v"
 odb = "build/fh_top/results/asap7/fh_top/base/6_final.odb"
@@ -27,9 +30,9 @@ model = ["model/sram/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "fh_lane"
-lef = "build/fh_lane/views/fh_lane.lef"
+lef = "$lane_views/fh_lane.lef"
 gds = "build/fh_lane/results/asap7/fh_lane/base/6_final.gds"
-lib = { slow = "build/fh_lane/views/fh_lane_slow.lib", fast = "build/fh_lane/views/fh_lane_fast.lib" }
+lib = { slow = "$lane_views/fh_lane_slow.lib", typical = "$lane_views/fh_lane_typ.lib", fast = "$lane_views/fh_lane_fast.lib" }
 
 # Scan is stitched after global placement
 [[inserted]]
@@ -37,3 +40,39 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement, and the lanes' chains are brought out to the block's scan ports"
+
+# Scan ports get half of their chain clock's period outside the block in func
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+# Shift mode keeps the functional port budgets, and scan gets half its period
+[[timing.port]]
+name = "rx*_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "evt_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "time_count"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "apb_p*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
