@@ -179,3 +179,8 @@ again in the same way.
      - low
      - Minimum lengths are given in each clock's own cycles, rounded up (40 ``rx_clk`` cycles). A frame cut off by a reset counts in ``RX_DROPPED``.
      - bench ``reset_min``
+   * - V10
+     - A gap-raising end step that waits is held until its channel's busy flag clears, even after another lane parks a packet of the channel below it or the other copy raises the gap first; meanwhile its lane takes no header. A maximum-size release on stream 4 held one such lane for about 90 cycles, and its crossing FIFO filled.
+     - medium
+     - Open. The hold should also end whenever another operation changes the channel's window or parks a packet of the channel, and the waiting packet should move out of the lane's in-flight register so the lane goes on. This changes the sequencer and needs its own review first.
+     - model ``seq_pipeline`` (switch ``END_HELD_WHILE_BUSY``); bench ``long_frames``, which fails

@@ -285,7 +285,7 @@ four capture registers. Odd slots take one step, in this priority:
    * - release
      - A synchronized channel with bit 0 set and not busy. Its descriptor slot is read, the packet is sent on stream 4, NE advances by one, the bitmap shifts, and the channel is busy until the event's last beat.
    * - timer
-     - The scan visits one channel. If its bitmap is empty, flushing is cleared and nothing else happens. If the deadline has passed, the sticky flag expired is set. If the channel is synchronized, either armed and expired or flushing, not busy, bit 0 is clear and no lane's in-flight register holds the channel's NE, a gap event covers the hole from NE up to the first set bit or the lowest sequence number held by an in-flight register of the channel, whichever is lower. NE moves there and the channel is busy for the gap event.
+     - The scan visits one channel. If its bitmap is empty, flushing is cleared and nothing else happens. If the deadline has passed, the sticky flag expired is set. If the channel is synchronized, either armed and expired or flushing, not busy, bit 0 is clear and no lane's in-flight register holds the channel's NE, a gap event covers the hole from NE up to the first set bit or the lowest sequence number at or above NE held by an in-flight register of the channel, whichever is lower. NE moves there and the channel is busy for the gap event.
 
 Whenever NE advances, the timer is restarted with the full timeout (expired
 cleared) if the bitmap is still non-empty, and disarmed if it is empty. Any step

@@ -13,41 +13,65 @@
 -- by lane first, then stream 4). Events of the channel must not overlap.
 -- Each event must start at the next number not yet delivered good or
 -- covered by a gap, so packets come in order, at most once and with every
--- skipped number flagged, and a gap must not cover a packet delivered good.
--- A cell must be in use exactly while a lane, a window bit or the release
--- reader owns it. A message that the state does not expect is an error.
--- From every state, once the inputs stop, the channel must be able to
--- drain, with every parked packet released or freed and every cell free.
+-- skipped number flagged. A gap must cover no packet delivered good and no
+-- packet that a lane is still parking. A cell must be in use exactly while
+-- a lane, a window bit or the release reader owns it, and flushing may be
+-- set only while packets are parked. A message that the state does not
+-- expect is an error. From every state, once the inputs stop, the channel
+-- must be able to drain, with every parked packet released or freed and
+-- every cell free. Each cover at the end must be reached, which shows that
+-- the standby and in-flight rules act.
 --
--- Result: 5,151,203 states and no error, in about 70 s on 4 threads. The
--- standby case of the commit step (bit 0 set at a commit) is never reached,
--- because an end step waits while the channel is busy. A standby copy
--- enters the window only at its own end step after the commit, and until
--- then it is not protected from the gap timer: if the deadline has passed
--- when a cut-through ends bad, the timer may declare the gap first, and the
--- standby is then freed as a duplicate.
+-- Result: 5,282,553 states and no error, in about 85 s on 4 threads, with
+-- every cover reached. An end step now waits for busy only when it would
+-- raise a gap, so a standby copy enters bit 0 while the cut-through of its
+-- sequence number is on the output. A good commit then frees it and a bad
+-- commit leaves it in bit 0 to be released. The timer does not act while
+-- an in-flight register holds next expected, so a standby that is still
+-- arriving when a cut-through ends bad can no longer be overtaken by a gap
+-- and freed as a duplicate.
+--
+-- With the earlier rule, where every end step waits for busy
+-- (END_WAITS_ON_BUSY), no property fails, so that rule was safe. The three
+-- standby covers are never reached with it, because the second copy's end
+-- step runs only after the commit, so the standby case of the commit step
+-- is dead.
+--
+-- The hole that a timer step closes must end at the lowest in-flight
+-- sequence number at or above next expected. Taken over every in-flight
+-- register, a copy of a number already released that is still being parked
+-- ends the hole below next expected (BROKEN_TIMER_STALE_IN_FLIGHT).
+--
+-- An overrun end step compares the other lanes' in-flight sequence numbers
+-- with its own, so a duplicate below next expected that is still being
+-- parked also frees the overrun packet. No property fails, but that packet
+-- is lost although no gap could have covered the duplicate, and the hole
+-- below it is flagged only once a later packet of the channel is parked.
 --
 -- Where the rules are silent, the model takes these choices:
--- * A cut-through requests its commit when its last beat wins the output
---   arbiter, and a release or gap clears busy at the same point. Anything
---   earlier lets a later event of the channel on a stream of higher priority
---   overtake that last beat.
 -- * A lane keeps its in-flight park register until its end step and takes
---   no header meanwhile. A lane with only a commit pending may take one.
+--   no header meanwhile. After a cut-through it takes the next header only
+--   once the commit step has run.
 -- * Synchronizing writes armed and flushing as well, because the window
 --   words of a channel that is not synchronized hold no valid data.
--- * Flushing ends and the timer is disarmed whenever the bitmap empties.
+-- * An overrun end step counts every other in-flight packet of the channel
+--   below its own sequence number, as the rule reads.
 --
--- Left out: other channels, the descriptor SRAM, packet lengths and cell
--- chains, the middle beats of an event, deadline values, message counts,
--- stamps, resets, and all timing, which the pipeline model covers.
+-- Left out: other channels, the descriptor SRAM, packet lengths,
+-- reservations and cell chains (a packet takes one cell, so the cells taken
+-- and the reservation agree), the middle beats of an event, deadline values
+-- and the expired flag, message counts, stamps, resets, and all timing,
+-- which the pipeline model covers.
 --
--- Each switch below breaks one rule. Set it to true, or run
+-- Each switch below changes one rule. Set it to true, or run
 -- model/run_models.sh --broken NAME, to see the failure written beside it.
 -- The shortest traces are these:
+-- * END_WAITS_ON_BUSY makes every end step wait while the channel is busy.
+--   The whole state space is searched (4,270,886 states) and the three
+--   standby covers are not reached.
 -- * BROKEN_CUT_BUSY_AT_LAST_BEAT clears busy at a cut-through's last beat.
 --   Lane 0 parks 0, which synchronizes the channel and is released. Lane 0
---   cuts 1 through and it ends good. Before the commit, another copy of 1
+--   cuts 1 through and it ends good. Before the commit, lane 1's copy of 1
 --   finds offset 0 on a channel that is not busy and is cut through again.
 -- * BROKEN_PARK_AT_DECISION sets a parked packet's bit at its decision.
 --   Lane 0 parks 0 and synchronizes the channel. Lane 0 parks 1, which sets
@@ -58,11 +82,11 @@
 --   through and ends it bad. The commit runs while that last beat still
 --   waits at the arbiter, lane 0's copy of 1 is cut through, and its first
 --   beat on stream 0 wins over the last beat on stream 1.
--- * BROKEN_END_DURING_CUT_THROUGH lets an end step run during a cut-through.
---   Lane 0 parks 0 and lane 1 parks 5, both good. 0 synchronizes the channel
---   and is released. Lane 0 cuts 1 through. The end step of 5 finds offset 4
---   with no parked packet and issues a gap for 1 to 4 while 1 is on the
---   output.
+-- * BROKEN_END_DURING_CUT_THROUGH lets a gap-raising end step run during a
+--   cut-through. Lane 0 parks 0 and lane 1 parks 5, both good. 0
+--   synchronizes the channel and is released. Lane 0 cuts 1 through. The
+--   end step of 5 finds offset 4, an empty bitmap and nothing in flight
+--   below it, and issues a gap for 1 to 4 while 1 is on the output.
 -- * BROKEN_TIMER_SEES_LAST_BEAT lets the timer act between a cut-through's
 --   last beat and its commit. Lane 0 parks 0 and lane 1 parks 2. 0
 --   synchronizes the channel and is released, and 2 waits in bit 1 with the
@@ -82,7 +106,27 @@
 --   synchronizes the channel. Lane 1 parks 4, and the inputs stop. 1 is
 --   released, 0 is freed as a duplicate, and 4 enters bit 2 of an empty
 --   window. Nothing ever releases it.
-
+-- * BROKEN_COMMIT_KEEPS_STANDBY lets a good commit shift the bitmap without
+--   freeing the standby. Lane 0 parks 0 and lane 1 parks 1, both good. 0
+--   synchronizes the channel and is released. Lane 0 cuts 1 through and it
+--   ends good. The end step of lane 1's 1 runs during the cut-through and
+--   enters bit 0 as a standby. The commit shifts it out, and its cell stays
+--   in use with no owner.
+-- * BROKEN_TIMER_IGNORES_IN_FLIGHT lets the timer ignore in-flight
+--   registers. Lane 0 parks 0 and lane 1 parks 1, and lane 1 is still
+--   writing 1. 0 synchronizes the channel, lane 0 parks 2 into bit 2, and
+--   0 is released. The timer issues a gap for 1 over lane 1's packet.
+-- * BROKEN_OVERRUN_IGNORES_IN_FLIGHT lets an overrun end step ignore the
+--   other lanes' in-flight registers. Lane 0 parks 0 and lane 1 parks 1,
+--   and lane 1 is still writing 1. 0 synchronizes the channel, lane 0 parks
+--   5, and 0 is released. The end step of 5 finds offset 4 and an empty
+--   bitmap and issues a gap for 1 to 4 over lane 1's packet.
+-- * BROKEN_TIMER_STALE_IN_FLIGHT ends the timer's hole at the lowest
+--   in-flight sequence number, whatever its offset. Lanes 0 and 1 both park
+--   0, and lane 1 is still writing its copy. Lane 0's 0 synchronizes the
+--   channel, lane 0 parks 2 into bit 2, and 0 is released. The timer step
+--   for the hole at 1 finds lane 1's 0 below next expected and computes a
+--   gap whose count is -1.
 const
   -- Sizes
   LANES: 2;
@@ -91,6 +135,9 @@ const
   CELLS: 3;
   FRAMES_PER_LANE: 3;
   BAD_FRAMES_PER_LANE: 1;
+
+  -- Earlier rule, kept for comparison
+  END_WAITS_ON_BUSY: false;               -- a good commit finds a standby copy in bit 0
 
   -- Rules broken on purpose
   BROKEN_CUT_BUSY_AT_LAST_BEAT: false;    -- packet delivered twice
@@ -101,6 +148,10 @@ const
   BROKEN_BAD_COMMIT_ADVANCES: false;      -- event out of sequence order
   BROKEN_RELEASE_BUSY_AT_READER: false;   -- events of one channel overlap
   BROKEN_NO_TIMER_ARM: false;             -- every parked packet is released or freed once inputs stop
+  BROKEN_COMMIT_KEEPS_STANDBY: false;     -- a cell is in use exactly while a packet owns it
+  BROKEN_TIMER_IGNORES_IN_FLIGHT: false;  -- gap over a packet being parked
+  BROKEN_OVERRUN_IGNORES_IN_FLIGHT: false; -- gap over a packet being parked
+  BROKEN_TIMER_STALE_IN_FLIGHT: false;    -- gap of no sequence numbers
 
 type
   lane_t: 0..LANES-1;
@@ -204,6 +255,37 @@ begin
   end;
 end;
 
+-- In-flight park registers
+
+function in_flight(l: lane_t): boolean;
+begin
+  return lanes[l].phase = PARK | lanes[l].phase = WRITTEN;
+end;
+
+function in_flight_at(s: next_t): boolean;
+begin
+  for l: lane_t do
+    if in_flight(l) then
+      if lanes[l].seq = s then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+function in_flight_below(l: lane_t; s: seq_t): boolean;
+begin
+  for m: lane_t do
+    if m != l & in_flight(m) then
+      if lanes[m].seq < s then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
 -- Event issue
 
 procedure issue_event(x: stream_t; kind: kind_t; s: seq_t);
@@ -216,8 +298,18 @@ begin
   streams[x].seq := s;
 end;
 
-procedure issue_gap(s: seq_t; count: count_t);
+procedure issue_gap(s: seq_t; count: offset_t);
 begin
+  if count < 1 then
+    error "gap of no sequence numbers";
+  end;
+  for l: lane_t do
+    if in_flight(l) then
+      if lanes[l].seq >= s & lanes[l].seq < s + count then
+        error "gap over a packet being parked";
+      end;
+    end;
+  end;
   issue_event(LANES, GAP_EVENT, s);
   streams[LANES].count := count;
   busy := EVENT_BUSY;
@@ -354,7 +446,7 @@ begin
 
   -- Free a standby copy in the old bit 0 on a good end
   if lanes[l].commit_good | BROKEN_BAD_COMMIT_ADVANCES then
-    if bitmap[0] then
+    if bitmap[0] & !BROKEN_COMMIT_KEEPS_STANDBY then
       free_cell(slots[next_expected % WINDOW]);
       undefine slots[next_expected % WINDOW];
     end;
@@ -363,6 +455,21 @@ begin
 
   lanes[l].commit := false;
   undefine lanes[l].commit_good;
+end;
+
+-- The one end step that must wait for busy to clear
+function end_raises_gap(l: lane_t): boolean;
+var
+  s: seq_t;
+begin
+  s := lanes[l].seq;
+  if !synchronized then
+    return false;
+  end;
+  if s - next_expected < WINDOW | !bitmap_empty() then
+    return false;
+  end;
+  return BROKEN_OVERRUN_IGNORES_IN_FLIGHT | !in_flight_below(l, s);
 end;
 
 procedure end_step(l: lane_t);
@@ -402,8 +509,13 @@ begin
     elsif !bitmap_empty() then
       flushing := true;
       free_cell(c);
+    elsif !end_raises_gap(l) then
+      free_cell(c);
     else
       -- Overrun with nothing parked: gap first, then the packet at offset 0
+      if busy != NOT_BUSY & !BROKEN_END_DURING_CUT_THROUGH then
+        error "gap-raising end step on a busy channel";
+      end;
       issue_gap(next_expected, offset);
       next_expected := s;
       bitmap[0] := true;
@@ -440,19 +552,51 @@ begin
   advance(1);
 end;
 
-procedure timer_step();
-var
-  first: 0..WINDOW;
+function first_set(): 0..WINDOW;
 begin
-  first := 0;
   for i: bit_t do
-    if first = 0 & bitmap[i] then
-      first := i;
+    if bitmap[i] then
+      return i;
     end;
   end;
-  if first = 0 then
+  return WINDOW;
+end;
+
+-- End of the hole, in-flight packets included
+function timer_first(): offset_t;
+var
+  first: offset_t;
+begin
+  first := first_set();
+  for l: lane_t do
+    if in_flight(l) & !BROKEN_TIMER_IGNORES_IN_FLIGHT then
+      if lanes[l].seq - next_expected < first
+         & (lanes[l].seq >= next_expected | BROKEN_TIMER_STALE_IN_FLIGHT) then
+        first := lanes[l].seq - next_expected;
+      end;
+    end;
+  end;
+  return first;
+end;
+
+function timer_may_act(): boolean;
+begin
+  return synchronized
+         & (busy = NOT_BUSY
+            | busy = CUT_BUSY & BROKEN_TIMER_SEES_LAST_BEAT & exists l: lane_t do lanes[l].commit end)
+         & !bitmap[0]
+         & (armed | flushing)
+         & (BROKEN_TIMER_IGNORES_IN_FLIGHT | !in_flight_at(next_expected));
+end;
+
+procedure timer_step();
+var
+  first: offset_t;
+begin
+  if bitmap_empty() then
     error "timer step on a window with no parked packet";
   end;
+  first := timer_first();
   issue_gap(next_expected, first);
   advance(first);
 end;
@@ -499,6 +643,7 @@ end;
 ruleset l: lane_t; s: seq_t do
   rule "header"
     lanes[l].phase = IDLE
+    & !lanes[l].commit
     & lanes[l].frames_left > 0
     & streams[l].beat = NO_BEAT
     & !streams[l].open
@@ -616,9 +761,12 @@ ruleset l: lane_t do
     commit_step(l);
   end;
 
+  -- Only an end step that raises a gap waits for busy to clear
   rule "end step"
     lanes[l].phase = WRITTEN
-    & (busy = NOT_BUSY | busy = CUT_BUSY & BROKEN_END_DURING_CUT_THROUGH)
+    & (busy = NOT_BUSY
+       | !END_WAITS_ON_BUSY & !end_raises_gap(l)
+       | busy = CUT_BUSY & BROKEN_END_DURING_CUT_THROUGH)
   ==>
   begin
     end_step(l);
@@ -636,11 +784,7 @@ end;
 
 -- The deadline is a free choice, so the step may fire at any time once armed
 rule "timer step"
-  synchronized
-  & (busy = NOT_BUSY
-     | busy = CUT_BUSY & BROKEN_TIMER_SEES_LAST_BEAT & exists l: lane_t do lanes[l].commit end)
-  & !bitmap[0]
-  & (armed | flushing)
+  timer_may_act()
 ==>
 begin
   timer_step();
@@ -676,7 +820,7 @@ end;
 function cell_owned(c: cell_t): boolean;
 begin
   for l: lane_t do
-    if lanes[l].phase = PARK | lanes[l].phase = WRITTEN then
+    if in_flight(l) then
       if lanes[l].cell = c then
         return true;
       end;
@@ -705,5 +849,28 @@ invariant "a cell is in use exactly while a packet owns it"
     (cells[c].state = UNUSED) = !cell_owned(c)
   end;
 
+invariant "flushing only while packets are parked"
+  synchronized -> (flushing -> !bitmap_empty());
+
 liveness "every parked packet is released or freed once inputs stop"
   quiet();
+
+-- Cases that must be reached
+
+cover "a standby copy enters bit 0 during a cut-through"
+  synchronized & busy = CUT_BUSY & bitmap[0];
+
+cover "a good commit finds a standby copy in bit 0"
+  exists l: lane_t do lanes[l].commit & lanes[l].commit_good & bitmap[0] end;
+
+cover "a bad commit leaves a standby copy in bit 0"
+  exists l: lane_t do lanes[l].commit & !lanes[l].commit_good & bitmap[0] end;
+
+cover "an overrun end step is freed for a packet being parked below it"
+  exists l: lane_t do
+    lanes[l].phase = WRITTEN & synchronized
+    & lanes[l].seq - next_expected >= WINDOW & bitmap_empty() & in_flight_below(l, lanes[l].seq)
+  end;
+
+cover "a gap stops short at a packet being parked"
+  timer_may_act() & timer_first() < first_set();

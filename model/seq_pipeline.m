@@ -2,42 +2,80 @@
 --
 -- The model runs the sequencer cycle by cycle. Channel 0 carries the
 -- traffic of two lanes, and channel 1 is only visited by the timer scan, to
--- check that forwarding matches the channel. A lane sends up to two frames,
--- each with any sequence number from 0 to 5, and one of them may end bad.
--- The window is 4 bits wide, the packet buffer holds 2 packets, and a
--- descriptor word holds two slots, so its read-modify-write matters.
+-- check that forwarding matches the channel. The lanes send three frames
+-- between them, each with any sequence number from 0 to 5, and one of the
+-- three may end bad. The window is 4 bits wide, the packet buffer holds 2
+-- packets, and a descriptor word holds two slots, so its read-modify-write
+-- matters.
 --
 -- Even cycles pick a header, round robin over the capture registers. Odd
--- cycles pick one step: a commit, else an end step whose channel is not
--- busy, else a release (head set, not busy), else a timer step for the next
--- channel of the scan. An operation reads both window SRAMs at the end of
--- its pick cycle, decides in the next cycle, and writes back in the cycle
--- after. The decision takes the results of the two operations ahead, when
--- their channel matches, over the SRAM data, the nearer one first. The
--- synchronized, busy and head flops are written at the end of the decision
--- cycle. An end step reads its descriptor word at the end of its pick cycle
--- and writes it at the end of its decision cycle. A release, and a commit
--- that frees a standby, read the descriptor at the end of the decision
--- cycle, because the address needs next expected. The output passes at
--- most one beat a cycle, when ready. Lane inputs land only ahead of odd
+-- cycles pick one step: a commit, else an end step, else a release (head
+-- set, not busy), else a timer step for the next channel of the scan. An
+-- operation reads both window SRAMs at the end of its pick cycle, decides
+-- in the next cycle, and writes back in the cycle after. The decision takes
+-- the results of the two operations ahead, when their channel matches, over
+-- the SRAM data, the nearer one first. The synchronized, busy and head
+-- flops are written at the end of the decision cycle. An end step tests
+-- busy in its decision cycle and waits only when it would raise a gap. It
+-- then does nothing and is held out of the pick until busy clears, or
+-- until another operation changes the channel's window or parks a packet
+-- of the channel. An end step reads its descriptor word at the end of its
+-- pick cycle and writes it at the end of its decision cycle. A release,
+-- and a commit that frees a standby, read the descriptor at the end of the
+-- decision cycle, because the address needs next expected. A timer visit
+-- sets expired when the armed deadline has passed, which is a free choice
+-- at each visit, and every restart or disarm clears it. The output passes
+-- at most one beat a cycle, when ready. Lane inputs land only ahead of odd
 -- cycles. An input one cycle earlier would reach the same slot, so no pick
 -- or decision order is lost.
 --
 -- Every decision compares the window it sees with a shadow window that
 -- applies the operations one at a time in slot order. The descriptor SRAM
 -- must see at most one access a cycle, a release must still be valid at its
--- decision, and head must equal bit 0. The checks of the feed protocol
--- model apply as well: no overlap, order and at most once, gaps only over
--- packets never delivered good, cell ownership, and draining once the
--- inputs stop.
+-- decision, and head must equal bit 0. An end step that raises no gap must
+-- be decided within 6 cycles of its packet's end, or of the operation that
+-- removed its reason to wait (HOLD_LIMIT counts the cycles before the
+-- decision). The checks of the feed protocol model apply as well: no
+-- overlap, order and at most once, gaps only over packets never delivered
+-- good and never over one being parked, cell ownership, and draining once
+-- the inputs stop. Each cover at the end must be reached.
 --
--- Result: 5,311,518 states and no error, in about 2 minutes on 4 threads.
--- The end step must test busy again in its decision cycle. A header decided
--- in the end step's pick cycle may just have started a cut-through, and an
--- overrun end would then issue a gap over the packet being cut through. A
--- release needs no second test, because the only operation between its pick
--- and its decision is a header, which cannot start a cut-through while
--- bit 0 is set.
+-- Result: 797,136 states and no error, in about 15 s on 4 threads, with
+-- every cover reached. The run with four frames (FRAMES=4 and
+-- CHECK_LIVENESS=false in model/run_models.sh) gives 8,755,728 states and
+-- no error in about 50 s. With the liveness property that size took about
+-- 200 s, and 270 s with BROKEN_NO_TIMER_ARM, because the property is
+-- proved on one thread after the search, so it is left out there.
+--
+-- The standby rule acts in the pipeline as well. A standby can enter bit 0
+-- as late as the cycle in which the cut-through's last beat leaves, and a
+-- commit that frees it reads the descriptor in its decision cycle, which no
+-- other access needs.
+-- With the earlier rule (END_WAITS_ON_BUSY) no safety property fails, but a
+-- lane whose parked packet has ended is held for as long as the output
+-- stalls any event of its channel. That is the blocking that the revised
+-- rule removes.
+--
+-- A gap-raising end step that found its channel busy cannot simply be
+-- picked again at the next step slot. With four lanes and many channels it
+-- would take every step slot ahead of other lanes' end steps, releases and
+-- the timer until the output moves (reasoning only, since two lanes and one
+-- channel of traffic cannot show it). Holding it out of the pick until busy
+-- clears is not enough either, because the step can stop needing to wait
+-- while busy is still set. The model found two cases. Another lane parks a
+-- packet below it, so the step becomes a free (END_HELD_WHILE_BUSY), or the
+-- other copy of the same number raises the gap first, so it becomes a
+-- duplicate, which needs four frames. The hold therefore ends as well when
+-- another operation changes the channel's window or parks a packet of the
+-- channel.
+--
+-- The end step must test busy again in its decision cycle, since a header
+-- decided in its pick cycle may have just started a cut-through
+-- (BROKEN_END_BUSY_AT_PICK). A release needs no second test, because the
+-- only operation between its pick and its decision is a header, which
+-- cannot start a cut-through while bit 0 is set. Expired is set while the
+-- channel is busy in 74,010 states, so the flag does carry a passed
+-- deadline across an event.
 --
 -- Where the rules are silent, the model takes these choices, besides those
 -- of the feed protocol model:
@@ -48,20 +86,38 @@
 -- * The descriptor is read at the end of the pick cycle and written at the
 --   end of the decision cycle, an even cycle. This keeps every access in a
 --   cycle of its own.
--- * The deadline is a free choice made at the timer step's decision.
+-- * Commit steps come ahead of end steps, and both go by lane number.
+-- * A timer visit sets expired only while the timer is armed.
 --
--- Left out: more channels with traffic, more lanes, packet-buffer banks and
--- beat queues, packet lengths and cell chains, stamps, the latency budget,
--- deadline values and resets.
+-- Left out: more channels with traffic, more lanes, four frames with the
+-- liveness property, more than one bad frame, packet-buffer banks and beat
+-- queues, packet lengths, reservations and cell chains, the hand-over of
+-- freed cells, the stream-4 event register apart from busy (with one
+-- channel they are set and cleared together), stamps, the latency budget,
+-- deadline values and their 2^23 wrap, and resets.
 --
--- Each switch below breaks one rule. Set it to true, or run
+-- Each switch below changes one rule. Set it to true, or run
 -- model/run_models.sh --broken NAME, to see the failure written beside it.
 -- Cycle 0 is the first cycle after reset and picks a header. Every trace
 -- starts alike: lane 0's header 0 is picked in cycle 2 and parked in cycle
 -- 3, its frame ends good, its end step is picked in cycle 5 and
 -- synchronizes the channel in cycle 6, and the release of 0 is picked in
--- cycle 7 and decided in cycle 8. Two traces run this two cycles later, as
--- noted. The shortest traces then go on as follows:
+-- cycle 7 and decided in cycle 8. Unless noted, its first beat leaves in
+-- cycle 10 and its last in cycle 12. Two traces run this two cycles later,
+-- as noted. The shortest traces then go on as follows:
+-- * END_WAITS_ON_BUSY makes every end step wait while the channel is busy.
+--   Lane 1's 1 is picked in cycle 6, parked in cycle 7 and ends good. The
+--   release decided in cycle 8 sets busy, and the output stalls from cycle
+--   9. The end step of 1, at offset 0 and needing no wait, is held for as
+--   long as the stall lasts, and in cycle 14 the lane has waited too long.
+-- * END_HELD_WHILE_BUSY holds a waiting end step until busy clears and no
+--   longer. Lane 1's 5 is picked in cycle 6, parked in cycle 7 and ends
+--   good. The release's first beat leaves in cycle 9 and the output then
+--   stalls. The end step of 5 is picked in cycle 9 and in cycle 10 finds
+--   offset 4, an empty bitmap and nothing in flight below it on a busy
+--   channel, so it waits. Lane 0's 1 is picked in cycle 10 and parked in
+--   cycle 11, after which 5 would be freed at once, but it stays held until
+--   the release's last beat leaves.
 -- * BROKEN_FORWARD_ONE_AHEAD forwards only the nearer operation. Cycle 6
 --   has no header. The release picked in cycle 7 reads the window in the
 --   cycle of the end step's write and gets the old word, and in cycle 8 it
@@ -70,17 +126,16 @@
 --   start runs two cycles later, so the release is decided in cycle 10. The
 --   timer step for channel 1 is picked in cycle 11 and takes channel 0's
 --   result from that release.
+-- * BROKEN_END_BUSY_AT_PICK tests busy only when an end step is picked.
+--   Lane 1's 5 is picked in cycle 10, parked in cycle 11 and ends good.
+--   Lane 0's 1 is picked in cycle 12 and cut through in cycle 13. The end
+--   step of 5 is picked in cycle 13, before busy is set, and in cycle 14 it
+--   finds offset 4 with no parked packet and issues a gap for 1 to 4. Its
+--   first beat leaves in cycle 15, while 1 is on the output.
 -- * BROKEN_DESCRIPTOR_WRITE_LATE writes the descriptor one cycle after the
 --   decision. Lane 1's copy of 0 is parked in cycle 5 and ends good. The end
 --   step of lane 0, decided in cycle 6, writes in cycle 7, when the end step
 --   of lane 1 reads.
--- * BROKEN_END_BUSY_AT_PICK tests busy only when an end step is picked.
---   The release's last beat leaves in cycle 12. Lane 1's 5 is picked in
---   cycle 10, parked in cycle 11 and ends good. Lane 0's 1 is picked in
---   cycle 12 and cut through in cycle 13. The end step of 5 is picked in
---   cycle 13, before busy is set, and in cycle 14 it finds offset 4 with no
---   parked packet and issues a gap for 1 to 4. Its first beat leaves in
---   cycle 15, while 1 is on the output.
 -- * BROKEN_CUT_BUSY_AT_LAST_BEAT clears busy at a cut-through's last beat.
 --   Lane 0's 1 is picked in cycle 12 and cut through in cycle 13, and its
 --   last beat leaves good in cycle 16. Lane 1's copy of 1 is picked in
@@ -93,12 +148,12 @@
 --   through in cycle 17. In cycle 18 stream 0 wins over stream 1, and the new
 --   event starts before the old one's last beat.
 -- * BROKEN_TIMER_SEES_LAST_BEAT lets the timer act between a cut-through's
---   last beat and its commit. The start runs two cycles later, so the
---   release is decided in cycle 10. Lane 0's 2 is parked in cycle 13 and
---   enters bit 1 in cycle 16, which arms the timer. Lane 1's 1 is cut
---   through in cycle 17 and ends good, and a timer step is picked in cycle
---   19. In cycle 20 the last beat of 1 leaves, and the timer step, with its
---   deadline passed, issues a gap for 1 that starts in cycle 21.
+--   last beat and its commit. Lane 1's 2 is picked in cycle 10, parked in
+--   cycle 11 and ends good, and its end step enters bit 1 in cycle 14,
+--   which arms the timer. Lane 0's 1 is cut through in cycle 13 and ends
+--   good, and a timer step is picked in cycle 15. In cycle 16 the last beat
+--   of 1 leaves, and the timer step, with its deadline passed, issues a gap
+--   for 1 that starts in cycle 17.
 -- * BROKEN_BAD_COMMIT_ADVANCES advances next expected at a bad end. Lane
 --   0's 1 is cut through in cycle 13 and ends bad, and its commit in cycle
 --   18 moves next expected to 2. Lane 1's 2 is cut through in cycle 19 and
@@ -110,15 +165,44 @@
 --   empty bitmap above bit 0. As in the feed protocol model, a packet that
 --   arrives two ahead of next expected after the window has emptied is
 --   never released once the inputs stop.
-
+-- * BROKEN_COMMIT_KEEPS_STANDBY lets a good commit shift the bitmap without
+--   freeing the standby. Lane 0's 1 is picked in cycle 10 and parked in
+--   cycle 11 at offset 0, since the release of 0 is still on the output.
+--   Lane 1's 1 is picked in cycle 12 and cut through in cycle 13, and both
+--   frames end good. The end step of lane 0's 1 is picked in cycle 15 and
+--   enters bit 0 as a standby in cycle 16, the cycle in which the
+--   cut-through's last beat leaves. The commit is picked in cycle 17 and in
+--   cycle 18 advances past the standby without freeing its cell.
+-- * BROKEN_TIMER_IGNORES_IN_FLIGHT lets the timer ignore in-flight
+--   registers. Lane 1's 2 is picked in cycle 6, parked in cycle 7 and ends
+--   good, and its end step enters bit 1 in cycle 10, which arms the timer.
+--   The release's first beat leaves in cycle 9 and its last in cycle 11.
+--   Lane 0's 1 is picked in cycle 10 and parked in cycle 11 at offset 0. A
+--   timer step picked in cycle 11 finds the deadline passed in cycle 12 and
+--   issues a gap for 1 over lane 0's packet.
+-- * BROKEN_OVERRUN_IGNORES_IN_FLIGHT lets an overrun end step ignore the
+--   other lanes' in-flight registers. Lane 1's 5 is picked in cycle 8,
+--   parked in cycle 9 and ends good. The release's first beat leaves in
+--   cycle 9 and its last in cycle 11. Lane 0's 1 is picked in cycle 10 and
+--   parked in cycle 11 at offset 0. The end step of 5 is picked in cycle 11
+--   and in cycle 12 finds offset 4 and an empty bitmap, and issues a gap for
+--   1 to 4 over lane 0's packet.
 const
   -- Sizes
   SEQS: 6;
   WINDOW: 4;
   WORD_SLOTS: 2;
   CELLS: 2;
-  FRAMES_PER_LANE: 2;
-  BAD_FRAMES_PER_LANE: 1;
+  FRAMES: 3;
+  BAD_FRAMES: 1;
+  HOLD_LIMIT: 5;
+
+  -- Cleared for the four-frame run, since liveness is proved on one thread
+  CHECK_LIVENESS: true;
+
+  -- Earlier rule and a simpler hold, kept for comparison
+  END_WAITS_ON_BUSY: false;               -- end step held back by a busy channel
+  END_HELD_WHILE_BUSY: false;             -- end step held back by a busy channel
 
   -- Rules broken on purpose
   BROKEN_FORWARD_ONE_AHEAD: false;        -- operation sees a stale window state
@@ -131,6 +215,9 @@ const
   BROKEN_BAD_COMMIT_ADVANCES: false;      -- event out of sequence order
   BROKEN_PARK_AT_DECISION: false;         -- a cell is in use exactly while a packet owns it
   BROKEN_NO_TIMER_ARM: false;             -- every parked packet is released or freed once inputs stop
+  BROKEN_COMMIT_KEEPS_STANDBY: false;     -- a cell is in use exactly while a packet owns it
+  BROKEN_TIMER_IGNORES_IN_FLIGHT: false;  -- gap over a packet being parked
+  BROKEN_OVERRUN_IGNORES_IN_FLIGHT: false; -- gap over a packet being parked
 
 type
   lane_t: 0..1;
@@ -144,9 +231,10 @@ type
   cell_t: 0..CELLS-1;
   word_t: 0..WINDOW/WORD_SLOTS-1;
   slot_t: 0..WORD_SLOTS-1;
-  frames_t: 0..FRAMES_PER_LANE;
-  bad_t: 0..BAD_FRAMES_PER_LANE;
+  frames_t: 0..FRAMES;
+  bad_t: 0..BAD_FRAMES;
   input_t: 0..SEQS+2;
+  hold_t: 0..HOLD_LIMIT;
 
   phase_t: enum { IDLE, OFFERED, CUT, PARK, DROP, WRITTEN };
   busy_t: enum { NOT_BUSY, CUT_BUSY, EVENT_BUSY };
@@ -159,6 +247,7 @@ type
     next_expected: next_t;
     bitmap: array [bit_t] of boolean;
     armed: boolean;
+    expired: boolean;
     flushing: boolean;
   end;
 
@@ -169,6 +258,7 @@ type
     kind: op_kind_t;
     channel: channel_t;
     lane: lane_t;
+    busy_at_pick: boolean;
     word: descriptor_word_t;
     data: window_r;
   end;
@@ -183,10 +273,10 @@ type
     phase: phase_t;
     seq: seq_t;
     cell: cell_t;
-    frames_left: frames_t;
-    bad_left: bad_t;
     commit: boolean;
     commit_good: boolean;
+    blocked: boolean;
+    held: hold_t;
   end;
 
   cell_r: record
@@ -217,6 +307,8 @@ var
   scan_channel: channel_t;
 
   lanes: array [lane_t] of lane_r;
+  frames_left: frames_t;
+  bad_left: bad_t;
   cells: array [cell_t] of cell_r;
   streams: array [stream_t] of stream_r;
 
@@ -295,12 +387,57 @@ begin
     end;
   end;
   window.next_expected := window.next_expected + distance;
+  window.armed := !bitmap_empty();
+  window.expired := false;
   if bitmap_empty() then
-    window.armed := false;
     window.flushing := false;
-  else
-    window.armed := true;
   end;
+end;
+
+-- In-flight park registers
+
+function in_flight(l: lane_t): boolean;
+begin
+  return lanes[l].phase = PARK | lanes[l].phase = WRITTEN;
+end;
+
+function in_flight_at(s: next_t): boolean;
+begin
+  for l: lane_t do
+    if in_flight(l) then
+      if lanes[l].seq = s then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+function in_flight_below(l: lane_t; s: seq_t): boolean;
+begin
+  for m: lane_t do
+    if m != l & in_flight(m) then
+      if lanes[m].seq < s then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+-- The one end step that must wait for busy to clear
+function end_raises_gap(l: lane_t): boolean;
+var
+  s: seq_t;
+begin
+  s := lanes[l].seq;
+  if !synchronized then
+    return false;
+  end;
+  if s - window.next_expected < WINDOW | !bitmap_empty() then
+    return false;
+  end;
+  return BROKEN_OVERRUN_IGNORES_IN_FLIGHT | !in_flight_below(l, s);
 end;
 
 -- Event issue
@@ -317,6 +454,13 @@ end;
 
 procedure issue_gap(s: seq_t; count: count_t);
 begin
+  for l: lane_t do
+    if in_flight(l) then
+      if lanes[l].seq >= s & lanes[l].seq < s + count then
+        error "gap over a packet being parked";
+      end;
+    end;
+  end;
   issue_event(2, GAP_EVENT, s);
   streams[2].count := count;
   busy := EVENT_BUSY;
@@ -369,6 +513,8 @@ begin
   lanes[l].phase := IDLE;
   undefine lanes[l].seq;
   undefine lanes[l].cell;
+  undefine lanes[l].blocked;
+  undefine lanes[l].held;
 end;
 
 procedure set_commit(l: lane_t; good: boolean);
@@ -386,6 +532,7 @@ procedure enter_window(s: seq_t; c: cell_t; offset: offset_t);
 begin
   if offset > 0 & bitmap_empty() & !BROKEN_NO_TIMER_ARM then
     window.armed := true;
+    window.expired := false;
   end;
   window.bitmap[offset] := true;
 end;
@@ -457,7 +604,7 @@ begin
 
   -- Free a standby copy in the old bit 0 on a good end
   if lanes[l].commit_good | BROKEN_BAD_COMMIT_ADVANCES then
-    if window.bitmap[0] then
+    if window.bitmap[0] & !BROKEN_COMMIT_KEEPS_STANDBY then
       s := window.next_expected;
       use_descriptor_port();
       free_cell(descriptor[word_of(s)][slot_of(s)]);
@@ -485,11 +632,12 @@ begin
   end;
 end;
 
-procedure decide_end(l: lane_t; word: descriptor_word_t);
+procedure decide_end(l: lane_t; word: descriptor_word_t; busy_at_pick: boolean);
 var
   s: seq_t;
   c: cell_t;
   offset: offset_t;
+  channel_busy: boolean;
 begin
   s := lanes[l].seq;
   c := lanes[l].cell;
@@ -497,6 +645,17 @@ begin
     error "end step without a written packet";
   end;
   assert cells[c].seq = s "end step on another packet's cell";
+
+  -- Test busy again, since a header decided in the pick cycle may have started a cut-through
+  if BROKEN_END_BUSY_AT_PICK then
+    channel_busy := busy_at_pick;
+  else
+    channel_busy := busy != NOT_BUSY;
+  end;
+
+  if END_WAITS_ON_BUSY & channel_busy then
+    return;
+  end;
 
   if !synchronized then
     synchronized := true;
@@ -506,6 +665,7 @@ begin
     end;
     window.bitmap[0] := true;
     window.armed := false;
+    window.expired := false;
     window.flushing := false;
     write_descriptor(s, c, word);
   else
@@ -522,12 +682,19 @@ begin
     elsif !bitmap_empty() then
       window.flushing := true;
       free_cell(c);
+    elsif !end_raises_gap(l) then
+      free_cell(c);
+    elsif channel_busy then
+      -- Hold the step back until busy clears, so it takes no step slot meanwhile
+      lanes[l].blocked := true;
+      return;
     else
       -- Overrun with nothing parked: gap first, then the packet at offset 0
       issue_gap(window.next_expected, offset);
       window.next_expected := s;
       window.bitmap[0] := true;
       window.armed := true;
+      window.expired := false;
       write_descriptor(s, c, word);
     end;
   end;
@@ -567,33 +734,67 @@ begin
   advance(1);
 end;
 
-procedure decide_timer(expired: boolean);
+-- End of the hole, in-flight packets included
+function timer_first(): 0..WINDOW;
+begin
+  for i: bit_t do
+    if i > 0 then
+      if window.bitmap[i] then
+        return i;
+      end;
+      if !BROKEN_TIMER_IGNORES_IN_FLIGHT & in_flight_at(window.next_expected + i) then
+        return i;
+      end;
+    end;
+  end;
+  return 0;
+end;
+
+function timer_may_act(): boolean;
+begin
+  if !synchronized then
+    return false;
+  end;
+  return (busy = NOT_BUSY
+          | busy = CUT_BUSY & BROKEN_TIMER_SEES_LAST_BEAT & exists l: lane_t do lanes[l].commit end)
+         & !window.bitmap[0]
+         & (window.armed & window.expired | window.flushing)
+         & (BROKEN_TIMER_IGNORES_IN_FLIGHT | !in_flight_at(window.next_expected));
+end;
+
+procedure decide_timer(deadline_passed: boolean);
 var
   first: 0..WINDOW;
 begin
-  if synchronized
-     & (busy = NOT_BUSY
-        | busy = CUT_BUSY & BROKEN_TIMER_SEES_LAST_BEAT & exists l: lane_t do lanes[l].commit end) then
-    if !window.bitmap[0] & (window.armed & expired | window.flushing) then
-      first := 0;
-      for i: bit_t do
-        if first = 0 & window.bitmap[i] then
-          first := i;
-        end;
-      end;
-      if first = 0 then
-        error "timer step on a window with no parked packet";
-      end;
-      issue_gap(window.next_expected, first);
-      advance(first);
+  if !synchronized then
+    return;
+  end;
+
+  -- An empty window only clears flushing
+  if bitmap_empty() then
+    window.flushing := false;
+    return;
+  end;
+
+  if window.armed & deadline_passed then
+    window.expired := true;
+  end;
+
+  if timer_may_act() then
+    first := timer_first();
+    if first = 0 then
+      error "timer step on a window with no parked packet";
     end;
+    issue_gap(window.next_expected, first);
+    advance(first);
   end;
 end;
 
-procedure decide(op: op_r; expired: boolean);
+procedure decide(op: op_r; deadline_passed: boolean);
 var
   view: window_r;
   never_written: window_r;
+  before: window_r;
 begin
   -- Forward the results of the two operations ahead
   view := op.data;
@@ -620,6 +821,7 @@ begin
   if view != window then
     error "operation sees a stale window state";
   end;
+  before := window;
 
   switch op.kind
   case HEADER_OP:
@@ -627,22 +829,41 @@ begin
   case COMMIT_OP:
     decide_commit(op.lane);
   case END_OP:
-    -- Test busy again, since a header decided in the pick cycle may have started a cut-through
-    if busy = NOT_BUSY | BROKEN_END_BUSY_AT_PICK then
-      decide_end(op.lane, op.word);
-    end;
+    decide_end(op.lane, op.word, op.busy_at_pick);
   case RELEASE_OP:
     decide_release();
   case TIMER_OP:
-    decide_timer(expired);
+    decide_timer(deadline_passed);
   end;
 
   if synchronized then
     head := window.bitmap[0];
   end;
+
+  -- Pick a held end step again once another operation has changed its case
+  if !END_HELD_WHILE_BUSY then
+    if window != before | op.kind = HEADER_OP & lanes[op.lane].phase = PARK then
+      for l: lane_t do
+        if lanes[l].phase = WRITTEN & !(op.kind = END_OP & op.lane = l) then
+          lanes[l].blocked := false;
+        end;
+      end;
+    end;
+  end;
 end;
 
 -- Slot pick from the registered state
+
+function end_wanted(l: lane_t): boolean;
+begin
+  if lanes[l].phase != WRITTEN then
+    return false;
+  end;
+  if END_WAITS_ON_BUSY then
+    return busy = NOT_BUSY;
+  end;
+  return !lanes[l].blocked | busy = NOT_BUSY;
+end;
 
 procedure pick(var op: op_r);
 var
@@ -675,10 +896,11 @@ begin
     end;
   end;
   for i: lane_t do
-    if !op.valid & lanes[i].phase = WRITTEN & busy = NOT_BUSY then
+    if !op.valid & end_wanted(i) then
       op.valid := true;
       op.kind := END_OP;
       op.lane := i;
+      op.busy_at_pick := busy != NOT_BUSY;
     end;
   end;
   if !op.valid & synchronized & head & busy = NOT_BUSY then
@@ -734,6 +956,24 @@ begin
   end;
 end;
 
+-- Count the cycles that each lane waits for an end step that raises no gap
+procedure count_holds();
+begin
+  for l: lane_t do
+    if lanes[l].phase = WRITTEN & !end_raises_gap(l) then
+      if isundefined(lanes[l].held) then
+        lanes[l].held := 1;
+      elsif lanes[l].held = HOLD_LIMIT then
+        error "end step held back by a busy channel";
+      else
+        lanes[l].held := lanes[l].held + 1;
+      end;
+    else
+      undefine lanes[l].held;
+    end;
+  end;
+end;
+
 -- Lane inputs: 0 none, 1 to SEQS a header for sequence number input - 1, then a good and a bad end
 
 function input_allowed(l: lane_t; input: input_t): boolean;
@@ -742,14 +982,15 @@ begin
     return true;
   elsif input <= SEQS then
     return lanes[l].phase = IDLE
-           & lanes[l].frames_left > 0
+           & !lanes[l].commit
+           & frames_left > 0
            & streams[l].beat = NO_BEAT
            & !streams[l].open;
   else
     return (lanes[l].phase = CUT & streams[l].open & streams[l].beat = NO_BEAT
             | lanes[l].phase = PARK
             | lanes[l].phase = DROP)
-           & (input = SEQS + 1 | lanes[l].bad_left > 0);
+           & (input = SEQS + 1 | bad_left > 0);
   end;
 end;
 
@@ -762,7 +1003,7 @@ begin
   end;
 
   if input <= SEQS then
-    lanes[l].frames_left := lanes[l].frames_left - 1;
+    frames_left := frames_left - 1;
     lanes[l].phase := OFFERED;
     lanes[l].seq := input - 1;
     return;
@@ -770,7 +1011,7 @@ begin
 
   good := input = SEQS + 1;
   if !good then
-    lanes[l].bad_left := lanes[l].bad_left - 1;
+    bad_left := bad_left - 1;
   end;
   if lanes[l].phase = CUT then
     streams[l].beat := LAST_BEAT;
@@ -783,6 +1024,7 @@ begin
     if good then
       cells[lanes[l].cell].state := STORED;
       lanes[l].phase := WRITTEN;
+      lanes[l].blocked := false;
     else
       free_cell(lanes[l].cell);
       lane_idle(l);
@@ -803,10 +1045,10 @@ begin
   for l: lane_t do
     undefine lanes[l];
     lanes[l].phase := IDLE;
-    lanes[l].frames_left := FRAMES_PER_LANE;
-    lanes[l].bad_left := BAD_FRAMES_PER_LANE;
     lanes[l].commit := false;
   end;
+  frames_left := FRAMES;
+  bad_left := BAD_FRAMES;
   for c: cell_t do
     undefine cells[c];
     cells[c].state := UNUSED;
@@ -845,12 +1087,24 @@ begin
   undefine clear_busy;
 end;
 
+-- Let a deadline pass only at an armed timer step of channel 0
+function deadline_may_pass(): boolean;
+begin
+  if !read_stage.valid | !synchronized then
+    return false;
+  end;
+  if read_stage.kind != TIMER_OP | read_stage.channel != 0 then
+    return false;
+  end;
+  return window.armed & !window.expired;
+end;
+
 -- One core clock cycle
 
-ruleset ready: boolean; expired: boolean; read_done: boolean do
+ruleset ready: boolean; deadline_passed: boolean; read_done: boolean do
   rule "clock"
     (!ready | exists x: stream_t do streams[x].beat != NO_BEAT end)
-    & (!expired | read_stage.valid & read_stage.kind = TIMER_OP & read_stage.channel = 0)
+    & (!deadline_passed | deadline_may_pass())
     & (!read_done | streams[2].open & streams[2].beat = NO_BEAT & streams[2].kind = RELEASE_EVENT)
   ==>
   var
@@ -884,7 +1138,7 @@ ruleset ready: boolean; expired: boolean; read_done: boolean do
     undefine decided;
     decided.valid := false;
     if read_stage.valid then
-      decide(read_stage, expired);
+      decide(read_stage, deadline_passed);
       decided.valid := true;
       decided.channel := read_stage.channel;
       if read_stage.channel = 0 then
@@ -916,6 +1170,7 @@ ruleset ready: boolean; expired: boolean; read_done: boolean do
     write_stage := decided;
     read_stage := picked;
     header_slot := !header_slot;
+    count_holds();
 
     undefine descriptor_uses;
     undefine clear_busy;
@@ -936,12 +1191,10 @@ end;
 
 -- Stopping the inputs leaves frames in progress to end
 rule "inputs stop"
-  exists l: lane_t do lanes[l].frames_left > 0 end
+  frames_left > 0
 ==>
 begin
-  for l: lane_t do
-    lanes[l].frames_left := 0;
-  end;
+  frames_left := 0;
 end;
 
 -- Properties
@@ -976,7 +1229,7 @@ var
   s: next_t;
 begin
   for l: lane_t do
-    if lanes[l].phase = PARK | lanes[l].phase = WRITTEN then
+    if in_flight(l) then
       if lanes[l].cell = c then
         return true;
       end;
@@ -1001,6 +1254,14 @@ begin
   return false;
 end;
 
+function standby_at_commit(good: boolean): boolean;
+begin
+  if !synchronized then
+    return false;
+  end;
+  return window.bitmap[0] & exists l: lane_t do lanes[l].commit & lanes[l].commit_good = good end;
+end;
+
 invariant "a cell is in use exactly while a packet owns it"
   late_write.valid
   | forall c: cell_t do
@@ -1010,5 +1271,25 @@ invariant "a cell is in use exactly while a packet owns it"
 invariant "head copies bit 0 of the window"
   head = (synchronized & window.bitmap[0]);
 
+invariant "flushing only while packets are parked"
+  synchronized -> (window.flushing -> !bitmap_empty());
+
 liveness "every parked packet is released or freed once inputs stop"
-  quiet();
+  !CHECK_LIVENESS | quiet();
+
+-- Cases that must be reached
+
+cover "a standby copy enters bit 0 during a cut-through"
+  busy = CUT_BUSY & head;
+
+cover "a good commit finds a standby copy in bit 0"
+  standby_at_commit(true);
+
+cover "a bad commit leaves a standby copy in bit 0"
+  standby_at_commit(false);
+
+cover "a gap-raising end step is held back while busy"
+  exists l: lane_t do lanes[l].phase = WRITTEN & lanes[l].blocked end;
+
+cover "expired is kept while the channel is busy"
+  synchronized & busy != NOT_BUSY & window.expired;
