@@ -1,0 +1,69 @@
+Run records
+===========
+
+Each row is one flow run that decided something. Figures are at the SS corner
+with 5% OCV and the locked uncertainties, unless the row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - lane place 1
+     - ``fh_lane`` (32 entries)
+     - detailed placement
+     - +46.9
+     - 0
+     - not repaired
+     - not routed
+     - not routed
+     - 3,990 (synthesis)
+     - *Lane, first placement*
+   * - lane place 2
+     - ``fh_lane`` (20 entries)
+     - detailed placement
+     - +30.8
+     - 0
+     - +27.0 (SS, ideal clock)
+     - not routed
+     - not routed
+     - 3,422 (synthesis)
+     - *Lane, first placement* (second run noted there)
+   * - turned SRAM trial
+     - single ``fakeram_256x128``
+     - pin access
+     - n/a
+     - n/a
+     - n/a
+     - stopped, DRT-0073
+     - n/a
+     - n/a
+     - *Turned SRAM trial*
+   * - top place 1
+     - ``fh_top``, stand-in lane
+     - detailed placement
+     - -176
+     - -24.9
+     - -3 (pre-tree)
+     - not routed
+     - not routed
+     - n/a
+     - *Top, first placement*
+   * - top place 2
+     - ``fh_top``, lane views
+     - placement and setup repair
+     - -5.8
+     - -0.08
+     - not judged
+     - not routed
+     - not routed
+     - n/a
+     - *Top, second placement*
