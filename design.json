@@ -125,7 +125,8 @@
  "model": "model/fh_ref_model.sv",
  "macros": [
   "fakeram_256x128",
-  "fakeregfile_64x64"
+  "fakeregfile_64x64",
+  "fh_lane"
  ],
  "platform": "asap7",
  "flow": {
