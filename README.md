@@ -77,7 +77,7 @@ KLayout's Python module in `$PYTHON_EXE`. `make model` needs the Debian package
 
 CI calls:
 
-    make -j3 ci
+    make ci
 
 It runs `signoff run signoff/fh_top.toml --only lock,design,bench`, the
 four-state check, the lane flow through global placement, `signoff run --early`
