@@ -118,7 +118,8 @@
    "+test=long_frames +seed=8",
    "+test=apb +seed=10",
    "+test=reset_alone +seed=11",
-   "+test=reset_min +seed=12 +verilator+rand+reset+2"
+   "+test=reset_min +seed=12 +verilator+rand+reset+2",
+   "+test=model_cases +seed=13"
   ]
  },
  "spec": "doc/plan.rst",

@@ -194,6 +194,7 @@ module fh_top_tb;
   int gen_short_pm;
   int gen_idle_min;
   int gen_idle_max;
+  int directed_vlan;
   bit traffic_busy;
   u64 next_seq [64];
   int channel_last_j [64];
@@ -527,14 +528,18 @@ module fh_top_tb;
     repeat (count) @(negedge core_clk);
   endtask
 
-  // Wait for every queued frame to go out, then for the output to stay quiet
+  // Wait for every queued frame to go out, then for the output to stay quiet.
+  // The quiet time counts from the last beat on the pins as well, because a
+  // parked packet's end step and anything it starts follow that beat.
   task automatic drain(int quiet, string where);
     u64 limit;
+    u64 idle_from;
     limit = cycle + 400000;
     while (!lanes_idle() && cycle < limit) begin
       wait_core(16);
     end
-    while (cycle - last_busy_cycle < u64'(quiet) && cycle < limit) begin
+    idle_from = cycle;
+    while ((cycle - last_busy_cycle < u64'(quiet) || cycle - idle_from < u64'(quiet)) && cycle < limit) begin
       wait_core(16);
     end
     if (cycle >= limit) begin
@@ -1132,11 +1137,14 @@ module fh_top_tb;
     end
   endtask
 
-  function automatic string channel_log(int channel);
+  function automatic string channel_log(int channel, int start = 0);
     string text;
     text = "";
     foreach (model.channels[channel].log[i]) begin
       fh_logged entry;
+      if (i < start) begin
+        continue;
+      end
       entry = model.channels[channel].log[i];
       if (entry.kind == TYPE_GAP) begin
         text = {text, $sformatf(" G%0d+%0d", entry.seq, entry.count)};
@@ -1150,9 +1158,13 @@ module fh_top_tb;
     return text;
   endfunction
 
-  task automatic expect_log(int channel, string expected);
+  function automatic int log_mark(int channel);
+    return model.channels[channel].log.size();
+  endfunction
+
+  task automatic expect_log(int channel, string expected, int start = 0);
     string seen;
-    seen = channel_log(channel);
+    seen = channel_log(channel, start);
     if (seen != expected) begin
       fail($sformatf("channel %0d events:%s, expected:%s", channel, seen, expected));
     end else begin
@@ -1169,7 +1181,7 @@ module fh_top_tb;
     fh_frame frame;
     target = model.packet(channel, seq, length, 7);
     frame = build_frame(feed_lane(feed, channel), feed, channel, channel, seq, target.length, target.count,
-                        rand_below(2), FRAME_GOOD, keep_bytes);
+                        (directed_vlan < 0) ? rand_below(2) : directed_vlan, FRAME_GOOD, keep_bytes);
     frame.user = bad;
     frame.good = !bad && keep_bytes == 0;
     frame.idle_after = 2;
@@ -1208,6 +1220,7 @@ module fh_top_tb;
     gen_short_pm = 0;
     gen_idle_min = 2;
     gen_idle_max = 3;
+    directed_vlan = -1;
     for (int c = 0; c < 64; c++) begin
       next_seq[c] = {rand32(), rand32()} >> (c % 3 == 0 ? 1 : 40);
       channel_last_j[c] = -1000;
@@ -1247,6 +1260,19 @@ module fh_top_tb;
     gen_late_j = 1200;
     gen_idle_min = 0;
     gen_idle_max = 12;
+
+    // Long early packet still being written when a short copy fills the hole below it
+    for (int c = 20; c < 24; c++) begin
+      u64 seq;
+      seq = next_seq[c];
+      sync_channel(c, seq);
+      void'(send_copy(0, c, seq + 2, 1472, 0, 0, 0));
+      void'(send_copy(1, c, seq + 1, 16, 0, 0, 10 + 4 * (c - 20)));
+      wait_sent();
+      drain(300, "hole filled under a long park");
+      expect_log(c, $sformatf(" P%0d P%0d P%0d", seq, seq + 1, seq + 2));
+      next_seq[c] = seq + 3;
+    end
     run_traffic(1600);
     drain(2500, "skew and loss");
     model.check_complete("skew and loss");
@@ -1274,6 +1300,37 @@ module fh_top_tb;
     void'(send_copy(1, 20, 64'd5000, 40, 0, 0, 30));
     void'(send_copy(0, 20, 64'd5001, 40, 0, 0, 60));
     wait_sent();
+
+    // Bad cut-through with the good copy parked behind it as a standby
+    sync_channel(21, 99);
+    void'(send_copy(0, 21, 100, 200, 1, 0, 0));
+    void'(send_copy(1, 21, 100, 200, 0, 0, 10));
+    wait_sent();
+    drain(300, "standby behind a bad cut-through");
+    expect_log(21, " P99 P100! P100");
+
+    // Early copy parked and ending bad while the good copy parks too
+    sync_channel(22, 99);
+    void'(send_copy(0, 22, 101, 600, 1, 0, 0));
+    void'(send_copy(1, 22, 101, 600, 0, 0, 10));
+    wait_sent();
+    void'(send_copy(0, 22, 100, 20, 0, 0, 0));
+    wait_sent();
+    drain(300, "bad early copy");
+    expect_log(22, " P99 P100 P101");
+
+    // Bad frame far ahead of the window raises no overrun
+    sync_channel(23, 99);
+    void'(send_copy(0, 23, 5000, 40, 1, 0, 0));
+    void'(send_copy(1, 23, 64'hFFFF_0000, 40, 1, 0, 0));
+    wait_sent();
+    wait_core(300);
+    reg_expect(REG_OVERRUNS, 0, "OVERRUNS after bad frames far ahead");
+    void'(send_copy(0, 23, 100, 40, 0, 0, 0));
+    void'(send_copy(1, 23, 101, 40, 0, 0, 20));
+    wait_sent();
+    drain(900, "bad frames far ahead");
+    expect_log(23, " P99 P100 P101");
     run_traffic(1200);
     drain(1500, "bad frames");
     model.check_complete("bad frames");
@@ -1284,7 +1341,7 @@ module fh_top_tb;
     u64 base;
     fh_frame frame;
     int timeout;
-    program_channels(8);
+    program_channels(9);
     timeout = 400;
     set_timeout(timeout);
 
@@ -1381,8 +1438,32 @@ module fh_top_tb;
     expect_log(6, " P7000 P7001 P7002");
     expect_log(7, " P7100 G7101+1 P7102 P7103");
 
+    // An overrun with a lower packet of the channel still being parked is freed
+    sync_channel(8, 8000);
+    void'(send_copy(1, 8, 8002, 1472, 0, 0, 0));
+    void'(send_copy(0, 8, 8041, 30, 0, 0, 20));
+    wait_sent();
+    drain(timeout + 400, "overrun below a packet being parked");
+    expect_log(8, " P8000 G8001+1 P8002");
+
+    // After a flush, a new hole waits for the whole timeout
+    void'(send_copy(0, 4, 4054, 30, 0, 0, 0));
+    wait_sent();
+    drain(timeout + 400, "hole after a flush");
+    expect_log(4, " G4052+2 P4054", 6);
+    begin
+      fh_packet target;
+      target = model.find(4, 4054);
+      foreach (model.channels[4].gaps[g]) begin
+        if (model.channels[4].gaps[g].first == 4052 && model.channels[4].gaps[g].stamp < target.copies[0].last_in + timeout) begin
+          fail($sformatf("gap after a flush declared at %0d, packet above it in at %0d, timeout %0d",
+                         model.channels[4].gaps[g].stamp, target.copies[0].last_in, timeout));
+        end
+      end
+    end
+
     model.check_complete("gap and overrun");
-    reg_expect(REG_OVERRUNS, 4, "OVERRUNS");
+    reg_expect(REG_OVERRUNS, 5, "OVERRUNS");
     reg_expect(REG_GAPS, model.events[TYPE_GAP], "GAPS");
     reg_expect(REG_FREE_CELLS, CELLS, "FREE_CELLS");
   endtask
@@ -1507,6 +1588,41 @@ module fh_top_tb;
     drain(1000, "stall during a release");
     expect_log(1, " P600 P601 P602 P603 P604");
 
+    // An overrun during a stalled release follows the release with its gap event
+    void'(send_copy(0, 3, 700, 200, 0, 0, 0));
+    wait_event_start(3, TYPE_RELEASE);
+    ready_low = 1;
+    void'(send_copy(1, 3, 740, 20, 0, 0, 0));
+    wait_sent();
+    wait_core(300);
+    ready_low = 0;
+    drain(1000, "overrun behind a stalled release");
+    expect_log(3, " P700 G701+39 P740");
+
+    // Stamps stay exact through a stall longer than 2^16 cycles
+    begin
+      fh_frame frame;
+      fh_packet target;
+      sync_channel(5, 900);
+      ready_low = 1;
+      frame = send_copy(0, 5, 901, 40, 0, 0, 0);
+      wait_sent();
+      $display("stall: output held for 70000 cycles from cycle %0d", cycle);
+      wait_core(70000);
+      ready_low = 0;
+      drain(1000, "stall over 2^16 cycles");
+      target = model.find(5, 901);
+      if (target.delivered_epoch != model.epoch || target.event_stamp < frame.first_in
+          || target.event_stamp > frame.first_in + 40) begin
+        fail($sformatf("packet 901 after a long stall: stamp %0d, first beat in at %0d", target.event_stamp,
+                       frame.first_in));
+      end
+      void'(send_copy(1, 5, 902, 40, 0, 0, 0));
+      wait_sent();
+      drain(1000, "after the long stall");
+      expect_log(5, " P900 P901 P902");
+    end
+
     // Random long stalls under load
     model.loss_allowed = 1;
     gen_channels = 16;
@@ -1592,6 +1708,24 @@ module fh_top_tb;
         $display("check: channel %0d events:%s", c, seen);
       end
     end
+
+    // Standby copy still being written when the cut-through commits
+    for (int t = 0; t < 3; t++) begin
+      u64 seq;
+      seq = next_seq[4];
+      sync_channel(4, seq);
+      void'(send_copy(0, 4, seq + 1, 1000, 0, 0, 0));
+      void'(send_copy(1, 4, seq + 1, 1000, 0, 0, 20 + 20 * t));
+      wait_sent();
+      drain(300, "standby still written at the commit");
+      expect_log(4, $sformatf(" P%0d P%0d", seq, seq + 1), log_mark(4) - 2);
+      reg_expect(REG_FREE_CELLS, CELLS, "FREE_CELLS after a standby");
+      next_seq[4] = seq + 2;
+    end
+
+    // Second copy decided around the first copy's commit
+    cut_busy_sweep(6, 10);
+    cut_busy_sweep(7, 10);
 
     // Random traffic with both copies close together on few channels
     gen_channels = 6;
@@ -1750,7 +1884,13 @@ module fh_top_tb;
     gen_idle_min = 1;
     gen_idle_max = 5;
     send_discards(1);
-    run_traffic(300);
+    fork
+      run_traffic(300);
+      for (int i = 0; i < 12; i++) begin
+        reg_expect(lane_reg(i % 4, LANE_MATCH_ENTRIES), MATCH_ENTRIES_EXPECTED, "MATCH_ENTRIES in traffic");
+        reg_expect(lane_reg(i % 4, 12'h028 + 12'(4 * (i % 2))), 0, "unused entry in traffic");
+      end
+    join
     send_discards(2);
     drain(1000, "register traffic");
     model.check_complete("register traffic");
@@ -1924,6 +2064,8 @@ module fh_top_tb;
 
   // Minimum-length resets, alone and together, at each cycle of a transfer between clocks
   task automatic test_reset_min();
+    bit [31:0] dropped;
+    bit [31:0] value;
     program_channels(8);
     set_timeout(400);
     gen_channels = 8;
@@ -1946,6 +2088,7 @@ module fh_top_tb;
             $display("reset: rx_rst_n%0d for 40 rx cycles, %0d rx cycles into a frame", lane, step);
             pulse_rx_reset(lane, RX_RESET_MIN);
           end else if (step < 18) begin
+            reg_read(lane_reg(lane, LANE_RX_DROPPED), dropped);
             wait_mid_frame(lane, 1, 400);
             repeat (step - 10) @(posedge core_clk);
             #(0.2);
@@ -1953,6 +2096,10 @@ module fh_top_tb;
             pulse_core_reset(CORE_RESET_MIN);
             wait_core(40);
             reopen_lanes(8, 400);
+            reg_read(lane_reg(lane, LANE_RX_DROPPED), value);
+            if (value == dropped) begin
+              fail($sformatf("lane %0d: RX_DROPPED stayed at %0d across a core reset in mid-frame", lane, dropped));
+            end
           end else if (step < 22) begin
             fork
               apb_access(0, REG_ID, 0);
@@ -1989,6 +2136,254 @@ module fh_top_tb;
       run_traffic(40);
       drain(900, "minimum reset");
       model.check_complete($sformatf("minimum reset step %0d", step));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Counterexamples of the protocol and pipeline models
+
+  // Beats of a directed frame without the tag
+  function automatic int frame_beats(int length);
+    return ((42 + length < 60 ? 60 : 42 + length) + 7) / 8;
+  endfunction
+
+  // Synchronize a channel with a lone copy on feed A and wait until it is released
+  task automatic sync_channel(int channel, u64 seq);
+    void'(send_copy(0, channel, seq, 20, 0, 0, 0));
+    wait_sent();
+    drain(100, $sformatf("channel %0d synchronized", channel));
+  endtask
+
+  // Feed whose lane has the higher stream number
+  function automatic int high_feed(int channel);
+    return (feed_lane(1, channel) > feed_lane(0, channel)) ? 1 : 0;
+  endfunction
+
+  // A second copy reaches its decision around the commit of the first (busy cleared too early)
+  task automatic cut_busy_sweep(int channel, int trials);
+    u64 seq;
+    int mark;
+    int length;
+    seq = next_seq[channel];
+    sync_channel(channel, seq);
+    length = 60;
+    for (int t = 0; t < trials; t++) begin
+      seq++;
+      mark = log_mark(channel);
+      void'(send_copy(0, channel, seq, length, 0, 0, 0));
+      void'(send_copy(1, channel, seq, length, 0, 0, frame_beats(length) - 6 + t));
+      wait_sent();
+      drain(60, "second copy at the commit");
+      expect_log(channel, $sformatf(" P%0d", seq), mark);
+    end
+    next_seq[channel] = seq + 1;
+  endtask
+
+  task automatic test_model_cases();
+    u64 seq;
+    int mark;
+    int c;
+    int timeout;
+    program_channels(40);
+    timeout = 300;
+    set_timeout(timeout);
+    directed_vlan = 0;
+
+    // Timer armed by a packet above bit 0 of an emptied window (no timer arm)
+    $display("case: packet enters an empty window above bit 0");
+    void'(send_copy(1, 0, 1, 20, 0, 0, 0));
+    void'(send_copy(0, 0, 0, 400, 0, 0, 0));
+    wait_sent();
+    void'(send_copy(1, 0, 4, 20, 0, 0, 0));
+    wait_sent();
+    drain(timeout + 300, "empty window above bit 0");
+    expect_log(0, " P1 G2+2 P4");
+
+    // Parked packet that ends bad leaves no bit behind (park at decision)
+    $display("case: parked packet ends bad before the window moves");
+    void'(send_copy(0, 1, 0, 20, 0, 0, 0));
+    void'(send_copy(1, 1, 1, 600, 1, 0, 2));
+    wait_sent();
+    drain(200, "parked packet ends bad");
+    reg_expect(REG_FREE_CELLS, CELLS, "FREE_CELLS after a bad park");
+    void'(send_copy(0, 1, 1, 600, 0, 0, 0));
+    wait_sent();
+    drain(200, "good copy after a bad park");
+    expect_log(1, " P0 P1");
+
+    // Release held at the output while the next packet arrives (busy cleared at the reader)
+    for (int t = 0; t < 3; t++) begin
+      c = 2 + 4 * t;
+      $display("case: next packet while the first release of channel %0d is stalled", c);
+      void'(send_copy(0, c, 0, 20 + 16 * t, 0, 0, 0));
+      wait_event_start(c, TYPE_RELEASE);
+      wait_core(t);
+      ready_low = 1;
+      void'(send_copy(0, c, 1, 20, 0, 0, 0));
+      wait_sent();
+      wait_core(100);
+      ready_low = 0;
+      drain(200, "stalled release");
+      expect_log(c, " P0 P1");
+    end
+
+    // Both copies of a first packet parked and ending together (descriptor write and read)
+    for (int t = 0; t < 4; t++) begin
+      c = 3 + 4 * t;
+      $display("case: both copies of channel %0d's first packet end %0d rx cycles apart", c, t);
+      void'(send_copy(0, c, 16, 40, 0, 0, 0));
+      void'(send_copy(1, c, 16, 40, 0, 0, t));
+      wait_sent();
+      drain(100, "copies parked together");
+      mark = log_mark(c);
+
+      // Two slots of one descriptor word written by end steps in a row
+      void'(send_copy(0, c, 19, 40, 0, 0, 0));
+      void'(send_copy(1, c, 18, 40, 0, 0, t));
+      wait_sent();
+      wait_core(50);
+      void'(send_copy(0, c, 17, 40, 0, 0, 0));
+      wait_sent();
+      drain(100, "one descriptor word");
+      expect_log(c, " P16 P17 P18 P19", 0);
+    end
+
+    // Second copy decided around the first copy's commit
+    $display("case: second copy around the commit of the first");
+    cut_busy_sweep(20, 12);
+    cut_busy_sweep(21, 12);
+
+    // Bad cut-through, output stalled at its last beat, good copy on a lower stream (commit at lane end)
+    for (int t = 0; t < 8; t++) begin
+      int bad;
+      fh_frame frame;
+      c = 24 + t % 4;
+      bad = high_feed(c);
+      seq = next_seq[c];
+      if (t < 4) begin
+        sync_channel(c, seq);
+        seq++;
+      end
+      $display("case: bad cut-through of %0d on channel %0d with the output stalled at its end", seq, c);
+      mark = log_mark(c);
+      frame = send_copy(bad, c, seq, 100, 1, 0, 0);
+      void'(send_copy(1 - bad, c, seq, 100, 0, 0, frame_beats(100) - 7 + t % 3));
+      fork
+        begin
+          while (!frame.done) begin
+            wait_core(1);
+          end
+          wait_core(3 + t);
+          ready_low = 1;
+          wait_core(8);
+          ready_low = 0;
+        end
+      join_none
+      wait_sent();
+      drain(200, "bad end under a stall");
+      expect_log(c, $sformatf(" P%0d! P%0d", seq, seq), mark);
+      next_seq[c] = seq + 1;
+    end
+
+    // Timer deadline passes while the hole's packet is cut through (timer sees last beat)
+    for (int t = 0; t < 8; t++) begin
+      c = 28 + t % 4;
+      set_timeout(200 + 9 * t);
+      seq = next_seq[c];
+      $display("case: timer deadline passes during the cut-through of %0d on channel %0d, %s end", seq + 1, c,
+               (t < 4) ? "good" : "bad");
+      sync_channel(c, seq);
+      mark = log_mark(c);
+      void'(send_copy(1, c, seq + 2, 20, 0, 0, 0));
+      void'(send_copy(0, c, seq + 1, 1000, t >= 4, 0, 12));
+      wait_sent();
+      drain(timeout + 300, "deadline during a cut-through");
+      if (t < 4) begin
+        expect_log(c, $sformatf(" P%0d P%0d P%0d", seq, seq + 1, seq + 2), mark - 1);
+      end else begin
+        expect_log(c, $sformatf(" P%0d P%0d! G%0d+1 P%0d", seq, seq + 1, seq + 1, seq + 2), mark - 1);
+      end
+      next_seq[c] = seq + 3;
+    end
+    set_timeout(timeout);
+
+    // Standby copy waiting behind a bad cut-through with the deadline passed
+    c = 32;
+    seq = 500;
+    $display("case: standby copy behind a bad cut-through, deadline passed");
+    sync_channel(c, seq);
+    void'(send_copy(1, c, seq + 2, 20, 0, 0, 0));
+    void'(send_copy(0, c, seq + 1, 1000, 1, 0, 12));
+    void'(send_copy(1, c, seq + 1, 1000, 0, 0, 40));
+    wait_sent();
+    drain(timeout + 300, "standby behind a bad cut-through");
+    expect_log(c, $sformatf(" P%0d P%0d! P%0d P%0d", seq, seq + 1, seq + 1, seq + 2));
+
+    // Bad cut-through keeps next expected, so the next packet parks behind a gap (bad commit advances)
+    c = 33;
+    seq = 600;
+    $display("case: packet after a bad cut-through");
+    sync_channel(c, seq);
+    void'(send_copy(0, c, seq + 1, 100, 1, 0, 0));
+    void'(send_copy(0, c, seq + 2, 20, 0, 0, frame_beats(100) + 2));
+    wait_sent();
+    drain(timeout + 300, "after a bad cut-through");
+    expect_log(c, $sformatf(" P%0d P%0d! G%0d+1 P%0d", seq, seq + 1, seq + 1, seq + 2));
+
+    // Overrun end step while the channel is cut through, swept over the pick cycle (end during cut-through)
+    for (int t = 0; t < 10; t++) begin
+      string seen;
+      c = 34 + t % 6;
+      seq = next_seq[c];
+      if (t < 6) begin
+        sync_channel(c, seq);
+      end else begin
+        seq--;
+      end
+      $display("case: overrun end step of %0d against the cut-through of %0d on channel %0d", seq + 40, seq + 1, c);
+      mark = log_mark(c);
+      void'(send_copy(0, c, seq + 1, (t == 0) ? 1200 : 100, 0, 0, 6));
+      void'(send_copy(1, c, seq + 40, 20, 0, 0, (t == 0) ? 26 : t + 1));
+      wait_sent();
+      drain(timeout + 300, "overrun during a cut-through");
+      seen = channel_log(c, mark);
+      if (seen != $sformatf(" P%0d G%0d+38 P%0d", seq + 1, seq + 2, seq + 40)
+          && (t == 0 || seen != $sformatf(" G%0d+39 P%0d", seq + 1, seq + 40))) begin
+        fail($sformatf("channel %0d events:%s, expected P%0d G%0d+38 P%0d, or G%0d+39 P%0d", c, seen, seq + 1, seq + 2,
+                       seq + 40, seq + 1, seq + 40));
+      end else begin
+        $display("check: channel %0d events:%s", c, seen);
+      end
+      next_seq[c] = seq + 41;
+    end
+
+    // Releases back to back on one channel while the timer scan passes others (forwarding by channel)
+    c = 20;
+    seq = next_seq[c];
+    $display("case: releases back to back on channel %0d, timer gap on channel 22", c);
+    set_timeout(1000);
+    sync_channel(22, 800);
+    mark = log_mark(c);
+    void'(send_copy(1, 22, 802, 20, 0, 0, 0));
+    for (int i = 1; i < 9; i++) begin
+      void'(send_copy(i % 2, c, seq + i, 20, 0, 0, 0));
+    end
+    wait_sent();
+    void'(send_copy(0, c, seq, 20, 0, 0, 0));
+    wait_sent();
+    drain(1300, "releases back to back");
+    expect_log(c, $sformatf(" P%0d P%0d P%0d P%0d P%0d P%0d P%0d P%0d P%0d", seq, seq + 1, seq + 2, seq + 3,
+                            seq + 4, seq + 5, seq + 6, seq + 7, seq + 8), mark);
+    expect_log(22, " P800 G801+1 P802");
+    next_seq[c] = seq + 9;
+    set_timeout(timeout);
+
+    model.check_complete("model cases");
+    check_top_counters(0, "model cases");
+    for (int n = 0; n < 4; n++) begin
+      reg_expect(lane_reg(n, LANE_HEADERS), lane_carried[n], "HEADERS");
+      reg_expect(lane_reg(n, LANE_RX_DROPPED), 0, "RX_DROPPED");
+      reg_expect(lane_reg(n, LANE_RX_TRUNCATED), 0, "RX_TRUNCATED");
     end
   endtask
 
@@ -2097,6 +2492,7 @@ module fh_top_tb;
       "apb": test_apb();
       "reset_alone": test_reset_alone();
       "reset_min": test_reset_min();
+      "model_cases": test_model_cases();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
