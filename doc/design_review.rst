@@ -5,7 +5,8 @@ The plan of Hiunchuli-FH was reviewed twice against the requirements by working
 concrete cases through it. Each row gives the failing case, its severity, the
 change made (or the reason for none) and the test or run that covers it. Bench
 runs are named by their ``+test`` argument (see ``tb/runs.txt``). The Murphi
-models are those of ``make model``.
+models are those of ``make model``, and the bench run ``model_cases`` replays
+each of their counterexamples.
 
 First review
 ------------
@@ -111,7 +112,7 @@ Second review
      - The gap timer flagged a packet that was being cut through, and a new hole inherited an old deadline.
      - medium
      - The timer acts only on a channel that is not busy and whose next expected packet is not being parked. The timer restarts with the full timeout whenever next expected advances with packets still parked.
-     - bench ``gaps``
+     - bench ``gaps`` (checks the gap against the packet's arrival, not the timing of the restart)
    * - S6
      - After an output stall longer than 65,536 cycles, the sequencer extended a 16-bit arrival stamp to the wrong 64-bit time.
      - medium

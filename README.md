@@ -35,7 +35,7 @@ from a routed or signed-off database yet.
 | Channels between lanes | at most 12 um | 11.57 to 11.62 um | top place 2 |
 | SLVT share | at most 28% of cells | lane 5.1%, top 7.8% | lane place 2, top place 2 |
 | Outline | 2:1 | 353.16 x 176.58 um | top place 2 |
-| Bench | every run passes | 10 of 11 pass; `long_frames` fails (listed) | `make function` |
+| Bench | every run passes | 11 of 12 pass; `long_frames` fails (listed) | `make function` |
 | Insertion delay, skew, trunk arrivals, hold, IR drop, DRC, LVS, sign-off | see the specification | not run yet | |
 
 The 256x128 SRAMs could not be turned to fit the planned south band (run
@@ -49,7 +49,16 @@ upright SRAMs and a 353 x 177 um die.
   (design review V10). It is listed in `signoff/pending`.
 - The clock trunk, the region trees, routing, GDS, abstracts and the full
   sign-off run have not been built yet.
-- Mutants and coverage have not been run in CI yet.
+- Mutants cannot run yet. With no mutant on, the bench fails on the RTL as
+  Yosys reads it (stale descriptor or window data: a packet released twice),
+  while it passes on the RTL itself. The cause is not found yet; a read of an
+  SRAM word on the edge it is written, or a zero-delay race behind the nested
+  clock gates, are the suspects. The failing `long_frames` run blocks the
+  check as well.
+- Coverage from a private configuration without `long_frames` reached 99.0% of
+  lines and 98.2% of branches; it is not in CI yet.
+- The bench's Verilator build takes about 14 minutes, most of it one large file
+  of bench code, which makes CI take about 25 minutes.
 
 ## Layout of the repository
 
