@@ -67,3 +67,13 @@ with 5% OCV and the locked uncertainties, unless the row says otherwise.
      - not routed
      - n/a
      - *Top, second placement*
+   * - lane route 1
+     - ``fh_lane`` (20 entries)
+     - detailed route (stock tree)
+     - -20.0 (global route)
+     - -0.058
+     - not judged
+     - none reported
+     - 0 (router)
+     - n/a
+     - *Lane, first route*

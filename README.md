@@ -47,8 +47,13 @@ upright SRAMs and a 353 x 177 um die.
 - `long_frames` fails: a gap-raising end step can hold its lane while a long
   release keeps stream 4 busy, and the lane's crossing FIFO fills
   (design review V10). It is listed in `signoff/pending`.
-- The clock trunk, the region trees, routing, GDS, abstracts and the full
-  sign-off run have not been built yet.
+- The clock trunk, the region trees, routing of the top, GDS, abstracts of
+  routed views and the full sign-off run have not been built yet. The lane has
+  been routed once with the flow's stock tree (run record *Lane, first route*:
+  0 router violations, -20 ps at global route), which is not sign-off.
+- A reading of `fh_seq.sv` suggests that only the latest window write is
+  forwarded, where the specification asks for the two operations ahead. Whether
+  any sequence of slots can reach the unforwarded case has not been settled.
 - Mutants cannot run yet. With no mutant on, the bench fails on the RTL as
   Yosys reads it (stale descriptor or window data: a packet released twice),
   while it passes on the RTL itself. The cause is not found yet; a read of an
