@@ -15,7 +15,7 @@ all: lane-place top-place
 
 # Function checks on the RTL
 function:
-	$(SIGNOFF) run signoff/fh_top.toml --only lock,design,bench --out $(BUILD)/signoff/function
+	$(SIGNOFF) run signoff/fh_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function
 
 mutants:
 	$(SIGNOFF) run signoff/fh_top.toml --only mutants --out $(BUILD)/signoff/mutants

@@ -11,7 +11,7 @@ package fh_tb_tests_pkg;
 
   class fh_tb_tests extends fh_tb_env;
 
-    localparam int TRUNCATION_ROUNDS = 260;
+    localparam int TRUNCATION_ROUNDS = 520;
 
     function new(virtual fh_tb_if pins);
       super.new(pins);
@@ -403,7 +403,7 @@ package fh_tb_tests_pkg;
         expect_log(5, " P900 P901 P902");
       end
 
-      // Close frames early again and again on lane 0, so RX_TRUNCATED counts past 2^8.
+      // Close frames early again and again on lane 0, so RX_TRUNCATED counts past 2^9.
       // Every copy is of the same packet, because a bad end keeps next expected there.
       begin
         bit [31:0] count_before;
@@ -651,6 +651,8 @@ package fh_tb_tests_pkg;
 
     // Read back every match-table entry of a lane, all ones and then cleared one entry at a time.
     // The cleared entry is read with pwdata all ones, then again, because a read must write nothing.
+    // Before it is cleared, each entry holds a value of its own, written from the top entry down and
+    // cleared in the same order, so a write that also reaches another entry shows on either side.
     task check_match_table(int lane);
       for (int entry = 0; entry < MATCH_ENTRIES_EXPECTED; entry++) begin
         reg_write(lane_reg(lane, 12'(8 * entry)), 32'hFFFF_FFFF);
@@ -660,7 +662,15 @@ package fh_tb_tests_pkg;
         reg_expect(lane_reg(lane, 12'(8 * entry)), 32'hFFFF_FFFF, $sformatf("MATCH_GROUP[%0d] all ones", entry));
         reg_expect(lane_reg(lane, 12'(8 * entry + 4)), 32'h803F_FFFF, $sformatf("MATCH_CTRL[%0d] all ones", entry));
       end
-      for (int entry = 0; entry < MATCH_ENTRIES_EXPECTED; entry++) begin
+      for (int entry = MATCH_ENTRIES_EXPECTED - 1; entry >= 0; entry--) begin
+        reg_write(lane_reg(lane, 12'(8 * entry)), 32'h5A00_0000 | 32'(entry));
+        reg_write(lane_reg(lane, 12'(8 * entry + 4)), {1'b1, 9'd0, 6'(entry), 16'hA500 | 16'(entry)});
+      end
+      for (int entry = MATCH_ENTRIES_EXPECTED - 1; entry >= 0; entry--) begin
+        reg_expect(lane_reg(lane, 12'(8 * entry)), 32'h5A00_0000 | 32'(entry),
+                   $sformatf("MATCH_GROUP[%0d] own value", entry));
+        reg_expect(lane_reg(lane, 12'(8 * entry + 4)), {1'b1, 9'd0, 6'(entry), 16'hA500 | 16'(entry)},
+                   $sformatf("MATCH_CTRL[%0d] own value", entry));
         reg_write(lane_reg(lane, 12'(8 * entry)), 0);
         reg_write(lane_reg(lane, 12'(8 * entry + 4)), 0);
         reg_expect(lane_reg(lane, 12'(8 * entry)), 0, $sformatf("MATCH_GROUP[%0d] cleared", entry), 32'hFFFF_FFFF);
@@ -710,7 +720,9 @@ package fh_tb_tests_pkg;
       reg_write(lane_reg(2, 12'h028), 0);
       reg_expect(lane_reg(2, 12'h02C), 0, "MATCH_CTRL[5] cleared");
       $display("registers: read-write fields checked");
-      check_match_table(0);
+      for (int n = 0; n < 4; n++) begin
+        check_match_table(n);
+      end
 
       // Read-only registers, entries past the table and unused offsets ignore writes
       reg_write(REG_ID, 0);
@@ -846,6 +858,15 @@ package fh_tb_tests_pkg;
       end
     endtask
 
+    // Read the receive-side counters while their reset is held
+    task check_rx_counters_in_reset(int lane);
+      #(40.0);
+      reg_expect(lane_reg(lane, LANE_RX_FRAMES), 0, "RX_FRAMES in receive reset");
+      reg_expect(lane_reg(lane, LANE_RX_DROPPED), 0, "RX_DROPPED in receive reset");
+      reg_expect(lane_reg(lane, LANE_RX_TRUNCATED), 0, "RX_TRUNCATED in receive reset");
+      $display("reset: receive counters of lane %0d read 0 in reset", lane);
+    endtask
+
     // Receive reset in traffic, then a frame in the first cycle after it ends
     task rx_reset_then_frame(int lane, real length);
       fh_frame frame;
@@ -854,7 +875,10 @@ package fh_tb_tests_pkg;
       lane_reset_marks(lane);
       lane_quiet_from[lane] = lane_j[lane];
       lane_quiet_to[lane] = 1 << 30;
-      #(length);
+      fork
+        #(length);
+        check_rx_counters_in_reset(lane);
+      join
       while (lane_current[lane] != null) begin
         @(posedge pins.rx_clk[lane]);
       end
@@ -1213,6 +1237,24 @@ package fh_tb_tests_pkg;
           $display("check: channel %0d events:%s", c, seen);
         end
         next_seq[c] = seq + 41;
+      end
+
+      // Overrun 2^19 ahead against a good cut-through, so the owed gap's count borrows through its low 19 bits
+      begin
+        u64 ahead;
+        ahead = 64'd1 << 19;
+        c = 34;
+        seq = next_seq[c];
+        sync_channel(c, seq);
+        $display("case: overrun end step of %0d against the cut-through of %0d on channel %0d", seq + 1 + ahead,
+                 seq + 1, c);
+        mark = log_mark(c);
+        void'(send_copy(0, c, seq + 1, 100, 0, 0, 6));
+        void'(send_copy(1, c, seq + 1 + ahead, 20, 0, 0, 7));
+        wait_sent();
+        drain(timeout + 300, "far overrun during a cut-through");
+        expect_log(c, $sformatf(" P%0d G%0d+%0d P%0d", seq + 1, seq + 2, ahead - 1, seq + 1 + ahead), mark);
+        next_seq[c] = seq + ahead + 2;
       end
 
       // Releases back to back on one channel while the timer scan passes others (forwarding by channel)

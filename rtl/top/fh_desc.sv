@@ -30,6 +30,7 @@ module fh_desc (
   logic [10:0]  read_entry;
   logic [127:0] word;
   logic [127:0] merged_word;
+  logic [127:0] slot_mask;
   logic         word_clk;
 
   logic         write_valid;
@@ -57,10 +58,11 @@ module fh_desc (
   // the entry's slot, each slot being {5'd0, first cell, cell count}
   assign word = (write_valid && (write_address == read_address)) ? write_data : sram_read_data;
 
-  always_comb begin
-    merged_word = word;
-    merged_word[16*read_slot +: 16] = {5'd0, read_entry};
-  end
+  // Merge through a mask and a shift, not an indexed part select. Yosys
+  // writes that select as a read from a negative base, which Verilator
+  // returns as zeros.
+  assign slot_mask   = 128'hffff << {read_slot, 4'd0};
+  assign merged_word = (word & ~slot_mask) | (128'({5'd0, read_entry}) << {read_slot, 4'd0});
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -41,6 +41,7 @@ that gave it; the run records are in `runs/`.
 | Decision rate, four ports of minimum-size packets | at most 2.0 cycles a decision | 2.00 | bench `workload` |
 | Latency, in-order packet | at most 7 core cycles | 6 | bench `workload` |
 | Bench | every run passes | 12 of 12 | `make function` |
+| Mutants, top | 26 of 30 and 14 of 20 caught | 28 of 30 and 18 of 20 | `make function` (mutant run `top_mutants_1`) |
 | Coverage | 90% lines and branches | 98.8% lines, 97.7% branches | `--only coverage` |
 | Lane cells (logic, buffers and ties aside) | about 23,000 | 22,650 at 20 match entries | lane sign-off (size) |
 | Lane start utilization | 58% | 58.4% (taps counted) | `make lane-targets` |
@@ -67,10 +68,6 @@ upright SRAMs and a 353 x 177 um die.
   and are far from the plan: on the first tree the packet-buffer and
   sequencer regions spread 170 to 176 ps, and insertion reaches 737 ps at an
   SRAM, against 600 ps (`signoff/pending`, rows `clock_*`).
-- Mutants at the top cannot run: the mutant build is simulated in Verilator,
-  which misreads one part select that Yosys writes for `fh_desc` (a tool
-  fault, listed with a `tool:` row in `signoff/pending`). No own check stands
-  in for it. At the lane the check runs and catches 27 of 30 mutants.
 - Flat timing (`make flat-timing`) reads `constraints/fh_flat.sdc`, which adds
   the lanes' own crossing bounds to the top's constraints. It has run only on
   the top's tree database with placement estimates, not on a routed top.
