@@ -21,15 +21,17 @@ proc top_pin_row { names side from to } {
   }
   set step [expr { ($to - $from) / double($count) }]
   set position [expr { $from + $step / 2.0 }]
+
+  # Set each pin half its length inside the edge, since place_pin takes its centre
   foreach name $names {
     switch $side {
-      north { place_pin -pin_name $name -layer M5 -location [list $position $die_height] \
+      north { place_pin -pin_name $name -layer M5 -location [list $position [expr { $die_height - 0.108 }]] \
                 -pin_size {0.024 0.216} }
-      south { place_pin -pin_name $name -layer M5 -location [list $position 0] \
+      south { place_pin -pin_name $name -layer M5 -location [list $position 0.108] \
                 -pin_size {0.024 0.216} }
-      west  { place_pin -pin_name $name -layer M4 -location [list 0 $position] \
+      west  { place_pin -pin_name $name -layer M4 -location [list 0.108 $position] \
                 -pin_size {0.216 0.024} }
-      east  { place_pin -pin_name $name -layer M4 -location [list $die_width $position] \
+      east  { place_pin -pin_name $name -layer M4 -location [list [expr { $die_width - 0.108 }] $position] \
                 -pin_size {0.216 0.024} }
     }
     set position [expr { $position + $step }]
@@ -69,7 +71,7 @@ foreach bterm [$block getBTerms] {
       continue
     }
     set x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu }]
-    place_pin -pin_name [$bterm getName] -layer M5 -location [list $x $die_height] \
+    place_pin -pin_name [$bterm getName] -layer M5 -location [list $x [expr { $die_height - 0.108 }]] \
       -pin_size {0.024 0.216}
     incr north_count
     break
@@ -78,7 +80,7 @@ foreach bterm [$block getBTerms] {
 puts "Top pins: $north_count receive ports above their lanes"
 
 # Place the core clock at the southwest corner
-place_pin -pin_name core_clk -layer M5 -location [list [expr { $core_x0 + 1.0 }] 0] \
+place_pin -pin_name core_clk -layer M5 -location [list [expr { $core_x0 + 1.0 }] 0.108] \
   -pin_size {0.024 0.216}
 
 # Find the bottom of the lane row
