@@ -450,15 +450,24 @@ operations on one channel see each other's state. The check-and-release loop is
 one cycle.
 
 Only steps change the window, and slots alternate, so at most one of the two
-operations ahead of a decision has written. The latest window write is
-therefore held in one register (``window_last_*``) and forwarded whenever its
-channel matches the decision's channel. Any older write is already in the SRAM
-by the time the decision reads it. The formal proof in
-``tests/formal/forwarding`` checks this on ``fh_seq`` by induction, with free
-inputs, free clock-gated registers and one tracked SRAM word whose read returns
-any value while it is being written. The same proof must fail without
-forwarding and with forwarding of the operation just ahead only. You run it
-with ``make forwarding-proof``.
+operations ahead of a decision has written. A step's decision registers its
+outcome together with the window it read, and the new window is formed from
+these registers in the next cycle, which is the cycle of its write-back. That
+window (``window_last_*``) is forwarded whenever its channel matches the
+decision's channel, whether the step wrote or not. Any older write is already
+in the SRAM by the time the decision reads it. The window test is made against
+the SRAM word and the forwarded window side by side, and the forwarding
+register only selects the result, so the SRAM data does not wait for the
+select. An overrun loads the owed-gap register in the cycle after its
+decision as well, and the ``busy`` and ``head`` vectors take every decision's
+result in that cycle. Whatever reads them in that cycle takes the new value
+through a bypass.
+
+The formal proof in ``tests/formal/forwarding`` checks the forwarding on
+``fh_seq`` by induction, with free inputs, free clock-gated registers and one
+tracked SRAM word whose read returns any value while it is being written. The
+same proof must fail without forwarding and with forwarding of the operation
+just ahead only. You run it with ``make forwarding-proof``.
 
 The descriptor SRAM has no write mask. Its word ``{channel, seq[4:3]}`` holds
 eight 16-bit slots ``{first cell[6:0], cell count[3:0]}`` for ``seq[2:0]``. No

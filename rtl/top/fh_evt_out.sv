@@ -70,8 +70,9 @@ module fh_evt_out (
   logic              in_ready;
   logic              pick_valid;
   logic [127:0]      pick_data;
-  logic [4:0]        pick_bytes;
   logic [15:0]       pick_keep;
+  logic [3:0][15:0]  lane_keep;
+  logic [15:0]       queue_keep;
   logic              pick_last;
   logic [2:0]        pick_tid;
   logic              pick_user;
@@ -186,20 +187,28 @@ module fh_evt_out (
 
   always_comb begin
     if (cut_found) begin
-      pick_bytes = lane_bytes[cut_lane];
       pick_last  = lane_last[cut_lane];
       pick_tid   = {1'b0, cut_lane};
       pick_user  = lane_last[cut_lane] & lane_error[cut_lane];
     end else begin
-      pick_bytes = queue_bytes[queue_read];
       pick_last  = queue_last[queue_read];
       pick_tid   = 3'd4;
       pick_user  = 1'b0;
     end
   end
 
-  // Byte count to keep, 1 to 16 bytes from byte 0
-  assign pick_keep = 16'(17'h0ffff >> (5'd16 - pick_bytes));
+  // Decode each source's byte count to keep bits, 1 to 16 bytes from byte 0,
+  // ahead of the select, which then takes the keep bits by AND-OR
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_keep[lane] = 16'(17'h0ffff >> (5'd16 - lane_bytes[lane]));
+    end
+    queue_keep = 16'(17'h0ffff >> (5'd16 - queue_bytes[queue_read]));
+    pick_keep  = queue_keep & {16{~cut_found}};
+    for (int lane = 0; lane < 4; lane++) begin
+      pick_keep = pick_keep | (lane_keep[lane] & {16{cut_select[lane]}});
+    end
+  end
 
   // Ends of events, for commits and busy flags
   assign cut_end           = lane_pop & lane_last;

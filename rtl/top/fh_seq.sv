@@ -160,6 +160,111 @@ module fh_seq (
     return lower[0];
   endfunction
 
+  // Combine per-byte compares into a less-than, as a tree over the bytes
+  function automatic logic byte_tree_lower(input logic [7:0] lower, input logic [7:0] equal);
+    logic [3:0] pair_lower;
+    logic [3:0] pair_equal;
+    logic [1:0] quad_lower;
+    logic       upper_equal;
+    for (int pair = 0; pair < 4; pair++) begin
+      pair_lower[pair] = lower[2 * pair + 1] | (equal[2 * pair + 1] & lower[2 * pair]);
+      pair_equal[pair] = equal[2 * pair + 1] & equal[2 * pair];
+    end
+    for (int quad = 0; quad < 2; quad++) begin
+      quad_lower[quad] = pair_lower[2 * quad + 1] | (pair_equal[2 * quad + 1] & pair_lower[2 * quad]);
+    end
+    upper_equal = pair_equal[3] & pair_equal[2];
+    return quad_lower[1] | (upper_equal & quad_lower[0]);
+  endfunction
+
+  // Apply a step's outcome to the window it read
+  function automatic logic [122:0] window_apply(
+    input logic        update,
+    input logic        advance,
+    input logic        jump,
+    input logic        jump_armed,
+    input logic        enter,
+    input logic        flush,
+    input logic        clear,
+    input logic        expire,
+    input logic        timer,
+    input logic [63:0] ne,
+    input logic [58:0] ne_high_plus,
+    input logic        carry,
+    input logic [4:0]  shift,
+    input logic [4:0]  slot,
+    input logic [63:0] seq,
+    input logic [58:0] old_state,
+    input logic [23:0] restart
+  );
+    logic [31:0] old_bitmap;
+    logic        old_empty;
+    logic        shifted_empty;
+    logic        result_empty;
+    logic [4:0]  low;
+    logic [63:0] ne_out;
+    logic [31:0] bitmap_out;
+    logic [23:0] deadline_out;
+    logic        armed_out;
+    logic        flushing_out;
+    logic        expired_out;
+
+    old_bitmap    = old_state[31:0];
+    old_empty     = (old_bitmap == 32'd0);
+    low           = ne[4:0] + shift;
+    ne_out        = ne;
+    bitmap_out    = old_bitmap;
+    deadline_out  = old_state[55:32];
+    armed_out     = old_state[56];
+    flushing_out  = old_state[57];
+    expired_out   = old_state[58];
+
+    // A timer gap stops at or below the lowest set bit, so its shifted
+    // bitmap is never empty, and a jump or an entered packet leaves a bit set
+    shifted_empty = ~timer & (old_bitmap[31:1] == 31'd0);
+    result_empty  = advance ? shifted_empty : (old_empty & ~jump & ~enter);
+
+    if (expire) begin
+      expired_out = 1'b1;
+    end
+    if (advance) begin
+      ne_out       = {carry ? ne_high_plus : ne[63:5], low};
+      bitmap_out   = timer ? (old_bitmap >> shift) : {1'b0, old_bitmap[31:1]};
+      deadline_out = restart;
+      armed_out    = ~shifted_empty;
+      expired_out  = 1'b0;
+    end
+    if (jump) begin
+      ne_out       = seq;
+      bitmap_out   = 32'd1;
+      deadline_out = restart;
+      armed_out    = jump_armed;
+      flushing_out = 1'b0;
+      expired_out  = 1'b0;
+    end
+    if (enter) begin
+      bitmap_out = old_bitmap | (32'd1 << slot);
+      if (old_empty & (slot != 5'd0)) begin
+        deadline_out = restart;
+        armed_out    = 1'b1;
+        expired_out  = 1'b0;
+      end
+    end
+    if (flush) begin
+      flushing_out = 1'b1;
+    end
+    if (clear) begin
+      armed_out   = 1'b0;
+      expired_out = 1'b0;
+    end
+
+    // Clear flushing whenever the write-back leaves the bitmap empty
+    if (update & result_empty) begin
+      flushing_out = 1'b0;
+    end
+    return {ne_out, expired_out, flushing_out, armed_out, deadline_out, bitmap_out};
+  endfunction
+
   // Header capture
   logic [3:0]       capture_valid;
   logic [3:0]       capture_decided;
@@ -188,12 +293,18 @@ module fh_seq (
   logic [63:0]      busy_held;
   logic [63:0]      head_held;
 
-  // Flag update of the last decision, applied one cycle late
+  // Flag update of the last decision, applied one cycle late. Each write
+  // flag is split by channel group to keep its fanout to 16 bits.
   logic [63:0]      flag_mask;
   logic             flag_busy_clear;
   logic             flag_busy_set;
-  logic             flag_head_write;
-  logic             flag_head;
+  logic [3:0]       busy_clear_group;
+  logic [3:0]       busy_set_group;
+  logic [3:0]       head_write_group;
+  logic [3:0]       op_group;
+  logic [63:0]      busy_clear_mask;
+  logic [63:0]      busy_set_mask;
+  logic [63:0]      head_write_mask;
 
   // Owed gap
   logic             owed_valid;
@@ -201,6 +312,7 @@ module fh_seq (
   logic [63:0]      owed_first;
   logic [63:0]      owed_count;
   logic             op_owed_here;
+  logic             owed_load;
 
   // Slot picks
   logic             step_edge;
@@ -243,20 +355,48 @@ module fh_seq (
   logic [3:0]       op_lane_mask;
   logic [63:0]      op_channel_mask;
 
-  // Latest window write, forwarded until the SRAM holds it
+  // Latest step's window, forwarded until the SRAM holds it. The step's
+  // outcome is registered and applied in the next cycle.
+  logic             result_load;
   logic             window_last_valid;
   logic [5:0]       window_last_channel;
   logic [63:0]      window_last_ne;
   logic [58:0]      window_last_state;
+  logic             result_update;
+  logic             result_advance;
+  logic             result_jump;
+  logic             result_jump_armed;
+  logic             result_enter;
+  logic             result_flush;
+  logic             result_clear;
+  logic             result_expire;
+  logic             result_timer;
+  logic [63:0]      result_ne;
+  logic [58:0]      result_ne_high_plus;
+  logic             result_carry;
+  logic [4:0]       result_shift;
+  logic [4:0]       result_slot;
+  logic [63:0]      result_seq;
+  logic [58:0]      result_state;
+  logic [23:0]      result_restart;
+  logic [4:0]       result_low;
+  logic             result_take_step;
+  logic             result_take_old;
+  logic             result_take_one;
+  // The bitmap and NE of the generic result are replaced by one-hot selects
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0]      result_applied_ne;
+  logic [31:0]      result_applied_bitmap;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Lookups of the operation's channel, made at its pick
   logic [5:0]       load_channel;
   logic [63:0]      load_seq;
   logic             load_same;
-  logic             op_same_as_last_op;
-  logic             op_same_as_last_write;
+  logic             op_same;
+  logic             op_forward;
   logic             op_synchronized;
-  logic             op_busy;
+  logic             op_busy_held;
   logic [3:0][2:0]  header_cells;
   logic [3:0][58:0] header_seq_below;
   logic [3:0]       header_same;
@@ -288,7 +428,14 @@ module fh_seq (
   logic             bitmap_empty;
 
   logic [63:0]      offset;
-  logic             offset_borrow;
+  logic [1:0][63:0] view_ne;
+  logic [1:0][31:0] view_bitmap;
+  logic [1:0]       view_borrow;
+  logic [1:0]       view_low_equal;
+  logic [1:0]       view_in_window;
+  logic [1:0]       view_negative;
+  logic [1:0]       view_slot_set;
+  logic [1:0]       view_empty;
   logic             offset_negative;
   logic             offset_in_window;
   logic             offset_zero;
@@ -373,18 +520,18 @@ module fh_seq (
   logic             set_busy;
   logic             gap_now;
   logic [4:0]       shift_amount;
-  logic [31:0]      shifted_bitmap;
-  logic             shifted_empty;
-  logic [5:0]       advanced_low;
-  logic [63:0]      advanced_ne;
-  logic             new_bitmap_empty;
-  logic [31:0]      entered_bitmap;
+  logic             advanced_carry;
+  logic [31:0]      timer_carry_mask;
+  // The decision's own result is only a record, since the window takes the
+  // registered copy
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0]      new_ne;
   logic [31:0]      new_bitmap;
   logic [23:0]      new_deadline;
   logic             new_armed;
   logic             new_flushing;
   logic             new_expired;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   logic             release_read_pending;
   logic             release_fill_pending;
@@ -552,19 +699,45 @@ module fh_seq (
 
   // Match the owed gap's channel as a step is loaded, to keep the compare out
   // of the commit's decision. Only a header is decided in the cycle before,
-  // and a header never changes the owed gap.
+  // and a header never changes the owed gap, but an overrun of the step
+  // before it may still be loading the register.
   always_ff @(posedge clk) begin
-    op_owed_here <= owed_valid & (owed_channel == step_channel);
+    op_owed_here <= (owed_valid & (owed_channel == step_channel))
+                  | (owed_load & (window_last_channel == step_channel));
   end
 
-  // Prepare each waiting header's cell count and high bits less one
-  always_comb begin
-    logic [63:0] seq;
-    for (int lane = 0; lane < 4; lane++) begin
-      seq                    = header_seq[lane];
-      header_cells[lane]     = 3'((header_length[lane] + 11'd287) >> 8);
-      header_seq_below[lane] = 59'(decrement({5'd0, seq[63:5]}));
+  // Prepare each waiting header's cell count and high bits less one. The
+  // borrow is found per byte and then across bytes, and both levels are kept
+  // as nets so the mapper does not fold them back into one long chain.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_below
+    (* keep *) logic [6:0] byte_zero;
+    (* keep *) logic [7:0] byte_borrow;
+    logic [58:0] high;
+
+    assign high = header_seq[lane][63:5];
+
+    for (genvar byte_index = 0; byte_index < 8; byte_index++) begin : g_byte
+      if (byte_index < 7) begin : g_zero
+        assign byte_zero[byte_index] = (high[8 * byte_index +: 8] == 8'd0);
+      end
+      if (byte_index == 0) begin : g_first
+        assign byte_borrow[byte_index] = 1'b1;
+      end else begin : g_next
+        assign byte_borrow[byte_index] = byte_borrow[byte_index - 1] & byte_zero[byte_index - 1];
+      end
     end
+
+    for (genvar bit_index = 0; bit_index < 59; bit_index++) begin : g_bit
+      localparam int FIRST = 8 * (bit_index / 8);
+      if (bit_index == FIRST) begin : g_first
+        assign header_seq_below[lane][bit_index] = high[bit_index] ^ byte_borrow[bit_index / 8];
+      end else begin : g_next
+        assign header_seq_below[lane][bit_index] = high[bit_index]
+                                                 ^ (byte_borrow[bit_index / 8] & (high[bit_index - 1:FIRST] == '0));
+      end
+    end
+
+    assign header_cells[lane] = 3'((header_length[lane] + 11'd287) >> 8);
   end
 
   assign load_channel = step_edge ? step_channel : header_channel[header_pick_lane];
@@ -609,12 +782,13 @@ module fh_seq (
   assign load_busy         = step_edge ? step_busy : header_busy[header_pick_lane];
   assign load_ended        = step_edge ? step_ended : header_ended[header_pick_lane];
 
+  // Forward whenever the loaded channel is the latest step's. A step being
+  // decided now takes over the forwarding register at this edge.
   always_ff @(posedge clk) begin
-    op_same_as_last_op    <= load_same;
-    op_same_as_last_write <= window_last_valid & (window_last_channel == load_channel);
-    op_synchronized       <= load_synchronized | (load_same & end_sync);
-    op_busy               <= (load_busy & ~(load_same & commit_valid) & ~(event_end & load_ended))
-                           | (load_same & set_busy);
+    op_same         <= load_same;
+    op_forward      <= result_load ? load_same : (window_last_valid & (window_last_channel == load_channel));
+    op_synchronized <= load_synchronized | (load_same & end_sync);
+    op_busy_held    <= load_busy & ~(event_end & load_ended);
   end
 
   // Window SRAMs sample the address on the edge that loads the operation
@@ -632,10 +806,8 @@ module fh_seq (
     op_channel_mask[op_channel] = 1'b1;
   end
 
-  // Window state, with the latest write forwarded. The forwarding register
-  // holds the last operation's result when the write flop is set, and an
-  // older result otherwise.
-  assign forward       = window_write ? op_same_as_last_op : op_same_as_last_write;
+  // Window state, with the latest step's window forwarded
+  assign forward       = op_forward;
   assign next_expected = forward ? window_last_ne : window_seq_read_data;
   assign state         = forward ? window_last_state : window_state_read_data[58:0];
   assign bitmap        = state[31:0];
@@ -643,22 +815,66 @@ module fh_seq (
   assign armed         = state[56];
   assign flushing      = state[57];
   assign expired       = state[58];
-  assign bitmap_empty  = (bitmap == 32'd0);
 
   // Compare. The window test matches the high bits of the sequence number,
   // less one on a borrow from the low bits, instead of waiting for the
-  // subtraction.
-  assign offset           = difference(op_seq, next_expected);
-  assign offset_borrow    = (op_seq[4:0] < next_expected[4:0]);
-  assign offset_negative  = offset[63];
-  assign offset_in_window = (offset_borrow & (op_seq_below == next_expected[63:5]))
-                          | (~offset_borrow & (op_seq[63:5] == next_expected[63:5]));
-  assign offset_zero      = offset_in_window & (offset[4:0] == 5'd0);
-  assign offset_beyond    = ~offset[63] & ~offset_in_window;
-  assign slot_set         = bitmap[offset[4:0]];
+  // subtraction, and the sign comes from the same high bits. Both sources of
+  // the window, the SRAM and the forwarded step, are compared and the results
+  // selected, so the SRAM data does not wait for the forwarding select.
+  // Each byte's result is kept as a net, so the mapper builds a tree over
+  // the bytes instead of one long chain.
+  assign view_ne     = {window_last_ne, window_seq_read_data};
+  assign view_bitmap = {window_last_state[31:0], window_state_read_data[31:0]};
 
+  for (genvar source = 0; source < 2; source++) begin : g_view
+    (* keep *) logic [7:0] high_byte_equal;
+    (* keep *) logic [7:0] below_byte_equal;
+    (* keep *) logic [7:0] high_byte_lower;
+    (* keep *) logic [7:0] below_byte_lower;
+    logic [63:0] high;
+    logic [63:0] below;
+    logic [63:0] expected;
+    logic [7:0]  high_equal;
+    logic [7:0]  below_equal;
+
+    assign high     = {5'd0, op_seq[63:5]};
+    assign below    = {5'd0, op_seq_below};
+    assign expected = {5'd0, view_ne[source][63:5]};
+
+    // Bits 57:0 give the borrow into the sign bit, bit 58
+    for (genvar byte_index = 0; byte_index < 8; byte_index++) begin : g_byte
+      localparam int TOP = (byte_index == 7) ? 57 : 8 * byte_index + 7;
+      assign high_byte_equal[byte_index]  = (high[8 * byte_index +: 8] == expected[8 * byte_index +: 8]);
+      assign below_byte_equal[byte_index] = (below[8 * byte_index +: 8] == expected[8 * byte_index +: 8]);
+      assign high_byte_lower[byte_index]  = (high[TOP:8 * byte_index] < expected[TOP:8 * byte_index]);
+      assign below_byte_lower[byte_index] = (below[TOP:8 * byte_index] < expected[TOP:8 * byte_index]);
+    end
+
+    assign high_equal  = {high[57:56] == expected[57:56], high_byte_equal[6:0]};
+    assign below_equal = {below[57:56] == expected[57:56], below_byte_equal[6:0]};
+
+    assign view_borrow[source]    = (op_seq[4:0] < view_ne[source][4:0]);
+    assign view_low_equal[source] = (op_seq[4:0] == view_ne[source][4:0]);
+    assign view_in_window[source] = view_borrow[source] ? (below_byte_equal == 8'hff) : (high_byte_equal == 8'hff);
+    assign view_negative[source]  = view_borrow[source]
+                                  ? (below[58] ^ expected[58] ^ byte_tree_lower(below_byte_lower, below_equal))
+                                  : (high[58] ^ expected[58] ^ byte_tree_lower(high_byte_lower, high_equal));
+    assign view_slot_set[source]  = view_bitmap[source][5'(op_seq[4:0] - view_ne[source][4:0])];
+    assign view_empty[source]     = (view_bitmap[source] == 32'd0);
+  end
+
+  assign bitmap_empty     = forward ? view_empty[1] : view_empty[0];
+  assign offset           = difference(op_seq, next_expected);
+  assign offset_negative  = forward ? view_negative[1] : view_negative[0];
+  assign offset_in_window = forward ? view_in_window[1] : view_in_window[0];
+  assign offset_zero      = offset_in_window & (forward ? view_low_equal[1] : view_low_equal[0]);
+  assign offset_beyond    = ~offset_negative & ~offset_in_window;
+  assign slot_set         = forward ? view_slot_set[1] : view_slot_set[0];
+
+  // Apply the busy update of the operation just ahead here, not at the pick,
+  // so the pick does not wait for the decision
   assign channel_synchronized = op_synchronized;
-  assign channel_busy         = op_busy;
+  assign channel_busy         = (op_busy_held & ~(op_same & flag_busy_clear)) | (op_same & flag_busy_set);
   assign event_free           = ~event_valid;
   assign deadline_passed      = ~(now[23] ^ deadline[23] ^ less_than({41'd0, now[22:0]}, {41'd0, deadline[22:0]}));
 
@@ -761,64 +977,28 @@ module fh_seq (
   assign set_busy       = header_cut | release_go | timer_gap | end_overrun_gap | owed_go;
   assign gap_now        = timer_gap | end_overrun_gap | owed_go;
   assign shift_amount   = is_timer ? first_set : 5'd1;
-  assign shifted_bitmap = is_timer ? (bitmap >> first_set) : {1'b0, bitmap[31:1]};
   assign next_high_plus = 59'(increment({5'd0, next_expected[63:5]}));
-  assign advanced_low   = {1'b0, next_expected[4:0]} + {1'b0, shift_amount};
-  assign advanced_ne    = {advanced_low[5] ? next_high_plus : next_expected[63:5], advanced_low[4:0]};
-  assign entered_bitmap = bitmap | (32'd1 << offset[4:0]);
 
-  // Find an empty write-back without testing the new bitmap. A timer gap
-  // stops at or below the lowest set bit, so its shifted bitmap is never
-  // empty, and a jump or an entered packet leaves a bit set.
-  assign shifted_empty    = ~is_timer & (bitmap[31:1] == 31'd0);
-  assign new_bitmap_empty = advance ? shifted_empty : (bitmap_empty & ~jump & ~end_enter);
-
+  // Find the carry of a timer's advance from the search bits themselves: it
+  // carries when no bit at or below 31 less the low bits of NE is set.
   always_comb begin
-    new_ne       = next_expected;
-    new_bitmap   = bitmap;
-    new_deadline = deadline;
-    new_armed    = armed;
-    new_flushing = flushing;
-    new_expired  = expired;
-    if (timer_expire) begin
-      new_expired = 1'b1;
-    end
-    if (advance) begin
-      new_ne       = advanced_ne;
-      new_bitmap   = shifted_bitmap;
-      new_deadline = restart_deadline;
-      new_armed    = ~shifted_empty;
-      new_expired  = 1'b0;
-    end
-    if (jump) begin
-      new_ne       = op_seq;
-      new_bitmap   = 32'd1;
-      new_deadline = restart_deadline;
-      new_armed    = end_overrun_move;
-      new_flushing = 1'b0;
-      new_expired  = 1'b0;
-    end
-    if (end_enter) begin
-      new_bitmap = entered_bitmap;
-      if (bitmap_empty & ~offset_zero) begin
-        new_deadline = restart_deadline;
-        new_armed    = 1'b1;
-        new_expired  = 1'b0;
-      end
-    end
-    if (end_flush) begin
-      new_flushing = 1'b1;
-    end
-    if (timer_clear) begin
-      new_armed   = 1'b0;
-      new_expired = 1'b0;
-    end
-
-    // Clear flushing whenever the write-back leaves the bitmap empty
-    if (new_bitmap_empty) begin
-      new_flushing = 1'b0;
+    for (int position = 0; position < 32; position++) begin
+      timer_carry_mask[position] = (5'(position) <= ~next_expected[4:0]);
     end
   end
+
+  assign advanced_carry = is_timer ? ((timer_search & timer_carry_mask) == 32'd0) : (next_expected[4:0] == 5'd31);
+
+  // Keep the decision's own result as the record of what the window becomes
+  assign {new_ne, new_expired, new_flushing, new_armed, new_deadline, new_bitmap}
+    = window_apply(window_update, advance, jump, end_overrun_move, end_enter, end_flush, timer_clear,
+                   timer_expire, is_timer, next_expected, next_high_plus, advanced_carry, shift_amount,
+                   offset[4:0], op_seq, state, restart_deadline);
+
+  // Register every step's outcome and the window it read, and apply them in
+  // the next cycle. A step that changes nothing leaves the same window, so
+  // the forwarding register can follow every step.
+  assign result_load = (op_kind != KIND_NONE) & (op_kind != KIND_HEADER);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -826,14 +1006,118 @@ module fh_seq (
       window_write      <= 1'b0;
     end else begin
       window_write <= window_update;
-      if (window_update) begin
+      if (result_load) begin
         window_last_valid <= 1'b1;
       end
     end
-    if (window_update) begin
+    if (result_load) begin
       window_last_channel <= op_channel;
-      window_last_ne      <= new_ne;
-      window_last_state   <= {new_expired, new_flushing, new_armed, new_deadline, new_bitmap};
+      result_update       <= window_update;
+      result_advance      <= advance;
+      result_jump         <= jump;
+      result_jump_armed   <= end_overrun_move;
+      result_enter        <= end_enter;
+      result_flush        <= end_flush;
+      result_clear        <= timer_clear;
+      result_expire       <= timer_expire;
+      result_timer        <= is_timer;
+      result_ne           <= next_expected;
+      result_ne_high_plus <= next_high_plus;
+      result_carry        <= advanced_carry;
+      result_shift        <= shift_amount;
+      result_slot         <= offset[4:0];
+      result_seq          <= op_seq;
+      result_state        <= state;
+      result_restart      <= restart_deadline;
+    end
+  end
+
+  assign {result_applied_ne, window_last_state[58:32], result_applied_bitmap}
+    = window_apply(result_update, result_advance, result_jump, result_jump_armed, result_enter, result_flush,
+                   result_clear, result_expire, result_timer, result_ne, result_ne_high_plus, result_carry,
+                   result_shift, result_slot, result_seq, result_state, result_restart);
+
+  // Select NE and the bitmap, which the next decision compares at once, with
+  // one-hot terms. The selects are registered once for every 16 bits, and
+  // kept apart, so that no select has to be buffered to 64 loads.
+  assign result_low = result_ne[4:0] + result_shift;
+
+  always_ff @(posedge clk) begin
+    if (result_load) begin
+      result_take_step   <= advance;
+      result_take_old    <= ~jump & ~advance;
+      result_take_one    <= jump;
+    end
+  end
+
+  for (genvar part = 0; part < 4; part++) begin : g_apply_ne
+    logic take_seq;
+    logic take_step;
+    logic carry;
+    logic take_plus;
+    logic take_same;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (result_load) begin
+        take_seq  <= jump;
+        take_step <= advance;
+        carry     <= advanced_carry;
+      end
+    end
+
+    assign take_plus = take_step & carry;
+    assign take_same = ~take_seq & ~take_plus;
+
+    for (genvar bit_index = 16 * part; bit_index < 16 * part + 16; bit_index++) begin : g_bit
+      if (bit_index < 5) begin : g_low
+        assign window_last_ne[bit_index] = (take_seq & result_seq[bit_index])
+                                         | (result_take_step & result_low[bit_index])
+                                         | (result_take_old & result_ne[bit_index]);
+      end else begin : g_high
+        assign window_last_ne[bit_index] = (take_seq & result_seq[bit_index])
+                                         | (take_plus & result_ne_high_plus[bit_index - 5])
+                                         | (take_same & result_ne[bit_index]);
+      end
+    end
+  end
+
+  for (genvar part = 0; part < 2; part++) begin : g_apply_bitmap
+    logic take_step;
+    logic take_search;
+    logic take_enter;
+    logic take_old;
+    logic [15:0] searched;
+    logic [15:0] entered;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (result_load) begin
+        take_step   <= advance & ~is_timer;
+        take_search <= advance & is_timer;
+        take_enter  <= end_enter;
+        take_old    <= ~jump & ~advance & ~end_enter;
+      end
+    end
+
+    assign searched = 16'(result_state[31:0] >> (16 * part + result_shift));
+    assign entered  = 16'((32'd1 << result_slot) >> (16 * part));
+
+    for (genvar bit_index = 0; bit_index < 16; bit_index++) begin : g_bit
+      localparam int POSITION = 16 * part + bit_index;
+      if (POSITION == 0) begin : g_first
+        assign window_last_state[POSITION] = result_take_one | (take_step & result_state[1])
+                                           | (take_search & searched[bit_index])
+                                           | ((take_enter | take_old) & result_state[0])
+                                           | (take_enter & entered[bit_index]);
+      end else if (POSITION == 31) begin : g_last
+        assign window_last_state[POSITION] = (take_search & searched[bit_index])
+                                           | ((take_enter | take_old) & result_state[POSITION])
+                                           | (take_enter & entered[bit_index]);
+      end else begin : g_middle
+        assign window_last_state[POSITION] = (take_step & result_state[POSITION + 1])
+                                           | (take_search & searched[bit_index])
+                                           | ((take_enter | take_old) & result_state[POSITION])
+                                           | (take_enter & entered[bit_index]);
+      end
     end
   end
 
@@ -850,24 +1134,38 @@ module fh_seq (
   end
 
   // Channel flags. The decision's busy and head results reach the vectors
-  // one cycle late, and the flag pair in between keeps the vectors current
-  // for the release picker and the next pick.
+  // one cycle late, and the flags in between keep the vectors current for
+  // the release picker and the next pick. The new head bit is bit 0 of the
+  // window applied in that cycle.
+  assign op_group = 4'd1 << op_channel[5:4];
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      flag_busy_clear <= 1'b0;
-      flag_busy_set   <= 1'b0;
-      flag_head_write <= 1'b0;
+      flag_busy_clear  <= 1'b0;
+      flag_busy_set    <= 1'b0;
+      busy_clear_group <= '0;
+      busy_set_group   <= '0;
+      head_write_group <= '0;
     end else begin
-      flag_busy_clear <= commit_valid;
-      flag_busy_set   <= set_busy;
-      flag_head_write <= window_update;
+      flag_busy_clear  <= commit_valid;
+      flag_busy_set    <= set_busy;
+      busy_clear_group <= op_group & {4{commit_valid}};
+      busy_set_group   <= op_group & {4{set_busy}};
+      head_write_group <= op_group & {4{window_update}};
     end
     flag_mask <= op_channel_mask;
-    flag_head <= new_bitmap[0];
   end
 
-  assign busy = (busy_held & ~(flag_mask & {64{flag_busy_clear}})) | (flag_mask & {64{flag_busy_set}});
-  assign head = (head_held & ~(flag_mask & {64{flag_head_write}})) | (flag_mask & {64{flag_head_write & flag_head}});
+  always_comb begin
+    for (int channel = 0; channel < 64; channel++) begin
+      busy_clear_mask[channel] = flag_mask[channel] & busy_clear_group[channel / 16];
+      busy_set_mask[channel]   = flag_mask[channel] & busy_set_group[channel / 16];
+      head_write_mask[channel] = flag_mask[channel] & head_write_group[channel / 16];
+    end
+  end
+
+  assign busy = (busy_held & ~busy_clear_mask) | busy_set_mask;
+  assign head = (head_held & ~head_write_mask) | (head_write_mask & {64{window_last_state[0]}});
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -978,21 +1276,24 @@ module fh_seq (
     end
   end
 
-  // Owed gap, moved up by a good commit of its channel
+  // Owed gap, moved up by a good commit of its channel. An overrun loads it
+  // in the cycle after its decision from the registered step outcome.
   always_ff @(posedge clk) begin
     if (rst) begin
       owed_valid <= 1'b0;
+      owed_load  <= 1'b0;
     end else begin
-      if (end_overrun_owe) begin
+      owed_load <= end_overrun_owe;
+      if (owed_load) begin
         owed_valid <= 1'b1;
       end else if (owed_go) begin
         owed_valid <= 1'b0;
       end
     end
-    if (end_overrun_owe) begin
-      owed_channel <= op_channel;
-      owed_first   <= next_expected;
-      owed_count   <= offset;
+    if (owed_load) begin
+      owed_channel <= window_last_channel;
+      owed_first   <= result_ne;
+      owed_count   <= difference(result_seq, result_ne);
     end else if (commit_owed) begin
       owed_first <= increment(owed_first);
       owed_count <= decrement(owed_count);
@@ -1036,7 +1337,7 @@ module fh_seq (
     event_gap     <= gap_now;
     event_channel <= op_channel;
     event_seq     <= is_owed ? owed_first : next_expected;
-    event_count   <= is_owed ? owed_count : (timer_gap ? {59'd0, first_set} : offset);
+    event_count   <= is_owed ? owed_count : (is_timer ? {59'd0, first_set} : offset);
     event_stamp   <= time_count;
   end
 
