@@ -23,6 +23,13 @@ estimate_parasitics -placement
 # in FH_SETUP_HELD_LOW are held low while setup is repaired. A trial route
 # of a netlist whose setup misses are left to the RTL sets
 # FH_HOLD_REPAIR_ONLY, since setup repair then only grinds.
+# Free the kit's hold buffers for hold repair
+# The platform bars every *xp* cell, the HB delay cells among them, and the
+# repair then strings two or three plain buffers where one HB cell serves.
+if { [info exists ::env(FH_HOLD_CELLS)] } {
+  unset_dont_use $::env(FH_HOLD_CELLS)
+}
+
 set held_ports {}
 if { [info exists ::env(FH_SETUP_HELD_LOW)] } {
   set held_ports [get_ports $::env(FH_SETUP_HELD_LOW)]

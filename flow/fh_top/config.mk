@@ -99,7 +99,8 @@ export PRE_CTS_TCL = $(FH_ROOT)/flow/fh_top/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FH_SDC_FILE = $(FH_ROOT)/constraints/fh_top.sdc
 export POST_CTS_TCL = $(FH_ROOT)/flow/common/post_cts.tcl
-export FH_POST_TREE_TCL = $(FH_ROOT)/flow/fh_top/sram_clocks.tcl $(FH_ROOT)/flow/fh_top/lane_clock_delay.tcl
+export FH_POST_TREE_TCL = $(FH_ROOT)/flow/fh_top/sram_clocks.tcl $(FH_ROOT)/flow/fh_top/lane_clock_delay.tcl \
+                         $(FH_ROOT)/flow/common/scan_reorder.tcl
 # Mean core_clk arrival at the lane's registers from its pin, at SS, from the
 # lane's sign-off run on its ECO database
 export TOP_LANE_TREE_PS = 168
@@ -108,6 +109,10 @@ export FH_SRAM_LEAF_ROOTS = pbuf_clk
 export FH_SETUP_HELD_LOW = scan_en
 export FH_DPL_MAX_DISPLACEMENT = 100 20
 export HOLD_SLACK_MARGIN = 15
+export FH_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(FH_ROOT)/flow/fh_top/pre_global_route.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FH_ROOT)/flow/fh_top/pre_final_report.tcl
