@@ -1061,6 +1061,40 @@ package fh_tb_tests_pkg;
     // -------------------------------------------------------------------------
     // Counterexamples of the protocol and pipeline models
 
+    // Overrun end step and commit of one channel's cut-through, close together. The output is
+    // held from the cut-through's first beat and let go one cycle later in each trial, counted
+    // from the overrun frame's first beat, so the commit moves across the end step's slot.
+    task overrun_at_commit(int channel, int cut_feed, bit bad, int overrun_delay, int first_release, int trials);
+      u64 seq;
+      $display("case: overrun end step at a %s commit, channel %0d, cut-through on %s, overrun %0d rx cycles later",
+               bad ? "bad" : "good", channel, (cut_feed == 0) ? "feed A" : "feed B", overrun_delay);
+      sync_channel(channel, next_seq[channel]);
+      seq = next_seq[channel] + 1;
+      for (int t = 0; t < trials; t++) begin
+        fh_frame overrun;
+        int mark;
+        mark = log_mark(channel);
+        void'(send_copy(cut_feed, channel, seq, 100, bad, 0, 0));
+        overrun = send_copy(1 - cut_feed, channel, seq + 40, 20, 0, 0, overrun_delay);
+        wait_event_start(channel, TYPE_CUT);
+        ready_low = 1;
+        while (overrun.t_first == 0.0) begin
+          wait_core(1);
+        end
+        wait_core(first_release + t);
+        ready_low = 0;
+        wait_sent();
+        drain(150, "overrun at a commit");
+        if (bad) begin
+          expect_log(channel, $sformatf(" P%0d! G%0d+40 P%0d", seq, seq, seq + 40), mark);
+        end else begin
+          expect_log(channel, $sformatf(" P%0d G%0d+39 P%0d", seq, seq + 1, seq + 40), mark);
+        end
+        seq += 41;
+      end
+      next_seq[channel] = seq;
+    endtask
+
     task test_model_cases();
       u64 seq;
       int mark;
@@ -1255,6 +1289,39 @@ package fh_tb_tests_pkg;
         drain(timeout + 300, "far overrun during a cut-through");
         expect_log(c, $sformatf(" P%0d G%0d+%0d P%0d", seq + 1, seq + 2, ahead - 1, seq + 1 + ahead), mark);
         next_seq[c] = seq + ahead + 2;
+      end
+
+      // Overrun that owes its gap, then the commit of the channel's cut-through in the next step (owed-gap bypass)
+      begin
+        bit [31:0] overruns_before;
+        bit [31:0] overruns_after;
+        int trials;
+        trials = 0;
+        reg_read(REG_OVERRUNS, overruns_before);
+
+        // Sweep the commit from ahead of the end step to well after it
+        for (int bad = 0; bad < 2; bad++) begin
+          for (int cut_feed = 0; cut_feed < 2; cut_feed++) begin
+            for (c = 36; c < 38; c++) begin
+              overrun_at_commit(c, cut_feed, bad, 13, 13, 24);
+              trials += 24;
+            end
+          end
+        end
+
+        // Start the overrun frame earlier, so most commits fall in the step after the end step
+        for (int cut_feed = 0; cut_feed < 2; cut_feed++) begin
+          for (c = 36; c < 38; c++) begin
+            overrun_at_commit(c, cut_feed, 0, 10, 8, 12);
+            trials += 12;
+          end
+        end
+
+        reg_read(REG_OVERRUNS, overruns_after);
+        if (overruns_after - overruns_before != trials) begin
+          fail($sformatf("OVERRUNS rose by %0d over %0d overruns at a commit", overruns_after - overruns_before,
+                         trials));
+        end
       end
 
       // Releases back to back on one channel while the timer scan passes others (forwarding by channel)
