@@ -32,7 +32,7 @@ that gave it; the run records are in `runs/`.
 | Lane clock skew | 80 ps | 22.3 ps | same |
 | Lane static drop | 1% | 0.36% | same |
 | Lane DRC, LVS (trace), routing | clean | 0, pass, 0 router violations | same |
-| Top placed timing, core_clk WNS | no worse than -50 ps | -187.1 ps before the flow's repair (was -410.4 ps) | *Top, sequencer pipelining, first pass* |
+| Top placed timing, core_clk WNS | no worse than -50 ps | -4.0 ps (TNS -0.04 ns) after the flow's repair at placement; rx_clk +700.9 ps | `top place 5` (*Top, sequencer pipelining, second pass*) |
 | Trunk arrivals at the six gates | within 40 ps | 26.4 ps at SS, 13.1 ps at FF, late against early with the common trunk removed (placement estimates) | `make gate-report` on the top's tree database (*Top, clock trunk and region trees*) |
 | Trunk, pin to gate | 300 ps planned | 273 to 285 ps (placement estimates) | same |
 | Gate enable setup at each gate's arrival | met | lane2 -17.3 ps, lane3 -41.4 ps at SS; met at FF (trial without setup repair) | same |
@@ -41,7 +41,7 @@ that gave it; the run records are in `runs/`.
 | Decision rate, four ports of minimum-size packets | at most 2.0 cycles a decision | 2.00 | bench `workload` |
 | Latency, in-order packet | at most 7 core cycles | 6 | bench `workload` |
 | Bench | every run passes | 12 of 12 | `make function` |
-| Mutants, top | 26 of 30 and 14 of 20 caught | 28 of 30 and 18 of 20 | `make function` (mutant run `top_mutants_1`) |
+| Mutants, top | 26 of 30 and 14 of 20 caught | 26 of 30 and 18 of 20 on the current RTL (28 and 18 before the second pipelining pass) | `make function` (*Top, mutant check*) |
 | Coverage | 90% lines and branches | 98.8% lines, 97.7% branches | `--only coverage` |
 | Lane cells (logic, buffers and ties aside) | about 23,000 | 22,650 at 20 match entries | lane sign-off (size) |
 | Lane start utilization | 58% | 58.4% (taps counted) | `make lane-targets` |
