@@ -133,7 +133,7 @@ package fh_tb_tests_pkg;
       u64 base;
       fh_frame frame;
       int timeout;
-      program_channels(9);
+      program_channels(16);
       timeout = 400;
       set_timeout(timeout);
 
@@ -255,6 +255,28 @@ package fh_tb_tests_pkg;
           end
         end
       end
+
+      // Early packets across a 2^29 and a 2^45 boundary
+      // Bits 63:5 of each early packet less one borrow through three or five zero bytes, and the
+      // window test must still find offset 1. Feed A of channels 11 and 15 is on lane 3.
+      base = (64'd1 << 29) - 64'd2;
+      send_both(11, base, 30);
+      wait_sent();
+      wait_rx(40);
+      void'(send_copy(0, 11, base + 2, 30, 0, 0, 0));
+      wait_sent();
+      void'(send_copy(1, 11, base + 1, 30, 0, 0, 0));
+      wait_sent();
+      drain(timeout + 400, "early packet across 2^29");
+      expect_log(11, $sformatf(" P%0d P%0d P%0d", base, base + 1, base + 2));
+      base = (64'd1 << 45) - 64'd2;
+      send_both(15, base, 30);
+      wait_sent();
+      wait_rx(40);
+      void'(send_copy(0, 15, base + 2, 30, 0, 0, 0));
+      wait_sent();
+      drain(timeout + 400, "timer gap across 2^45");
+      expect_log(15, $sformatf(" P%0d G%0d+1 P%0d", base, base + 1, base + 2));
 
       model.check_complete("gap and overrun");
       reg_expect(REG_OVERRUNS, 5, "OVERRUNS");
