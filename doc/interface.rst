@@ -468,6 +468,8 @@ Where requests meet
      - Payload backs up into the lane's staging and crossing FIFO. When the FIFO fills, the frame is closed with ``pld_error`` and the packet ends with ``evt_axis_tuser``. Later frames are dropped whole at their start until room returns.
    * - Output stall during a release
      - The release waits. The channel stays busy, so its later packets park and follow in order.
+   * - Releases ready on several channels
+     - One release step is taken at a time, while the stream-4 event register is free. The channel is picked in round-robin order from the last one released, so every ready channel is served in turn. The order of releases across channels and the time a release waits are otherwise free. Within a channel, packets are released in sequence order.
    * - Several events ready for the output in one cycle
      - Cut-through streams first (lowest ``tid`` first), then stream 4. Beats of one event stay contiguous within their ``tid``, and the order across ``tid`` is otherwise free.
    * - Header and payload of one lane in one cycle
