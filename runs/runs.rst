@@ -137,3 +137,53 @@ with 5% OCV and the locked uncertainties, unless the row says otherwise.
      - not routed
      - n/a
      - *Top, first route attempt*
+   * - top place 4
+     - ``fh_top``, netlist before the second pipelining pass, pins inside the die edge
+     - repair at placement
+     - -133.3
+     - -13.00
+     - not judged
+     - not routed
+     - not routed
+     - n/a
+     - *Top, sequencer pipelining, second pass*
+   * - top tree 4
+     - ``fh_top``, tree of top place 4, chains stitched again by leaf, HB cells for hold
+     - tree, setup and hold repair
+     - -70.1 (propagated clocks)
+     - not judged
+     - -28.1 against a 15 ps margin (scan enable pins); 3,350 hold cells
+     - not routed
+     - not routed
+     - n/a
+     - *Top, scan order by clock leaf and hold cells*
+   * - top route 2
+     - ``fh_top``, tree database of top tree 4, M6 and M7 derated 10%
+     - global route, stopped in the router's second round
+     - not judged
+     - not judged
+     - not judged
+     - 433 in 429 gcells after 25 iterations (8,406 in 6,453 gcells at iteration 10 with the stock derating)
+     - not routed
+     - n/a
+     - *Top, global route congestion*
+   * - top place 5
+     - ``fh_top``, second pipelining pass
+     - repair at placement
+     - -4.0
+     - -0.04
+     - not judged
+     - not routed
+     - not routed
+     - n/a
+     - *Top, sequencer pipelining, second pass*
+   * - top tree 5
+     - ``fh_top``, tree of top place 5
+     - tree, setup and hold repair
+     - -6.3 (propagated clocks)
+     - not judged
+     - -20.2 against a 15 ps margin
+     - not routed
+     - not routed
+     - n/a
+     - *Top, global route congestion*

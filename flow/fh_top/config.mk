@@ -122,7 +122,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Detailed route
-export DETAILED_ROUTE_END_ITERATION = 24
+# The router stops after 16 iterations, and any violation left by then is
+# judged at sign-off.
+export DETAILED_ROUTE_END_ITERATION = 16
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FH_ROOT)/flow/fh_top/pre_final_report.tcl
