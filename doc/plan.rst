@@ -87,7 +87,10 @@ The three kinds of clock are asynchronous to each other, and so are the four
 receive clocks. In ``shift`` mode ``scan_en`` is 1, every clock runs at 100 MHz
 and every clock gate is held open through its test enable. Each scan chain lies
 in one clock domain, so there are no lockup latches, and no chain ends on the
-first stage of a synchronizer. Timing is signed off at SS (0.63 V, 100 C) with
+first stage of a synchronizer. At the top the chains are stitched by location
+after placement and again once the tree is built, so that the flops of one
+leaf net of the tree follow each other and the shift paths need few hold
+cells. Timing is signed off at SS (0.63 V, 100 C) with
 5% OCV for setup and hold, and at FF for hold.
 
 Resets
