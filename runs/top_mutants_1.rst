@@ -49,3 +49,13 @@ Survivors:
 
 The lane's check was run again on the same bench (27 of 30 and 20 of 20,
 pass). The mutant check now runs in CI with the bench (``make function``).
+
+After the second pipelining pass the draw changed, and the check caught 26 of
+30 and 18 of 20. Two new survivors sat in the per-byte borrow of the header
+sequence's high bits minus one. The ``gaps`` run gained two boundary cases on
+lane 3, a packet one ahead of next expected across 2^29 and across 2^45, and
+the check then caught 28 of 30 and 18 of 20 (CI run on commit ``9695f3f``).
+The survivors are the release search stuck bit, ``regions_running``'s reset
+term, ``timer_expire``'s wrap, and lane 1's read-side handshake
+(``far_acknowledge_seen`` stuck at 0), which only lets the first beat after a
+core reset leave one or two cycles earlier in a zero-delay simulation.
