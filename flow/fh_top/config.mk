@@ -112,13 +112,15 @@ export HOLD_SLACK_MARGIN = 15
 export FH_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # Global route
-# A few hundred gcells stay one track over after the router's extra
-# iterations, all east of the logic, and are left to the detailed router.
+# About a thousand gcells stay one track over after the router's extra
+# iterations, nearly all east of the logic, and are left to the detailed
+# router. Each further round only drops another clock net's rule.
 # Setup is repaired after the tree. The second repair with global-route
 # parasitics is skipped for its run time, so setup misses left after the
 # tree stand until sign-off.
 export PRE_GLOBAL_ROUTE_TCL = $(FH_ROOT)/flow/fh_top/pre_global_route.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export FH_GRT_PLAIN_TREE = 1
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Detailed route

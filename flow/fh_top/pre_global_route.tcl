@@ -8,3 +8,33 @@
 # stands for, happens below M5 there.
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.05
+
+# Drop the tree builder's rules from its root nets
+# Those roots run along the lane row's south edge, where the router counted
+# each of their gcells 200 tracks over. The trunk keeps its own rule.
+if { [info exists ::env(FH_GRT_PLAIN_TREE)] && $::env(FH_GRT_PLAIN_TREE) } {
+  set plain 0
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if { $rule != "NULL" && [string match CTS_NDR_* [$rule getName]] } {
+      $net setNonDefaultRule NULL
+      incr plain
+    }
+  }
+  puts "Global route: tree rule taken off $plain root nets"
+}
+
+# Keep the congestion allowance in the flow's incremental routes
+# The flow's script routes again incrementally after its power recovery, and
+# that call drops GLOBAL_ROUTE_ARGS, so it stops with GRT-0116 on the overflow
+# that the first route was allowed to leave.
+if { [lsearch -exact $::env(GLOBAL_ROUTE_ARGS) -allow_congestion] >= 0
+     && [info commands ::fh_global_route_stock] eq "" } {
+  rename ::global_route ::fh_global_route_stock
+  proc ::global_route { args } {
+    if { [lsearch -exact $args -end_incremental] >= 0 && [lsearch -exact $args -allow_congestion] < 0 } {
+      lappend args -allow_congestion
+    }
+    uplevel 1 [list ::fh_global_route_stock {*}$args]
+  }
+}

@@ -12,11 +12,11 @@ duplicates, cuts in-order packets straight through, parks early packets in a
 ![Placed top](runs/top_placed.png)
 
 The block is **not signed off**. The lane partition is routed and gives
-SIGNOFF PASS on its own (`runs/lane_signoff_1.txt`). The top is placed with the project's own clock
-trunk and region clocking, but its sequencer still misses setup by about
-0.19 ns at placement, its region trees miss the insertion and skew targets,
-and its route and full sign-off have not completed. The open items below say
-what stands.
+SIGNOFF PASS on its own (`runs/lane_signoff_1.txt`). The top is placed with
+the project's own clock trunk and region clocking and meets the placed timing
+target, and the RTL is frozen (`runs/rtl_freeze.rst`). The top's route has
+not yet produced a routed database, so its GDS and its full sign-off are
+open. The open items below say what stands.
 
 ## Targets
 
@@ -45,10 +45,10 @@ that gave it; the run records are in `runs/`.
 | Coverage | 90% lines and branches | 99.2% lines, 98.0% branches | `make coverage` in CI |
 | Lane cells (logic, buffers and ties aside) | about 23,000 | 22,650 at 20 match entries | lane sign-off (size) |
 | Lane start utilization | 58% | 58.4% (taps counted) | `make lane-targets` |
-| Top start utilization | 52% | 51.7% | `make top-targets` on the placed top |
-| Channels between lanes | at most 12 um | 11.57 to 11.62 um | same |
-| SLVT share | at most 28% of cells | lane 5.1%, top 9.8%, block 6.4% | same |
-| Outline | 2:1 | 353.16 x 176.58 um, 2.000:1 | same |
+| Top start utilization | 52% | 52.4% (53.0% after placement) | `make top-targets` on `top place 5` |
+| Channels between lanes | at most 12 um | 11.93 to 11.95 um | same |
+| SLVT share | at most 28% of cells | lane 5.1%, top 5.7%, block 5.3% | same |
+| Outline | 2:1 | 355.86 x 177.93 um, 2.000:1 | `make top-targets` on `top place 5` |
 | Scan chains, shift simulation | every chain shifts | 12 of 12 at the top, 2 of 2 in the lane | `make top-scan-sim`, `make lane-scan-sim` |
 
 The 256x128 SRAMs could not be turned to fit the planned south band (run
@@ -57,32 +57,39 @@ upright SRAMs and a 353 x 177 um die.
 
 ## Open items
 
-- The top's sequencer decision cone (from `op_channel` into `busy`, `head`,
-  the window write data and the owed-gap registers) and the packet buffer's
-  reader-to-free-engine path miss setup by up to 0.41 ns at placement. Until
-  this session these paths were not timed in the flow at all: OpenSTA passes
-  no rising edge through an ICG whose enable is tied, so the sequencer and lane
-  regions were untimed, and the earlier "-5.8 ps" covered the packet-buffer
-  region alone. The always-on gates now take a register as their enable.
+- The top's global route does not converge. Over the SRAM band only M6 runs
+  east and west, and every net between the logic and the east SRAMs or lane 3
+  crosses the descriptor SRAM. With M6 and M7 derated less, a few hundred to
+  two thousand gcells stay one or two tracks over, and the router keeps
+  starting new rounds with the trunk's non-default rule dropped net by net
+  (runs *Top, global route congestion* and *Top, route of the frozen RTL*).
+  A floorplan that gives the east side more horizontal room (the descriptor
+  SRAM out of the path, or a wider strip under the lane row) is the likely
+  fix. Until a routed top exists, its GDS, its full sign-off in both modes,
+  the gate report, the clock targets and flat timing on a routed top, and the
+  scan simulation of the routed top have not been run.
+- `make signoff` from a clean checkout has not been run. It takes the lane
+  and the top through the whole flow, several hours on this machine.
 - The region trees below the six gates are built by the flow's tree builder
   and are far from the plan: on the first tree the packet-buffer and
   sequencer regions spread 170 to 176 ps, and insertion reaches 737 ps at an
-  SRAM, against 600 ps (`signoff/pending`, rows `clock_*`).
+  SRAM, against 600 ps (`signoff/pending`, rows `clock_*`, measured on a tree
+  database with placement parasitics). The sequencer's window SRAMs keep an
+  early tree of their own on purpose, which gives their read paths time and
+  counts against the region skew.
 - Flat timing (`make flat-timing`) reads `constraints/fh_flat.sdc`, which adds
   the lanes' own crossing bounds to the top's constraints. It has run only on
-  the top's tree database with placement estimates, not on a routed top.
+  a tree database with placement estimates, not on a routed top.
 - The owed-gap register has one entry, so after a long output stall many
   channels' overrun packets can be freed (design review V13).
-
-- The top has not been routed. A trial route of the tree database (hold
-  repair only, from the RTL before the pipelining) did not converge in global
-  routing and was stopped (run record *Top, first route attempt*); the 9,812
-  hold buffers are the likely cause. The top's GDS, its full sign-off, the gate
-  report and flat timing on a routed top, and `make signoff` from a clean
-  checkout have not been run.
-- RTL freeze is not declared: the sequencer's decision cone still misses the
-  placed target (-187 ps against -50 ps), and the last arithmetic change is not
-  placed yet.
+- The lane's clock pins (`core_clk`, `rx_clk`) stand half outside the lane's
+  die edge, as the top's pins did before they were moved inside. The lane
+  passed sign-off with them and was not rebuilt.
+- Four mutants survive at the top: the release search stuck bit (the order of
+  releases across channels is free), the reset term of `regions_running`
+  (visible only before the first core reset), `timer_expire`'s wrap (2^23
+  cycles after a deadline) and lane 1's read-side reset handshake (a zero-delay
+  simulation cannot show it). Run record *Top, mutant check*.
 
 ## Layout of the repository
 
@@ -112,11 +119,12 @@ CI calls:
 
     make ci
 
-It runs `signoff run signoff/fh_top.toml --only lock,design,bench`, the
+It runs `signoff run signoff/fh_top.toml --only lock,design,bench,mutants`, the
 four-state check, the lane flow through global placement, `signoff run --early`
 on each level, the floorplan check, and last `signoff run signoff/fh_top.toml
 --only coverage`. The bench builds in about 15 seconds, and coverage takes
-about half a minute. On this machine a CI run from a clean clone took 8 minutes.
+about half a minute, the mutant check about four and a half minutes. On this
+machine a CI run from a clean clone took 13 minutes.
 
 Outside CI:
 
