@@ -122,6 +122,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(FH_ROOT)/flow/fh_top/pre_global_route.tcl
 export FH_GRT_PLAIN_TREE = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
 export SKIP_INCREMENTAL_REPAIR = 1
+# Antennas are repaired after detailed routing only. The kit has no diode
+# cell, and the repair after a route with overflow left the router's result
+# unusable for the parasitics estimate (EST-0005).
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
 
 # Detailed route
 # The router stops after 16 iterations, and any violation left by then is

@@ -24,16 +24,17 @@ if { [info exists ::env(FH_GRT_PLAIN_TREE)] && $::env(FH_GRT_PLAIN_TREE) } {
   puts "Global route: tree rule taken off $plain root nets"
 }
 
-# Keep the congestion allowance in the flow's incremental routes
-# The flow's script routes again incrementally after its power recovery, and
-# that call drops GLOBAL_ROUTE_ARGS, so it stops with GRT-0116 on the overflow
-# that the first route was allowed to leave.
-if { [lsearch -exact $::env(GLOBAL_ROUTE_ARGS) -allow_congestion] >= 0
+# Skip the flow's incremental route around its power recovery
+# With power recovery off nothing changes between the two calls, and the
+# closing call, which drops GLOBAL_ROUTE_ARGS, stops with GRT-0116 on the
+# overflow that the first route was allowed to leave.
+if { (![info exists ::env(RECOVER_POWER)] || $::env(RECOVER_POWER) == 0)
      && [info commands ::fh_global_route_stock] eq "" } {
   rename ::global_route ::fh_global_route_stock
   proc ::global_route { args } {
-    if { [lsearch -exact $args -end_incremental] >= 0 && [lsearch -exact $args -allow_congestion] < 0 } {
-      lappend args -allow_congestion
+    if { [lsearch -exact $args -start_incremental] >= 0 || [lsearch -exact $args -end_incremental] >= 0 } {
+      puts "Global route: incremental route skipped, power recovery is off"
+      return
     }
     uplevel 1 [list ::fh_global_route_stock {*}$args]
   }
