@@ -187,3 +187,13 @@ with 5% OCV and the locked uncertainties, unless the row says otherwise.
      - not routed
      - n/a
      - *Top, global route congestion*
+   * - top route 3
+     - ``fh_top``, tree database of top tree 5, plain tree roots, ten extra iterations a round
+     - detailed route, first iteration; stopped with DRT-0206
+     - not judged
+     - not judged
+     - not judged
+     - 965 after global route
+     - 12,617 after the first iteration
+     - n/a
+     - *Top, route of the frozen RTL*

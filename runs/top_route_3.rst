@@ -42,5 +42,44 @@ The layers' totals at the end of the second of these::
    Total          4985877       1313476           26.34%            12 /  7 / 965
 
 The flow's hook before global routing now takes the rule off the tree's roots
-(``FH_GRT_PLAIN_TREE``) and adds ``-allow_congestion`` to the flow's
-incremental routes, and the router runs ten extra iterations a round.
+(``FH_GRT_PLAIN_TREE``), and the router runs ten extra iterations a round.
+Two more stops followed, each after the 14-minute route had ended with the
+same 965 tracks of overflow:
+
+- with ``-allow_congestion`` added to the flow's incremental route, the
+  route passed, and the parasitics estimate after the flow's antenna repair
+  stopped with EST-0005 ("Run global_route before estimating parasitics");
+- the repair found no violation, and the kit has no diode cell, so the
+  antenna repair at global route is now off (``MAX_REPAIR_ANTENNAS_ITER_GRT``
+  empty), and the idle incremental route around the flow's power recovery is
+  skipped. Antennas are still repaired after detailed routing.
+
+Global routing then ended and wrote its database (965 tracks of overflow,
+683 of them on M6, 12 minutes 52 seconds). Detailed routing with 8 threads
+ran its first iteration in 14 minutes and 19 seconds, ending with 12,617
+violations, and then stopped in post-processing with DRT-0206
+(``checkConnectivity error``). The breaks are on 143 nets, all of them
+ports on the die's west edge and their port buffers, plus one scan input
+and one scan output::
+
+   Error: checkConnectivity break, net apb_pready
+   INSTTERM: (INST/CELL/TERM/NET) output608 BUFx2_ASAP7_75t_L Y apb_pslverr
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets
+     - Breaks
+   * - ``apb_paddr``, ``apb_pwdata``, ``apb_prdata``, ``apb_penable``,
+       ``apb_pwrite``, ``apb_pready``, ``apb_pslverr``
+     - 80
+   * - ``time_count``
+     - 59
+   * - ``apb_rst_n``, ``core_rst_n``, one ``scan_in``, one ``scan_out``
+     - 4
+
+The east edge's ``evt_axis`` ports, on the same layer, show no break. The
+west ports' pins were moved half a pin inside the die edge in this session,
+and the router's vias for them stand at x = 0.204 um, outside the rows. The
+cause was not read further. No routed top exists yet, so the top's GDS and
+sign-off are still open.

@@ -33,9 +33,9 @@ that gave it; the run records are in `runs/`.
 | Lane static drop | 1% | 0.36% | same |
 | Lane DRC, LVS (trace), routing | clean | 0, pass, 0 router violations | same |
 | Top placed timing, core_clk WNS | no worse than -50 ps | -4.0 ps (TNS -0.04 ns) after the flow's repair at placement; rx_clk +700.9 ps | `top place 5` (*Top, sequencer pipelining, second pass*) |
-| Trunk arrivals at the six gates | within 40 ps | 26.4 ps at SS, 13.1 ps at FF, late against early with the common trunk removed (placement estimates) | `make gate-report` on the top's tree database (*Top, clock trunk and region trees*) |
-| Trunk, pin to gate | 300 ps planned | 273 to 285 ps (placement estimates) | same |
-| Gate enable setup at each gate's arrival | met | lane2 -17.3 ps, lane3 -41.4 ps at SS; met at FF (trial without setup repair) | same |
+| Trunk arrivals at the six gates | within 40 ps | 26.0 ps at SS, 13.5 ps at FF, late against early with the common trunk removed (placement estimates) | `make gate-report` on `top tree 5` |
+| Trunk, pin to gate | 300 ps planned | 274 to 285 ps (placement estimates) | same |
+| Gate enable setup at each gate's arrival | met | at least +128.9 ps at SS and +441.2 ps at FF (placement estimates) | `make gate-report` on the tree database of the frozen RTL (`top tree 5`) |
 | `core_clk` insertion / block skew / region skew | 600 / 100 / 80 ps | 686 / 402 ps; seq 193, pbuf 189, lanes 25 ps | `make clock-targets` on the top's tree database (placement estimates) |
 | `rx_clk` insertion / skew | 350 / 80 ps | 125 / 10 ps | same |
 | Decision rate, four ports of minimum-size packets | at most 2.0 cycles a decision | 2.00 | bench `workload` |
@@ -57,16 +57,16 @@ upright SRAMs and a 353 x 177 um die.
 
 ## Open items
 
-- The top's global route does not converge. Over the SRAM band only M6 runs
-  east and west, and every net between the logic and the east SRAMs or lane 3
-  crosses the descriptor SRAM. With M6 and M7 derated less, a few hundred to
-  two thousand gcells stay one or two tracks over, and the router keeps
-  starting new rounds with the trunk's non-default rule dropped net by net
-  (runs *Top, global route congestion* and *Top, route of the frozen RTL*).
-  A floorplan that gives the east side more horizontal room (the descriptor
-  SRAM out of the path, or a wider strip under the lane row) is the likely
-  fix. Until a routed top exists, its GDS, its full sign-off in both modes,
-  the gate report, the clock targets and flat timing on a routed top, and the
+- The top has no routed database. Over the SRAM band only M6 runs east and
+  west, and every net between the logic and the east SRAMs or lane 3 crosses
+  the descriptor SRAM, so global routing ends with 965 tracks of overflow
+  even with M6 and M7 derated 5%. Detailed routing then ran one iteration
+  (12,617 violations) and stopped with DRT-0206 on 143 nets, all of them the
+  west edge's APB, time and reset ports (runs *Top, global route congestion*
+  and *Top, route of the frozen RTL*). A floorplan with more horizontal room
+  on the east side, and a look at the west ports' pin access, come next.
+  Until a routed top exists, its GDS, its full sign-off in both modes, the
+  gate report, the clock targets and flat timing on a routed top, and the
   scan simulation of the routed top have not been run.
 - `make signoff` from a clean checkout has not been run. It takes the lane
   and the top through the whole flow, several hours on this machine.
