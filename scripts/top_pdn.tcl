@@ -87,7 +87,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins $top_supply_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# M6 straps are kept narrow, since over the SRAM band M6 is the only layer
+# that runs east and west. They only carry current between M7 straps 10.88
+# um apart.
+add_pdn_stripe -grid core -layer M6 -width 0.16 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.88 -offset 1.6
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.8 -pitch 12.8 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.8 -pitch 12.8 -offset 2.0

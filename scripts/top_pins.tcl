@@ -9,6 +9,16 @@ set core [$block getCoreArea]
 set core_x0 [expr { double([$core xMin]) / $dbu }]
 set core_y0 [expr { double([$core yMin]) / $dbu }]
 
+# Place one pin on the die edge
+proc top_edge_pin { name layer x y } {
+  if { $layer == "M4" } {
+    set size {0.216 0.024}
+  } else {
+    set size {0.024 0.216}
+  }
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size -force_to_die_boundary
+}
+
 # Spread ports evenly over a stretch of one edge
 proc top_pin_row { names side from to } {
   set block [ord::get_db_block]
@@ -22,17 +32,15 @@ proc top_pin_row { names side from to } {
   set step [expr { ($to - $from) / double($count) }]
   set position [expr { $from + $step / 2.0 }]
 
-  # Set each pin half its length inside the edge, since place_pin takes its centre
+  # Snap each pin onto a track and inside the edge
+  # A west pin off its M4 track left the detailed router with access vias
+  # that it could not join to the pin (DRT-0206).
   foreach name $names {
     switch $side {
-      north { place_pin -pin_name $name -layer M5 -location [list $position [expr { $die_height - 0.108 }]] \
-                -pin_size {0.024 0.216} }
-      south { place_pin -pin_name $name -layer M5 -location [list $position 0.108] \
-                -pin_size {0.024 0.216} }
-      west  { place_pin -pin_name $name -layer M4 -location [list 0.108 $position] \
-                -pin_size {0.216 0.024} }
-      east  { place_pin -pin_name $name -layer M4 -location [list [expr { $die_width - 0.108 }] $position] \
-                -pin_size {0.216 0.024} }
+      north { top_edge_pin $name M5 $position $die_height }
+      south { top_edge_pin $name M5 $position 0 }
+      west  { top_edge_pin $name M4 0 $position }
+      east  { top_edge_pin $name M4 $die_width $position }
     }
     set position [expr { $position + $step }]
   }
@@ -71,8 +79,7 @@ foreach bterm [$block getBTerms] {
       continue
     }
     set x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu }]
-    place_pin -pin_name [$bterm getName] -layer M5 -location [list $x [expr { $die_height - 0.108 }]] \
-      -pin_size {0.024 0.216}
+    top_edge_pin [$bterm getName] M5 $x $die_height
     incr north_count
     break
   }
@@ -80,8 +87,7 @@ foreach bterm [$block getBTerms] {
 puts "Top pins: $north_count receive ports above their lanes"
 
 # Place the core clock at the southwest corner
-place_pin -pin_name core_clk -layer M5 -location [list [expr { $core_x0 + 1.0 }] 0.108] \
-  -pin_size {0.024 0.216}
+top_edge_pin core_clk M5 [expr { $core_x0 + 1.0 }] 0
 
 # Find the bottom of the lane row
 #

@@ -9,7 +9,8 @@ export PLATFORM = asap7
 export VERILOG_FILES = $(sort $(wildcard $(FH_ROOT)/rtl/common/*.sv)) \
                        $(sort $(wildcard $(FH_ROOT)/rtl/lane/*.sv))
 export SDC_FILE = $(FH_ROOT)/constraints/fh_lane.sdc
-export NUM_CORES = 4
+# Runs repeat exactly only at one thread count
+export NUM_CORES = 8
 
 # Corners
 # Synthesis maps at the slow corner. Placement repairs against slow and fast.

@@ -13,7 +13,8 @@ export VERILOG_FILES = $(sort $(wildcard $(FH_ROOT)/rtl/common/*.sv)) \
                        $(sort $(wildcard $(FH_ROOT)/rtl/top/*.sv)) \
                        $(TOP_LANE_STUB)
 export SDC_FILE = $(FH_ROOT)/constraints/fh_top.sdc
-export NUM_CORES = 4
+# Runs repeat exactly only at one thread count
+export NUM_CORES = 8
 
 # Lane and SRAM views
 # The lane's abstract and timing views come from the lane flow.
@@ -112,15 +113,14 @@ export HOLD_SLACK_MARGIN = 15
 export FH_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # Global route
-# About a thousand gcells stay one track over after the router's extra
-# iterations, nearly all east of the logic, and are left to the detailed
-# router. Each further round only drops another clock net's rule.
+# The router gets 30 extra iterations, since its overflow east of the logic
+# kept falling past the tenth (965 tracks at 10, 433 at 25).
 # Setup is repaired after the tree. The second repair with global-route
 # parasitics is skipped for its run time, so setup misses left after the
 # tree stand until sign-off.
 export PRE_GLOBAL_ROUTE_TCL = $(FH_ROOT)/flow/fh_top/pre_global_route.tcl
 export FH_GRT_PLAIN_TREE = 1
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose -allow_congestion
 export SKIP_INCREMENTAL_REPAIR = 1
 # Antennas are repaired after detailed routing only. The kit has no diode
 # cell, and the repair after a route with overflow left the router's result
