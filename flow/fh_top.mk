@@ -14,7 +14,7 @@ TOP_LANE_VIEWS ?= $(TOP_ROOT)/build/fh_lane/views
 TOP_LANE_STUB := $(TOP_ROOT)/$(TOP_WORK)/lane_stub/fh_lane.v
 export TOP_LANE_VIEWS TOP_LANE_STUB
 
-.PHONY: top-synth top-floorplan top-place top-repair top-cts top-route top-final top-bumps top-timing top-report top-image \
+.PHONY: top-synth top-floorplan top-place top-repair top-cts top-route top-final top-eco top-bumps top-timing top-report top-image \
         top-macro-trial top-clean
 
 # Write the lane's port list from its Liberty view
@@ -44,6 +44,22 @@ top-route: $(TOP_LANE_STUB)
 # Routed top with fill, GDS and extracted parasitics
 top-final: $(TOP_LANE_STUB)
 	$(TOP_ORFS) finish
+
+# Timing ECO on the routed top
+# As for the lane, the ECO writes the fill stage of its own variant, and the
+# flow's final report and GDS steps run from there.
+TOP_ECO_VARIANT := eco
+TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/fh_top/$(TOP_ECO_VARIANT)
+TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT)
+
+top-eco: $(TOP_LANE_STUB)
+	mkdir -p $(TOP_ECO_RESULTS)
+	date +%s > $(TOP_ECO_RESULTS)/eco_start
+	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_SOURCE_ODB=$(TOP_ROOT)/$(TOP_RESULTS)/6_final.odb \
+	  ECO_SOURCE_SPEF=$(TOP_ROOT)/$(TOP_RESULTS)/6_final.spef
+	$(TOP_ECO_ORFS) do-6_report do-gds
+	echo "top-eco: $$(( $$(date +%s) - $$(cat $(TOP_ECO_RESULTS)/eco_start) )) s to $(TOP_ECO_RESULTS)/6_final.gds"
 
 # Bump feed points for the drop analysis, from the floorplan's power grid
 TOP_BUMPS_TOML := signoff/fh_top_bumps.toml

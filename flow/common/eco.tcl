@@ -43,6 +43,11 @@ source $::env(FH_SDC_FILE)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FASTROUTE_TCL)
+if {[info exists ::env(FH_ECO_LAYER_ADJUSTMENTS)]} {
+  foreach {layers adjustment} $::env(FH_ECO_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layers $adjustment
+  }
+}
 set_dont_use $::env(DONT_USE_CELLS)
 eco_report "before"
 
@@ -79,6 +84,17 @@ eco_note "repair_design with a $slew_margin% slew margin"
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
 eco_report "after repair_design"
 
+# Hold the ports that no sign-off mode leaves free
+# The top's flow constraints leave scan_en free for the tree's hold repair.
+# Sign-off holds it at 0 or 1 in every mode, so here it is held low, which
+# keeps the shift paths' SI checks and drops the scan enable's own paths.
+set held_ports {}
+if {[info exists ::env(FH_SETUP_HELD_LOW)]} {
+  set held_ports [get_ports $::env(FH_SETUP_HELD_LOW)]
+  set_case_analysis 0 $held_ports
+  eco_report "with $::env(FH_SETUP_HELD_LOW) held low"
+}
+
 # Repair setup
 eco_note "repair_timing -setup with a $setup_margin ps margin"
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
@@ -92,6 +108,9 @@ if {$hold_slack < $hold_margin} {
   repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
 }
 eco_report "after hold repair"
+if {[llength $held_ports]} {
+  unset_case_analysis $held_ports
+}
 
 # Legalize new and resized cells
 # Every unchanged cell is locked, so only new and resized cells move.

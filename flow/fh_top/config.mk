@@ -27,6 +27,9 @@ export ADDITIONAL_LEFS = $(KIT_LEF)/fakeram_256x128.lef \
 SRAM_LIBS = $(KIT_LIB)/fakeram_256x128.lib $(KIT_LIB)/fakeregfile_64x64.lib
 export ADDITIONAL_LIBS = $(SRAM_LIBS) $(TOP_LANE_VIEWS)/fh_lane_slow.lib
 export GDS_ALLOW_EMPTY = fake.*
+# The lane's layout comes from its ECO run.
+export TOP_LANE_GDS ?= $(FH_ROOT)/build/fh_lane/results/asap7/fh_lane/eco/6_final.gds
+export ADDITIONAL_GDS = $(TOP_LANE_GDS)
 
 # Corners
 # Synthesis maps at the slow corner. Placement repairs against slow and fast.
@@ -131,6 +134,14 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # The router stops after 16 iterations, and any violation left by then is
 # judged at sign-off.
 export DETAILED_ROUTE_END_ITERATION = 16
+
+# Timing ECO on the routed top
+# The ECO's incremental global route takes the same layer adjustments as the
+# flow's global route.
+export ECO_SETUP_MARGIN = 10
+export ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+export ECO_SLEW_MARGIN = 10
+export FH_ECO_LAYER_ADJUSTMENTS = M2-M5 0.25 M6-M7 0
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FH_ROOT)/flow/fh_top/pre_final_report.tcl
