@@ -14,7 +14,7 @@ TOP_LANE_VIEWS ?= $(TOP_ROOT)/build/fh_lane/views
 TOP_LANE_STUB := $(TOP_ROOT)/$(TOP_WORK)/lane_stub/fh_lane.v
 export TOP_LANE_VIEWS TOP_LANE_STUB
 
-.PHONY: top-synth top-floorplan top-place top-repair top-cts top-route top-final top-eco top-bumps top-timing top-report top-image \
+.PHONY: top-synth top-floorplan top-place top-repair top-cts top-route top-final top-eco top-supplies supply-selftest top-bumps top-timing top-report top-image \
         top-macro-trial top-clean
 
 # Write the lane's port list from its Liberty view
@@ -61,6 +61,19 @@ top-eco: $(TOP_LANE_STUB)
 	$(TOP_ECO_ORFS) do-6_report do-gds
 	echo "top-eco: $$(( $$(date +%s) - $$(cat $(TOP_ECO_RESULTS)/eco_start) )) s to $(TOP_ECO_RESULTS)/6_final.gds"
 
+# Connect the supply pins of the ECO result's dont_touch cells
+# The ECO script now does this itself. The target serves an ECO database
+# written before that step existed.
+top-supplies:
+	test -f $(TOP_ECO_RESULTS)/6_final_unconnected.odb || cp $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final_unconnected.odb
+	SUPPLY_ODB=$(TOP_ROOT)/$(TOP_ECO_RESULTS)/6_final.odb FH_ROOT=$(TOP_ROOT) \
+	  openroad -no_init -no_splash -exit scripts/connect_supplies_db.tcl
+
+# The script must stop on a database whose connection rules are cleared
+supply-selftest:
+	SUPPLY_SELFTEST_ODB=$(TOP_ROOT)/$(TOP_ECO_RESULTS)/6_final_unconnected.odb FH_ROOT=$(TOP_ROOT) \
+	  openroad -no_init -no_splash -exit tests/supplies/selftest.tcl
+
 # Bump feed points for the drop analysis, from the floorplan's power grid
 TOP_BUMPS_TOML := signoff/fh_top_bumps.toml
 top-bumps:
@@ -82,10 +95,12 @@ top-report: top-place
 #
 # The viewer leaves out cells smaller than a few pixels, so the picture is
 # drawn at three times the width and scaled down.
+TOP_IMAGE_ODB ?= $(TOP_TIMING_ODB)
+TOP_IMAGE_NAME ?= top_placed
 top-image:
-	TOP_IMAGE_ODB=$(TOP_TIMING_ODB) TOP_IMAGE_WIDTH=3000 TOP_IMAGE_FILE=$(TOP_WORK)/top_placed.png \
+	TOP_IMAGE_ODB=$(TOP_IMAGE_ODB) TOP_IMAGE_WIDTH=3000 TOP_IMAGE_FILE=$(TOP_WORK)/$(TOP_IMAGE_NAME).png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash scripts/top_image.tcl
-	convert $(TOP_WORK)/top_placed.png -resize 1000x -colors 32 runs/top_placed.png
+	convert $(TOP_WORK)/$(TOP_IMAGE_NAME).png -resize 1000x -colors 32 runs/$(TOP_IMAGE_NAME).png
 
 # Route one turned SRAM alone, and the upright control
 top-macro-trial:

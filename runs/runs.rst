@@ -197,3 +197,33 @@ with 5% OCV and the locked uncertainties, unless the row says otherwise.
      - 12,617 after the first iteration
      - n/a
      - *Top, route of the frozen RTL*
+   * - top route 4
+     - ``fh_top``, frozen RTL, pins on tracks, 0.16 um M6 straps, M6 and M7 without derating
+     - detailed route and GDS (no ECO)
+     - -244.5 (sign-off, SS)
+     - -55.5
+     - -76.7 (sign-off, FF)
+     - 0 after global route
+     - 0 router violations, 0 antenna violations
+     - 47,074 (global route report, macros included)
+     - *Top, routed*
+   * - top sign-off 1
+     - ``fh_top``, timing ECO on top route 4
+     - ECO, detailed route, GDS, full sign-off
+     - -523.7 (sign-off, SS)
+     - -34.0
+     - -20.6 (sign-off, FF)
+     - not rerun
+     - 0 router violations
+     - see the sign-off excerpt
+     - *Top, routed*; ``runs/top_signoff_1.txt``
+   * - make signoff 1
+     - both levels from a clean clone of ``04d67a0``
+     - lane signed off; top routed, stopped at its GDS merge
+     - -244.5 (top, sign-off, SS)
+     - -55.5
+     - -76.7 (top, sign-off, FF)
+     - 0
+     - lane 0; top DRC not run (no GDS)
+     - n/a
+     - ``runs/make_signoff_1.txt``

@@ -90,3 +90,51 @@ not kept.
 The routed database, with the flow's extracted parasitics and scan_en held
 low, read -209.4 ps at SS (total -49.3 ns) and -76.7 ps of hold at FF. The
 ECO below starts from there.
+
+Timing ECO
+----------
+
+``make top-eco`` runs the lane's ECO script (``flow/common/eco.tcl``) on the
+routed top, with the flow's extracted parasitics for both corners, scan_en
+held low during the repairs and the flow's layer adjustments for the
+incremental route. It took 3,769 s, most of it in the detailed route of the
+whole block on the updated guides (seven iterations, 16,904 violations after
+the first and 0 at the end). The script's own figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup at SS (ns)
+     - Hold at FF (ns)
+     - Slew misses
+   * - routed database, scan_en free
+     - -0.508 (total -1,436)
+     - -0.077
+     - 397
+   * - after ``repair_design`` (10% margin; 199 buffers in 234 nets, 60 resized)
+     - -0.508
+     - -0.077
+     - 152
+   * - scan_en held low
+     - -0.209 (total -49.3)
+     - -0.077
+     - 152
+   * - after setup repair (10 ps margin)
+     - +0.008
+     - -0.077
+     - 152
+   * - after hold repair (15 ps margin)
+     - +0.003
+     - -0.024
+     - 152
+
+4,678 nets changed. The repair estimates new nets without parasitics
+(EST-0027), so these figures are the script's own and sign-off's are the
+ones that count (*Top, sign-off*). Setup repair also warned RSZ-0075
+(``makeBufferedNet failed``) on lane 3's steering registers, where the
+hold misses below sit.
+
+.. figure:: top_routed.png
+
+   The routed top after the ECO.

@@ -76,3 +76,46 @@ name = "scan_*"
 modes = ["shift"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
+
+# APB byte offset
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words, so the byte offset within a word is never decoded"
+
+# Clock domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_apb.ack"]
+reason = "the APB bridge's request and acknowledge, levels held until answered, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_write", "u_apb.request_addr", "u_apb.request_wdata"]
+reason = "the request's fields, held from the request's rise until its acknowledge, loaded in core_clk only once the request has crossed"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.response_data", "u_apb.response_error"]
+reason = "the response, held while the acknowledge stands, loaded in apb_clk only once the acknowledge has crossed"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_rst_n"]
+to = ["u_apb_reset_sync.u_sync.stage1"]
+modes = ["func"]
+reason = "raw APB reset into its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.u_sync.stage1"]
+modes = ["func"]
+reason = "raw core reset into the top's two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "rx_rst_n*"]
+to = ["u_lane*.core_rst_n", "u_lane*.rx_rst_n"]
+modes = ["func"]
+reason = "raw resets into each lane, whose own two-flop synchronizers are judged in the lane's sign-off"

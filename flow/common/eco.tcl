@@ -208,7 +208,7 @@ if {![design_is_routed]} {
 # Fill and connect supplies
 filler_placement $::env(FILL_CELLS)
 check_placement
-global_connect
+source $::env(FH_ROOT)/scripts/connect_supplies.tcl
 
 # Write the result as the fill stage of this variant
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -9,14 +9,14 @@ duplicates, cuts in-order packets straight through, parks early packets in a
 32 KB buffer of eight 256x128 SRAMs, flags gaps on timeout, and delivers one
 128-bit event stream in sequence order per channel.
 
-![Placed top](runs/top_placed.png)
-
 The block is **not signed off**. The lane partition is routed and gives
-SIGNOFF PASS on its own (`runs/lane_signoff_1.txt`). The top is placed with
-the project's own clock trunk and region clocking and meets the placed timing
-target, and the RTL is frozen (`runs/rtl_freeze.rst`). The top's route has
-not yet produced a routed database, so its GDS and its full sign-off are
-open. The open items below say what stands.
+SIGNOFF PASS on its own, also from a clean checkout (`runs/make_signoff_1.txt`).
+The top is routed to GDS with no router violation and has been through the
+timing ECO and a full sign-off run, which fails on setup, slew, clocks and
+the supply connection of the trunk's cells (`runs/top_signoff_1.txt`). The
+RTL is frozen (`runs/rtl_freeze.rst`). The open items below say what stands.
+
+![Routed top](runs/top_routed.png)
 
 ## Targets
 
@@ -32,12 +32,16 @@ that gave it; the run records are in `runs/`.
 | Lane clock skew | 80 ps | 22.3 ps | same |
 | Lane static drop | 1% | 0.36% | same |
 | Lane DRC, LVS (trace), routing | clean | 0, pass, 0 router violations | same |
-| Top placed timing, core_clk WNS | no worse than -50 ps | -4.0 ps (TNS -0.04 ns) after the flow's repair at placement; rx_clk +700.9 ps | `top place 5` (*Top, sequencer pipelining, second pass*) |
-| Trunk arrivals at the six gates | within 40 ps | 26.0 ps at SS, 13.5 ps at FF, late against early with the common trunk removed (placement estimates) | `make gate-report` on `top tree 5` |
-| Trunk, pin to gate | 300 ps planned | 274 to 285 ps (placement estimates) | same |
-| Gate enable setup at each gate's arrival | met | at least +128.9 ps at SS and +441.2 ps at FF (placement estimates) | `make gate-report` on the tree database of the frozen RTL (`top tree 5`) |
-| `core_clk` insertion / block skew / region skew | 600 / 100 / 80 ps | 686 / 402 ps; seq 193, pbuf 189, lanes 25 ps | `make clock-targets` on the top's tree database (placement estimates) |
+| Top placed timing, core_clk WNS | no worse than -50 ps | +25 ps after the flow's repair at placement (-136.9 ps before it) | placement of `top route 4` (*Top, routed*) |
+| Top setup / hold, func and shift, routed | met at SS and FF | setup -523.7 ps at SS (360 endpoints), hold -20.6 ps at FF (26 endpoints) | `top sign-off 1` (*Top, routed*; `runs/top_signoff_1.txt`) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical, clocks, grid, ir; LVS, routing, DRC as listed in the excerpt | same |
+| Top routing | no overflow, no violation | 0 overflow at global route, 0 router violations after the ECO, 0 antenna violations | `top route 4` (*Top, routed*) |
+| Trunk arrivals at the six gates | within 40 ps | 164.6 ps at SS, 152.4 ps at FF, late against early with the common trunk removed | `make gate-report` on the ECO database (`top sign-off 1`) |
+| Trunk, pin to gate | 300 ps planned | 289 to 438 ps at SS | same |
+| Gate enable setup at each gate's arrival | met | at least +81.0 ps at SS and +508.2 ps at FF | same |
+| `core_clk` insertion / block skew / region skew | 600 / 100 / 80 ps | 770 / 481 ps; seq 263, pbuf 156, lanes 25 ps | `make clock-targets` on the ECO database, flat, extracted parasitics |
 | `rx_clk` insertion / skew | 350 / 80 ps | 125 / 10 ps | same |
+| Flat timing, func | met at SS and FF | setup -523.7 ps at SS, +12.4 ps at FF; hold -38.3 ps at SS, -29.7 ps at FF | `make flat-timing` on the ECO database (`runs/top_signoff_1.txt`) |
 | Decision rate, four ports of minimum-size packets | at most 2.0 cycles a decision | 2.00 | bench `workload` |
 | Latency, in-order packet | at most 7 core cycles | 6 | bench `workload` |
 | Bench | every run passes | 12 of 12 | `make function` |
@@ -45,10 +49,10 @@ that gave it; the run records are in `runs/`.
 | Coverage | 90% lines and branches | 99.2% lines, 98.0% branches | `make coverage` in CI |
 | Lane cells (logic, buffers and ties aside) | about 23,000 | 22,650 at 20 match entries | lane sign-off (size) |
 | Lane start utilization | 58% | 58.4% (taps counted) | `make lane-targets` |
-| Top start utilization | 52% | 52.4% (53.0% after placement) | `make top-targets` on `top place 5` |
+| Top start utilization | 52% | 52.4% (55.1% in the ECO database) | `make top-targets` on the ECO database |
 | Channels between lanes | at most 12 um | 11.93 to 11.95 um | same |
-| SLVT share | at most 28% of cells | lane 5.1%, top 5.7%, block 5.3% | same |
-| Outline | 2:1 | 355.86 x 177.93 um, 2.000:1 | `make top-targets` on `top place 5` |
+| SLVT share | at most 28% of cells | lane 5.3%, top 6.4%, block 5.6% | `make top-targets` on the ECO database |
+| Outline | 2:1 | 355.86 x 177.93 um, 2.000:1 | `make top-targets` on the ECO database |
 | Scan chains, shift simulation | every chain shifts | 12 of 12 at the top, 2 of 2 in the lane | `make top-scan-sim`, `make lane-scan-sim` |
 
 The 256x128 SRAMs could not be turned to fit the planned south band (run
@@ -57,29 +61,41 @@ upright SRAMs and a 353 x 177 um die.
 
 ## Open items
 
-- The top has no routed database. Over the SRAM band only M6 runs east and
-  west, and every net between the logic and the east SRAMs or lane 3 crosses
-  the descriptor SRAM, so global routing ends with 965 tracks of overflow
-  even with M6 and M7 derated 5%. Detailed routing then ran one iteration
-  (12,617 violations) and stopped with DRT-0206 on 143 nets, all of them the
-  west edge's APB, time and reset ports (runs *Top, global route congestion*
-  and *Top, route of the frozen RTL*). A floorplan with more horizontal room
-  on the east side, and a look at the west ports' pin access, come next.
-  Until a routed top exists, its GDS, its full sign-off in both modes, the
-  gate report, the clock targets and flat timing on a routed top, and the
-  scan simulation of the routed top have not been run.
-- `make signoff` from a clean checkout has not been run. It takes the lane
-  and the top through the whole flow, several hours on this machine.
+- The top fails sign-off on the ECO database (`runs/top_signoff_1.txt`,
+  rows `signoff_*` in `signoff/pending`). Setup misses by 523.7 ps at SS on
+  360 endpoints, slew reaches 1.4 ns against 0.32 ns on 374 pins, and 26
+  hold endpoints miss by up to 20.6 ps at FF. The ECO's repairs see new nets
+  without parasitics (EST-0027), and the worst misses sit on its new
+  buffers. A second ECO round that estimates parasitics from its own
+  incremental route, and repairs again before the detailed route, comes
+  next. Before the ECO the routed top missed setup by 244 ps and hold by
+  76.7 ps.
+- The trunk's buffers and pad cells are dont_touch, which `global_connect`
+  skips, so their supply pins were on no net in the ECO run, and sign-off's
+  grid and drop checks could not count them. `scripts/connect_supplies.tcl`
+  now connects them at the end of the ECO, and `make top-supplies` applied
+  it to this ECO database. The drop check after that is in the run record.
+- The trunk arrivals at the six gates spread 164.6 ps at SS on the routed
+  database, against 40 ps, although placement estimates gave 26.0 ps. The
+  trunk's pad buffers were sized on placement estimates, and the routed
+  trunk's east branch arrives about 110 ps after its west branch. The trunk
+  needs its routing layers held to M6 and M7 and its pads sized again from
+  extracted parasitics.
 - The region trees below the six gates are built by the flow's tree builder
-  and are far from the plan: on the first tree the packet-buffer and
-  sequencer regions spread 170 to 176 ps, and insertion reaches 737 ps at an
-  SRAM, against 600 ps (`signoff/pending`, rows `clock_*`, measured on a tree
-  database with placement parasitics). The sequencer's window SRAMs keep an
-  early tree of their own on purpose, which gives their read paths time and
-  counts against the region skew.
-- Flat timing (`make flat-timing`) reads `constraints/fh_flat.sdc`, which adds
-  the lanes' own crossing bounds to the top's constraints. It has run only on
-  a tree database with placement estimates, not on a routed top.
+  and are far from the plan: insertion reaches 770 ps against 600 ps, the
+  block's skew is 481 ps against 100 ps, and the sequencer and packet-buffer
+  regions spread 263 and 156 ps against 80 ps (`signoff/pending`, rows
+  `clock_*`, flat timing on the ECO database). The sequencer's window SRAMs
+  keep an early tree of their own on purpose, which gives their read paths
+  time and counts against the region skew. Sign-off's clock check also
+  fails on 72 clock pins of the event output's skid registers (217.6 ps of
+  slew at TT against 60 ps), whose gated leaf nets have no tree of their
+  own.
+- `make signoff` from a clean checkout of commit `04d67a0` took 3 hours 29
+  minutes (12,564 s). The lane passed. The top stopped at its GDS merge,
+  since the lane's layout was not named to the merge (`ADDITIONAL_GDS`,
+  now set), and the top's ECO target did not exist yet. The full command
+  has not been run again since.
 - The owed-gap register has one entry, so after a long output stall many
   channels' overrun packets can be freed (design review V13).
 - The lane's clock pins (`core_clk`, `rx_clk`) stand half outside the lane's
@@ -132,7 +148,8 @@ Outside CI:
 |---|---|
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command on both levels and the scripts below (hours) |
 | `make lane-eco`, `make lane-views` | the lane's routed ECO and its timing views, one corner a session |
-| `make top-place`, `make top-cts`, `make top-final` | the top's placement with setup repair, trunk and trees, route and GDS |
+| `make top-place`, `make top-cts`, `make top-final`, `make top-eco` | the top's placement with setup repair, trunk and trees, route and GDS, and the timing ECO on the routed top (its own GDS) |
+| `make top-supplies`, `make supply-selftest` | supply pins of the ECO database's dont_touch cells, and the check's self-test |
 | `make lane-targets`, `make top-targets`, `make target-selftest` | utilization, outline, channels, SLVT, layers, floorplan and scan checks |
 | `make lane-scan-sim`, `make top-scan-sim`, `make scan-sim-selftest` | scan shift through every chain |
 | `make gate-report`, `make gate-report-selftest` | trunk arrival and enable slack at the six regional gates, SS and FF |
