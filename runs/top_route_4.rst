@@ -138,3 +138,94 @@ hold misses below sit.
 .. figure:: top_routed.png
 
    The routed top after the ECO.
+
+Sign-off
+--------
+
+``signoff run signoff/fh_top.toml`` on the ECO database (``top sign-off
+1``) ran every check in both modes at SS, TT and FF. The excerpt is in
+``runs/top_signoff_1.txt``. Before the ECO, the same command on the routed
+database, run by ``make signoff`` from a clean clone, read these figures
+(``runs/make_signoff_1.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Routed, before the ECO
+     - After the ECO
+   * - setup at SS, func
+     - -244.5 ps, 613 endpoints, total -55.5 ns
+     - -523.7 ps, 360 endpoints, total -34.0 ns
+   * - hold at FF
+     - -76.7 ps, 356 endpoints
+     - -20.6 ps, 26 endpoints
+   * - slew at SS
+     - 397 pins, worst 0.621 ns
+     - 374 pins, worst 1.398 ns
+   * - capacitance at SS
+     - 1 pin, 92.68 fF
+     - 2 pins, 115.1 fF
+   * - clock pins over the slew limit at TT
+     - 68, worst 221.9 ps
+     - 72, worst 217.6 ps
+   * - crossings, structure
+     - failed: no entries in the configuration
+     - passed, with the entries now listed
+   * - grid, drop
+     - 26 supply pins on no net; drop not computed
+     - the same
+   * - DRC, LVS, routing, macros, power, equivalence, gate simulation, mutants
+     - DRC and LVS not run (no GDS); the rest passed
+     - passed (the whole run took 30 minutes with 8 cores)
+   * - levels
+     - passed
+     - failed: the lane's sign-off report in this build folder predated the top's last RTL changes
+
+The ECO fixed most hold misses and cut the setup total, but its worst paths
+got worse. Its repairs estimate every new net without parasitics
+(EST-0027), so new buffers were placed for wires that turned out long after
+the route. The worst slew pin, ``_52583_/A2`` at 1.398 ns, lies on such a
+net. The project's scripts on the ECO database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - ``make gate-report``
+     - trunk arrivals spread 164.6 ps at SS and 152.4 ps at FF (limit 40); enable setup at least +81.0 ps at SS
+   * - ``make clock-targets``
+     - insertion 769.9 ps, block skew 481.4 ps, regions seq 263.4 and pbuf 156.1 ps missed; lanes 25.1 ps and rx_clk met
+   * - ``make flat-timing``
+     - func: setup -523.7 ps at SS and +12.4 ps at FF, hold -38.3 ps at SS and -29.7 ps at FF; shift: setup +551.8 ps at SS
+   * - ``make top-targets``
+     - PASS: start utilization 52.4% (55.1% in the database), SLVT 6.4% at the top and 5.6% across the block, outline and channels met
+
+Flat timing read the flow's one SPEF for both corners. The kit has one set
+of extraction rules for the slow and the fast corner, as sign-off notes for
+its own extraction, so a SPEF for each corner would hold the same values.
+Flat hold at SS reads 31.7 ps worse than sign-off's, which times each lane
+by its Liberty view.
+
+Supply pins and drop
+--------------------
+
+The grid and drop checks failed because 26 supply pins of 13 trunk cells
+(``trunk_root``, ``trunk_pad0`` to ``trunk_pad4`` and the branch buffers)
+were on no net. The cells are dont_touch, and ``global_connect`` skips
+them. ``scripts/connect_supplies.tcl`` clears dont_touch around
+``global_connect`` and stops if any supply pin is left open. With the
+connection rules cleared (``make supply-selftest``) it stopped on the 26
+pins as it must. ``make top-supplies`` applied it to the ECO database, and
+``signoff run --only grid,ir`` then gave::
+
+   PASS  grid         7 of 7 items passed, 60 s
+   FAIL  ir           0 of 2 items passed, 300 s
+           fail drop/VDD: 11.061 % (at most 2), 77.4 mV at clkbuf_0_u_core.u_seq.g_capture[2].capture_clk (222.966, 88.29)
+           fail drop/VSS: 4.4377 % (at most 2), 31.1 mV at clkbuf_4_15_0_u_core.g_lane[1].u_steer.head_clk (251.262, 85.86)
+
+Both points lie in the 3.7 um row strip between the SRAMs' tops (y = 85.1
+um) and the lane row (y = 88.83 um). Whether the strip's rails reach an M5
+strap was not read. The full sign-off was not run again on the connected
+database.

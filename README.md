@@ -31,10 +31,11 @@ that gave it; the run records are in `runs/`.
 | Lane `core_clk` / `rx_clk` insertion from the lane pin | 180 ps planned region tree / 350 ps | 168 ps / 118 ps mean | same |
 | Lane clock skew | 80 ps | 22.3 ps | same |
 | Lane static drop | 1% | 0.36% | same |
+| Top static drop | 2% | 11.06% VDD, 4.44% VSS | `signoff --only grid,ir` on the ECO database after `make top-supplies` |
 | Lane DRC, LVS (trace), routing | clean | 0, pass, 0 router violations | same |
 | Top placed timing, core_clk WNS | no worse than -50 ps | +25 ps after the flow's repair at placement (-136.9 ps before it) | placement of `top route 4` (*Top, routed*) |
 | Top setup / hold, func and shift, routed | met at SS and FF | setup -523.7 ps at SS (360 endpoints), hold -20.6 ps at FF (26 endpoints) | `top sign-off 1` (*Top, routed*; `runs/top_signoff_1.txt`) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical, clocks, grid, ir; LVS, routing, DRC as listed in the excerpt | same |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL (23 passed): slack, electrical, clocks, grid, ir and levels fail (grid passes once the trunk cells are connected); DRC, LVS, routing, equivalence, crossings and gate simulation pass | same |
 | Top routing | no overflow, no violation | 0 overflow at global route, 0 router violations after the ECO, 0 antenna violations | `top route 4` (*Top, routed*) |
 | Trunk arrivals at the six gates | within 40 ps | 164.6 ps at SS, 152.4 ps at FF, late against early with the common trunk removed | `make gate-report` on the ECO database (`top sign-off 1`) |
 | Trunk, pin to gate | 300 ps planned | 289 to 438 ps at SS | same |
@@ -74,7 +75,10 @@ upright SRAMs and a 353 x 177 um die.
   skips, so their supply pins were on no net in the ECO run, and sign-off's
   grid and drop checks could not count them. `scripts/connect_supplies.tcl`
   now connects them at the end of the ECO, and `make top-supplies` applied
-  it to this ECO database. The drop check after that is in the run record.
+  it to this ECO database. Sign-off's grid check then passed, and its drop
+  check read 11.06% on VDD and 4.44% on VSS against 2% (row `signoff_ir`).
+  The worst points lie in the 3.7 um row strip between the SRAMs' tops and
+  the lane row, at x = 223 to 251 um. The cause was not read further.
 - The trunk arrivals at the six gates spread 164.6 ps at SS on the routed
   database, against 40 ps, although placement estimates gave 26.0 ps. The
   trunk's pad buffers were sized on placement estimates, and the routed
@@ -91,6 +95,9 @@ upright SRAMs and a 353 x 177 um die.
   fails on 72 clock pins of the event output's skid registers (217.6 ps of
   slew at TT against 60 ps), whose gated leaf nets have no tree of their
   own.
+- Sign-off's levels check failed on the top, since the lane's own sign-off
+  report in the build folder predated the top's last RTL changes. The lane's
+  sign-off was run again afterwards (run record *Top, routed*).
 - `make signoff` from a clean checkout of commit `04d67a0` took 3 hours 29
   minutes (12,564 s). The lane passed. The top stopped at its GDS merge,
   since the lane's layout was not named to the merge (`ADDITIONAL_GDS`,
