@@ -229,3 +229,24 @@ Both points lie in the 3.7 um row strip between the SRAMs' tops (y = 85.1
 um) and the lane row (y = 88.83 um). Whether the strip's rails reach an M5
 strap was not read. The full sign-off was not run again on the connected
 database.
+
+Scan
+----
+
+``make top-scan-sim`` on the ECO databases of the top and the lane shifted
+all 12 chains (7 on core_clk, one on each rx_clk, one on apb_clk)::
+
+   scan_tb: chain 10 on core_clk, 2151 flops, inverting: PASS, 2215 bits checked
+   scan_tb: all 12 chains shift
+   SCAN PASS
+
+The run took 2,561 s, 1,669 s of it in Verilator's compile.
+
+Levels
+------
+
+The top's full run failed its levels check because the lane's sign-off
+report in the build folder predated the top's last RTL changes. The lane's
+sign-off was run again on its ECO database and passed (26 checks,
+``runs/lane_signoff_2.txt``), and ``signoff run --only levels`` on the top
+then passed.

@@ -10,7 +10,7 @@ duplicates, cuts in-order packets straight through, parks early packets in a
 128-bit event stream in sequence order per channel.
 
 The block is **not signed off**. The lane partition is routed and gives
-SIGNOFF PASS on its own, also from a clean checkout (`runs/make_signoff_1.txt`).
+SIGNOFF PASS on its own (`runs/lane_signoff_2.txt`), also from a clean checkout (`runs/make_signoff_1.txt`).
 The top is routed to GDS with no router violation and has been through the
 timing ECO and a full sign-off run, which fails on setup, slew, clocks and
 the supply connection of the trunk's cells (`runs/top_signoff_1.txt`). The
@@ -54,7 +54,7 @@ that gave it; the run records are in `runs/`.
 | Channels between lanes | at most 12 um | 11.93 to 11.95 um | same |
 | SLVT share | at most 28% of cells | lane 5.3%, top 6.4%, block 5.6% | `make top-targets` on the ECO database |
 | Outline | 2:1 | 355.86 x 177.93 um, 2.000:1 | `make top-targets` on the ECO database |
-| Scan chains, shift simulation | every chain shifts | 12 of 12 at the top, 2 of 2 in the lane | `make top-scan-sim`, `make lane-scan-sim` |
+| Scan chains, shift simulation | every chain shifts | 12 of 12 at the top on the ECO database (43 minutes), 2 of 2 in the lane | `make top-scan-sim` with `TOP_SCAN_ODB` and `LANE_SCAN_ODB` set to the ECO databases, `make lane-scan-sim` |
 
 The 256x128 SRAMs could not be turned to fit the planned south band (run
 record *Turned SRAM trial*), so the floorplan uses the plan's fallback with
@@ -95,9 +95,11 @@ upright SRAMs and a 353 x 177 um die.
   fails on 72 clock pins of the event output's skid registers (217.6 ps of
   slew at TT against 60 ps), whose gated leaf nets have no tree of their
   own.
-- Sign-off's levels check failed on the top, since the lane's own sign-off
-  report in the build folder predated the top's last RTL changes. The lane's
-  sign-off was run again afterwards (run record *Top, routed*).
+- Sign-off's levels check failed in the top's full run, since the lane's own
+  sign-off report in the build folder predated the top's last RTL changes.
+  The lane's sign-off then passed again (`runs/lane_signoff_2.txt`), and
+  `signoff run --only levels` on the top passed. The top's full run was not
+  repeated.
 - `make signoff` from a clean checkout of commit `04d67a0` took 3 hours 29
   minutes (12,564 s). The lane passed. The top stopped at its GDS merge,
   since the lane's layout was not named to the merge (`ADDITIONAL_GDS`,
