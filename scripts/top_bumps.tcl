@@ -1,13 +1,17 @@
 # Bump feed points of the top's supply mesh
 
 # Each rail has a bump every 50 um in both directions, VSS offset by half a
-# pitch from VDD in x and y. A bump's pad is 16 um wide, so it feeds every M9
-# strap of its net that the pad covers, at the pad's centre line.
+# pitch from VDD in x and y. A bump's pad is 16 um square, so it feeds every
+# M9 strap of its net that the pad covers, along the 16 um of the strap that
+# lie under the pad. The strap under the pad is written as feed points 1.6 um
+# apart, one strap width each, which together cover those 16 um.
 read_db $::env(BUMP_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set pitch 50.0
 set pad_width 16.0
+set point_pitch 1.6
+set pad_points [expr { int(round($pad_width / $point_pitch)) }]
 set die [$block getDieArea]
 set die_width [expr { double([$die dx]) / $dbu }]
 set die_height [expr { double([$die dy]) / $dbu }]
@@ -60,7 +64,12 @@ foreach net_name {VDD VSS} offset {0.0 0.5} {
         lassign $strap xmin xmax ymin ymax
         set centre [expr { ($xmin + $xmax) / 2.0 }]
         if { abs($centre - $x) <= $pad_width / 2.0 && $y >= $ymin && $y <= $ymax } {
-          lappend points [format {["M9", %.3f, %.3f]} $centre $y]
+          for { set step 0 } { $step < $pad_points } { incr step } {
+            set point_y [expr { $y - $pad_width / 2.0 + ($step + 0.5) * $point_pitch }]
+            if { $point_y >= $ymin && $point_y <= $ymax } {
+              lappend points [format {["M9", %.3f, %.3f]} $centre $point_y]
+            }
+          }
           incr fed
         }
       }

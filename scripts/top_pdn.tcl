@@ -153,18 +153,32 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend upright [$inst getName]
   }
 }
+# Their supply stripes run east and west on M4 across the whole macro, and
+# their pins are 24 nm squares on the west or east edge. With only the core's
+# M5 straps crossing them (5.4 um pitch, one strap a net over a register
+# file), each register file's supply came through one M5 strap and a few V5
+# cuts, which read 3.4% of drop on VDD and 3.9% on VSS at the sequencer's
+# window register files (signoff --only grid,ir on the first ECO database,
+# feed points under the whole bump pad). The grid gives them M5 straps of
+# their own every 1.5 um, kept 1 um off both edges and so off the pins.
 if { $upright != {} } {
   define_pdn_grid -macro -name sram_upright -voltage_domains CORE \
     -instances [top_pdn_patterns $upright] -halo {1.0 1.0 1.0 1.0}
+  add_pdn_stripe -grid sram_upright -layer M5 -width 0.12 -spacing 0.072 -pitch 1.5 \
+    -offset 1.0 -starts_with POWER
   add_pdn_connect -grid sram_upright -layers {M4 M5}
   add_pdn_connect -grid sram_upright -layers {M5 M6}
 }
 
 # Grid over the lanes, whose supply pins are their M5 straps
 #
-# The halo above and below the lanes matches the row halo. A full micron
-# there leaves a sliver of core above the lane row too thin for any M5
-# strap, and pdngen then stops with PDN-0179.
+# The halo above the lanes matches the row halo. A full micron there leaves
+# a sliver of core above the lane row too thin for any M5 strap, and pdngen
+# then stops with PDN-0179. Below the lanes the halo is 0.1 um: with 0.54 um
+# the core's M5 straps stopped at y = 88.194 um, short of the last VDD rail
+# (88.29 um) and of both M6 straps under the lane edge, so that rail ran the
+# whole die width without a via and read an 11% static drop (sign-off run on
+# the first ECO database, Top, routed).
 set lane_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
@@ -175,6 +189,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 set lane_masters [lsort -unique $lane_masters]
 if { $lane_masters != {} } {
   define_pdn_grid -macro -name lanes -voltage_domains CORE -cells $lane_masters \
-    -halo {1.0 0.54 1.0 0.54} -grid_over_boundary
+    -halo {1.0 0.1 1.0 0.54} -grid_over_boundary
   add_pdn_connect -grid lanes -layers {M5 M6}
 }

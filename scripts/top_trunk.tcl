@@ -123,7 +123,13 @@ foreach lane $lanes {
   lappend lane_pin_x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
 }
 set lane_bottom [expr { double([[[lindex $lanes 0] getBBox] yMin]) / $dbu }]
-set strip_y [expr { $lane_bottom - 1.0 }]
+# The H runs 2 um under the lane row. At 1 um its buffers stood in the
+# global-route row of the M6 supply straps under the lane edge, which leaves
+# M6 no track there, and the router took the H's legs through the band and
+# over lane 2 instead (east leg 3,690 ohm against 1,956 on the west, trunk
+# arrivals at the lane gates 342 west and 434 to 465 ps east at the slow
+# corner, first ECO database of Top, routed).
+set strip_y [expr { $lane_bottom - 2.0 }]
 set west_x [expr { ([lindex $lane_pin_x 0] + [lindex $lane_pin_x 1]) / 2.0 }]
 set east_x [expr { ([lindex $lane_pin_x 2] + [lindex $lane_pin_x 3]) / 2.0 }]
 set seq_gate [top_gate seq]

@@ -54,11 +54,6 @@ eco_report "before"
 # Record cells and net pins
 set block [ord::get_db_block]
 remove_fillers
-set old_cells [dict create]
-foreach inst [$block getInsts] {
-  dict set old_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
-    [$inst getOrient] [$inst getPlacementStatus]]
-}
 
 proc net_pins {net} {
   set pins {}
@@ -71,107 +66,384 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
-set old_pins [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set old_pins [$net getName] [net_pins $net]
+proc cell_record {block} {
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
+      [$inst getOrient] [$inst getPlacementStatus]]
   }
+  return $cells
 }
 
-# Repair slew and capacitance
-global_route -start_incremental
-eco_note "repair_design with a $slew_margin% slew margin"
-repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
-eco_report "after repair_design"
-
-# Hold the ports that no sign-off mode leaves free
-# The top's flow constraints leave scan_en free for the tree's hold repair.
-# Sign-off holds it at 0 or 1 in every mode, so here it is held low, which
-# keeps the shift paths' SI checks and drops the scan enable's own paths.
-set held_ports {}
-if {[info exists ::env(FH_SETUP_HELD_LOW)]} {
-  set held_ports [get_ports $::env(FH_SETUP_HELD_LOW)]
-  set_case_analysis 0 $held_ports
-  eco_report "with $::env(FH_SETUP_HELD_LOW) held low"
-}
-
-# Repair setup
-eco_note "repair_timing -setup with a $setup_margin ps margin"
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-eco_report "after setup repair"
-
-# Repair hold at the fast corner
-# repair_timing keeps setup slack while it pads hold.
-set hold_slack [sta::worst_slack -corner fast -min]
-eco_note "hold [in_ns $hold_slack] ns at fast before its repair"
-if {$hold_slack < $hold_margin} {
-  repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
-}
-eco_report "after hold repair"
-if {[llength $held_ports]} {
-  unset_case_analysis $held_ports
-}
-
-# Legalize new and resized cells
-# Every unchanged cell is locked, so only new and resized cells move.
-set held 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $old_cells $name]
-      && [lindex [dict get $old_cells $name] 0] eq [[$inst getMaster] getName]
-      && ![$inst isFixed]} {
-    $inst setPlacementStatus LOCKED
-    incr held
+proc pin_record {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set pins [$net getName] [net_pins $net]
+    }
   }
+  return $pins
 }
-eco_note "legalizing with $held unchanged cells locked"
-detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $old_cells $name] && [$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus [lindex [dict get $old_cells $name] 3]
-  }
-}
-check_placement -verbose
 
-# Collect the nets whose pins changed or moved
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {![dict exists $old_cells $name] || [lrange [dict get $old_cells $name] 0 2] ne $now} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
+# One round of repairs
+# Slew and capacitance first, then setup with the held ports at their
+# sign-off values, then hold at the fast corner, then legalization of the
+# new and resized cells and a global route of the nets they changed.
+proc eco_round {block label {old_cells ""} {old_pins ""}} {
+  # Cells and nets are compared with the state before the round, or with
+  # the one given, so that cells added ahead of the round move too.
+  if {$old_cells eq ""} {
+    set old_cells [cell_record $block]
+    set old_pins [pin_record $block]
+  }
+
+  # Repair slew and capacitance
+  global_route -start_incremental
+  eco_note "$label: repair_design with a $::slew_margin% slew margin"
+  repair_design -slew_margin $::slew_margin -cap_margin $::slew_margin -verbose
+  eco_report "$label: after repair_design"
+
+  # Hold the ports that no sign-off mode leaves free
+  # The top's flow constraints leave scan_en free for the tree's hold repair.
+  # Sign-off holds it at 0 or 1 in every mode, so here it is held low, which
+  # keeps the shift paths' SI checks and drops the scan enable's own paths.
+  set held_ports {}
+  if {[info exists ::env(FH_SETUP_HELD_LOW)]} {
+    set held_ports [get_ports $::env(FH_SETUP_HELD_LOW)]
+    set_case_analysis 0 $held_ports
+    eco_report "$label: with $::env(FH_SETUP_HELD_LOW) held low"
+  }
+
+  # Repair setup
+  eco_note "$label: repair_timing -setup with a $::setup_margin ps margin"
+  repair_timing -setup -setup_margin $::setup_margin -repair_tns 100 -verbose
+  eco_report "$label: after setup repair"
+
+  # Repair hold at the fast corner
+  # repair_timing keeps setup slack while it pads hold.
+  set hold_slack [sta::worst_slack -corner fast -min]
+  eco_note "$label: hold [in_ns $hold_slack] ns at fast before its repair"
+  if {$hold_slack < $::hold_margin} {
+    repair_timing -hold -hold_margin $::hold_margin -setup_margin 0 -verbose
+  }
+  eco_report "$label: after hold repair"
+  if {[llength $held_ports]} {
+    unset_case_analysis $held_ports
+  }
+
+  # Legalize new and resized cells
+  # Every unchanged cell is locked, so only new and resized cells move.
+  set held 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $old_cells $name]
+        && [lindex [dict get $old_cells $name] 0] eq [[$inst getMaster] getName]
+        && ![$inst isFixed]} {
+      $inst setPlacementStatus LOCKED
+      incr held
+    }
+  }
+  eco_note "$label: legalizing with $held unchanged cells locked"
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $old_cells $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus [lindex [dict get $old_cells $name] 3]
+    }
+  }
+  check_placement -verbose
+
+  # Collect the nets whose pins changed or moved
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {![dict exists $old_cells $name] || [lrange [dict get $old_cells $name] 0 2] ne $now} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched [$net getName] $net
+        }
       }
     }
   }
-}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $old_pins $name] || [dict get $old_pins $name] ne [net_pins $net]} {
+      dict set touched $name $net
+    }
   }
-  set name [$net getName]
-  if {![dict exists $old_pins $name] || [dict get $old_pins $name] ne [net_pins $net]} {
-    dict set touched $name $net
+
+  # Remove their wires
+  set destroyed 0
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  eco_note "$label: [dict size $touched] nets changed, $destroyed of them had wires that were removed"
+
+  # Route the changed nets globally
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+  eco_note "$label: global route done"
+}
+
+# Clock repairs ahead of the data repairs
+#
+# ECO_CLOCK_SLEW (ps, at the slow corner) splits a leaf: sinks whose clock
+# slew is over it move to a copy of the leaf's buffer, driven from the same
+# net as that buffer and placed at their centre, so they keep the tree's
+# level count. The tree builder had clustered registers 75 um from their
+# leaf buffer (clock slew 223 ps on the event output's skid registers).
+# ECO_PORT_SKEW (ps, at the slow corner) delays the clock of registers on
+# port paths that arrive earlier than the mean less that much, with one
+# delay cell ahead of the register's clock pin.
+proc eco_clock_arrival {pin} {
+  sta::redirect_string_begin
+  report_arrival -scene slow $pin
+  set text [sta::redirect_string_end]
+  if {[regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
+    return [list $clock $late]
+  }
+  return ""
+}
+
+# Registers on port paths: those that an input port reaches, or that reach
+# an output port, through logic without another register
+proc eco_port_registers {block} {
+  # Ports that every sign-off mode holds, such as the scan enable, start no
+  # port path.
+  set held {}
+  if {[info exists ::env(FH_SETUP_HELD_LOW)]} {
+    set held $::env(FH_SETUP_HELD_LOW)
+  }
+  set registers [dict create]
+  foreach direction {INPUT OUTPUT} {
+    set frontier {}
+    foreach bterm [$block getBTerms] {
+      set net [$bterm getNet]
+      if {[$bterm getIoType] eq $direction && $net ne "NULL" && [$net getSigType] ne "CLOCK"
+          && [lsearch -exact $held [$bterm getName]] < 0} {
+        lappend frontier $net
+      }
+    }
+    set seen [dict create]
+    while {[llength $frontier]} {
+      set next {}
+      foreach net $frontier {
+        if {[dict exists $seen [$net getName]]} {
+          continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          set master [$inst getMaster]
+          if {[$master isBlock]} {
+            continue
+          }
+          set forward [expr {$direction eq "INPUT"}]
+          if {($forward && ![$iterm isInputSignal]) || (!$forward && ![$iterm isOutputSignal])} {
+            continue
+          }
+          if {[regexp {^(SDF|DFF)} [$master getName]]} {
+            dict set registers [$inst getName] $inst
+            continue
+          }
+          if {[regexp {^ICG} [$master getName]]} {
+            continue
+          }
+          foreach other [$inst getITerms] {
+            set other_net [$other getNet]
+            if {$other_net eq "NULL" || [$other_net isSpecial]} {
+              continue
+            }
+            if {($forward && [$other isOutputSignal]) || (!$forward && [$other isInputSignal])} {
+              lappend next $other_net
+            }
+          }
+        }
+      }
+      set frontier $next
+    }
+  }
+  return $registers
+}
+
+proc eco_clock_fixes {block} {
+  # Port registers first, while every net still has its extracted wires
+  if {[info exists ::env(ECO_PORT_SKEW)]} {
+    set limit $::env(ECO_PORT_SKEW)
+    set registers [eco_port_registers $block]
+    set arrivals [dict create]
+    dict for {name inst} $registers {
+      set arrival [eco_clock_arrival [get_pins -quiet "$name/CLK"]]
+      if {$arrival ne ""} {
+        dict lappend arrivals [lindex $arrival 0] [list $inst [lindex $arrival 1]]
+      }
+    }
+    if {![dict size $arrivals]} {
+      error "eco: no clock arrival at any port register"
+    }
+    set delayed 0
+    dict for {clock entries} $arrivals {
+      set sum 0.0
+      foreach entry $entries {
+        set sum [expr {$sum + [lindex $entry 1]}]
+      }
+      set mean [expr {$sum / [llength $entries]}]
+      foreach entry $entries {
+        lassign $entry inst late
+        set net [[$inst findITerm CLK] getNet]
+        if {$late < $mean - $limit && [$net isDoNotTouch]} {
+          eco_note [format "clock: %s at %.1f ps against a %s mean of %.1f ps, left alone on the trunk" \
+            [$inst getName] $late $clock $mean]
+        } elseif {$late < $mean - $limit} {
+          # Delay cells go in one at a time until the register is within the
+          # limit less 10 ps, three at most.
+          set name [$inst getName]
+          set before $late
+          for {set cells 0} {$cells < 3 && $late < $mean - $limit + 10} {incr cells} {
+            set net [[$inst findITerm CLK] getNet]
+            insert_buffer -buffer_cell $::env(ECO_PORT_DELAY_CELL) -net [$net getName] \
+              -load_pins [get_pins "$name/CLK"] -buffer_name eco_port_delay_[incr delayed]
+            set late [lindex [eco_clock_arrival [get_pins "$name/CLK"]] 1]
+          }
+          eco_note [format "clock: %s at %.1f ps against a %s mean of %.1f ps, %d delay cells, now %.1f ps" \
+            $name $before $clock $mean $cells $late]
+        }
+      }
+      eco_note [format "clock: %s, %d port registers, mean %.1f ps" $clock [llength $entries] $mean]
+    }
+    eco_note "clock: $delayed delay cells added"
+  }
+
+  set dbu [$block getDbUnitsPerMicron]
+  if {[info exists ::env(ECO_CLOCK_SLEW)]} {
+    set limit $::env(ECO_CLOCK_SLEW)
+    set split 0
+    set moved 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} {
+        continue
+      }
+      set driver ""
+      set sinks {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        } else {
+          lappend sinks $iterm
+        }
+      }
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [$driver isDoNotTouch]} {
+        continue
+      }
+      set slow {}
+      foreach iterm $sinks {
+        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin ne "" && [get_property $pin slew_max] > $limit} {
+          lappend slow $iterm
+        }
+      }
+      if {![llength $slow] || [llength $slow] == [llength $sinks]} {
+        continue
+      }
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $slow {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set name eco_leaf_[incr split]
+      set copy [odb::dbInst_create $block [$driver getMaster] $name]
+      set output [odb::dbNet_create $block ${name}_clk]
+      $output setSigType CLOCK
+      [$copy findITerm A] connect [[$driver findITerm A] getNet]
+      [$copy findITerm Y] connect $output
+      foreach iterm $slow {
+        $iterm disconnect
+        $iterm connect $output
+        incr moved
+      }
+      $copy setSourceType TIMING
+      $copy setLocation [expr {$sum_x / [llength $slow]}] [expr {$sum_y / [llength $slow]}]
+      $copy setPlacementStatus PLACED
+      eco_note "clock: [llength $slow] of [llength $sinks] sinks of [$net getName] moved to $name"
+    }
+    eco_note "clock: $split leaf nets split, $moved sinks moved"
   }
 }
 
-# Remove their wires
-set destroyed 0
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
+set start_cells [cell_record $block]
+set start_pins [pin_record $block]
+if {[info exists ::env(ECO_CLOCK_SLEW)] || [info exists ::env(ECO_PORT_SKEW)]} {
+  eco_clock_fixes $block
+  eco_report "after the clock repairs"
 }
-eco_note "[dict size $touched] nets changed, $destroyed of them had wires that were removed"
 
-# Route the changed nets globally
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-eco_note "global route done"
+# First round on the extracted parasitics
+# The extraction knows no wire of a net that a repair creates (EST-0027), so
+# the new buffers' nets count as wireless in this round.
+eco_round $block "round 1" $start_cells $start_pins
+
+# Further rounds on global-route parasitics
+# After the first round every net, new ones too, has a global route. Its
+# parasitics replace the extraction, and each repair then routes the nets it
+# changes again, so the buffers of the first round are judged with wires.
+set grt_rounds 0
+if {[info exists ::env(ECO_GRT_ROUNDS)]} {
+  set grt_rounds $::env(ECO_GRT_ROUNDS)
+}
+set rebuild_grid [expr {[info exists ::env(ECO_PDN_TCL)] && $::env(ECO_PDN_TCL) ne ""}]
+if {$grt_rounds > 0 || $rebuild_grid} {
+  # Route every net again in one piece, from no wires: the first round began
+  # its incremental route without a global route to start from, and
+  # parasitics from its routes stopped with RSZ-0074 (a route that reached
+  # one of a net's two pins), as they did after a global route over the
+  # detailed wires. Those wires would be cleared before detailed routing
+  # anyway.
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+
+  # Build the power grid again from the grid script
+  # With the signal wires gone, a change to the grid reaches the routed
+  # database without a new placement. From an unchanged script the grid
+  # comes out as the floorplan built it.
+  if {$rebuild_grid} {
+    source $::env(ECO_PDN_TCL)
+    pdngen -ripup
+    pdngen
+    eco_note "power grid built again from [file tail $::env(ECO_PDN_TCL)]"
+  }
+
+  global_route -allow_congestion -congestion_iterations 30 \
+    -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_full.rpt
+  eco_note "global route of every net done"
+}
+for {set round 1} {$round <= $grt_rounds} {incr round} {
+  estimate_parasitics -global_routing
+  eco_report "global-route parasitics, before round [expr {$round + 1}]"
+  eco_round $block "round [expr {$round + 1}]"
+}
+if {$grt_rounds > 0} {
+  eco_report "global-route parasitics, after the last round"
+}
+
+# Stop here to judge the repairs at global route
+# ECO_DRY_RUN = 1 ends the run before detailed routing and writes nothing.
+if {[info exists ::env(ECO_DRY_RUN)] && $::env(ECO_DRY_RUN)} {
+  eco_note "dry run: stopped before detailed routing"
+  exit 0
+}
 
 # Remove the other signal wires too
 # With only the changed nets cleared, detailed_route stopped in its second

@@ -60,20 +60,42 @@ proc reorder_remove_dead {net} {
 }
 
 # The buffer that the stitch put behind a scan input or ahead of a scan output
+#
+# Placement's repairs can add buffers or hold cells between the port and the
+# stitch's buffer, so the walk follows single-load buffer cells from the port
+# and returns the one furthest from it: its output feeds the first SI, or
+# its input takes the last flop's output.
 proc reorder_port_buffer {block name side} {
   set net [[$block findBTerm $name] getNet]
-  set found {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[regexp {^BUF} [[$inst getMaster] getName]]
-        && (($side eq "input" && [$iterm isInputSignal]) || ($side eq "output" && [$iterm isOutputSignal]))} {
-      lappend found $inst
+  set last {}
+  for {set step 0} {$step < 16} {incr step} {
+    set found {}
+    set others 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set buffer [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+      if {$side eq "input" && [$iterm isInputSignal]} {
+        if {$buffer} { lappend found $inst } else { incr others }
+      } elseif {$side eq "output" && [$iterm isOutputSignal]} {
+        if {$buffer} { lappend found $inst } else { incr others }
+      } elseif {$side eq "output" && [$iterm isInputSignal] && $inst ne $last} {
+        incr others
+      }
+    }
+    if {[llength $found] != 1 || $others > 0} {
+      break
+    }
+    set last [lindex $found 0]
+    if {$side eq "input"} {
+      set net [[$last findITerm Y] getNet]
+    } else {
+      set net [[$last findITerm A] getNet]
     }
   }
-  if {[llength $found] != 1} {
+  if {$last eq ""} {
     error "scan_reorder: no single port buffer on $name"
   }
-  return [lindex $found 0]
+  return $last
 }
 
 # Read the chain list

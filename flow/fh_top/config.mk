@@ -141,6 +141,22 @@ export DETAILED_ROUTE_END_ITERATION = 16
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export ECO_SLEW_MARGIN = 10
+# One more round of repairs on global-route parasitics, after the first
+# round on the extraction: the first round's new nets have no extracted
+# wires, and its long-wire buffers came out of detailed routing with up to
+# 1.4 ns of slew (sign-off run on the first ECO database, Top, routed).
+export ECO_GRT_ROUNDS = 1
+# Clock repairs ahead of the data repairs (flow/common/eco.tcl): leaves
+# whose sinks see more than 55 ps of clock slew at the slow corner are split
+# (sign-off holds clock slew to 60 ps at the typical corner), and port
+# registers more than 40 ps ahead of their clock's mean arrival get delay
+# cells (sign-off allows 50 ps).
+export ECO_CLOCK_SLEW = 55
+export ECO_PORT_SKEW = 40
+export ECO_PORT_DELAY_CELL = HB1xp67_ASAP7_75t_R
+# The ECO builds the power grid again from the grid script after its first
+# round, so that a grid change reaches a routed database.
+export ECO_PDN_TCL = $(PDN_TCL)
 export FH_ECO_LAYER_ADJUSTMENTS = M2-M5 0.25 M6-M7 0
 
 # Final report
