@@ -227,3 +227,23 @@ with 5% OCV and the locked uncertainties, unless the row says otherwise.
      - lane 0; top DRC not run (no GDS)
      - n/a
      - ``runs/make_signoff_1.txt``
+   * - top route 5
+     - ``fh_top``, frozen RTL, lane halo 0.1 um, upright macros with own M5 straps, H 2 um under the lanes
+     - detailed route and GDS (no ECO)
+     - -39.6 (flow, after the tree)
+     - not judged
+     - -73.9 (flow, scan enable pin)
+     - 0 after global route
+     - 2 router violations (M4 end-of-line at a register file's pins); the ECO routes again
+     - not judged
+     - *Top, second route*
+   * - top sign-off 2
+     - ``fh_top``, timing ECO on top route 5: clock repairs, two repair rounds, grid built again
+     - ECO, detailed route, GDS, full sign-off
+     - -25.0 (sign-off, SS)
+     - -0.076
+     - -5.8 (sign-off, SS); -2.1 (FF)
+     - 0 after the ECO's global route
+     - 1 router violation (M3 spacing at an SRAM edge); sign-off DRC passes
+     - 6,519.3 (sign-off, standard cells)
+     - *Top, second route*; ``runs/top_signoff_2.txt``
