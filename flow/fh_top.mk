@@ -48,17 +48,21 @@ top-final: $(TOP_LANE_STUB)
 # Timing ECO on the routed top
 # As for the lane, the ECO writes the fill stage of its own variant, and the
 # flow's final report and GDS steps run from there.
-TOP_ECO_VARIANT := eco
+# TOP_ECO_SOURCE names the results folder that the ECO starts from: the
+# routed top by default, or an earlier ECO's variant for a further pass.
+TOP_ECO_VARIANT ?= eco
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/fh_top/$(TOP_ECO_VARIANT)
 TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT)
+TOP_ECO_SOURCE ?= $(TOP_RESULTS)
 
 top-eco: $(TOP_LANE_STUB)
 	mkdir -p $(TOP_ECO_RESULTS)
 	date +%s > $(TOP_ECO_RESULTS)/eco_start
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_SOURCE_ODB=$(TOP_ROOT)/$(TOP_RESULTS)/6_final.odb \
-	  ECO_SOURCE_SPEF=$(TOP_ROOT)/$(TOP_RESULTS)/6_final.spef
+	  ECO_SOURCE_ODB=$(TOP_ROOT)/$(TOP_ECO_SOURCE)/6_final.odb \
+	  ECO_SOURCE_SPEF=$(TOP_ROOT)/$(TOP_ECO_SOURCE)/6_final.spef
 	$(TOP_ECO_ORFS) do-6_report do-gds
+	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	echo "top-eco: $$(( $$(date +%s) - $$(cat $(TOP_ECO_RESULTS)/eco_start) )) s to $(TOP_ECO_RESULTS)/6_final.gds"
 
 # Connect the supply pins of the ECO result's dont_touch cells

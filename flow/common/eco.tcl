@@ -327,6 +327,7 @@ proc eco_clock_fixes {block} {
     set limit $::env(ECO_CLOCK_SLEW)
     set split 0
     set moved 0
+    set leaf_index 1
     foreach net [$block getNets] {
       if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} {
         continue
@@ -360,7 +361,14 @@ proc eco_clock_fixes {block} {
         incr sum_x $x
         incr sum_y $y
       }
-      set name eco_leaf_[incr split]
+      # Names already taken by an earlier ECO on the same database are
+      # skipped.
+      incr split
+      while {[$block findInst eco_leaf_$leaf_index] ne "NULL"} {
+        incr leaf_index
+      }
+      set name eco_leaf_$leaf_index
+      incr leaf_index
       set copy [odb::dbInst_create $block [$driver getMaster] $name]
       set output [odb::dbNet_create $block ${name}_clk]
       $output setSigType CLOCK
