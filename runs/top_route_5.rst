@@ -221,3 +221,14 @@ The project's scripts on this database
   SLVT 5.9% of the top's cells and 5.4% of the block's).
 - Scan shift simulation (``make top-scan-sim`` with the ECO databases of
   both levels): all 12 chains shift, 2,636 s.
+
+Not run
+-------
+
+A further ECO pass from this ECO database, with the upright macros' top
+halo at 0.1 um and one round on the new extraction, stopped 86 s in: its
+clock repair made a leaf copy under a name that the first pass had already
+used (``eco_leaf_1``), and ``dbInst_create`` returned no instance. The
+names are now chosen free of earlier ones; the pass was not started again,
+since it takes about 85 minutes before sign-off. The halo change is not in
+the grid script.
