@@ -130,6 +130,7 @@ signoff:
 	$(MAKE) --no-print-directory top-cts || status=1; \
 	$(MAKE) --no-print-directory top-final || status=1; \
 	$(MAKE) --no-print-directory top-eco || status=1; \
+	$(MAKE) --no-print-directory top-eco2 || status=1; \
 	for script in $(SIGNOFF_SCRIPTS); do \
 	  $(MAKE) --no-print-directory $$script || { echo "signoff: $$script failed"; status=1; }; \
 	done; \
@@ -148,8 +149,8 @@ clean:
 # placement instead, which the report states.
 .PHONY: gate-report gate-report-selftest
 
-GATE_REPORT_ODB ?= $(TOP_ECO_RESULTS)/6_final.odb
-GATE_REPORT_SPEF ?= $(TOP_ECO_RESULTS)/6_final.spef
+GATE_REPORT_ODB ?= $(TOP_FINAL_RESULTS)/6_final.odb
+GATE_REPORT_SPEF ?= $(TOP_FINAL_RESULTS)/6_final.spef
 GATE_REPORT_WORK ?= $(BUILD)/gate_report
 GATE_REPORT_CORNERS ?= slow fast
 GATE_REPORT_PENDING ?= signoff/pending
@@ -196,7 +197,7 @@ gate-report-selftest:
 .PHONY: flat-inputs flat-timing clock-targets flat-selftest flat-timing-selftest clock-targets-selftest
 
 FLAT_WORK ?= $(BUILD)/flat
-FLAT_TOP_RESULTS ?= $(TOP_ECO_RESULTS)
+FLAT_TOP_RESULTS ?= $(TOP_FINAL_RESULTS)
 FLAT_LANE_RESULTS ?= $(LANE_ECO_RESULTS)
 FLAT_TOP_VERILOG ?= $(FLAT_TOP_RESULTS)/6_final.v
 FLAT_TOP_SPEF ?= $(FLAT_TOP_RESULTS)/6_final.spef

@@ -14,7 +14,7 @@ TOP_LANE_VIEWS ?= $(TOP_ROOT)/build/fh_lane/views
 TOP_LANE_STUB := $(TOP_ROOT)/$(TOP_WORK)/lane_stub/fh_lane.v
 export TOP_LANE_VIEWS TOP_LANE_STUB
 
-.PHONY: top-synth top-floorplan top-place top-repair top-cts top-route top-final top-eco top-supplies supply-selftest top-bumps top-timing top-report top-image \
+.PHONY: top-synth top-floorplan top-place top-repair top-cts top-route top-final top-eco top-eco2 top-supplies supply-selftest top-bumps top-timing top-report top-image \
         top-macro-trial top-clean
 
 # Write the lane's port list from its Liberty view
@@ -64,6 +64,18 @@ top-eco: $(TOP_LANE_STUB)
 	$(TOP_ECO_ORFS) do-6_report do-gds
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	echo "top-eco: $$(( $$(date +%s) - $$(cat $(TOP_ECO_RESULTS)/eco_start) )) s to $(TOP_ECO_RESULTS)/6_final.gds"
+
+# Second ECO pass
+# It starts from the first pass's routed results and repairs on their
+# extraction. With no global route of every net (ECO_GRT_ROUNDS = 0), it
+# builds the grid again and routes in detail on the first pass's global
+# routes, so that its repairs are judged on the routes that sign-off reads.
+# Its results are the top's final ones.
+TOP_FINAL_VARIANT := eco2
+TOP_FINAL_RESULTS := $(TOP_WORK)/results/asap7/fh_top/$(TOP_FINAL_VARIANT)
+top-eco2:
+	$(MAKE) --no-print-directory top-eco TOP_ECO_VARIANT=$(TOP_FINAL_VARIANT) \
+	  TOP_ECO_SOURCE=$(TOP_WORK)/results/asap7/fh_top/eco ECO_GRT_ROUNDS=0
 
 # Connect the supply pins of the ECO result's dont_touch cells
 # The ECO script now does this itself. The target serves an ECO database

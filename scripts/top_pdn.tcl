@@ -93,7 +93,27 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.16 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.88 -offset 1.6
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.8 -pitch 12.8 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.8 -pitch 12.8 -offset 2.0
+# The M9 straps follow the bump grid (scripts/top_bumps.tcl: a bump every
+# 50 um a rail, VSS half a pitch from VDD, the grid centred on the die, 16 um
+# pads). At a 10 um pitch a rail, every pad covers two straps of its own net,
+# 5 um either side of its centre. At the 12.8 um pitch that the M8 straps
+# keep, the pads covered one or two straps, and the sequencer's window
+# register files, between two VSS bumps that fed one strap each, read 2.9% of
+# drop on VSS (sign-off run top sign-off 2).
+set bump_pitch 50.0
+set m9_pitch 10.0
+set m9_width 1.6
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die_width [expr { double([[$block getDieArea] dx]) / $dbu }]
+set core_x [expr { double([[$block getCoreArea] xMin]) / $dbu }]
+set bump_columns [expr { int(floor($die_width / $bump_pitch)) }]
+set bump_x0 [expr { ($die_width - ($bump_columns - 1) * $bump_pitch - $bump_pitch / 2.0) / 2.0 }]
+# pdngen puts the centre of the first strap, a VSS strap, at the offset from
+# the core's west edge, and the VDD strap half a pitch east of it.
+set m9_offset [expr { fmod($bump_x0 + $bump_pitch / 2.0 - $m9_pitch / 2.0 - $core_x, $m9_pitch) }]
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr { $m9_pitch / 2.0 - $m9_width }] \
+  -pitch $m9_pitch -offset $m9_offset
 
 # Connect the layers
 #
@@ -161,9 +181,13 @@ foreach inst [[ord::get_db_block] getInsts] {
 # window register files (signoff --only grid,ir on the first ECO database,
 # feed points under the whole bump pad). The grid gives them M5 straps of
 # their own every 1.5 um, kept 1 um off both edges and so off the pins.
+# Above the macros the halo is 0.1 um: with 1 um the core's M5 straps
+# stopped short of the first rails above the SRAM band (VDD at 86.13 um, VSS
+# at 85.86 um), which then ran without a via and read a drop of 4.16% on VDD
+# (sign-off run top sign-off 2).
 if { $upright != {} } {
   define_pdn_grid -macro -name sram_upright -voltage_domains CORE \
-    -instances [top_pdn_patterns $upright] -halo {1.0 1.0 1.0 1.0}
+    -instances [top_pdn_patterns $upright] -halo {1.0 1.0 1.0 0.1}
   add_pdn_stripe -grid sram_upright -layer M5 -width 0.12 -spacing 0.072 -pitch 1.5 \
     -offset 1.0 -starts_with POWER
   add_pdn_connect -grid sram_upright -layers {M4 M5}

@@ -388,6 +388,14 @@ proc eco_clock_fixes {block} {
   }
 }
 
+# Build the power grid again from ECO_PDN_TCL
+proc eco_rebuild_grid {} {
+  source $::env(ECO_PDN_TCL)
+  pdngen -ripup
+  pdngen
+  eco_note "power grid built again from [file tail $::env(ECO_PDN_TCL)]"
+}
+
 set start_cells [cell_record $block]
 set start_pins [pin_record $block]
 if {[info exists ::env(ECO_CLOCK_SLEW)] || [info exists ::env(ECO_PORT_SKEW)]} {
@@ -409,7 +417,7 @@ if {[info exists ::env(ECO_GRT_ROUNDS)]} {
   set grt_rounds $::env(ECO_GRT_ROUNDS)
 }
 set rebuild_grid [expr {[info exists ::env(ECO_PDN_TCL)] && $::env(ECO_PDN_TCL) ne ""}]
-if {$grt_rounds > 0 || $rebuild_grid} {
+if {$grt_rounds > 0} {
   # Route every net again in one piece, from no wires: the first round began
   # its incremental route without a global route to start from, and
   # parasitics from its routes stopped with RSZ-0074 (a route that reached
@@ -427,10 +435,7 @@ if {$grt_rounds > 0 || $rebuild_grid} {
   # database without a new placement. From an unchanged script the grid
   # comes out as the floorplan built it.
   if {$rebuild_grid} {
-    source $::env(ECO_PDN_TCL)
-    pdngen -ripup
-    pdngen
-    eco_note "power grid built again from [file tail $::env(ECO_PDN_TCL)]"
+    eco_rebuild_grid
   }
 
   global_route -allow_congestion -congestion_iterations 30 \
@@ -465,6 +470,17 @@ foreach net [$block getNets] {
   }
 }
 eco_note "cleared $cleared more wires, detailed routing"
+
+# Without a global route of every net, the grid is built again here, on the
+# guides of the last global route. A pass from a routed ECO database that
+# changes the grid (ECO_GRT_ROUNDS = 0) thus keeps every untouched net's
+# global route, and its repairs are made on the extraction of those routes.
+# After a global route of every net from no wires, repairs on its estimates
+# ended at +0.3 ps of setup where sign-off then read -25.0 ps (top sign-off
+# 2). The detailed router keeps the wires off the new supply shapes.
+if {$rebuild_grid && $grt_rounds == 0} {
+  eco_rebuild_grid
+}
 
 # Route in detail
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
