@@ -89,6 +89,48 @@ proc pin_record {block} {
 # Slew and capacitance first, then setup with the held ports at their
 # sign-off values, then hold at the fast corner, then legalization of the
 # new and resized cells and a global route of the nets they changed.
+# Delay cells on the hold misses that repair_timing leaves
+# repair_timing -hold can stop on a few endpoints (RSZ-0064): on the top
+# sign-off 2 extraction it ended at -16.7 ps at FF on one scan input, with
+# 336 buffers added elsewhere. ECO_HOLD_DELAY_CELL (a delay cell) then goes
+# straight ahead of each endpoint pin still under ECO_HOLD_MARGIN, one cell
+# at a time and three at most, while the pin keeps ECO_HOLD_SETUP_KEEP ps
+# of setup slack. At most 50 endpoints are taken.
+proc eco_hold_cells {label} {
+  if {![info exists ::env(ECO_HOLD_DELAY_CELL)] || $::env(ECO_HOLD_DELAY_CELL) eq ""} {
+    return
+  }
+  # Slacks and margins are in the constraints' time unit (ps)
+  set keep $::env(ECO_HOLD_SETUP_KEEP)
+  set margin $::hold_margin
+  set block [ord::get_db_block]
+  set added 0
+  set pins [dict create]
+  foreach path [find_timing_paths -path_delay min -group_path_count 50 -slack_max $margin] {
+    set pin [get_property $path endpoint]
+    # A port has no instance, and so no slash in its name
+    if {[string first / [get_full_name $pin]] < 0} {
+      continue
+    }
+    dict set pins [get_full_name $pin] $pin
+  }
+  dict for {name pin} $pins {
+    set before [get_property $pin slack_min]
+    set cells 0
+    while {$cells < 3 && [get_property $pin slack_min] < $margin
+           && [get_property $pin slack_max] > $keep} {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      while {[$block findInst eco_hold_[incr added]] ne "NULL"} {}
+      insert_buffer -buffer_cell $::env(ECO_HOLD_DELAY_CELL) -net [$net getName] \
+        -load_pins $pin -buffer_name eco_hold_$added
+      incr cells
+    }
+    eco_note [format "%s: %s hold %.1f ps, %d delay cells, now %.1f ps (setup %.1f ps)" $label $name \
+      $before $cells [get_property $pin slack_min] [get_property $pin slack_max]]
+  }
+  eco_report "$label: after the delay cells on hold misses"
+}
+
 proc eco_round {block label {old_cells ""} {old_pins ""}} {
   # Cells and nets are compared with the state before the round, or with
   # the one given, so that cells added ahead of the round move too.
@@ -98,7 +140,11 @@ proc eco_round {block label {old_cells ""} {old_pins ""}} {
   }
 
   # Repair slew and capacitance
-  global_route -start_incremental
+  # The incremental global route may have begun ahead of the round, so that
+  # it also routes the nets that the clock repairs made.
+  if {!$::grt_incremental} {
+    global_route -start_incremental
+  }
   eco_note "$label: repair_design with a $::slew_margin% slew margin"
   repair_design -slew_margin $::slew_margin -cap_margin $::slew_margin -verbose
   eco_report "$label: after repair_design"
@@ -127,6 +173,7 @@ proc eco_round {block label {old_cells ""} {old_pins ""}} {
     repair_timing -hold -hold_margin $::hold_margin -setup_margin 0 -verbose
   }
   eco_report "$label: after hold repair"
+  eco_hold_cells $label
   if {[llength $held_ports]} {
     unset_case_analysis $held_ports
   }
@@ -190,7 +237,32 @@ proc eco_round {block label {old_cells ""} {old_pins ""}} {
 
   # Route the changed nets globally
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+  set ::grt_incremental 0
   eco_note "$label: global route done"
+  eco_check_guides $block $label
+}
+
+# Stop where a net of two pins or more has no global route
+# A net made before the incremental route began got none, and the detailed
+# router then left it open: seven split clock leaves after 53 minutes of
+# detailed routing, in the first run of the second ECO pass.
+proc eco_check_guides {block label} {
+  set unguided {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[llength [$net getGuides]] == 0} {
+      lappend unguided [$net getName]
+    }
+  }
+  if {[llength $unguided]} {
+    error "eco: $label left [llength $unguided] nets without a global route: [lrange $unguided 0 19]"
+  }
+  eco_note "$label: every net of two pins or more has a global route"
 }
 
 # Clock repairs ahead of the data repairs
@@ -459,7 +531,12 @@ proc eco_rebuild_grid {} {
 
 set start_cells [cell_record $block]
 set start_pins [pin_record $block]
+set grt_incremental 0
 if {[info exists ::env(ECO_CLOCK_SLEW)] || [info exists ::env(ECO_PORT_SKEW)]} {
+  # The incremental global route begins here, so that it knows the nets
+  # that the clock repairs make.
+  global_route -start_incremental
+  set grt_incremental 1
   eco_clock_fixes $block
   eco_report "after the clock repairs"
 }

@@ -154,6 +154,10 @@ export ECO_GRT_ROUNDS = 1
 export ECO_CLOCK_SLEW = 55
 export ECO_PORT_SKEW = 40
 export ECO_PORT_DELAY_CELL = HB1xp67_ASAP7_75t_R
+# Delay cells straight ahead of the hold misses that repair_timing leaves,
+# where the pin keeps 100 ps of setup slack
+export ECO_HOLD_DELAY_CELL = HB1xp67_ASAP7_75t_R
+export ECO_HOLD_SETUP_KEEP = 100
 # The ECO builds the power grid again from the grid script after its first
 # round, so that a grid change reaches a routed database.
 export ECO_PDN_TCL = $(PDN_TCL)
