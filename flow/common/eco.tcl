@@ -423,20 +423,8 @@ proc eco_clock_fixes {block} {
           lappend slow $iterm
         }
       }
-      if {![llength $slow]} {
+      if {![llength $slow] || [llength $slow] == [llength $sinks]} {
         continue
-      }
-      # Where every sink is slow, the net is too long for its buffer. The
-      # sinks are then parted in two clusters about the buffer and the sink
-      # farthest from it, and the far cluster moves. The packet buffer's
-      # register leaf that also carried the four east bank SRAMs' clock
-      # pins, with its registers 48 um from its buffer, read 328.6 ps at TT
-      # with every sink slow (top sign-off 2).
-      if {[llength $slow] == [llength $sinks]} {
-        set slow [eco_far_cluster $driver $sinks]
-        if {![llength $slow]} {
-          continue
-        }
       }
       set sum_x 0
       set sum_y 0
@@ -470,55 +458,6 @@ proc eco_clock_fixes {block} {
     }
     eco_note "clock: $split leaf nets split, $moved sinks moved"
   }
-}
-
-# The far one of two clusters of a net's sinks
-# Two-means on the sinks' locations, started from the driver's location and
-# from the sink farthest from it. The cluster that holds the driver's end
-# stays; the other is returned, or nothing where all sinks fall together.
-proc eco_far_cluster {driver sinks} {
-  lassign [$driver getLocation] dx dy
-  set far ""
-  set far_distance -1
-  foreach iterm $sinks {
-    lassign [[$iterm getInst] getLocation] x y
-    set distance [expr {abs($x - $dx) + abs($y - $dy)}]
-    if {$distance > $far_distance} {
-      set far_distance $distance
-      set far [list $x $y]
-    }
-  }
-  set near [list $dx $dy]
-  set far_sinks {}
-  for {set pass 0} {$pass < 10} {incr pass} {
-    set near_sinks {}
-    set far_sinks {}
-    foreach iterm $sinks {
-      lassign [[$iterm getInst] getLocation] x y
-      set to_near [expr {abs($x - [lindex $near 0]) + abs($y - [lindex $near 1])}]
-      set to_far [expr {abs($x - [lindex $far 0]) + abs($y - [lindex $far 1])}]
-      if {$to_far < $to_near} {
-        lappend far_sinks $iterm
-      } else {
-        lappend near_sinks $iterm
-      }
-    }
-    if {![llength $far_sinks] || ![llength $near_sinks]} {
-      return {}
-    }
-    foreach group {near far} {
-      set sum_x 0
-      set sum_y 0
-      set members [set ${group}_sinks]
-      foreach iterm $members {
-        lassign [[$iterm getInst] getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
-      }
-      set $group [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
-    }
-  }
-  return $far_sinks
 }
 
 # Build the power grid again from ECO_PDN_TCL
