@@ -70,12 +70,18 @@ top-eco: $(TOP_LANE_STUB)
 # extraction. With no global route of every net (ECO_GRT_ROUNDS = 0), it
 # builds the grid again and routes in detail on the first pass's global
 # routes, so that its repairs are judged on the routes that sign-off reads.
+# It makes no clock repairs: a split leaf's new nets have no wire in the
+# extraction, and without a round on global-route parasitics to judge them,
+# a pass with the clock repairs moved the east bank SRAMs' clock to a buffer
+# at the die's edge and ended at -247.5 ps of setup and -171.7 ps of hold
+# (first run of the second pass, run record *Top, second ECO pass*).
 # Its results are the top's final ones.
 TOP_FINAL_VARIANT := eco2
 TOP_FINAL_RESULTS := $(TOP_WORK)/results/asap7/fh_top/$(TOP_FINAL_VARIANT)
 top-eco2:
 	$(MAKE) --no-print-directory top-eco TOP_ECO_VARIANT=$(TOP_FINAL_VARIANT) \
-	  TOP_ECO_SOURCE=$(TOP_WORK)/results/asap7/fh_top/eco ECO_GRT_ROUNDS=0
+	  TOP_ECO_SOURCE=$(TOP_WORK)/results/asap7/fh_top/eco ECO_GRT_ROUNDS=0 \
+	  ECO_CLOCK_SLEW= ECO_PORT_SKEW=
 
 # Connect the supply pins of the ECO result's dont_touch cells
 # The ECO script now does this itself. The target serves an ECO database

@@ -13,6 +13,11 @@ proc eco_note {text} {
   puts "eco: \[[expr {[clock seconds] - $::start_time}] s\] $text"
 }
 
+# A setting counts where it is given and not empty
+proc eco_setting {name} {
+  expr {[info exists ::env($name)] && $::env($name) ne ""}
+}
+
 proc in_ns {value} {
   format %.4f [expr {[sta::time_ui_sta $value] * 1e9}]
 }
@@ -348,7 +353,7 @@ proc eco_port_registers {block} {
 
 proc eco_clock_fixes {block} {
   # Port registers first, while every net still has its extracted wires
-  if {[info exists ::env(ECO_PORT_SKEW)]} {
+  if {[eco_setting ECO_PORT_SKEW]} {
     set limit $::env(ECO_PORT_SKEW)
     set registers [eco_port_registers $block]
     set arrivals [dict create]
@@ -395,7 +400,7 @@ proc eco_clock_fixes {block} {
   }
 
   set dbu [$block getDbUnitsPerMicron]
-  if {[info exists ::env(ECO_CLOCK_SLEW)]} {
+  if {[eco_setting ECO_CLOCK_SLEW]} {
     set limit $::env(ECO_CLOCK_SLEW)
     set split 0
     set moved 0
@@ -471,7 +476,7 @@ proc eco_rebuild_grid {} {
 set start_cells [cell_record $block]
 set start_pins [pin_record $block]
 set grt_incremental 0
-if {[info exists ::env(ECO_CLOCK_SLEW)] || [info exists ::env(ECO_PORT_SKEW)]} {
+if {[eco_setting ECO_CLOCK_SLEW] || [eco_setting ECO_PORT_SKEW]} {
   # The incremental global route begins here, so that it knows the nets
   # that the clock repairs make.
   global_route -start_incremental
