@@ -118,26 +118,12 @@ scan-sim-selftest:
 ci: function xcheck lane-gp floorplan-check early-lane early-top coverage
 
 # Every level from a clean checkout to GDS, then the sign-off command and the
-# project's own scripts. Every step runs even after one fails, and the target
-# fails at the end if any did. It takes hours.
-SIGNOFF_SCRIPTS := lane-targets top-targets lane-scan-sim top-scan-sim flat-timing clock-targets \
-                   gate-report forwarding-proof xcheck
+# project's own scripts (scripts/make_signoff.sh, which says what runs beside
+# what). Every step runs even after one fails, unless it needs that step's
+# results, and the target fails at the end if any failed. It takes hours.
 signoff:
-	date +%s > $(BUILD)/signoff_start
-	status=0; \
-	$(MAKE) --no-print-directory lane-views || status=1; \
-	$(MAKE) --no-print-directory top-place || status=1; \
-	$(MAKE) --no-print-directory top-cts || status=1; \
-	$(MAKE) --no-print-directory top-final || status=1; \
-	$(MAKE) --no-print-directory top-eco || status=1; \
-	$(MAKE) --no-print-directory top-eco2 || status=1; \
-	for script in $(SIGNOFF_SCRIPTS); do \
-	  $(MAKE) --no-print-directory $$script || { echo "signoff: $$script failed"; status=1; }; \
-	done; \
-	$(SIGNOFF) run signoff/fh_lane.toml --record --out $(BUILD)/signoff/fh_lane || status=1; \
-	$(SIGNOFF) run signoff/fh_top.toml --record --out $(BUILD)/signoff/fh_top || status=1; \
-	echo "signoff: $$(( $$(date +%s) - $$(cat $(BUILD)/signoff_start) )) s"; \
-	exit $$status
+	mkdir -p $(BUILD)
+	MAKE="$(MAKE)" SIGNOFF="$(SIGNOFF)" BUILD=$(BUILD) scripts/make_signoff.sh
 
 clean:
 	rm -rf $(BUILD)/*

@@ -75,11 +75,12 @@ top-eco: $(TOP_LANE_STUB)
 # a pass with the clock repairs moved the east bank SRAMs' clock to a buffer
 # at the die's edge and ended at -247.5 ps of setup and -171.7 ps of hold
 # (first run of the second pass, run record *Top, second ECO pass*).
-# Its results are the top's final ones.
-TOP_FINAL_VARIANT := eco2
+# No run of this pass has reached its end with these settings, so the first
+# pass's results are the top's final ones, and `make signoff` does not run it.
+TOP_FINAL_VARIANT := eco
 TOP_FINAL_RESULTS := $(TOP_WORK)/results/asap7/fh_top/$(TOP_FINAL_VARIANT)
 top-eco2:
-	$(MAKE) --no-print-directory top-eco TOP_ECO_VARIANT=$(TOP_FINAL_VARIANT) \
+	$(MAKE) --no-print-directory top-eco TOP_ECO_VARIANT=eco2 \
 	  TOP_ECO_SOURCE=$(TOP_WORK)/results/asap7/fh_top/eco ECO_GRT_ROUNDS=0 \
 	  ECO_CLOCK_SLEW= ECO_PORT_SKEW=
 

@@ -7,8 +7,8 @@ lane_views = "build/fh_lane/views"
 
 [files]
 synth = "build/fh_top/results/asap7/fh_top/base/1_2_yosys.v"
-odb = "build/fh_top/results/asap7/fh_top/eco2/6_final.odb"
-gds = "build/fh_top/results/asap7/fh_top/eco2/6_final.gds"
+odb = "build/fh_top/results/asap7/fh_top/eco/6_final.odb"
+gds = "build/fh_top/results/asap7/fh_top/eco/6_final.gds"
 
 # Constraints by mode
 [[mode]]
