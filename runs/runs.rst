@@ -247,3 +247,13 @@ with 5% OCV and the locked uncertainties, unless the row says otherwise.
      - 1 router violation (M3 spacing at an SRAM edge); sign-off DRC passes
      - 6,519.3 (sign-off, standard cells)
      - *Top, second route*; ``runs/top_signoff_2.txt``
+   * - top ECO 2, runs 1 to 3
+     - ``fh_top``, second ECO pass on the results of top sign-off 2, new grid, detailed route on the first pass's global routes
+     - run 1: detailed route, stopped on unrouted nets; run 2: GDS, sign-off stopped after ``ir``; run 3: cut off in detailed route
+     - -247.5 (run 2, sign-off, SS)
+     - not read
+     - -171.7 (run 2, sign-off, FF)
+     - no global route of every net
+     - run 1: 0; run 2: 2 M4 end-of-line
+     - not read
+     - *Top, second ECO pass*
