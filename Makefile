@@ -27,6 +27,19 @@ coverage:
 model:
 	model/run_models.sh
 
+# Timer gap after a stall past the deadline compare's wrap, outside CI
+#
+# The run takes about two minutes, so it is not one of the sign-off runs. It
+# uses the bench that make function built.
+.PHONY: timer-wrap
+
+TIMER_WRAP_BENCH ?= $(BUILD)/signoff/function/bench/obj/bench
+
+timer-wrap:
+	test -x $(TIMER_WRAP_BENCH) || { echo "timer-wrap: no bench at $(TIMER_WRAP_BENCH), run make function first"; exit 1; }
+	$(TIMER_WRAP_BENCH) +test=timer_wrap +seed=14 +period_ns=1 | tee $(BUILD)/timer_wrap.log
+	grep -q '^BENCH PASS' $(BUILD)/timer_wrap.log && ! grep -q 'BENCH FAIL' $(BUILD)/timer_wrap.log
+
 # Four-state simulation after reset
 xcheck:
 	tests/xcheck/run_xcheck.sh

@@ -349,6 +349,65 @@ package fh_tb_tests_pkg;
       end
     endtask
 
+    // Releases held back by an output stall leave in round-robin order from the last one released.
+    // The first packet of an unsynchronized channel parks and is released, so each channel here has
+    // exactly one release. The first two channels go first and their packets, longer than the queue
+    // ahead of the output, fill the release reader and the stream-4 event register, so no other
+    // release is picked before the stall ends. The rest follow in the order given.
+    task release_round_robin(int order [$]);
+      int by_edge [$];
+      fh_packet released [$];
+      string expected;
+      string seen;
+
+      foreach (order[i]) begin
+        program_feed(0, order[i]);
+      end
+
+      // Fill the reader and the event register
+      ready_low = 1;
+      for (int i = 0; i < 2; i++) begin
+        void'(send_copy(0, order[i], next_seq[order[i]], 400, 0, 0, 0));
+        wait_sent();
+        wait_core(100);
+      end
+
+      // Make the other channels ready behind them
+      for (int i = 2; i < order.size(); i++) begin
+        void'(send_copy(0, order[i], next_seq[order[i]], 20, 0, 0, 0));
+      end
+      wait_sent();
+      wait_core(200);
+      ready_low = 0;
+      drain(500, "releases after a stall");
+
+      // Sort the channels by the edge of their release's first beat
+      expected = "";
+      foreach (order[i]) begin
+        released.push_back(model.find(order[i], next_seq[order[i]]));
+        if (released[i].delivered_epoch != model.epoch || released[i].event_type != TYPE_RELEASE) begin
+          fail($sformatf("channel %0d packet %0d was not released", order[i], next_seq[order[i]]));
+          return;
+        end
+        expected = {expected, $sformatf(" %0d", order[i])};
+        by_edge.push_back(i);
+        for (int k = i; k > 0 && released[by_edge[k]].event_edge < released[by_edge[k - 1]].event_edge; k--) begin
+          by_edge[k] = by_edge[k - 1];
+          by_edge[k - 1] = i;
+        end
+        next_seq[order[i]]++;
+      end
+      seen = "";
+      foreach (by_edge[i]) begin
+        seen = {seen, $sformatf(" %0d", order[by_edge[i]])};
+      end
+      if (seen != expected) begin
+        fail($sformatf("releases after a stall left in channel order%s, expected%s", seen, expected));
+      end else begin
+        $display("check: releases after a stall in channel order%s", seen);
+      end
+    endtask
+
     task test_stalls();
       bit [31:0] truncated;
       bit [31:0] dropped;
@@ -400,6 +459,10 @@ package fh_tb_tests_pkg;
       ready_low = 0;
       drain(1000, "overrun behind a stalled release");
       expect_log(3, " P700 G701+39 P740");
+
+      // Releases held back by a stall, two channels and then ten with a wrap of the turn
+      release_round_robin('{20, 21, 36, 37});
+      release_round_robin('{22, 23, 24, 25, 26, 27, 28, 29, 30, 31, 16, 17});
 
       // Stamps stay exact through a stall longer than 2^16 cycles
       begin
@@ -1377,6 +1440,53 @@ package fh_tb_tests_pkg;
     endtask
 
     // -------------------------------------------------------------------------
+    // Timer gap after a stall past the 24-bit deadline compare, outside CI
+
+    // The compare reads a deadline as passed for only 2^23 cycles, and the core's cycle count
+    // is cleared only by a core reset, so no shorter way reaches the wrap. The output is held
+    // for 2^23 + 4096 cycles, which takes minutes and is far beyond the other runs' budget.
+    task test_timer_wrap();
+      localparam int STALL = (1 << 23) + 4096;
+      u64 seq;
+      u64 stall_end;
+      int c;
+      program_channels(8);
+      set_timeout(16);
+      watchdog_ns = 2.0e7;
+      c = 2;
+      seq = 1000;
+      sync_channel(c, seq);
+
+      // Fill the release reader and the stream-4 event register, so no gap event can be issued
+      ready_low = 1;
+      void'(send_copy(0, 4, 10, 400, 0, 0, 0));
+      wait_sent();
+      wait_core(100);
+      void'(send_copy(0, 5, 10, 400, 0, 0, 0));
+      wait_sent();
+      wait_core(100);
+
+      // Lose 1001 and park 1002, whose deadline passes early in the stall
+      void'(send_copy(0, c, seq + 2, 20, 0, 0, 0));
+      wait_sent();
+      $display("stall: output held for %0d cycles from cycle %0d", STALL, cycle);
+      wait_core(STALL);
+      ready_low = 0;
+      stall_end = cycle;
+      drain(2000, "timer gap after a stall past the deadline wrap");
+      expect_log(c, $sformatf(" P%0d G%0d+1 P%0d", seq, seq + 1, seq + 2));
+      foreach (model.channels[c].gaps[g]) begin
+        if (model.channels[c].gaps[g].stamp > TIME_BASE + stall_end + 1000) begin
+          fail($sformatf("timer gap issued at count %0d, output freed at count %0d", model.channels[c].gaps[g].stamp,
+                         TIME_BASE + stall_end));
+        end
+      end
+      expect_log(4, " P10");
+      expect_log(5, " P10");
+      model.check_complete("timer wrap");
+    endtask
+
+    // -------------------------------------------------------------------------
     // Main
 
     task run();
@@ -1484,6 +1594,7 @@ package fh_tb_tests_pkg;
         "reset_alone": test_reset_alone();
         "reset_min": test_reset_min();
         "model_cases": test_model_cases();
+        "timer_wrap": test_timer_wrap();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
 
