@@ -690,9 +690,13 @@ module fh_seq (
         if (pick_kind == KIND_TIMER) begin
           scan_channel <= scan_channel + 6'd1;
         end
-        if (pick_kind == KIND_RELEASE) begin
-          release_turn <= release_candidate_channel + 6'd1;
-        end
+      end
+
+      // Pass the turn on only when a release goes. A release picked while
+      // the one before it is decided finds the event register taken, and
+      // passing the turn then would skip its channel for a whole round.
+      if (release_go) begin
+        release_turn <= op_channel + 6'd1;
       end
     end
   end
