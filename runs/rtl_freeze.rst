@@ -29,3 +29,17 @@ On the frozen RTL the bench passes 12 of 12 runs, coverage is 99.2% of
 lines and 98.0% of branches, the mutant check catches 28 of 30 and 18 of 20,
 the forwarding proof and the four-state check pass, and the top's placed
 ``core_clk`` WNS at SS is -4.0 ps after the flow's repair at placement.
+
+Changes after the freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Commit
+     - Change
+     - Report line
+   * - ``638c7fd``
+     - the sequencer passes the release turn on only when a release goes, not when one is picked (*Top, mutant check*)
+     - ``BENCH FAIL: releases after a stall left in channel order 22 23 24 26 28 30 16 25 29 17 31 27, expected 22 23 24 25 26 27 28 29 30 31 16 17``

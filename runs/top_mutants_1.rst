@@ -59,3 +59,88 @@ The survivors are the release search stuck bit, ``regions_running``'s reset
 term, ``timer_expire``'s wrap, and lane 1's read-side handshake
 (``far_acknowledge_seen`` stuck at 0), which only lets the first beat after a
 core reset leave one or two cycles earlier in a zero-delay simulation.
+
+Survivors judged against the specification
+------------------------------------------
+
+Each of the four survivors was applied by hand to a copy of the RTL outside
+the repository, and all twelve runs passed on each copy. Each was then judged
+against the specification.
+
+The release search stuck bit can be seen. *Hiunchuli-FH interface*, section
+*Where requests meet*, says that releases ready on several channels are picked
+in round-robin order from the last one released. The ``stalls`` run now holds
+the output while the first packets of unsynchronized channels park. The first
+two channels carry 400-byte packets, which fill the release reader and the
+stream-4 event register, and the other channels' releases become ready behind
+them. Once the output is free, the release events must follow the turn. With
+channels 36 and 37 behind the first two, the RTL releases 36 and then 37, and
+the mutant releases 37 first.
+
+The second case of that check, with ten channels behind the first two, fails
+on the RTL::
+
+    BENCH FAIL: releases after a stall left in channel order 22 23 24 26 28 30 16 25 29 17 31 27, expected 22 23 24 25 26 27 28 29 30 31 16 17
+
+The picker moves ``release_turn`` past every channel that it picks. A release
+picked in the cycle in which the previous release is decided finds the event
+register taken at its own decision and does nothing, as the specification
+allows, but the turn has already passed its channel. That channel then waits
+for the next round, so with several channels ready every second one is passed
+over. The sequencer now passes the turn on only when a release goes
+(``release_go``), a change after the RTL freeze whose reason is this failing
+check. With it the bench passes 12 of 12 runs, and the two-channel case still
+catches the stuck-bit mutant.
+
+``regions_running``'s reset term cannot be seen. The register differs only
+before the core's synchronized reset is first active, and from then on it is 1
+in both designs. Every region is clocked through that reset by the reset term
+of its gate, so nothing from before the reset survives it, and the
+specification states nothing of the block before its first reset. With a trace
+of every event beat added to a copy of the bench, all twelve runs gave the
+same beats in the same cycles on the mutant as on the RTL, the random start of
+``reset_min`` included.
+
+Lane 1's read-side handshake cannot be seen either. ``waiting`` is set only
+when the read side drops its own request, so the mutant acts only as a core
+reset ends. It lets the read side leave its hold before the write side has
+seen the request fall. The write pointer is still held at zero then, so no
+beat is read early or lost, and at most the first beat of the next frame
+leaves the FIFO a cycle or two sooner. A core reset also clears the match
+table, and no frame is carried until the table has been written again over
+APB, which takes far longer than the handshake. A frame that arrives in those
+cycles is discarded either way and counted once in ``PARSE_DISCARDS``. The
+traced runs again gave the same beats as the RTL.
+
+``timer_expire``'s wrap can be seen, but only through an output stall of more
+than 2^23 cycles. The compare reads a deadline as passed for 2^23 cycles, the
+cycle count behind it is cleared only by a core reset, and every arm writes a
+new deadline, so neither a register nor a port reaches the wrap sooner. The
+new run ``timer_wrap`` holds the output for 2^23 + 4096 cycles over a hole
+under the timer and expects the gap once the output is free. It passes on the
+RTL and fails on the mutant, where channel 2 shows ``P1000`` alone instead of
+``P1000 G1001+1 P1002``. Each took 130 s of CPU time on this machine, against
+the 38 s that the sign-off command allows one run and the 19 s that the twelve
+runs take together, and the gate-level check would repeat it on two netlists
+from four starts each. It is therefore run outside CI with ``make
+timer-wrap``, and the mutant stays a survivor of the check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - All modules (bar 26 of 30)
+     - Control logic (bar 14 of 20)
+   * - bench before these checks (``--only mutants``, 440 s)
+     - 28
+     - 18
+   * - with the new checks, RTL before the picker fix (``--only lock,design,bench,mutants``, 61 s)
+     - not counted, the ``stalls`` run fails with no mutant on
+     - not counted
+   * - with the new checks and the picker fix (``make function``, 403 s for the mutant check)
+     - 29
+     - 18
+
+With the picker fix the survivors are ``regions_running``'s reset term, lane
+1's read-side handshake and ``timer_expire``'s wrap, and ``make coverage``
+passes with 99.2% of lines and 98.0% of branches.

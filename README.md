@@ -48,7 +48,7 @@ that gave it; the run records are in `runs/`.
 | Decision rate, four ports of minimum-size packets | at most 2.0 cycles a decision | 2.00 | bench `workload` |
 | Latency, in-order packet | at most 7 core cycles | 6 | bench `workload` |
 | Bench | every run passes | 12 of 12 | `make function` |
-| Mutants, top | 26 of 30 and 14 of 20 caught | 28 of 30 and 18 of 20 | `make function` in CI (*Top, mutant check*) |
+| Mutants, top | 26 of 30 and 14 of 20 caught | 29 of 30 and 18 of 20 | `make function` (*Top, mutant check*) |
 | Coverage | 90% lines and branches | 99.2% lines, 98.0% branches | `make coverage` in CI |
 | Lane cells (logic, buffers and ties aside) | about 23,000 | 22,650 at 20 match entries | lane sign-off (size) |
 | Lane start utilization | 58% | 58.4% (taps counted) | `make lane-targets` |
@@ -110,11 +110,13 @@ upright SRAMs and a 353 x 177 um die.
 - The lane's clock pins (`core_clk`, `rx_clk`) stand half outside the lane's
   die edge, as the top's pins did before they were moved inside. The lane
   passed sign-off with them and was not rebuilt.
-- Four mutants survive at the top: the release search stuck bit (the order of
-  releases across channels is free), the reset term of `regions_running`
-  (visible only before the first core reset), `timer_expire`'s wrap (2^23
-  cycles after a deadline) and lane 1's read-side reset handshake (a zero-delay
-  simulation cannot show it). Run record *Top, mutant check*.
+- Three mutants survive at the top. The
+  reset term of `regions_running` and lane 1's read-side reset handshake are
+  equivalent under the specification (the first acts only before the first
+  core reset, the second only while the match table is still empty after a
+  core reset). `timer_expire`'s wrap needs an output stall of more than 2^23
+  cycles and is checked outside CI by `make timer-wrap` (about two minutes).
+  Run record *Top, mutant check*.
 
 ## Layout of the repository
 
@@ -165,3 +167,4 @@ Outside CI:
 | `make flat-timing`, `make clock-targets`, `make flat-selftest` | flat timing across the hierarchy; insertion and skew targets |
 | `make forwarding-proof` | the proof that one forwarding register keeps the window current |
 | `make model` | the Murphi models (needs `rumur`) |
+| `make timer-wrap` | the bench's `timer_wrap` run, a timer gap after an output stall of over 2^23 cycles, on the bench that `make function` built (about two minutes) |
