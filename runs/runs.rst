@@ -257,3 +257,23 @@ with 5% OCV and the locked uncertainties, unless the row says otherwise.
      - run 1: 0; run 2: 2 M4 end-of-line
      - not read
      - *Top, second ECO pass*
+   * - make signoff 2
+     - both levels from a clean clone; lane built at ``0dbfd1a``, top at ``638c7fd``
+     - lane signed off; top routed to GDS (``top route 6``), ECO stopped with GRT-0229
+     - +23.1 (lane, sign-off, SS)
+     - 0 (lane)
+     - +11.1 (lane, sign-off, FF)
+     - 0 (top, global route)
+     - lane 0; top 0 router violations, DRC passes
+     - 3,994.6 (lane, sign-off)
+     - *Make signoff, second run*; ``runs/lane_signoff_3.txt``
+   * - top route 6
+     - ``fh_top`` of make signoff 2 before its ECO, present grid and RTL
+     - GDS, sign-off by hand (no ECO)
+     - -329.4 (sign-off, SS)
+     - -56.95
+     - -162.2 (sign-off, FF)
+     - 0 after global route
+     - 0 router violations, 0 antenna violations; DRC passes
+     - 6,365.5 (sign-off, standard cells)
+     - *Make signoff, second run*; ``runs/top_route_6_signoff.txt``

@@ -10,15 +10,20 @@ duplicates, cuts in-order packets straight through, parks early packets in a
 128-bit event stream in sequence order per channel.
 
 The block is **not signed off**. The lane partition is routed and gives
-SIGNOFF PASS on its own (`runs/lane_signoff_2.txt`), also from a clean checkout (`runs/make_signoff_1.txt`).
-The top is routed to GDS and has been through the timing ECO and a full
-sign-off run twice. The second (`runs/top_signoff_2.txt`, run record *Top,
-second route*) passes 24 checks, DRC and LVS among them, and fails on
-slack (-25.0 ps setup, -5.8 ps hold), slew, clock slew and port skew, one
-router violation, and static drop (4.16%). The RTL is frozen
-(`runs/rtl_freeze.rst`). The open items below say what stands.
+SIGNOFF PASS on its own, last in the second `make signoff` from a clean clone
+(`runs/lane_signoff_3.txt`). The top is routed to GDS. Its last timing ECO
+that ran to its end, with a full sign-off, is `top sign-off 2`
+(`runs/top_signoff_2.txt`, run record *Top, second route*), on an earlier
+power grid and before the last RTL change. It passes 24 checks, DRC and LVS
+among them, and fails on slack (-25.0 ps setup, -5.8 ps hold), slew, clock
+slew and port skew, one router violation, and static drop (4.16%). The second
+`make signoff` (run record *Make signoff, second run*) rebuilt both levels
+on the present commit, but its top ECO stopped in the global router
+(GRT-0229), so that run has no final top and no top sign-off. The RTL is
+frozen (`runs/rtl_freeze.rst`), with one change since, which a failing test
+asked for. The open items below say what stands.
 
-![Routed top](runs/top_routed.png)
+![Routed top of the second make signoff, before its ECO](runs/top_route_6.png)
 
 ## Targets
 
@@ -28,23 +33,23 @@ that gave it; the run records are in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lane setup / hold, func and shift | met at SS and FF | +23.1 ps at SS / +11.1 ps at FF | lane sign-off (*Lane, routed ECO and sign-off*) |
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks; mutants 27 of 30 caught | lane sign-off (`runs/lane_signoff_1.txt`) |
+| Lane setup / hold, func and shift | met at SS and FF | +23.1 ps at SS / +11.1 ps at FF | lane sign-off in `make signoff 2` (`runs/lane_signoff_3.txt`), as in *Lane, routed ECO and sign-off* |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 25 checks; mutants 27 of 30 caught | lane sign-off in `make signoff 2` (`runs/lane_signoff_3.txt`) |
 | Lane `core_clk` / `rx_clk` insertion from the lane pin | 180 ps planned region tree / 350 ps | 168 ps / 118 ps mean | same |
 | Lane clock skew | 80 ps | 22.3 ps | same |
 | Lane static drop | 1% | 0.36% | same |
 | Top static drop | 2% | 4.16% VDD, 3.74% VSS (11.06% / 4.44% in `top sign-off 1`) | `top sign-off 2` (*Top, second route*; `runs/top_signoff_2.txt`) |
 | Lane DRC, LVS (trace), routing | clean | 0, pass, 0 router violations | same |
-| Top placed timing, core_clk WNS | no worse than -50 ps | +0.2 ps after the flow's repair at placement (233 endpoints missed before it) | placement of `top route 5` (*Top, second route*) |
-| Top setup / hold, func and shift, routed | met at SS and FF | setup -25.0 ps at SS (13 endpoints, -76 ps in all), hold -5.8 ps at SS (3 endpoints) and -2.1 ps at FF (1) | `top sign-off 2` (*Top, second route*; `runs/top_signoff_2.txt`) |
+| Top placed timing, core_clk WNS | no worse than -50 ps | -16.6 ps after the flow's repair at placement (2 endpoints) | placement of `top route 6` in `make signoff 2` (*Make signoff, second run*) |
+| Top setup / hold, func and shift, routed | met at SS and FF | after the ECO: setup -25.0 ps at SS (13 endpoints, -76 ps in all), hold -5.8 ps at SS (3 endpoints) and -2.1 ps at FF (1); before the ECO on the present commit: setup -329.4 ps at SS, hold -162.2 ps at FF | `top sign-off 2` (*Top, second route*; `runs/top_signoff_2.txt`); `top route 6` (*Make signoff, second run*; `runs/top_route_6_signoff.txt`) |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL (24 passed): slack, electrical (51 pins up to 0.368 ns), clocks (40 clock pins up to 328.6 ps at TT, port skew 50.1 ps), routing (1 M3 spacing) and ir fail; DRC, LVS, grid, levels, equivalence, crossings, gate simulation and mutants pass | same |
-| Top routing | no overflow, no violation | 0 overflow at global route; 1 router violation after the ECO (M3 spacing at an SRAM edge; sign-off DRC passes), 0 antenna violations | `top sign-off 2` (*Top, second route*) |
-| Trunk arrivals at the six gates | within 40 ps | 118.3 ps at SS (164.6 ps in `top sign-off 1`), late against early with the common trunk removed | `make gate-report` on the ECO database of `top sign-off 2` |
-| Trunk, pin to gate | 300 ps planned | 289.9 to 392.5 ps at SS | same |
-| Gate enable setup at each gate's arrival | met | at least +117.7 ps at SS and +525.4 ps at FF | same |
-| `core_clk` insertion / block skew / region skew | 600 / 100 / 80 ps | 784 / 494 ps; seq 285, pbuf 150, lanes 25 ps | `make clock-targets` on the ECO database of `top sign-off 2`, flat, extracted parasitics |
-| `rx_clk` insertion / skew | 350 / 80 ps | 125 / 10 ps | same |
-| Flat timing, func | met at SS and FF | setup -25.0 ps at SS, +174.4 ps at FF; hold -46.1 ps at SS, -25.3 ps at FF | `make flat-timing` on the ECO database of `top sign-off 2` |
+| Top routing | no overflow, no violation | 0 overflow at global route, 0 router and 0 antenna violations before the ECO; 1 router violation after the ECO of `top sign-off 2` (M3 spacing at an SRAM edge; sign-off DRC passes) | `top route 6`; `top sign-off 2` |
+| Trunk arrivals at the six gates | within 40 ps | 135.5 ps at SS, 126.5 ps at FF (118.3 ps at SS in `top sign-off 2`), late against early with the common trunk removed | `make gate-report` on `top route 6` before its ECO |
+| Trunk, pin to gate | 300 ps planned | 278.1 to 397.8 ps at SS | same |
+| Gate enable setup at each gate's arrival | met | -22.8 ps at SS at lane 3's gate, others at least +12.4 ps; at least +498.0 ps at FF | same |
+| `core_clk` insertion / block skew / region skew | 600 / 100 / 80 ps | 900 / 623 ps; seq 419, pbuf 238, lanes 20 ps (784 / 494; 285, 150 after the ECO of `top sign-off 2`) | `make clock-targets` on `top route 6` before its ECO, flat, extracted parasitics |
+| `rx_clk` insertion / skew | 350 / 80 ps | 77.5 / 9.7 ps inside each lane | same |
+| Flat timing, func | met at SS and FF | setup -329.4 ps at SS, +117.9 ps at FF; hold -151.5 ps at SS, -162.2 ps at FF (after the ECO of `top sign-off 2`: setup -25.0 ps at SS, hold -46.1 ps at SS, -25.3 ps at FF) | `make flat-timing` on `top route 6` before its ECO |
 | Decision rate, four ports of minimum-size packets | at most 2.0 cycles a decision | 2.00 | bench `workload` |
 | Latency, in-order packet | at most 7 core cycles | 6 | bench `workload` |
 | Bench | every run passes | 12 of 12 | `make function` |
@@ -52,11 +57,11 @@ that gave it; the run records are in `runs/`.
 | Coverage | 90% lines and branches | 99.2% lines, 98.0% branches | `make coverage` in CI |
 | Lane cells (logic, buffers and ties aside) | about 23,000 | 22,650 at 20 match entries | lane sign-off (size) |
 | Lane start utilization | 58% | 58.4% (taps counted) | `make lane-targets` |
-| Top start utilization | 52% | 52.4% (53.0% in the placed database) | `make top-targets` on `top route 5` |
+| Top start utilization | 52% | 52.4% (53.3% in the placed database) | `make top-targets` in `make signoff 2` |
 | Channels between lanes | at most 12 um | 11.93 to 11.95 um | same |
-| SLVT share | at most 28% of cells | lane 5.1%, top 5.9%, block 5.4% (placed databases) | `make top-targets` on `top route 5` |
-| Outline | 2:1 | 355.86 x 177.93 um, 2.000:1 | `make top-targets` on `top route 5` |
-| Scan chains, shift simulation | every chain shifts | 12 of 12 at the top on the ECO database of `top sign-off 2` (2,636 s), 2 of 2 in the lane | `make top-scan-sim` with `TOP_SCAN_ODB` and `LANE_SCAN_ODB` set to the ECO databases, `make lane-scan-sim` |
+| SLVT share | at most 28% of cells | lane 5.1%, top 5.4%, block 5.2% (placed databases) | `make top-targets` in `make signoff 2` |
+| Outline | 2:1 | 355.86 x 177.93 um, 2.000:1 | `make top-targets` in `make signoff 2` |
+| Scan chains, shift simulation | every chain shifts | 12 of 12 at the top on the placed databases (2,585 s), 2 of 2 in the lane (`make signoff 2`); 12 of 12 on the ECO databases of `top sign-off 2` (2,636 s) | `make top-scan-sim`, `make lane-scan-sim` |
 
 The 256x128 SRAMs could not be turned to fit the planned south band (run
 record *Turned SRAM trial*), so the floorplan uses the plan's fallback with
@@ -64,54 +69,56 @@ upright SRAMs and a 353 x 177 um die.
 
 ## Open items
 
-- The top fails sign-off on the second ECO database (`runs/top_signoff_2.txt`,
-  rows `signoff_*` in `signoff/pending`, run record *Top, second route*):
-  setup misses by 25.0 ps at SS on 13 endpoints, hold by 5.8 ps at SS and
-  2.1 ps at FF, slew reaches 0.368 ns against 0.32 ns on 51 pins, and the
-  ECO's detailed route left one M3 spacing violation at an SRAM edge (the
-  DRC check passes). The ECO's last round judged global-route parasitics
-  and ended at +0.3 ps; a round on the new extraction was not run. The
-  first sign-off's misses (-523.7 ps, 1.4 ns of slew) came from buffers
-  that the ECO judged without wires; the ECO now repairs a second time on
-  global-route parasitics.
-- Static drop reads 4.16% on VDD and 3.74% on VSS against 2%. Every VDD
-  point over 2% lies on the rail at y = 86.13 um, the first row above the
-  SRAMs: the upright macros' grid keeps a 1 um halo on top, and the core's
-  M5 straps stop above that rail. A 0.1 um top halo, as below the lanes,
-  is the fix, not yet run (the ECO builds the grid again, so it needs no new
-  placement). Most VSS points over 2% lie in the channel between the two
-  window register files; not read further. The bump feed points now cover
-  the 16 um pad (`scripts/top_bumps.tcl`).
-- Sign-off's clock check fails on 40 clock pins at TT (up to 328.6 ps
-  against 60 ps; the worst leaf carries the four east bank SRAMs' clock
-  pins and registers 48 um from its buffer) and on one port register 0.1 ps
-  over the 50 ps skew limit, a skid register that the ECO's clock repair
-  moved to a split leaf.
-- The trunk arrivals at the six gates spread 118.3 ps at SS against 40 ps.
-  The H's legs now route as placed (the east lane gates trail the west by
-  20 to 34 ps), but the band gates' delay chain was sized on placement
-  estimates and is 70 to 100 ps short. It needs sizing from the routed
+- The second `make signoff` (run record *Make signoff, second run*) stopped
+  in the top's ECO. The second round's setup repair ended with GRT-0229, an
+  edge usage of 65535 on the die's bottom row of global-route cells, so the
+  ECO wrote no database and the top's final scripts and sign-off did not
+  run. The cause was not found. The same script ran to its end before the
+  changes of *Top, second ECO pass*, which are the first suspects. With the
+  lane's time from the first start, the command took 11,424 s (3 hours 10
+  minutes) to that point. It has not run to its end on any commit.
+- The top fails sign-off. After its last ECO that ran to its end (`top
+  sign-off 2`, earlier grid and RTL) setup misses by 25.0 ps at SS on 13
+  endpoints, hold by 5.8 ps at SS and 2.1 ps at FF, slew reaches 0.368 ns
+  against 0.32 ns on 51 pins, and one M3 spacing violation is left at an SRAM
+  edge (the DRC check passes). On the present commit the routed top before
+  its ECO (`top route 6`, `runs/top_route_6_signoff.txt`) misses setup by
+  329.4 ps and hold by 162.2 ps, with 612 slew pins, 94 clock slew pins, 165
+  port registers over the skew limit, and 26 supply pins of the trunk's delay
+  buffers on no net, all of which the ECO repairs. Rows `signoff_*` in
+  `signoff/pending`.
+- Static drop with the present grid (upright macro halo of 0.1 um above, M9
+  straps on the bump grid) read 2.106% on VDD and 2.423% on VSS against 2% in
+  the second ECO pass's first run, and grid trial 2 put the points over 2% at
+  the two window register files' supply terminals (run record *Top, grid
+  trials*). It could not be counted on `top route 6` because of the trunk
+  buffers' supply pins.
+- Clock slew and port register skew are repaired only by the ECO's clock
+  repairs. After `top sign-off 2` 40 clock pins read up to 328.6 ps at TT
+  against 60 ps, on a leaf that also carries the four east bank SRAMs' clock
+  pins, and one port register was 0.1 ps over 50 ps. A second ECO pass with
+  the clock repairs put a split leaf at the die's edge and made timing far
+  worse (run record *Top, second ECO pass*); the second pass now makes none.
+- The trunk arrivals at the six gates spread 135.5 ps at SS against 40 ps on
+  `top route 6` (118.3 ps on `top sign-off 2`), and lane 3's gate enable
+  misses setup by 22.8 ps at SS. The band gates' delay chain was sized on
+  placement estimates and is too short. It needs sizing from the routed
   trunk's parasitics.
 - The region trees below the six gates are built by the flow's tree builder
-  and are far from the plan: insertion reaches 784 ps against 600 ps, the
-  block's skew is 494 ps against 100 ps, and the sequencer and packet-buffer
-  regions spread 285 and 150 ps against 80 ps (`signoff/pending`, rows
-  `clock_*`, flat timing on the second ECO database). The sequencer's window
-  register files keep an early tree of their own on purpose, which gives
-  their read paths time and counts against the region skew.
-- `make signoff` from a clean checkout of commit `04d67a0` took 3 hours 29
-  minutes (12,564 s). The lane passed. The top stopped at its GDS merge,
-  since the lane's layout was not named to the merge (`ADDITIONAL_GDS`,
-  now set), and the top's ECO target did not exist yet. The full command
-  has not been run again since; the top's stages of this session were run
-  by the flow's own stage targets on the same configuration.
+  and are far from the plan. On `top route 6` insertion reaches 900 ps against
+  600 ps, the block's skew is 623 ps against 100 ps, and the sequencer and
+  packet-buffer regions spread 419 and 238 ps against 80 ps (rows `clock_*`
+  in `signoff/pending`). The sequencer's window register files keep an early
+  tree of their own on purpose, which gives their read paths time and counts
+  against the region skew.
+- The second ECO pass (`make top-eco2`) has no run that reached its end with
+  its present settings, and `make signoff` leaves it out.
 - The owed-gap register has one entry, so after a long output stall many
   channels' overrun packets can be freed (design review V13).
 - The lane's clock pins (`core_clk`, `rx_clk`) stand half outside the lane's
   die edge, as the top's pins did before they were moved inside. The lane
   passed sign-off with them and was not rebuilt.
-- Three mutants survive at the top. The
-  reset term of `regions_running` and lane 1's read-side reset handshake are
+- Three mutants survive at the top. The reset term of `regions_running` and lane 1's read-side reset handshake are
   equivalent under the specification (the first acts only before the first
   core reset, the second only while the match table is still empty after a
   core reset). `timer_expire`'s wrap needs an output stall of more than 2^23
@@ -157,9 +164,10 @@ Outside CI:
 
 | Target | What it does |
 |---|---|
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command on both levels and the scripts below (hours) |
+| `make signoff` | every level from a clean checkout to GDS, then the sign-off command on both levels and the scripts below, with steps that do not need each other side by side, one log a step in `build/signoff_logs` (hours) |
 | `make lane-eco`, `make lane-views` | the lane's routed ECO and its timing views, one corner a session |
 | `make top-place`, `make top-cts`, `make top-final`, `make top-eco` | the top's placement with setup repair, trunk and trees, route and GDS, and the timing ECO on the routed top (clock repairs, a round on the extraction, the power grid built again, a round on global-route parasitics, a new detailed route; its own GDS). `ECO_DRY_RUN=1` stops the ECO script before detailed routing, so the target's report and GDS steps then find no database |
+| `make top-eco2` | a second ECO pass on the first pass's results, without clock repairs and without a global route of every net; not part of `make signoff` |
 | `make top-supplies`, `make supply-selftest` | supply pins of the ECO database's dont_touch cells, and the check's self-test |
 | `make lane-targets`, `make top-targets`, `make target-selftest` | utilization, outline, channels, SLVT, layers, floorplan and scan checks |
 | `make lane-scan-sim`, `make top-scan-sim`, `make scan-sim-selftest` | scan shift through every chain |
