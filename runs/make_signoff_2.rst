@@ -176,3 +176,26 @@ Flat timing (``make flat-timing``, same setting):
      - 0
      - -162.2
      - -38.1
+
+ECO without its second round
+----------------------------
+
+To reach a final top inside the session, the ECO was started again by hand
+on ``top route 6`` with one round on the extraction and no clock repairs
+(``make top-eco ECO_GRT_ROUNDS=0 ECO_CLOCK_SLEW= ECO_PORT_SKEW=``, the
+second pass's settings), at 05:11 UTC. Its round ended at -5.5 ps of setup
+at SS (total -0.0116 ns) with ``scan_en`` held low, -88.6 ps of hold at FF
+and 218 slew misses; the delay cells on hold misses found no endpoint with
+100 ps of setup to spare. The incremental global route of its 8,153 changed
+nets had not ended after 57 minutes (20 minutes in the ECO of ``make
+signoff``), and the run was stopped at 06:19 before detailed routing. It
+wrote nothing.
+
+Not run
+-------
+
+- The top's sign-off on the ECO's results, and the gate report, clock
+  targets and flat timing on them: there are no such results.
+- DRC on ``top route 6`` passed in the sign-off by hand; the lane's DRC and
+  LVS passed in the lane's sign-off.
+- The second ECO pass (``make top-eco2``).
