@@ -196,6 +196,4 @@ Not run
 
 - The top's sign-off on the ECO's results, and the gate report, clock
   targets and flat timing on them: there are no such results.
-- DRC on ``top route 6`` passed in the sign-off by hand; the lane's DRC and
-  LVS passed in the lane's sign-off.
 - The second ECO pass (``make top-eco2``).
