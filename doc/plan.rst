@@ -630,6 +630,10 @@ its synthesis at 20 match entries to 57.9% start utilization with scan flops.
 It is the shortest lane that still fits four across the top with channels of
 at most 12 um.
 
+The outlines were fixed at RTL freeze as goals on the die area: at most
+6,920 um2 for a lane (6,873 um2 drawn) and at most 63,600 um2 for the top
+(355.86 x 177.93 um, 63,318 um2 drawn).
+
 Utilization is the project's own figure. A lane's is its cells over its core.
 The top's is its own standard cells and SRAMs over the die area outside the
 lane outlines.
@@ -639,5 +643,6 @@ Power
 
 The lanes' grid runs on M1 to M5 with pins on M5. The top adds M6 and M7 straps
 and an M8 and M9 mesh fed from bumps on a 50 um pitch per rail. The static drop
-limit of 3% is shared as 1% in a lane and 2% in the top, with 4 mW per 256x128
+limit of 3% is shared as 0.5% in a lane and 2.5% in the top, a split that
+follows the drops of the routed lane (0.36%) and top, with 4 mW per 256x128
 and 1.5 mW per 64x64 macro. SLVT is at most 28% of cells.

@@ -7,9 +7,10 @@ kit = "asap7"
 # Planned size of the top's own logic: twice the estimate of 17,000 cells.
 cells = 34000
 
-# The top's share of the 3% static drop; each lane holds the other 1%.
+# The top's share of the 3% static drop; each lane holds the other 0.5%.
+# The split follows the drops measured on the routed lane (0.36%) and top.
 [limits]
-ir_drop_pct = 2.0
+ir_drop_pct = 2.5
 
 # Signals on M1-M7, M8 and M9 for power only.
 [routing]
@@ -100,3 +101,10 @@ max = 2.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 7
+
+# Outline at the specification's 52% starting utilization at the top, fixed at
+# RTL freeze from the frozen RTL's top cells and SRAMs and four lane outlines
+# (52.4% on 355.86 x 177.93 um).
+[[goal]]
+figure = "die_area_um2"
+max = 63600

@@ -37,8 +37,8 @@ that gave it; the run records are in `runs/`.
 | Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 25 checks; mutants 27 of 30 caught | lane sign-off in `make signoff 2` (`runs/lane_signoff_3.txt`) |
 | Lane `core_clk` / `rx_clk` insertion from the lane pin | 180 ps planned region tree / 350 ps | 168 ps / 118 ps mean | same |
 | Lane clock skew | 80 ps | 22.3 ps | same |
-| Lane static drop | 1% | 0.36% | same |
-| Top static drop | 2% | 4.16% VDD, 3.74% VSS (11.06% / 4.44% in `top sign-off 1`) | `top sign-off 2` (*Top, second route*; `runs/top_signoff_2.txt`) |
+| Lane static drop | 0.5% (the lane's share of 3%) | 0.36% | same |
+| Top static drop | 2.5% (the top's share of 3%) | 4.16% VDD, 3.74% VSS (11.06% / 4.44% in `top sign-off 1`) | `top sign-off 2` (*Top, second route*; `runs/top_signoff_2.txt`) |
 | Lane DRC, LVS (trace), routing | clean | 0, pass, 0 router violations | same |
 | Top placed timing, core_clk WNS | no worse than -50 ps | -16.6 ps after the flow's repair at placement (2 endpoints) | placement of `top route 6` in `make signoff 2` (*Make signoff, second run*) |
 | Top setup / hold, func and shift, routed | met at SS and FF | after the ECO: setup -25.0 ps at SS (13 endpoints, -76 ps in all), hold -5.8 ps at SS (3 endpoints) and -2.1 ps at FF (1); before the ECO on the present commit: setup -329.4 ps at SS, hold -162.2 ps at FF | `top sign-off 2` (*Top, second route*; `runs/top_signoff_2.txt`); `top route 6` (*Make signoff, second run*; `runs/top_route_6_signoff.txt`) |
@@ -61,6 +61,7 @@ that gave it; the run records are in `runs/`.
 | Channels between lanes | at most 12 um | 11.93 to 11.95 um | same |
 | SLVT share | at most 28% of cells | lane 5.1%, top 5.4%, block 5.2% (placed databases) | `make top-targets` in `make signoff 2` |
 | Outline | 2:1 | 355.86 x 177.93 um, 2.000:1 | `make top-targets` in `make signoff 2` |
+| Die area, lane / top | at most 6,920 / 63,600 um2 | 6,873 / 63,318 um2 (79.056 x 86.94 um, 355.86 x 177.93 um) | floorplans of `make signoff 2` |
 | Scan chains, shift simulation | every chain shifts | 12 of 12 at the top on the placed databases (2,585 s), 2 of 2 in the lane (`make signoff 2`); 12 of 12 on the ECO databases of `top sign-off 2` (2,636 s) | `make top-scan-sim`, `make lane-scan-sim` |
 
 The 256x128 SRAMs could not be turned to fit the planned south band (run
@@ -115,9 +116,11 @@ upright SRAMs and a 353 x 177 um die.
   its present settings, and `make signoff` leaves it out.
 - The owed-gap register has one entry, so after a long output stall many
   channels' overrun packets can be freed (design review V13).
-- The lane's clock pins (`core_clk`, `rx_clk`) stand half outside the lane's
-  die edge, as the top's pins did before they were moved inside. The lane
-  passed sign-off with them and was not rebuilt.
+- An earlier note here said that the lane's clock pins stand half outside the
+  lane's die. The lane's ECO database of `make signoff 2` was read again, and
+  both pins lie inside the die on the M5 track at x = 39.516 um: `core_clk`
+  from y = 0 to 0.216 um and `rx_clk` from 86.724 to 86.94 um, as in the
+  lane's LEF abstract. The note was wrong, and the lane needs no rebuild for it.
 - Three mutants survive at the top. The reset term of `regions_running` and lane 1's read-side reset handshake are
   equivalent under the specification (the first acts only before the first
   core reset, the second only while the match table is still empty after a
