@@ -9,6 +9,7 @@ package fh_ref_model_pkg;
   localparam int TYPE_GAP     = 2;
   localparam int WINDOW       = 32;
   localparam int CELLS        = 128;
+  localparam u64 SPILL_OFFSET = 64'd1 << 24;
 
   // Hash for payload and session bytes
   function automatic int unsigned mix(u64 value, int salt);
@@ -75,6 +76,7 @@ package fh_ref_model_pkg;
     u64 first;
     u64 count;
     u64 stamp;
+    u64 start;
     int epoch;
   endclass
 
@@ -84,6 +86,8 @@ package fh_ref_model_pkg;
     u64 seq;
     u64 count;
     bit bad;
+    u64 start;
+    u64 finish;
   endclass
 
   class fh_channel;
@@ -95,6 +99,8 @@ package fh_ref_model_pkg;
     u64 first_seq;
     bit open;
     bit overrun_possible;
+    bit overrun_excused;
+    bit spill_pending;
     bit have_low;
     u64 low_seq;
   endclass
@@ -204,6 +210,9 @@ package fh_ref_model_pkg;
       if (chan.synced) begin
         if (longint'(seq - chan.next_seq) >= WINDOW) begin
           chan.overrun_possible = 1;
+          if (lower_pending(chan, seq, last_in) || spill_taken(channel, seq - chan.next_seq)) begin
+            chan.overrun_excused = 1;
+          end
         end
       end else begin
         if (!chan.have_low || longint'(seq - chan.low_seq) < 0) begin
@@ -212,8 +221,52 @@ package fh_ref_model_pkg;
         end
         if (longint'(seq - chan.low_seq) >= WINDOW) begin
           chan.overrun_possible = 1;
+          if (lower_pending(chan, seq, last_in) || spill_taken(channel, seq - chan.low_seq)) begin
+            chan.overrun_excused = 1;
+          end
         end
       end
+    endfunction
+
+    // A gap of 2^24 or more numbers waits in the one spill register, so such an overrun is
+    // freed while another channel's may still be owed. The offset here is taken from the
+    // events seen so far, so it is never below the block's own.
+    function bit spill_taken(int channel, u64 offset);
+      bit taken;
+      taken = 0;
+      if (offset < SPILL_OFFSET) begin
+        return 0;
+      end
+      foreach (channels[c]) begin
+        if (c != channel && channels[c].spill_pending) begin
+          taken = 1;
+        end
+      end
+      channels[channel].spill_pending = 1;
+      return taken;
+    endfunction
+
+    // An overrun may be freed only while a lower packet of its channel is parked or still
+    // being written. The test is loose on purpose: any lower good copy that started by the
+    // overrun's end step, plus the margin, and has not come out yet counts.
+    function bit lower_pending(fh_channel chan, u64 seq, u64 last_in);
+      foreach (chan.packets[p]) begin
+        fh_packet target;
+        target = chan.packets[p];
+        if (longint'(p - seq) >= 0 || target.delivered_epoch == epoch) begin
+          continue;
+        end
+        if (chan.synced && longint'(p - chan.next_seq) < 0) begin
+          continue;
+        end
+        foreach (target.copies[i]) begin
+          if (target.copies[i].good && target.copies[i].epoch == epoch
+              && target.copies[i].first_in <= last_in + u64'(margin)) begin
+            return 1;
+          end
+        end
+      end
+      return 0;
     endfunction
 
     // Core reset: events in progress are cut off and every channel restarts
@@ -229,6 +282,8 @@ package fh_ref_model_pkg;
         channels[i].synced = 0;
         channels[i].open = 0;
         channels[i].overrun_possible = 0;
+        channels[i].overrun_excused = 0;
+        channels[i].spill_pending = 0;
         channels[i].have_low = 0;
       end
     endfunction
@@ -255,13 +310,15 @@ package fh_ref_model_pkg;
       return 0;
     endfunction
 
-    function void log_event(fh_channel chan, int kind, u64 seq, u64 count, bit bad);
+    function void log_event(fh_channel chan, int kind, u64 seq, u64 count, bit bad, u64 start, u64 finish);
       fh_logged entry;
       entry = new();
       entry.kind = kind;
       entry.seq = seq;
       entry.count = count;
       entry.bad = bad;
+      entry.start = start;
+      entry.finish = finish;
       chan.log.push_back(entry);
     endfunction
 
@@ -425,10 +482,14 @@ package fh_ref_model_pkg;
             record.first = st.seq;
             record.count = data[127:64];
             record.stamp = st.stamp;
+            record.start = st.start;
             record.epoch = epoch;
             chan.gaps.push_back(record);
           end
-          log_event(chan, TYPE_GAP, st.seq, data[127:64], 0);
+          log_event(chan, TYPE_GAP, st.seq, data[127:64], 0, st.start, now);
+          if (data[127:64] >= SPILL_OFFSET - 1) begin
+            chan.spill_pending = 0;
+          end
           events[TYPE_GAP]++;
           chan.next_seq = st.seq + data[127:64];
           chan.open = 0;
@@ -510,12 +571,12 @@ package fh_ref_model_pkg;
           st.packet.event_stamp = st.stamp;
         end
         events[st.kind % 3]++;
-        log_event(chan, st.kind, st.seq, 1, 0);
+        log_event(chan, st.kind, st.seq, 1, 0, st.start, now);
         chan.next_seq = st.seq + 1;
       end else begin
         bad_events++;
         events[st.kind % 3]++;
-        log_event(chan, st.kind, st.seq, 1, 1);
+        log_event(chan, st.kind, st.seq, 1, 1, st.start, now);
         if (st.kind == TYPE_RELEASE) begin
           fail($sformatf("channel %0d packet %0d: released packet ends bad", st.channel, st.seq));
         end else if (st.packet != null && !bad_end_allowed(st.packet, st.lane)) begin
@@ -564,8 +625,10 @@ package fh_ref_model_pkg;
             continue;
           end
 
-          // Where copies may be lost, a hole with nothing parked above it is never reported
-          if ((loss_allowed || chan.overrun_possible) && longint'(seq - chan.next_seq) >= 0) begin
+          // Where copies may be lost, a hole with nothing parked above it is never reported.
+          // An overrun owes its gap on every channel, so only one freed beside a lower packet
+          // of its channel, or for the spill register, leaves its numbers unreported.
+          if ((loss_allowed || chan.overrun_excused) && longint'(seq - chan.next_seq) >= 0) begin
             continue;
           end
           covered = 0;

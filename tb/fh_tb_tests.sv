@@ -13,6 +13,11 @@ package fh_tb_tests_pkg;
 
     localparam int TRUNCATION_ROUNDS = 520;
 
+    // Cleared by a function call, because Verilator carried the value set just before the
+    // trial loop, which waits on the clock, past the loop
+    int standby_worst;
+    int standby_count;
+
     function new(virtual fh_tb_if pins);
       super.new(pins);
     endfunction
@@ -282,6 +287,124 @@ package fh_tb_tests_pkg;
       reg_expect(REG_OVERRUNS, 5, "OVERRUNS");
       reg_expect(REG_GAPS, model.events[TYPE_GAP], "GAPS");
       reg_expect(REG_FREE_CELLS, CELLS, "FREE_CELLS");
+
+      overruns_in_stall(16, 24, 20000);
+      model.check_complete("overruns in a stall");
+      reg_expect(REG_GAPS, model.events[TYPE_GAP], "GAPS");
+    endtask
+
+    // Events of a channel since mark must cover first to last exactly once, in order, with the
+    // numbers never sent in gaps and last either delivered good or inside the final gap
+    function bit covered_once(int channel, int mark, u64 first, u64 last, u64 sent [$]);
+      u64 next;
+      next = first;
+      for (int i = mark; i < model.channels[channel].log.size(); i++) begin
+        fh_logged entry;
+        entry = model.channels[channel].log[i];
+        if (entry.seq != next || entry.bad) begin
+          return 0;
+        end
+        if (entry.kind != TYPE_GAP) begin
+          bit found;
+          found = 0;
+          foreach (sent[k]) begin
+            if (sent[k] == entry.seq) begin
+              found = 1;
+            end
+          end
+          if (!found) begin
+            return 0;
+          end
+        end
+        next = entry.seq + entry.count;
+      end
+      return next == last + 1;
+    endfunction
+
+    // Many channels overrun during one long output stall and get no later packet. Each gap must
+    // still come once the stall ends, stamped when it is issued.
+    task overruns_in_stall(int first, int count, int stall);
+      u64 base [64];
+      u64 target [64];
+      int mark [64];
+      u64 stall_from;
+      u64 stall_end;
+      bit [31:0] overruns_before;
+      bit [31:0] overruns_after;
+      bit [31:0] duplicates_before;
+      bit [31:0] duplicates_after;
+      int missing;
+      $display("case: %0d channels overrun during an output stall of %0d cycles", count, stall);
+      for (int c = first; c < first + count; c++) begin
+        program_feed(0, c);
+        program_feed(1, c);
+      end
+
+      // Synchronize every channel with a lone first packet
+      for (int c = first; c < first + count; c++) begin
+        base[c] = next_seq[c];
+        void'(send_copy(c % 2, c, base[c], 20, 0, 0, 0));
+      end
+      wait_sent();
+      drain(300, "channels synchronized for the stall");
+      reg_read(REG_OVERRUNS, overruns_before);
+      reg_read(REG_DUPLICATES, duplicates_before);
+
+      // Fill the release reader and the stream-4 event register
+      ready_low = 1;
+      stall_from = cycle;
+      for (int c = 12; c < 14; c++) begin
+        void'(send_copy(0, c, next_seq[c], 400, 0, 0, 0));
+        wait_sent();
+        wait_core(100);
+      end
+
+      // Overrun each channel once, 32 to 61 past next expected
+      for (int c = first; c < first + count; c++) begin
+        mark[c] = log_mark(c);
+        target[c] = base[c] + 1 + 32 + u64'((7 * c) % 30);
+        void'(send_copy((c + 1) % 2, c, target[c], 20, 0, 0, 2 * (c - first)));
+      end
+      wait_sent();
+      if (cycle - stall_from < u64'(stall)) begin
+        wait_core(stall - int'(cycle - stall_from));
+      end
+      ready_low = 0;
+      stall_end = cycle;
+      $display("stall: output held from cycle %0d to %0d", stall_from, stall_end);
+      drain(3000, "overruns after a stall");
+
+      // Every skipped number comes in a gap, once and in order, stamped after the stall
+      missing = 0;
+      for (int c = first; c < first + count; c++) begin
+        u64 sent [$];
+        sent.push_back(target[c]);
+        if (!covered_once(c, mark[c], base[c] + 1, target[c], sent)) begin
+          missing++;
+          fail($sformatf("channel %0d events after the stall:%s, expected G%0d+%0d P%0d", c,
+                         channel_log(c, mark[c]), base[c] + 1, target[c] - base[c] - 1, target[c]));
+        end
+        foreach (model.channels[c].gaps[g]) begin
+          if (model.channels[c].gaps[g].first == base[c] + 1
+              && model.channels[c].gaps[g].stamp <= TIME_BASE + stall_end) begin
+            fail($sformatf("channel %0d: gap stamped at count %0d, inside the stall that ended at count %0d", c,
+                           model.channels[c].gaps[g].stamp, TIME_BASE + stall_end));
+          end
+        end
+        next_seq[c] = target[c] + 1;
+      end
+      $display("check: %0d of %0d channels reported every skipped number after the stall", count - missing, count);
+      expect_log(12, $sformatf(" P%0d", next_seq[12]));
+      expect_log(13, $sformatf(" P%0d", next_seq[13]));
+      next_seq[12]++;
+      next_seq[13]++;
+      reg_read(REG_OVERRUNS, overruns_after);
+      reg_read(REG_DUPLICATES, duplicates_after);
+      if (overruns_after - overruns_before != count || duplicates_after != duplicates_before) begin
+        fail($sformatf("overruns in a stall: OVERRUNS rose by %0d and DUPLICATES by %0d, expected %0d and 0",
+                       overruns_after - overruns_before, duplicates_after - duplicates_before, count));
+      end
+      reg_expect(REG_FREE_CELLS, CELLS, "FREE_CELLS after the stall");
     endtask
 
     task test_buffer_full();
@@ -408,6 +531,86 @@ package fh_tb_tests_pkg;
       end
     endtask
 
+    // A release of channel other holds the reader, a gap of channel filler fills the stream-4 event
+    // register, and an overrun of channel owes its gap behind them. The stall ends one cycle later
+    // in each trial, so the register frees in either phase of the slot alternation, and a release
+    // of channel that is picked just before the register frees must still wait for the gap. The
+    // gap's stamp less the stall end shows the phase: where it is one cycle longer, the register
+    // freed in a header slot right after a step pick.
+    task release_at_owed_gap(int other, int filler, int channel, int trials);
+      int phase [$];
+      int lowest;
+      int highest;
+      int hits;
+      sync_channel(other, next_seq[other]);
+      sync_channel(filler, next_seq[filler]);
+      sync_channel(channel, next_seq[channel]);
+      for (int c = 0; c < 3; c++) begin
+        next_seq[(c == 0) ? other : (c == 1) ? filler : channel]++;
+      end
+      for (int t = 0; t < trials; t++) begin
+        u64 seq;
+        u64 stall_from;
+        u64 stall_end;
+        int mark [3];
+        mark[0] = log_mark(other);
+        mark[1] = log_mark(filler);
+        mark[2] = log_mark(channel);
+        $display("case: owed gap of channel %0d against its release, stall end %0d", channel, t);
+
+        // Park the release, fill its hole with a cut-through, and hold the release at the output
+        seq = next_seq[other];
+        void'(send_copy(0, other, seq + 1, 400, 0, 0, 0));
+        wait_sent();
+        void'(send_copy(0, other, seq, 20, 0, 0, 0));
+        wait_event_start(other, TYPE_RELEASE);
+        ready_low = 1;
+        stall_from = cycle;
+
+        // Gap of the filler issued at once, then the overrun that must owe its gap
+        void'(send_copy(0, filler, next_seq[filler] + 40, 20, 0, 0, 0));
+        wait_sent();
+        wait_core(60);
+        void'(send_copy(0, channel, next_seq[channel] + 40, 20, 0, 0, 0));
+        wait_sent();
+        wait_core(int'(stall_from + 600 + t - cycle));
+        ready_low = 0;
+        stall_end = cycle;
+        drain(300, "owed gap against a release");
+        expect_log(other, $sformatf(" P%0d P%0d", seq, seq + 1), mark[0]);
+        expect_log(filler, $sformatf(" G%0d+40 P%0d", next_seq[filler], next_seq[filler] + 40), mark[1]);
+        expect_log(channel, $sformatf(" G%0d+40 P%0d", next_seq[channel], next_seq[channel] + 40), mark[2]);
+        foreach (model.channels[channel].gaps[g]) begin
+          if (model.channels[channel].gaps[g].first == next_seq[channel]) begin
+            phase.push_back(int'(model.channels[channel].gaps[g].stamp - (TIME_BASE + stall_end)));
+          end
+        end
+        next_seq[other] = seq + 2;
+        next_seq[filler] += 41;
+        next_seq[channel] += 41;
+      end
+
+      // Both phases must have come up, and the gap must have been owed through the stall
+      lowest = 1 << 30;
+      highest = -(1 << 30);
+      foreach (phase[i]) begin
+        lowest = (phase[i] < lowest) ? phase[i] : lowest;
+        highest = (phase[i] > highest) ? phase[i] : highest;
+      end
+      hits = 0;
+      foreach (phase[i]) begin
+        if (phase[i] == highest) begin
+          hits++;
+        end
+      end
+      $display("cover: owed gap issued %0d to %0d cycles after the stall end, %0d of %0d trials in the late phase",
+               lowest, highest, hits, phase.size());
+      if (phase.size() != trials || lowest <= 0 || highest != lowest + 1 || hits == 0 || hits == trials) begin
+        fail($sformatf("owed gap against a release: the register did not free in both slot phases (%0d trials, %0d to %0d cycles)",
+                       phase.size(), lowest, highest));
+      end
+    endtask
+
     task test_stalls();
       bit [31:0] truncated;
       bit [31:0] dropped;
@@ -459,6 +662,9 @@ package fh_tb_tests_pkg;
       ready_low = 0;
       drain(1000, "overrun behind a stalled release");
       expect_log(3, " P700 G701+39 P740");
+
+      // Owed gap against a release picked as the stream-4 event register frees
+      release_at_owed_gap(6, 7, 8, 8);
 
       // Releases held back by a stall, two channels and then ten with a wrap of the turn
       release_round_robin('{20, 21, 36, 37});
@@ -697,6 +903,253 @@ package fh_tb_tests_pkg;
       drain(2500, "long frames");
       model.check_complete("long frames");
       check_top_counters(1, "long frames");
+
+      free_engine_wait(4);
+      standby_engine_wait(5);
+      model.check_complete("free engine");
+      reg_expect(REG_FREE_CELLS, CELLS, "FREE_CELLS after the free engine trials");
+    endtask
+
+    // Cycles from a delivered packet's stamp to its header beat 0 at the pins
+    function int stamp_to_output(int channel, u64 seq);
+      fh_packet target;
+      target = model.find(channel, seq);
+      if (target == null || target.delivered_epoch != model.epoch) begin
+        fail($sformatf("channel %0d packet %0d was not delivered", channel, seq));
+        return 0;
+      end
+      return int'(target.event_edge - target.event_stamp);
+    endfunction
+
+    function void clear_standby_figures();
+      standby_worst = 0;
+      standby_count = 0;
+    endfunction
+
+    // Move a queued frame to its lane's reserved start
+    function void reserve_start(fh_frame frame, int start_j);
+      foreach (lane_queue[frame.lane][i]) begin
+        if (lane_queue[frame.lane][i] == frame) begin
+          lane_queue[frame.lane].delete(i);
+          break;
+        end
+      end
+      frame.start_j = start_j;
+      lane_reserved[frame.lane] = frame;
+    endfunction
+
+    // Four lane requesters on the free engine at once. Every lane parks a maximum packet that ends
+    // bad in the same rx cycle, so each needs 6 cells freed. Two copies of one packet follow on
+    // lanes 3 and 0, a beat apart either way, with a probe behind each, and lanes 1 and 2 follow
+    // with a first packet of an unsynchronized channel, which must park and so waits for the
+    // engine, and is released at once. Each wait is the packet's stamp-to-output time over the
+    // same packet's time alone.
+    task free_engine_wait(int trials);
+      localparam int PARK_LENGTH = 1472;
+      int bad_channel [4];
+      int fresh [2][$];
+      int probe [2];
+      int cut;
+      int probe_alone [2];
+      int park_alone [2];
+      int worst;
+      $display("case: free engine loaded by four lanes at once, %0d trials", trials);
+      for (int c = 16; c < 40; c++) begin
+        program_feed(0, c);
+        program_feed(1, c);
+      end
+      for (int n = 0; n < 4; n++) begin
+        bad_channel[n] = 16 + n;
+      end
+      cut = 20;
+      probe[0] = 23;
+      probe[1] = 24;
+      for (int i = 0; i < 5; i++) begin
+        fresh[0].push_back(21 + 4 * i);
+        fresh[1].push_back(22 + 4 * i);
+      end
+      for (int n = 0; n < 4; n++) begin
+        sync_channel(bad_channel[n], next_seq[bad_channel[n]]);
+        next_seq[bad_channel[n]]++;
+      end
+      sync_channel(cut, next_seq[cut]);
+      next_seq[cut]++;
+
+      // Times alone
+      for (int k = 0; k < 2; k++) begin
+        sync_channel(probe[k], next_seq[probe[k]]);
+        next_seq[probe[k]]++;
+        void'(send_copy(0, probe[k], next_seq[probe[k]], 20, 0, 0, 0));
+        wait_sent();
+        drain(100, "probe alone");
+        probe_alone[k] = stamp_to_output(probe[k], next_seq[probe[k]]);
+        next_seq[probe[k]]++;
+      end
+      for (int k = 0; k < 2; k++) begin
+        int c;
+        c = fresh[k].pop_front();
+        void'(send_copy(0, c, next_seq[c], 20, 0, 0, 0));
+        wait_sent();
+        drain(100, "first packet alone");
+        park_alone[k] = stamp_to_output(c, next_seq[c]);
+        next_seq[c]++;
+      end
+      $display("check: alone, cut-throughs leave %0d and %0d cycles after their stamps, first packets %0d and %0d",
+               probe_alone[0], probe_alone[1], park_alone[0], park_alone[1]);
+
+      worst = 0;
+      for (int t = 0; t < trials; t++) begin
+        int start_j;
+        int end_j;
+        int wait_cycles [4];
+        int parked [2];
+        int mark;
+        fh_frame frame;
+        fh_frame standby;
+        mark = log_mark(cut);
+
+        // Maximum parks ending bad in one rx cycle
+        start_j = lane_j[0] + 40;
+        for (int n = 0; n < 4; n++) begin
+          frame = send_copy(0, bad_channel[n], next_seq[bad_channel[n]] + 1 + u64'(t), PARK_LENGTH, 1, 0, 0);
+          frame.idle_after = 0;
+          reserve_start(frame, start_j);
+        end
+        end_j = start_j + frame.beats();
+
+        // Both copies of one packet, the one on lane 0 a beat before to two beats after lane 3's
+        frame = send_copy(1, cut, next_seq[cut], 100, 0, 0, 0);
+        frame.due_j = start_j + 1;
+        frame.idle_after = 0;
+        standby = send_copy(0, cut, next_seq[cut], 100, 0, 0, 0);
+        standby.idle_after = 0;
+        foreach (lane_queue[standby.lane][i]) begin
+          if (lane_queue[standby.lane][i] == standby) begin
+            lane_queue[standby.lane].delete(i);
+            break;
+          end
+        end
+
+        // Probes behind both copies, first packets behind the other lanes' parks
+        for (int k = 0; k < 2; k++) begin
+          frame = send_copy(0, probe[k], next_seq[probe[k]], 20, 0, 0, 0);
+          frame.due_j = start_j + 2;
+          parked[k] = fresh[k].pop_front();
+          frame = send_copy(0, parked[k], next_seq[parked[k]], 20, 0, 0, 0);
+          frame.due_j = start_j + 1;
+        end
+        while (lane_reserved[standby.lane] != null) begin
+          wait_rx(1);
+        end
+        standby.start_j = end_j - 1 + t;
+        lane_reserved[standby.lane] = standby;
+        wait_sent();
+        drain(200, "free engine trial");
+        expect_log(cut, $sformatf(" P%0d", next_seq[cut]), mark);
+
+        // Waits beyond the time alone
+        for (int k = 0; k < 2; k++) begin
+          wait_cycles[k] = stamp_to_output(probe[k], next_seq[probe[k]]) - probe_alone[k];
+          wait_cycles[k + 2] = stamp_to_output(parked[k], next_seq[parked[k]]) - park_alone[k];
+          next_seq[parked[k]]++;
+          next_seq[probe[k]]++;
+        end
+        $display("check: trial %0d: headers wait %0d and %0d cycles on lanes 3 and 0 after the copies, %0d and %0d on lanes 1 and 2",
+                 t, wait_cycles[0], wait_cycles[1], wait_cycles[2], wait_cycles[3]);
+        foreach (wait_cycles[i]) begin
+          worst = (wait_cycles[i] > worst) ? wait_cycles[i] : worst;
+        end
+        next_seq[cut]++;
+      end
+      $display("figure: worst header wait %0d cycles beyond the same header alone, limit 60", worst);
+      if (worst > 60) begin
+        fail($sformatf("free engine: a header waited %0d cycles, more than 60", worst));
+      end
+      if (worst <= 0) begin
+        fail("free engine: no header waited for the engine");
+      end
+    endtask
+
+    // A standby copy freed by its commit while lanes 1 and 2 free maximum packets. The output is
+    // held from the cut-through's start until a chosen rx cycle around the parks' end, so the
+    // standby has entered the window and the commit's request meets the lanes' requests. The
+    // probe behind the cut-through waits for the commit, and its wait is compared with the same
+    // trial whose parks ended long before.
+    task standby_engine_wait(int offsets);
+      localparam int PARK_LENGTH = 1472;
+      int cut;
+      int probe;
+      int alone [$];
+      int start_j;
+      int end_j;
+      int lead;
+      int wait_cycles;
+      int mark;
+      bit [31:0] parked_before;
+      bit [31:0] parked_after;
+      fh_frame frame;
+      cut = 20;
+      probe = 24;
+      clear_standby_figures();
+      $display("case: standby copy freed at its commit while lanes 1 and 2 free maximum packets, %0d offsets", offsets);
+      for (int loaded = 0; loaded < 2; loaded++) begin
+        for (int o = 0; o < offsets; o++) begin
+          reg_read(REG_PARKED, parked_before);
+          mark = log_mark(cut);
+
+          // Parks ending bad on lanes 1 and 2, at the stall's end or long before it
+          start_j = lane_j[0] + 40;
+          lead = loaded ? 0 : 300;
+          for (int n = 1; n < 3; n++) begin
+            frame = send_copy(0, 16 + n, next_seq[16 + n] + 10 + u64'(o + offsets * loaded), PARK_LENGTH, 1, 0, 0);
+            frame.idle_after = 0;
+            reserve_start(frame, start_j);
+          end
+          end_j = start_j + frame.beats();
+
+          // Cut-through on lane 0 with the probe behind it, the other copy on lane 3 a beat later
+          frame = send_copy(0, cut, next_seq[cut], 20, 0, 0, 0);
+          reserve_start(frame, end_j + lead - 40);
+          frame.idle_after = 0;
+          frame = send_copy(1, cut, next_seq[cut], 20, 0, 0, 0);
+          reserve_start(frame, end_j + lead - 39);
+          frame = send_copy(0, probe, next_seq[probe], 20, 0, 0, 0);
+          frame.due_j = end_j + lead - 39;
+          ready_low = 1;
+          while (lane_j[0] < end_j + lead + 2 * o) begin
+            wait_rx(1);
+          end
+          ready_low = 0;
+          wait_sent();
+          drain(200, "standby at a commit");
+          expect_log(cut, $sformatf(" P%0d", next_seq[cut]), mark);
+          reg_read(REG_PARKED, parked_after);
+          if (parked_after - parked_before == 1) begin
+            standby_count = standby_count + 1;
+          end
+          wait_cycles = stamp_to_output(probe, next_seq[probe]);
+          if (!loaded) begin
+            alone.push_back(wait_cycles);
+          end else begin
+            wait_cycles -= alone[o];
+            standby_worst = (wait_cycles > standby_worst) ? wait_cycles : standby_worst;
+            $display("check: stall end %0d beats after the parks: the probe behind the commit waits %0d cycles more",
+                     2 * o, wait_cycles);
+          end
+          next_seq[cut]++;
+          next_seq[probe]++;
+        end
+      end
+      $display("%s", $sformatf("figure: worst wait behind a standby copy's commit %0d cycles, limit 60", standby_worst));
+      $display("%s", $sformatf("cover: %0d of %0d trials had the standby copy in the window at the commit",
+                               standby_count, 2 * offsets));
+      if (standby_worst > 60) begin
+        fail($sformatf("standby at a commit: a header waited %0d cycles, more than 60", standby_worst));
+      end
+      if (standby_count != 2 * offsets) begin
+        fail($sformatf("standby at a commit: only %0d of %0d trials had the standby in the window", standby_count,
+                       2 * offsets));
+      end
     endtask
 
     // -------------------------------------------------------------------------
@@ -1180,6 +1633,140 @@ package fh_tb_tests_pkg;
       next_seq[channel] = seq;
     endtask
 
+    // Cycles from a gap's stamp to its header beat 0 at the pins, with the output idle, taken
+    // from an overrun gap that is issued at once by its end step
+    task gap_issue_delay(int channel, output int delay);
+      u64 seq;
+      int mark;
+      fh_logged entry;
+      seq = next_seq[channel];
+      sync_channel(channel, seq);
+      mark = log_mark(channel);
+      void'(send_copy(0, channel, seq + 41, 20, 0, 0, 0));
+      wait_sent();
+      drain(200, "gap issued at once");
+      expect_log(channel, $sformatf(" G%0d+40 P%0d", seq + 1, seq + 41), mark);
+      entry = model.channels[channel].log[mark];
+      delay = int'(entry.start - model.channels[channel].gaps[model.channels[channel].gaps.size() - 1].stamp);
+      $display("check: a gap issued at once leaves %0d cycles after its stamp", delay);
+      if (delay < 1 || delay > 8) begin
+        fail($sformatf("gap issued at once: stamp %0d cycles before its header beat 0", delay));
+      end
+      next_seq[channel] = seq + 42;
+    endtask
+
+    // Gap of a channel must carry the stamp of its issue: its header beat 0 leaves delay cycles later
+    function void expect_gap_stamp(int channel, u64 first, int delay, u64 after, string where);
+      foreach (model.channels[channel].gaps[g]) begin
+        fh_gap record;
+        record = model.channels[channel].gaps[g];
+        if (record.first != first) begin
+          continue;
+        end
+        $display("check: %s: gap of channel %0d stamped %0d, header beat 0 at %0d, owed since %0d", where, channel,
+                 record.stamp, record.start, after);
+        if (record.start - record.stamp != u64'(delay) || record.stamp <= after) begin
+          fail($sformatf("%s: channel %0d gap from %0d stamped %0d with header beat 0 at %0d, expected %0d before it and after %0d",
+                         where, channel, first, record.stamp, record.start, delay, after));
+        end
+        return;
+      end
+      fail($sformatf("%s: channel %0d has no gap from %0d", where, channel, first));
+    endfunction
+
+    // Overrun during a cut-through of next expected, with a later good copy of next expected.
+    // The gap waits for the commit, so its stamp is the owed-gap step's and not the overrun's.
+    task owed_gap_at_cut(int channel, bit bad, int delay);
+      u64 seq;
+      int mark;
+      fh_frame overrun;
+      fh_logged cut;
+      bit [31:0] duplicates_before;
+      bit [31:0] duplicates_after;
+      bit [31:0] overruns_before;
+      bit [31:0] overruns_after;
+      $display("case: overrun during a %s cut-through of next expected on channel %0d", bad ? "bad" : "good",
+               channel);
+      seq = next_seq[channel];
+      sync_channel(channel, seq);
+      seq++;
+      reg_read(REG_DUPLICATES, duplicates_before);
+      reg_read(REG_OVERRUNS, overruns_before);
+      mark = log_mark(channel);
+      void'(send_copy(0, channel, seq, 1000, bad, 0, 0));
+      overrun = send_copy(1, channel, seq + 40, 20, 0, 0, 20);
+      void'(send_copy(1, channel, seq, 1000, 0, 0, 60));
+      wait_sent();
+      drain(300, "overrun during a cut-through of next expected");
+      if (bad) begin
+        expect_log(channel, $sformatf(" P%0d! G%0d+40 P%0d", seq, seq, seq + 40), mark);
+      end else begin
+        expect_log(channel, $sformatf(" P%0d G%0d+39 P%0d", seq, seq + 1, seq + 40), mark);
+      end
+      cut = model.channels[channel].log[mark];
+      expect_gap_stamp(channel, bad ? seq : seq + 1, delay, cut.finish - 2, "owed gap after a commit");
+      if (cut.finish < overrun.last_in + 200) begin
+        fail($sformatf("channel %0d: the cut-through ended at %0d, too soon after the overrun at %0d to tell the stamps apart",
+                       channel, cut.finish, overrun.last_in));
+      end
+      reg_read(REG_DUPLICATES, duplicates_after);
+      reg_read(REG_OVERRUNS, overruns_after);
+      if (duplicates_after - duplicates_before != 1 || overruns_after - overruns_before != 1) begin
+        fail($sformatf("channel %0d: DUPLICATES rose by %0d and OVERRUNS by %0d, expected 1 and 1", channel,
+                       duplicates_after - duplicates_before, overruns_after - overruns_before));
+      end
+      next_seq[channel] = seq + 41;
+    endtask
+
+    // Overruns of two channels, each during a cut-through of its next expected, so neither gap can
+    // be issued at once. Each gap is owed and comes after its own commit.
+    task second_overrun(int first, int second, int delay);
+      u64 seq [2];
+      int mark [2];
+      int channel [2];
+      fh_frame overrun [2];
+      bit [31:0] overruns_before;
+      bit [31:0] overruns_after;
+      channel[0] = first;
+      channel[1] = second;
+      $display("case: overruns of channels %0d and %0d while both cut through", first, second);
+      for (int i = 0; i < 2; i++) begin
+        seq[i] = next_seq[channel[i]];
+        sync_channel(channel[i], seq[i]);
+        seq[i]++;
+      end
+      reg_read(REG_OVERRUNS, overruns_before);
+      for (int i = 0; i < 2; i++) begin
+        mark[i] = log_mark(channel[i]);
+        void'(send_copy(0, channel[i], seq[i], 1000, 0, 0, 0));
+        overrun[i] = send_copy(1, channel[i], seq[i] + 40, 20, 0, 0, 20 + 10 * i);
+      end
+      wait_sent();
+      drain(300, "overruns of two channels");
+      for (int i = 0; i < 2; i++) begin
+        fh_logged cut;
+        expect_log(channel[i], $sformatf(" P%0d G%0d+39 P%0d", seq[i], seq[i] + 1, seq[i] + 40), mark[i]);
+        cut = model.channels[channel[i]].log[mark[i]];
+        expect_gap_stamp(channel[i], seq[i] + 1, delay, cut.finish - 2, "owed gaps of two channels");
+      end
+      reg_read(REG_OVERRUNS, overruns_after);
+      if (overruns_after - overruns_before != 2) begin
+        fail($sformatf("overruns of two channels: OVERRUNS rose by %0d, expected 2", overruns_after - overruns_before));
+      end
+
+      // The next packet of each channel follows in order
+      for (int i = 0; i < 2; i++) begin
+        mark[i] = log_mark(channel[i]);
+        void'(send_copy(0, channel[i], seq[i] + 41, 20, 0, 0, 0));
+      end
+      wait_sent();
+      drain(300, "after the overruns of two channels");
+      for (int i = 0; i < 2; i++) begin
+        expect_log(channel[i], $sformatf(" P%0d", seq[i] + 41), mark[i]);
+        next_seq[channel[i]] = seq[i] + 42;
+      end
+    endtask
+
     task test_model_cases();
       u64 seq;
       int mark;
@@ -1407,6 +1994,17 @@ package fh_tb_tests_pkg;
           fail($sformatf("OVERRUNS rose by %0d over %0d overruns at a commit", overruns_after - overruns_before,
                          trials));
         end
+      end
+
+      // Requests that meet on the owed-gap register, with exact gap stamps
+      begin
+        int delay;
+        gap_issue_delay(12, delay);
+        owed_gap_at_cut(8, 0, delay);
+        owed_gap_at_cut(9, 1, delay);
+        owed_gap_at_cut(8, 1, delay);
+        owed_gap_at_cut(9, 0, delay);
+        second_overrun(4, 5, delay);
       end
 
       // Releases back to back on one channel while the timer scan passes others (forwarding by channel)
