@@ -189,19 +189,19 @@ again in the same way.
      - An overrun owes a gap while another channel's event fills the stream-4 event register. The owed-gap step is not picked, because it tests the register at its pick, but the release of the overrun packet is, because a release tests the register only at its decision. The register frees in between, and the overrun packet goes out ahead of its own channel's gap.
      - high
      - A release, like the owed-gap step, is picked only while the stream-4 event register is free, and the owed-gap step comes first, so the gap always goes out ahead. The specification now states this in its Steps table and ordering details, and ``fh_seq.sv`` already picks a release only with the register free (``release_request``).
-     - none yet. The bench case is still to be written. The pipeline model cannot show the case, because it has one channel with traffic and ties the event register to busy.
+     - bench ``stalls``: an owed gap whose release is ready while another channel's gap holds the stream-4 event register, with the stall's end swept over 8 cycles so that the register frees in both slot phases (the run prints how many trials fell in the late phase and requires both). It passes on the RTL before and after the V13 change. The pipeline model cannot show the case, because it has one channel with traffic and ties the event register to busy.
    * - V12
      - The interface gave no outcome where requests meet on the owed-gap register: an overrun of a second channel while the register is taken, and an overrun during a cut-through of next expected. The gap stamp read "when the gap was declared" in the interface and "at the decision of the step that issues it" in the specification, which differ for an owed gap, and ``OVERRUNS`` did not say whether freed overrun packets count.
      - medium
      - Both cases have rows with their outcomes in the interface. A freed second overrun counts in ``OVERRUNS`` and its numbers are reported only by a later gap or the timer, or never. After a good commit the owed gap starts at NE + 1 and is one shorter, after a bad one it includes NE, and a good copy of NE that arrives later is a duplicate. Both documents stamp a gap when the gap event is issued.
-     - model ``seq_pipeline`` for the gap's start at a commit (``BROKEN_OWED_GAP_KEEPS_CUT``); none yet on the bench for either row or the stamp
+     - model ``seq_pipeline`` for the gap's start at a commit (``BROKEN_OWED_GAP_KEEPS_CUT``); bench ``model_cases``: overruns during a cut-through of NE with good and bad commits on two channels, a later good copy of NE counted as a duplicate, two channels owing at once, and each owed gap's stamp checked exactly against its issue
    * - V13
      - The specification called a freed overrun rare, needing two channels to overrun during one event. The owed-gap register stays taken for as long as the stream-4 event register is full, through a whole output stall and the release backlog after it. After a long stall, the overrun packets of many channels are freed for up to about 1,900 cycles, and a channel with no later packet never has those numbers reported.
      - medium
-     - None in the design, which keeps the one-entry register. The specification states the behaviour as a known limit. A queue of 4 to 8 entries of channel and first number would remove most of it and is not built, so this stays an open weakness.
-     - none yet
+     - Fixed after the RTL freeze. Every channel can owe one gap at the same time. A flag per channel marks it, and the gap's count waits in the channel's 24-bit deadline field, which no step uses while bit 0 holds the overrun packet. The gap ends at NE - 1, so its first number is NE less the count. A count of 2^24 or more goes into the former owed-gap register, now the spill register. Only a second such overrun of another channel, while the spill register is taken, is still freed, and the specification and interface state this as the one limit, which does not depend on the stall's length. Owed gaps go out lowest channel first, ahead of every release, and no release of a channel that owes a gap is picked. ``fh_seq`` gains 121 flops and about 1,300 cells, and the specification, both models and ``fh_seq.sv`` carry the rule.
+     - model ``feed_protocol`` (two channels owe at once, a spilled gap moved by a commit, and ``OWED_ONE_REGISTER`` for the earlier rule, which frees an overrun with its numbers unreported); model ``seq_pipeline`` (the count carried through the pipeline's forwarding and moved by a commit, in the deadline field and in the spill register); forwarding proof; bench ``gaps`` (24 channels that overrun once in a stall of 20,000 cycles) and ``model_cases`` (two channels that owe at once), which both fail on the one-register RTL. No bench run yet reaches the spill register (an overrun of 2^24 or more).
    * - V14
      - The header wait counted at the free engine only a walk in progress and the lanes ahead (26 cycles, 50 in all). The engine has five requesters, the four lanes and the commit's standby, and the one served last waits for the walk in progress and four 6-cell requests, about 32 cycles. The reader also takes the link-table port about 2 cycles in 16.
      - low
      - The worst header wait is about 16 + 32 + 8 = 56 cycles, about 58 with the reader's link-table reads, still within the 60-cycle limit. The specification states the engine's fixed priority (lanes 0 to 3, then the standby) and that no commit is requested while a standby hand-over waits, as the RTL does.
-     - none yet. No bench run loads the free engine with five requests and measures a header's wait.
+     - bench ``long_frames``: four lanes end 6-cell parks in one cycle behind a cut-through, and a standby copy's commit falls among the frees; every header's wait beyond the same header alone is measured and must stay within 60 cycles (worst 11 cycles). The five requesters were not all pending at once, so the worst case of about 58 cycles was not reproduced.

@@ -299,7 +299,7 @@ port's ``rx_rst_nN`` only.
      - ``OVERRUNS``
      - RO
      - 0
-     - parked packets that ended good at offset 32 or more, both those that moved the window and those that were freed (bitmap not empty, a lower packet of the channel still being parked, or the owed-gap register taken)
+     - parked packets that ended good at offset 32 or more, both those that moved the window and those that were freed (bitmap not empty, a lower packet of the channel still being parked, or an offset of 2^24 or more while the gap of another channel's overrun at such an offset is still owed)
    * - 0x0028
      - ``PARK_DROPS``
      - RO
@@ -446,10 +446,12 @@ Where requests meet
      - They are decided in round-robin order in successive header slots. The second sees the first's result. Two copies at offset 0 of an idle channel: the first is cut through, the second is parked and later freed as a duplicate once the first commits, or released if the first ends bad.
    * - A park and a release of one window slot
      - A parked packet enters the window only at its end step, and a release needs the slot's bit set, so they cannot meet. A park that ends on a set bit is freed as a duplicate.
-   * - Overruns of two channels that cannot issue their gaps at once
-     - The first overrun moves its window and its gap waits in the one owed-gap register. While the register is taken, an overrun packet of another channel is freed, its window is left unchanged and it is counted in ``OVERRUNS``. Its numbers are reported only by a later gap of the channel (an overrun, or the timer once a later packet of the channel has parked), or never if no later packet of the channel comes. The register stays taken while the stream-4 event register is full, through an output stall and the release backlog after it.
+   * - Overruns of several channels that cannot issue their gaps at once
+     - Each overrun moves its channel's window, and its gap event is issued later, whatever the length of the output stall. Every channel can owe one gap at a time, and a channel's overrun packet and later packets always follow its gap on stream 4. Owed gaps are issued one at a time once the output takes events again and their channel's earlier events have ended. The order of owed gaps and releases across channels is free.
+   * - Overruns of 2^24 or more numbers on two channels that cannot issue their gaps at once
+     - The gap of one such overrun can be owed at a time. The first overrun is treated as above. While its gap is owed, an overrun of 2^24 or more numbers of another channel that cannot issue its gap at once is freed, its window is left unchanged and it is counted in ``OVERRUNS``. Its numbers are reported only by a later gap of the channel (an overrun, or the timer once a later packet of the channel has parked), or never if no later packet of the channel comes. An overrun of up to 2^24 - 1 numbers is never freed in this way.
    * - An overrun during a cut-through of next expected (NE)
-     - The overrun moves the window past NE at once. The channel is busy, so the gap waits in the owed-gap register, and the cut-through's commit sets where it starts. After a good commit the gap starts at NE + 1 and is one shorter. After a bad commit it includes NE. A good copy of NE that arrives after the overrun is dropped as a duplicate and counted in ``DUPLICATES``, so after a bad commit NE is reported only in the gap. The gap comes ahead of the overrun packet on stream 4.
+     - The overrun moves the window past NE at once. The channel is busy, so its gap is owed, and the cut-through's commit sets where it starts. After a good commit the gap starts at NE + 1 and is one shorter. After a bad commit it includes NE. A good copy of NE that arrives after the overrun is dropped as a duplicate and counted in ``DUPLICATES``, so after a bad commit NE is reported only in the gap. The gap comes ahead of the overrun packet on stream 4.
    * - A descriptor word written while read
      - A read of a word whose write is still in flight takes the written data by forwarding, so every read sees the last write.
    * - A packet-buffer bank wanted by the reader and a writer
@@ -469,7 +471,7 @@ Where requests meet
    * - Output stall during a release
      - The release waits. The channel stays busy, so its later packets park and follow in order.
    * - Releases ready on several channels
-     - One release step is taken at a time, while the stream-4 event register is free. The channel is picked in round-robin order from the last one released, so every ready channel is served in turn. The order of releases across channels and the time a release waits are otherwise free. Within a channel, packets are released in sequence order.
+     - One release step is taken at a time, while the stream-4 event register is free and no owed gap is ready. The channel is picked in round-robin order from the last one released, so every ready channel is served in turn. A channel that owes a gap is passed over until its gap event has been issued. The order of releases across channels and the time a release waits are otherwise free. Within a channel, packets are released in sequence order.
    * - Several events ready for the output in one cycle
      - Cut-through streams first (lowest ``tid`` first), then stream 4. Beats of one event stay contiguous within their ``tid``, and the order across ``tid`` is otherwise free.
    * - Header and payload of one lane in one cycle

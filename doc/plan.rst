@@ -213,8 +213,9 @@ Window state
 Each channel's window state is held in two 64x64 two-port SRAMs addressed by
 channel. ``u_window_seq`` holds the next expected sequence number (NE).
 ``u_window_state`` holds a 32-bit bitmap (bit i stands for NE + i), a 24-bit gap
-deadline, and the flags armed, expired and flushing. These flags live in flops, cleared
-by reset:
+deadline, and the flags armed, expired and flushing. While a channel owes a gap
+of fewer than 2^24 numbers, its deadline field holds the gap's count instead
+(see `Owed gap`_). These flags live in flops, cleared by reset:
 
 .. list-table::
    :header-rows: 1
@@ -227,6 +228,8 @@ by reset:
      - an event of the channel (cut-through, release or gap) is on the output; a cut-through stays busy until its commit step
    * - ``head``
      - copy of bitmap bit 0, for the release picker
+   * - ``owed``
+     - the channel owes a gap event (see `Owed gap`_)
 
 The offset of a sequence number s is s - NE, taken as a signed 64-bit number.
 
@@ -282,13 +285,13 @@ four capture registers. Odd slots take one step, in this priority:
    * - Step
      - Action
    * - commit
-     - A cut-through packet has ended. Good end: NE advances by one and the bitmap shifts by one. A standby copy in the old bit 0 has its cells freed. Bad end: the window is unchanged, so a standby in bit 0 is released next and a hole stays under the gap timer. Either way ``busy`` is cleared here, together with the window update. If the owed-gap register holds a gap of the channel, the window has already moved past the packet, so it is left unchanged and no standby is freed. A good end then moves the owed gap's first number up by one and lowers its count by one.
+     - A cut-through packet has ended. Good end: NE advances by one and the bitmap shifts by one. A standby copy in the old bit 0 has its cells freed. Bad end: the window is unchanged, so a standby in bit 0 is released next and a hole stays under the gap timer. Either way ``busy`` is cleared here, together with the window update. If the channel owes a gap, the window has already moved past the packet, so NE and the bitmap are left unchanged and no standby is freed. A good end then lowers the owed count by one, which moves the gap's first number up by one.
    * - end
-     - A parked packet has ended good. Not synchronized: the channel is synchronized at the packet's sequence number, NE = s, bitmap = 1. Offset negative or bit set: the packet is freed as a duplicate. Offset 0 to 31, bit clear: the bit is set and the descriptor slot written. Offset 32 or more: if the bitmap is not empty, the channel is set flushing and the packet is freed. If another lane's in-flight register holds a packet of the channel below s (a late duplicate below NE included), the packet is freed. Otherwise NE = s, bitmap = 1, the descriptor slot is written, and a gap covers the old NE to s - 1. The gap event is issued at once if the channel is not busy and the stream-4 event register is free, and the channel is busy for it. Else the gap goes into the owed-gap register, or, if that register already holds a gap, the window is left unchanged and the packet is freed. An end step never waits.
+     - A parked packet has ended good. Not synchronized: the channel is synchronized at the packet's sequence number, NE = s, bitmap = 1. Offset negative or bit set: the packet is freed as a duplicate. Offset 0 to 31, bit clear: the bit is set and the descriptor slot written. Offset 32 or more: if the bitmap is not empty, the channel is set flushing and the packet is freed. If another lane's in-flight register holds a packet of the channel below s (a late duplicate below NE included), the packet is freed. Otherwise NE = s, bitmap = 1, the descriptor slot is written, and a gap covers the old NE to s - 1. The gap event is issued at once if the channel is not busy and the stream-4 event register is free, and the channel is busy for it. Else the window moves all the same and the channel owes the gap. Only an overrun of 2^24 or more numbers that finds the spill register holding another channel's gap leaves the window unchanged, and its packet is freed. An end step never waits.
    * - owed gap
-     - The owed-gap register holds a gap, its channel is not busy and the stream-4 event register is free. The gap event is issued from the register, which is emptied, and the channel is busy for the gap event. The window is unchanged.
+     - The lowest channel that owes a gap and is not busy, picked only while the stream-4 event register is free. The gap event is issued from the channel's deadline field, or from the spill register, which is emptied. The channel's ``owed`` flag is cleared, and the channel is busy for the gap event. NE and the bitmap are unchanged.
    * - release
-     - A synchronized channel with bit 0 set and not busy, picked only while the stream-4 event register is free. Its descriptor slot is read, the packet is sent on stream 4, NE advances by one, the bitmap shifts, and the channel is busy until the event's last beat.
+     - A synchronized channel with bit 0 set, not busy and owing no gap, picked only while the stream-4 event register is free. Its descriptor slot is read, the packet is sent on stream 4, NE advances by one, the bitmap shifts, and the channel is busy until the event's last beat.
    * - timer
      - The scan visits one channel. If its bitmap is empty, flushing is cleared and nothing else happens. If the deadline has passed, the sticky flag expired is set. If the channel is synchronized, either armed and expired or flushing, not busy, bit 0 is clear and no lane's in-flight register holds the channel's NE, a gap event covers the hole from NE up to the first set bit or the lowest sequence number at or above NE held by an in-flight register of the channel, whichever is lower. NE moves there and the channel is busy for the gap event.
 
@@ -313,10 +316,11 @@ is issued, which for an owed gap is the decision of the owed-gap step and not
 the overrun.
 
 A release and the owed-gap step are both picked only while the stream-4 event
-register is free, and the owed-gap step comes first, so a channel's owed gap
-always goes out ahead of its next release. A release picked in the cycle in
-which the owed-gap step is decided finds the register taken at its own
-decision, does nothing and is picked again later.
+register is free, and the owed-gap step comes ahead of every release. No
+release of a channel that owes a gap is picked at all, so a channel's owed gap
+always goes out ahead of its next release. A release or owed-gap step picked
+in the cycle in which an owed-gap step is decided finds the register taken at
+its own decision, does nothing and is picked again later.
 
 A cut-through packet has ended, and its commit step is requested, when its
 last beat wins the output arbiter, not when the lane delivers it, so no later
@@ -334,57 +338,84 @@ Owed gap
 
 An overrun end step moves the window at its decision even when its gap event
 cannot be issued yet. The lane's in-flight register is then free at once, and
-later packets of the channel park and enter against the new window. The gap
-waits in one owed-gap register:
+later packets of the channel park and enter against the new window. The
+channel then owes the gap, and every channel can owe one gap at the same time,
+so no overrun is lost to an output stall, however long. The gap is held in
+this state:
 
 .. list-table::
    :header-rows: 1
+   :widths: 30 20 50
 
-   * - Field
+   * - State
      - Bits
      - Meaning
-   * - ``owed_valid``
-     - 1
-     - a gap is owed
-   * - ``owed_channel``
-     - 6
-     - channel of the gap
-   * - ``owed_first``
-     - 64
-     - first missing sequence number
-   * - ``owed_count``
-     - 64
-     - number of missing sequence numbers
+   * - ``owed``
+     - 1 per channel, in flops
+     - the channel owes a gap
+   * - deadline field of ``u_window_state``
+     - 24 per channel
+     - number of missing sequence numbers, for a gap of fewer than 2^24
+   * - ``spill_valid``, ``spill_channel``
+     - 1, 6
+     - the spill register holds a gap of 2^24 or more, and its channel
+   * - ``spill_first``, ``spill_count``
+     - 64, 64
+     - first missing sequence number and number of missing sequence numbers
+
+An overrun at offset d owes a gap of d numbers, from the old NE up to the
+overrun packet's sequence number s less one, and moves NE to s. While the
+channel owes, NE stays at s, so the gap always ends at NE - 1 and its first
+number is NE less the count. A count below 2^24 is written into the channel's
+deadline field by the overrun's own window write, and the owed-gap step reads
+it back with the window. The field is free for this because bit 0 holds the
+overrun packet. The timer issues no gap while bit 0 is set, and no step
+restarts the deadline before NE next advances, at the release of that packet,
+which restarts the timer as usual. A count of 2^24 or more does not fit
+the field and is kept, with its first number, in the one spill register.
+
+The decision tells the two apart without waiting for the 64-bit subtraction.
+It compares bits 63:24 of s with those of NE, or, when bits 23:0 of s are
+below those of NE, bits 63:24 of s less one, which is formed when the end step
+is loaded. Equal bits mean an offset below 2^24.
 
 While a channel owes a gap, bit 0 of its window holds the overrun packet. A
 header at offset 0 is therefore a duplicate and no cut-through can start, the
 timer does not act, and another overrun of the channel finds the bitmap not
-empty, so a channel owes at most one gap. The owed-gap step waits until every
-earlier event of the channel has ended and the stream-4 event register is
-free. No release of the channel is picked meanwhile, so the gap is always
-issued before the overrun packet.
+empty and only sets flushing, so a channel owes at most one gap. Packets at
+offsets 1 to 31 still enter the window and leave the deadline field alone,
+because the bitmap is not empty. The owed-gap step waits until every earlier
+event of the channel has ended and the stream-4 event register is free. No
+release of a channel that owes a gap is picked, so the gap is always issued
+before the overrun packet.
+
+Owed gaps of several channels go out one at a time, each as soon as the
+stream-4 event register is free, ahead of every release. The step takes the
+lowest channel that owes a gap and is not busy. A channel can owe again only
+after its overrun packet has been released, and no release is picked while an
+owed gap is ready, so every owed gap goes out.
 
 When the gap was owed because of a cut-through of NE, the commit of that packet
 decides where the gap starts. A good end has delivered NE, so the gap starts at
-NE + 1 and is one shorter (31 after an overrun at offset 32). A bad end leaves
-NE in the gap. The commit leaves the window alone, because it already stands at
-the overrun packet, and frees no standby, because bit 0 holds the overrun packet
-and the bitmap was empty when the window moved.
+NE + 1 and is one shorter (31 after an overrun at offset 32). The commit then
+writes the count less one into the deadline field, or moves the spill
+register's first number up by one and lowers its count. A bad end leaves NE in
+the gap. The commit leaves NE and the bitmap alone, because NE already stands
+at the overrun packet, and frees no standby, because bit 0 holds the overrun
+packet and the bitmap was empty when the window moved.
 
-An overrun of another channel that cannot issue its gap at once while the
-register is taken is freed, leaves the window unchanged and is counted in
-``OVERRUNS``. Its numbers are reported by a later overrun gap of that channel,
-or by the timer once a later packet of the channel has been parked, as for a
-packet refused for lack of cells. If no later packet of the channel arrives,
-they are never reported.
-
-This is a known limit of the one-entry register, and the case is not rare. The
-register stays taken for as long as the stream-4 event register is full, which
-covers a whole output stall and the release backlog after it. After a long
-stall, the overrun packets of many channels can be freed in this way for up to
-about 1,900 cycles. A small queue of 4 to 8 entries, each holding a channel and
-its first missing number, would remove most of these losses (the count follows
-from the channel's NE). It is not built.
+The spill register holds one gap of 2^24 or more at a time. An overrun of
+2^24 or more numbers of another channel that cannot issue its gap at once
+while the register is taken is freed, leaves the window unchanged and is
+counted in ``OVERRUNS``. Its numbers are reported by a later overrun gap of
+that channel, or by the timer once a later packet of the channel has been
+parked, as for a packet refused for lack of cells. If no later packet of the
+channel arrives, they are never reported. This is the only overrun that is
+freed for lack of room, and it needs two overruns of 2^24 (16,777,216) or
+more numbers on two channels, the second while the first one's gap is owed.
+Whatever the length of an output stall, every overrun of fewer than 2^24
+numbers has its gap reported, and so has an overrun of 2^24 or more that
+finds the spill register free.
 
 Header wait
 ~~~~~~~~~~~
@@ -461,10 +492,12 @@ decision's channel, whether the step wrote or not. Any older write is already
 in the SRAM by the time the decision reads it. The window test is made against
 the SRAM word and the forwarded window side by side, and the forwarding
 register only selects the result, so the SRAM data does not wait for the
-select. An overrun loads the owed-gap register in the cycle after its
-decision as well, and the ``busy`` and ``head`` vectors take every decision's
+select. An overrun loads the spill register in the cycle after its decision
+as well, and the ``busy``, ``head`` and ``owed`` vectors take every decision's
 result in that cycle. Whatever reads them in that cycle takes the new value
-through a bypass.
+through a bypass. A step's ``owed`` flag and its match with the spill
+register's channel are looked up when the step is loaded, as its ``busy``
+flag is.
 
 The formal proof in ``tests/formal/forwarding`` checks the forwarding on
 ``fh_seq`` by induction, with free inputs, free clock-gated registers and one

@@ -7,15 +7,18 @@
 -- packet buffer holds 3 packets of one cell each. Sequence numbers do not
 -- wrap, so every offset is exact. Header decisions, steps, payload ends and
 -- output beats are atomic messages taken in any order, except that the
--- owed-gap step comes ahead of the other channel's event. The gap deadline is a free choice,
--- so an armed timer step may fire at any time.
+-- owed-gap step comes ahead of the other channel's own event. The gap
+-- deadline is a free choice, so an armed timer step may fire at any time.
 --
 -- A second channel is seen only where the two share a resource: the
--- stream-4 event register and the owed-gap register. It sends one event,
--- either a release or gap of its own once the register is free, or a gap
--- that it owes while the register or its own channel is busy. That is the
--- smallest traffic at which an overrun finds the event register full on a
--- channel that is not busy, or the owed-gap register taken.
+-- stream-4 event register and the spill register. It sends one event,
+-- either a release or gap of its own once the event register is free, or a
+-- gap that it owes while the event register or its own channel is busy. An
+-- owed gap of its own is held by its flag and, when its count is too wide
+-- for the deadline field, in the spill register. That is the smallest
+-- traffic at which both channels owe gaps at once, an overrun finds the
+-- event register full on a channel that is not busy, or the spill register
+-- taken.
 --
 -- The output is observed where beats win the arbiter (cut-through streams
 -- by lane first, then stream 4). Events of the channel must not overlap.
@@ -26,35 +29,43 @@
 -- a lane, a window bit or the release reader owns it, and flushing may be
 -- set only while packets are parked. The end step of a written packet must
 -- be enabled in every state, whatever the output and the other channel
--- hold, so no end step waits. A channel must never owe a second gap. A
--- message that the state does not expect is an error. From every state,
--- once the inputs stop, the channel must be able to drain, with every
--- parked packet released or freed, every cell free and no gap owed. Each
--- cover at the end must be reached, which shows that the standby,
--- in-flight and owed-gap rules act.
+-- hold, so no end step waits. A channel must never owe a second gap. An
+-- overrun must never be freed for lack of room unless its count needs the
+-- spill register and the other channel holds it, so no hole goes unreported
+-- however long the output stalls. A message that the state does not expect
+-- is an error. From every state, once the inputs stop, the channel must be
+-- able to drain, with every parked packet released or freed, every cell
+-- free and no gap owed. Each cover at the end must be reached, which shows
+-- that the standby, in-flight and owed-gap rules act.
 --
--- Result: 1,231,451 states and no error, in about 17 s on 4 threads, with
+-- Result: 1,547,063 states and no error, in about 22 s on 4 threads, with
 -- every cover reached. The run with three frames a lane
 -- (FRAMES_PER_LANE=3 and CHECK_LIVENESS=false in model/run_models.sh)
--- gives 19,699,167 states and no error in about 127 s. With the liveness
--- property that size took about 400 s, so it is left out there. With
--- three frames a lane and no second channel, the model gives 5,301,970
--- states and no error, liveness included, in about 80 s.
+-- gives 24,891,337 states and no error in about 164 s. With the liveness
+-- property that size took about 400 s even before the owed flags and the
+-- spill register were added, so it is left out there.
 --
--- An overrun end step moves the window at its decision. Its gap goes out
--- at once when the channel is not busy and the event register is free,
--- and is owed otherwise. While the gap is owed, bit 0 holds the overrun
--- packet, so a copy of next expected is a duplicate, no cut-through starts
--- and the timer does not act. Copies of the numbers in the owed gap are
--- dropped as duplicates before the gap goes out, exactly as if it had gone
--- out at once. A cut-through of the old next expected that is still on
--- the output must leave the moved window alone at its commit
--- (BROKEN_COMMIT_MOVES_REBASED_WINDOW), and a good one must start the
--- owed gap one higher (BROKEN_OWED_GAP_KEEPS_CUT). The owed gap must go
+-- An overrun end step moves the window at its decision. Its gap goes out at
+-- once when the channel is not busy and the event register is free, and is
+-- owed otherwise. The count of an owed gap waits in the window's deadline
+-- field, and its first number is next expected less the count. A count too
+-- wide for the field waits in the spill register instead. With six sequence
+-- numbers every overrun jumps by exactly 4, so the model takes the fit as a
+-- free choice at each overrun end step. While the gap is owed, bit 0 holds
+-- the overrun packet, so a copy of next expected is a duplicate, no
+-- cut-through starts and the timer does not act. Copies of the numbers in
+-- the owed gap are dropped as duplicates before the gap goes out, exactly
+-- as if it had gone out at once. A cut-through of the old next expected
+-- that is still on the output must leave the moved window alone at its
+-- commit (BROKEN_COMMIT_MOVES_REBASED_WINDOW), and a good one must start
+-- the owed gap one higher (BROKEN_OWED_GAP_KEEPS_CUT). The owed gap must go
 -- out ahead of the release of the overrun packet, so no release of a
--- channel that owes a gap is taken (BROKEN_RELEASE_AHEAD_OF_OWED_GAP).
--- An overrun that finds the register taken by the other channel must leave
--- the window alone (BROKEN_OVERRUN_MOVES_WITHOUT_GAP).
+-- channel that owes a gap is taken (BROKEN_RELEASE_AHEAD_OF_OWED_GAP). An
+-- overrun whose count needs the spill register while the other channel
+-- holds it must leave the window alone (BROKEN_OVERRUN_MOVES_WITHOUT_GAP).
+-- Under the earlier rule every owed gap of either channel waited in one
+-- register, and an overrun that found it taken was freed with its numbers
+-- unreported (OWED_ONE_REGISTER).
 --
 -- A standby copy enters bit 0 while the cut-through of its sequence number
 -- is on the output. A good commit then frees it and a bad commit leaves it
@@ -73,8 +84,8 @@
 -- parked also frees the overrun packet. No property fails, but that packet
 -- is lost although no gap could have covered the duplicate, and the hole
 -- below it is flagged only once a later packet of the channel is parked.
--- An overrun freed because the other channel holds the owed-gap register
--- is lost in the same way.
+-- An overrun freed because its count needs the spill register and the
+-- other channel holds it is lost in the same way.
 --
 -- Where the rules are silent, the model takes these choices:
 -- * After a cut-through a lane takes the next header only once the commit
@@ -85,14 +96,16 @@
 --   below its own sequence number, as the rule reads.
 -- * The other channel's release and a release or timer step of this
 --   channel go in any order, as the scan and the release picker allow.
+-- * The two channels' owed gaps go in either order, although the step
+--   takes the lower channel first.
 --
--- Left out: more lanes and frames, the other channel's window, the
--- descriptor SRAM, packet lengths, reservations and cell chains (a packet
--- takes one cell, so the cells taken and the reservation agree), the
--- middle beats of an event, deadline values and the expired flag, message
--- counts and the OVERRUNS count, stamps, resets, and all timing, which the
--- pipeline model covers. The liveness property is checked at two frames a
--- lane only.
+-- Left out: more lanes and frames, the other channel's window, the width of
+-- the deadline field, the descriptor SRAM, packet lengths, reservations and
+-- cell chains (a packet takes one cell, so the cells taken and the
+-- reservation agree), the middle beats of an event, deadline values and the
+-- expired flag, message counts and the OVERRUNS count, stamps, resets, and
+-- all timing, which the pipeline model covers. The liveness property is
+-- checked at two frames a lane only.
 --
 -- Each switch below changes one rule. Set it to true, or run
 -- model/run_models.sh --broken NAME, to see the failure written beside it.
@@ -109,6 +122,12 @@
 --   property at this size. Both miss the owed-gap covers, END_WAITS_ON_BUSY
 --   misses the three standby covers as well, and the verifier then gives
 --   no liveness result.
+-- * OWED_ONE_REGISTER keeps every owed gap in one register, as the earlier
+--   rule did. Lane 0 parks 0 and lane 1 parks 5, both good. 0
+--   synchronizes the channel and is released, and the other channel owes a
+--   gap meanwhile, which takes the register. The end step of 5 finds the
+--   channel busy and the register taken, and frees 5 although its count
+--   fits the deadline field, so neither 1 to 4 nor 5 is ever reported.
 -- * BROKEN_CUT_BUSY_AT_LAST_BEAT clears busy at a cut-through's last beat.
 --   Lane 0 parks 0, which synchronizes the channel and is released. Lane 0
 --   cuts 1 through and it ends good. Before the commit, lane 1's copy of 1
@@ -182,11 +201,12 @@
 --   commit. The trace is that of BROKEN_COMMIT_MOVES_REBASED_WINDOW, except
 --   that the commit leaves the window at 5, and the gap for 1 to 4 still
 --   covers 1.
--- * BROKEN_OVERRUN_MOVES_WITHOUT_GAP lets an overrun that finds the
+-- * BROKEN_OVERRUN_MOVES_WITHOUT_GAP lets an overrun that finds the spill
 --   register taken move the window all the same. Lane 0 parks 0 and lane 1
 --   parks 5, both good. 0 synchronizes the channel and is released, and the
---   other channel owes a gap meanwhile. The end step of 5 finds the channel
---   busy and the register taken, and moves the window to 5 without a gap.
+--   other channel owes a wide gap meanwhile. The end step of 5, with a
+--   count too wide for the deadline field, finds the channel busy and the
+--   spill register taken, and moves the window to 5 without a gap.
 --   The release of 5 follows, ahead of the other channel's gap, and 5
 --   starts where 1 was expected.
 
@@ -206,6 +226,7 @@ const
   -- Earlier rules, kept for comparison
   END_WAITS_ON_BUSY: false;               -- an end step never waits
   END_HELD_WHILE_BUSY: false;             -- an end step never waits
+  OWED_ONE_REGISTER: false;               -- overrun freed with its numbers unreported
 
   -- Rules broken on purpose
   BROKEN_CUT_BUSY_AT_LAST_BEAT: false;    -- packet delivered twice
@@ -284,14 +305,19 @@ var
   armed: boolean;
   flushing: boolean;
 
-  -- Owed-gap register
-  owed_valid: boolean;
-  owed_channel: channel_t;
-  owed_first: seq_t;
+  -- Owed gap of the channel, its count kept in the window's deadline field
+  owed: boolean;
   owed_count: count_t;
 
-  -- Channel 1, seen only on stream 4 and in the owed-gap register
+  -- Spill register, for a count too wide for the deadline field
+  spill_valid: boolean;
+  spill_channel: channel_t;
+  spill_first: seq_t;
+  spill_count: count_t;
+
+  -- Channel 1, seen only on stream 4, in its owed flag and in the spill register
   other_busy: boolean;
+  other_owed: boolean;
   other_events_left: other_t;
 
   -- Output observer
@@ -409,17 +435,42 @@ begin
   busy := EVENT_BUSY;
 end;
 
--- Keep a gap that cannot go out yet, so the window can move at once
-procedure owe_gap(s: seq_t; count: offset_t);
+-- Keep a gap that cannot go out yet, so the window can move at once. Its
+-- count waits in the deadline field, or in the spill register when too wide.
+procedure owe_gap(s: seq_t; count: offset_t; fits: boolean);
 begin
   check_gap(s, count);
-  if owed_valid then
-    error "owed-gap register taken";
+  if owed then
+    error "second owed gap on one channel";
   end;
-  owed_valid := true;
-  owed_channel := 0;
-  owed_first := s;
-  owed_count := count;
+  owed := true;
+  if fits then
+    owed_count := count;
+  else
+    if spill_valid then
+      error "spill register taken";
+    end;
+    spill_valid := true;
+    spill_channel := 0;
+    spill_first := s;
+    spill_count := count;
+  end;
+end;
+
+procedure free_spill();
+begin
+  spill_valid := false;
+  undefine spill_channel;
+  undefine spill_first;
+  undefine spill_count;
+end;
+
+function spill_holds_channel(): boolean;
+begin
+  if !spill_valid then
+    return false;
+  end;
+  return spill_channel = 0;
 end;
 
 -- Output observer
@@ -535,10 +586,7 @@ end;
 
 function owes_gap(): boolean;
 begin
-  if !owed_valid then
-    return false;
-  end;
-  return owed_channel = 0;
+  return owed;
 end;
 
 procedure set_commit(l: lane_t; good: boolean);
@@ -562,8 +610,12 @@ begin
   -- Leave a window that an overrun has moved, and start its owed gap above a good packet
   if owes_gap() & !BROKEN_COMMIT_MOVES_REBASED_WINDOW then
     if lanes[l].commit_good & !BROKEN_OWED_GAP_KEEPS_CUT then
-      owed_first := owed_first + 1;
-      owed_count := owed_count - 1;
+      if spill_holds_channel() then
+        spill_first := spill_first + 1;
+        spill_count := spill_count - 1;
+      else
+        owed_count := owed_count - 1;
+      end;
     end;
 
   -- Free a standby copy in the old bit 0 on a good end
@@ -602,11 +654,12 @@ begin
   armed := true;
 end;
 
-procedure end_step(l: lane_t);
+procedure end_step(l: lane_t; fits: boolean);
 var
   s: seq_t;
   c: cell_t;
   offset: offset_t;
+  in_field: boolean;
 begin
   s := lanes[l].seq;
   c := lanes[l].cell;
@@ -643,19 +696,22 @@ begin
       free_cell(c);
     else
       -- Overrun with nothing parked: gap first, then the packet at offset 0
+      -- The earlier rule kept every owed gap in one register
+      in_field := fits & !OWED_ONE_REGISTER;
       if (busy = NOT_BUSY | busy = CUT_BUSY & BROKEN_END_DURING_CUT_THROUGH)
          & event_register_free() then
         issue_gap(next_expected, offset);
         rebase(s, c);
-      elsif owes_gap() then
-        error "second owed gap on one channel";
-      elsif !owed_valid then
-        owe_gap(next_expected, offset);
+      elsif in_field | !spill_valid then
+        owe_gap(next_expected, offset, in_field);
         rebase(s, c);
       elsif BROKEN_OVERRUN_MOVES_WITHOUT_GAP then
         rebase(s, c);
       else
-        -- Drop the overrun, since the register holds another channel's gap
+        -- Free the overrun, since the other channel holds the spill register
+        if fits then
+          error "overrun freed with its numbers unreported";
+        end;
         free_cell(c);
       end;
     end;
@@ -675,19 +731,30 @@ begin
   return true;
 end;
 
+-- The gap owed in the deadline field ends below next expected
 procedure owed_gap_step();
 begin
-  if owed_channel = 0 then
-    issue_gap(owed_first, owed_count);
+  if spill_holds_channel() then
+    issue_gap(spill_first, spill_count);
+    free_spill();
   else
-    issue_event(LANES, OTHER_EVENT, 0);
-    undefine streams[LANES].seq;
-    other_busy := true;
+    issue_gap(next_expected - owed_count, owed_count);
+    undefine owed_count;
   end;
-  owed_valid := false;
-  undefine owed_channel;
-  undefine owed_first;
-  undefine owed_count;
+  owed := false;
+end;
+
+procedure other_owed_gap_step();
+begin
+  issue_event(LANES, OTHER_EVENT, 0);
+  undefine streams[LANES].seq;
+  other_busy := true;
+  other_owed := false;
+  if spill_valid then
+    if spill_channel = 1 then
+      free_spill();
+    end;
+  end;
 end;
 
 procedure release_step();
@@ -795,11 +862,14 @@ begin
   undefine armed;
   undefine flushing;
 
-  owed_valid := false;
-  undefine owed_channel;
-  undefine owed_first;
+  owed := false;
   undefine owed_count;
+  spill_valid := false;
+  undefine spill_channel;
+  undefine spill_first;
+  undefine spill_count;
   other_busy := false;
+  other_owed := false;
   other_events_left := OTHER_CHANNEL_EVENTS;
 
   output_open := false;
@@ -938,33 +1008,45 @@ ruleset l: lane_t do
   begin
     commit_step(l);
   end;
+end;
 
+-- With six sequence numbers every overrun jumps by exactly 4, so whether
+-- its count fits the deadline field is a free choice here
+ruleset l: lane_t; fits: boolean do
   rule "end step"
     lanes[l].phase = WRITTEN
     & end_may_act(l)
+    & (fits | end_raises_gap(l))
   ==>
   begin
-    end_step(l);
+    end_step(l, fits);
   end;
 end;
 
 -- An owed gap goes out once its channel and the event register are free
 function owed_gap_may_act(): boolean;
 begin
-  if !owed_valid | !event_register_free() then
-    return false;
-  end;
-  if owed_channel = 0 then
-    return busy = NOT_BUSY;
-  end;
-  return !other_busy;
+  return owed & busy = NOT_BUSY & event_register_free();
 end;
 
+function other_owed_gap_may_act(): boolean;
+begin
+  return other_owed & !other_busy & event_register_free();
+end;
+
+-- The two channels' owed gaps go in either order
 rule "owed gap step"
   owed_gap_may_act()
 ==>
 begin
   owed_gap_step();
+end;
+
+rule "other channel owed gap step"
+  other_owed_gap_may_act()
+==>
+begin
+  other_owed_gap_step();
 end;
 
 -- Channel 1 sends a release or gap of its own, or owes a gap
@@ -981,15 +1063,22 @@ begin
   other_busy := true;
 end;
 
-rule "other channel owes a gap"
-  other_events_left > 0
-  & !owed_valid
-  & (other_busy | !event_register_free())
-==>
-begin
-  other_events_left := other_events_left - 1;
-  owed_valid := true;
-  owed_channel := 1;
+-- A wide gap of channel 1 takes the spill register, as every gap did under the earlier rule
+ruleset wide: boolean do
+  rule "other channel owes a gap"
+    other_events_left > 0
+    & (other_busy | !event_register_free())
+    & (wide | !OWED_ONE_REGISTER)
+    & (!wide | !spill_valid)
+  ==>
+  begin
+    other_events_left := other_events_left - 1;
+    other_owed := true;
+    if wide then
+      spill_valid := true;
+      spill_channel := 1;
+    end;
+  end;
 end;
 
 -- A channel that owes a gap has no release picked
@@ -1036,7 +1125,7 @@ begin
       return false;
     end;
   end;
-  return busy = NOT_BUSY & !owed_valid & !other_busy;
+  return busy = NOT_BUSY & !owed & !other_owed & !spill_valid & !other_busy;
 end;
 
 function cell_owned(c: cell_t): boolean;
@@ -1117,7 +1206,13 @@ cover "a good commit starts an owed gap one higher"
 cover "a bad commit leaves an owed gap in place"
   owes_gap() & exists l: lane_t do lanes[l].commit & !lanes[l].commit_good end;
 
-cover "an overrun is freed for a register taken by another channel"
-  owed_valid & owed_channel = 1
+cover "two channels owe gaps at once"
+  owed & other_owed;
+
+cover "a good commit starts a spilled gap one higher"
+  spill_holds_channel() & exists l: lane_t do lanes[l].commit & lanes[l].commit_good end;
+
+cover "an overrun is freed for a spill register taken by another channel"
+  spill_valid & spill_channel = 1
   & (busy != NOT_BUSY | !event_register_free())
   & exists l: lane_t do lanes[l].phase = WRITTEN & end_raises_gap(l) end;

@@ -11,25 +11,29 @@
 -- Even cycles pick a header, round robin over the capture registers. Odd
 -- cycles pick one step: a commit, else an end step, else an owed gap
 -- (channel not busy, event register free), else a release (head set, not
--- busy), else a timer step for the next channel of the scan. An operation
--- reads both window SRAMs at the end of its pick cycle, decides in the next
--- cycle, and writes back in the cycle after. The decision takes the results
--- of the two operations ahead, when their channel matches, over the SRAM
--- data, the nearer one first. The synchronized, busy and head flops are
--- written at the end of the decision cycle. An end step tests busy in its
--- decision cycle. An overrun that finds the channel busy moves the window
--- at once and leaves its gap in the owed-gap register, and the owed-gap
--- step sends it later. A commit on a channel that owes a gap leaves the
--- window alone, and a good one starts the owed gap one higher. An end step
--- reads its descriptor word at the end of its pick cycle and writes it at
--- the end of its decision cycle. A release,
--- and a commit that frees a standby, read the descriptor at the end of the
--- decision cycle, because the address needs next expected. A timer visit
--- sets expired when the armed deadline has passed, which is a free choice
--- at each visit, and every restart or disarm clears it. The output passes
--- at most one beat a cycle, when ready. Lane inputs land only ahead of odd
--- cycles. An input one cycle earlier would reach the same slot, so no pick
--- or decision order is lost.
+-- busy, no gap owed), else a timer step for the next channel of the scan.
+-- An operation reads both window SRAMs at the end of its pick cycle,
+-- decides in the next cycle, and writes back in the cycle after. The
+-- decision takes the results of the two operations ahead, when their
+-- channel matches, over the SRAM data, the nearer one first. The
+-- synchronized, busy, head and owed flops are written at the end of the
+-- decision cycle. An end step tests busy in its decision cycle. An overrun
+-- that finds the channel busy moves the window at once and owes its gap,
+-- and the owed-gap step sends it later. The gap's count waits in the
+-- window's deadline field, and its first number is next expected less the
+-- count. A count too wide for the field waits in the spill register
+-- instead. With six sequence numbers every overrun jumps by exactly 4, so
+-- the model takes the fit as a free choice at each end step decision. A
+-- commit on a channel that owes a gap leaves next expected and the bitmap
+-- alone, and a good one starts the owed gap one higher. An end step reads
+-- its descriptor word at the end of its pick cycle and writes it at the end
+-- of its decision cycle. A release, and a commit that frees a standby, read
+-- the descriptor at the end of the decision cycle, because the address
+-- needs next expected. A timer visit sets expired when the armed deadline
+-- has passed, which is a free choice at each visit, and every restart or
+-- disarm clears it. The output passes at most one beat a cycle, when ready.
+-- Lane inputs land only ahead of odd cycles. An input one cycle earlier
+-- would reach the same slot, so no pick or decision order is lost.
 --
 -- Every decision compares the window it sees with a shadow window that
 -- applies the operations one at a time in slot order. The descriptor SRAM
@@ -37,17 +41,17 @@
 -- decision, and head must equal bit 0. Every end step must be decided
 -- within 6 cycles of its packet's end, so that no lane's in-flight register
 -- waits on the window or the output (HOLD_LIMIT counts the cycles before
--- the decision). An overrun must never find the owed-gap register taken,
--- because with one channel of traffic a second overrun cannot come before
--- the owed gap has gone out. The checks of the feed protocol model apply
--- as well: no overlap, order and at most once, gaps only over packets never delivered
--- good and never over one being parked, cell ownership, and draining once
--- the inputs stop. Each cover at the end must be reached.
+-- the decision). A channel must never owe a second gap, and with one
+-- channel of traffic an overrun never finds the spill register taken. The
+-- checks of the feed protocol model apply as well: no overlap, order and at
+-- most once, gaps only over packets never delivered good and never over one
+-- being parked, cell ownership, and draining once the inputs stop. Each
+-- cover at the end must be reached.
 --
--- Result: 804,002 states and no error, in about 17 s on 4 threads, with
+-- Result: 816,540 states and no error, in about 18 s on 4 threads, with
 -- every cover reached. The run with four frames (FRAMES=4 and
--- CHECK_LIVENESS=false in model/run_models.sh) gives 8,877,848 states and
--- no error in about 50 s. With the liveness property that size took about
+-- CHECK_LIVENESS=false in model/run_models.sh) gives 9,030,076 states and
+-- no error in about 54 s. With the liveness property that size took about
 -- 200 s, and 270 s with BROKEN_NO_TIMER_ARM, because the property is
 -- proved on one thread after the search, so it is left out there.
 --
@@ -77,16 +81,19 @@
 -- good commit must start the owed gap one higher, or the gap covers the
 -- packet just delivered (BROKEN_OWED_GAP_KEEPS_CUT), and a bad one leaves
 -- it, so the lost number is flagged. No release of the channel may go
--- ahead of its owed gap. The owed-gap step's place ahead of releases is
--- enough for that, because both wait for the same free channel and event
--- register (BROKEN_RELEASE_AHEAD_OF_OWED_GAP).
+-- ahead of its owed gap. The owed-gap step's place ahead of releases, and
+-- the release picker passing over a channel that owes, are enough for that
+-- (BROKEN_RELEASE_AHEAD_OF_OWED_GAP). The count in the deadline field
+-- travels with the window through both forwarding stages, so a commit that
+-- lowers it and an owed-gap step decided right after are held to the
+-- shadow window like every other field.
 --
 -- The end step must test busy again in its decision cycle, since a header
 -- decided in its pick cycle may have just started a cut-through
 -- (BROKEN_END_BUSY_AT_PICK). A release needs no second test, because the
 -- only operation between its pick and its decision is a header, which
 -- cannot start a cut-through while bit 0 is set. Expired is set while the
--- channel is busy in 77,356 states, so the flag does carry a passed
+-- channel is busy in 80,998 states, so the flag does carry a passed
 -- deadline across an event.
 --
 -- Where the rules are silent, the model takes these choices, besides those
@@ -100,17 +107,18 @@
 --   cycle of its own.
 -- * Commit steps come ahead of end steps, and both go by lane number.
 -- * The owed-gap step reads the window like any step but changes nothing
---   in it.
+--   in it. The count it leaves in the deadline field is idle from then on.
 -- * A timer visit sets expired only while the timer is armed.
 --
 -- Left out: more channels with traffic, more lanes, four frames with the
--- liveness property, more than one bad frame, the owed-gap register's
--- channel compare and the free of an overrun packet that finds the
--- register taken by another channel, packet-buffer banks and beat
--- queues, packet lengths, reservations and cell chains, the hand-over of
--- freed cells, the stream-4 event register apart from busy (with one
--- channel they are set and cleared together), stamps, the latency budget,
--- deadline values and their 2^23 wrap, and resets.
+-- liveness property, more than one bad frame, the spill register's channel
+-- compare, owed gaps of other channels and the free of an overrun packet
+-- that finds the spill register taken by another channel, the width of the
+-- deadline field, packet-buffer banks and beat queues, packet lengths,
+-- reservations and cell chains, the hand-over of freed cells, the stream-4
+-- event register apart from busy (with one channel they are set and cleared
+-- together), stamps, the latency budget, deadline values and their 2^23
+-- wrap, and resets.
 --
 -- Each switch below changes one rule. Set it to true, or run
 -- model/run_models.sh --broken NAME, to see the failure written beside it.
@@ -203,12 +211,13 @@
 --   and in cycle 12 finds offset 4 and an empty bitmap, and issues a gap for
 --   1 to 4 over lane 0's packet.
 -- * BROKEN_RELEASE_AHEAD_OF_OWED_GAP puts releases ahead of the owed-gap
---   step. Lane 0's 5 is picked in cycle 8, parked in cycle 9 and ends good.
---   The release's first beat leaves in cycle 10. The end step of 5 is
---   picked in cycle 11 and in cycle 12 finds the channel still busy, so the
---   window moves to 5 and the gap for 1 to 4 is owed. The release's last
---   beat clears busy in that cycle, the release of 5 is picked in cycle 13,
---   and it starts in cycle 15 ahead of the gap.
+--   step and lets the picker take a channel that owes a gap. Lane 0's 5 is
+--   picked in cycle 8, parked in cycle 9 and ends good. The release's
+--   first beat leaves in cycle 10. The end step of 5 is picked in cycle 11
+--   and in cycle 12 finds the channel still busy, so the window moves to 5
+--   and the gap for 1 to 4 is owed. The release's last beat clears busy in
+--   that cycle, the release of 5 is picked in cycle 13, and it starts in
+--   cycle 15 ahead of the gap.
 -- * BROKEN_COMMIT_MOVES_REBASED_WINDOW lets a commit advance a window that
 --   an overrun has moved. Lane 1's 5 is picked in cycle 10 and parked in
 --   cycle 11, and lane 0's 1 is picked in cycle 12 and cut through in cycle
@@ -287,6 +296,7 @@ type
     armed: boolean;
     expired: boolean;
     flushing: boolean;
+    owed_count: count_t;
   end;
 
   descriptor_word_t: array [slot_t] of cell_t;
@@ -358,10 +368,11 @@ var
   -- Shadow window of channel 0, updated in slot order
   window: window_r;
 
-  -- Owed gap register
-  owed_valid: boolean;
-  owed_first: seq_t;
-  owed_count: count_t;
+  -- Owed flag of channel 0, and the spill register for a count too wide for the deadline field
+  owed: boolean;
+  spill_valid: boolean;
+  spill_first: seq_t;
+  spill_count: count_t;
 
   -- Pipeline and SRAMs
   sram: array [channel_t] of window_r;
@@ -514,16 +525,25 @@ begin
   busy := EVENT_BUSY;
 end;
 
--- Keep a gap that cannot go out yet, so the window can move at once
-procedure owe_gap(s: seq_t; count: count_t);
+-- Keep a gap that cannot go out yet, so the window can move at once. Its
+-- count waits in the deadline field, or in the spill register when too wide.
+procedure owe_gap(s: seq_t; count: count_t; spill: boolean);
 begin
   check_gap_range(s, count);
-  if owed_valid then
+  if owed then
     error "second owed gap on one channel";
   end;
-  owed_valid := true;
-  owed_first := s;
-  owed_count := count;
+  owed := true;
+  if spill then
+    if spill_valid then
+      error "spill register taken";
+    end;
+    spill_valid := true;
+    spill_first := s;
+    spill_count := count;
+  else
+    window.owed_count := count;
+  end;
 end;
 
 -- Output observer
@@ -663,10 +683,14 @@ begin
   end;
 
   -- Leave a window that an overrun has moved, and start its owed gap above a good packet
-  if owed_valid & !BROKEN_COMMIT_MOVES_REBASED_WINDOW then
+  if owed & !BROKEN_COMMIT_MOVES_REBASED_WINDOW then
     if lanes[l].commit_good & !BROKEN_OWED_GAP_KEEPS_CUT then
-      owed_first := owed_first + 1;
-      owed_count := owed_count - 1;
+      if spill_valid then
+        spill_first := spill_first + 1;
+        spill_count := spill_count - 1;
+      else
+        window.owed_count := window.owed_count - 1;
+      end;
     end;
 
   -- Free a standby copy in the old bit 0 on a good end
@@ -699,7 +723,7 @@ begin
   end;
 end;
 
-procedure decide_end(l: lane_t; word: descriptor_word_t; busy_at_pick: boolean);
+procedure decide_end(l: lane_t; word: descriptor_word_t; busy_at_pick: boolean; spill: boolean);
 var
   s: seq_t;
   c: cell_t;
@@ -758,7 +782,7 @@ begin
     else
       -- Overrun with nothing parked: gap first, then the packet at offset 0
       if channel_busy then
-        owe_gap(window.next_expected, offset);
+        owe_gap(window.next_expected, offset, spill);
       else
         issue_gap(window.next_expected, offset);
       end;
@@ -805,15 +829,22 @@ begin
   advance(1);
 end;
 
+-- The gap owed in the deadline field ends below next expected
 procedure decide_owed();
 begin
-  if !owed_valid | busy != NOT_BUSY then
+  if !owed | busy != NOT_BUSY then
     error "owed gap picked on stale flags";
   end;
-  issue_gap(owed_first, owed_count);
-  owed_valid := false;
-  undefine owed_first;
-  undefine owed_count;
+  if spill_valid then
+    issue_gap(spill_first, spill_count);
+    spill_valid := false;
+    undefine spill_first;
+    undefine spill_count;
+  else
+    issue_gap(window.next_expected - window.owed_count, window.owed_count);
+    undefine window.owed_count;
+  end;
+  owed := false;
 end;
 
 -- End of the hole, in-flight packets included
@@ -872,7 +903,7 @@ begin
   end;
 end;
 
-procedure decide(op: op_r; deadline_passed: boolean);
+procedure decide(op: op_r; deadline_passed: boolean; spill: boolean);
 var
   view: window_r;
   never_written: window_r;
@@ -909,7 +940,7 @@ begin
   case COMMIT_OP:
     decide_commit(op.lane);
   case END_OP:
-    decide_end(op.lane, op.word, op.busy_at_pick);
+    decide_end(op.lane, op.word, op.busy_at_pick, spill);
   case OWED_OP:
     decide_owed();
   case RELEASE_OP:
@@ -939,7 +970,7 @@ end;
 -- An owed gap goes out once its channel and the event register are free
 function owed_wanted(): boolean;
 begin
-  return owed_valid & busy = NOT_BUSY & streams[2].beat = NO_BEAT & !streams[2].open;
+  return owed & busy = NOT_BUSY & streams[2].beat = NO_BEAT & !streams[2].open;
 end;
 
 procedure pick(var op: op_r);
@@ -984,7 +1015,7 @@ begin
     op.valid := true;
     op.kind := OWED_OP;
   end;
-  if !op.valid & synchronized & head & busy = NOT_BUSY then
+  if !op.valid & synchronized & head & busy = NOT_BUSY & (!owed | BROKEN_RELEASE_AHEAD_OF_OWED_GAP) then
     op.valid := true;
     op.kind := RELEASE_OP;
   end;
@@ -1147,9 +1178,10 @@ begin
   synchronized := false;
   busy := NOT_BUSY;
   head := false;
-  owed_valid := false;
-  undefine owed_first;
-  undefine owed_count;
+  owed := false;
+  spill_valid := false;
+  undefine spill_first;
+  undefine spill_count;
 
   -- SRAM contents are not valid until the channel synchronizes
   undefine window;
@@ -1187,13 +1219,24 @@ begin
   return window.armed & !window.expired;
 end;
 
+-- With six sequence numbers every overrun jumps by exactly 4, so whether
+-- its count fits the deadline field is a free choice at each end step
+function spill_may_choose(): boolean;
+begin
+  if !read_stage.valid then
+    return false;
+  end;
+  return read_stage.kind = END_OP;
+end;
+
 -- One core clock cycle
 
-ruleset ready: boolean; deadline_passed: boolean; read_done: boolean do
+ruleset ready: boolean; deadline_passed: boolean; read_done: boolean; spill: boolean do
   rule "clock"
     (!ready | exists x: stream_t do streams[x].beat != NO_BEAT end)
     & (!deadline_passed | deadline_may_pass())
     & (!read_done | streams[2].open & streams[2].beat = NO_BEAT & streams[2].kind = RELEASE_EVENT)
+    & (!spill | spill_may_choose())
   ==>
   var
     picked: op_r;
@@ -1226,7 +1269,7 @@ ruleset ready: boolean; deadline_passed: boolean; read_done: boolean do
     undefine decided;
     decided.valid := false;
     if read_stage.valid then
-      decide(read_stage, deadline_passed);
+      decide(read_stage, deadline_passed, spill);
       decided.valid := true;
       decided.channel := read_stage.channel;
       if read_stage.channel = 0 then
@@ -1309,7 +1352,7 @@ begin
       return false;
     end;
   end;
-  return busy = NOT_BUSY & !owed_valid;
+  return busy = NOT_BUSY & !owed & !spill_valid;
 end;
 
 function cell_owned(c: cell_t): boolean;
@@ -1377,13 +1420,16 @@ cover "a bad commit leaves a standby copy in bit 0"
   standby_at_commit(false);
 
 cover "an overrun owes its gap behind a cut-through"
-  owed_valid & busy = CUT_BUSY;
+  owed & busy = CUT_BUSY;
 
 cover "an overrun owes its gap behind a released packet"
-  owed_valid & busy = EVENT_BUSY;
+  owed & busy = EVENT_BUSY;
 
 cover "a good commit starts an owed gap one higher"
-  owed_valid & exists l: lane_t do lanes[l].commit & lanes[l].commit_good end;
+  owed & !spill_valid & exists l: lane_t do lanes[l].commit & lanes[l].commit_good end;
+
+cover "a good commit starts a spilled gap one higher"
+  spill_valid & exists l: lane_t do lanes[l].commit & lanes[l].commit_good end;
 
 cover "expired is kept while the channel is busy"
   synchronized & busy != NOT_BUSY & window.expired;

@@ -184,6 +184,7 @@ module fh_seq (
     input logic        jump,
     input logic        jump_armed,
     input logic        enter,
+    input logic        shorten,
     input logic        flush,
     input logic        clear,
     input logic        expire,
@@ -250,6 +251,9 @@ module fh_seq (
         expired_out  = 1'b0;
       end
     end
+    if (shorten) begin
+      deadline_out = restart;
+    end
     if (flush) begin
       flushing_out = 1'b1;
     end
@@ -306,13 +310,27 @@ module fh_seq (
   logic [63:0]      busy_set_mask;
   logic [63:0]      head_write_mask;
 
-  // Owed gap
-  logic             owed_valid;
-  logic [5:0]       owed_channel;
-  logic [63:0]      owed_first;
-  logic [63:0]      owed_count;
-  logic             op_owed_here;
-  logic             owed_load;
+  // Owed gaps. A channel's flag marks the gap, whose count waits in the
+  // window's deadline field. A count too wide for that field waits in the
+  // one spill register instead.
+  logic [63:0]      owed;
+  logic [63:0]      owed_held;
+  logic [3:0]       owed_set_group;
+  logic [3:0]       owed_clear_group;
+  logic [63:0]      owed_set_mask;
+  logic [63:0]      owed_clear_mask;
+  logic [63:0]      owed_ready;
+  logic             owed_ready_found;
+  logic [5:0]       owed_ready_index;
+  logic             owed_candidate_valid;
+  logic [5:0]       owed_candidate_channel;
+  logic             op_owed;
+  logic             spill_valid;
+  logic [5:0]       spill_channel;
+  logic [63:0]      spill_first;
+  logic [63:0]      spill_count;
+  logic             op_spill_here;
+  logic             spill_load;
 
   // Slot picks
   logic             step_edge;
@@ -351,6 +369,7 @@ module fh_seq (
   logic [5:0]       op_channel;
   logic [63:0]      op_seq;
   logic [58:0]      op_seq_below;
+  logic [39:0]      op_seq_far_below;
   logic [2:0]       op_cells;
   logic [3:0]       op_lane_mask;
   logic [63:0]      op_channel_mask;
@@ -367,6 +386,7 @@ module fh_seq (
   logic             result_jump;
   logic             result_jump_armed;
   logic             result_enter;
+  logic             result_shorten;
   logic             result_flush;
   logic             result_clear;
   logic             result_expire;
@@ -392,6 +412,7 @@ module fh_seq (
   // Lookups of the operation's channel, made at its pick
   logic [5:0]       load_channel;
   logic [63:0]      load_seq;
+  logic [63:0]      step_seq;
   logic             load_same;
   logic             op_same;
   logic             op_forward;
@@ -415,6 +436,9 @@ module fh_seq (
   logic [23:0]      now;
   logic [23:0]      now_ahead;
   logic [23:0]      restart_deadline;
+  logic [23:0]      restart_value;
+  logic [23:0]      owed_shorter;
+  logic [63:0]      owed_window_first;
 
   // Window as this operation sees it
   logic             forward;
@@ -436,10 +460,12 @@ module fh_seq (
   logic [1:0]       view_negative;
   logic [1:0]       view_slot_set;
   logic [1:0]       view_empty;
+  logic [1:0]       view_fits;
   logic             offset_negative;
   logic             offset_in_window;
   logic             offset_zero;
   logic             offset_beyond;
+  logic             overrun_fits;
   logic             slot_set;
   logic             channel_synchronized;
   logic             channel_busy;
@@ -484,7 +510,8 @@ module fh_seq (
   logic             commit_valid;
   logic             commit_good;
   logic             commit_advance;
-  logic             commit_owed;
+  logic             commit_shorten;
+  logic             commit_spill;
   logic             standby_go;
   logic             standby_read;
   logic             standby_fill;
@@ -501,6 +528,7 @@ module fh_seq (
   logic             gap_go;
   logic             end_overrun_gap;
   logic             end_overrun_owe;
+  logic             end_overrun_spill;
   logic             end_overrun_full;
   logic             end_overrun_move;
   logic             end_free;
@@ -598,7 +626,8 @@ module fh_seq (
   assign commit_request  = commit_pending & ~(op_lane_mask & {4{op_kind == KIND_COMMIT}}) & ~{4{standby_busy}};
   assign release_request = release_candidate_valid & ~event_valid
                          & ~((op_kind == KIND_RELEASE) & (op_channel == release_candidate_channel));
-  assign owed_request    = owed_valid & ~busy[owed_channel] & ~event_valid & ~(op_kind == KIND_OWED);
+  assign owed_request    = owed_candidate_valid & ~event_valid
+                         & ~((op_kind == KIND_OWED) & (op_channel == owed_candidate_channel));
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
@@ -607,7 +636,7 @@ module fh_seq (
     end
   end
 
-  // Owed gap goes ahead of releases, so its channel's next packet follows it
+  // Owed gaps go ahead of every release, so a channel's next packet follows its gap
   always_comb begin
     pick_kind    = KIND_TIMER;
     pick_lane    = 2'd0;
@@ -618,7 +647,7 @@ module fh_seq (
     end
     if (owed_request) begin
       pick_kind    = KIND_OWED;
-      pick_channel = owed_channel;
+      pick_channel = owed_candidate_channel;
     end
     for (int lane = 3; lane >= 0; lane--) begin
       if (end_request[lane]) begin
@@ -643,8 +672,8 @@ module fh_seq (
   assign desc_end_slot    = pick_slot[2:0];
   assign desc_end_entry   = {park_first_cell[pick_lane], 1'b0, park_cells[pick_lane]};
 
-  // Release candidate, round-robin over the channels
-  assign release_ready = head & synchronized & ~busy;
+  // Release candidate, round-robin over the channels that owe no gap
+  assign release_ready = head & synchronized & ~busy & ~owed;
   assign release_above = release_ready & ({64{1'b1}} << release_turn);
 
   fh_first_one #(.WIDTH(64), .INDEX_WIDTH(6)) u_release_above (
@@ -666,6 +695,26 @@ module fh_seq (
       release_candidate_valid <= release_any_found;
     end
     release_candidate_channel <= release_above_found ? release_above_index : release_any_index;
+  end
+
+  // Owed-gap candidate, lowest channel first. A channel owes again only after
+  // its overrun packet is released, and every owed gap goes ahead of every
+  // release, so no owing channel waits for ever.
+  assign owed_ready = owed & ~busy;
+
+  fh_first_one #(.WIDTH(64), .INDEX_WIDTH(6)) u_owed_pick (
+    .bits  (owed_ready),
+    .found (owed_ready_found),
+    .index (owed_ready_index)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      owed_candidate_valid <= 1'b0;
+    end else begin
+      owed_candidate_valid <= owed_ready_found;
+    end
+    owed_candidate_channel <= owed_ready_index;
   end
 
   // Alternate the slots: headers on one edge, steps on the next
@@ -701,13 +750,14 @@ module fh_seq (
     end
   end
 
-  // Match the owed gap's channel as a step is loaded, to keep the compare out
-  // of the commit's decision. Only a header is decided in the cycle before,
-  // and a header never changes the owed gap, but an overrun of the step
-  // before it may still be loading the register.
+  // Look up the step's owed flag and match the spill register's channel as
+  // the step is loaded, to keep both out of the decision. Only a header is
+  // decided in the cycle before, and a header never changes an owed gap, but
+  // an overrun of the step before it may still be loading the register.
   always_ff @(posedge clk) begin
-    op_owed_here <= (owed_valid & (owed_channel == step_channel))
-                  | (owed_load & (window_last_channel == step_channel));
+    op_owed       <= owed[step_channel];
+    op_spill_here <= (spill_valid & (spill_channel == step_channel))
+                   | (spill_load & (window_last_channel == step_channel));
   end
 
   // Prepare each waiting header's cell count and high bits less one. The
@@ -745,13 +795,15 @@ module fh_seq (
   end
 
   assign load_channel = step_edge ? step_channel : header_channel[header_pick_lane];
-  assign load_seq     = step_edge ? park_seq[step_lane] : header_seq[header_pick_lane];
+  assign step_seq     = park_seq[step_lane];
+  assign load_seq     = step_edge ? step_seq : header_seq[header_pick_lane];
 
   always_ff @(posedge clk) begin
     if (step_edge) begin
-      op_lane      <= step_lane;
-      op_seq_below <= park_seq_below[step_lane];
-      op_cells     <= park_reserved[step_lane];
+      op_lane          <= step_lane;
+      op_seq_below     <= park_seq_below[step_lane];
+      op_seq_far_below <= 40'(decrement({24'd0, step_seq[63:24]}));
+      op_cells         <= park_reserved[step_lane];
     end else begin
       step_lane    <= pick_lane;
       step_channel <= pick_channel;
@@ -865,6 +917,12 @@ module fh_seq (
                                   : (high[58] ^ expected[58] ^ byte_tree_lower(high_byte_lower, high_equal));
     assign view_slot_set[source]  = view_bitmap[source][5'(op_seq[4:0] - view_ne[source][4:0])];
     assign view_empty[source]     = (view_bitmap[source] == 32'd0);
+
+    // Test an overrun's offset against 2^24 from bits 63:24, less one on a
+    // borrow from bits 23:0, so the test does not wait for the subtraction
+    assign view_fits[source] = less_than({40'd0, op_seq[23:0]}, {40'd0, view_ne[source][23:0]})
+                             ? (op_seq_far_below == view_ne[source][63:24])
+                             : (op_seq[63:24] == view_ne[source][63:24]);
   end
 
   assign bitmap_empty     = forward ? view_empty[1] : view_empty[0];
@@ -873,6 +931,7 @@ module fh_seq (
   assign offset_in_window = forward ? view_in_window[1] : view_in_window[0];
   assign offset_zero      = offset_in_window & (forward ? view_low_equal[1] : view_low_equal[0]);
   assign offset_beyond    = ~offset_negative & ~offset_in_window;
+  assign overrun_fits     = forward ? view_fits[1] : view_fits[0];
   assign slot_set         = forward ? view_slot_set[1] : view_slot_set[0];
 
   // Apply the busy update of the operation just ahead here, not at the pick,
@@ -938,33 +997,36 @@ module fh_seq (
   // moved. There it only takes the delivered number out of the gap.
   assign commit_valid   = is_commit & commit_pending[op_lane] & ~standby_busy;
   assign commit_good    = commit_valid & ~commit_error[op_lane];
-  assign commit_advance = commit_good & ~op_owed_here;
-  assign commit_owed    = commit_good & op_owed_here;
+  assign commit_advance = commit_good & ~op_owed;
+  assign commit_shorten = commit_good & op_owed & ~op_spill_here;
+  assign commit_spill   = commit_good & op_spill_here;
   assign commit_done    = op_lane_mask & {4{commit_valid}};
   assign standby_go     = commit_advance & bitmap[0];
 
   // End of a parked packet. An overrun moves the window at once and owes its
-  // gap when it cannot send it, or is freed when another channel owes one.
-  assign gap_go           = ~channel_busy & event_free;
-  assign end_bad          = is_end & (park_state[op_lane] == PARK_BAD);
-  assign end_good         = is_end & (park_state[op_lane] == PARK_GOOD);
-  assign end_sync         = end_good & ~channel_synchronized;
-  assign end_duplicate    = end_good & channel_synchronized & (offset_negative | (offset_in_window & slot_set));
-  assign end_enter        = end_good & channel_synchronized & offset_in_window & ~slot_set;
-  assign end_flush        = end_good & channel_synchronized & offset_beyond & ~bitmap_empty;
-  assign end_overrun      = end_good & channel_synchronized & offset_beyond & bitmap_empty;
-  assign end_overrun_free = end_overrun & inflight_below_any;
-  assign end_overrun_gap  = end_overrun & ~inflight_below_any & gap_go;
-  assign end_overrun_owe  = end_overrun & ~inflight_below_any & ~gap_go & ~owed_valid;
-  assign end_overrun_full = end_overrun & ~inflight_below_any & ~gap_go & owed_valid;
-  assign end_overrun_move = end_overrun_gap | end_overrun_owe;
-  assign end_free         = end_bad | end_duplicate | end_flush | end_overrun_free | end_overrun_full;
+  // gap when it cannot send it. A count of 2^24 or more is owed in the spill
+  // register, and the overrun is freed when another channel holds it.
+  assign gap_go            = ~channel_busy & event_free;
+  assign end_bad           = is_end & (park_state[op_lane] == PARK_BAD);
+  assign end_good          = is_end & (park_state[op_lane] == PARK_GOOD);
+  assign end_sync          = end_good & ~channel_synchronized;
+  assign end_duplicate     = end_good & channel_synchronized & (offset_negative | (offset_in_window & slot_set));
+  assign end_enter         = end_good & channel_synchronized & offset_in_window & ~slot_set;
+  assign end_flush         = end_good & channel_synchronized & offset_beyond & ~bitmap_empty;
+  assign end_overrun       = end_good & channel_synchronized & offset_beyond & bitmap_empty;
+  assign end_overrun_free  = end_overrun & inflight_below_any;
+  assign end_overrun_gap   = end_overrun & ~inflight_below_any & gap_go;
+  assign end_overrun_owe   = end_overrun & ~inflight_below_any & ~gap_go & overrun_fits;
+  assign end_overrun_spill = end_overrun & ~inflight_below_any & ~gap_go & ~overrun_fits & ~spill_valid;
+  assign end_overrun_full  = end_overrun & ~inflight_below_any & ~gap_go & ~overrun_fits & spill_valid;
+  assign end_overrun_move  = end_overrun_gap | end_overrun_owe | end_overrun_spill;
+  assign end_free          = end_bad | end_duplicate | end_flush | end_overrun_free | end_overrun_full;
 
   // Release of bit 0
   assign release_go = is_release & channel_synchronized & bitmap[0] & ~channel_busy & event_free;
 
   // Owed gap, once its channel and the event register are free
-  assign owed_go = is_owed & owed_valid & ~channel_busy & event_free;
+  assign owed_go = is_owed & op_owed & ~channel_busy & event_free;
 
   // Timer visit: an empty bitmap only clears the flags, a passed deadline
   // is kept as expired, and the gap waits for a free channel and hole
@@ -977,11 +1039,18 @@ module fh_seq (
   // New window state
   assign advance        = commit_advance | release_go | timer_gap;
   assign jump           = end_sync | end_overrun_move;
-  assign window_update  = advance | jump | end_enter | end_flush | timer_clear | timer_expire;
+  assign window_update  = advance | jump | end_enter | end_flush | timer_clear | timer_expire | commit_shorten;
   assign set_busy       = header_cut | release_go | timer_gap | end_overrun_gap | owed_go;
   assign gap_now        = timer_gap | end_overrun_gap | owed_go;
   assign shift_amount   = is_timer ? first_set : 5'd1;
   assign next_high_plus = 59'(increment({5'd0, next_expected[63:5]}));
+
+  // Write an owed gap's count into the deadline field at the overrun, and
+  // one less at a good commit. The timer leaves the field alone while bit 0
+  // holds the overrun packet, and the next advance restarts it.
+  assign owed_shorter  = 24'(decrement({40'd0, deadline}));
+  assign restart_value = (is_commit & op_owed) ? owed_shorter
+                       : ((is_end & offset_beyond & ~gap_go) ? offset[23:0] : restart_deadline);
 
   // Find the carry of a timer's advance from the search bits themselves: it
   // carries when no bit at or below 31 less the low bits of NE is set.
@@ -995,9 +1064,9 @@ module fh_seq (
 
   // Keep the decision's own result as the record of what the window becomes
   assign {new_ne, new_expired, new_flushing, new_armed, new_deadline, new_bitmap}
-    = window_apply(window_update, advance, jump, end_overrun_move, end_enter, end_flush, timer_clear,
-                   timer_expire, is_timer, next_expected, next_high_plus, advanced_carry, shift_amount,
-                   offset[4:0], op_seq, state, restart_deadline);
+    = window_apply(window_update, advance, jump, end_overrun_move, end_enter, commit_shorten, end_flush,
+                   timer_clear, timer_expire, is_timer, next_expected, next_high_plus, advanced_carry,
+                   shift_amount, offset[4:0], op_seq, state, restart_value);
 
   // Register every step's outcome and the window it read, and apply them in
   // the next cycle. A step that changes nothing leaves the same window, so
@@ -1021,6 +1090,7 @@ module fh_seq (
       result_jump         <= jump;
       result_jump_armed   <= end_overrun_move;
       result_enter        <= end_enter;
+      result_shorten      <= commit_shorten;
       result_flush        <= end_flush;
       result_clear        <= timer_clear;
       result_expire       <= timer_expire;
@@ -1032,14 +1102,14 @@ module fh_seq (
       result_slot         <= offset[4:0];
       result_seq          <= op_seq;
       result_state        <= state;
-      result_restart      <= restart_deadline;
+      result_restart      <= restart_value;
     end
   end
 
   assign {result_applied_ne, window_last_state[58:32], result_applied_bitmap}
-    = window_apply(result_update, result_advance, result_jump, result_jump_armed, result_enter, result_flush,
-                   result_clear, result_expire, result_timer, result_ne, result_ne_high_plus, result_carry,
-                   result_shift, result_slot, result_seq, result_state, result_restart);
+    = window_apply(result_update, result_advance, result_jump, result_jump_armed, result_enter, result_shorten,
+                   result_flush, result_clear, result_expire, result_timer, result_ne, result_ne_high_plus,
+                   result_carry, result_shift, result_slot, result_seq, result_state, result_restart);
 
   // Select NE and the bitmap, which the next decision compares at once, with
   // one-hot terms. The selects are registered once for every 16 bits, and
@@ -1150,12 +1220,16 @@ module fh_seq (
       busy_clear_group <= '0;
       busy_set_group   <= '0;
       head_write_group <= '0;
+      owed_set_group   <= '0;
+      owed_clear_group <= '0;
     end else begin
       flag_busy_clear  <= commit_valid;
       flag_busy_set    <= set_busy;
       busy_clear_group <= op_group & {4{commit_valid}};
       busy_set_group   <= op_group & {4{set_busy}};
       head_write_group <= op_group & {4{window_update}};
+      owed_set_group   <= op_group & {4{end_overrun_owe | end_overrun_spill}};
+      owed_clear_group <= op_group & {4{owed_go}};
     end
     flag_mask <= op_channel_mask;
   end
@@ -1165,21 +1239,26 @@ module fh_seq (
       busy_clear_mask[channel] = flag_mask[channel] & busy_clear_group[channel / 16];
       busy_set_mask[channel]   = flag_mask[channel] & busy_set_group[channel / 16];
       head_write_mask[channel] = flag_mask[channel] & head_write_group[channel / 16];
+      owed_set_mask[channel]   = flag_mask[channel] & owed_set_group[channel / 16];
+      owed_clear_mask[channel] = flag_mask[channel] & owed_clear_group[channel / 16];
     end
   end
 
   assign busy = (busy_held & ~busy_clear_mask) | busy_set_mask;
   assign head = (head_held & ~head_write_mask) | (head_write_mask & {64{window_last_state[0]}});
+  assign owed = (owed_held & ~owed_clear_mask) | owed_set_mask;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       synchronized <= '0;
       busy_held    <= '0;
       head_held    <= '0;
+      owed_held    <= '0;
     end else begin
       synchronized <= synchronized | (op_channel_mask & {64{end_sync}});
       busy_held    <= busy & ~({63'd0, event_end} << event_end_channel);
       head_held    <= head;
+      owed_held    <= owed;
     end
   end
 
@@ -1280,29 +1359,32 @@ module fh_seq (
     end
   end
 
-  // Owed gap, moved up by a good commit of its channel. An overrun loads it
-  // in the cycle after its decision from the registered step outcome.
+  // Spill register, moved up by a good commit of its channel. An overrun
+  // loads it in the cycle after its decision from the registered step outcome.
   always_ff @(posedge clk) begin
     if (rst) begin
-      owed_valid <= 1'b0;
-      owed_load  <= 1'b0;
+      spill_valid <= 1'b0;
+      spill_load  <= 1'b0;
     end else begin
-      owed_load <= end_overrun_owe;
-      if (owed_load) begin
-        owed_valid <= 1'b1;
-      end else if (owed_go) begin
-        owed_valid <= 1'b0;
+      spill_load <= end_overrun_spill;
+      if (spill_load) begin
+        spill_valid <= 1'b1;
+      end else if (owed_go & op_spill_here) begin
+        spill_valid <= 1'b0;
       end
     end
-    if (owed_load) begin
-      owed_channel <= window_last_channel;
-      owed_first   <= result_ne;
-      owed_count   <= difference(result_seq, result_ne);
-    end else if (commit_owed) begin
-      owed_first <= increment(owed_first);
-      owed_count <= decrement(owed_count);
+    if (spill_load) begin
+      spill_channel <= window_last_channel;
+      spill_first   <= result_ne;
+      spill_count   <= difference(result_seq, result_ne);
+    end else if (commit_spill) begin
+      spill_first <= increment(spill_first);
+      spill_count <= decrement(spill_count);
     end
   end
+
+  // First number of a gap owed in the window, which ends below next expected
+  assign owed_window_first = difference(next_expected, {40'd0, deadline});
 
   // Event for stream 4, one at a time: a release waits for its descriptor
   always_ff @(posedge clk) begin
@@ -1340,8 +1422,9 @@ module fh_seq (
   always_ff @(posedge event_clk) begin
     event_gap     <= gap_now;
     event_channel <= op_channel;
-    event_seq     <= is_owed ? owed_first : next_expected;
-    event_count   <= is_owed ? owed_count : (is_timer ? {59'd0, first_set} : offset);
+    event_seq     <= is_owed ? (op_spill_here ? spill_first : owed_window_first) : next_expected;
+    event_count   <= is_owed ? (op_spill_here ? spill_count : {40'd0, deadline})
+                             : (is_timer ? {59'd0, first_set} : offset);
     event_stamp   <= time_count;
   end
 
