@@ -181,44 +181,63 @@ set east_net [trunk_buffer trunk_east $trunk_master $h_net $east_x $strip_y]
 trunk_move_loads [list [dict get $gate_terms lane0] [dict get $gate_terms lane1]] $west_net
 trunk_move_loads [list [dict get $gate_terms lane2] [dict get $gate_terms lane3]] $east_net
 
-# Build the delay cells of the centre branch
+# Build the band tap
 #
-# The branch to the two band gates is short, so it gets a chain of delay
-# buffers whose length is chosen below to match the riser and the H.
-set pad_master [[ord::get_db] findMaster $::env(TOP_TRUNK_PAD_BUFFER)]
-set pad_x [expr { $centre_x + 2.0 }]
-
-# Add one delay buffer at the end of the chain, and return its output net
-#
-# The first buffer takes the branch net, which also feeds the riser, so the
-# band gates are moved onto its output by the caller. Each later buffer takes
-# over every load of the chain's end.
-proc trunk_add_pad { master net index x y } {
-  set loads [lmap iterm [$net getITerms] {
-    if { [$iterm getIoType] eq "INPUT" } { set iterm } else { continue }
-  }]
-  set output [trunk_buffer trunk_pad$index $master $net $x $y]
-  if { $index > 0 } {
-    trunk_move_loads $loads $output
-  }
-  return $output
+# The band gates take the same stages as the lane gates: the H's centre
+# drives a band buffer through as much wire as it drives each leg, and the
+# band buffer drives the two gates through as much wire as a leg's buffer
+# drives its lane gates. The band buffer stands that far east or west of
+# the gates on their row, whichever side leaves the smaller mismatch.
+proc trunk_distance { a b } {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr { (abs($ax - $bx) + abs($ay - $by)) / double([[ord::get_db_block] getDbUnitsPerMicron]) }]
 }
+set west_inst [$block findInst trunk_west]
+set h_inst [$block findInst trunk_h]
+set leg_wire [trunk_distance $h_inst $west_inst]
+set drop_wire [expr { ([trunk_distance $west_inst [top_gate lane0]] + [trunk_distance $west_inst [top_gate lane1]]) / 2.0 }]
+set band_x [expr { ([lindex [$seq_gate getLocation] 0] + [lindex [$pbuf_gate getLocation] 0]) / 2.0 / $dbu }]
+lassign [$h_inst getLocation] h_x h_y
+set h_x [expr { $h_x / double($dbu) }]
+set h_y [expr { $h_y / double($dbu) }]
+set best ""
+foreach side {1 -1} {
+  set x [expr { $band_x + $side * $drop_wire }]
+  set mismatch [expr { abs(abs($h_x - $x) + abs($h_y - $gate_y) - $leg_wire) }]
+  if { $best eq "" || $mismatch < [lindex $best 0] } {
+    set best [list $mismatch $x]
+  }
+}
+set band_master [[ord::get_db] findMaster $::env(TOP_TRUNK_BAND_BUFFER)]
+if { $band_master == "NULL" } {
+  utl::error FLW 765 "No band buffer $::env(TOP_TRUNK_BAND_BUFFER)"
+}
+set band_net [trunk_buffer trunk_band $band_master $h_net [lindex $best 1] $gate_y]
+trunk_move_loads [list [dict get $gate_terms seq] [dict get $gate_terms pbuf]] $band_net
+puts [format "Trunk: legs %.1f um and drops %.1f um, band buffer %s %.1f um from the H and %.1f um from the gates" \
+  $leg_wire $drop_wire $::env(TOP_TRUNK_BAND_BUFFER) [trunk_distance $h_inst [$block findInst trunk_band]] \
+  [trunk_distance [$block findInst trunk_band] $seq_gate]]
 
-set pad_names {trunk_pad0}
-set centre_net [trunk_add_pad $pad_master $branch_net 0 $pad_x $gate_y]
-trunk_move_loads [list [dict get $gate_terms seq] [dict get $gate_terms pbuf]] $centre_net
-
-# Hang the trunk's own flops on the centre branch
+# Hang the trunk's own flops on the band tap
 #
-# The reset synchronizers on the ungated clock launch into the gate enables,
-# so they are clocked with the band gates and placed beside them.
+# The reset synchronizer and the gates' enable register run on the ungated
+# clock, so they stand beside the band gates on a net of their own. The tree
+# script later delays that net to the regions' insertion.
+set sync_net [odb::dbNet_create $block trunk_sync_clk]
+$sync_net setSigType CLOCK
+set sync_buffer [odb::dbInst_create $block $band_master trunk_sync]
+[$sync_buffer findITerm A] connect $band_net
+[$sync_buffer findITerm Y] connect $sync_net
+$sync_buffer setSourceType TIMING
+trunk_place $sync_buffer [expr { $band_x + 4.0 }] $gate_y
 foreach iterm $root_loads {
   set inst [$iterm getInst]
-  trunk_move_loads [list $iterm] $centre_net
+  trunk_move_loads [list $iterm] $sync_net
   if { [$inst getPlacementStatus] eq "PLACED" } {
-    $inst setLocation [expr { round(($centre_x + 4.0) * $dbu) }] [expr { round($gate_y * $dbu) }]
+    $inst setLocation [expr { round(($band_x + 6.0) * $dbu) }] [expr { round($gate_y * $dbu) }]
   }
-  puts "Trunk: [$inst getName] on the centre branch"
+  puts "Trunk: [$inst getName] on trunk_sync_clk"
 }
 
 # Read the trunk arrival at each gate in ps, at one corner
@@ -242,46 +261,21 @@ proc trunk_spread { arrivals } {
   return [expr { [lindex $values end] - [lindex $values 0] }]
 }
 
-# Choose the length of the delay chain
-#
-# Buffers are added one at a time while the larger spread of the six
-# arrivals, at the slow or the fast corner, still shrinks. The last
-# buffer's master is then chosen from the candidates the same way.
-proc trunk_cost {} {
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
-  return [expr { max([trunk_spread [trunk_gate_arrivals slow]], [trunk_spread [trunk_gate_arrivals fast]]) }]
-}
 set_propagated_clock [all_clocks]
-set best_cost [trunk_cost]
-while { [llength $pad_names] < 12 } {
-  set centre_net [trunk_add_pad $pad_master $centre_net [llength $pad_names] $pad_x $gate_y]
-  lappend pad_names trunk_pad[expr { [llength $pad_names] }]
-  set cost [trunk_cost]
-  puts [format "Trunk: %d delay buffers, spread %.1f ps" [llength $pad_names] $cost]
-  if { $cost >= $best_cost } {
-    break
-  }
-  set best_cost $cost
-}
-set last [$block findInst [lindex $pad_names end]]
-set kept [[$last getMaster] getName]
-foreach master_name $::env(TOP_TRUNK_PAD_BUFFERS) {
-  $last swapMaster [[ord::get_db] findMaster $master_name]
-  set cost [trunk_cost]
-  if { $cost < $best_cost } {
-    set best_cost $cost
-    set kept $master_name
-  }
-}
-$last swapMaster [[ord::get_db] findMaster $kept]
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-puts "Trunk: [llength $pad_names] delay buffers, the last $kept"
+
+# Connect the new buffers' supply pins
+# global_connect skips instances marked do not touch, so it runs first.
+global_connect
 
 # Keep the trunk nets on their own rule
-create_ndr -name trunk_rule -width {M6:0.064 M7:0.064} -spacing {M6:0.064 M7:0.064}
+# Clock nets are routed on M4 to M7, so the rule doubles width and spacing
+# on all four. The synchronizers' net is left free for the tree script.
+create_ndr -name trunk_rule -width {M4:0.048 M5:0.048 M6:0.064 M7:0.064} \
+  -spacing {M4:0.048 M5:0.048 M6:0.064 M7:0.064}
 foreach net [$block getNets] {
-  if { [string match trunk_* [$net getName]] } {
+  if { [string match trunk_* [$net getName]] && [$net getName] ne "trunk_sync_clk" } {
     assign_ndr -ndr trunk_rule -net [$net getName]
     $net setDoNotTouch 1
   }

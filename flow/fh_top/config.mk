@@ -93,9 +93,7 @@ export SCAN_ENABLE_PORT = scan_en
 export TOP_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 export TOP_REGION_GATE = ICGx5_ASAP7_75t_L
 export TOP_LANE_GATE = ICGx2_ASAP7_75t_L
-export TOP_TRUNK_PAD_BUFFER = BUFx4_ASAP7_75t_L
-export TOP_TRUNK_PAD_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
-                               BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export TOP_TRUNK_BAND_BUFFER = BUFx16f_ASAP7_75t_L
 export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export PRE_CTS_TCL = $(FH_ROOT)/flow/fh_top/pre_cts.tcl
 # The flow's repair after the tree is replaced by the project's own, which
@@ -103,13 +101,19 @@ export PRE_CTS_TCL = $(FH_ROOT)/flow/fh_top/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FH_SDC_FILE = $(FH_ROOT)/constraints/fh_top.sdc
 export POST_CTS_TCL = $(FH_ROOT)/flow/common/post_cts.tcl
-export FH_POST_TREE_TCL = $(FH_ROOT)/flow/fh_top/sram_clocks.tcl $(FH_ROOT)/flow/fh_top/lane_clock_delay.tcl \
-                         $(FH_ROOT)/flow/common/scan_reorder.tcl
+export FH_POST_TREE_TCL = $(FH_ROOT)/flow/fh_top/sram_clocks.tcl $(FH_ROOT)/flow/fh_top/region_balance.tcl \
+                         $(FH_ROOT)/flow/fh_top/lane_clock_delay.tcl $(FH_ROOT)/flow/common/scan_reorder.tcl
+# Subtrees of the sequencer and packet-buffer regions are padded at their
+# roots to one target, within the tolerance, with the pad buffer below.
+export TOP_REGION_PAD_BUFFER = BUFx2_ASAP7_75t_L
+export TOP_REGION_LEAF_PAD_BUFFER = BUFx8_ASAP7_75t_L
+export TOP_REGION_TOLERANCE_PS = 10
+export TOP_REGION_TARGET_PS =
 # Mean core_clk arrival at the lane's registers from its pin, at SS, from the
 # lane's sign-off run on its ECO database
 export TOP_LANE_TREE_PS = 168
 export TOP_LANE_DELAY_BUFFER = BUFx4_ASAP7_75t_L
-export FH_SRAM_LEAF_ROOTS = pbuf_clk
+export FH_SRAM_LEAF_ROOTS = pbuf_clk seq_clk
 export FH_SETUP_HELD_LOW = scan_en
 export FH_DPL_MAX_DISPLACEMENT = 100 20
 export HOLD_SLACK_MARGIN = 15
@@ -122,6 +126,7 @@ export FH_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t
 # parasitics is skipped for its run time, so setup misses left after the
 # tree stand until sign-off.
 export PRE_GLOBAL_ROUTE_TCL = $(FH_ROOT)/flow/fh_top/pre_global_route.tcl
+export FH_CLOCK_ROUTING_LAYERS = M4-M7
 export FH_GRT_PLAIN_TREE = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose -allow_congestion
 export SKIP_INCREMENTAL_REPAIR = 1

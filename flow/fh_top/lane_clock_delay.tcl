@@ -73,3 +73,6 @@ foreach region {lane0 lane1 lane2 lane3} {
   puts [format "Lane clocks: %s %d delay buffers, registers at %.1f ps against %.1f" \
     $region $added [expr { [lane_delay_arrival $pin_name] + $lane_tree }] $target]
 }
+
+# Connect the delay buffers' supply pins
+global_connect

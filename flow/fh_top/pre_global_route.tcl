@@ -9,6 +9,15 @@
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0
 
+# Route clock nets on M4 to M7
+# The tree is built against M5 wire estimates, and left free the router put
+# seven tenths of the leaf nets' wire on M2 and M3, which have twice M5's
+# resistance (top route 6: 5,571 of 7,963 um of leaf wire).
+if { [info exists ::env(FH_CLOCK_ROUTING_LAYERS)] } {
+  set_routing_layers -clock $::env(FH_CLOCK_ROUTING_LAYERS)
+  puts "Global route: clock nets on $::env(FH_CLOCK_ROUTING_LAYERS)"
+}
+
 # Drop the tree builder's rules from its root nets
 # Those roots run along the lane row's south edge, where the router counted
 # each of their gcells 200 tracks over. The trunk keeps its own rule.

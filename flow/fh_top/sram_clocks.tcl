@@ -3,10 +3,10 @@
 # The tree builder gives the SRAMs of a region a tree of their own. In the
 # packet-buffer region it arrived up to 170 ps after the region's registers,
 # which cost hold buffers at every SRAM input. Each SRAM clock pin of the
-# regions named in FH_SRAM_LEAF_ROOTS is moved to the nearest leaf buffer of
-# that region's register tree, and the buffers of the SRAM tree that are left
-# without loads are removed. The sequencer's SRAMs keep their early tree,
-# which gives their read paths into the decision time.
+# regions named in FH_SRAM_LEAF_ROOTS is moved to a copy of the nearest leaf
+# buffer of that region's register tree, and the buffers of the SRAM tree
+# that are left without loads are removed. The sequencer's window SRAMs join their
+# region's tree too, so that insertion and skew count them with the flops.
 set block [ord::get_db_block]
 
 proc sram_clock_centre { iterm } {
@@ -71,7 +71,11 @@ foreach inst [$block getInsts] {
       continue
     }
 
-    # Move the pin to the nearest leaf
+    # Give the pin a leaf of its own beside the nearest leaf
+    # Joined to the nearest leaf's net, an SRAM clock pin up to 40 um away
+    # arrived up to 155 ps after the leaf's flops (tree trial 1). A copy of
+    # that leaf buffer, fed from the same net and placed at the pin, keeps
+    # the pin at the leaf level.
     lassign [sram_clock_centre $iterm] x y
     set best ""
     foreach leaf [dict get $leaves $root] {
@@ -83,8 +87,15 @@ foreach inst [$block getInsts] {
     }
     set leaf [lindex $best 1]
     set old_driver [[$net getFirstOutput] getInst]
+    set buffer [odb::dbInst_create $block [$leaf getMaster] sram_leaf_$moved]
+    set output [odb::dbNet_create $block sram_leaf_${moved}_clk]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+    [$buffer findITerm Y] connect $output
     $iterm disconnect
-    $iterm connect [[$leaf findITerm Y] getNet]
+    $iterm connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
     lappend orphans $old_driver
     incr moved
   }
@@ -121,4 +132,5 @@ while { $changed } {
     set changed 1
   }
 }
-puts "SRAM clocks: $moved pins moved to register tree leaves, $removed buffers removed"
+global_connect
+puts "SRAM clocks: $moved pins moved to leaves of the register trees, $removed buffers removed"
