@@ -93,7 +93,9 @@ proc pin_record {block} {
 # One round of repairs
 # Slew and capacitance first, then setup with the held ports at their
 # sign-off values, then hold at the fast corner, then legalization of the
-# new and resized cells and a global route of the nets they changed.
+# new and resized cells and a global route of the nets they changed. The
+# route argument says when that route begins: ahead of the repairs, after
+# them, or never, where a global route of every net follows the round.
 # Delay cells on the hold misses that repair_timing leaves
 # repair_timing -hold can stop on a few endpoints (RSZ-0064): on the top
 # sign-off 2 extraction it ended at -16.7 ps at FF on one scan input, with
@@ -136,7 +138,7 @@ proc eco_hold_cells {label} {
   eco_report "$label: after the delay cells on hold misses"
 }
 
-proc eco_round {block label {old_cells ""} {old_pins ""}} {
+proc eco_round {block label route {old_cells ""} {old_pins ""}} {
   # Cells and nets are compared with the state before the round, or with
   # the one given, so that cells added ahead of the round move too.
   if {$old_cells eq ""} {
@@ -147,8 +149,9 @@ proc eco_round {block label {old_cells ""} {old_pins ""}} {
   # Repair slew and capacitance
   # The incremental global route may have begun ahead of the round, so that
   # it also routes the nets that the clock repairs made.
-  if {!$::grt_incremental} {
+  if {$route eq "ahead" && !$::grt_incremental} {
     global_route -start_incremental
+    set ::grt_incremental 1
   }
   eco_note "$label: repair_design with a $::slew_margin% slew margin"
   repair_design -slew_margin $::slew_margin -cap_margin $::slew_margin -verbose
@@ -178,6 +181,15 @@ proc eco_round {block label {old_cells ""} {old_pins ""}} {
     repair_timing -hold -hold_margin $::hold_margin -setup_margin 0 -verbose
   }
   eco_report "$label: after hold repair"
+
+  # Begin the incremental route after the repairs on global-route parasitics
+  # Those repairs reroute the nets they change through an observer of their
+  # own. A route begun ahead of them added a second observer, and
+  # repair_timing then stopped with GRT-0229 (an edge usage of 65535).
+  if {$route eq "after"} {
+    global_route -start_incremental
+    set ::grt_incremental 1
+  }
   eco_hold_cells $label
   if {[llength $held_ports]} {
     unset_case_analysis $held_ports
@@ -204,6 +216,9 @@ proc eco_round {block label {old_cells ""} {old_pins ""}} {
     }
   }
   check_placement -verbose
+  if {$route eq "none"} {
+    return
+  }
 
   # Collect the nets whose pins changed or moved
   set touched [dict create]
@@ -473,39 +488,43 @@ proc eco_rebuild_grid {} {
   eco_note "power grid built again from [file tail $::env(ECO_PDN_TCL)]"
 }
 
+set grt_rounds 0
+if {[info exists ::env(ECO_GRT_ROUNDS)]} {
+  set grt_rounds $::env(ECO_GRT_ROUNDS)
+}
 set start_cells [cell_record $block]
 set start_pins [pin_record $block]
 set grt_incremental 0
 if {[eco_setting ECO_CLOCK_SLEW] || [eco_setting ECO_PORT_SKEW]} {
-  # The incremental global route begins here, so that it knows the nets
-  # that the clock repairs make.
-  global_route -start_incremental
-  set grt_incremental 1
+  # Without further rounds the incremental global route begins here, so that
+  # it knows the nets that the clock repairs make. With them, the global
+  # route of every net after the first round routes those nets.
+  if {$grt_rounds == 0} {
+    global_route -start_incremental
+    set grt_incremental 1
+  }
   eco_clock_fixes $block
   eco_report "after the clock repairs"
 }
 
 # First round on the extracted parasitics
 # The extraction knows no wire of a net that a repair creates (EST-0027), so
-# the new buffers' nets count as wireless in this round.
-eco_round $block "round 1" $start_cells $start_pins
+# the new buffers' nets count as wireless in this round. With further rounds
+# the round only legalizes its cells, since every wire is removed and every
+# net routed again right after it.
+set first_route [expr {$grt_rounds > 0 ? "none" : "ahead"}]
+eco_round $block "round 1" $first_route $start_cells $start_pins
 
 # Further rounds on global-route parasitics
 # After the first round every net, new ones too, has a global route. Its
 # parasitics replace the extraction, and each repair then routes the nets it
 # changes again, so the buffers of the first round are judged with wires.
-set grt_rounds 0
-if {[info exists ::env(ECO_GRT_ROUNDS)]} {
-  set grt_rounds $::env(ECO_GRT_ROUNDS)
-}
 set rebuild_grid [expr {[info exists ::env(ECO_PDN_TCL)] && $::env(ECO_PDN_TCL) ne ""}]
 if {$grt_rounds > 0} {
-  # Route every net again in one piece, from no wires: the first round began
-  # its incremental route without a global route to start from, and
-  # parasitics from its routes stopped with RSZ-0074 (a route that reached
-  # one of a net's two pins), as they did after a global route over the
-  # detailed wires. Those wires would be cleared before detailed routing
-  # anyway.
+  # Route every net again in one piece, from no wires
+  # Parasitics from a global route over the detailed wires stopped with
+  # RSZ-0074 (a route that reached one of a net's two pins). Those wires
+  # would be cleared before detailed routing anyway.
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -523,11 +542,12 @@ if {$grt_rounds > 0} {
   global_route -allow_congestion -congestion_iterations 30 \
     -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_full.rpt
   eco_note "global route of every net done"
+  eco_check_guides $block "the global route of every net"
 }
 for {set round 1} {$round <= $grt_rounds} {incr round} {
   estimate_parasitics -global_routing
   eco_report "global-route parasitics, before round [expr {$round + 1}]"
-  eco_round $block "round [expr {$round + 1}]"
+  eco_round $block "round [expr {$round + 1}]" after
 }
 if {$grt_rounds > 0} {
   eco_report "global-route parasitics, after the last round"
