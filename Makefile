@@ -12,6 +12,7 @@ all: lane-place top-place
 
 -include flow/fh_lane.mk
 -include flow/fh_top.mk
+-include flow/views.mk
 
 # Function checks on the RTL
 function:
