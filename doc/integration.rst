@@ -1,0 +1,627 @@
+Hiunchuli-FH integration notes
+==============================
+
+Hiunchuli-FH is delivered as one hard block, ``fh_top``, of 355.86 x 177.93 um
+on a single VDD and VSS supply. The four lane partitions (``u_lane0`` to
+``u_lane3``, each a hard ``fh_lane`` of 79.056 x 86.94 um) sit in a row along
+its north edge, and the sequencer, the packet buffer and the 11 SRAMs fill a
+band along its south edge. You place it with the MACs to the north, the event
+consumer to the east, APB and the time count to the west, and the core clock
+generator at its southwest corner. Behaviour at the ports and registers is
+given in *Hiunchuli-FH interface*.
+
+The block is not signed off. The lane gives SIGNOFF PASS, last in the lane
+sign-off of the second ``make signoff`` (run record *Make signoff, second
+run*). The top fails sign-off, and every top figure below comes from one of
+two runs, neither of them a final sign-off:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - Run
+     - What it is
+     - Run record
+   * - ``top route 6``
+     - The routed top of the present RTL and power grid, before its timing ECO. The sign-off command was run on it by hand and gives SIGNOFF FAIL. The ECO that should follow stopped in the global router (GRT-0229), so the present commit has no final top.
+     - *Make signoff, second run*
+   * - ``top sign-off 2``
+     - The last timing ECO that ran to its end, with a full sign-off (SIGNOFF FAIL). It has an earlier power grid and predates the last RTL change.
+     - *Top, second route*
+
+Pin positions, the scan chain table, the position of the port registers,
+the clock arrivals of ``apb_clk`` and the receive clocks' delay to the lanes
+were read from the database of ``top route 6`` for these notes, the arrivals
+with OpenSTA, its extracted parasitics and the block's constraints. They
+carry the same caveat.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Value
+   * - Outline
+     - 355.86 x 177.93 um (63,318 um2), origin at the southwest corner. The core is inset by 1.08 um on every side.
+   * - Lanes
+     - y from 88.83 to 175.77 um. West edges at x = 1.92, 92.93, 183.91 and 274.92 um. Lanes 0 and 1 are placed R0, lanes 2 and 3 MY.
+   * - SRAM band
+     - y from 1.10 to 85.10 um. Eight 256x128 bank SRAMs and the 256x128 descriptor SRAM stand upright, and the two 64x64 window register files sit at x = 164.6 to 191.3 um under the lanes.
+   * - Orientation
+     - The block is built and checked at R0 only. A 90-degree turn puts the pins across their layers' preferred direction, and a mirror moves the clock pin away from the southwest corner and the supply straps relative to the bumps.
+
+Pins
+----
+
+Every signal pin touches the die edge. West and east pins are M4 rectangles of
+0.216 x 0.024 um, and north and south pins are M5 rectangles of 0.024 x
+0.216 um. The top's pin script places them from the lanes' pins and the SRAM
+band, which it finds by query, and the positions hold as long as the lane's
+pins and the outline do. The LEF abstract of the delivered views is the
+reference.
+
+.. list-table:: Signal pins of ``top route 6`` (637 in all)
+   :header-rows: 1
+   :widths: 10 8 42 8 32
+
+   * - Edge
+     - Layer
+     - Ports
+     - Pins
+     - Position (um)
+   * - west
+     - M4
+     - ``core_rst_n``
+     - 1
+     - y = 3.37
+   * - west
+     - M4
+     - ``time_count[63:0]``
+     - 64
+     - y = 3.90 to 38.56
+   * - west
+     - M4
+     - ``apb_clk``, ``apb_rst_n``
+     - 2
+     - y = 39.13, 39.66
+   * - west
+     - M4
+     - ``apb_paddr[15:0]``, ``apb_penable``, ``apb_prdata[31:0]``, ``apb_pready``, ``apb_psel``, ``apb_pslverr``, ``apb_pwdata[31:0]``, ``apb_pwrite``
+     - 85
+     - y = 40.24 to 86.46
+   * - west
+     - M4
+     - ``scan_in[11]``, ``scan_out[11]``
+     - 2
+     - y = 86.99, 87.56
+   * - east
+     - M4
+     - ``evt_axis_tdata[127:0]``
+     - 128
+     - y = 3.37 to 74.65
+   * - east
+     - M4
+     - ``evt_axis_tid[2:0]``, ``evt_axis_tkeep[15:0]``, ``evt_axis_tlast``, ``evt_axis_tready``, ``evt_axis_tuser``, ``evt_axis_tvalid``
+     - 23
+     - y = 75.18 to 87.56
+   * - north
+     - M5
+     - ``rx0_axis_*`` (75 bits), ``rx_rst_n0``
+     - 76
+     - x = 9.90 to 28.14
+   * - north
+     - M5
+     - ``rx_clk0``
+     - 1
+     - x = 41.44
+   * - north
+     - M5
+     - ``rx1_axis_*``, ``rx_rst_n1``
+     - 76
+     - x = 100.91 to 119.15
+   * - north
+     - M5
+     - ``rx_clk1``
+     - 1
+     - x = 132.44
+   * - north
+     - M5
+     - ``rx2_axis_*``, ``rx_rst_n2``
+     - 76
+     - x = 236.75 to 254.99
+   * - north
+     - M5
+     - ``rx_clk2``
+     - 1
+     - x = 223.45
+   * - north
+     - M5
+     - ``rx3_axis_*``, ``rx_rst_n3``
+     - 76
+     - x = 327.76 to 346.00
+   * - north
+     - M5
+     - ``rx_clk3``
+     - 1
+     - x = 314.46
+   * - south
+     - M5
+     - ``core_clk``
+     - 1
+     - x = 2.08
+   * - south
+     - M5
+     - ``scan_en``
+     - 1
+     - x = 8.41
+   * - south
+     - M5
+     - ``scan_in[10:0]``
+     - 11
+     - x = 15.04 to 81.52
+   * - south
+     - M5
+     - ``scan_out[10:0]``
+     - 11
+     - x = 88.14 to 154.62
+
+Each receive port stands straight above its pin on the lane below, and the
+MAC's wires drop onto the lane on M5. Lanes 2 and 3 are mirrored, and their
+receive clock lies west of their data pins. The supply pins are the M9
+straps described under Supplies and power.
+
+Clocks
+------
+
+.. list-table:: Clock pins and insertion delay inside the block at SS
+   :header-rows: 1
+   :widths: 14 16 14 10 14 32
+
+   * - Clock
+     - Pin
+     - ``func`` / ``shift``
+     - Setup / hold uncertainty
+     - Insertion (ps)
+     - Run
+   * - ``core_clk``
+     - south, x = 2.08 um
+     - 1.0 GHz / 100 MHz
+     - 30 / 10 ps
+     - 277.7 to 900.3
+     - ``make clock-targets`` on ``top route 6``, flat with the lane's netlist (784.1 ps at most on ``top sign-off 2``)
+   * - ``rx_clk0`` to ``rx_clk3``
+     - north, above lane n
+     - 390.625 MHz / 100 MHz
+     - 75 / 10 ps
+     - 114.2 to 124.6 (67.8 to 77.5 at FF)
+     - same
+   * - ``apb_clk``
+     - west, y = 39.13 um
+     - 100 MHz / 100 MHz
+     - 300 / 10 ps
+     - 66.4 to 69.4
+     - ``top route 6``, read for these notes
+
+The block is timed with these uncertainties, so the chip's jitter and its
+skew to the block's pins must stay within them. The three kinds of clock are
+asynchronous to each other, and so are the four receive clocks. Every
+crossing is synchronized inside the block.
+
+The ``core_clk`` pin drives the block's own trunk, which reaches the six
+regional clock gates at 278.1 to 397.8 ps at SS and the region trees below
+them (``make gate-report`` on ``top route 6``). The trunk is sized for a pin
+at the southwest corner, so the clock generator must sit there. Insertion and
+skew still miss their targets (see Known limits).
+
+Latency expected from the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every port budget on ``core_clk`` and ``apb_clk`` counts from the mean clock
+arrival at the block's own registers on that clock, not from the clock pin.
+The chip's registers that exchange data with the block must therefore be
+clocked that long after the edge at the block's pin, or the difference comes
+out of the budget. When you balance the chip's tree, treat the block's clock
+pin as a sink with this insertion delay:
+
+.. list-table:: Mean clock arrival at the block's registers
+   :header-rows: 1
+
+   * - Clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+     - Run
+   * - ``core_clk``
+     - 565.0
+     - 435.1
+     - 361.4
+     - ``top route 6`` (the sign-off's port skew reference), 553.0 / 425.4 / 352.8 on ``top sign-off 2``
+   * - ``apb_clk``
+     - 67.7
+     - 50.2
+     - 40.8
+     - ``top route 6``, read for these notes
+
+The receive ports are the exception. Their registers lie inside the lanes, so
+at the top their budget counts from the ``rx_clkN`` edge at the block's pin.
+The MAC drives its clock and data together, and the chip only has to keep the
+data at the pins within the budget below, measured from the clock edge at the
+same pins. Inside the block the receive clock reaches the lane's pin 10.8 to
+11.0 ps after the block's pin at SS.
+
+Port budgets
+------------
+
+Each budget is the time outside the block, as the maximum and minimum input
+or output delay of the block's constraints and the port tables of the top's
+sign-off configuration. Every input is timed with a ``BUFx4_ASAP7_75t_R``
+driver and every output with a 5 fF load, in both modes. A weaker driver or a
+larger load is not covered. Shift mode keeps the functional budgets, except
+that the scan ports then get half of the 10 ns period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 14 48
+
+   * - Ports
+     - Reference
+     - Outside, max / min
+     - Register inside (``top route 6``)
+   * - ``rxN_axis_*``
+     - ``rx_clkN`` edge at the pin
+     - 1,000 / 0 ps
+     - Lane N's receive registers (``u_rx``), most of them within 19 um of the lane's north edge, which lies 2.16 um below the block's. The top adds two or three input buffers on the way.
+   * - ``evt_axis_*`` outputs
+     - ``core_clk`` mean arrival
+     - 500 / 0 ps
+     - Output registers of ``u_core.u_evt_out``, at x = 321.6 to 353.4 um and y = 19.8 to 77.6 um, within 56 um of the east edge.
+   * - ``evt_axis_tready``
+     - ``core_clk`` mean arrival
+     - 500 / 0 ps
+     - The skid buffer's state flop and select only, whose gates stand 56 to 67 um from the pin.
+   * - ``time_count[63:0]``
+     - ``core_clk`` mean arrival
+     - 400 / 0 ps
+     - ``u_time.time_count_q`` at the west end of the band, x = 1.9 to 32.2 um, behind three to five buffers.
+   * - ``apb_p*`` inputs
+     - ``apb_clk`` mean arrival
+     - 4,500 / 0 ps
+     - The bridge's request registers (``u_apb``) behind two buffers and one gate, within 7 um of the west edge.
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - ``apb_clk`` mean arrival
+     - 4,500 / 0 ps
+     - The bridge's output registers, within 12 um of their pins.
+   * - ``scan_in[n]``, ``scan_out[n]``
+     - mean arrival of the chain's clock
+     - half the period / 0
+     - First and last flop of chain n. In ``func`` that is 500 ps on the ``core_clk`` chains, 1,280 ps on the receive chains and 5,000 ps on the ``apb_clk`` chain. In ``shift`` it is 5,000 ps on every chain.
+   * - ``scan_en``
+     - ``core_clk`` mean arrival
+     - 500 / 0 ps, flow only
+     - Every scan flop and clock gate. Sign-off holds it constant in each mode (see Modes and scan).
+   * - ``core_rst_n``, ``rx_rst_nN``, ``apb_rst_n``
+     - none
+     - 1,000 ps to the synchronizer, no hold check
+     - The reset synchronizers listed under Resets.
+
+The budgets assume that the port registers are clocked within 50 ps of their
+clock's mean arrival. Before its ECO, ``top route 6`` has 165 of its 368
+``core_clk`` port registers outside that window, by up to 103.9 ps at SS
+(``u_core.u_evt_out.skid_keep[15]`` late). After the ECO of ``top sign-off
+2`` one register stood 50.1 ps from the mean.
+
+Modes and scan
+--------------
+
+The block has two modes, and ``scan_en`` alone selects them. In ``func``
+(``scan_en`` low) the clocks run at their functional rates. In ``shift``
+(``scan_en`` high) every clock pin runs at 100 MHz, and every clock gate,
+the six regional gates included, is held open through its test enable. Every
+flop then shifts, even before the first core reset. The chip must be able to
+drive a 100 MHz test clock into ``rx_clk0`` to ``rx_clk3`` and ``apb_clk`` as
+well as into ``core_clk``.
+
+The chains are stitched after placement and again once the clock tree is
+built, and their order and inversion belong to one build. Take them from the
+netlist you receive. On ``top route 6`` they are:
+
+.. list-table:: Scan chains of ``top route 6``
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Contents
+     - Flops
+     - Inverting
+   * - 0, 2, 4, 6
+     - ``core_clk``
+     - core side of lane 0, 1, 2, 3
+     - 3,456 each
+     - no
+   * - 1, 3, 5, 7
+     - ``rx_clk0`` .. ``rx_clk3``
+     - receive side of lane 0, 1, 2, 3
+     - 1,388 each
+     - no
+   * - 8, 9
+     - ``core_clk``
+     - top core logic
+     - 2,150 each
+     - no
+   * - 10
+     - ``core_clk``
+     - top core logic
+     - 2,151
+     - yes
+   * - 11
+     - ``apb_clk``
+     - APB side of the register bridge
+     - 87
+     - yes
+
+Every chain lies in one clock domain and has no lockup latch. No shift path
+crosses domains, and the test clocks need no phase relation to each other.
+Shifting all 12 chains passed on the placed databases of the second ``make
+signoff`` (``make top-scan-sim``, 2,585 s) and on the ECO databases of ``top
+sign-off 2`` (2,636 s). That simulation holds every reset released and
+every functional input idle, raises ``scan_en``, and shifts each clock's
+chains in turn. It has not been run on ``top route 6``, whose chain table was
+read with the same script.
+
+To enter shift, you:
+
+#. keep the resets released and the functional inputs idle, as the
+   simulation does,
+#. raise ``scan_en`` while the clocks are stopped, or at least one 10 ns
+   period before the next edge of any clock,
+#. shift each chain at 100 MHz for its length, and
+#. lower ``scan_en`` under the same rule before a capture cycle.
+
+The constraints assume that ``scan_en`` changes only between shift and
+capture, several shift cycles apart. Sign-off holds it constant in both
+modes and checks none of its paths. Only the implementation flow times it,
+as a ``core_clk`` input with 500 ps outside the block and with a bound of
+2,560 ps into the receive domains, without hold.
+
+Shift timing of ``top route 6`` (``make flat-timing``, and the same in its
+sign-off) meets setup by +551.8 ps at SS and +781.7 ps at FF. Hold misses by
+151.5 ps at SS and 162.2 ps at FF on functional paths that both modes time,
+the same paths as in ``func``. After its ECO, the sign-off of ``top sign-off
+2`` read a shift hold miss of 5.8 ps at SS and 2.1 ps at FF.
+
+Resets
+------
+
+Every reset is active low and may be asserted and released at any time
+relative to its clock. Each enters a two-flop synchronizer followed by a
+register and then acts as a synchronous reset, and it takes effect on about
+the third edge of its clock. Every clock gate's enable is ORed with its
+domain's synchronized reset, which keeps every region clocked throughout a
+reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 44 24
+
+   * - Reset
+     - Pin
+     - Synchronizers
+     - Minimum length, all clocks running
+   * - ``core_rst_n``
+     - west, y = 3.37 um
+     - ``u_core_reset_sync`` on the ungated trunk at the band's centre (x = 182.6 um, y = 42.8 um), and one in each lane's core side (``u_laneN/u_core_reset``)
+     - 100 ``core_clk`` cycles (100 ns)
+   * - ``rx_rst_nN``
+     - north, above lane N
+     - ``u_laneN/u_rx_reset`` in the lane's receive side, passed to its core side by the crossing FIFO's reset handshake
+     - 40 ``rx_clkN`` cycles (102.4 ns)
+   * - ``apb_rst_n``
+     - west, y = 39.66 um
+     - ``u_apb_reset_sync`` beside the pin (x = 1.9 um, y = 40.4 um)
+     - 10 ``apb_clk`` cycles (100 ns)
+
+The minimum lengths are derived in *Hiunchuli-FH specification*, section
+Resets, which also gives what each reset does alone. The raw resets are
+bounded to 1,000 ps from the block's pin to any synchronizer, and each lane
+bounds its own part to 500 ps.
+
+After power-up you must apply every reset once, for its minimum length and
+with all clocks running. The core reset matters most, because the lane and
+sequencer gates open only from the first core reset on. Their enable
+(``regions_running``) is set by that reset and never cleared, and before it
+the lanes and the sequencer are not clocked in ``func``.
+
+Supplies and power
+------------------
+
+The block has one supply pair, VDD and VSS, in one voltage domain, with no
+power switch or level shifter. Timing is judged at SS (0.63 V, 100 C) and
+FF (0.77 V, 0 C), and the drop against the kit's nominal 0.70 V.
+
+The supply pins are the M9 straps of the top's mesh, 35 a net, 1.6 um wide,
+running north and south from y = 1.07 to 176.86 um. VSS straps are centred at
+x = 5.43 + 10k um and VDD straps at x = 10.43 + 10k um (k = 0 to 34). The
+drop analysis feeds them from a bump grid on a 50 um pitch a net, centred on
+the die. Place the block so that the chip's bumps fall at these positions,
+or the drop figures below do not hold.
+
+.. list-table:: Bumps assumed by the drop analysis (i = 0 to 6, j = 0 to 2)
+   :header-rows: 1
+
+   * - Net
+     - Bumps
+     - x (um)
+     - y (um)
+     - Pad
+   * - VDD
+     - 21
+     - 15.43 + 50i
+     - 26.465 + 50j
+     - 16 um square, over two VDD straps 5 um either side of its centre
+   * - VSS
+     - 21
+     - 40.43 + 50i
+     - 51.465 + 50j
+     - 16 um square, over two VSS straps 5 um either side of its centre
+
+The lanes route signals and their grid on M1 to M5, with their supply pins on
+M5 straps. The top routes signals on M2 to M7, the ``core_clk`` trunk on M6
+and M7 with double width and double spacing, and its supply mesh on M1, M2
+and M5 to M9, where M8 and M9 carry power only. Every layer is in use over
+the whole outline, and you should plan no chip wire over the block. You
+connect to it only at its edge pins and through the bumps. The bumps, the
+package and the board, and the drop across them, are the chip's.
+
+.. list-table:: Power
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Item
+     - Figure
+     - Run
+   * - Block, on the bench's workload at 1.0 GHz
+     - 115.4 mW
+     - sign-off power check on ``top route 6`` (115.2 mW on ``top sign-off 2``)
+   * - Each lane, at TT
+     - 10.36 mW
+     - lane sign-off of the second ``make signoff``
+   * - SRAMs, fixed by the specification for the drop analysis
+     - 39 mW (4 mW for each of nine 256x128, 1.5 mW for each of two 64x64)
+     - locked limits (macro power)
+
+These power figures are estimates, because the SRAMs have no power model
+beyond the fixed figures and the activity comes from a simulation without
+cell delays, which leaves out glitch power.
+
+The static drop limit of 3% is shared as 0.5% in a lane and 2.5% at the top,
+which are the locked limits of the two levels. The top's analysis counts from
+ideal supplies at the bump pads on M9 (420 feed points a net along the 16 um
+under each pad), and the lane's from its M5 supply pins. The two drops add.
+
+.. list-table:: Static drop
+   :header-rows: 1
+   :widths: 22 12 30 36
+
+   * - Level
+     - Limit
+     - Measured
+     - Run
+   * - Lane
+     - 0.5%
+     - 0.36% (2.6 mV)
+     - lane sign-off of the second ``make signoff`` (SIGNOFF PASS)
+   * - Top, present grid
+     - 2.5%
+     - 2.106% on VDD, 2.423% on VSS
+     - run 2 of the second ECO pass (*Top, second ECO pass*), a database that is not the final one. Grid trial 2 read 2.10% and 2.42% (*Top, grid trials*).
+   * - Top, ``top route 6``
+     - 2.5%
+     - not counted
+     - 26 supply pins of the trunk's delay buffers are on no net, which the ECO connects
+   * - Top, earlier grid
+     - 2.5%
+     - 4.16% on VDD, 3.74% on VSS
+     - ``top sign-off 2``
+   * - Block
+     - 3%
+     - 2.78% at most (0.36% + 2.42%, VSS)
+     - sum of the lane and the present grid, an estimate
+
+With the present grid the worst points are the supply terminals of the two
+window register files (14.7 mV on VDD, 16.9 mV on VSS in grid trial 2). Every
+other point read at most 12.1 mV (1.73%).
+
+Views
+-----
+
+``make views`` writes the hand-off views of each level into
+``build/views/fh_top`` and ``build/views/fh_lane``. You integrate the views of
+``fh_top``. The lane's views are needed beside them wherever the top's
+netlist is read as gates, because that netlist instantiates ``fh_lane`` and
+the SRAMs as cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - View
+     - Corner and mode
+     - Purpose
+   * - GDS
+     - one
+     - Layout for the chip's merge and DRC. The top's GDS holds the lanes' layouts. The SRAMs are the kit's fakeram macros, which have no layout, and their cells are empty.
+   * - LEF
+     - one
+     - Abstract with outline, pins and obstructions, for the chip's floorplan and router.
+   * - Liberty
+     - SS, TT and FF (``slow``, ``typ``, ``fast``), each for ``func`` and ``shift``
+     - Timing model of the block. SS is for setup with 5% OCV, FF for hold, TT for power and clock slew. The ``func`` models serve the chip's functional timing, the ``shift`` models its scan timing at 100 MHz.
+   * - Netlist
+     - one
+     - Gate-level netlist for simulation, equivalence and flat timing.
+   * - SPEF
+     - one a corner
+     - Extracted parasitics for flat timing with the netlist. The kit has one set of RC rules, and every corner is extracted from the same rules file.
+   * - SDC
+     - ``func``, ``shift``
+     - The block's constraints, to time the block's ports in the chip and to check that the chip's budgets match those above.
+
+The SRAM timing views are typical only, and every path that touches an SRAM
+is an estimate. The constraints derate the SRAMs by 10% instead of 5% for
+that reason. The lane's views are written from its ECO database, which is
+signed off. The top's are written from its final database, the ECO's, which
+the present commit does not have. Until a top ECO runs to its end, top views
+can only come from ``top route 6``. They then carry its unconnected trunk
+buffers and serve for planning only.
+
+Known limits
+------------
+
+Rows named in the last column stand in the sign-off's list of open items.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Limit
+     - Figure
+     - Run, open item
+   * - Top not signed off
+     - The top's ECO on the present commit stopped with GRT-0229, and no final top exists.
+     - *Make signoff, second run*, row ``signoff_slack``
+   * - Setup and hold
+     - Setup -329.4 ps at SS, hold -162.2 ps at FF before the ECO. Setup -25.0 ps at SS (13 endpoints), hold -5.8 ps at SS and -2.1 ps at FF after it.
+     - ``top route 6``, ``top sign-off 2``, row ``signoff_slack``
+   * - Slew and capacitance
+     - 612 pins up to 0.818 ns against 0.32 ns, 4 hold buffers up to 32.7 fF. 51 pins up to 0.368 ns after the ECO.
+     - same runs, row ``signoff_electrical``
+   * - Clock slew and port register skew
+     - 94 clock pins up to 210.1 ps at TT against 60 ps, port registers up to 103.9 ps from the mean against 50 ps. 40 pins up to 328.6 ps and 50.1 ps after the ECO.
+     - same runs, row ``signoff_clocks``
+   * - Trunk arrivals at the six gates
+     - Spread 135.5 ps at SS against 40 ps, and lane 3's gate enable misses setup by 22.8 ps at SS. The band gates' delay chain is too short.
+     - ``make gate-report`` on ``top route 6``, row ``gate_report``
+   * - ``core_clk`` insertion and skew
+     - 900.3 ps against 600 ps, block skew 622.6 ps against 100 ps, sequencer and packet-buffer regions 418.7 and 238.3 ps against 80 ps. The lane regions spread 25.1 ps.
+     - ``make clock-targets`` on ``top route 6``, rows ``clock_*``
+   * - Supply pins of the trunk's delay buffers
+     - 26 pins on no net. The static drop cannot be counted on it.
+     - ``top route 6``, rows ``signoff_grid`` and ``signoff_ir``
+   * - Static drop at the top
+     - See Supplies and power.
+     - row ``signoff_ir``
+   * - One-entry owed-gap register
+     - After a long hold of ``evt_axis_tready`` low, the overrun packets of many channels can be freed for up to about 1,900 cycles, and a channel with no later packet never has their numbers reported. Keep output stalls short to avoid it.
+     - *Design review*, row V13, not fixed
+   * - Cases without a bench run
+     - A release picked ahead of its own channel's owed gap (V11), the outcomes at the owed-gap register and the gap stamp (V12), and the header wait with five requests at the free engine (V14) are reasoned only.
+     - *Design review*, rows V11, V12, V14
+   * - Timer after a stall of over 2^23 cycles
+     - Not a bench run in CI. It is checked by ``make timer-wrap`` outside CI.
+     - *Design review*, row V8
+   * - SRAM models
+     - Typical-only timing, no layout, power fixed by the specification.
+     - sign-off notes of ``top sign-off 2``
