@@ -154,6 +154,94 @@ foreach region {lane0 lane1 lane2 lane3 seq pbuf} {
   $inst swapMaster $master
 }
 
+# Give each gate its own enable logic
+#
+# Synthesis merges the equal enable terms of the gates into one cell, whose
+# output then crosses the die through a chain of small buffers, and lane 3's
+# enable missed setup by 18 ps in tree trial 2. Each gate gets a copy of
+# that cell beside it, fed from the same input nets, so only the enable
+# register outputs cross the die, where the repair can buffer them.
+proc trunk_enable_source { iterm } {
+  set net [$iterm getNet]
+  for { set depth 0 } { $depth < 12 } { incr depth } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    lappend ::trunk_enable_cells $inst
+    if { ![string match BUF* [[$inst getMaster] getName]] } {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+set ::trunk_enable_cells {}
+set enable_copies 0
+foreach region {lane0 lane1 lane2 lane3 seq pbuf} {
+  set gate [top_gate $region]
+  set enable [$gate findITerm ENA]
+  set source [trunk_enable_source $enable]
+  if { $source eq "" } {
+    utl::error FLW 766 "No enable logic found for [$gate getName]"
+  }
+  set copy [odb::dbInst_create $block [$source getMaster] gate_enable_$region]
+  foreach iterm [$source getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  set enable_net [odb::dbNet_create $block gate_enable_${region}_net]
+  $enable disconnect
+  $enable connect $enable_net
+  foreach iterm [$copy getITerms] {
+    if { [$iterm isOutputSignal] } {
+      $iterm connect $enable_net
+    }
+  }
+  lassign [$gate getLocation] x y
+  $copy setLocation [expr { $x - [[$copy getMaster] getWidth] }] $y
+  $copy setPlacementStatus PLACED
+  incr enable_copies
+}
+
+# Remove the old enable cells that the copies left without loads
+set removed_total 0
+set removed 1
+while { $removed } {
+  set removed 0
+  foreach inst [lsort -unique $::trunk_enable_cells] {
+    if { [$block findInst [$inst getName]] == "NULL" } {
+      continue
+    }
+    set loads 0
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+        set net [$iterm getNet]
+        incr loads [expr { [llength [$net getITerms]] - 1 + [llength [$net getBTerms]] }]
+      }
+    }
+    if { $loads == 0 } {
+      set nets {}
+      foreach iterm [$inst getITerms] {
+        if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+          lappend nets [$iterm getNet]
+        }
+        $iterm disconnect
+      }
+      set ::trunk_enable_cells [lsearch -all -inline -not -exact $::trunk_enable_cells $inst]
+      odb::dbInst_destroy $inst
+      foreach net $nets {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+      incr removed_total
+    }
+  }
+}
+puts "Trunk: $enable_copies enable copies beside the gates, $removed_total cells without loads removed"
+
 # Record the loads before the trunk splits them
 set gate_terms {}
 foreach region {lane0 lane1 lane2 lane3 seq pbuf} {
