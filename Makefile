@@ -203,6 +203,7 @@ FLAT_TOP_VERILOG ?= $(FLAT_TOP_RESULTS)/6_final.v
 FLAT_TOP_SPEF ?= $(FLAT_TOP_RESULTS)/6_final.spef
 FLAT_LANE_VERILOG ?= $(FLAT_LANE_RESULTS)/6_final.v
 FLAT_LANE_SPEF ?= $(FLAT_LANE_RESULTS)/6_final.spef
+FLAT_LANE_FLAT_SPEF ?= $(FLAT_WORK)/fh_lane_flat.spef
 FLAT_MODES ?= func shift
 FLAT_CORNERS ?= slow fast
 FLAT_THREADS ?= 4
@@ -214,7 +215,7 @@ top_libs = $(shell $(TOP_ORFS) print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES:
 FLAT_SLOW_LIBS = $(filter-out %/fh_lane_slow.lib,$(call top_libs,SLOW))
 FLAT_FAST_LIBS = $(filter-out %/fh_lane_fast.lib,$(call top_libs,FAST))
 FLAT_ENV = FLAT_TOP_VERILOG=$(FLAT_TOP_VERILOG) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
-           FLAT_LANE_VERILOG=$(FLAT_LANE_VERILOG) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF) \
+           FLAT_LANE_VERILOG=$(FLAT_LANE_VERILOG) FLAT_LANE_SPEF=$(FLAT_LANE_FLAT_SPEF) \
            FLAT_SDC=$(CURDIR)/constraints/fh_flat.sdc FLAT_THREADS=$(FLAT_THREADS)
 FLAT_STA = timeout $(FLAT_TIMEOUT) sta -no_init -no_splash -exit
 
@@ -228,7 +229,11 @@ flat-inputs:
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  openroad -no_init -no_splash -threads $(FLAT_THREADS) -exit tests/flat/top_inputs.tcl
 
-flat-timing:
+# Ground the coupling capacitors on the lane's port nodes, which read_spef -path drops
+$(FLAT_LANE_FLAT_SPEF): $(FLAT_LANE_SPEF) scripts/flat_lane_spef.tcl
+	FLAT_LANE_SPEF=$(FLAT_LANE_SPEF) FLAT_LANE_FLAT_SPEF=$@ $(FLAT_STA) scripts/flat_lane_spef.tcl
+
+flat-timing: $(FLAT_LANE_FLAT_SPEF)
 	@set -o pipefail; status=0; \
 	mkdir -p $(FLAT_WORK); rm -f $(FLAT_WORK)/flat_timing.txt; \
 	for mode in $(FLAT_MODES); do \
@@ -246,7 +251,7 @@ flat-timing:
 	exit $$status
 
 # Insertion delay and skew at SS, which writes the pending rows, and at FF for information
-clock-targets:
+clock-targets: $(FLAT_LANE_FLAT_SPEF)
 	@set -o pipefail; status=0; \
 	for corner in slow fast; do \
 	  if [ $$corner = slow ]; then libs="$(FLAT_SLOW_LIBS)"; else libs="$(FLAT_FAST_LIBS)"; fi; \
@@ -260,12 +265,14 @@ clock-targets:
 	exit $$status
 
 # Each script must fail on inputs spoiled at run time: a top SPEF without one
-# lane's nets, a lane that links to no module, a missing SPEF, and a chain of
-# delay cells in one region's clock tree
+# lane's nets, a lane SPEF without its port nets, the lane SPEF as extracted,
+# a lane that links to no module, a missing SPEF, and a chain of delay cells in
+# one region's clock tree
 FLAT_SELFTEST_WORK ?= $(FLAT_WORK)/selftest
 
 flat-timing-selftest clock-targets-selftest: flat-selftest
 
-flat-selftest:
+flat-selftest: $(FLAT_LANE_FLAT_SPEF)
 	$(FLAT_ENV) FLAT_LIBS="$(FLAT_SLOW_LIBS)" FLAT_SELFTEST_WORK=$(FLAT_SELFTEST_WORK) \
+	  FLAT_LANE_EXTRACTED_SPEF=$(FLAT_LANE_SPEF) \
 	  FLAT_TIMEOUT=$(FLAT_TIMEOUT) PYTHON_EXE=$(PYTHON_EXE) tests/flat/run_selftest.sh

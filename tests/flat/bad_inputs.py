@@ -27,11 +27,12 @@ def instances(parts):
 def strip_lane_spef(source, target, lane):
     """Drop every net section of the top's SPEF that reaches the lane."""
     text = Path(source).read_text()
+    name = spef_name(text, lane)
     head, *sections = re.split(r"(?m)^(?=\*D_NET )", text)
     kept = [head]
     dropped = 0
     for section in sections:
-        if re.search(rf"(?m)^\*I {re.escape(lane)}:", section):
+        if re.search(rf"(?m)^\*I {re.escape(name)}:", section):
             dropped += 1
             continue
         kept.append(section)
@@ -39,6 +40,23 @@ def strip_lane_spef(source, target, lane):
         sys.exit(f"bad_inputs: no net of {lane} in {source}")
     Path(target).write_text("".join(kept))
     print(f"bad_inputs: {target} lacks the {dropped} nets that reach {lane}")
+
+
+def strip_port_nets(source, target):
+    """Drop every net section of the lane's SPEF that reaches one of its ports."""
+    text = Path(source).read_text()
+    head, *sections = re.split(r"(?m)^(?=\*D_NET )", text)
+    kept = [head]
+    dropped = 0
+    for section in sections:
+        if re.search(r"(?m)^\*P ", section):
+            dropped += 1
+            continue
+        kept.append(section)
+    if dropped == 0:
+        sys.exit(f"bad_inputs: no port net in {source}")
+    Path(target).write_text("".join(kept))
+    print(f"bad_inputs: {target} lacks the {dropped} nets that reach a port")
 
 
 def unlink_lane(source, target, lane):
@@ -139,6 +157,9 @@ def main():
         sub.add_argument("source")
         sub.add_argument("target")
         sub.add_argument("lane")
+    sub = commands.add_parser("strip-port-nets")
+    sub.add_argument("source")
+    sub.add_argument("target")
     sub = commands.add_parser("delay-region-clock")
     for name in ("verilog_in", "verilog_out", "spef_in", "spef_out", "region"):
         sub.add_argument(name)
@@ -147,6 +168,8 @@ def main():
     arguments = parser.parse_args()
     if arguments.command == "strip-lane-spef":
         strip_lane_spef(arguments.source, arguments.target, arguments.lane)
+    elif arguments.command == "strip-port-nets":
+        strip_port_nets(arguments.source, arguments.target)
     elif arguments.command == "unlink-lane":
         unlink_lane(arguments.source, arguments.target, arguments.lane)
     else:

@@ -6,6 +6,7 @@ set -u -o pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 work=${FLAT_SELFTEST_WORK:?}
+extracted_spef=${FLAT_LANE_EXTRACTED_SPEF:?}
 python=${PYTHON_EXE:-python3}
 limit=${FLAT_TIMEOUT:-3600}
 mkdir -p "$work"
@@ -43,15 +44,25 @@ region_spread() {
 
 # Spoil the inputs
 "$python" "$here/bad_inputs.py" strip-lane-spef "$FLAT_TOP_SPEF" "$work/no_lane2.spef" u_lane2 || exit 1
+"$python" "$here/bad_inputs.py" strip-port-nets "$FLAT_LANE_SPEF" "$work/no_ports.spef" || exit 1
 "$python" "$here/bad_inputs.py" unlink-lane "$FLAT_TOP_VERILOG" "$work/unlinked.v" u_lane3 || exit 1
 "$python" "$here/bad_inputs.py" delay-region-clock "$FLAT_TOP_VERILOG" "$work/slow_seq.v" \
   "$FLAT_TOP_SPEF" "$work/slow_seq.spef" seq || exit 1
 
-# Fail flat timing on a lane without parasitics and on a lane without a module
+# Fail flat timing on a lane without parasitics, on a lane SPEF without its
+# port nets and on a lane without a module
 run no_lane2_spef flat_timing.tcl FLAT_TOP_SPEF="$work/no_lane2.spef"
-expect_failure no_lane2_spef $? "without parasitics\|on part of their net"
+expect_failure no_lane2_spef $? "without parasitics\|on part of their net\|lack parasitics on one side"
+run no_lane_ports flat_timing.tcl FLAT_LANE_SPEF="$work/no_ports.spef"
+expect_failure no_lane_ports $? "lane boundary nets lack parasitics on one side"
 run unlinked_lane flat_timing.tcl FLAT_TOP_VERILOG="$work/unlinked.v"
 expect_failure unlinked_lane $? "fh_lane_missing"
+
+# Fail flat timing on the lane SPEF as extracted
+# read_spef -path drops the coupling capacitors on its port nodes, so the
+# boundary nets come out lighter than their D_NETs.
+run extracted_lane_spef flat_timing.tcl FLAT_LANE_SPEF="$extracted_spef"
+expect_failure extracted_lane_spef $? "lane boundary nets differ from their D_NETs"
 
 # Fail the clock targets on a missing SPEF
 run missing_spef clock_targets.tcl FLAT_LANE_SPEF="$work/missing.spef"
@@ -68,6 +79,12 @@ run base clock_targets.tcl
 base_status=$?
 run slow_seq clock_targets.tcl FLAT_TOP_VERILOG="$work/slow_seq.v" FLAT_TOP_SPEF="$work/slow_seq.spef"
 expect_failure slow_seq $? "clock_skew_region_seq .*MISSED"
+if ! grep -q '^Flat setup: [0-9]* lane boundary nets, each annotated on both sides' "$work/base/run.log"; then
+  echo "Flat self-test: MISS the unchanged inputs did not pass the boundary net check (see $work/base/run.log)"
+  misses=$((misses + 1))
+else
+  echo "Flat self-test: unchanged inputs pass with $(grep -m1 '^Flat setup: [0-9]* lane boundary nets' "$work/base/run.log" | sed 's/^Flat setup: //')"
+fi
 base=$(region_spread base seq)
 slow=$(region_spread slow_seq seq)
 echo "Flat self-test: seq region spread ${base:-none} ps unchanged, ${slow:-none} ps with the delay chain (base run exit $base_status)"
