@@ -291,6 +291,14 @@ package fh_tb_tests_pkg;
       overruns_in_stall(16, 24, 20000);
       model.check_complete("overruns in a stall");
       reg_expect(REG_GAPS, model.events[TYPE_GAP], "GAPS");
+
+      // Overruns of 2^24 or more on the spill register
+      spill_in_stall(0, 64'd1 << 24, 64'h123456, (64'd1 << 24) + 1, 1);
+      spill_in_stall(1, (64'd1 << 24) + 1, 64'hFFFFFF, 64'd1 << 24, 0);
+      spill_in_stall(2, (64'd1 << 25) - 1, 64'h000001, 64'd1 << 24, 0);
+      spill_in_stall(3, 64'd1 << 40, 64'h800000, 64'd1 << 41, 0);
+      model.check_complete("overruns on the spill register");
+      reg_expect(REG_GAPS, model.events[TYPE_GAP], "GAPS");
     endtask
 
     // Events of a channel since mark must cover first to last exactly once, in order, with the
@@ -405,6 +413,190 @@ package fh_tb_tests_pkg;
                        overruns_after - overruns_before, duplicates_after - duplicates_before, count));
       end
       reg_expect(REG_FREE_CELLS, CELLS, "FREE_CELLS after the stall");
+    endtask
+
+    // Next expected well above a channel's own, with chosen bits 43:24 and 23:0
+    function u64 far_window(int channel, u64 middle, u64 low);
+      return (((next_seq[channel] >> 44) + 2) << 44) | (middle << 24) | low;
+    endfunction
+
+    // Move a synchronized channel's next expected to ne by an overrun that is issued at once
+    task move_window(int channel, u64 ne);
+      u64 seq;
+      int mark;
+      seq = next_seq[channel];
+      mark = log_mark(channel);
+      void'(send_copy(0, channel, ne - 1, 20, 0, 0, 0));
+      wait_sent();
+      drain(40, "window moved");
+      expect_log(channel, $sformatf(" G%0d+%0d P%0d", seq, ne - 1 - seq, ne - 1), mark);
+      next_seq[channel] = ne;
+    endtask
+
+    // An owed gap must have been issued after the stall
+    function void expect_owed_stamp(int channel, u64 first, u64 stall_end);
+      foreach (model.channels[channel].gaps[g]) begin
+        if (model.channels[channel].gaps[g].first == first
+            && model.channels[channel].gaps[g].stamp <= TIME_BASE + stall_end) begin
+          fail($sformatf("channel %0d: gap from %0d stamped at count %0d, inside the stall that ended at count %0d",
+                         channel, first, model.channels[channel].gaps[g].stamp, TIME_BASE + stall_end));
+        end
+      end
+    endfunction
+
+    // Overruns meet on the spill register during an output stall. The first one of 2^24 or more
+    // owes its gap there, overruns below 2^24 on other channels owe theirs in the deadline field
+    // (one of them with bits 23:0 of its sequence number below those of next expected), and a
+    // second one of 2^24 or more on another channel is freed with its window left as it was.
+    // With sweep set, one more channel is sent offsets 2^k and 2^k + 2^24 - 1 for k from 24 to
+    // 40, which all differ from next expected in one bit of 63:24 and must all be freed.
+    task spill_in_stall(int round, u64 spill_offset, u64 spill_low, u64 freed_offset, bit sweep);
+      localparam u64 FIELD = 64'd1 << 24;
+      u64 owe_offset [4];
+      u64 owe_low [4];
+      u64 owe_middle [4];
+      int channel [10];
+      int mark [10];
+      u64 ne [10];
+      u64 sweep_seq [$];
+      u64 sweep_top;
+      u64 stall_from;
+      u64 stall_end;
+      int expected_overruns;
+      bit [31:0] overruns_before;
+      bit [31:0] overruns_after;
+      bit [31:0] duplicates_before;
+      bit [31:0] duplicates_after;
+      $display("case: spill register round %0d, overrun of %0d owed, a second one of %0d freed%s", round,
+               spill_offset, freed_offset, sweep ? string'(", offsets 2^24 to 2^40 freed") : string'(""));
+
+      // Roles: 0 to 2 fillers, 3 spill, 4 to 7 deadline field, 8 freed, 9 sweep
+      for (int i = 0; i < 10; i++) begin
+        channel[i] = 16 + (6 * round + i) % 24;
+      end
+      owe_offset = '{FIELD - 1, FIELD - 1, 64'd40, (FIELD >> 1) + 77};
+      owe_low = '{64'hABCDEF, 64'h0, 64'hFFFFF0, 64'hC00000};
+      owe_middle = '{64'h5, 64'h0, 64'hFFFF, 64'hA5A5};
+
+      // Place every window where its offsets are wanted
+      move_window(channel[3], far_window(channel[3], 0, spill_low));
+      for (int i = 0; i < 4; i++) begin
+        move_window(channel[4 + i], far_window(channel[4 + i], owe_middle[i], owe_low[i]));
+      end
+      move_window(channel[8], far_window(channel[8], 3, 64'h000100));
+      if (sweep) begin
+        move_window(channel[9], far_window(channel[9], 0, 64'h00F00D));
+      end
+      for (int i = 0; i < 10; i++) begin
+        ne[i] = next_seq[channel[i]];
+        mark[i] = log_mark(channel[i]);
+      end
+      reg_read(REG_OVERRUNS, overruns_before);
+      reg_read(REG_DUPLICATES, duplicates_before);
+
+      // Fill the stream-4 event register with the gaps of short overruns
+      ready_low = 1;
+      stall_from = cycle;
+      for (int i = 0; i < 3; i++) begin
+        void'(send_copy(0, channel[i], ne[i] + 40, 400, 0, 0, 0));
+        wait_sent();
+        wait_core(100);
+      end
+      expected_overruns = 3;
+
+      // Take the spill register
+      void'(send_copy(1, channel[3], ne[3] + spill_offset, 20, 0, 0, 0));
+      wait_sent();
+      wait_core(50);
+      expected_overruns++;
+
+      // Owe in the deadline field, free a second spill, and sweep the high bits
+      for (int i = 0; i < 4; i++) begin
+        void'(send_copy(1, channel[4 + i], ne[4 + i] + owe_offset[i], 20, 0, 0, 3 * i));
+      end
+      void'(send_copy(1, channel[8], ne[8] + freed_offset, 20, 0, 0, 0));
+      expected_overruns += 5;
+      sweep_top = ne[9];
+      if (sweep) begin
+        for (int k = 24; k <= 40; k++) begin
+          if (k > 24) begin
+            sweep_seq.push_back(ne[9] + (64'd1 << k));
+          end
+          sweep_seq.push_back(ne[9] + (64'd1 << k) + FIELD - 1);
+        end
+        foreach (sweep_seq[i]) begin
+          void'(send_copy(0, channel[9], sweep_seq[i], 20, 0, 0, 0));
+          sweep_top = (sweep_seq[i] > sweep_top) ? sweep_seq[i] : sweep_top;
+        end
+        expected_overruns += sweep_seq.size();
+      end
+      wait_sent();
+      if (cycle - stall_from < 2500) begin
+        wait_core(2500 - int'(cycle - stall_from));
+      end
+      ready_low = 0;
+      stall_end = cycle;
+      $display("stall: output held from cycle %0d to %0d", stall_from, stall_end);
+      drain(300, "overruns on the spill register");
+
+      // Owed gaps, exact and issued after the stall
+      for (int i = 0; i < 3; i++) begin
+        expect_log(channel[i], $sformatf(" G%0d+40 P%0d", ne[i], ne[i] + 40), mark[i]);
+        next_seq[channel[i]] = ne[i] + 41;
+      end
+      expect_log(channel[3], $sformatf(" G%0d+%0d P%0d", ne[3], spill_offset, ne[3] + spill_offset), mark[3]);
+      expect_owed_stamp(channel[3], ne[3], stall_end);
+      next_seq[channel[3]] = ne[3] + spill_offset + 1;
+      for (int i = 0; i < 4; i++) begin
+        expect_log(channel[4 + i], $sformatf(" G%0d+%0d P%0d", ne[4 + i], owe_offset[i], ne[4 + i] + owe_offset[i]),
+                   mark[4 + i]);
+        expect_owed_stamp(channel[4 + i], ne[4 + i], stall_end);
+        next_seq[channel[4 + i]] = ne[4 + i] + owe_offset[i] + 1;
+      end
+
+      // Freed overruns show nothing while no later packet of their channel comes
+      expect_log(channel[8], "", mark[8]);
+      if (sweep) begin
+        expect_log(channel[9], "", mark[9]);
+      end
+      reg_read(REG_OVERRUNS, overruns_after);
+      reg_read(REG_DUPLICATES, duplicates_after);
+      $display("check: OVERRUNS rose by %0d over %0d overruns in the stall", overruns_after - overruns_before,
+               expected_overruns);
+      if (overruns_after - overruns_before != expected_overruns || duplicates_after != duplicates_before) begin
+        fail($sformatf("spill register round %0d: OVERRUNS rose by %0d and DUPLICATES by %0d, expected %0d and 0",
+                       round, overruns_after - overruns_before, duplicates_after - duplicates_before,
+                       expected_overruns));
+      end
+      reg_expect(REG_GAPS, model.events[TYPE_GAP], "GAPS after the spill stall");
+      reg_expect(REG_FREE_CELLS, CELLS, "FREE_CELLS after the spill stall");
+
+      // A later overrun of a freed channel reports its numbers from the unchanged window. In odd
+      // rounds a later packet parks 5 above that window instead, and the timer reports the hole.
+      mark[8] = log_mark(channel[8]);
+      if (round % 2 == 0) begin
+        void'(send_copy(0, channel[8], ne[8] + freed_offset + 1, 20, 0, 0, 0));
+      end else begin
+        void'(send_copy(0, channel[8], ne[8] + 5, 20, 0, 0, 0));
+      end
+      if (sweep) begin
+        mark[9] = log_mark(channel[9]);
+        void'(send_copy(1, channel[9], sweep_top + 1, 20, 0, 0, 0));
+      end
+      wait_sent();
+      drain(model.gap_timeout + 300, "later packets of freed channels");
+      if (round % 2 == 0) begin
+        expect_log(channel[8], $sformatf(" G%0d+%0d P%0d", ne[8], freed_offset + 1, ne[8] + freed_offset + 1),
+                   mark[8]);
+        next_seq[channel[8]] = ne[8] + freed_offset + 2;
+      end else begin
+        expect_log(channel[8], $sformatf(" G%0d+5 P%0d", ne[8], ne[8] + 5), mark[8]);
+        next_seq[channel[8]] = ne[8] + 6;
+      end
+      if (sweep) begin
+        expect_log(channel[9], $sformatf(" G%0d+%0d P%0d", ne[9], sweep_top + 1 - ne[9], sweep_top + 1), mark[9]);
+        next_seq[channel[9]] = sweep_top + 2;
+      end
     endtask
 
     task test_buffer_full();
@@ -1676,7 +1868,7 @@ package fh_tb_tests_pkg;
 
     // Overrun during a cut-through of next expected, with a later good copy of next expected.
     // The gap waits for the commit, so its stamp is the owed-gap step's and not the overrun's.
-    task owed_gap_at_cut(int channel, bit bad, int delay);
+    task owed_gap_at_cut(int channel, bit bad, int delay, u64 ahead = 40);
       u64 seq;
       int mark;
       fh_frame overrun;
@@ -1685,8 +1877,8 @@ package fh_tb_tests_pkg;
       bit [31:0] duplicates_after;
       bit [31:0] overruns_before;
       bit [31:0] overruns_after;
-      $display("case: overrun during a %s cut-through of next expected on channel %0d", bad ? "bad" : "good",
-               channel);
+      $display("case: overrun %0d ahead during a %s cut-through of next expected on channel %0d", ahead,
+               bad ? string'("bad") : string'("good"), channel);
       seq = next_seq[channel];
       sync_channel(channel, seq);
       seq++;
@@ -1694,14 +1886,14 @@ package fh_tb_tests_pkg;
       reg_read(REG_OVERRUNS, overruns_before);
       mark = log_mark(channel);
       void'(send_copy(0, channel, seq, 1000, bad, 0, 0));
-      overrun = send_copy(1, channel, seq + 40, 20, 0, 0, 20);
+      overrun = send_copy(1, channel, seq + ahead, 20, 0, 0, 20);
       void'(send_copy(1, channel, seq, 1000, 0, 0, 60));
       wait_sent();
       drain(300, "overrun during a cut-through of next expected");
       if (bad) begin
-        expect_log(channel, $sformatf(" P%0d! G%0d+40 P%0d", seq, seq, seq + 40), mark);
+        expect_log(channel, $sformatf(" P%0d! G%0d+%0d P%0d", seq, seq, ahead, seq + ahead), mark);
       end else begin
-        expect_log(channel, $sformatf(" P%0d G%0d+39 P%0d", seq, seq + 1, seq + 40), mark);
+        expect_log(channel, $sformatf(" P%0d G%0d+%0d P%0d", seq, seq + 1, ahead - 1, seq + ahead), mark);
       end
       cut = model.channels[channel].log[mark];
       expect_gap_stamp(channel, bad ? seq : seq + 1, delay, cut.finish - 2, "owed gap after a commit");
@@ -1715,7 +1907,7 @@ package fh_tb_tests_pkg;
         fail($sformatf("channel %0d: DUPLICATES rose by %0d and OVERRUNS by %0d, expected 1 and 1", channel,
                        duplicates_after - duplicates_before, overruns_after - overruns_before));
       end
-      next_seq[channel] = seq + 41;
+      next_seq[channel] = seq + ahead + 1;
     endtask
 
     // Overruns of two channels, each during a cut-through of its next expected, so neither gap can
@@ -2005,6 +2197,12 @@ package fh_tb_tests_pkg;
         owed_gap_at_cut(8, 1, delay);
         owed_gap_at_cut(9, 0, delay);
         second_overrun(4, 5, delay);
+
+        // Owed gaps across 2^24, in the deadline field and in the spill register
+        for (int i = 0; i < 3; i++) begin
+          owed_gap_at_cut(8 + i % 2, 0, delay, (64'd1 << 24) - 1 + u64'(i));
+          owed_gap_at_cut(9 - i % 2, 1, delay, (64'd1 << 24) - 1 + u64'(i));
+        end
       end
 
       // Releases back to back on one channel while the timer scan passes others (forwarding by channel)
