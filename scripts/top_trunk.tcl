@@ -254,6 +254,19 @@ foreach iterm [$root_net getITerms] {
   }
 }
 
+# Return the master a setting names, or the trunk buffer
+proc trunk_master { setting } {
+  set name $::env(TOP_TRUNK_BUFFER)
+  if { [info exists ::env($setting)] && $::env($setting) ne "" } {
+    set name $::env($setting)
+  }
+  set master [[ord::get_db] findMaster $name]
+  if { $master == "NULL" } {
+    utl::error FLW 767 "No trunk buffer $name for $setting"
+  }
+  return $master
+}
+
 # Build the south run and the centre riser
 set sram_channel_x [expr { [lindex $lane_pin_x 0] + 37.5 }]
 set net [trunk_buffer trunk_root $trunk_master $root_net [expr { [$core xMin] / double($dbu) + 3.0 }] 3.0]
@@ -264,8 +277,8 @@ set branch_net [trunk_buffer trunk_branch $trunk_master $net $centre_x $gate_y]
 # Build the H under the lanes
 set net [trunk_buffer trunk_riser $trunk_master $branch_net $centre_x [expr { ($gate_y + $strip_y) / 2.0 }]]
 set h_net [trunk_buffer trunk_h $trunk_master $net $centre_x $strip_y]
-set west_net [trunk_buffer trunk_west $trunk_master $h_net $west_x $strip_y]
-set east_net [trunk_buffer trunk_east $trunk_master $h_net $east_x $strip_y]
+set west_net [trunk_buffer trunk_west [trunk_master TOP_TRUNK_WEST_BUFFER] $h_net $west_x $strip_y]
+set east_net [trunk_buffer trunk_east [trunk_master TOP_TRUNK_EAST_BUFFER] $h_net $east_x $strip_y]
 trunk_move_loads [list [dict get $gate_terms lane0] [dict get $gate_terms lane1]] $west_net
 trunk_move_loads [list [dict get $gate_terms lane2] [dict get $gate_terms lane3]] $east_net
 
