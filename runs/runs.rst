@@ -277,3 +277,33 @@ with 5% OCV and the locked uncertainties, unless the row says otherwise.
      - 0 router violations, 0 antenna violations; DRC passes
      - 6,365.5 (sign-off, standard cells)
      - *Make signoff, second run*; ``runs/top_route_6_signoff.txt``
+   * - lane sign-off 4
+     - ``fh_lane`` ECO database of make signoff 2, limits locked at RTL freeze
+     - full sign-off in the main checkout (lock compared)
+     - +23.1 (sign-off, SS)
+     - 0
+     - +11.1 (sign-off, FF)
+     - routed
+     - 0 router violations, DRC passes
+     - 3,994.6 (sign-off)
+     - ``runs/lane_signoff_4.txt``
+   * - tree trials 1 to 3
+     - ``fh_top`` tree stage again on the placed database of make signoff 2 (RTL before V13), new trunk, SRAM leaves and region balance
+     - tree stage; trial 1 also global route
+     - -52.8 to -54.7 (flow, ``scan_en`` low)
+     - -0.24 to -1.48 (flow)
+     - -58.4 (flow, scan enable pin)
+     - 0 (trial 1)
+     - not routed
+     - not read
+     - *Top, clock structure by the project's scripts*
+   * - top route 7
+     - ``fh_top`` from synthesis at ``3f653a4`` with the enable copies of ``4a27dba``: V13 RTL, new clock structure
+     - GDS, then the ECO
+     - +0.1 (flow, after the tree, ``scan_en`` low); -210.4 (ECO's reading, ``scan_en`` low)
+     - -30.3 (ECO's reading)
+     - -59.8 (ECO's first reading, FF)
+     - 0 after global route, 790,375 um
+     - 0 router violations
+     - not read
+     - *Top, clock structure by the project's scripts*
