@@ -68,6 +68,19 @@ if [[ $only == all || $only == liberty ]]; then
       fast) libs=${VIEWS_FAST_LIBS:?} ;;
       typ) libs=${VIEWS_SLOW_LIBS//_SS_/_TT_} ;;
     esac
+    # Rewrite the lane's SPEF for the flat read, as make flat-timing does
+    lane_spef="${VIEWS_LANE_DIR:-$dir}/fh_lane_$corner.spef"
+    if [[ $block == fh_top ]]; then
+      mkdir -p "$work/liberty_$corner"
+      flat_lane_spef="$work/liberty_$corner/fh_lane_flat.spef"
+      if ! FLAT_LANE_SPEF="$lane_spef" FLAT_LANE_FLAT_SPEF="$flat_lane_spef" \
+        sta -no_init -no_splash -exit "$root/scripts/flat_lane_spef.tcl" > "$work/liberty_$corner/flat_lane_spef.log" 2>&1; then
+        echo "Views check: $block the lane SPEF for flat timing at $corner could not be written"
+        failed+=("flat_lane_spef_$corner")
+        continue
+      fi
+      lane_spef="$flat_lane_spef"
+    fi
     for mode in ${VIEWS_MODES:-func shift}; do
       model=${VIEWS_MODEL:-$dir/${block}_${corner}_$mode.lib}
       early=${VIEWS_EARLY_MODEL:-$dir/${block}_${corner}_${mode}_early.lib}
@@ -78,7 +91,7 @@ if [[ $only == all || $only == liberty ]]; then
               FH_ROOT="$root" FLAT_CORNER="$corner" FLAT_LIBS="$libs" FLAT_THREADS="$threads"
               FLAT_TOP_VERILOG="$dir/$block.v" FLAT_TOP_SPEF="$dir/${block}_$corner.spef"
               FLAT_LANE_VERILOG="${VIEWS_LANE_DIR:-$dir}/fh_lane.v"
-              FLAT_LANE_SPEF="${VIEWS_LANE_DIR:-$dir}/fh_lane_$corner.spef")
+              FLAT_LANE_SPEF="$lane_spef")
       run "liberty_${corner}_${mode}_model" env "${common[@]}" VIEWS_CHECK_SIDE=model \
         sta -no_init -no_splash -exit "$here/check_liberty.tcl" || continue
       run "liberty_${corner}_${mode}" env "${common[@]}" VIEWS_CHECK_SIDE=flat \
