@@ -613,12 +613,12 @@ Rows named in the last column stand in the sign-off's list of open items.
    * - Static drop at the top
      - See Supplies and power.
      - row ``signoff_ir``
-   * - One-entry owed-gap register
-     - After a long hold of ``evt_axis_tready`` low, the overrun packets of many channels can be freed for up to about 1,900 cycles, and a channel with no later packet never has their numbers reported. Keep output stalls short to avoid it.
-     - *Design review*, row V13, not fixed
-   * - Cases without a bench run
-     - A release picked ahead of its own channel's owed gap (V11), the outcomes at the owed-gap register and the gap stamp (V12), and the header wait with five requests at the free engine (V14) are reasoned only.
-     - *Design review*, rows V11, V12, V14
+   * - Overruns of 2^24 or more numbers
+     - Every channel can owe an overrun's gap at the same time, whatever the length of an output stall. A gap of 2^24 or more numbers waits in one spill register, and a second such overrun of another channel while that register is taken is freed and counted in ``OVERRUNS``, and its numbers are not reported.
+     - *Design review*, row V13; bench ``gaps``
+   * - Free engine under five requests
+     - The bench measures header waits with the four lanes freeing at once and with a standby commit among the frees (worst 11 cycles against 60), but never with all five requesters pending together, so the computed worst case of about 58 cycles is not reproduced.
+     - *Design review*, row V14; bench ``long_frames``
    * - Timer after a stall of over 2^23 cycles
      - Not a bench run in CI. It is checked by ``make timer-wrap`` outside CI.
      - *Design review*, row V8
