@@ -94,12 +94,13 @@ export TOP_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 export TOP_REGION_GATE = ICGx5_ASAP7_75t_L
 export TOP_LANE_GATE = ICGx2_ASAP7_75t_L
 export TOP_TRUNK_BAND_BUFFER = BUFx16f_ASAP7_75t_L
-# The legs' buffers are sized from the routed trunk of top route 7, whose
-# east leg reached its gates up to 23 ps before the west leg's (spread 40.5 ps
-# at SS). With a BUFx8 on the east leg, read on the same extraction, the six
-# arrivals spread 36.1 ps at SS and 27.5 ps at FF.
+# Each leg's buffer can be set on its own. On the routed trunk of top route 7
+# a BUFx8 on the east leg, read on the same extraction, brought the spread at
+# SS from 40.5 to 36.1 ps. The ECO then routed the trunk again and the east
+# leg came out 30 ps late instead (66.7 ps at SS), so both legs keep the
+# trunk buffer until the ECO keeps the trunk's routes.
 export TOP_TRUNK_WEST_BUFFER = BUFx16f_ASAP7_75t_L
-export TOP_TRUNK_EAST_BUFFER = BUFx8_ASAP7_75t_L
+export TOP_TRUNK_EAST_BUFFER = BUFx16f_ASAP7_75t_L
 export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export PRE_CTS_TCL = $(FH_ROOT)/flow/fh_top/pre_cts.tcl
 # The flow's repair after the tree is replaced by the project's own, which
