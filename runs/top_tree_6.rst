@@ -154,8 +154,9 @@ annotated on both sides (75afbfa).
 The east leg reached its gates up to 23 ps before the west leg. Swapping the
 east leg's buffer on the routed database and reading the same extraction
 again gave 36.1 ps at SS and 27.5 ps at FF with a BUFx8, and 44.2 ps with a
-BUFx12f, so ``TOP_TRUNK_EAST_BUFFER`` is now BUFx8 (1da520e). That setting
-has not been through a route yet.
+BUFx12f. The ECO below then routed the trunk again and the east leg came out
+30 ps late instead, so both legs went back to BUFx16f and the per-leg
+settings wait until the ECO keeps the trunk's routes.
 
 The region trees still miss. Read sink by sink against the tree stage's
 placement estimates, every register's clock arrived 70 to 178 ps later once
@@ -167,3 +168,46 @@ balance pads against placement estimates that miss by that much. The next
 step is to pad again on global-route parasitics, where the layers are known,
 and to shorten the region trees, whose 390 ps from gate to register at the
 tree stage sets the insertion.
+
+ECO and sign-off of top route 7
+-------------------------------
+
+``make top-eco`` with the corrected ECO script (cfdc4d2) ran to its end in
+4,938 s: clock repairs (26 leaf nets split, delay cells on early port
+registers), round 1 on the extraction (setup -11.2 ps with ``scan_en`` held
+low, hold +15.0 ps at FF), the grid built again, a global route of every net,
+round 2 on global-route parasitics, and a detailed route with no violation.
+The routed, repaired top was then signed off by hand in the main checkout
+(``runs/top_route_7_signoff.txt``), and ``make gate-report``, ``make
+clock-targets`` and ``make flat-timing`` ran on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - before the ECO
+     - after the ECO
+   * - Trunk spread at SS / FF
+     - 40.5 / 36.0 ps
+     - 66.7 / 58.7 ps
+   * - Worst gate enable setup at SS
+     - +32.6 ps
+     - +52.5 ps
+   * - Insertion / block skew at SS
+     - 873.1 / 149.4 ps
+     - 949.9 / 247.1 ps
+   * - Sequencer / packet-buffer region skew
+     - 147.1 / 107.6 ps
+     - 247.1 / 97.5 ps
+   * - Flat setup at SS / hold at FF
+     - not run
+     - -52.0 / -83.6 ps
+
+The ECO routes every net again, the trunk too, and the east leg's routes came
+out slower. Its clock repairs put delay cells on port registers that the
+extraction read early against a mean of 766 ps. After the route the latest of
+them, ``u_core.u_evt_out.skid_tid[0]``, sets both the insertion and the
+sequencer region's skew, and the port skew check reads 179.3 ps. The ECO's
+clock repairs were written for the tree builder's trees and now undo the
+balance, so the next run leaves them out, keeps the trunk's wires, and pads
+the regions again on global-route parasitics.

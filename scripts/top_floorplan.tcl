@@ -58,6 +58,19 @@ set height_row [expr { (4 * $lane_width + 3 * $channel_minimum + 2 * $margin) / 
 set height [expr { max($height_util, $height_stack, $height_row) }]
 set rows [expr { int(ceil(($height - 2 * $margin) / $row_height)) }]
 set height [expr { 2 * $margin + $rows * $row_height }]
+
+# Keep the outline fixed at RTL freeze
+# The die area is a goal of the top's limits from the freeze on, so a later
+# RTL change moves the start utilization and not the outline. The frozen
+# height must still hold the stack and the lane row.
+if { [info exists ::env(TOP_DIE_HEIGHT)] && $::env(TOP_DIE_HEIGHT) ne "" } {
+  if { $::env(TOP_DIE_HEIGHT) < max($height_stack, $height_row) } {
+    utl::error FLW 740 "Frozen die height $::env(TOP_DIE_HEIGHT) um is below the stack or the lane row"
+  }
+  puts [format "Top outline: frozen height %.2f um, %.2f um would give the start utilization" \
+    $::env(TOP_DIE_HEIGHT) $height]
+  set height $::env(TOP_DIE_HEIGHT)
+}
 set width [expr { 2 * $height }]
 
 set free_area [expr { $width * $height - 4 * $lane_width * $lane_height }]

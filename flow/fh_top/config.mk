@@ -56,6 +56,10 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP
 # The outline follows from the lane's size and the synthesized area. The SRAMs
 # stand at R0 and MY, since the router reaches no pin of a turned fakeram.
 export TOP_START_UTILIZATION = 52
+# Outline fixed at RTL freeze (355.86 x 177.93 um, 63,318 um2), within the
+# top's die-area goal of 63,600 um2. The RTL change of design review V13 added
+# 236 um2 of cells, which would have grown the die to 356.94 x 178.47 um.
+export TOP_DIE_HEIGHT = 177.93
 export TOP_LANE_ORIENT = R0 R0 MY MY
 # The die height is the stack of lane row, strips and SRAM band, and every
 # micron of it moves the top's utilization by about one point. The strips

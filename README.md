@@ -9,21 +9,23 @@ duplicates, cuts in-order packets straight through, parks early packets in a
 32 KB buffer of eight 256x128 SRAMs, flags gaps on timeout, and delivers one
 128-bit event stream in sequence order per channel.
 
-The block is **not signed off**. The lane partition is routed and gives
-SIGNOFF PASS on its own, last in the second `make signoff` from a clean clone
-(`runs/lane_signoff_3.txt`). The top is routed to GDS. Its last timing ECO
-that ran to its end, with a full sign-off, is `top sign-off 2`
-(`runs/top_signoff_2.txt`, run record *Top, second route*), on an earlier
-power grid and before the last RTL change. It passes 24 checks, DRC and LVS
-among them, and fails on slack (-25.0 ps setup, -5.8 ps hold), slew, clock
-slew and port skew, one router violation, and static drop (4.16%). The second
-`make signoff` (run record *Make signoff, second run*) rebuilt both levels
-on the present commit, but its top ECO stopped in the global router
-(GRT-0229), so that run has no final top and no top sign-off. The RTL is
-frozen (`runs/rtl_freeze.rst`), with one change since, which a failing test
-asked for. The open items below say what stands.
+The block is **not signed off**. The lane partition gives SIGNOFF PASS on
+its own against the limits locked at RTL freeze (`runs/lane_signoff_4.txt`).
+The top was built again on the present RTL, with the design review's V13
+change, and with a core clock whose trunk, SRAM leaves and region balance
+are the project's own (`top route 7`, run record *Top, clock structure by
+the project's scripts*). Its timing ECO ran to its end and the routed,
+repaired top was signed off by hand (`runs/top_route_7_signoff.txt`). It
+passes DRC, LVS, routing, grid, equivalence and the bench among its checks,
+and fails on slack (-52.0 ps setup at SS, -71.8 ps hold at FF), slew, clock
+slew and port skew, static drop on VSS (2.569% against 2.5%), and the die
+area goal (63,703 um2 against 63,600 um2, since the floorplan grew with the
+V13 RTL; the outline is now fixed at its frozen size). The clock
+targets are still missed. `make signoff` has not yet run to its end on one
+commit; the top of this record was built step by step in a clean clone. The
+open items below say what stands.
 
-![Routed top of the second make signoff, before its ECO](runs/top_route_6.png)
+![Routed top of top route 7, before its ECO](runs/top_route_7.png)
 
 ## Targets
 
@@ -34,26 +36,26 @@ that gave it; the run records are in `runs/`.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Lane setup / hold, func and shift | met at SS and FF | +23.1 ps at SS / +11.1 ps at FF | lane sign-off in `make signoff 2` (`runs/lane_signoff_3.txt`), as in *Lane, routed ECO and sign-off* |
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 25 checks; mutants 27 of 30 caught | lane sign-off in `make signoff 2` (`runs/lane_signoff_3.txt`) |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks with the lock and the die-area goal; mutants 27 of 30 caught | lane sign-off 4 (`runs/lane_signoff_4.txt`), on the lane of `make signoff 2` |
 | Lane `core_clk` / `rx_clk` insertion from the lane pin | 180 ps planned region tree / 350 ps | 168 ps / 118 ps mean | same |
 | Lane clock skew | 80 ps | 22.3 ps | same |
-| Lane static drop | 0.5% (the lane's share of 3%) | 0.36% | same |
-| Top static drop | 2.5% (the top's share of 3%) | 4.16% VDD, 3.74% VSS (11.06% / 4.44% in `top sign-off 1`) | `top sign-off 2` (*Top, second route*; `runs/top_signoff_2.txt`) |
+| Lane static drop | 0.5% (the lane's share of 3%) | 0.365% | lane sign-off 4 |
+| Top static drop | 2.5% (the top's share of 3%) | VSS 2.569% at the sequencer's window register file (VDD within the limit); 4.16% / 3.74% in `top sign-off 2` on the earlier grid | `top route 7` after its ECO, signed off by hand (`runs/top_route_7_signoff.txt`) |
 | Lane DRC, LVS (trace), routing | clean | 0, pass, 0 router violations | same |
-| Top placed timing, core_clk WNS | no worse than -50 ps | -16.6 ps after the flow's repair at placement (2 endpoints) | placement of `top route 6` in `make signoff 2` (*Make signoff, second run*) |
-| Top setup / hold, func and shift, routed | met at SS and FF | after the ECO: setup -25.0 ps at SS (13 endpoints, -76 ps in all), hold -5.8 ps at SS (3 endpoints) and -2.1 ps at FF (1); before the ECO on the present commit: setup -329.4 ps at SS, hold -162.2 ps at FF | `top sign-off 2` (*Top, second route*; `runs/top_signoff_2.txt`); `top route 6` (*Make signoff, second run*; `runs/top_route_6_signoff.txt`) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL (24 passed): slack, electrical (51 pins up to 0.368 ns), clocks (40 clock pins up to 328.6 ps at TT, port skew 50.1 ps), routing (1 M3 spacing) and ir fail; DRC, LVS, grid, levels, equivalence, crossings, gate simulation and mutants pass | same |
-| Top routing | no overflow, no violation | 0 overflow at global route, 0 router and 0 antenna violations before the ECO; 1 router violation after the ECO of `top sign-off 2` (M3 spacing at an SRAM edge; sign-off DRC passes) | `top route 6`; `top sign-off 2` |
-| Trunk arrivals at the six gates | within 40 ps | 135.5 ps at SS, 126.5 ps at FF (118.3 ps at SS in `top sign-off 2`), late against early with the common trunk removed | `make gate-report` on `top route 6` before its ECO |
-| Trunk, pin to gate | 300 ps planned | 278.1 to 397.8 ps at SS | same |
-| Gate enable setup at each gate's arrival | met | -22.8 ps at SS at lane 3's gate, others at least +12.4 ps; at least +498.0 ps at FF | same |
-| `core_clk` insertion / block skew / region skew | 600 / 100 / 80 ps | 900 / 623 ps; seq 419, pbuf 238, lanes 20 ps (784 / 494; 285, 150 after the ECO of `top sign-off 2`) | `make clock-targets` on `top route 6` before its ECO, flat, extracted parasitics |
-| `rx_clk` insertion / skew | 350 / 80 ps | 77.5 / 9.7 ps inside each lane | same |
-| Flat timing, func | met at SS and FF | setup -329.4 ps at SS, +117.9 ps at FF; hold -151.5 ps at SS, -162.2 ps at FF (after the ECO of `top sign-off 2`: setup -25.0 ps at SS, hold -46.1 ps at SS, -25.3 ps at FF) | `make flat-timing` on `top route 6` before its ECO |
+| Top placed timing, core_clk WNS | no worse than -50 ps | +0.1 ps after the flow's repair at placement, and +0.1 ps after the tree with `scan_en` held low | placement and tree of `top route 7` (*Top, clock structure by the project's scripts*) |
+| Top setup / hold, func and shift, routed | met at SS and FF | setup -52.0 ps at SS (95 endpoints, -1.257 ns in all, lane 3's steering into the event output); hold -21.3 ps at SS, -52.2 ps at TT, -71.8 ps at FF (168 endpoints, `evt_axis_tready` into the event output's skid registers) | `top route 7` after its ECO, signed off by hand (`runs/top_route_7_signoff.txt`) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical (34 slew pins up to 0.364 ns at SS), clocks (78 clock pins up to 191.4 ps at TT, port skew 179.3 ps), ir and the die-area goal; DRC, LVS, grid, routing, equivalence, crossings, bench, gate simulation and mutants as listed in the record | `top route 7` after its ECO, signed off by hand (`runs/top_route_7_signoff.txt`) |
+| Top routing | no overflow, no violation | 0 overflow at global route (790,375 um), 0 router violations after the route and after the ECO | `top route 7` and its ECO |
+| Trunk arrivals at the six gates | within 40 ps | 66.7 ps at SS, 58.7 ps at FF after the ECO, whose new route of the trunk made the east leg late; 40.5 / 36.0 ps before it (135.5 / 126.5 ps on `top route 6`) | `make gate-report` on `top route 7` after and before its ECO |
+| Trunk, pin to gate | 300 ps planned | 335.5 to 384.0 ps at SS after the ECO | same |
+| Gate enable setup at each gate's arrival | met | at least +52.5 ps at SS (packet-buffer gate), at least +402.7 ps at FF, after the ECO; lane 3 +59.5 ps at SS (-22.8 ps on `top route 6`) | same |
+| `core_clk` insertion / block skew / region skew | 600 / 100 / 80 ps | after the ECO 949.9 / 247.1 ps, seq 247.1, pbuf 97.5, lanes 25.1 ps; before it 873.1 / 149.4 ps, seq 147.1, pbuf 107.6 ps (900 / 623; 419, 238 on `top route 6`) | `make clock-targets` on `top route 7`, flat, extracted parasitics |
+| `rx_clk` insertion / skew | 350 / 80 ps | 135.7 / 10.4 ps inside each lane | `make clock-targets` on `top route 7`, boundary nets annotated on both sides |
+| Flat timing, func | met at SS and FF | setup -52.0 ps at SS, +151.9 ps at FF; hold -17.5 ps at SS, -83.6 ps at FF; lane-boundary nets annotated on both sides | `make flat-timing` on `top route 7` after its ECO |
 | Decision rate, four ports of minimum-size packets | at most 2.0 cycles a decision | 2.00 | bench `workload` |
 | Latency, in-order packet | at most 7 core cycles | 6 | bench `workload` |
-| Bench | every run passes | 12 of 12 | `make function` |
-| Mutants, top | 26 of 30 and 14 of 20 caught | 29 of 30 and 18 of 20 | `make function` (*Top, mutant check*) |
+| Bench | every run passes | 12 of 12, with the cases of design review V11 to V14 and the spill register | `make function` at `161bd49` |
+| Mutants, top | 26 of 30 and 14 of 20 caught | 29 of 30 and 18 of 20 | `make function` at `161bd49` |
 | Coverage | 90% lines and branches | 99.2% lines, 98.0% branches | `make coverage` in CI |
 | Lane cells (logic, buffers and ties aside) | about 23,000 | 22,650 at 20 match entries | lane sign-off (size) |
 | Lane start utilization | 58% | 58.4% (taps counted) | `make lane-targets` |
@@ -61,7 +63,7 @@ that gave it; the run records are in `runs/`.
 | Channels between lanes | at most 12 um | 11.93 to 11.95 um | same |
 | SLVT share | at most 28% of cells | lane 5.1%, top 5.4%, block 5.2% (placed databases) | `make top-targets` in `make signoff 2` |
 | Outline | 2:1 | 355.86 x 177.93 um, 2.000:1 | `make top-targets` in `make signoff 2` |
-| Die area, lane / top | at most 6,920 / 63,600 um2 | 6,873 / 63,318 um2 (79.056 x 86.94 um, 355.86 x 177.93 um) | floorplans of `make signoff 2` |
+| Die area, lane / top | at most 6,920 / 63,600 um2 | lane 6,873 um2; top 63,703 um2 (356.94 x 178.47 um) on `top route 7`, whose floorplan grew with the V13 RTL; the outline is now fixed at 355.86 x 177.93 um (63,318 um2, start utilization about 52.4% by the floorplan's figures), not yet built | lane sign-off 4; `runs/top_route_7_signoff.txt` |
 | Scan chains, shift simulation | every chain shifts | 12 of 12 at the top on the placed databases (2,585 s), 2 of 2 in the lane (`make signoff 2`); 12 of 12 on the ECO databases of `top sign-off 2` (2,636 s) | `make top-scan-sim`, `make lane-scan-sim` |
 
 The 256x128 SRAMs could not be turned to fit the planned south band (run
@@ -70,63 +72,57 @@ upright SRAMs and a 353 x 177 um die.
 
 ## Open items
 
-- The second `make signoff` (run record *Make signoff, second run*) stopped
-  in the top's ECO. The second round's setup repair ended with GRT-0229, an
-  edge usage of 65535 on the die's bottom row of global-route cells, so the
-  ECO wrote no database and the top's final scripts and sign-off did not
-  run. The cause was not found. The same script ran to its end before the
-  changes of *Top, second ECO pass*, which are the first suspects. With the
-  lane's time from the first start, the command took 11,424 s (3 hours 10
-  minutes) to that point. It has not run to its end on any commit.
-- The top fails sign-off. After its last ECO that ran to its end (`top
-  sign-off 2`, earlier grid and RTL) setup misses by 25.0 ps at SS on 13
-  endpoints, hold by 5.8 ps at SS and 2.1 ps at FF, slew reaches 0.368 ns
-  against 0.32 ns on 51 pins, and one M3 spacing violation is left at an SRAM
-  edge (the DRC check passes). On the present commit the routed top before
-  its ECO (`top route 6`, `runs/top_route_6_signoff.txt`) misses setup by
-  329.4 ps and hold by 162.2 ps, with 612 slew pins, 94 clock slew pins, 165
-  port registers over the skew limit, and 26 supply pins of the trunk's delay
-  buffers on no net, all of which the ECO repairs. Rows `signoff_*` in
-  `signoff/pending`.
-- Static drop with the present grid (upright macro halo of 0.1 um above, M9
-  straps on the bump grid) read 2.106% on VDD and 2.423% on VSS against 2% in
-  the second ECO pass's first run, and grid trial 2 put the points over 2% at
-  the two window register files' supply terminals (run record *Top, grid
-  trials*). It could not be counted on `top route 6` because of the trunk
-  buffers' supply pins.
-- Clock slew and port register skew are repaired only by the ECO's clock
-  repairs. After `top sign-off 2` 40 clock pins read up to 328.6 ps at TT
-  against 60 ps, on a leaf that also carries the four east bank SRAMs' clock
-  pins, and one port register was 0.1 ps over 50 ps. A second ECO pass with
-  the clock repairs put a split leaf at the die's edge and made timing far
-  worse (run record *Top, second ECO pass*); the second pass now makes none.
-- The trunk arrivals at the six gates spread 135.5 ps at SS against 40 ps on
-  `top route 6` (118.3 ps on `top sign-off 2`), and lane 3's gate enable
-  misses setup by 22.8 ps at SS. The band gates' delay chain was sized on
-  placement estimates and is too short. It needs sizing from the routed
-  trunk's parasitics.
-- The region trees below the six gates are built by the flow's tree builder
-  and are far from the plan. On `top route 6` insertion reaches 900 ps against
-  600 ps, the block's skew is 623 ps against 100 ps, and the sequencer and
-  packet-buffer regions spread 419 and 238 ps against 80 ps (rows `clock_*`
-  in `signoff/pending`). The sequencer's window register files keep an early
-  tree of their own on purpose, which gives their read paths time and counts
-  against the region skew.
+- The top fails sign-off after the ECO of `top route 7`
+  (`runs/top_route_7_signoff.txt`): setup -52.0 ps at SS on 95 endpoints,
+  hold -71.8 ps at FF on 168 endpoints (`evt_axis_tready` into the event
+  output's skid registers, whose clock the ECO's port-register delay cells
+  moved), 34 slew pins up to 0.364 ns, 78 clock pins up to 191.4 ps at TT,
+  port skew 179.3 ps, and static drop on VSS of 2.569% against 2.5% at the
+  sequencer's window register file. Its die, 356.94 x 178.47 um, broke the
+  63,600 um2 goal, because the floorplan still sized the outline from the
+  cells and the V13 RTL added 236 um2 of them. The outline is now fixed at
+  the frozen 355.86 x 177.93 um (`TOP_DIE_HEIGHT`), which has not been built
+  yet. Rows `signoff_*` in `signoff/pending`.
+- The core clock misses its targets (rows `clock_*` and `gate_report` in
+  `signoff/pending`). Two attempts so far: the flow's tree builder under the
+  regional gates (`top route 6`: insertion 900 ps, block skew 623 ps), and the
+  project's trunk, SRAM leaves and region balance on placement estimates (`top
+  route 7`: 873 / 149 ps before the ECO, 950 / 247 ps after it). Routed and
+  extracted, every register's clock came 70 to 178 ps later than the tree
+  stage's estimate, unevenly, and the ECO's clock repairs (leaf splits and
+  port-register delay cells) then added skew. Next: pad the regions again on
+  global-route parasitics, shorten the region trees, and drop the ECO's
+  port-register delay cells.
+- The trunk's arrivals at the gates spread 40.5 ps at SS on `top route 7`
+  and 66.7 ps after its ECO, which routes every net again, the trunk too, and
+  made the east leg 30 ps late. The trunk's routes must be kept through the
+  ECO before its legs can be sized from a routed trial.
+- `make signoff` has not run to its end on one commit. In this record the
+  lane was signed off on its database of `make signoff 2` and the top was
+  built step by step in a clean clone.
+- The top's Liberty views differ from flat timing beyond the 5 ps tolerance
+  on the scan ports (up to 129 ps) and the receive ports (up to 12.4 ps at
+  SS), because the lane's Liberty view has scalar setup and hold checks taken
+  at zero input slew (`make views-check`, on the databases of `make signoff
+  2`). The lane's views pass.
+- Design review V14: the bench measures header waits with four lanes freeing
+  at once and with a standby commit among them (worst 11 cycles against 60),
+  but never with all five requesters pending together.
+- An overrun of 2^24 or more numbers waits in the one spill register, and a
+  second such overrun of another channel while it is taken is freed with its
+  numbers unreported. The specification and interface state this as the
+  design's limit (design review V13).
+- Three mutants survive at the top: the reset term of `regions_running` and
+  lane 1's read-side reset handshake, equivalent under the specification
+  (the first acts only before the first core reset, the second only while the
+  match table is still empty after a core reset), and `timer_expire`'s wrap,
+  which needs an output stall of more than 2^23 cycles and is checked outside
+  CI by `make timer-wrap`. Run record *Top, mutant check*.
+- An earlier note said that the lane's clock pins stand half outside the
+  lane's die. The lane's ECO database was read again: both pins lie inside
+  the die on the M5 track at x = 39.516 um, as in the LEF abstract.
 - The second ECO pass (`make top-eco2`) has no run that reached its end with
   its present settings, and `make signoff` leaves it out.
-- The owed-gap register has one entry, so after a long output stall many
-  channels' overrun packets can be freed (design review V13).
-- An earlier note here said that the lane's clock pins stand half outside the
-  lane's die. The lane's ECO database of `make signoff 2` was read again, and
-  both pins lie inside the die on the M5 track at x = 39.516 um: `core_clk`
-  from y = 0 to 0.216 um and `rx_clk` from 86.724 to 86.94 um, as in the
-  lane's LEF abstract. The note was wrong, and the lane needs no rebuild for it.
-- Three mutants survive at the top. The reset term of `regions_running` and lane 1's read-side reset handshake are
-  equivalent under the specification (the first acts only before the first
-  core reset, the second only while the match table is still empty after a
-  core reset). `timer_expire`'s wrap needs an output stall of more than 2^23
-  cycles and is checked outside CI by `make timer-wrap` (about two minutes).
-  Run record *Top, mutant check*.
 
 ## Layout of the repository
 
@@ -176,6 +172,7 @@ Outside CI:
 | `make lane-scan-sim`, `make top-scan-sim`, `make scan-sim-selftest` | scan shift through every chain |
 | `make gate-report`, `make gate-report-selftest` | trunk arrival and enable slack at the six regional gates, SS and FF |
 | `make flat-timing`, `make clock-targets`, `make flat-selftest` | flat timing across the hierarchy; insertion and skew targets |
+| `make views`, `make views-check`, `make views-selftest` | the hand-off views of both levels from the signed-off databases (GDS, LEF, Liberty at SS, TT and FF for func and shift with early copies for hold, netlists, SPEF, SDC) into `build/views`, their checks against the blocks and flat timing, and the checks' self-test |
 | `make forwarding-proof` | the proof that one forwarding register keeps the window current |
 | `make model` | the Murphi models (needs `rumur`) |
 | `make timer-wrap` | the bench's `timer_wrap` run, a timer gap after an output stall of over 2^23 cycles, on the bench that `make function` built (about two minutes) |
