@@ -590,29 +590,29 @@ Rows named in the last column stand in the sign-off's list of open items.
      - Figure
      - Run, open item
    * - Top not signed off
-     - The top's ECO on the present commit stopped with GRT-0229, and no final top exists.
-     - *Make signoff, second run*, row ``signoff_slack``
+     - The ECO of ``top route 7`` ran to its end, and its sign-off fails on slack, slew, clock slew and port skew, static drop on VSS and the die-area goal. ``make signoff`` has not run to its end on one commit.
+     - ``top route 7`` (``runs/top_route_7_signoff.txt``), rows ``signoff_*``
    * - Setup and hold
-     - Setup -329.4 ps at SS, hold -162.2 ps at FF before the ECO. Setup -25.0 ps at SS (13 endpoints), hold -5.8 ps at SS and -2.1 ps at FF after it.
-     - ``top route 6``, ``top sign-off 2``, row ``signoff_slack``
-   * - Slew and capacitance
-     - 612 pins up to 0.818 ns against 0.32 ns, 4 hold buffers up to 32.7 fF. 51 pins up to 0.368 ns after the ECO.
-     - same runs, row ``signoff_electrical``
+     - Setup -52.0 ps at SS (95 endpoints). Hold -21.3 ps at SS, -52.2 ps at TT and -71.8 ps at FF (168 endpoints at FF, ``evt_axis_tready`` into the event output's skid registers).
+     - ``top route 7`` after its ECO, row ``signoff_slack``
+   * - Slew
+     - 34 pins up to 0.364 ns against 0.32 ns at SS.
+     - same run, row ``signoff_electrical``
    * - Clock slew and port register skew
-     - 94 clock pins up to 210.1 ps at TT against 60 ps, port registers up to 103.9 ps from the mean against 50 ps. 40 pins up to 328.6 ps and 50.1 ps after the ECO.
-     - same runs, row ``signoff_clocks``
+     - 78 clock pins up to 191.4 ps at TT against 60 ps, port registers up to 179.3 ps from the mean against 50 ps.
+     - same run, row ``signoff_clocks``
    * - Trunk arrivals at the six gates
-     - Spread 135.5 ps at SS against 40 ps, and lane 3's gate enable misses setup by 22.8 ps at SS. The band gates' delay chain is too short.
-     - ``make gate-report`` on ``top route 6``, row ``gate_report``
+     - Spread 66.7 ps at SS and 58.7 ps at FF against 40 ps after the ECO, which routes the trunk again (40.5 and 36.0 ps before it). Every gate enable meets setup.
+     - ``make gate-report`` on ``top route 7``, row ``gate_report``
    * - ``core_clk`` insertion and skew
-     - 900.3 ps against 600 ps, block skew 622.6 ps against 100 ps, sequencer and packet-buffer regions 418.7 and 238.3 ps against 80 ps. The lane regions spread 25.1 ps.
-     - ``make clock-targets`` on ``top route 6``, rows ``clock_*``
-   * - Supply pins of the trunk's delay buffers
-     - 26 pins on no net. The static drop cannot be counted on it.
-     - ``top route 6``, rows ``signoff_grid`` and ``signoff_ir``
+     - 949.9 ps against 600 ps, block skew 247.1 ps against 100 ps, sequencer and packet-buffer regions 247.1 and 97.5 ps against 80 ps, after the ECO. The lane regions spread 25.1 ps.
+     - ``make clock-targets`` on ``top route 7``, rows ``clock_*``
    * - Static drop at the top
-     - See Supplies and power.
-     - row ``signoff_ir``
+     - 2.569% on VSS against 2.5% at the sequencer's window register file, VDD within the limit. See Supplies and power.
+     - ``top route 7`` after its ECO, row ``signoff_ir``
+   * - Die area
+     - 63,703 um2 against the 63,600 um2 goal on ``top route 7``, whose outline grew with the V13 RTL. The outline is now fixed at 355.86 x 177.93 um and has not been built yet.
+     - row ``signoff_goals``
    * - Overruns of 2^24 or more numbers
      - Every channel can owe an overrun's gap at the same time, whatever the length of an output stall. A gap of 2^24 or more numbers waits in one spill register, and a second such overrun of another channel while that register is taken is freed and counted in ``OVERRUNS``, and its numbers are not reported.
      - *Design review*, row V13; bench ``gaps``

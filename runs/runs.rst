@@ -307,3 +307,13 @@ with 5% OCV and the locked uncertainties, unless the row says otherwise.
      - 0 router violations
      - not read
      - *Top, clock structure by the project's scripts*
+   * - top route 7 ECO and sign-off
+     - ``fh_top`` timing ECO on top route 7 (ECO at ``161bd49``), signed off by hand
+     - ECO, detailed route, GDS, full sign-off
+     - -52.0 (sign-off, SS)
+     - -1.257
+     - -71.8 (sign-off, FF); -21.3 (SS)
+     - 0 after the ECO's global route
+     - 0 router violations, DRC passes
+     - 6,787.4 (sign-off)
+     - *Top, clock structure by the project's scripts*; ``runs/top_route_7_signoff.txt``
