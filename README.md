@@ -59,11 +59,11 @@ that gave it; the run records are in `runs/`.
 | Coverage | 90% lines and branches | 99.2% lines, 98.0% branches | `make coverage` in CI |
 | Lane cells (logic, buffers and ties aside) | about 23,000 | 22,650 at 20 match entries | lane sign-off (size) |
 | Lane start utilization | 58% | 58.4% (taps counted) | `make lane-targets` |
-| Top start utilization | 52% | 52.4% (53.3% in the placed database) | `make top-targets` in `make signoff 2` |
+| Top start utilization | 52% | 53.0% on the frozen outline with the V13 RTL (53.6% in the placed database); 52.4% before the V13 change | `make top-targets` on a placement at `f315b02` (frozen outline); `make signoff 2` |
 | Channels between lanes | at most 12 um | 11.93 to 11.95 um | same |
 | SLVT share | at most 28% of cells | lane 5.1%, top 5.4%, block 5.2% (placed databases) | `make top-targets` in `make signoff 2` |
 | Outline | 2:1 | 355.86 x 177.93 um, 2.000:1 | `make top-targets` in `make signoff 2` |
-| Die area, lane / top | at most 6,920 / 63,600 um2 | lane 6,873 um2; top 63,703 um2 (356.94 x 178.47 um) on `top route 7`, whose floorplan grew with the V13 RTL; the outline is now fixed at 355.86 x 177.93 um (63,318 um2, start utilization about 52.4% by the floorplan's figures), not yet built | lane sign-off 4; `runs/top_route_7_signoff.txt` |
+| Die area, lane / top | at most 6,920 / 63,600 um2 | lane 6,873 um2; top 63,318 um2 on the frozen outline (355.86 x 177.93 um, placed at `f315b02`), 63,703 um2 on `top route 7`, whose floorplan grew with the V13 RTL | lane sign-off 4; `make top-targets` at `f315b02`; `runs/top_route_7_signoff.txt` |
 | Scan chains, shift simulation | every chain shifts | 12 of 12 at the top on the placed databases (2,585 s), 2 of 2 in the lane (`make signoff 2`); 12 of 12 on the ECO databases of `top sign-off 2` (2,636 s) | `make top-scan-sim`, `make lane-scan-sim` |
 
 The 256x128 SRAMs could not be turned to fit the planned south band (run
@@ -81,8 +81,13 @@ upright SRAMs and a 353 x 177 um die.
   sequencer's window register file. Its die, 356.94 x 178.47 um, broke the
   63,600 um2 goal, because the floorplan still sized the outline from the
   cells and the V13 RTL added 236 um2 of them. The outline is now fixed at
-  the frozen 355.86 x 177.93 um (`TOP_DIE_HEIGHT`), which has not been built
-  yet. Rows `signoff_*` in `signoff/pending`.
+  the frozen 355.86 x 177.93 um (`TOP_DIE_HEIGHT`). A placement on it
+  (`make top-place` and `make top-targets` at `f315b02`) meets the die-area
+  goal, the 2:1 outline and the 12 um channels, and misses the 52% start
+  utilization at 53.0%. Both limits cannot hold with the V13 cells: the
+  largest outline on the row grid within 63,600 um2 (356.4 x 178.2 um) gives
+  52.8%, still over the rounding, and widens the lane channels past 12 um.
+  Rows `signoff_*` and `fh_top_utilization` in `signoff/pending`.
 - The core clock misses its targets (rows `clock_*` and `gate_report` in
   `signoff/pending`). Two attempts so far: the flow's tree builder under the
   regional gates (`top route 6`: insertion 900 ps, block skew 623 ps), and the
