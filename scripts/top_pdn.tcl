@@ -77,8 +77,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails, straps and the M8-M9 mesh
 #
-# M8 and M9 carry power only, at a 12.8 um pitch a rail, so every bump
-# on the 50 um grid lands on several straps of its own net.
+# M8 and M9 carry power only, so every bump on the 50 um grid lands on
+# several straps of its own net.
 set top_supply_layer M9
 if { [[ord::get_db_tech] findLayer $top_supply_layer] == "NULL" } {
   utl::error FLW 702 "Layer $top_supply_layer missing"
@@ -92,17 +92,26 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 # um apart.
 add_pdn_stripe -grid core -layer M6 -width 0.16 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.88 -offset 1.6
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.8 -pitch 12.8 -offset 2.0
+# M8 is the only east-west layer above M7, and no VSS bump lies over
+# u_core.u_window_seq.u_macro, so M8 carries its current about 17 um sideways
+# to the M9 straps under the bumps. With M8 and M9 straps 1.6 um wide and M8
+# at a 12.8 um pitch a rail, that register file read 2.57% of drop on VSS and
+# VDD read 2.37% (sign-off of top route 7). With both 1.8 um wide and M8 at
+# 6.4 um, the same routed database read 2.07% on VSS and 1.98% on VDD. The
+# widths stay under the 1.805 um at which the kit wants two cuts a via. The
+# offset keeps the upper edge of the top VDD strap where it was, since pdngen
+# ends each M7 strap at its last via, so no shape on M1 to M7 moves.
+add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 1.4 -pitch 6.4 -offset 5.1
 # The M9 straps follow the bump grid (scripts/top_bumps.tcl: a bump every
 # 50 um a rail, VSS half a pitch from VDD, the grid centred on the die, 16 um
 # pads). At a 10 um pitch a rail, every pad covers two straps of its own net,
-# 5 um either side of its centre. At the 12.8 um pitch that the M8 straps
-# keep, the pads covered one or two straps, and the sequencer's window
+# 5 um either side of its centre. At the 12.8 um pitch of the first grid,
+# the pads covered one or two straps, and the sequencer's window
 # register files, between two VSS bumps that fed one strap each, read 2.9% of
 # drop on VSS (sign-off run top sign-off 2).
 set bump_pitch 50.0
 set m9_pitch 10.0
-set m9_width 1.6
+set m9_width 1.8
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die_width [expr { double([[$block getDieArea] dx]) / $dbu }]
