@@ -95,3 +95,87 @@ proc top_gate { region } {
   }
   utl::error FLW 751 "No clock gate for region $region"
 }
+
+# Parasitics for the clock scripts that run after the tree
+#
+# FH_CLOCK_PARASITICS chooses them: placement (the default), with clock wires
+# estimated on M5, or global_routing, where the scripts run on a globally
+# routed database inside an incremental global route that top_clock_update
+# closes and opens again.
+proc top_clock_parasitics_mode {} {
+  if { [info exists ::env(FH_CLOCK_PARASITICS)] && $::env(FH_CLOCK_PARASITICS) ne "" } {
+    set mode $::env(FH_CLOCK_PARASITICS)
+  } else {
+    set mode placement
+  }
+  if { $mode ni {placement global_routing} } {
+    utl::error FLW 790 "Unknown FH_CLOCK_PARASITICS $mode"
+  }
+  return $mode
+}
+
+# Begin: estimate the parasitics once, or open the incremental global route
+proc top_clock_begin {} {
+  if { [top_clock_parasitics_mode] eq "placement" } {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+  } else {
+    set ::top_clock_cells [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+      dict set ::top_clock_cells [$inst getName] 1
+    }
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+  }
+}
+
+# Update the parasitics after cells were added
+# With global-route parasitics the new cells are legalized with every older
+# cell locked, and the incremental route routes the nets they changed before
+# the parasitics are read again.
+proc top_clock_update {} {
+  if { [top_clock_parasitics_mode] eq "placement" } {
+    estimate_parasitics -placement
+    return
+  }
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if { [dict exists $::top_clock_cells [$inst getName]] } {
+      if { [$inst getPlacementStatus] eq "PLACED" } {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      dict set ::top_clock_cells [$inst getName] 1
+    }
+  }
+  if { [info exists ::env(FH_DPL_MAX_DISPLACEMENT)] } {
+    detailed_placement -max_displacement $::env(FH_DPL_MAX_DISPLACEMENT)
+  } else {
+    detailed_placement
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
+
+# End: close the incremental global route
+proc top_clock_end {} {
+  if { [top_clock_parasitics_mode] eq "global_routing" } {
+    top_clock_update
+    global_route -end_incremental
+  }
+}
+
+# Name prefix of the cells that a clock script adds, so that the pass on
+# global-route parasitics does not reuse the names of the first pass
+proc top_clock_prefix {} {
+  if { [top_clock_parasitics_mode] eq "global_routing" } {
+    return grt_
+  }
+  return ""
+}

@@ -137,6 +137,12 @@ export FH_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t
 # parasitics is skipped for its run time, so setup misses left after the
 # tree stand until sign-off.
 export PRE_GLOBAL_ROUTE_TCL = $(FH_ROOT)/flow/fh_top/pre_global_route.tcl
+# Balance the clock again and repair timing on global-route parasitics
+# (flow/fh_top/post_global_route.tcl), so that the detailed router routes the
+# repaired block once
+export POST_GLOBAL_ROUTE_TCL = $(FH_ROOT)/flow/fh_top/post_global_route.tcl
+export FH_GRT_CLOCK_TCL = $(FH_ROOT)/flow/fh_top/region_balance.tcl $(FH_ROOT)/flow/fh_top/lane_clock_delay.tcl
+export FH_GRT_CLOCK_SLEW = 55
 export FH_CLOCK_ROUTING_LAYERS = M4-M7
 export FH_GRT_PLAIN_TREE = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose -allow_congestion
@@ -157,18 +163,20 @@ export DETAILED_ROUTE_END_ITERATION = 16
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export ECO_SLEW_MARGIN = 10
-# One more round of repairs on global-route parasitics, after the first
-# round on the extraction: the first round's new nets have no extracted
-# wires, and its long-wire buffers came out of detailed routing with up to
-# 1.4 ns of slew (sign-off run on the first ECO database, Top, routed).
-export ECO_GRT_ROUNDS = 1
-# Clock repairs ahead of the data repairs (flow/common/eco.tcl): leaves
-# whose sinks see more than 55 ps of clock slew at the slow corner are split
-# (sign-off holds clock slew to 60 ps at the typical corner), and port
-# registers more than 40 ps ahead of their clock's mean arrival get delay
-# cells (sign-off allows 50 ps).
-export ECO_CLOCK_SLEW = 55
-export ECO_PORT_SKEW = 40
+# One round on the extraction, whose changed nets are routed again on their
+# own: the repairs at global route (flow/fh_top/post_global_route.tcl) leave
+# the ECO only the misses that detailed routing adds, and the nets that the
+# round leaves alone keep their wires, the clock's in any case. A round on global-route
+# parasitics would need a global route of every net from no wires, which
+# routed the trunk again (top route 7).
+export ECO_GRT_ROUNDS = 0
+export ECO_KEEP_CLOCK_WIRES = 1
+export ECO_KEEP_WIRES = 1
+# The clock repairs of flow/common/eco.tcl run at global route instead
+# (FH_GRT_CLOCK_SLEW): port delay cells after detailed routing put the
+# latest port register 184 ps behind the mean (top route 7).
+export ECO_CLOCK_SLEW =
+export ECO_PORT_SKEW =
 export ECO_PORT_DELAY_CELL = HB1xp67_ASAP7_75t_R
 # Delay cells straight ahead of the hold misses that repair_timing leaves,
 # where the pin keeps 100 ps of setup slack

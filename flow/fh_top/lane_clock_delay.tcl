@@ -21,9 +21,8 @@ proc lane_delay_arrival { pin_name } {
 }
 
 # Find the mean register arrival of the sequencer and packet-buffer regions
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
 set_propagated_clock [all_clocks]
+top_clock_begin
 set total 0.0
 set count 0
 foreach pin [all_registers -clock_pins -clock core_clk] {
@@ -42,37 +41,76 @@ if { $count < 1000 } {
 set target [expr { $total / $count }]
 puts [format "Lane clocks: top registers' mean arrival %.1f ps over %d registers" $target $count]
 
+# Find the lane's clock pin behind its gate
+# A pass after global route finds the delay buffers of the first pass
+# between the gate and the lane.
+proc lane_delay_pin { gate } {
+  set net [[$gate findITerm GCLK] getNet]
+  for { set depth 0 } { $depth < 64 } { incr depth } {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [[$inst getMaster] isBlock] } {
+        return $iterm
+      }
+      if { [string match BUF* [[$inst getMaster] getName]] } {
+        set next [[$inst findITerm Y] getNet]
+      }
+    }
+    if { $next eq "" } {
+      break
+    }
+    set net $next
+  }
+  utl::error FLW 772 "No lane clock pin behind [$gate getName]"
+}
+
 # Add delay buffers after each lane gate
+# On global-route parasitics, after the first buffer, the buffers that the
+# remaining gap needs go in together at the first buffer's delay, so that a
+# lane's chain is legalized and routed in a few steps and not one a buffer.
 foreach region {lane0 lane1 lane2 lane3} {
   set gate [top_gate $region]
-  set lane_pin [lindex [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    if { [[[$iterm getInst] getMaster] isBlock] } { set iterm } else { continue }
-  }] 0]
+  set lane_pin [lane_delay_pin $gate]
   set pin_name "[[$lane_pin getInst] getName]/core_clk"
   lassign [$gate getLocation] x y
   set added 0
+  set step ""
   while { $added < 16 } {
     set arrival [expr { [lane_delay_arrival $pin_name] + $lane_tree }]
     if { $arrival >= $target - 10.0 } {
       break
     }
-    set net [$lane_pin getNet]
-    set name lane_delay_${region}_$added
-    set inst [odb::dbInst_create $block $delay_master $name]
-    set output [odb::dbNet_create $block ${name}_clk]
-    $output setSigType CLOCK
-    $lane_pin disconnect
-    [$inst findITerm A] connect $net
-    [$inst findITerm Y] connect $output
-    $lane_pin connect $output
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    estimate_parasitics -placement
-    incr added
+    set count 1
+    if { $step ne "" && $step > 1.0 && [top_clock_parasitics_mode] eq "global_routing" } {
+      set count [expr { max(1, min(16 - $added, int(floor(($target - $arrival) / $step)))) }]
+    }
+    for { set index 0 } { $index < $count } { incr index } {
+      set net [$lane_pin getNet]
+      set name [top_clock_prefix]lane_delay_${region}_$added
+      set inst [odb::dbInst_create $block $delay_master $name]
+      set output [odb::dbNet_create $block ${name}_clk]
+      $output setSigType CLOCK
+      $lane_pin disconnect
+      [$inst findITerm A] connect $net
+      [$inst findITerm Y] connect $output
+      $lane_pin connect $output
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr added
+    }
+    top_clock_update
+    if { $step eq "" } {
+      set step [expr { [lane_delay_arrival $pin_name] + $lane_tree - $arrival }]
+    }
   }
   puts [format "Lane clocks: %s %d delay buffers, registers at %.1f ps against %.1f" \
     $region $added [expr { [lane_delay_arrival $pin_name] + $lane_tree }] $target]
 }
 
-# Connect the delay buffers' supply pins
+# Close the incremental global route and connect the delay buffers' supply pins
+top_clock_end
 global_connect

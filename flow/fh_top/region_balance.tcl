@@ -8,6 +8,12 @@
 # TOP_REGION_TARGET_PS when it is set, else the latest subtree's mean. The
 # trunk's own registers are delayed to the same target. Subtrees later than
 # the target are left as they are and reported.
+#
+# The script runs twice: after the tree on placement parasitics, and after
+# global route on its parasitics (FH_CLOCK_PARASITICS, scripts/top_util.tcl),
+# since routed clock nets arrived 70 to 178 ps later than the placement
+# estimates that the first pass balanced (run record "Top, clock structure by
+# the project's scripts").
 
 source $::env(FH_ROOT)/scripts/top_util.tcl
 
@@ -22,9 +28,8 @@ if { $::leaf_pad_master == "NULL" } {
 }
 set ::tolerance $::env(TOP_REGION_TOLERANCE_PS)
 
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
 set_propagated_clock [all_clocks]
+top_clock_begin
 
 # Read a clock pin's late arrival at the slow corner in ps
 proc balance_arrival { iterm } {
@@ -163,11 +168,11 @@ proc balance_walk { node need_above region } {
   set need [expr { $::target - [dict get $node latest] - $need_above }]
   set count 0
   if { $need > $::tolerance / 2.0 } {
-    set count [expr { int(floor($need / $::pad_delay + 0.5)) }]
+    set count [expr { int(floor($::pad_share * $need / $::pad_delay + 0.5)) }]
   }
   if { $count > 0 } {
     incr ::pad_count $count
-    balance_pad [list [dict get $node input]] $count balance_${region}_$::pad_count
+    balance_pad [list [dict get $node input]] $count [top_clock_prefix]balance_${region}_$::pad_count
   }
   set below [expr { $need_above + $count * $::pad_delay }]
 
@@ -176,10 +181,10 @@ proc balance_walk { node need_above region } {
   if { [llength [dict get $node children]] && [llength $sinks] } {
     set sink_need [expr { $::target - [dict get $node own] - $below }]
     if { $sink_need > $::tolerance / 2.0 } {
-      set sink_count [expr { int(floor($sink_need / $::pad_delay + 0.5)) }]
+      set sink_count [expr { int(floor($::pad_share * $sink_need / $::pad_delay + 0.5)) }]
       if { $sink_count > 0 } {
         incr ::pad_count $sink_count
-        balance_pad $sinks $sink_count balance_${region}_$::pad_count
+        balance_pad $sinks $sink_count [top_clock_prefix]balance_${region}_$::pad_count
       }
     }
   }
@@ -246,8 +251,8 @@ foreach {region node} $roots {
 }
 lassign $earliest before probe probe_region
 set ::pad_count 1
-balance_pad [list [dict get $probe input]] 1 balance_${probe_region}_0
-estimate_parasitics -placement
+balance_pad [list [dict get $probe input]] 1 [top_clock_prefix]balance_${probe_region}_0
+top_clock_update
 set probe [balance_measure $probe]
 set ::pad_delay [expr { [dict get $probe earliest] - $before }]
 if { $::pad_delay < 3.0 } {
@@ -256,22 +261,42 @@ if { $::pad_delay < 3.0 } {
 puts [format "Region balance: one %s adds %.1f ps" $::env(TOP_REGION_PAD_BUFFER) $::pad_delay]
 
 # Pad both regions in two passes
-for { set pass 1 } { $pass <= 2 } { incr pass } {
+# On global-route parasitics two passes left packet-buffer groups up to 73 ps
+# past the target, most likely since a chain's links, clock nets routed from
+# M4 up, each add more than the probe buffer's delay. There the first pass
+# pads three quarters of each need, and two more passes follow.
+set passes 2
+set ::pad_share 1.0
+if { [top_clock_parasitics_mode] eq "global_routing" } {
+  set passes 3
+}
+for { set pass 1 } { $pass <= $passes } { incr pass } {
+  if { $pass == 1 && $passes == 3 } {
+    set ::pad_share 0.75
+  } else {
+    set ::pad_share 1.0
+  }
   set start $::pad_count
   foreach {region node} [balance_regions] {
     foreach child [dict get $node children] {
       balance_walk $child 0.0 $region
     }
   }
-  estimate_parasitics -placement
+  top_clock_update
   puts "Region balance: pass $pass added [expr { $::pad_count - $start }] pad buffers"
 }
 balance_report after
 
 # Delay the trunk's own registers to the target
 # A chain's delay depends on its end's load, so it is measured and extended
-# up to three times.
+# up to three times. The pass on global-route parasitics leaves them at the
+# tree stage's delay: its target rose to 981 ps, and the enable register
+# delayed with it put the gate enables 572 ps late (u_cg_pbuf.u_icg/ENA).
 set sync_net [$::block findNet trunk_sync_clk]
+if { [top_clock_parasitics_mode] eq "global_routing" } {
+  set sync_net NULL
+  puts "Region balance: trunk registers left at the tree stage's delay"
+}
 if { $sync_net != "NULL" } {
   set loads [lmap iterm [$sync_net getITerms] {
     if { [$iterm isOutputSignal] } { continue } else { set iterm }
@@ -287,9 +312,9 @@ if { $sync_net != "NULL" } {
     if { $count < 1 } {
       break
     }
-    balance_pad $loads $count balance_sync_$pass
+    balance_pad $loads $count [top_clock_prefix]balance_sync_$pass
     incr added $count
-    estimate_parasitics -placement
+    top_clock_update
   }
   incr ::pad_count $added
   set total 0.0
@@ -299,6 +324,7 @@ if { $sync_net != "NULL" } {
   puts [format "Region balance: trunk registers %d pad buffers, mean %.1f ps" $added [expr { $total / [llength $loads] }]]
 }
 
-# Connect the pad buffers' supply pins
+# Close the incremental global route and connect the pad buffers' supply pins
+top_clock_end
 global_connect
 puts "Region balance: $::pad_count pad buffers in all"

@@ -1,0 +1,448 @@
+# Procedures shared by the timing ECO (flow/common/eco.tcl) and the top's
+# repairs at global route (flow/fh_top/post_global_route.tcl)
+#
+# The caller sets ::start_time, ::setup_margin, ::hold_margin, ::slew_margin
+# and ::grt_incremental, and gives the stock global_route command.
+
+proc eco_note {text} {
+  puts "eco: \[[expr {[clock seconds] - $::start_time}] s\] $text"
+}
+
+# A setting counts where it is given and not empty
+proc eco_setting {name} {
+  expr {[info exists ::env($name)] && $::env($name) ne ""}
+}
+
+proc in_ns {value} {
+  format %.4f [expr {[sta::time_ui_sta $value] * 1e9}]
+}
+
+proc eco_report {label} {
+  set setup [in_ns [sta::worst_slack -corner slow -max]]
+  set hold [in_ns [sta::worst_slack -corner fast -min]]
+  set total [format %.4f [expr {[sta::total_negative_slack_cmd max] * 1e9}]]
+  set slew [sta::max_slew_violation_count]
+  set cap [sta::max_capacitance_violation_count]
+  eco_note "$label: setup $setup ns at slow (total $total), hold $hold ns at fast,\
+    $slew slew and $cap capacitance misses"
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc cell_record {block} {
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
+      [$inst getOrient] [$inst getPlacementStatus]]
+  }
+  return $cells
+}
+
+proc pin_record {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set pins [$net getName] [net_pins $net]
+    }
+  }
+  return $pins
+}
+
+# One round of repairs
+# Slew and capacitance first, then setup with the held ports at their
+# sign-off values, then hold at the fast corner, then legalization of the
+# new and resized cells and a global route of the nets they changed. The
+# route argument says when that route begins: ahead of the repairs, after
+# them, or never, where a global route of every net follows the round.
+# Delay cells on the hold misses that repair_timing leaves
+# repair_timing -hold can stop on a few endpoints (RSZ-0064): on the top
+# sign-off 2 extraction it ended at -16.7 ps at FF on one scan input, with
+# 336 buffers added elsewhere. ECO_HOLD_DELAY_CELL (a delay cell) then goes
+# straight ahead of each endpoint pin still under ECO_HOLD_MARGIN, one cell
+# at a time and three at most, while the pin keeps ECO_HOLD_SETUP_KEEP ps
+# of setup slack. At most 50 endpoints are taken.
+proc eco_hold_cells {label} {
+  if {![info exists ::env(ECO_HOLD_DELAY_CELL)] || $::env(ECO_HOLD_DELAY_CELL) eq ""} {
+    return
+  }
+  # Slacks and margins are in the constraints' time unit (ps)
+  set keep $::env(ECO_HOLD_SETUP_KEEP)
+  set margin $::hold_margin
+  set block [ord::get_db_block]
+  set added 0
+  set pins [dict create]
+  foreach path [find_timing_paths -path_delay min -group_path_count 50 -slack_max $margin] {
+    set pin [get_property $path endpoint]
+    # A port has no instance, and so no slash in its name
+    if {[string first / [get_full_name $pin]] < 0} {
+      continue
+    }
+    dict set pins [get_full_name $pin] $pin
+  }
+  dict for {name pin} $pins {
+    set before [get_property $pin slack_min]
+    set cells 0
+    while {$cells < 3 && [get_property $pin slack_min] < $margin
+           && [get_property $pin slack_max] > $keep} {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      while {[$block findInst eco_hold_[incr added]] ne "NULL"} {}
+      insert_buffer -buffer_cell $::env(ECO_HOLD_DELAY_CELL) -net [$net getName] \
+        -load_pins $pin -buffer_name eco_hold_$added
+      incr cells
+    }
+    eco_note [format "%s: %s hold %.1f ps, %d delay cells, now %.1f ps (setup %.1f ps)" $label $name \
+      $before $cells [get_property $pin slack_min] [get_property $pin slack_max]]
+  }
+  eco_report "$label: after the delay cells on hold misses"
+}
+
+proc eco_round {block label route {old_cells ""} {old_pins ""}} {
+  # Cells and nets are compared with the state before the round, or with
+  # the one given, so that cells added ahead of the round move too.
+  if {$old_cells eq ""} {
+    set old_cells [cell_record $block]
+    set old_pins [pin_record $block]
+  }
+
+  # Repair slew and capacitance
+  # The incremental global route may have begun ahead of the round, so that
+  # it also routes the nets that the clock repairs made.
+  if {$route eq "ahead" && !$::grt_incremental} {
+    global_route -start_incremental
+    set ::grt_incremental 1
+  }
+  eco_note "$label: repair_design with a $::slew_margin% slew margin"
+  repair_design -slew_margin $::slew_margin -cap_margin $::slew_margin -verbose
+  eco_report "$label: after repair_design"
+
+  # Hold the ports that no sign-off mode leaves free
+  # The top's flow constraints leave scan_en free for the tree's hold repair.
+  # Sign-off holds it at 0 or 1 in every mode, so here it is held low, which
+  # keeps the shift paths' SI checks and drops the scan enable's own paths.
+  set held_ports {}
+  if {[info exists ::env(FH_SETUP_HELD_LOW)]} {
+    set held_ports [get_ports $::env(FH_SETUP_HELD_LOW)]
+    set_case_analysis 0 $held_ports
+    eco_report "$label: with $::env(FH_SETUP_HELD_LOW) held low"
+  }
+
+  # Repair setup
+  eco_note "$label: repair_timing -setup with a $::setup_margin ps margin"
+  repair_timing -setup -setup_margin $::setup_margin -repair_tns 100 -verbose
+  eco_report "$label: after setup repair"
+
+  # Repair hold at the fast corner
+  # repair_timing keeps setup slack while it pads hold.
+  set hold_slack [sta::worst_slack -corner fast -min]
+  eco_note "$label: hold [in_ns $hold_slack] ns at fast before its repair"
+  if {$hold_slack < $::hold_margin} {
+    repair_timing -hold -hold_margin $::hold_margin -setup_margin 0 -verbose
+  }
+  eco_report "$label: after hold repair"
+
+  # Begin the incremental route after the repairs on global-route parasitics
+  # Those repairs reroute the nets they change through an observer of their
+  # own. A route begun ahead of them added a second observer, and
+  # repair_timing then stopped with GRT-0229 (an edge usage of 65535).
+  if {$route eq "after"} {
+    global_route -start_incremental
+    set ::grt_incremental 1
+  }
+  eco_hold_cells $label
+  if {[llength $held_ports]} {
+    unset_case_analysis $held_ports
+  }
+
+  # Legalize new and resized cells
+  # Every unchanged cell is locked, so only new and resized cells move.
+  set held 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $old_cells $name]
+        && [lindex [dict get $old_cells $name] 0] eq [[$inst getMaster] getName]
+        && ![$inst isFixed]} {
+      $inst setPlacementStatus LOCKED
+      incr held
+    }
+  }
+  eco_note "$label: legalizing with $held unchanged cells locked"
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $old_cells $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus [lindex [dict get $old_cells $name] 3]
+    }
+  }
+  check_placement -verbose
+  if {$route eq "none"} {
+    return
+  }
+
+  # Collect the nets whose pins changed or moved
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {![dict exists $old_cells $name] || [lrange [dict get $old_cells $name] 0 2] ne $now} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $old_pins $name] || [dict get $old_pins $name] ne [net_pins $net]} {
+      dict set touched $name $net
+    }
+  }
+
+  # Remove their wires
+  set destroyed 0
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  eco_note "$label: [dict size $touched] nets changed, $destroyed of them had wires that were removed"
+
+  # Route the changed nets globally
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+  set ::grt_incremental 0
+  eco_note "$label: global route done"
+  eco_check_guides $block $label
+}
+
+# Stop where a net of two pins or more has no global route
+# A net made before the incremental route began got none, and the detailed
+# router then left it open: seven split clock leaves after 53 minutes of
+# detailed routing, in the first run of the second ECO pass.
+proc eco_check_guides {block label} {
+  set unguided {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[llength [$net getGuides]] == 0} {
+      lappend unguided [$net getName]
+    }
+  }
+  if {[llength $unguided]} {
+    error "eco: $label left [llength $unguided] nets without a global route: [lrange $unguided 0 19]"
+  }
+  eco_note "$label: every net of two pins or more has a global route"
+}
+
+# Clock repairs ahead of the data repairs
+#
+# ECO_CLOCK_SLEW (ps, at the slow corner) splits a leaf: sinks whose clock
+# slew is over it move to a copy of the leaf's buffer, driven from the same
+# net as that buffer and placed at their centre, so they keep the tree's
+# level count. The tree builder had clustered registers 75 um from their
+# leaf buffer (clock slew 223 ps on the event output's skid registers).
+# ECO_PORT_SKEW (ps, at the slow corner) delays the clock of registers on
+# port paths that arrive earlier than the mean less that much, with one
+# delay cell ahead of the register's clock pin.
+proc eco_clock_arrival {pin} {
+  sta::redirect_string_begin
+  report_arrival -scene slow $pin
+  set text [sta::redirect_string_end]
+  if {[regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
+    return [list $clock $late]
+  }
+  return ""
+}
+
+# Registers on port paths: those that an input port reaches, or that reach
+# an output port, through logic without another register
+proc eco_port_registers {block} {
+  # Ports that every sign-off mode holds, such as the scan enable, start no
+  # port path.
+  set held {}
+  if {[info exists ::env(FH_SETUP_HELD_LOW)]} {
+    set held $::env(FH_SETUP_HELD_LOW)
+  }
+  set registers [dict create]
+  foreach direction {INPUT OUTPUT} {
+    set frontier {}
+    foreach bterm [$block getBTerms] {
+      set net [$bterm getNet]
+      if {[$bterm getIoType] eq $direction && $net ne "NULL" && [$net getSigType] ne "CLOCK"
+          && [lsearch -exact $held [$bterm getName]] < 0} {
+        lappend frontier $net
+      }
+    }
+    set seen [dict create]
+    while {[llength $frontier]} {
+      set next {}
+      foreach net $frontier {
+        if {[dict exists $seen [$net getName]]} {
+          continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          set master [$inst getMaster]
+          if {[$master isBlock]} {
+            continue
+          }
+          set forward [expr {$direction eq "INPUT"}]
+          if {($forward && ![$iterm isInputSignal]) || (!$forward && ![$iterm isOutputSignal])} {
+            continue
+          }
+          if {[regexp {^(SDF|DFF)} [$master getName]]} {
+            dict set registers [$inst getName] $inst
+            continue
+          }
+          if {[regexp {^ICG} [$master getName]]} {
+            continue
+          }
+          foreach other [$inst getITerms] {
+            set other_net [$other getNet]
+            if {$other_net eq "NULL" || [$other_net isSpecial]} {
+              continue
+            }
+            if {($forward && [$other isOutputSignal]) || (!$forward && [$other isInputSignal])} {
+              lappend next $other_net
+            }
+          }
+        }
+      }
+      set frontier $next
+    }
+  }
+  return $registers
+}
+
+proc eco_clock_fixes {block} {
+  # Port registers first, while every net still has its extracted wires
+  if {[eco_setting ECO_PORT_SKEW]} {
+    set limit $::env(ECO_PORT_SKEW)
+    set registers [eco_port_registers $block]
+    set arrivals [dict create]
+    dict for {name inst} $registers {
+      set arrival [eco_clock_arrival [get_pins -quiet "$name/CLK"]]
+      if {$arrival ne ""} {
+        dict lappend arrivals [lindex $arrival 0] [list $inst [lindex $arrival 1]]
+      }
+    }
+    if {![dict size $arrivals]} {
+      error "eco: no clock arrival at any port register"
+    }
+    set delayed 0
+    dict for {clock entries} $arrivals {
+      set sum 0.0
+      foreach entry $entries {
+        set sum [expr {$sum + [lindex $entry 1]}]
+      }
+      set mean [expr {$sum / [llength $entries]}]
+      foreach entry $entries {
+        lassign $entry inst late
+        set net [[$inst findITerm CLK] getNet]
+        if {$late < $mean - $limit && [$net isDoNotTouch]} {
+          eco_note [format "clock: %s at %.1f ps against a %s mean of %.1f ps, left alone on the trunk" \
+            [$inst getName] $late $clock $mean]
+        } elseif {$late < $mean - $limit} {
+          # Delay cells go in one at a time until the register is within the
+          # limit less 10 ps, three at most.
+          set name [$inst getName]
+          set before $late
+          for {set cells 0} {$cells < 3 && $late < $mean - $limit + 10} {incr cells} {
+            set net [[$inst findITerm CLK] getNet]
+            insert_buffer -buffer_cell $::env(ECO_PORT_DELAY_CELL) -net [$net getName] \
+              -load_pins [get_pins "$name/CLK"] -buffer_name eco_port_delay_[incr delayed]
+            set late [lindex [eco_clock_arrival [get_pins "$name/CLK"]] 1]
+          }
+          eco_note [format "clock: %s at %.1f ps against a %s mean of %.1f ps, %d delay cells, now %.1f ps" \
+            $name $before $clock $mean $cells $late]
+        }
+      }
+      eco_note [format "clock: %s, %d port registers, mean %.1f ps" $clock [llength $entries] $mean]
+    }
+    eco_note "clock: $delayed delay cells added"
+  }
+
+  set dbu [$block getDbUnitsPerMicron]
+  if {[eco_setting ECO_CLOCK_SLEW]} {
+    set limit $::env(ECO_CLOCK_SLEW)
+    set split 0
+    set moved 0
+    set leaf_index 1
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} {
+        continue
+      }
+      set driver ""
+      set sinks {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        } else {
+          lappend sinks $iterm
+        }
+      }
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [$driver isDoNotTouch]} {
+        continue
+      }
+      set slow {}
+      foreach iterm $sinks {
+        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin ne "" && [get_property $pin slew_max] > $limit} {
+          lappend slow $iterm
+        }
+      }
+      if {![llength $slow] || [llength $slow] == [llength $sinks]} {
+        continue
+      }
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $slow {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      # Names already taken by an earlier ECO on the same database are
+      # skipped.
+      incr split
+      while {[$block findInst eco_leaf_$leaf_index] ne "NULL"} {
+        incr leaf_index
+      }
+      set name eco_leaf_$leaf_index
+      incr leaf_index
+      set copy [odb::dbInst_create $block [$driver getMaster] $name]
+      set output [odb::dbNet_create $block ${name}_clk]
+      $output setSigType CLOCK
+      [$copy findITerm A] connect [[$driver findITerm A] getNet]
+      [$copy findITerm Y] connect $output
+      foreach iterm $slow {
+        $iterm disconnect
+        $iterm connect $output
+        incr moved
+      }
+      $copy setSourceType TIMING
+      $copy setLocation [expr {$sum_x / [llength $slow]}] [expr {$sum_y / [llength $slow]}]
+      $copy setPlacementStatus PLACED
+      eco_note "clock: [llength $slow] of [llength $sinks] sinks of [$net getName] moved to $name"
+    }
+    eco_note "clock: $split leaf nets split, $moved sinks moved"
+  }
+}

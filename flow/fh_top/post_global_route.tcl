@@ -1,0 +1,94 @@
+# Clock balance and timing repair on global-route parasitics
+#
+# After the tree, the region balance pads the subtrees against placement
+# estimates. Routed and extracted, the registers' clocks then arrived 70 to
+# 178 ps later than those estimates, unevenly (top route 7), and the ECO that
+# repaired timing after detailed routing routed every net again, the clock's
+# too, so that what sign-off read was neither what the balance nor what the
+# repairs had judged. Here, once every net has a global route with its
+# layers, the regions and the lanes are balanced again and timing is
+# repaired on the same parasitics, and the detailed router then routes the
+# result once.
+#
+# The flow sources this script at the end of its global route step, after it
+# has written the guides, so the guides are written again at the end.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+
+# The global route step's wrapper skips incremental routes (pre_global_route.tcl).
+# Every repair here needs them: give the stock command back.
+if { [info commands ::fh_global_route_stock] ne "" } {
+  rename ::global_route {}
+  rename ::fh_global_route_stock ::global_route
+}
+
+set ::start_time [clock seconds]
+set ::setup_margin $::env(ECO_SETUP_MARGIN)
+set ::hold_margin $::env(ECO_HOLD_MARGIN)
+set ::slew_margin $::env(ECO_SLEW_MARGIN)
+set ::grt_incremental 0
+source $::env(FH_ROOT)/flow/common/eco_lib.tcl
+
+# Constraints as the tree stands
+# Port delays count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+source $::env(FH_SDC_FILE)
+set_propagated_clock [all_clocks]
+if { [info exists ::env(FH_HOLD_CELLS)] } {
+  unset_dont_use $::env(FH_HOLD_CELLS)
+}
+estimate_parasitics -global_routing
+eco_report "global route, before the clock balance"
+
+source $::env(FH_ROOT)/scripts/top_util.tcl
+set block [ord::get_db_block]
+set ::env(FH_CLOCK_PARASITICS) global_routing
+
+# Split the leaves whose sinks see too much clock slew
+# FH_GRT_CLOCK_SLEW (ps, at the slow corner) moves the slow sinks of a leaf
+# to a copy of its buffer driven from the same net (eco_clock_fixes), so the
+# level count stays and the balance below counts the copy. Sign-off holds
+# clock slew to 60 ps at the typical corner.
+if { [info exists ::env(FH_GRT_CLOCK_SLEW)] && $::env(FH_GRT_CLOCK_SLEW) ne "" } {
+  set saved [array get ::env ECO_*]
+  array unset ::env ECO_PORT_SKEW
+  set ::env(ECO_CLOCK_SLEW) $::env(FH_GRT_CLOCK_SLEW)
+  top_clock_begin
+  eco_clock_fixes $block
+  top_clock_end
+  array unset ::env ECO_*
+  array set ::env $saved
+  estimate_parasitics -global_routing
+  eco_report "global route, after the leaf splits"
+}
+
+# Balance the regions, the trunk's registers and the lanes again
+if { [info exists ::env(FH_GRT_CLOCK_TCL)] } {
+  foreach script $::env(FH_GRT_CLOCK_TCL) {
+    eco_note "clock: [file tail $script]"
+    source $script
+  }
+  estimate_parasitics -global_routing
+  eco_report "global route, after the clock balance"
+  write_db $::env(RESULTS_DIR)/5_1_grt_balanced.odb
+}
+
+# Repair on the global-route parasitics
+# One round: slew and capacitance, setup with scan_en held low, hold at the
+# fast corner, legalization of new and resized cells with the rest locked,
+# and a global route of the nets that changed.
+unset ::env(FH_CLOCK_PARASITICS)
+
+# Clear the nets that the clock scripts' edits left marked
+# A global-route estimate keeps them marked, and repair_design then stops
+# with EST-0104 (inconsistent parasitics state). A placement estimate clears
+# them, and the global-route estimate then replaces its values.
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+eco_round $block "global route" after
+estimate_parasitics -global_routing
+eco_report "global route, after the repairs"
+eco_check_guides $block "global route"
+
+# Guides for the detailed router
+write_guides $::env(RESULTS_DIR)/route.guide
