@@ -7,6 +7,10 @@ set source_spef $::env(ECO_SOURCE_SPEF)
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set slew_margin $::env(ECO_SLEW_MARGIN)
+set repair_max_iterations ""
+if {[info exists ::env(ECO_MAX_ITERATIONS)]} {
+  set repair_max_iterations $::env(ECO_MAX_ITERATIONS)
+}
 set start_time [clock seconds]
 
 # Shared procedures: notes, reports, one repair round, the guide check and

@@ -105,6 +105,15 @@ proc eco_hold_cells {label} {
   eco_report "$label: after the delay cells on hold misses"
 }
 
+# Cap on each repair_timing call's iterations, where the caller sets
+# ::repair_max_iterations
+proc eco_iteration_cap {} {
+  if {[info exists ::repair_max_iterations] && $::repair_max_iterations ne ""} {
+    return [list -max_iterations $::repair_max_iterations]
+  }
+  return {}
+}
+
 proc eco_round {block label route {old_cells ""} {old_pins ""}} {
   # Cells and nets are compared with the state before the round, or with
   # the one given, so that cells added ahead of the round move too.
@@ -137,7 +146,7 @@ proc eco_round {block label route {old_cells ""} {old_pins ""}} {
 
   # Repair setup
   eco_note "$label: repair_timing -setup with a $::setup_margin ps margin"
-  repair_timing -setup -setup_margin $::setup_margin -repair_tns 100 -verbose
+  repair_timing -setup -setup_margin $::setup_margin -repair_tns 100 -verbose {*}[eco_iteration_cap]
   eco_report "$label: after setup repair"
 
   # Repair hold at the fast corner
@@ -145,7 +154,7 @@ proc eco_round {block label route {old_cells ""} {old_pins ""}} {
   set hold_slack [sta::worst_slack -corner fast -min]
   eco_note "$label: hold [in_ns $hold_slack] ns at fast before its repair"
   if {$hold_slack < $::hold_margin} {
-    repair_timing -hold -hold_margin $::hold_margin -setup_margin 0 -verbose
+    repair_timing -hold -hold_margin $::hold_margin -setup_margin 0 -verbose {*}[eco_iteration_cap]
   }
   eco_report "$label: after hold repair"
 

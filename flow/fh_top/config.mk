@@ -163,6 +163,10 @@ export DETAILED_ROUTE_END_ITERATION = 16
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export ECO_SLEW_MARGIN = 10
+# Each repair_timing call of the ECO stops after 600 iterations. At global
+# route of top route 8 the setup repair took 2,986 s for about 2,900, and the
+# hold repair 21 minutes, most of them without gain.
+export ECO_MAX_ITERATIONS = 600
 # One round on the extraction, whose changed nets are routed again on their
 # own: the repairs at global route (flow/fh_top/post_global_route.tcl) leave
 # the ECO only the misses that detailed routing adds, and the nets that the
