@@ -235,15 +235,15 @@ pin as a sink with this insertion delay:
      - FF (ps)
      - Run
    * - ``core_clk``
-     - 565.0
-     - 435.1
-     - 361.4
-     - ``top route 6`` (the sign-off's port skew reference), 553.0 / 425.4 / 352.8 on ``top sign-off 2``
+     - 909.5
+     - 699.0
+     - 577.7
+     - ``top route 8`` after its ECO (the sign-off's port skew reference); 565.0 / 435.1 / 361.4 on ``top route 6``
    * - ``apb_clk``
-     - 67.7
-     - 50.2
-     - 40.8
-     - ``top route 6``, read for these notes
+     - 69.7
+     - 51.6
+     - 42.0
+     - same
 
 The receive ports are the exception. Their registers lie inside the lanes, so
 at the top their budget counts from the ``rx_clkN`` edge at the block's pin.
@@ -515,8 +515,12 @@ under each pad), and the lane's from its M5 supply pins. The two drops add.
      - lane sign-off of the second ``make signoff`` (SIGNOFF PASS)
    * - Top, present grid
      - 2.5%
-     - 2.106% on VDD, 2.423% on VSS
-     - run 2 of the second ECO pass (*Top, second ECO pass*), a database that is not the final one. Grid trial 2 read 2.10% and 2.42% (*Top, grid trials*).
+     - 1.625% on VDD, 1.934% on VSS
+     - sign-off of ``top route 8`` after its ECO (``runs/top_route_8_signoff.txt``)
+   * - Top, grid before the M8 and M9 change
+     - 2.5%
+     - 2.367% on VDD, 2.569% on VSS
+     - ``top route 7`` after its ECO
    * - Top, ``top route 6``
      - 2.5%
      - not counted
@@ -527,12 +531,14 @@ under each pad), and the lane's from its M5 supply pins. The two drops add.
      - ``top sign-off 2``
    * - Block
      - 3%
-     - 2.78% at most (0.36% + 2.42%, VSS)
+     - 2.30% at most (0.36% + 1.93%, VSS)
      - sum of the lane and the present grid, an estimate
 
-With the present grid the worst points are the supply terminals of the two
-window register files (14.7 mV on VDD, 16.9 mV on VSS in grid trial 2). Every
-other point read at most 12.1 mV (1.73%).
+With the present grid the worst points are still the supply terminals of the
+two window register files (11.4 mV on VDD, 13.5 mV on VSS on ``top route
+8``). No VSS bump lies over them, so their current runs sideways on M8 to
+the straps under the bumps, which is why the M8 straps stand twice as dense
+as in the first grid.
 
 Views
 -----
@@ -573,9 +579,8 @@ The SRAM timing views are typical only, and every path that touches an SRAM
 is an estimate. The constraints derate the SRAMs by 10% instead of 5% for
 that reason. The lane's views are written from its ECO database, which is
 signed off. The top's are written from its final database, the ECO's, which
-the present commit does not have. Until a top ECO runs to its end, top views
-can only come from ``top route 6``. They then carry its unconnected trunk
-buffers and serve for planning only.
+fails sign-off (``top route 8``), so they serve for planning and for trial
+integration only.
 
 Known limits
 ------------
@@ -590,29 +595,23 @@ Rows named in the last column stand in the sign-off's list of open items.
      - Figure
      - Run, open item
    * - Top not signed off
-     - The ECO of ``top route 7`` ran to its end, and its sign-off fails on slack, slew, clock slew and port skew, static drop on VSS and the die-area goal. ``make signoff`` has not run to its end on one commit.
-     - ``top route 7`` (``runs/top_route_7_signoff.txt``), rows ``signoff_*``
+     - The ECO of ``top route 8`` ran to its end, and its sign-off fails on slack, slew and clock slew. Static drop, port-register skew, DRC, LVS and routing pass. ``make signoff`` has not run to its end on one commit.
+     - ``top route 8`` (``runs/top_route_8_signoff.txt``), rows ``signoff_*``
    * - Setup and hold
-     - Setup -52.0 ps at SS (95 endpoints). Hold -21.3 ps at SS, -52.2 ps at TT and -71.8 ps at FF (168 endpoints at FF, ``evt_axis_tready`` into the event output's skid registers).
-     - ``top route 7`` after its ECO, row ``signoff_slack``
+     - Setup -142.5 ps at SS (327 endpoints, -71.4 ps on 72 before the ECO). Hold -2.0 ps at SS, -35.4 ps at TT and -56.1 ps at FF (9 endpoints at FF, ``evt_axis_tready`` into the event output's registers).
+     - ``top route 8`` after its ECO, row ``signoff_slack``
    * - Slew
-     - 34 pins up to 0.364 ns against 0.32 ns at SS.
+     - 34 pins up to 0.538 ns against 0.32 ns at SS.
      - same run, row ``signoff_electrical``
-   * - Clock slew and port register skew
-     - 78 clock pins up to 191.4 ps at TT against 60 ps, port registers up to 179.3 ps from the mean against 50 ps.
+   * - Clock slew
+     - 45 clock pins up to 217.1 ps at TT against 60 ps. Port registers lie within the 50 ps of their clock's mean.
      - same run, row ``signoff_clocks``
    * - Trunk arrivals at the six gates
-     - Spread 66.7 ps at SS and 58.7 ps at FF against 40 ps after the ECO, which routes the trunk again (40.5 and 36.0 ps before it). Every gate enable meets setup.
-     - ``make gate-report`` on ``top route 7``, row ``gate_report``
+     - Spread 55.7 ps at SS and 45.2 ps at FF against 40 ps. Every gate enable meets setup, the packet-buffer gate's by 9.7 ps at SS.
+     - ``make gate-report`` on ``top route 8``, row ``gate_report``
    * - ``core_clk`` insertion and skew
-     - 949.9 ps against 600 ps, block skew 247.1 ps against 100 ps, sequencer and packet-buffer regions 247.1 and 97.5 ps against 80 ps, after the ECO. The lane regions spread 25.1 ps.
-     - ``make clock-targets`` on ``top route 7``, rows ``clock_*``
-   * - Static drop at the top
-     - 2.569% on VSS against 2.5% at the sequencer's window register file, VDD within the limit. See Supplies and power.
-     - ``top route 7`` after its ECO, row ``signoff_ir``
-   * - Die area
-     - 63,703 um2 against the 63,600 um2 goal on ``top route 7``, whose outline grew with the V13 RTL. The outline is now fixed at 355.86 x 177.93 um and has not been built yet.
-     - row ``signoff_goals``
+     - 1,018.4 ps against 600 ps, block skew 263.6 ps against 100 ps, set by the four registers on the ungated trunk at 754.8 ps. Every region lies within 80 ps (sequencer 71.6, packet buffer 58.2, lanes 25.1 ps).
+     - ``make clock-targets`` on ``top route 8``, rows ``clock_*``
    * - Overruns of 2^24 or more numbers
      - Every channel can owe an overrun's gap at the same time, whatever the length of an output stall. A gap of 2^24 or more numbers waits in one spill register, and a second such overrun of another channel while that register is taken is freed and counted in ``OVERRUNS``, and its numbers are not reported.
      - *Design review*, row V13; bench ``gaps``

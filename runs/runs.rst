@@ -317,3 +317,23 @@ with 5% OCV and the locked uncertainties, unless the row says otherwise.
      - 0 router violations, DRC passes
      - 6,787.4 (sign-off)
      - *Top, clock structure by the project's scripts*; ``runs/top_route_7_signoff.txt``
+   * - top route 8
+     - ``fh_top`` from the placement at ``f315b02`` with the tree, balance and repairs at global route of ``d8f7817``
+     - GDS, then the ECO
+     - -77.5 (tree, ``scan_en`` low); -37.3 (global route, after its repairs); -71.4 (sign-off before the ECO)
+     - -0.29 (global route); -1.295 (sign-off before the ECO)
+     - -69.2 (global route, FF); -78.0 (sign-off before the ECO, FF)
+     - 0 after global route, 796,182 um
+     - 0 router violations
+     - 6,771.9 (sign-off before the ECO)
+     - *Top, clock balance and repairs at global route*
+   * - top route 8 ECO and sign-off
+     - ``fh_top`` timing ECO on top route 8 (ECO at ``020a412``), signed off by hand
+     - ECO, detailed route with the untouched wires kept, GDS, full sign-off
+     - -142.5 (sign-off, SS)
+     - -11.06
+     - -56.1 (sign-off, FF); -2.0 (SS)
+     - 0 after the ECO's incremental global route
+     - 0 router violations, DRC passes
+     - 6,805.2 (sign-off)
+     - *Top, clock balance and repairs at global route*; ``runs/top_route_8_signoff.txt``

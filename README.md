@@ -10,22 +10,20 @@ duplicates, cuts in-order packets straight through, parks early packets in a
 128-bit event stream in sequence order per channel.
 
 The block is **not signed off**. The lane partition gives SIGNOFF PASS on
-its own against the limits locked at RTL freeze (`runs/lane_signoff_4.txt`).
-The top was built again on the present RTL, with the design review's V13
-change, and with a core clock whose trunk, SRAM leaves and region balance
-are the project's own (`top route 7`, run record *Top, clock structure by
-the project's scripts*). Its timing ECO ran to its end and the routed,
-repaired top was signed off by hand (`runs/top_route_7_signoff.txt`). It
-passes DRC, LVS, routing, grid, equivalence and the bench among its checks,
-and fails on slack (-52.0 ps setup at SS, -71.8 ps hold at FF), slew, clock
-slew and port skew, static drop on VSS (2.569% against 2.5%), and the die
-area goal (63,703 um2 against 63,600 um2, since the floorplan grew with the
-V13 RTL; the outline is now fixed at its frozen size). The clock
-targets are still missed. `make signoff` has not yet run to its end on one
-commit; the top of this record was built step by step in a clean clone. The
-open items below say what stands.
+its own against the limits locked at RTL freeze, also with the release bars
+(`runs/lane_release_1.txt`). The top was built again as `top route 8` (run
+record *Top, clock balance and repairs at global route*): the placement on
+the frozen outline, the project's trunk and trees, then the leaf splits, the
+region balance, the lane delays and one round of timing repairs on the
+global route's parasitics, one detailed route, and the ECO. Every region's
+clock now spreads less than 80 ps, and port-register skew passes. The top
+fails sign-off on setup (-142.5 ps at SS after the ECO, -71.4 ps before it),
+hold at the event stream's `evt_axis_tready` (-56.1 ps at FF), slew, and
+clock slew (217 ps at TT on 45 pins). `make signoff` has not run to its end
+on one commit; the top of this record was built step by step in a clone. The
+release section and the open items below say what stands.
 
-![Routed top of top route 7, before its ECO](runs/top_route_7.png)
+![Routed top of top route 8, after its ECO](runs/top_route_8.png)
 
 ## Targets
 
@@ -36,22 +34,22 @@ that gave it; the run records are in `runs/`.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Lane setup / hold, func and shift | met at SS and FF | +23.1 ps at SS / +11.1 ps at FF | lane sign-off in `make signoff 2` (`runs/lane_signoff_3.txt`), as in *Lane, routed ECO and sign-off* |
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks with the lock and the die-area goal; mutants 27 of 30 caught | lane sign-off 4 (`runs/lane_signoff_4.txt`), on the lane of `make signoff 2` |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks with the lock and the die-area goal, and 28 with the release bars; mutants 27 of 30 caught | lane sign-off 4 (`runs/lane_signoff_4.txt`) and the release run (`runs/lane_release_1.txt`), on the lane of `make signoff 2` |
 | Lane `core_clk` / `rx_clk` insertion from the lane pin | 180 ps planned region tree / 350 ps | 168 ps / 118 ps mean | same |
 | Lane clock skew | 80 ps | 22.3 ps | same |
 | Lane static drop | 0.5% (the lane's share of 3%) | 0.365% | lane sign-off 4 |
-| Top static drop | 2.5% (the top's share of 3%) | VSS 2.569% at the sequencer's window register file (VDD within the limit); 4.16% / 3.74% in `top sign-off 2` on the earlier grid | `top route 7` after its ECO, signed off by hand (`runs/top_route_7_signoff.txt`) |
+| Top static drop | 2.5% (the top's share of 3%) | VSS 1.934% at the sequencer's window register file, VDD 1.625% (2.569% on VSS on `top route 7`, before the M8 and M9 change) | sign-off of `top route 8` after its ECO (`runs/top_route_8_signoff.txt`) |
 | Lane DRC, LVS (trace), routing | clean | 0, pass, 0 router violations | same |
-| Top placed timing, core_clk WNS | no worse than -50 ps | +0.1 ps after the flow's repair at placement, and +0.1 ps after the tree with `scan_en` held low | placement and tree of `top route 7` (*Top, clock structure by the project's scripts*) |
-| Top setup / hold, func and shift, routed | met at SS and FF | setup -52.0 ps at SS (95 endpoints, -1.257 ns in all, lane 3's steering into the event output); hold -21.3 ps at SS, -52.2 ps at TT, -71.8 ps at FF (168 endpoints, `evt_axis_tready` into the event output's skid registers) | `top route 7` after its ECO, signed off by hand (`runs/top_route_7_signoff.txt`) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical (34 slew pins up to 0.364 ns at SS), clocks (78 clock pins up to 191.4 ps at TT, port skew 179.3 ps), ir and the die-area goal; DRC, LVS, grid, routing, equivalence, crossings, bench, gate simulation and mutants as listed in the record | `top route 7` after its ECO, signed off by hand (`runs/top_route_7_signoff.txt`) |
-| Top routing | no overflow, no violation | 0 overflow at global route (790,375 um), 0 router violations after the route and after the ECO | `top route 7` and its ECO |
-| Trunk arrivals at the six gates | within 40 ps | 66.7 ps at SS, 58.7 ps at FF after the ECO, whose new route of the trunk made the east leg late; 40.5 / 36.0 ps before it (135.5 / 126.5 ps on `top route 6`) | `make gate-report` on `top route 7` after and before its ECO |
-| Trunk, pin to gate | 300 ps planned | 335.5 to 384.0 ps at SS after the ECO | same |
-| Gate enable setup at each gate's arrival | met | at least +52.5 ps at SS (packet-buffer gate), at least +402.7 ps at FF, after the ECO; lane 3 +59.5 ps at SS (-22.8 ps on `top route 6`) | same |
-| `core_clk` insertion / block skew / region skew | 600 / 100 / 80 ps | after the ECO 949.9 / 247.1 ps, seq 247.1, pbuf 97.5, lanes 25.1 ps; before it 873.1 / 149.4 ps, seq 147.1, pbuf 107.6 ps (900 / 623; 419, 238 on `top route 6`) | `make clock-targets` on `top route 7`, flat, extracted parasitics |
-| `rx_clk` insertion / skew | 350 / 80 ps | 135.7 / 10.4 ps inside each lane | `make clock-targets` on `top route 7`, boundary nets annotated on both sides |
-| Flat timing, func | met at SS and FF | setup -52.0 ps at SS, +151.9 ps at FF; hold -17.5 ps at SS, -83.6 ps at FF; lane-boundary nets annotated on both sides | `make flat-timing` on `top route 7` after its ECO |
+| Top timing before detailed routing, core_clk WNS | no worse than -50 ps | -77.5 ps after the tree with `scan_en` held low (one endpoint, `u_lane3/scan_in[0]`); -37.3 ps after the repairs on the global route's parasitics | tree and global route of `top route 8` (*Top, clock balance and repairs at global route*) |
+| Top setup / hold, func and shift, routed | met at SS and FF | after the ECO: setup -142.5 ps at SS (327 endpoints, -11.06 ns in all, lane 0's steering into the event output); hold -2.0 ps at SS, -35.4 ps at TT, -56.1 ps at FF (9 endpoints, `evt_axis_tready` into the event output's registers). Before the ECO: setup -71.4 ps (72 endpoints), hold -78.0 ps at FF (116 endpoints) | sign-off of `top route 8` after its ECO (`runs/top_route_8_signoff.txt`); before the ECO, the same sign-off run in a clone on the routed database |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical (34 slew pins up to 0.538 ns at SS), clocks (45 clock pins up to 217.1 ps at TT; port-register skew passes); static drop, die-area goal, DRC, LVS, routing, grid, equivalence, crossings, bench, gate simulation and mutants pass, 26 checks in all | sign-off of `top route 8` after its ECO (`runs/top_route_8_signoff.txt`) |
+| Top routing | no overflow, no violation | 0 overflow at global route (796,182 um), 0 router violations after the route and after the ECO | `top route 8` and its ECO |
+| Trunk arrivals at the six gates | within 40 ps | 55.7 ps at SS, 45.2 ps at FF after the ECO, which kept the trunk's wires; 56.6 / 46.0 ps before it. The band gates arrive 20 to 37 ps before the lane gates | `make gate-report` on `top route 8` after and before its ECO |
+| Trunk, pin to gate | 300 ps planned | 359.2 to 396.3 ps at SS after the ECO | same |
+| Gate enable setup at each gate's arrival | met | at least +9.7 ps at SS (packet-buffer gate), at least +374.3 ps at FF, after the ECO; lane 3 +71.6 ps at SS | same |
+| `core_clk` insertion / block skew / region skew | 600 / 100 / 80 ps | after the ECO 1,018.4 / 263.6 ps, the four trunk registers at 754.8 ps setting the block skew; regions seq 71.6, pbuf 58.2, lanes 25.1 ps, the six regions together 71.6 ps. Before it 1,013.2 / 263.4 ps, seq 70.0, pbuf 56.8 ps | `make clock-targets` on `top route 8`, flat, extracted parasitics |
+| `rx_clk` insertion / skew | 350 / 80 ps | 135.8 / 10.4 ps inside each lane | `make clock-targets` on `top route 8`, boundary nets annotated on both sides |
+| Flat timing, func | met at SS and FF | setup -156.1 ps at SS, +61.3 ps at FF; hold -2.3 ps at SS, -47.4 ps at FF; lane-boundary nets annotated on both sides | `make flat-timing` on `top route 8` after its ECO |
 | Decision rate, four ports of minimum-size packets | at most 2.0 cycles a decision | 2.00 | bench `workload` |
 | Latency, in-order packet | at most 7 core cycles | 6 | bench `workload` |
 | Bench | every run passes | 12 of 12, with the cases of design review V11 to V14 and the spill register | `make function` at `161bd49` |
@@ -63,53 +61,71 @@ that gave it; the run records are in `runs/`.
 | Channels between lanes | at most 12 um | 11.93 to 11.95 um | same |
 | SLVT share | at most 28% of cells | lane 5.1%, top 5.4%, block 5.2% (placed databases) | `make top-targets` in `make signoff 2` |
 | Outline | 2:1 | 355.86 x 177.93 um, 2.000:1 | `make top-targets` in `make signoff 2` |
-| Die area, lane / top | at most 6,920 / 63,600 um2 | lane 6,873 um2; top 63,318 um2 on the frozen outline (355.86 x 177.93 um, placed at `f315b02`), 63,703 um2 on `top route 7`, whose floorplan grew with the V13 RTL | lane sign-off 4; `make top-targets` at `f315b02`; `runs/top_route_7_signoff.txt` |
+| Die area, lane / top | at most 6,920 / 63,600 um2 | lane 6,873 um2; top 63,318 um2 (355.86 x 177.93 um, the frozen outline) | lane sign-off 4; sign-off of `top route 8` |
 | Scan chains, shift simulation | every chain shifts | 12 of 12 at the top on the placed databases (2,585 s), 2 of 2 in the lane (`make signoff 2`); 12 of 12 on the ECO databases of `top sign-off 2` (2,636 s) | `make top-scan-sim`, `make lane-scan-sim` |
 
 The 256x128 SRAMs could not be turned to fit the planned south band (run
 record *Turned SRAM trial*), so the floorplan uses the plan's fallback with
 upright SRAMs and a 353 x 177 um die.
 
+## Release 1.0
+
+Release 1.0 has not been made. The release run (`signoff run --release`),
+in which nothing may stay open, passes at `fh_lane` at commit `6cd6de4`
+(`runs/lane_release_1.txt`, 28 checks) and was not run at `fh_top`, whose
+ordinary sign-off fails on the items in the open list below. `make signoff`
+from a clean checkout of one commit has not run to its end, so no commit
+stands as the release.
+
+What is closed: the RTL with the design review's V11 to V14 cases on the
+bench, the lane partition signed off with its release bars, and at the top
+its port-register skew, its region skews, DRC, LVS and routing, its static drop (1.934% on VSS) and its die-area goal.
+What stays open: the top's setup, hold, slew and
+clock slew, the core clock's insertion, block skew and trunk window, the
+start utilization of the top, and the full `make signoff` run.
+
 ## Open items
 
-- The top fails sign-off after the ECO of `top route 7`
-  (`runs/top_route_7_signoff.txt`): setup -52.0 ps at SS on 95 endpoints,
-  hold -71.8 ps at FF on 168 endpoints (`evt_axis_tready` into the event
-  output's skid registers, whose clock the ECO's port-register delay cells
-  moved), 34 slew pins up to 0.364 ns, 78 clock pins up to 191.4 ps at TT,
-  port skew 179.3 ps, and static drop on VSS of 2.569% against 2.5% at the
-  sequencer's window register file. Its die, 356.94 x 178.47 um, broke the
-  63,600 um2 goal, because the floorplan still sized the outline from the
-  cells and the V13 RTL added 236 um2 of them. The outline is now fixed at
-  the frozen 355.86 x 177.93 um (`TOP_DIE_HEIGHT`). A placement on it
-  (`make top-place` and `make top-targets` at `f315b02`) meets the die-area
-  goal, the 2:1 outline and the 12 um channels, and misses the 52% start
-  utilization at 53.0%. Both limits cannot hold with the V13 cells: the
-  largest outline on the row grid within 63,600 um2 (356.4 x 178.2 um) gives
-  52.8%, still over the rounding, and widens the lane channels past 12 um.
-  Rows `signoff_*` and `fh_top_utilization` in `signoff/pending`.
-- The core clock misses its targets (rows `clock_*` and `gate_report` in
-  `signoff/pending`). Two attempts so far: the flow's tree builder under the
-  regional gates (`top route 6`: insertion 900 ps, block skew 623 ps), and the
-  project's trunk, SRAM leaves and region balance on placement estimates (`top
-  route 7`: 873 / 149 ps before the ECO, 950 / 247 ps after it). Routed and
-  extracted, every register's clock came 70 to 178 ps later than the tree
-  stage's estimate, unevenly, and the ECO's clock repairs (leaf splits and
-  port-register delay cells) then added skew. Next: pad the regions again on
-  global-route parasitics, shorten the region trees, and drop the ECO's
-  port-register delay cells.
-- The trunk's arrivals at the gates spread 40.5 ps at SS on `top route 7`
-  and 66.7 ps after its ECO, which routes every net again, the trunk too, and
-  made the east leg 30 ps late. The trunk's routes must be kept through the
-  ECO before its legs can be sized from a routed trial.
+- The top fails sign-off after the ECO of `top route 8`
+  (`runs/top_route_8_signoff.txt`): setup -142.5 ps at SS on 327
+  endpoints, hold -56.1 ps at FF on 9 endpoints (`evt_axis_tready` into the
+  event output's registers), 34 slew pins up to 0.538 ns at SS, and 45
+  clock pins up to 217.1 ps at TT. Before the ECO the same checks read
+  -71.4 ps of setup on 72 endpoints and -78.0 ps of hold at FF on 116. The
+  ECO's round on the extraction ended at -29.6 ps, with the nets it made
+  judged without wire. Routed, setup read -142.5 ps, 71 ps worse than
+  before the ECO. The next step is a round on the global route's parasitics
+  of every net, without clearing the wires. The hold misses are output registers whose setup slack is
+  smaller than the hold they lack: the port's budget (at most 500 ps, at
+  least 0 outside) and 5% of OCV on about 1 ns of insertion leave no window.
+  Rows `signoff_*` in `signoff/pending`.
+- The core clock misses its insertion (1,018 ps against 600), its block skew
+  (264 ps against 100, set by the four registers on the ungated trunk at
+  755 ps) and the trunk window (55.7 ps at SS against 40). Three attempts:
+  the flow's tree builder under the regional gates (`top route 6`: 900 /
+  623 ps), the project's trunk and region balance on placement estimates
+  (`top route 7`: 873 / 149 ps before its ECO), and the balance again on
+  global-route parasitics (`top route 8`: every region within 72 ps, but
+  padded to its latest group at 981 ps). The trunk's registers stay at the
+  tree stage's delay, because the gates' enable starts at the reset
+  synchronizer and misses setup by 572 ps when it is delayed with them. What
+  limits insertion is the depth of the region trees (about 390 ps from gate
+  to register at the tree stage) and the padding to the latest group. Rows
+  `clock_*` and `gate_report` in `signoff/pending`.
+- Clock slew: 45 clock pins up to 217.1 ps at TT against 60 ps, the worst at
+  `u_core.u_seq.header_seq[203]`. The leaf splits run ahead of the region
+  balance, whose pad chains end in one leaf pad buffer for each group of
+  sinks; the splits must also run after the balance.
+- The top's start utilization is 53.0% against 52% on the frozen outline:
+  within the 63,600 um2 goal no outline on the row grid gives 52% with 12 um
+  channels (row `fh_top_utilization`).
 - `make signoff` has not run to its end on one commit. In this record the
-  lane was signed off on its database of `make signoff 2` and the top was
-  built step by step in a clean clone.
+  lane's results are those of `make signoff 2` and the top was built step by
+  step in a clone at the scripts of this commit.
 - The top's Liberty views differ from flat timing beyond the 5 ps tolerance
-  on the scan ports (up to 129 ps) and the receive ports (up to 12.4 ps at
-  SS), because the lane's Liberty view has scalar setup and hold checks taken
-  at zero input slew (`make views-check`, on the databases of `make signoff
-  2`). The lane's views pass.
+  on the scan ports and the receive ports, because the lane's Liberty view
+  has scalar setup and hold checks taken at zero input slew (`make
+  views-check`). The lane's views pass.
 - Design review V14: the bench measures header waits with four lanes freeing
   at once and with a standby commit among them (worst 11 cycles against 60),
   but never with all five requesters pending together.
@@ -123,9 +139,6 @@ upright SRAMs and a 353 x 177 um die.
   match table is still empty after a core reset), and `timer_expire`'s wrap,
   which needs an output stall of more than 2^23 cycles and is checked outside
   CI by `make timer-wrap`. Run record *Top, mutant check*.
-- An earlier note said that the lane's clock pins stand half outside the
-  lane's die. The lane's ECO database was read again: both pins lie inside
-  the die on the M5 track at x = 39.516 um, as in the LEF abstract.
 - The second ECO pass (`make top-eco2`) has no run that reached its end with
   its present settings, and `make signoff` leaves it out.
 
