@@ -72,17 +72,19 @@ upright SRAMs and a 353 x 177 um die.
 
 Release 1.0 has not been made. The release run (`signoff run --release`),
 in which nothing may stay open, passes at `fh_lane` at commit `6cd6de4`
-(`runs/lane_release_1.txt`, 28 checks) and was not run at `fh_top`, whose
-ordinary sign-off fails on the items in the open list below. `make signoff`
+(`runs/lane_release_1.txt`, 28 checks) and fails at `fh_top` at commit
+`46e1e1c` on slack, clock slew and slew, with 27 checks passed
+(`runs/top_release_1.txt`), for the reasons in the open list below. `make signoff`
 from a clean checkout of one commit has not run to its end, so no commit
 stands as the release.
 
 What is closed: the RTL with the design review's V11 to V14 cases on the
 bench, the lane partition signed off with its release bars, and at the top
-its port-register skew, its region skews, DRC, LVS and routing, its static drop (1.934% on VSS) and its die-area goal.
-What stays open: the top's setup, hold, slew and
-clock slew, the core clock's insertion, block skew and trunk window, the
-start utilization of the top, and the full `make signoff` run.
+its port-register skew, its region skews, DRC, LVS, routing, its static
+drop (1.934% on VSS) and its die-area goal. What stays open: the top's
+setup, hold, slew and clock slew, the core clock's insertion, block skew and
+trunk window, the start utilization of the top, and the full `make signoff`
+run.
 
 ## Open items
 
