@@ -129,7 +129,12 @@ scan-sim-selftest:
 
 # Coverage runs last, so that the flow is still checked while a failing bench
 # run keeps coverage from being judged
-ci: function xcheck lane-gp floorplan-check early-lane early-top coverage
+ci: function xcheck lane-gp floorplan-check early-lane early-top coverage eco-selftest
+
+# The timing ECO's SPEF filter on a small file, and on a cut and an unmapped one
+.PHONY: eco-selftest
+eco-selftest:
+	python3 tests/eco/spef_filter_test.py
 
 # Every level from a clean checkout to GDS, then the sign-off command and the
 # project's own scripts (scripts/make_signoff.sh, which says what runs beside

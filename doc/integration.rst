@@ -616,7 +616,7 @@ Rows named in the last column stand in the sign-off's list of open items.
      - Every channel can owe an overrun's gap at the same time, whatever the length of an output stall. A gap of 2^24 or more numbers waits in one spill register, and a second such overrun of another channel while that register is taken is freed and counted in ``OVERRUNS``, and its numbers are not reported.
      - *Design review*, row V13; bench ``gaps``
    * - Free engine under five requests
-     - The bench measures header waits with the four lanes freeing at once and with a standby commit among the frees (worst 11 cycles against 60), but never with all five requesters pending together, so the computed worst case of about 58 cycles is not reproduced.
+     - The bench measures header waits with the four lanes freeing at once and with a standby commit among the frees (worst 11 cycles against 60), but never with all five requesters pending together, so the computed worst case of about 58 cycles is not reproduced. A probe outside the bench saw at most three pending at once, and the design review gives an argument, not a proof, that the RTL never has all five pending together.
      - *Design review*, row V14; bench ``long_frames``
    * - Timer after a stall of over 2^23 cycles
      - Not a bench run in CI. It is checked by ``make timer-wrap`` outside CI.

@@ -78,7 +78,61 @@ if {[eco_setting ECO_CLOCK_SLEW] || [eco_setting ECO_PORT_SKEW]} {
 # the round only legalizes its cells, since every wire is removed and every
 # net routed again right after it.
 set first_route [expr {$grt_rounds > 0 ? "none" : "ahead"}]
+set mixed_rounds 0
+if {[eco_setting ECO_MIXED_ROUNDS]} {
+  set mixed_rounds $::env(ECO_MIXED_ROUNDS)
+}
+if {$mixed_rounds > 0 && $grt_rounds > 0} {
+  error "eco: ECO_MIXED_ROUNDS and ECO_GRT_ROUNDS exclude each other"
+}
+set ::eco_touched [dict create]
+set ::eco_round_hold [expr {$mixed_rounds == 0}]
 eco_round $block "round 1" $first_route $start_cells $start_pins
+set ::eco_round_hold 1
+
+# Further rounds on mixed parasitics
+# The first round's new nets had no wires. After its global route, every net
+# takes estimated parasitics (ECO_MIXED_SOURCE: placement, the default, or
+# global_routing), and then every net that no round changed takes its
+# extraction again (flow/common/spef_filter.py leaves the changed nets out
+# of the SPEF). On the routed database of top route 8, the global route
+# alone read 40 ps more setup slack than the extraction at an event output
+# register and 8 slew misses for 32, while the extraction read again after
+# it gave the extraction's figures exactly. Repairs on global-route
+# parasitics there stopped in the second round's repair_design with
+# RSZ-0074 (a net's route reached one of its two pins), on routes loaded
+# from the database's guides, hence the placement estimates by default.
+set mixed_source placement
+if {[eco_setting ECO_MIXED_SOURCE]} {
+  set mixed_source $::env(ECO_MIXED_SOURCE)
+}
+if {$mixed_rounds > 0} {
+  estimate_parasitics -$mixed_source
+  set changed_file $::env(RESULTS_DIR)/eco_changed_nets.txt
+  set stream [open $changed_file w]
+  puts $stream [join [dict keys $::eco_touched] "\n"]
+  close $stream
+  set kept_spef $::env(RESULTS_DIR)/eco_unchanged.spef
+  eco_note [exec python3 $::env(FH_ROOT)/flow/common/spef_filter.py $source_spef $changed_file $kept_spef]
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $kept_spef
+  }
+  eco_report "extraction for the unchanged nets, $mixed_source estimates for the [dict size $::eco_touched] changed ones"
+  if {[eco_setting ECO_MIXED_SETUP_MARGIN]} {
+    set ::setup_margin $::env(ECO_MIXED_SETUP_MARGIN)
+  }
+  if {[eco_setting ECO_MIXED_SLEW_MARGIN]} {
+    set ::slew_margin $::env(ECO_MIXED_SLEW_MARGIN)
+  }
+}
+# With global-route parasitics the repairs route their changes themselves.
+# With placement estimates the round ends in a global route of every net:
+# an incremental route begun ahead of the second round's repairs stopped in
+# repair_timing with GRT-0703 (no route segment at a pin) on top route 8.
+set mixed_route [expr {$mixed_source eq "placement" ? "full" : "after"}]
+for {set round 1} {$round <= $mixed_rounds} {incr round} {
+  eco_round $block "round [expr {$round + 1}]" $mixed_route
+}
 
 # Further rounds on global-route parasitics
 # After the first round every net, new ones too, has a global route. Its
@@ -174,8 +228,43 @@ if {$rebuild_grid && $grt_rounds == 0} {
 # Route in detail
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-if {$keep_wires && [catch {detailed_route {*}$route_args} message]} {
-  eco_note "detailed route on the kept wires stopped: $message"
+# A pin with no access point (DRT-1231) on the kept wires first loses its
+# own net's wires, twice at most, before every data wire goes. On top route
+# 8 it was an untouched scan enable pin beside new cells. The pin's name is
+# read from this run's log.
+set routed 0
+if {$keep_wires} {
+  set log_stem 6_0_eco
+  if {[eco_setting RUN_LOG_NAME_STEM]} {
+    set log_stem $::env(RUN_LOG_NAME_STEM)
+  }
+  set run_log [file join $::env(LOG_DIR) $log_stem.log]
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    if {![catch {detailed_route {*}$route_args} message]} {
+      set routed 1
+      break
+    }
+    eco_note "detailed route on the kept wires stopped: $message"
+    if {$attempt == 3 || ![file exists $run_log]} {
+      break
+    }
+    set stream [open $run_log]
+    set text [read $stream]
+    close $stream
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    if {![llength $pins]} {
+      break
+    }
+    set pin_name [string map {\\ ""} [lindex $pins end]]
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+      break
+    }
+    odb::dbWire_destroy [[$iterm getNet] getWire]
+    eco_note "cleared the wires of [[$iterm getNet] getName], the net of $pin_name"
+  }
+}
+if {$keep_wires && !$routed} {
   eco_clear_wires $block $keep_clock
   detailed_route {*}$route_args
 } elseif {!$keep_wires} {

@@ -62,7 +62,8 @@ proc pin_record {block} {
 # sign-off values, then hold at the fast corner, then legalization of the
 # new and resized cells and a global route of the nets they changed. The
 # route argument says when that route begins: ahead of the repairs, after
-# them, or never, where a global route of every net follows the round.
+# them, never, where a global route of every net follows the round, or
+# "full", a global route of every net at the end of the round.
 # Delay cells on the hold misses that repair_timing leaves
 # repair_timing -hold can stop on a few endpoints (RSZ-0064): on the top
 # sign-off 2 extraction it ended at -16.7 ps at FF on one scan input, with
@@ -103,6 +104,108 @@ proc eco_hold_cells {label} {
       $before $cells [get_property $pin slack_min] [get_property $pin slack_max]]
   }
   eco_report "$label: after the delay cells on hold misses"
+}
+
+# Delay cells at the start of hold misses
+# A hold miss whose endpoint has little setup slack to give can still be
+# padded further up its path, where every path through the pin has room.
+# On top route 8 the event output's registers missed hold by up to 78 ps at
+# FF from evt_axis_tready, while their other inputs left them 13 ps of
+# setup: repair_timing, which pads at the endpoint, stopped there (RSZ-0064).
+# A delay cell goes ahead of the first load pin on the worst hold path
+# whose setup slack exceeds the cell's delay at the slow corner by
+# ECO_HOLD_UPSTREAM_KEEP ps, one cell a pin in each pass, in up to
+# ECO_HOLD_UPSTREAM_PASSES passes, with timing updated after each cell.
+# ECO_HOLD_UPSTREAM_CELLS lists cells with their delays at the fast and the
+# slow corner (ps), largest first: the first whose fast delay is at most the
+# hold lack serves, or else the last. On that database one HB4xp67 for every
+# miss, however small, gave back 13 ps of setup and doubled its total.
+proc eco_hold_upstream {label} {
+  if {![eco_setting ECO_HOLD_UPSTREAM_CELLS]} {
+    return
+  }
+  set cells $::env(ECO_HOLD_UPSTREAM_CELLS)
+  set keep $::env(ECO_HOLD_UPSTREAM_KEEP)
+  set passes 4
+  if {[eco_setting ECO_HOLD_UPSTREAM_PASSES]} {
+    set passes $::env(ECO_HOLD_UPSTREAM_PASSES)
+  }
+  set margin $::hold_margin
+  set block [ord::get_db_block]
+  set added 0
+  set unplaced 0
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set paths [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
+      -slack_max $margin]
+    if {![llength $paths]} {
+      break
+    }
+    # Read the paths before any other query, which would search again and
+    # free them (a crash in get_property otherwise)
+    set found {}
+    foreach path $paths {
+      set names {}
+      foreach point [get_property $path points] {
+        lappend names [get_full_name [get_property $point pin]]
+      }
+      lappend found [list [get_full_name [get_property $path endpoint]] [get_property $path slack] $names]
+    }
+    set padded [dict create]
+    set pass_added 0
+    foreach entry $found {
+      lassign $entry end_name slack names
+      set lack [expr {$margin - $slack}]
+      if {$lack <= 0} {
+        continue
+      }
+      # The cell for this lack
+      foreach {cell fast_delay slow_delay} $cells {
+        if {$fast_delay <= $lack} {
+          break
+        }
+      }
+      set chosen ""
+      foreach name $names {
+        # Ports and output pins are not load pins
+        if {[string first / $name] < 0} {
+          continue
+        }
+        set pin [get_pins $name]
+        if {[get_property $pin direction] ne "input"} {
+          continue
+        }
+        if {[get_property $pin slack_max] > $slow_delay + $keep} {
+          set chosen $pin
+          break
+        }
+      }
+      if {$chosen eq ""} {
+        incr unplaced
+        continue
+      }
+      set chosen_name [get_full_name $chosen]
+      if {[dict exists $padded $chosen_name]} {
+        continue
+      }
+      # The slack can have changed with an earlier cell of this pass
+      if {[string first / $end_name] >= 0 && [get_property [get_pins $end_name] slack_min] >= $margin} {
+        continue
+      }
+      set net [[sta::sta_to_db_pin $chosen] getNet]
+      while {[$block findInst eco_hold_up_[incr added]] ne "NULL"} {}
+      insert_buffer -buffer_cell $cell -net [$net getName] -load_pins $chosen \
+        -buffer_name eco_hold_up_$added
+      dict set padded $chosen_name 1
+      incr pass_added
+    }
+    eco_note "$label: pass $pass of the delay cells up the hold paths:\
+      $pass_added cells on [llength $paths] paths under the margin"
+    if {!$pass_added} {
+      break
+    }
+  }
+  eco_report "$label: after the delay cells up the hold paths ($unplaced path ends with no pin\
+    that has the setup slack)"
 }
 
 # Cap on each repair_timing call's iterations, where the caller sets
@@ -150,13 +253,25 @@ proc eco_round {block label route {old_cells ""} {old_pins ""}} {
   eco_report "$label: after setup repair"
 
   # Repair hold at the fast corner
-  # repair_timing keeps setup slack while it pads hold.
-  set hold_slack [sta::worst_slack -corner fast -min]
-  eco_note "$label: hold [in_ns $hold_slack] ns at fast before its repair"
-  if {$hold_slack < $::hold_margin} {
-    repair_timing -hold -hold_margin $::hold_margin -setup_margin 0 -verbose {*}[eco_iteration_cap]
+  # repair_timing keeps setup slack while it pads hold. A round whose new
+  # nets have no parasitics yet (::eco_round_hold = 0) leaves hold to the
+  # next round, since its setup slack counts those nets as wireless: on top
+  # route 8 such a round put hold buffers on paths that sign-off then read
+  # 142.5 ps short of setup.
+  if {![info exists ::eco_round_hold] || $::eco_round_hold} {
+    eco_hold_upstream $label
+    set hold_slack [sta::worst_slack -corner fast -min]
+    eco_note "$label: hold [in_ns $hold_slack] ns at fast before its repair"
+    # ECO_HOLD_REPAIR = 0 leaves out repair_timing -hold: after the delay
+    # cells up the hold paths it left the worst hold as it was on top route
+    # 8 and took setup's total from -0.17 to -0.90 ns.
+    if {$hold_slack < $::hold_margin && (![eco_setting ECO_HOLD_REPAIR] || $::env(ECO_HOLD_REPAIR))} {
+      repair_timing -hold -hold_margin $::hold_margin -setup_margin 0 -verbose {*}[eco_iteration_cap]
+    }
+    eco_report "$label: after hold repair"
+  } else {
+    eco_note "$label: hold left to the next round"
   }
-  eco_report "$label: after hold repair"
 
   # Begin the incremental route after the repairs on global-route parasitics
   # Those repairs reroute the nets they change through an observer of their
@@ -166,7 +281,9 @@ proc eco_round {block label route {old_cells ""} {old_pins ""}} {
     global_route -start_incremental
     set ::grt_incremental 1
   }
-  eco_hold_cells $label
+  if {![info exists ::eco_round_hold] || $::eco_round_hold} {
+    eco_hold_cells $label
+  }
   if {[llength $held_ports]} {
     unset_case_analysis $held_ports
   }
@@ -230,10 +347,21 @@ proc eco_round {block label route {old_cells ""} {old_pins ""}} {
     }
   }
   eco_note "$label: [dict size $touched] nets changed, $destroyed of them had wires that were removed"
+  # The changed nets of every round so far, whose extraction no longer holds
+  dict for {name net} $touched {
+    dict set ::eco_touched $name 1
+  }
 
   # Route the changed nets globally
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-  set ::grt_incremental 0
+  # With the route argument "full" no incremental route ran, and every net
+  # is routed globally again. Only the changed nets lost their wires, so the
+  # detailed router keeps every other net as it is.
+  if {$route eq "full"} {
+    global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+  } else {
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+    set ::grt_incremental 0
+  }
   eco_note "$label: global route done"
   eco_check_guides $block $label
 }
@@ -263,11 +391,8 @@ proc eco_check_guides {block label} {
 
 # Clock repairs ahead of the data repairs
 #
-# ECO_CLOCK_SLEW (ps, at the slow corner) splits a leaf: sinks whose clock
-# slew is over it move to a copy of the leaf's buffer, driven from the same
-# net as that buffer and placed at their centre, so they keep the tree's
-# level count. The tree builder had clustered registers 75 um from their
-# leaf buffer (clock slew 223 ps on the event output's skid registers).
+# ECO_CLOCK_SLEW splits the clock nets whose register clock pins are slow
+# (eco_split_leaves below).
 # ECO_PORT_SKEW (ps, at the slow corner) delays the clock of registers on
 # port paths that arrive earlier than the mean less that much, with one
 # delay cell ahead of the register's clock pin.
@@ -390,48 +515,167 @@ proc eco_clock_fixes {block} {
     eco_note "clock: $delayed delay cells added"
   }
 
-  set dbu [$block getDbUnitsPerMicron]
   if {[eco_setting ECO_CLOCK_SLEW]} {
-    set limit $::env(ECO_CLOCK_SLEW)
-    set split 0
-    set moved 0
-    set leaf_index 1
-    foreach net [$block getNets] {
-      if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} {
+    eco_split_leaves $block $::env(ECO_CLOCK_SLEW)
+  }
+}
+
+# Sinks in groups of at most a span across
+# The sinks are cut in two at the median along the wider side of their box
+# until each group spans at most span (database units, half-perimeter).
+proc eco_sink_groups {sinks span} {
+  if {[llength $sinks] < 2} {
+    return [list $sinks]
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$dx + $dy <= $span} {
+    return [list $sinks]
+  }
+  set axis [expr {$dx >= $dy ? 0 : 1}]
+  set keyed {}
+  foreach iterm $sinks {
+    lappend keyed [list [lindex [[$iterm getInst] getLocation] $axis] $iterm]
+  }
+  set keyed [lsort -integer -index 0 $keyed]
+  set half [expr {[llength $keyed] / 2}]
+  set low {}
+  set high {}
+  foreach entry [lrange $keyed 0 [expr {$half - 1}]] {
+    lappend low [lindex $entry 1]
+  }
+  foreach entry [lrange $keyed $half end] {
+    lappend high [lindex $entry 1]
+  }
+  return [concat [eco_sink_groups $low $span] [eco_sink_groups $high $span]]
+}
+
+# Split clock nets whose register clock pins are slow
+# ECO_CLOCK_SLEW (ps, at the slow corner) is the limit at a register's or a
+# macro's clock pin. A net with such a pin has its sinks cut into groups of
+# at most ECO_CLOCK_SPAN um (half-perimeter); the group nearest the driver
+# stays on it, and each other group gets a copy of the driver at its centre,
+# driven from the same net as the driver, so every sink keeps its level
+# count. Where the sinks already lie within the span, the slow ones alone
+# move to a copy at their centre. The tree builder had clustered registers
+# 75 um from their leaf buffer (clock slew 223 ps on the event output's skid
+# registers), and on top route 8 a leaf buffer drove 13 capture registers
+# over 75 x 49 um (219 ps at TT), which the older rule, moving only part of
+# a net's sinks, left alone.
+proc eco_split_leaves {block limit} {
+  set dbu [$block getDbUnitsPerMicron]
+  set span [expr {int(30 * $dbu)}]
+  if {[eco_setting ECO_CLOCK_SPAN]} {
+    set span [expr {int($::env(ECO_CLOCK_SPAN) * $dbu)}]
+  }
+  set split 0
+  set moved 0
+  set leaf_index 1
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
+      lappend nets $net
+    }
+  }
+  foreach net $nets {
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        lappend sinks $iterm
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [$driver isDoNotTouch]} {
+      continue
+    }
+    set slow {}
+    foreach iterm $sinks {
+      set master [[$iterm getInst] getMaster]
+      if {![$master isBlock] && ![regexp {^(SDF|DFF)} [$master getName]]} {
         continue
       }
-      set driver ""
-      set sinks {}
-      foreach iterm [$net getITerms] {
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin ne "" && [get_property $pin slew_max] > $limit} {
+        lappend slow $iterm
+      }
+    }
+    if {![llength $slow]} {
+      continue
+    }
+    set groups [eco_sink_groups $sinks $span]
+    set replace 0
+
+    # Each copy loads the net ahead of the driver, so a net is cut into
+    # groups only where that net's driver is a clock buffer of the driver's
+    # size or a clock gate. Copies behind a pad buffer of the region balance
+    # put 262 ps on that pad in one trial on top route 8.
+    if {[llength $groups] > 1} {
+      set upstream ""
+      foreach iterm [[[$driver findITerm A] getNet] getITerms] {
         if {[$iterm isOutputSignal]} {
-          set driver [$iterm getInst]
-        } else {
-          lappend sinks $iterm
+          set upstream [[$iterm getInst] getMaster]
         }
       }
-      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [$driver isDoNotTouch]} {
+      if {$upstream eq "" || ([$upstream getName] ne [[$driver getMaster] getName]
+                              && ![string match ICG* [$upstream getName]])} {
+        eco_note "clock: [$net getName] left whole, its driver [$driver getName] is fed by\
+          [expr {$upstream eq "" ? "no cell" : [$upstream getName]}]"
         continue
       }
-      set slow {}
-      foreach iterm $sinks {
-        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        if {$pin ne "" && [get_property $pin slew_max] > $limit} {
-          lappend slow $iterm
+    }
+    if {[llength $groups] == 1} {
+      if {[llength $slow] == [llength $sinks]} {
+        # Every sink is slow and they lie together: the driver stands away
+        # from them, so a copy at their centre takes them all and the
+        # driver goes.
+        set replace 1
+        set groups [list {} $sinks]
+      } else {
+        set groups [list {} $slow]
+      }
+    } else {
+      # The group nearest the driver stays on it
+      lassign [$driver getLocation] driver_x driver_y
+      set best 0
+      set best_distance ""
+      set index 0
+      foreach group $groups {
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $group {
+          lassign [[$iterm getInst] getLocation] x y
+          incr sum_x $x
+          incr sum_y $y
         }
+        set distance [expr {abs($sum_x / [llength $group] - $driver_x) + abs($sum_y / [llength $group] - $driver_y)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
       }
-      if {![llength $slow] || [llength $slow] == [llength $sinks]} {
-        continue
-      }
+      set groups [concat [list [lindex $groups $best]] [lreplace $groups $best $best]]
+    }
+    incr split
+    foreach group [lrange $groups 1 end] {
       set sum_x 0
       set sum_y 0
-      foreach iterm $slow {
+      foreach iterm $group {
         lassign [[$iterm getInst] getLocation] x y
         incr sum_x $x
         incr sum_y $y
       }
       # Names already taken by an earlier ECO on the same database are
       # skipped.
-      incr split
       while {[$block findInst eco_leaf_$leaf_index] ne "NULL"} {
         incr leaf_index
       }
@@ -442,16 +686,23 @@ proc eco_clock_fixes {block} {
       $output setSigType CLOCK
       [$copy findITerm A] connect [[$driver findITerm A] getNet]
       [$copy findITerm Y] connect $output
-      foreach iterm $slow {
+      foreach iterm $group {
         $iterm disconnect
         $iterm connect $output
         incr moved
       }
       $copy setSourceType TIMING
-      $copy setLocation [expr {$sum_x / [llength $slow]}] [expr {$sum_y / [llength $slow]}]
+      $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
       $copy setPlacementStatus PLACED
-      eco_note "clock: [llength $slow] of [llength $sinks] sinks of [$net getName] moved to $name"
+      eco_note "clock: [llength $group] of [llength $sinks] sinks of [$net getName] moved to $name"
     }
-    eco_note "clock: $split leaf nets split, $moved sinks moved"
+    if {$replace} {
+      set old_name [$driver getName]
+      set net_name [$net getName]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      eco_note "clock: $old_name and $net_name removed"
+    }
   }
+  eco_note "clock: $split clock nets split, $moved sinks moved"
 }

@@ -160,7 +160,7 @@ export DETAILED_ROUTE_END_ITERATION = 16
 # Timing ECO on the routed top
 # The ECO's incremental global route takes the same layer adjustments as the
 # flow's global route.
-export ECO_SETUP_MARGIN = 10
+export ECO_SETUP_MARGIN = 20
 export ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export ECO_SLEW_MARGIN = 10
 # Each repair_timing call of the ECO stops after 600 iterations. At global
@@ -176,11 +176,42 @@ export ECO_MAX_ITERATIONS = 600
 export ECO_GRT_ROUNDS = 0
 export ECO_KEEP_CLOCK_WIRES = 1
 export ECO_KEEP_WIRES = 1
-# The clock repairs of flow/common/eco.tcl run at global route instead
-# (FH_GRT_CLOCK_SLEW): port delay cells after detailed routing put the
-# latest port register 184 ps behind the mean (top route 7).
-export ECO_CLOCK_SLEW =
+# The port-register delay cells of flow/common/eco.tcl run at global route
+# instead: after detailed routing they put the latest port register 184 ps
+# behind the mean (top route 7). The leaf splits run in both places, since
+# the region balance at global route pads whole leaf groups after its own
+# splits: on top route 8, 45 register clock pins read up to 217 ps at TT.
+# Sinks are grouped within 30 um, and the limit at the slow corner stays
+# 10 ps under the specification's 60 ps at TT, which the slow corner
+# exceeded by 1 to 5% on those pins.
+export ECO_CLOCK_SLEW = 50
+export ECO_CLOCK_SPAN = 30
 export ECO_PORT_SKEW =
+# No further round on mixed parasitics (ECO_MIXED_ROUNDS), in which every
+# net that the first round changed takes estimated parasitics and every
+# other its extraction. On top route 8 such a round on global-route
+# parasitics stopped with RSZ-0074, one with an incremental global route
+# begun ahead of its repairs stopped with GRT-0703, and one ending in a
+# global route of every net left 358 router violations (run record *Top,
+# ECO on the extraction and estimates*). The first round's setup margin of
+# 20 ps allows for its new nets, which it counts without wire: they read
+# 17 ps worse on placement estimates in the trial.
+export ECO_MIXED_ROUNDS = 0
+export ECO_MIXED_SOURCE = placement
+export ECO_MIXED_SETUP_MARGIN = 25
+export ECO_MIXED_SLEW_MARGIN = 20
+# No repair_timing -hold after the delay cells up the hold paths
+export ECO_HOLD_REPAIR = 0
+# Delay cells up the hold paths, where every path through the pin keeps
+# 20 ps of setup slack after the cell. On the routed database of top route
+# 8, evt_axis_tready's branch to the event output's keep register had 188 ps
+# of setup slack for a hold lack of 92 ps (with the margin) at FF, while the
+# register's other inputs left it 26 ps. HB4xp67 took 48 ps at FF and 99 ps
+# at SS on average on the paths of that database's sign-off; HB1xp67's
+# delays are taken as 20 and 45 ps.
+export ECO_HOLD_UPSTREAM_CELLS = HB4xp67_ASAP7_75t_R 48 99 HB1xp67_ASAP7_75t_R 20 45
+export ECO_HOLD_UPSTREAM_KEEP = 20
+export ECO_HOLD_UPSTREAM_PASSES = 6
 export ECO_PORT_DELAY_CELL = HB1xp67_ASAP7_75t_R
 # Delay cells straight ahead of the hold misses that repair_timing leaves,
 # where the pin keeps 100 ps of setup slack

@@ -45,10 +45,12 @@ set block [ord::get_db_block]
 set ::env(FH_CLOCK_PARASITICS) global_routing
 
 # Split the leaves whose sinks see too much clock slew
-# FH_GRT_CLOCK_SLEW (ps, at the slow corner) moves the slow sinks of a leaf
-# to a copy of its buffer driven from the same net (eco_clock_fixes), so the
-# level count stays and the balance below counts the copy. Sign-off holds
-# clock slew to 60 ps at the typical corner.
+# FH_GRT_CLOCK_SLEW (ps, at the slow corner) splits a clock net with slow
+# register pins into groups of sinks, each on a copy of its buffer driven
+# from the same net (eco_split_leaves), so the level count stays and the
+# balance below counts the copies. Sign-off holds clock slew to 60 ps at the
+# typical corner. Top route 8 was built with the earlier rule, which moved
+# only the slow sinks of a net that also had fast ones.
 if { [info exists ::env(FH_GRT_CLOCK_SLEW)] && $::env(FH_GRT_CLOCK_SLEW) ne "" } {
   set saved [array get ::env ECO_*]
   array unset ::env ECO_PORT_SKEW
