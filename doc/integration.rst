@@ -190,13 +190,13 @@ Clocks
      - south, x = 2.08 um
      - 1.0 GHz / 100 MHz
      - 30 / 10 ps
-     - 277.7 to 900.3
-     - ``make clock-targets`` on ``top route 6``, flat with the lane's netlist (784.1 ps at most on ``top sign-off 2``)
+     - 754.6 to 1,071.3
+     - ``make clock-targets`` on ``top route 8`` after ECO 2, flat with the lane's netlist (277.7 to 900.3 on ``top route 6``)
    * - ``rx_clk0`` to ``rx_clk3``
      - north, above lane n
      - 390.625 MHz / 100 MHz
      - 75 / 10 ps
-     - 114.2 to 124.6 (67.8 to 77.5 at FF)
+     - 125.3 to 136.1 (73.9 to 83.8 at FF)
      - same
    * - ``apb_clk``
      - west, y = 39.13 um
@@ -211,8 +211,8 @@ asynchronous to each other, and so are the four receive clocks. Every
 crossing is synchronized inside the block.
 
 The ``core_clk`` pin drives the block's own trunk, which reaches the six
-regional clock gates at 278.1 to 397.8 ps at SS and the region trees below
-them (``make gate-report`` on ``top route 6``). The trunk is sized for a pin
+regional clock gates at 359.2 to 397.5 ps at SS and the region trees below
+them (``make gate-report`` on ``top route 8`` after ECO 2). The trunk is sized for a pin
 at the southwest corner, so the clock generator must sit there. Insertion and
 skew still miss their targets (see Known limits).
 
@@ -235,10 +235,10 @@ pin as a sink with this insertion delay:
      - FF (ps)
      - Run
    * - ``core_clk``
-     - 909.5
-     - 699.0
-     - 577.7
-     - ``top route 8`` after its ECO (the sign-off's port skew reference); 565.0 / 435.1 / 361.4 on ``top route 6``
+     - 908.8
+     - 698.4
+     - 577.2
+     - ``top route 8`` after ECO 2 (the sign-off's port skew reference); 909.5 / 699.0 / 577.7 after its first ECO, 565.0 / 435.1 / 361.4 on ``top route 6``
    * - ``apb_clk``
      - 69.7
      - 51.6
@@ -515,8 +515,8 @@ under each pad), and the lane's from its M5 supply pins. The two drops add.
      - lane sign-off of the second ``make signoff`` (SIGNOFF PASS)
    * - Top, present grid
      - 2.5%
-     - 1.625% on VDD, 1.934% on VSS
-     - sign-off of ``top route 8`` after its ECO (``runs/top_route_8_signoff.txt``)
+     - 1.626% on VDD, 1.934% on VSS
+     - sign-off of ``top route 8`` after ECO 2 (``runs/top_eco_3_signoff.txt``)
    * - Top, grid before the M8 and M9 change
      - 2.5%
      - 2.367% on VDD, 2.569% on VSS
@@ -578,9 +578,9 @@ the SRAMs as cells.
 The SRAM timing views are typical only, and every path that touches an SRAM
 is an estimate. The constraints derate the SRAMs by 10% instead of 5% for
 that reason. The lane's views are written from its ECO database, which is
-signed off. The top's are written from its final database, the ECO's, which
-fails sign-off (``top route 8``), so they serve for planning and for trial
-integration only.
+signed off. The top's are written from its final database, that of ECO 2 of
+``top route 8``, which fails sign-off, so they serve for planning and for
+trial integration only.
 
 Known limits
 ------------
@@ -595,23 +595,26 @@ Rows named in the last column stand in the sign-off's list of open items.
      - Figure
      - Run, open item
    * - Top not signed off
-     - The ECO of ``top route 8`` ran to its end, and its sign-off fails on slack, slew and clock slew. Static drop, port-register skew, DRC, LVS and routing pass. ``make signoff`` has not run to its end on one commit.
-     - ``top route 8`` (``runs/top_route_8_signoff.txt``), rows ``signoff_*``
+     - ECO 2 of ``top route 8`` ran to its end, and its sign-off fails on slack, slew and clock slew. Static drop, port-register skew, DRC, LVS and routing pass. ``make signoff`` has not run to its end on one commit.
+     - ``top route 8`` after ECO 2 (``runs/top_eco_3_signoff.txt``), rows ``signoff_*``
    * - Setup and hold
-     - Setup -142.5 ps at SS (327 endpoints, -71.4 ps on 72 before the ECO). Hold -2.0 ps at SS, -35.4 ps at TT and -56.1 ps at FF (9 endpoints at FF, ``evt_axis_tready`` into the event output's registers).
-     - ``top route 8`` after its ECO, row ``signoff_slack``
+     - Setup -127.0 ps at SS (52 endpoints, -71.4 ps on 72 before any ECO). Hold -1.7 ps at SS, -17.4 ps at TT and -37.6 ps at FF (48 endpoints at FF, ``evt_axis_tready`` into the event output's keep registers).
+     - same run, row ``signoff_slack``
    * - Slew
-     - 34 pins up to 0.538 ns against 0.32 ns at SS.
+     - 51 pins up to 0.570 ns against 0.32 ns at SS.
      - same run, row ``signoff_electrical``
    * - Clock slew
-     - 45 clock pins up to 217.1 ps at TT against 60 ps. Port registers lie within the 50 ps of their clock's mean.
+     - 3 clock pins up to 210.9 ps at TT against 60 ps. Port registers lie within the 50 ps of their clock's mean.
      - same run, row ``signoff_clocks``
    * - Trunk arrivals at the six gates
-     - Spread 55.7 ps at SS and 45.2 ps at FF against 40 ps. Every gate enable meets setup, the packet-buffer gate's by 9.7 ps at SS.
-     - ``make gate-report`` on ``top route 8``, row ``gate_report``
+     - Spread 56.9 ps at SS and 46.1 ps at FF against 40 ps. Every gate enable meets setup, the packet-buffer gate's by 16.4 ps at SS.
+     - ``make gate-report`` on ``top route 8`` after ECO 2, row ``gate_report``
    * - ``core_clk`` insertion and skew
-     - 1,018.4 ps against 600 ps, block skew 263.6 ps against 100 ps, set by the four registers on the ungated trunk at 754.8 ps. Every region lies within 80 ps (sequencer 71.6, packet buffer 58.2, lanes 25.1 ps).
-     - ``make clock-targets`` on ``top route 8``, rows ``clock_*``
+     - 1,071.3 ps against 600 ps, block skew 316.7 ps against 100 ps, set by the four registers on the ungated trunk at 754.6 ps. The sequencer region spreads 126.1 ps against 80 ps, the packet buffer 56.7 ps and each lane 25.1 ps.
+     - ``make clock-targets`` on ``top route 8`` after ECO 2, rows ``clock_*``
+   * - Configuration writes into the lanes
+     - Flat timing reads setup -284.7 ps at SS from ``u_apb.bus_wdata[2]`` into lane 3 over a 75.6 fF net. The lane's Liberty view checks ``cfg_wdata`` at zero input slew, so sign-off and a top built on the view do not see it.
+     - ``make flat-timing`` on ``top route 8`` after ECO 2
    * - Overruns of 2^24 or more numbers
      - Every channel can owe an overrun's gap at the same time, whatever the length of an output stall. A gap of 2^24 or more numbers waits in one spill register, and a second such overrun of another channel while that register is taken is freed and counted in ``OVERRUNS``, and its numbers are not reported.
      - *Design review*, row V13; bench ``gaps``

@@ -337,3 +337,23 @@ with 5% OCV and the locked uncertainties, unless the row says otherwise.
      - 0 router violations, DRC passes
      - 6,805.2 (sign-off)
      - *Top, clock balance and repairs at global route*; ``runs/top_route_8_signoff.txt``
+   * - top route 8 ECO trial, mixed parasitics
+     - ``fh_top`` ECO on top route 8 with a second round on extraction and placement estimates (scripts between ``dacb79e`` and ``a78b14e``)
+     - ECO to GDS, not signed off
+     - -32.1 (second round, estimates for the changed nets)
+     - -0.90 (second round)
+     - -32.5 (second round, FF); -119.0 (final report, SS)
+     - global route of every net after the second round
+     - 358 router violations
+     - not read
+     - *Top, ECO on the extraction and estimates*
+   * - top route 8 ECO 2 and sign-off
+     - ``fh_top`` timing ECO on top route 8 (ECO at ``a78b14e``), signed off by hand
+     - ECO, detailed route with the untouched wires kept, GDS, full sign-off
+     - -127.0 (sign-off, SS); -29.1 (ECO round, wireless new nets)
+     - -1.384
+     - -37.6 (sign-off, FF); -1.7 (SS)
+     - 0 after the ECO's incremental global route
+     - 0 router violations, DRC passes
+     - 6,821.8 (sign-off)
+     - *Top, ECO on the extraction and estimates*; ``runs/top_eco_3_signoff.txt``
