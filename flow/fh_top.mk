@@ -75,8 +75,11 @@ top-eco: $(TOP_LANE_STUB)
 # a pass with the clock repairs moved the east bank SRAMs' clock to a buffer
 # at the die's edge and ended at -247.5 ps of setup and -171.7 ps of hold
 # (first run of the second pass, run record *Top, second ECO pass*).
-# No run of this pass has reached its end with these settings, so the first
-# pass's results are the top's final ones, and `make signoff` does not run it.
+# One run of this pass has reached its end with these settings, from the
+# results of ECO 2 of top route 8, and it left two router violations at SRAM
+# edges (run record *Top, ECO on the extraction and estimates*). The first
+# pass's results are therefore the top's final ones, and `make signoff` does
+# not run it.
 TOP_FINAL_VARIANT := eco
 TOP_FINAL_RESULTS := $(TOP_WORK)/results/asap7/fh_top/$(TOP_FINAL_VARIANT)
 top-eco2:

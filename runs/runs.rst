@@ -357,3 +357,13 @@ with 5% OCV and the locked uncertainties, unless the row says otherwise.
      - 0 router violations, DRC passes
      - 6,821.8 (sign-off)
      - *Top, ECO on the extraction and estimates*; ``runs/top_eco_3_signoff.txt``
+   * - top route 8 second ECO pass and sign-off
+     - ``fh_top`` second ECO pass (``make top-eco2`` at ``a78b14e``) on the results of top route 8 ECO 2, signed off by hand
+     - ECO, detailed route with the untouched wires kept, GDS, full sign-off
+     - -70.9 (sign-off, SS); -38.3 (ECO round, wireless new nets)
+     - -3.791
+     - -39.4 (sign-off, FF); met at SS
+     - 0 after the ECO's incremental global route
+     - 2 M3 spacing violations at SRAM edges
+     - 6,829.7 (sign-off)
+     - *Top, ECO on the extraction and estimates*; ``runs/top_eco_3_pass2_signoff.txt``

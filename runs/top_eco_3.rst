@@ -265,12 +265,66 @@ Gate report on this database (``make gate-report`` at ``a78b14e``, extracted par
       trunk arrivals spread 56.9 ps against 40 ps at SS
       trunk arrivals spread 46.1 ps against 40 ps at FF
 
+Second pass
+-----------
+
+``make top-eco2`` at ``a78b14e`` ran from the results of ECO 2, with the
+clock repairs off, and reached GDS in 2,000 s. On ECO 2's extraction its
+round read setup at -96.5 ps, 30.5 ps better than sign-off's -127.0 ps on
+the same database, with 54 slew misses. ``repair_design`` left 25, setup
+repair ended at -38.3 ps counting its new nets without wire, and 74 delay
+cells went up the hold paths. 793 nets changed. The detailed route on the
+kept wires ended at two M3 spacing violations at SRAM edges
+(``u_core.u_desc.u_macro`` with ``net19739``, ``u_core.u_pbuf_bank4.u_macro``
+with ``net19026``), which stayed through the last iterations.
+
+Sign-off in the main checkout (``runs/top_eco_3_pass2_signoff.txt``):
+SIGNOFF FAIL, 25 checks passed, failed routing, slack, clocks and
+electrical.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ECO 2
+     - second pass
+   * - setup, func, SS
+     - -127.0 ps, 52 endpoints, -1.384 ns
+     - -70.9 ps, 135 endpoints, -3.791 ns (``u_core.u_pbuf.u_read.total[2]`` to lane 0's tail gate enable)
+   * - hold, FF / TT / SS
+     - -37.6 / -17.4 / -1.7 ps
+     - -39.4 / -20.6 ps / met
+   * - slew over 0.32 ns, SS
+     - 51 pins, up to 0.570 ns
+     - 20 pins, up to 0.336 ns
+   * - clock slew over 60 ps, TT
+     - 3 pins, up to 210.9 ps
+     - 3 pins, up to 206.8 ps
+   * - routing
+     - 0 violations
+     - 2 M3 spacing violations
+   * - ``core_clk`` insertion / block skew / sequencer region
+     - 1,071.3 / 316.7 / 126.1 ps
+     - 1,068.3 / 317.6 / 125.6 ps
+   * - trunk window, SS / FF
+     - 56.9 / 46.1 ps
+     - 57.1 / 46.3 ps
+   * - flat timing, func, setup at SS / hold at FF
+     - -284.7 / -36.5 ps
+     - -159.0 / -31.1 ps
+
+The pass repaired the wire buffers' nets that ECO 2 had judged without wire,
+but its own setup repairs spread the misses over more endpoints, and two
+router violations remain at SRAM edges. ``make signoff`` does not run this
+pass, so the results of ECO 2 stay the top's final ones
+(``TOP_FINAL_VARIANT``), and the figures that ``--record`` wrote were set
+back to theirs.
+
 What stays open
 ---------------
 
-- A second pass on this database's extraction would see the wire buffers'
-  long nets with their wires. ``make top-eco2`` does that with the clock
-  repairs off. Its run had not been signed off when this record was written.
+- The second pass's two router violations at SRAM edges, and its setup
+  misses spread over 135 endpoints, before it can stand as the final top.
 - The leaf splits should keep each split net's driver where it is, and
   feed the copies from a clock buffer near the group, so that the region's
   arrivals stay within 80 ps.

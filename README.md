@@ -103,9 +103,11 @@ signoff` run.
   (`wire18979`, a BUFx2 on 57 fF). A second round on estimates for the
   changed nets and the extraction of the rest read those nets better, but
   its global routes stopped or left 358 router violations (run record *Top,
-  ECO on the extraction and estimates*). The next step is a second pass
-  (`make top-eco2`) on this database's extraction, which sees those nets
-  with their wires. The hold misses are output registers whose setup slack
+  ECO on the extraction and estimates*). A second pass (`make top-eco2`) on
+  ECO 2's extraction, which sees those nets with their wires, read setup
+  -70.9 ps on 135 endpoints, hold -39.4 ps at FF and 20 slew pins up to
+  0.336 ns, but left two M3 spacing violations at SRAM edges
+  (`runs/top_eco_3_pass2_signoff.txt`), so ECO 2 stays the final top. The hold misses are output registers whose setup slack
   is smaller than the hold they lack, at every pin of their paths: the
   port's budget (at most 500 ps, at least 0 outside) and 5% of OCV on about
   1 ns of insertion leave no window. Rows `signoff_*` in `signoff/pending`.
@@ -165,8 +167,9 @@ signoff` run.
   match table is still empty after a core reset), and `timer_expire`'s wrap,
   which needs an output stall of more than 2^23 cycles and is checked outside
   CI by `make timer-wrap`. Run record *Top, mutant check*.
-- The second ECO pass (`make top-eco2`) has no run that reached its end with
-  its present settings, and `make signoff` leaves it out.
+- The second ECO pass (`make top-eco2`) reached its end once, on ECO 2's
+  results, with two router violations at SRAM edges, and `make signoff`
+  leaves it out.
 - Flat timing reads setup -284.7 ps at SS on a configuration write from
   `u_apb.bus_wdata[2]` into lane 3, over a 75.6 fF net with 596.8 ps on the
   wire. Sign-off times the lane from its Liberty view, whose setup checks
@@ -206,7 +209,7 @@ on each level, the floorplan check, and last `signoff run signoff/fh_top.toml
 --only coverage`, and the test of the ECO's SPEF filter (`make
 eco-selftest`). The bench builds in about 15 seconds, and coverage takes
 about half a minute, the mutant check about four and a half minutes. On this
-machine a CI run from a clean clone took 13 minutes.
+machine a CI run from a clean clone took 624 s at `6fcac18`.
 
 Outside CI:
 
