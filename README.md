@@ -107,14 +107,15 @@ signoff` run.
   ECO 2's extraction, which sees those nets with their wires, read setup
   -70.9 ps on 135 endpoints, hold -39.4 ps at FF and 20 slew pins up to
   0.336 ns, but left two M3 spacing violations at SRAM edges
-  (`runs/top_eco_3_pass2_signoff.txt`), so ECO 2 stays the final top. The hold misses are output registers whose setup slack
-  is smaller than the hold they lack, at every pin of their paths: the
+  (`runs/top_eco_3_pass2_signoff.txt`), so ECO 2 stays the final top. The
+  hold misses are output registers whose setup slack is smaller than the
+  hold they lack, at every pin of their paths: the
   port's budget (at most 500 ps, at least 0 outside) and 5% of OCV on about
   1 ns of insertion leave no window. Rows `signoff_*` in `signoff/pending`.
 - The core clock misses its insertion (1,071 ps against 600), its block skew
   (317 ps against 100, set by the four registers on the ungated trunk at
-  755 ps), the sequencer region's skew (126 ps against 80, after the second
-  ECO moved the event clock's leaf driver) and the trunk window (56.9 ps at
+  755 ps), the sequencer region's skew (126 ps against 80, after ECO 2
+  moved the event clock's leaf driver) and the trunk window (56.9 ps at
   SS against 40). After the first ECO they read 1,018, 264, 72 and 55.7 ps.
   Three attempts:
   the flow's tree builder under the regional gates (`top route 6`: 900 /
