@@ -12,7 +12,8 @@
 #      route and ECO, the top's scan shift simulation
 #   5. on the top's final results, the top's sign-off (8 cores) beside the
 #      flat timing, clock target and gate report scripts, one after another
-#      since the last two rewrite rows of signoff/pending
+#      since the last two rewrite rows of signoff/pending, and beside the
+#      hand-off views of both levels and their checks (4 cores)
 # Every step runs even after another fails, unless it needs that step's
 # results; the script fails at the end if any step failed or was left out.
 # Each step's output goes to its own log under $BUILD/signoff_logs, and the
@@ -85,14 +86,20 @@ if step lane-views mk lane-views; then
   if [ $top_ok = 1 ]; then
     ( step flat-timing mk flat-timing; step clock-targets mk clock-targets; step gate-report mk gate-report ) &
     scripts_pid=$!
+    ( step views mk views && step views-check mk views-check || [ -f "$status_dir/views-check" ] \
+        || skipped views-check views ) &
+    views_pid=$!
     step signoff-fh_top "$signoff_cmd" run signoff/fh_top.toml -j 8 --record --out "$build/signoff/fh_top"
     wait "$scripts_pid"
+    wait "$views_pid"
   else
-    for name in flat-timing clock-targets gate-report signoff-fh_top; do skipped $name "the top's flow"; done
+    for name in flat-timing clock-targets gate-report views views-check signoff-fh_top; do
+      skipped $name "the top's flow"
+    done
   fi
 else
   for name in lane-targets lane-scan-sim signoff-fh_lane top-place top-targets top-scan-sim top-cts \
-              top-final top-eco flat-timing clock-targets gate-report signoff-fh_top; do
+              top-final top-eco flat-timing clock-targets gate-report views views-check signoff-fh_top; do
     skipped $name lane-views
   done
 fi
@@ -102,7 +109,8 @@ wait "$rtl_pid"
 # Summary
 status=0
 expected="forwarding-proof xcheck lane-views lane-targets lane-scan-sim signoff-fh_lane top-place top-targets
-          top-scan-sim top-cts top-final top-eco flat-timing clock-targets gate-report signoff-fh_top"
+          top-scan-sim top-cts top-final top-eco flat-timing clock-targets gate-report views views-check
+          signoff-fh_top"
 echo "make signoff: summary (step, exit code, seconds)"
 for name in $expected; do
   if [ -f "$status_dir/$name" ]; then
