@@ -41,6 +41,16 @@ timer-wrap:
 	$(TIMER_WRAP_BENCH) +test=timer_wrap +seed=14 +period_ns=1 | tee $(BUILD)/timer_wrap.log
 	grep -q '^BENCH PASS' $(BUILD)/timer_wrap.log && ! grep -q 'BENCH FAIL' $(BUILD)/timer_wrap.log
 
+# Random stress with output stalls and refused parks, outside CI
+#
+# Its bench reads signals inside the design, so it is not one of the bench's
+# runs. It uses the SRAM models that make function wrote.
+.PHONY: stress
+
+stress:
+	tests/stress/build_stress.sh
+	tests/stress/run_stress.sh
+
 # Four-state simulation after reset
 xcheck:
 	tests/xcheck/run_xcheck.sh

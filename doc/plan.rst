@@ -301,7 +301,10 @@ whose write-back leaves the bitmap empty clears flushing. The flag expired keeps
 a passed deadline through an output stall of any length, because the 24-bit
 deadline compare is only valid within 2^23 cycles. A packet set into an empty
 bitmap above bit 0 arms the timer. The timer never acts on a busy channel, nor on a hole whose packet is being
-parked, so a packet that is still arriving is never reported missing.
+parked, so a packet whose header has been decided is never reported missing. A header counts as arrived only
+once it is decided. A copy whose header still waits in its lane or in a capture register when the deadline
+passes (for example behind a cut-through that an output stall holds on the same lane) can be reported
+missing, and it is then dropped as a duplicate and counted in DUPLICATES.
 
 Ordering details
 ~~~~~~~~~~~~~~~~

@@ -152,12 +152,15 @@ signoff` run.
   12 bench runs and with the standby commit swept over 48 offsets, and the
   design review argues from the RTL, without a proof, that all five are
   never pending together. The bench may not reach inside the design (the
-  sign-off's `design` check), so no bench case covers it. The same private
-  build ran a random stress of long and bad frames with stalls for three
-  seeds, outside the bench's own stimulus rules: two seeds reported a gap
-  over a packet whose good copy had started. That stress let the buffer
-  refuse parks, which the bench's checker does not allow for, and the
-  report was not investigated further.
+  sign-off's `design` check), so no bench case covers it.
+- The random stress (`make stress`, run record *Top, random stress with
+  output stalls*) ran 232 runs with long and bad frames, losses and output
+  stalls that fill the packet buffer. No number was delivered twice,
+  delivered inside a gap or skipped. Gaps over numbers whose good copy was
+  sent all follow a refused park, a copy lost or closed early in its lane,
+  a flush or a late header, which the specification allows. The timer row
+  of the specification now says that a header counts as arrived once it is
+  decided. The spill register was not reached.
 - An overrun of 2^24 or more numbers waits in the one spill register, and a
   second such overrun of another channel while it is taken is freed with its
   numbers unreported. The specification and interface state this as the
@@ -228,4 +231,5 @@ Outside CI:
 | `make views`, `make views-check`, `make views-selftest` | the hand-off views of both levels from the signed-off databases (GDS, LEF, Liberty at SS, TT and FF for func and shift with early copies for hold, netlists, SPEF, SDC) into `build/views`, their checks against the blocks and flat timing, and the checks' self-test |
 | `make forwarding-proof` | the proof that one forwarding register keeps the window current |
 | `make model` | the Murphi models (needs `rumur`) |
+| `make stress` | the random stress with output stalls and refused parks and its analysis of every channel's event stream, on the SRAM models that `make function` wrote (seeds, timeouts and stalls from `STRESS_SEEDS`, `STRESS_TIMEOUTS`, `STRESS_STALLS`; about two minutes to build, then about a second a run) |
 | `make timer-wrap` | the bench's `timer_wrap` run, a timer gap after an output stall of over 2^23 cycles, on the bench that `make function` built (about two minutes) |
