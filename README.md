@@ -173,7 +173,14 @@ signoff` run.
   CI by `make timer-wrap`. Run record *Top, mutant check*.
 - The second ECO pass (`make top-eco2`) reached its end once, on ECO 2's
   results, with two router violations at SRAM edges, and `make signoff`
-  leaves it out.
+  leaves it out. Both are M2-to-M3 vias on the M2 track just above the top
+  edge of an SRAM (y = 85.131 um), whose M3 enclosure ends 13 nm from the
+  SRAM's M3 obstruction. Two repairs were tried on that database. With the
+  wires of the two nets removed and routed again on their guides, the router
+  put the same via elsewhere along the edges (3 violations). With the wires
+  of 281 more nets, whose pins span a box within 2 um of a violation, removed
+  as well, the router's first pass left 2,626 violations, and the run was
+  stopped while it used 23 GB beside the release run.
 - Flat timing reads setup -284.7 ps at SS on a configuration write from
   `u_apb.bus_wdata[2]` into lane 3, over a 75.6 fF net with 596.8 ps on the
   wire. Sign-off times the lane from its Liberty view, whose setup checks
