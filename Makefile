@@ -63,6 +63,15 @@ FORWARDING_WORK ?= $(BUILD)/forwarding_proof
 forwarding-proof:
 	FORWARDING_WORK=$(abspath $(FORWARDING_WORK)) tests/formal/forwarding/run_proof.sh
 
+# Search and proof that the free engine never has all five requests pending
+# Outside CI: the search finds a trace on this RTL (design review V14).
+.PHONY: free-engine-proof
+
+FREE_ENGINE_WORK ?= $(BUILD)/free_engine_proof
+
+free-engine-proof:
+	FREE_ENGINE_WORK=$(abspath $(FREE_ENGINE_WORK)) tests/formal/free_engine/run_proof.sh
+
 # Early sign-off of constraints and taps
 early-lane: lane-gp
 	$(SIGNOFF) run signoff/fh_lane.toml --early $(LANE_GP_ODB) --out $(BUILD)/signoff/early_lane

@@ -149,10 +149,15 @@ signoff` run.
   at once and with a standby commit among them (worst 11 cycles against 60),
   but never with all five requesters pending together. A probe outside the
   bench, bound into a private build of it, saw at most three pending in the
-  12 bench runs and with the standby commit swept over 48 offsets, and the
-  design review argues from the RTL, without a proof, that all five are
-  never pending together. The bench may not reach inside the design (the
-  sign-off's `design` check), so no bench case covers it.
+  12 bench runs and with the standby commit swept over 48 offsets. The bench
+  may not reach inside the design (the sign-off's `design` check), so no
+  bench case covers it. The design review's argument that all five are
+  never pending together is refuted by a bounded search (`make
+  free-engine-proof`, a listed miss outside CI): on the sequencer, buffer
+  and engine with SRAM data and window flags left free, all five are
+  pending 30 cycles after reset. The trace takes a six-cell standby from a
+  free descriptor read, so it is not yet reproduced with real traffic, and
+  the worst header wait against the 60-cycle limit is open.
 - The random stress (`make stress`, run record *Top, random stress with
   output stalls*) ran 232 runs with long and bad frames, losses and output
   stalls that fill the packet buffer. No number was delivered twice,
@@ -238,5 +243,6 @@ Outside CI:
 | `make views`, `make views-check`, `make views-selftest` | the hand-off views of both levels from the signed-off databases (GDS, LEF, Liberty at SS, TT and FF for func and shift with early copies for hold, netlists, SPEF, SDC) into `build/views`, their checks against the blocks and flat timing, and the checks' self-test |
 | `make forwarding-proof` | the proof that one forwarding register keeps the window current |
 | `make model` | the Murphi models (needs `rumur`) |
+| `make free-engine-proof` | a search from reset and a k-induction proof that the free engine's five requesters are never pending together (design review V14); both miss on this RTL, the search with a trace at 30 cycles (about two minutes) |
 | `make stress` | the random stress with output stalls and refused parks and its analysis of every channel's event stream, on the SRAM models that `make function` wrote (seeds, timeouts and stalls from `STRESS_SEEDS`, `STRESS_TIMEOUTS`, `STRESS_STALLS`; about two minutes to build, then about a second a run) |
 | `make timer-wrap` | the bench's `timer_wrap` run, a timer gap after an output stall of over 2^23 cycles, on the bench that `make function` built (about two minutes) |
