@@ -45,11 +45,17 @@ timer-wrap:
 #
 # Its bench reads signals inside the design, so it is not one of the bench's
 # runs. It uses the SRAM models that make function wrote.
-.PHONY: stress
+# The header-wait runs measure the free engine's load and every header's wait
+# at line rate with the output never stalled (design review V14).
+.PHONY: stress header-wait
 
 stress:
-	tests/stress/build_stress.sh
+	tests/stress/build_stress.sh stress
 	tests/stress/run_stress.sh
+
+header-wait:
+	tests/stress/build_stress.sh wait
+	tests/stress/run_wait.sh
 
 # Four-state simulation after reset
 xcheck:

@@ -204,4 +204,4 @@ again in the same way.
      - The header wait counted at the free engine only a walk in progress and the lanes ahead (26 cycles, 50 in all). The engine has five requesters, the four lanes and the commit's standby, and the one served last waits for the walk in progress and four 6-cell requests, about 32 cycles. The reader also takes the link-table port about 2 cycles in 16.
      - low
      - The worst header wait is about 16 + 32 + 8 = 56 cycles, about 58 with the reader's link-table reads, still within the 60-cycle limit. The specification states the engine's fixed priority (lanes 0 to 3, then the standby) and that no commit is requested while a standby hand-over waits, as the RTL does.
-     - bench ``long_frames``: four lanes end 6-cell parks in one cycle behind a cut-through, and a standby copy's commit falls among the frees; every header's wait beyond the same header alone is measured and must stay within 60 cycles (worst 11 cycles). The five requesters were not all pending at once, so the worst case of about 58 cycles was not reproduced. A probe bound into a private build of the bench, outside CI, counted the pending requests in every cycle of the 12 bench runs and of this case swept over 48 offsets of the standby commit, and saw at most three at once. The RTL keeps all five from being pending together, by the following argument, which is not a proof. A lane does not request again within one walk (22 cycles at the least between a lane's request being taken and its next), so the walk in progress would have to be a standby copy's. A second standby is committed only after the first is taken, because no commit is requested while a hand-over waits, and its own lane can then have no free pending before the first walk ends. The computed 58 cycles therefore stands as a bound that the bench does not reach. A bounded search (``make free-engine-proof``, SymbiYosys with ``abc bmc3`` on ``fh_core``, SRAM data, window flags and descriptor reads left free) refutes the argument. Thirty cycles after reset it reaches all five requests pending: a standby walk of six cells is stretched to eight cycles by two link-table reads of the release reader, end steps on lanes 1, 2 and 3 free their parks meanwhile, lane 2 commits a cut-through that makes a new standby although its own free is pending, and lane 0's end step frees. The trace gives the standby six cells from a free descriptor read, which real traffic needs a parked copy of at least 1,249 bytes for, so it has not been reproduced with real traffic. The k-induction proof of the property does not close. Whether a header can then wait over 60 cycles is open.
+     - bench ``long_frames``: four lanes end 6-cell parks in one cycle behind a cut-through, and a standby copy's commit falls among the frees; every header's wait beyond the same header alone is measured and must stay within 60 cycles (worst 11 cycles). The five requesters were not all pending at once, so the worst case of about 58 cycles was not reproduced. A probe bound into a private build of the bench, outside CI, counted the pending requests in every cycle of the 12 bench runs and of this case swept over 48 offsets of the standby commit, and saw at most three at once. The RTL keeps all five from being pending together, by the following argument, which is not a proof. A lane does not request again within one walk (22 cycles at the least between a lane's request being taken and its next), so the walk in progress would have to be a standby copy's. A second standby is committed only after the first is taken, because no commit is requested while a hand-over waits, and its own lane can then have no free pending before the first walk ends. The computed 58 cycles therefore stands as a bound that the bench does not reach. A bounded search (``make free-engine-proof``, SymbiYosys with ``abc bmc3`` on ``fh_core``, SRAM data, window flags and descriptor reads left free) refutes the argument. Thirty cycles after reset it reaches all five requests pending: a standby walk of six cells is stretched to eight cycles by two link-table reads of the release reader, end steps on lanes 1, 2 and 3 free their parks meanwhile, lane 2 commits a cut-through that makes a new standby although its own free is pending, and lane 0's end step frees. The trace gives the standby six cells from a free descriptor read, which real traffic needs a parked copy of at least 1,249 bytes for, so it has not been reproduced with real traffic. The k-induction proof of the property does not close. With real traffic at line rate (``make header-wait``, 24 runs of directed trials and random traffic, 19.5 million cycles) at most three requests were pending together and the worst header wait was 16 cycles, with no frame lost. Whether a chain of held-back commits reaches five, and a header then waits over 60 cycles, is open.

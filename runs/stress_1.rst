@@ -134,3 +134,38 @@ analysis matches a lost copy to a lane's drop or truncation pulse by time,
 which is a heuristic, and in strict mode the model prints only its first 40
 errors. The design review's V14 question (five requesters pending together)
 was not part of these runs.
+
+Header wait at line rate
+------------------------
+
+``make header-wait`` builds a second bench on the same classes
+(``tests/stress/fh_wait_tb.sv``) that counts, every cycle, how many of the
+free engine's five requesters (the four lanes' frees and the commit's
+standby) are pending, and measures each header's wait from its offer at the
+sequencer to its decision. Its directed trials place two standby pairs, a long
+parked packet released behind a short cut-through, and bad early copies that
+end together on every lane, with the offsets swept. Its random runs use the
+generator at line rate. The event output never stalls. A run fails on a model
+error, a wait over 60 cycles, a frame lost at a lane or a missing result, and
+the check was seen to fail on a log edited to hold two waits over 60 and on
+an empty folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 16 directed runs of 300 trials and 8 random runs of 3,000 packets
+   * - Cycles with 0 / 1 / 2 / 3 / 4 / 5 requests pending
+     - 19,426,643 / 43,597 / 1,579 / 61 / 0 / 0
+   * - Worst header wait, offer to decision
+     - 16 cycles (lane 3, seed 43), against 60
+   * - Frames lost at the lanes
+     - 0
+
+At most three requests were pending together. The bounded search of
+``make free-engine-proof`` reaches five with SRAM data and descriptor reads
+left free. In real traffic the lane whose commit makes a standby was never
+seen to free during that standby's walk, and no second standby came while
+one was walked. A chain in which an earlier standby holds back the next
+commit was not built, so these runs do not show that five can never be
+pending.

@@ -18,7 +18,7 @@ for seed in $seeds; do
       minimum=${stall%%:*}
       span=${stall##*:}
       log="$work/logs/seed${seed}_t${timeout}_s${minimum}-${span}_strict${strict}.log"
-      "$work/obj/stress" +seed="$seed" +packets="$packets" +timeout="$timeout" +stall_min="$minimum" \
+      "$work/obj_stress/stress" +seed="$seed" +packets="$packets" +timeout="$timeout" +stall_min="$minimum" \
         +stall_span="$span" +strict="$strict" > "$log" 2>&1
       echo "stress: seed $seed timeout $timeout stalls $minimum+$span strict $strict: $(grep -m1 '^BENCH' "$log" | cut -c1-60)"
       logs+=("$log")

@@ -156,8 +156,11 @@ signoff` run.
   free-engine-proof`, a listed miss outside CI): on the sequencer, buffer
   and engine with SRAM data and window flags left free, all five are
   pending 30 cycles after reset. The trace takes a six-cell standby from a
-  free descriptor read, so it is not yet reproduced with real traffic, and
-  the worst header wait against the 60-cycle limit is open.
+  free descriptor read. With real traffic at line rate (`make
+  header-wait`, 24 runs, 19.5 million cycles) at most three were pending
+  together and the worst header wait was 16 cycles against 60, but no run
+  built the chain of held-back commits that five would need, so the bound
+  is not proved.
 - The random stress (`make stress`, run record *Top, random stress with
   output stalls*) ran 232 runs with long and bad frames, losses and output
   stalls that fill the packet buffer. No number was delivered twice,
@@ -244,5 +247,6 @@ Outside CI:
 | `make forwarding-proof` | the proof that one forwarding register keeps the window current |
 | `make model` | the Murphi models (needs `rumur`) |
 | `make free-engine-proof` | a search from reset and a k-induction proof that the free engine's five requesters are never pending together (design review V14); both miss on this RTL, the search with a trace at 30 cycles (about two minutes) |
+| `make header-wait` | the free engine's pending requests and every header's wait at line rate, in directed and random runs, failing on a wait over 60 cycles or a lost frame (about two minutes to build and four to run) |
 | `make stress` | the random stress with output stalls and refused parks and its analysis of every channel's event stream, on the SRAM models that `make function` wrote (seeds, timeouts and stalls from `STRESS_SEEDS`, `STRESS_TIMEOUTS`, `STRESS_STALLS`; about two minutes to build, then about a second a run) |
 | `make timer-wrap` | the bench's `timer_wrap` run, a timer gap after an output stall of over 2^23 cycles, on the bench that `make function` built (about two minutes) |
