@@ -575,6 +575,23 @@ package fh_tb_stim_pkg;
       return frame;
     endfunction
 
+    // Good copy with trailer bytes after its UDP datagram and padding, which the lane must not carry
+    function fh_frame send_trailer(int feed, int channel, u64 seq, int length, int trailer, bit vlan, int delay_j);
+      fh_packet target;
+      fh_frame frame;
+      target = model.packet(channel, seq, length, 7);
+      frame = build_frame(feed_lane(feed, channel), feed, channel, channel, seq, target.length, target.count, vlan,
+                          FRAME_GOOD, 0);
+      for (int i = 0; i < trailer; i++) begin
+        frame.bytes.push_back(8'(8'hA5 ^ i));
+      end
+      frame.user = 0;
+      frame.good = 1;
+      frame.idle_after = 2;
+      queue_frame(frame, lane_j[0] + delay_j);
+      return frame;
+    endfunction
+
     task send_both(int channel, u64 seq, int length);
       void'(send_copy(0, channel, seq, length, 0, 0, 0));
       void'(send_copy(1, channel, seq, length, 0, 0, 2));

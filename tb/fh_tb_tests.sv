@@ -128,6 +128,21 @@ package fh_tb_tests_pkg;
       wait_sent();
       drain(900, "bad frames far ahead");
       expect_log(23, " P99 P100 P101");
+
+      // Trailers past the UDP length on every lane, cut through and parked
+      // A trailer of 40 bytes always reaches two beats past the beat that ends the payload.
+      for (int c = 16; c < 20; c++) begin
+        $display("case: trailers past the UDP length on channel %0d, lane %0d", c, feed_lane(0, c));
+        sync_channel(c, 300);
+        void'(send_trailer(0, c, 301, 16 + 5 * (c - 16), 40, c % 2, 0));
+        wait_sent();
+        void'(send_trailer(0, c, 303, 40 + 9 * (c - 16), 40, 1 - c % 2, 0));
+        void'(send_trailer(1, c, 302, 16 + 8 * (c - 16), 23 + 5 * (c - 16), c % 2, 30));
+        wait_sent();
+        drain(300, "trailers past the UDP length");
+        expect_log(c, " P300 P301 P302 P303");
+      end
+
       run_traffic(1200);
       drain(1500, "bad frames");
       model.check_complete("bad frames");
