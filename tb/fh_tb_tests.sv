@@ -818,6 +818,74 @@ package fh_tb_tests_pkg;
       end
     endtask
 
+    // A cut-through decided while another lane's stalled event holds the output backs up into its
+    // lane. The frame is closed only once the staging holds 8 payload beats of 16 bytes, which reach
+    // into receive beat (header + 127) / 8, and the 16 FIFO entries behind them are written, the last
+    // one closing the frame. Every byte up to the end of those entries must come out.
+    task staging_in_stall(int lane);
+      fh_frame frame;
+      u64 seq;
+      u64 other_seq;
+      int tested;
+      int other;
+      int header;
+      int least;
+      int mark;
+      int guard;
+      int bytes;
+      tested = 12 + lane;
+      other = 12 + (lane + 1) % 4;
+      seq = next_seq[tested];
+      other_seq = next_seq[other];
+      header = (lane % 2 == 1) ? 46 : 42;
+      least = 8 * ((header + 8 * 16 - 1) / 8 + 1 + 16) - header;
+      $display("case: lane %0d cut-through behind lane %0d's stalled event, %0d-byte header", lane,
+               feed_lane(0, other), header);
+      sync_channel(tested, seq);
+      sync_channel(other, other_seq);
+      seq++;
+      other_seq++;
+      mark = log_mark(tested);
+
+      // Stall the output in the other lane's cut-through
+      void'(send_copy(0, other, other_seq, 1000, 0, 0, 0));
+      wait_event_start(other, TYPE_CUT);
+      wait_core(10);
+      ready_low = 1;
+      wait_core(20);
+
+      // Send the tested frame and hold the stall past its end
+      directed_vlan = lane % 2;
+      frame = send_copy(0, tested, seq, 400, 0, 0, 0);
+      directed_vlan = -1;
+      while (!frame.done) begin
+        wait_core(8);
+      end
+      wait_core(100);
+      ready_low = 0;
+      guard = 0;
+      while (log_mark(tested) == mark && guard < 2000) begin
+        wait_core(4);
+        guard++;
+      end
+      bytes = model.streams[lane].bytes;
+      $display("stall: lane %0d frame closed after %0d of 400 payload bytes, at least %0d expected", lane, bytes,
+               least);
+      if (guard >= 2000 || !model.channels[tested].log[mark].bad || bytes < least) begin
+        fail($sformatf("lane %0d: stalled cut-through closed after %0d payload bytes, expected at least %0d", lane,
+                       bytes, least));
+      end
+
+      // Fill both numbers from feed B
+      void'(send_copy(1, tested, seq, 400, 0, 0, 0));
+      void'(send_copy(1, other, other_seq, 1000, 0, 0, 0));
+      wait_sent();
+      drain(500, "cut-through behind a stalled event");
+      expect_log(tested, $sformatf(" P%0d! P%0d", seq, seq), mark);
+      next_seq[tested] = seq + 1;
+      next_seq[other] = other_seq + 1;
+    endtask
+
     task test_stalls();
       bit [31:0] truncated;
       bit [31:0] dropped;
@@ -955,6 +1023,11 @@ package fh_tb_tests_pkg;
                          TRUNCATION_ROUNDS, count_before, count_after));
         end
         next_seq[c] = seq + 1;
+      end
+
+      // Cut-through held in its lane behind another lane's stalled event
+      for (int lane = 0; lane < 4; lane++) begin
+        staging_in_stall(lane);
       end
 
       // Random long stalls under load
