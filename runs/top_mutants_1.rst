@@ -144,3 +144,94 @@ timer-wrap``, and the mutant stays a survivor of the check.
 With the picker fix the survivors are ``regions_running``'s reset term, lane
 1's read-side handshake and ``timer_expire``'s wrap, and ``make coverage``
 passes with 99.2% of lines and 98.0% of branches.
+
+Lane survivors
+--------------
+
+The lane's mutant check (``signoff run signoff/fh_lane.toml --only
+design,bench,mutants``) draws its mutants from the lane's RTL and runs the
+same twelve bench runs through the top. On the bench of commit ``9a7fcc6`` it
+caught 27 of 30 and 20 of 20. The survivors were the FIFO's reset handshake
+(``far_acknowledge_seen`` stuck at 0 in the write side's ``waiting``, the line
+judged above in lane 1's read side) and two mutants in the payload stage,
+``fh_lane_stage``. Each of the two was applied by hand to a copy of the RTL
+outside the repository, in all four lanes, and all twelve runs passed on both
+copies.
+
+Mutant 28 holds ``pack_hold`` at 0 where the stage loads a payload word (line
+167). The word that completes the payload waits for the frame's end, and on
+the mutant a word that the parser forms after it overwrites it. Such a word is
+formed only when a frame runs on past its UDP payload, by 19 to 38 bytes
+depending on the tag and on where the payload ends, and the bench padded every
+frame to 60 bytes and no further. *Hiunchuli-FH interface*, section *Receive
+stream*, says that bytes past the UDP length are not carried. The
+``bad_frames`` run now sends good frames with 23 to 40 bytes after the
+datagram on every lane, cut through and parked. They pass on the RTL. On the
+mutant all twelve of them end with trailer bytes in their last payload beat::
+
+    BENCH FAIL: channel 16 packet 301: payload byte 0 is ab, sent 00
+
+Mutant 20 holds the term ``act_emit | act_finish`` at 1 in ``outstanding``
+(line 249), so the stage counts a word in flight from the parser when there is
+none and stops taking beats one word early. With the payload port stopped it
+holds 7 payload beats of 16 bytes instead of 8. This shows only when the
+staging fills, and then only in where a frame is closed and which later frames
+are dropped. A header wait fills it, but by the count in section *Header wait*
+of the specification the mutant's staging and FIFO still absorb about 63
+cycles of it at line rate (68 on the RTL), against the 60-cycle limit. That is
+an estimate and was not simulated. An output stall during a cut-through fills
+it too. In the ``stalls`` run the output is held before the frame starts, and
+part of the payload waits in the top's queue ahead of the output, whose depth
+the specification does not give. The closed frames came out 16 bytes shorter
+on the mutant (282 against 298 bytes), and no check bounds that figure.
+
+The specification does bound it when the whole payload waits in its lane.
+*Hiunchuli-FH specification*, section *Lane partition*, says that the staging
+holds at least 8 beats, and that a frame that fills the crossing FIFO is closed
+in the one entry held back for it. By the close, the 8 staged beats have taken
+the payload up to receive beat 21, and the 16 FIFO entries behind them hold
+beats 22 to 37, the last one closing the frame. Every byte up to the end of
+beat 37 must therefore come out: 258 payload bytes with the VLAN tag and 262
+without. The ``stalls`` run now stalls the output during one lane's cut-through
+and then sends a 400-byte frame on the next lane, so the second frame's event
+cannot start and its payload backs up into its lane from the first beat. The
+RTL carries 266 bytes tagged and 270 untagged, 8 more than the bound for the
+beat in the FIFO's read register, and the mutant 250 and 254, so the case
+fails on every lane::
+
+    stall: lane 0 frame closed after 270 of 400 payload bytes, at least 262 expected
+    BENCH FAIL: lane 0: stalled cut-through closed after 254 payload bytes, expected at least 262
+
+Note that the bound counts the closing entry as a beat of the frame, as the
+FIFO's entries hold data, keep, last and error. Without it the bound is 8
+bytes lower and the mutant meets it exactly. A probe on a scratch copy of the
+bench saw 8 beats staged at the close on the RTL and 7 on the mutant, with 15
+FIFO entries used before the closing one in both.
+
+The twelve runs take 17 s together on this machine (``bad_frames`` 1.2 s,
+``stalls`` 3.5 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Lane, all modules (bar 26 of 30)
+     - Lane, control logic (bar 14 of 20)
+     - Top, all modules (bar 26 of 30)
+     - Top, control logic (bar 14 of 20)
+   * - bench of ``9a7fcc6`` (``--only design,bench,mutants -j 1``, 755 s and 1,384 s for the lane's and the top's mutant checks)
+     - 27
+     - 20
+     - 29
+     - 18
+   * - with the trailer and staging cases (``--only design,bench,mutants -j 2``, 282 s and 711 s)
+     - 29
+     - 20
+     - 29
+     - 18
+
+The top's draw holds neither stage mutant, so its figures and its three
+survivors, judged above, are unchanged. The lane's one survivor is now the
+reset handshake. Its judgement above was made on lane 1's read side, and the
+write side's copy, which the lane's draw hit, was not traced again. Gate-level
+simulation and coverage were not run on the new bench.

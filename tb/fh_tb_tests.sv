@@ -130,7 +130,7 @@ package fh_tb_tests_pkg;
       expect_log(23, " P99 P100 P101");
 
       // Trailers past the UDP length on every lane, cut through and parked
-      // A trailer of 40 bytes always reaches two beats past the beat that ends the payload.
+      // Trailers of 40 bytes span more than two 16-byte beats past any payload end.
       for (int c = 16; c < 20; c++) begin
         $display("case: trailers past the UDP length on channel %0d, lane %0d", c, feed_lane(0, c));
         sync_channel(c, 300);
