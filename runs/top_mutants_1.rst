@@ -235,3 +235,70 @@ survivors, judged above, are unchanged. The lane's one survivor is now the
 reset handshake. Its judgement above was made on lane 1's read side, and the
 write side's copy, which the lane's draw hit, was not traced again. Gate-level
 simulation and coverage were not run on the new bench.
+
+Write-side reset handshake
+--------------------------
+
+The lane's survivor holds the write side's ``waiting`` at 0, so ``write_hold``
+falls as soon as the write side drops its own request, without waiting for the
+read side's acknowledge to fall. The write side raises that request only in
+its own reset, so the mutant acts only as a receive reset ends, and a core
+reset alone never reaches it. The mutant was applied by hand to a copy of the
+RTL outside the repository, in all four lanes, and both copies ran the twelve
+runs with every event beat and every APB completion traced. The bench's
+receive reset ends 0.1 ns after an ``rx_clk`` edge. The lane's synchronized
+reset then ends at the third edge, so the beats taken at the first three edges
+are lost. A probe of ``write_hold`` saw it fall at the seventh or eighth edge on
+the RTL and at the fourth on the mutant, both well inside the 25 ns that the
+specification allows.
+
+On the bench as it was, eleven runs gave the same beats and register reads on
+both copies. In ``reset_min`` 16 APB reads and the beats around one cut-through
+differed. On the mutant, ``RX_DROPPED`` read one lower in every lane, and one
+packet was cut through from lane 1 instead of lane 0. In 15 of the run's 18 receive resets,
+the mutant took a beat from the middle of a frame that ran through the reset as
+a frame start, and the parser discarded the result. The frame that
+``reset_alone`` sends in the first cycle after each receive reset went the same
+way. Its beat 3 became a frame start, and its packet was lost on both copies.
+The bench accepts a frame either carried or lost for 60 ns after a reset, so
+none of these failed.
+
+The difference can be seen. *Hiunchuli-FH specification*, section *Resets*,
+says that after a receive reset, frames are ignored until both sides of the
+FIFO have seen the reset end, and that the writer then starts at the next frame
+start. A frame that starts in the first cycle after ``rx_rst_nN`` rises is
+ahead of the lane's own synchronized reset, so none of its bytes may come out.
+``reset_alone`` now sends that frame with a header that is not IPv4 and with a
+good copy of a fresh packet nested inside it, from beat 3 on lanes 0 and 2,
+beat 2 on lane 1 and beat 4 on lane 3. After each round it checks that no event
+carries that packet. The RTL passes all twelve runs, and ``reset_alone`` takes
+1.1 s on this machine. The mutant copy fails on lanes 0 and 2::
+
+    BENCH FAIL: channel 8 packet 6544039: lane 0 sent no copy
+    BENCH FAIL: reset round 0: channel 8 packet 6544039 came out of a frame sent in the first cycle after the reset
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Lane, all modules (bar 26 of 30)
+     - Lane, control logic (bar 14 of 20)
+     - Top, all modules (bar 26 of 30)
+     - Top, control logic (bar 14 of 20)
+   * - with the trailer and staging cases (``--only design,bench,mutants -j 2``)
+     - 29
+     - 20
+     - 29
+     - 18
+   * - with the nested frame after a receive reset (``--only design,bench,mutants -j 2``, 286 s and 677 s)
+     - 30
+     - 20
+     - 29
+     - 18
+
+The lane's check caught mutant 7 in ``reset_alone``. The top's survivors are
+the three judged above, and lane 1's read-side copy is among them again. The
+receive counters are not checked around a receive reset. On the RTL, the tail
+of a frame that runs through the reset counts once in ``RX_FRAMES`` and
+``RX_DROPPED``, although the frame did not start while the receive side was out
+of reset. Gate-level simulation and coverage were not run on the new bench.

@@ -18,6 +18,10 @@ package fh_tb_tests_pkg;
     int standby_worst;
     int standby_count;
 
+    // Packets hidden inside frames that a reset must make the lane ignore
+    int ignored_channel [$];
+    u64 ignored_seq [$];
+
     function new(virtual fh_tb_if pins);
       super.new(pins);
     endfunction
@@ -1685,10 +1689,62 @@ package fh_tb_tests_pkg;
       $display("reset: receive counters of lane %0d read 0 in reset", lane);
     endtask
 
+    // Frame on a lane whose beats from nested_beat on hold a whole good copy of a fresh packet.
+    // Its own header is not IPv4, so only a writer that starts inside the frame can carry anything.
+    function fh_frame nested_frame(int lane, int c, int nested_beat);
+      fh_frame frame;
+      fh_frame inner;
+      fh_packet target;
+      target = make_packet(c, 24);
+      inner = copy_frame(feed_lane(0, c) == lane ? 0 : 1, target, 0, 0);
+      frame = new();
+      frame.lane = lane;
+      frame.channel = c;
+      frame.seq = target.seq;
+      frame.carried = 0;
+      frame.good = 0;
+      frame.user = 0;
+      frame.idle_after = inner.idle_after;
+      for (int i = 0; i < 8 * nested_beat; i++) begin
+        frame.bytes.push_back((i == 12) ? 8'h86 : (i == 13) ? 8'hDD : 8'(8'h5A ^ i));
+      end
+      foreach (inner.bytes[i]) begin
+        frame.bytes.push_back(inner.bytes[i]);
+      end
+      ignored_channel.push_back(c);
+      ignored_seq.push_back(target.seq);
+      return frame;
+    endfunction
+
+    function bit packet_came_out(int channel, u64 seq);
+      foreach (model.channels[channel].log[k]) begin
+        if (model.channels[channel].log[k].kind != TYPE_GAP && model.channels[channel].log[k].seq == seq) begin
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    // Fail on any event of a packet that was hidden in an ignored frame
+    function void check_ignored_frames(string where);
+      foreach (ignored_channel[i]) begin
+        if (packet_came_out(ignored_channel[i], ignored_seq[i])) begin
+          fail($sformatf("%s: channel %0d packet %0d came out of a frame sent in the first cycle after the reset",
+                         where, ignored_channel[i], ignored_seq[i]));
+        end else begin
+          $display("check: %s, channel %0d packet %0d inside the ignored frame stayed out", where, ignored_channel[i],
+                   ignored_seq[i]);
+        end
+      end
+      ignored_channel.delete();
+      ignored_seq.delete();
+    endfunction
+
     // Receive reset in traffic, then a frame in the first cycle after it ends
     task rx_reset_then_frame(int lane, real length);
       fh_frame frame;
       int c;
+      int nested_beat;
       pins.rx_rst_n[lane] = 0;
       lane_reset_marks(lane);
       lane_quiet_from[lane] = lane_j[lane];
@@ -1704,11 +1760,18 @@ package fh_tb_tests_pkg;
       #(0.1);
       pins.rx_rst_n[lane] = 1;
       lane_settle[lane] = $realtime + 60.0;
+
+      // Send a frame in the first cycle after the reset ends, with a good copy nested from beat 2, 3 or 4.
+      // The lane has not seen its reset end when the frame starts, so no byte of it may come out, and a
+      // writer that opens while the frame runs must wait for the next frame start.
       c = channel_for_lane(lane);
       if (c >= 0) begin
-        frame = copy_frame(feed_lane(0, c) == lane ? 0 : 1, make_packet(c, 24), 0, 0);
+        nested_beat = (lane == 1) ? 2 : (lane == 3) ? 4 : 3;
+        frame = nested_frame(lane, c, nested_beat);
         frame.start_j = lane_j[lane] + 1;
         lane_reserved[lane] = frame;
+        $display("reset: frame in the first cycle after rx_rst_n%0d, channel %0d packet %0d nested from beat %0d",
+                 lane, c, frame.seq, nested_beat);
       end
       lane_quiet_to[lane] = lane_j[lane] - 1;
     endtask
@@ -1784,6 +1847,7 @@ package fh_tb_tests_pkg;
         run_traffic(60);
         drain(1200, "reset round");
         model.check_complete($sformatf("reset round %0d", round));
+        check_ignored_frames($sformatf("reset round %0d", round));
       end
     endtask
 
