@@ -154,7 +154,7 @@ scan-sim-selftest:
 
 # Coverage runs last, so that the flow is still checked while a failing bench
 # run keeps coverage from being judged
-ci: function xcheck lane-gp floorplan-check early-lane early-top coverage eco-selftest
+ci: function xcheck lane-gp floorplan-check early-lane early-top coverage eco-selftest flat-judge-selftest
 
 # The timing ECO's SPEF filter on a small file, and on a cut and an unmapped one
 .PHONY: eco-selftest
@@ -278,6 +278,8 @@ flat-timing: $(FLAT_LANE_FLAT_SPEF)
 	  done; \
 	done; \
 	echo "Flat timing summary ($(FLAT_WORK)/flat_timing.txt):"; cat $(FLAT_WORK)/flat_timing.txt; \
+	python3 scripts/flat_judge.py $(FLAT_WORK)/flat_timing.txt $(FLAT_PENDING) "$(FLAT_MODES)" "$(FLAT_CORNERS)" \
+	  "$(FLAT_SOURCE)" || status=$$?; \
 	exit $$status
 
 # Insertion delay and skew at SS, which writes the pending rows, and at FF for information
@@ -301,6 +303,11 @@ clock-targets: $(FLAT_LANE_FLAT_SPEF)
 FLAT_SELFTEST_WORK ?= $(FLAT_WORK)/selftest
 
 flat-timing-selftest clock-targets-selftest: flat-selftest
+
+# The flat timing judgement on good, missed and broken summaries
+.PHONY: flat-judge-selftest
+flat-judge-selftest:
+	tests/flat/judge_selftest.sh $(BUILD)/flat_judge_selftest
 
 flat-selftest: $(FLAT_LANE_FLAT_SPEF)
 	$(FLAT_ENV) FLAT_LIBS="$(FLAT_SLOW_LIBS)" FLAT_SELFTEST_WORK=$(FLAT_SELFTEST_WORK) \

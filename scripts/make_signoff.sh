@@ -12,7 +12,7 @@
 #      route and ECO, the top's scan shift simulation
 #   5. on the top's final results, the top's sign-off (8 cores) beside the
 #      flat timing, clock target and gate report scripts, one after another
-#      since the last two rewrite rows of signoff/pending, and beside the
+#      since each rewrites rows of signoff/pending, and beside the
 #      hand-off views of both levels and their checks (4 cores)
 # Every step runs even after another fails, unless it needs that step's
 # results; the script fails at the end if any step failed or was left out.
