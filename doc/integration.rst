@@ -10,10 +10,15 @@ consumer to the east, APB and the time count to the west, and the core clock
 generator at its southwest corner. Behaviour at the ports and registers is
 given in *Hiunchuli-FH interface*.
 
-The block is not signed off. The lane gives SIGNOFF PASS, last in the lane
-sign-off of the second ``make signoff`` (run record *Make signoff, second
-run*). The top fails sign-off, and every top figure below comes from one of
-two runs, neither of them a final sign-off:
+The block is not signed off. The figures below come from the release run,
+``make signoff 3`` (run record *Make signoff, third run*). It built both
+levels from a clean clone of commit ``9a7fcc6``, the top to the end of its
+ECO, and ran the sign-off command on the top's ECO database. In that run the
+lane gives SIGNOFF PASS and the top gives SIGNOFF FAIL on four of its checks:
+routing, slack, clocks and electrical (25 checks pass). The project's own
+scripts ``make top-targets``, ``make clock-targets``, ``make gate-report`` and
+``make views-check`` miss targets in the same run, as listed under Known
+limits, and the run ended with exit code 1 after 15,371 s.
 
 .. list-table::
    :header-rows: 1
@@ -22,18 +27,19 @@ two runs, neither of them a final sign-off:
    * - Run
      - What it is
      - Run record
+   * - ``make signoff 3``
+     - The release run at commit ``9a7fcc6``: both levels from a clean clone to GDS, ECOs included, the sign-off command at both levels, the project's own scripts and the hand-off views.
+     - *Make signoff, third run*
    * - ``top route 6``
-     - The routed top of the present RTL and power grid, before its timing ECO. The sign-off command was run on it by hand and gives SIGNOFF FAIL. The ECO that should follow stopped in the global router (GRT-0229), so the present commit has no final top.
+     - The routed top of an earlier commit, before its timing ECO. Two figures read from it for these notes were not measured again.
      - *Make signoff, second run*
-   * - ``top sign-off 2``
-     - The last timing ECO that ran to its end, with a full sign-off (SIGNOFF FAIL). It has an earlier power grid and predates the last RTL change.
-     - *Top, second route*
 
-Pin positions, the scan chain table, the position of the port registers,
-the clock arrivals of ``apb_clk`` and the receive clocks' delay to the lanes
-were read from the database of ``top route 6`` for these notes, the arrivals
-with OpenSTA, its extracted parasitics and the block's constraints. They
-carry the same caveat.
+Pin positions and the position of the port registers and reset
+synchronizers were read from the ECO database of ``make signoff 3`` for
+these notes, and the pins agree with the LEF view of the same run. The clock
+arrivals of ``apb_clk`` and the receive clocks' delay to the lanes were read
+from ``top route 6`` with OpenSTA, its extracted parasitics and the block's
+constraints, and no later run gives them.
 
 Outline
 -------
@@ -63,7 +69,7 @@ band, which it finds by query, and the positions hold as long as the lane's
 pins and the outline do. The LEF abstract of the delivered views is the
 reference.
 
-.. list-table:: Signal pins of ``top route 6`` (637 in all)
+.. list-table:: Signal pins of ``make signoff 3`` (637 in all)
    :header-rows: 1
    :widths: 10 8 42 8 32
 
@@ -190,8 +196,8 @@ Clocks
      - south, x = 2.08 um
      - 1.0 GHz / 100 MHz
      - 30 / 10 ps
-     - 754.6 to 1,071.3
-     - ``make clock-targets`` on ``top route 8`` after ECO 2, flat with the lane's netlist (277.7 to 900.3 on ``top route 6``)
+     - 754.0 to 982.5 (482.9 to 655.5 at FF)
+     - ``make clock-targets`` in ``make signoff 3``, flat with the lane's netlist
    * - ``rx_clk0`` to ``rx_clk3``
      - north, above lane n
      - 390.625 MHz / 100 MHz
@@ -211,8 +217,8 @@ asynchronous to each other, and so are the four receive clocks. Every
 crossing is synchronized inside the block.
 
 The ``core_clk`` pin drives the block's own trunk, which reaches the six
-regional clock gates at 359.2 to 397.5 ps at SS and the region trees below
-them (``make gate-report`` on ``top route 8`` after ECO 2). The trunk is sized for a pin
+regional clock gates at 358.7 to 393.6 ps at SS and the region trees below
+them (``make gate-report`` in ``make signoff 3``). The trunk is sized for a pin
 at the southwest corner, so the clock generator must sit there. Insertion and
 skew still miss their targets (see Known limits).
 
@@ -235,10 +241,10 @@ pin as a sink with this insertion delay:
      - FF (ps)
      - Run
    * - ``core_clk``
-     - 908.8
-     - 698.4
-     - 577.2
-     - ``top route 8`` after ECO 2 (the sign-off's port skew reference); 909.5 / 699.0 / 577.7 after its first ECO, 565.0 / 435.1 / 361.4 on ``top route 6``
+     - 844.0
+     - 653.4
+     - 543.8
+     - top sign-off of ``make signoff 3`` (the port skew reference of its clocks check)
    * - ``apb_clk``
      - 69.7
      - 51.6
@@ -250,7 +256,7 @@ at the top their budget counts from the ``rx_clkN`` edge at the block's pin.
 The MAC drives its clock and data together, and the chip only has to keep the
 data at the pins within the budget below, measured from the clock edge at the
 same pins. Inside the block the receive clock reaches the lane's pin 10.8 to
-11.0 ps after the block's pin at SS.
+11.0 ps after the block's pin at SS (``top route 6``).
 
 Port budgets
 ------------
@@ -269,7 +275,7 @@ that the scan ports then get half of the 10 ns period.
    * - Ports
      - Reference
      - Outside, max / min
-     - Register inside (``top route 6``)
+     - Register inside (ECO database of ``make signoff 3``)
    * - ``rxN_axis_*``
      - ``rx_clkN`` edge at the pin
      - 1,000 / 0 ps
@@ -277,19 +283,19 @@ that the scan ports then get half of the 10 ns period.
    * - ``evt_axis_*`` outputs
      - ``core_clk`` mean arrival
      - 500 / 0 ps
-     - Output registers of ``u_core.u_evt_out``, at x = 321.6 to 353.4 um and y = 19.8 to 77.6 um, within 56 um of the east edge.
+     - Output registers of ``u_core.u_evt_out`` behind two or three buffers, at x = 279.3 to 353.4 um and y = 13.4 to 70.3 um. The data registers stand within 7 um of the east edge, and those of ``evt_axis_tvalid`` and ``evt_axis_tid`` 75 to 77 um from it.
    * - ``evt_axis_tready``
      - ``core_clk`` mean arrival
      - 500 / 0 ps
-     - The skid buffer's state flop and select only, whose gates stand 56 to 67 um from the pin.
+     - The skid buffer's state flop and select only, whose gates stand 31 to 76 um from the east edge behind two to five buffers.
    * - ``time_count[63:0]``
      - ``core_clk`` mean arrival
      - 400 / 0 ps
-     - ``u_time.time_count_q`` at the west end of the band, x = 1.9 to 32.2 um, behind three to five buffers.
+     - ``u_time.time_count_q`` at the west end of the band, x = 1.9 to 31.0 um, behind three to five buffers.
    * - ``apb_p*`` inputs
      - ``apb_clk`` mean arrival
      - 4,500 / 0 ps
-     - The bridge's request registers (``u_apb``) behind two buffers and one gate, within 7 um of the west edge.
+     - The bridge's request registers (``u_apb``) behind two or three buffers and one or two gates, within 7 um of the west edge.
    * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
      - ``apb_clk`` mean arrival
      - 4,500 / 0 ps
@@ -308,10 +314,11 @@ that the scan ports then get half of the 10 ns period.
      - The reset synchronizers listed under Resets.
 
 The budgets assume that the port registers are clocked within 50 ps of their
-clock's mean arrival. Before its ECO, ``top route 6`` has 165 of its 368
-``core_clk`` port registers outside that window, by up to 103.9 ps at SS
-(``u_core.u_evt_out.skid_keep[15]`` late). After the ECO of ``top sign-off
-2`` one register stood 50.1 ps from the mean.
+clock's mean arrival. In the top sign-off of ``make signoff 3`` every
+``core_clk`` port register lies within that window at SS (45.3 ps at most,
+``u_core.u_evt_out.skid_tid[1]``), but 22 of the 368 lie outside it at TT and
+32 at FF, by up to 55.5 ps and 60.6 ps (``u_core.u_evt_out.skid_keep[14]``
+late). The ``apb_clk`` port registers lie within 1.5 ps of their mean.
 
 Modes and scan
 --------------
@@ -326,9 +333,10 @@ well as into ``core_clk``.
 
 The chains are stitched after placement and again once the clock tree is
 built, and their order and inversion belong to one build. Take them from the
-netlist you receive. On ``top route 6`` they are:
+netlist you receive. The scan simulation of ``make signoff 3`` read them from
+the placed databases as:
 
-.. list-table:: Scan chains of ``top route 6``
+.. list-table:: Scan chains of ``make signoff 3``, placed databases
    :header-rows: 1
 
    * - Chain
@@ -346,15 +354,15 @@ netlist you receive. On ``top route 6`` they are:
      - receive side of lane 0, 1, 2, 3
      - 1,388 each
      - no
-   * - 8, 9
+   * - 8
      - ``core_clk``
      - top core logic
-     - 2,150 each
+     - 2,190
      - no
-   * - 10
+   * - 9, 10
      - ``core_clk``
      - top core logic
-     - 2,151
+     - 2,191 each
      - yes
    * - 11
      - ``apb_clk``
@@ -364,12 +372,11 @@ netlist you receive. On ``top route 6`` they are:
 
 Every chain lies in one clock domain and has no lockup latch. No shift path
 crosses domains, and the test clocks need no phase relation to each other.
-Shifting all 12 chains passed on the placed databases of the second ``make
-signoff`` (``make top-scan-sim``, 2,585 s) and on the ECO databases of ``top
-sign-off 2`` (2,636 s). That simulation holds every reset released and
-every functional input idle, raises ``scan_en``, and shifts each clock's
-chains in turn. It has not been run on ``top route 6``, whose chain table was
-read with the same script.
+Shifting all 12 chains passed on the placed databases of ``make signoff 3``
+(``make top-scan-sim``, 2,340 s, SCAN PASS). That simulation holds every
+reset released and every functional input idle, raises ``scan_en``, and
+shifts each clock's chains in turn. It was not run on the ECO database of
+that run, whose chains are stitched again after the clock tree.
 
 To enter shift, you:
 
@@ -386,11 +393,13 @@ modes and checks none of its paths. Only the implementation flow times it,
 as a ``core_clk`` input with 500 ps outside the block and with a bound of
 2,560 ps into the receive domains, without hold.
 
-Shift timing of ``top route 6`` (``make flat-timing``, and the same in its
-sign-off) meets setup by +551.8 ps at SS and +781.7 ps at FF. Hold misses by
-151.5 ps at SS and 162.2 ps at FF on functional paths that both modes time,
-the same paths as in ``func``. After its ECO, the sign-off of ``top sign-off
-2`` read a shift hold miss of 5.8 ps at SS and 2.1 ps at FF.
+Shift timing of ``make signoff 3`` (``make flat-timing``, with the lanes'
+netlists and parasitics) meets setup by +331.6 ps at SS and +481.9 ps at FF.
+Hold meets by +7.9 ps at SS and misses by 22.8 ps at FF on
+``evt_axis_tready`` into ``u_core.u_evt_out.skid_tid[2]``, a functional path
+that both modes time, the same as in ``func``. The top's sign-off in the same
+run, which reads the lanes as their Liberty views, gives a shift hold miss of
+21.7 ps at TT and 39.6 ps at FF on that path.
 
 Resets
 ------
@@ -412,7 +421,7 @@ reset.
      - Minimum length, all clocks running
    * - ``core_rst_n``
      - west, y = 3.37 um
-     - ``u_core_reset_sync`` on the ungated trunk at the band's centre (x = 182.6 um, y = 42.8 um), and one in each lane's core side (``u_laneN/u_core_reset``)
+     - ``u_core_reset_sync`` on the ungated trunk at the band's centre (x = 184.6 um, y = 42.9 um), and one in each lane's core side (``u_laneN/u_core_reset``)
      - 100 ``core_clk`` cycles (100 ns)
    * - ``rx_rst_nN``
      - north, above lane N
@@ -420,7 +429,7 @@ reset.
      - 40 ``rx_clkN`` cycles (102.4 ns)
    * - ``apb_rst_n``
      - west, y = 39.66 um
-     - ``u_apb_reset_sync`` beside the pin (x = 1.9 um, y = 40.4 um)
+     - ``u_apb_reset_sync`` at the west edge (x = 2.1 to 3.6 um, y = 55.2 to 56.6 um)
      - 10 ``apb_clk`` cycles (100 ns)
 
 The minimum lengths are derived in *Hiunchuli-FH specification*, section
@@ -483,11 +492,11 @@ package and the board, and the drop across them, are the chip's.
      - Figure
      - Run
    * - Block, on the bench's workload at 1.0 GHz
-     - 115.4 mW
-     - sign-off power check on ``top route 6`` (115.2 mW on ``top sign-off 2``)
+     - 117.1 mW
+     - power check of the top sign-off in ``make signoff 3``
    * - Each lane, at TT
      - 10.36 mW
-     - lane sign-off of the second ``make signoff``
+     - power check of the lane sign-off in ``make signoff 3``
    * - SRAMs, fixed by the specification for the drop analysis
      - 39 mW (4 mW for each of nine 256x128, 1.5 mW for each of two 64x64)
      - locked limits (macro power)
@@ -511,34 +520,22 @@ under each pad), and the lane's from its M5 supply pins. The two drops add.
      - Run
    * - Lane
      - 0.5%
-     - 0.36% (2.6 mV)
-     - lane sign-off of the second ``make signoff`` (SIGNOFF PASS)
-   * - Top, present grid
+     - 0.33% on VDD, 0.36% on VSS (2.55 mV)
+     - ir check of the lane sign-off in ``make signoff 3``
+   * - Top
      - 2.5%
-     - 1.626% on VDD, 1.934% on VSS
-     - sign-off of ``top route 8`` after ECO 2 (``runs/top_eco_3_signoff.txt``)
-   * - Top, grid before the M8 and M9 change
-     - 2.5%
-     - 2.367% on VDD, 2.569% on VSS
-     - ``top route 7`` after its ECO
-   * - Top, ``top route 6``
-     - 2.5%
-     - not counted
-     - 26 supply pins of the trunk's delay buffers are on no net, which the ECO connects
-   * - Top, earlier grid
-     - 2.5%
-     - 4.16% on VDD, 3.74% on VSS
-     - ``top sign-off 2``
+     - 1.627% on VDD (11.4 mV), 1.935% on VSS (13.5 mV)
+     - ir check of the top sign-off in ``make signoff 3``
    * - Block
      - 3%
      - 2.30% at most (0.36% + 1.93%, VSS)
-     - sum of the lane and the present grid, an estimate
+     - sum of the two levels, an estimate
 
-With the present grid the worst points are still the supply terminals of the
-two window register files (11.4 mV on VDD, 13.5 mV on VSS on ``top route
-8``). No VSS bump lies over them, so their current runs sideways on M8 to
-the straps under the bumps, which is why the M8 straps stand twice as dense
-as in the first grid.
+The worst points at the top are the supply terminals of the two window
+register files (11.4 mV on VDD at ``u_core.u_window_state.u_macro``, 13.5 mV
+on VSS at ``u_core.u_window_seq.u_macro``). No VSS bump lies over them, so
+their current runs sideways on M8 to the straps under the bumps, which is why
+the M8 straps stand twice as dense as in the first grid.
 
 Views
 -----
@@ -577,10 +574,24 @@ the SRAMs as cells.
 
 The SRAM timing views are typical only, and every path that touches an SRAM
 is an estimate. The constraints derate the SRAMs by 10% instead of 5% for
-that reason. The lane's views are written from its ECO database, which is
-signed off. The top's are written from its final database, that of ECO 2 of
-``top route 8``, which fails sign-off, so they serve for planning and for
-trial integration only.
+that reason. In ``make signoff 3`` both levels' views were written from the
+databases that the same run signs off. The lane's come from its ECO
+database, which gives SIGNOFF PASS. The top's come from its ECO database
+and the parasitics extracted from it, which give SIGNOFF FAIL, so they serve
+for planning and for trial integration only.
+
+``make views-check`` compares each view with the database it was written
+from. Every view of the lane passes: the GDS, the LEF, both netlists and the
+Liberty models at SS, TT and FF in both modes, whose 58 margins on 31 ports
+lie within the check's tolerance of 5 ps of flat timing. For the top, the GDS
+(355.86 x 177.93 um, the lane placed four times), the LEF (639 pins on M4, M5
+and M9) and both netlists equal the database. Its Liberty models miss at
+every corner and in both modes: 35 of 78 margins at SS, 19 at TT and 7 at FF
+are off by more than 5 ps or missing. The margins of the APB, event and time
+count ports agree within 1 ps. The misses are on receive data and valid
+inputs (up to 12.5 ps on setup at SS) and on scan ports (up to 79.5 ps), so
+you should time those ports with the netlist and SPEF rather than with the
+top's Liberty view. The SPEF and SDC views have no check of their own.
 
 Known limits
 ------------
@@ -595,35 +606,44 @@ Rows named in the last column stand in the sign-off's list of open items.
      - Figure
      - Run, open item
    * - Top not signed off
-     - ECO 2 of ``top route 8`` ran to its end, and its sign-off fails on slack, slew and clock slew. Static drop, port-register skew, DRC, LVS and routing pass. ``make signoff`` has not run to its end on one commit.
-     - ``top route 8`` after ECO 2 (``runs/top_eco_3_signoff.txt``), rows ``signoff_*``
+     - The top's sign-off on its ECO database at commit ``9a7fcc6`` fails on routing, slack, clocks and electrical. Static drop, power, DRC, LVS, equivalence, gate-level simulation and 19 more checks pass. The lane gives SIGNOFF PASS in the same run.
+     - ``make signoff 3``, rows ``signoff_*``
    * - Setup and hold
-     - Setup -127.0 ps at SS (52 endpoints, -71.4 ps on 72 before any ECO). Hold -1.7 ps at SS, -17.4 ps at TT and -37.6 ps at FF (48 endpoints at FF, ``evt_axis_tready`` into the event output's keep registers).
+     - Setup -96.8 ps at SS in ``func`` (60 of 15,495 endpoints, -1.612 ns in all, ``u_core.u_seq.header_channel[18]`` to ``u_core.u_seq.channel_synchronized``). Hold +7.9 ps at SS, -21.7 ps at TT and -39.6 ps at FF (124 endpoints at FF, ``evt_axis_tready`` into ``u_core.u_evt_out.skid_tid[2]``), in ``func`` and ``shift`` alike.
      - same run, row ``signoff_slack``
    * - Slew
-     - 51 pins up to 0.570 ns against 0.32 ns at SS.
+     - 49 pins up to 0.448 ns against 0.32 ns at SS (``place12529/A``), 31 pins at TT and 29 at FF.
      - same run, row ``signoff_electrical``
-   * - Clock slew
-     - 3 clock pins up to 210.9 ps at TT against 60 ps. Port registers lie within the 50 ps of their clock's mean.
+   * - Clock slew and port-register skew
+     - 6 of 6,659 clock pins up to 66.3 ps at TT against 60 ps (``u_core.g_lane[3].u_steer.head_data[36]``). ``core_clk`` port registers lie within 50 ps of their mean at SS (45.3 ps), but not at TT (55.5 ps, 22 of 368) or FF (60.6 ps, 32 of 368).
      - same run, row ``signoff_clocks``
+   * - Routing
+     - The ECO's detailed route of the top ended with one M3 metal spacing violation at the top edge of the descriptor SRAM (``u_core.u_desc.u_macro`` and ``net19033``, at x = 239.54 um, y = 85.10 um). The sign-off's routing check fails on it. Its drc check passes, but the deck ran on 130 of the die's 648 windows and reported no M3 spacing marker, so it neither confirms nor clears that spot.
+     - same run, routing check of the top sign-off
    * - Trunk arrivals at the six gates
-     - Spread 56.9 ps at SS and 46.1 ps at FF against 40 ps. Every gate enable meets setup, the packet-buffer gate's by 16.4 ps at SS.
-     - ``make gate-report`` on ``top route 8`` after ECO 2, row ``gate_report``
+     - Spread 53.3 ps at SS and 42.8 ps at FF against 40 ps. Every gate enable meets setup, the packet-buffer gate's by 18.6 ps at SS.
+     - ``make gate-report`` in the same run, row ``gate_report``
    * - ``core_clk`` insertion and skew
-     - 1,071.3 ps against 600 ps, block skew 316.7 ps against 100 ps, set by the four registers on the ungated trunk at 754.6 ps. The sequencer region spreads 126.1 ps against 80 ps, the packet buffer 56.7 ps and each lane 25.1 ps.
-     - ``make clock-targets`` on ``top route 8`` after ECO 2, rows ``clock_*``
+     - 982.5 ps against 600 ps, block skew 228.5 ps against 100 ps, set by the four registers on the ungated trunk at 754.0 ps. The sequencer region spreads 97.5 ps against 80 ps, the packet buffer 75.8 ps and each lane 25.1 ps.
+     - ``make clock-targets`` in the same run, rows ``clock_*``
    * - Configuration writes into the lanes
-     - Flat timing reads setup -284.7 ps at SS from ``u_apb.bus_wdata[2]`` into lane 3 over a 75.6 fF net. The lane's Liberty view checks ``cfg_wdata`` at zero input slew, so sign-off and a top built on the view do not see it.
-     - ``make flat-timing`` on ``top route 8`` after ECO 2
+     - Flat timing reads setup -189.2 ps at SS from ``u_apb.bus_wdata[2]`` into lane 3 (``u_lane3/u_regs.request_data[2]``, 14 of 1,340 endpoints into the lanes). The lane's Liberty view checks ``cfg_wdata`` at zero input slew, so sign-off and a top built on the view do not see it.
+     - ``make flat-timing`` in the same run
+   * - Start utilization
+     - 53.0% against 52% at the top's floorplan (53.6% after placement).
+     - ``make top-targets`` in the same run, row ``fh_top_utilization``
+   * - Timing views of the top
+     - The top's Liberty models differ from flat timing by more than 5 ps on 35 of 78 margins at SS, 19 at TT and 7 at FF, on receive and scan ports (see Views).
+     - ``make views-check`` in the same run
    * - Overruns of 2^24 or more numbers
      - Every channel can owe an overrun's gap at the same time, whatever the length of an output stall. A gap of 2^24 or more numbers waits in one spill register, and a second such overrun of another channel while that register is taken is freed and counted in ``OVERRUNS``, and its numbers are not reported.
      - *Design review*, row V13; bench ``gaps``
    * - Free engine under five requests
-     - The bench measures header waits with the four lanes freeing at once and with a standby commit among the frees (worst 11 cycles against 60), but never with all five requesters pending together, so the computed worst case of about 58 cycles is not reproduced. A probe outside the bench saw at most three pending at once, and the design review gives an argument, not a proof, that the RTL never has all five pending together.
-     - *Design review*, row V14; bench ``long_frames``
+     - A bounded search (``make free-engine-proof``) reaches all five requesters pending 30 cycles after reset with the SRAM data and the window flags left free, so the argument of the design review does not hold, and k-induction does not close. With real traffic at line rate (``make header-wait``, 24 runs, 19.5 million cycles) at most three were pending together, and the worst header wait was 16 cycles against 60, with no frame lost. The bound of 60 cycles is not proved.
+     - *Design review*, row V14
    * - Timer after a stall of over 2^23 cycles
      - Not a bench run in CI. It is checked by ``make timer-wrap`` outside CI.
      - *Design review*, row V8
    * - SRAM models
      - Typical-only timing, no layout, power fixed by the specification.
-     - sign-off notes of ``top sign-off 2``
+     - sign-off notes of ``make signoff 3``

@@ -367,3 +367,13 @@ with 5% OCV and the locked uncertainties, unless the row says otherwise.
      - 2 M3 spacing violations at SRAM edges
      - 6,829.7 (sign-off)
      - *Top, ECO on the extraction and estimates*; ``runs/top_eco_3_pass2_signoff.txt``
+   * - make signoff 3 (release top)
+     - ``fh_top`` from a clean clone of ``9a7fcc6``, the release run, with its ECO
+     - ECO, detailed route with the untouched wires kept, GDS, full sign-off
+     - -38.1 (global route, after its setup repair, ``scan_en`` low); -76.9 (routed, before the ECO); -15.7 (ECO round, wireless new nets); -96.8 (sign-off, SS)
+     - -1.612 (sign-off)
+     - -56.0 (global route, FF); -42.0 (ECO round, FF); -39.6 (sign-off, FF)
+     - 0 after global route, 796,182 um
+     - 0 router violations after the route, 1 M3 spacing after the ECO; DRC passes
+     - 6,780.6 (sign-off)
+     - *Make signoff, third run*; ``runs/top_signoff_3.txt``

@@ -9,62 +9,64 @@ duplicates, cuts in-order packets straight through, parks early packets in a
 32 KB buffer of eight 256x128 SRAMs, flags gaps on timeout, and delivers one
 128-bit event stream in sequence order per channel.
 
-The block is **not signed off**. The lane partition gives SIGNOFF PASS on
-its own against the limits locked at RTL freeze, also with the release bars
-(`runs/lane_release_1.txt`). The top was built again as `top route 8` (run
-record *Top, clock balance and repairs at global route*): the placement on
-the frozen outline, the project's trunk and trees, then the leaf splits, the
-region balance, the lane delays and one round of timing repairs on the
-global route's parasitics, and one detailed route. Its second timing ECO, ECO 2 (run
-record *Top, ECO on the extraction and estimates*), splits the clock nets
-with slow register pins and pads hold up each path where setup has room.
-The top fails sign-off on setup (-127.0 ps at SS), hold at the event
-stream's `evt_axis_tready` (-37.6 ps at FF), slew (51 pins), and clock slew
-(3 pins at TT, 45 before). Port-register skew, static drop, DRC, LVS and
-routing pass. `make signoff` has not run to its end on one commit; the top
-of this record was built step by step in clones. The release section and
-the open items below say what stands.
+The block is **not signed off**. Release 1.0 is commit `9a7fcc6`, and its
+`make signoff` from a clean checkout ran to its end in 4 hours 16 minutes
+(`make signoff 3`, run record *Make signoff, third run*). The lane partition
+gives SIGNOFF PASS in that run, and also with the release bars
+(`runs/lane_release_2.txt`). The top is routed to GDS and through its timing
+ECO, but its sign-off fails on setup (-96.8 ps at SS), hold (-39.6 ps at
+FF, `evt_axis_tready` into the event output), slew (49 pins), clock slew (6
+pins up to 66.3 ps), port-register skew (60.6 ps at FF) and one router
+violation at an SRAM edge. DRC, LVS, static drop, equivalence, gate-level
+simulation, mutants and the die-area goal pass, 25 checks in all
+(`runs/top_signoff_3.txt`). The release section and the open items below
+say what stands.
 
-![Routed top of top route 8, after its ECO 2](runs/top_eco_3.png)
+![Routed top of make signoff 3, the release top, after its timing ECO](runs/release_1.png)
 
 ## Targets
 
 Figures are at SS (0.63 V, 100 C) with 5% OCV and the locked uncertainties
 unless a row says otherwise, or from the bench on RTL. Each row names the run
-that gave it; the run records are in `runs/`.
+that gave it and its commit; the run records are in `runs/`. `make signoff 3`
+is the release run on commit `9a7fcc6`.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Lane setup / hold, func and shift | met at SS and FF | +23.1 ps at SS / +11.1 ps at FF | lane sign-off in `make signoff 2` (`runs/lane_signoff_3.txt`), as in *Lane, routed ECO and sign-off* |
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks with the lock and the die-area goal, and 28 with the release bars; mutants 27 of 30 caught | lane sign-off 4 (`runs/lane_signoff_4.txt`) and the release run (`runs/lane_release_1.txt`), on the lane of `make signoff 2` |
-| Lane `core_clk` / `rx_clk` insertion from the lane pin | 180 ps planned region tree / 350 ps | 168 ps / 118 ps mean | same |
-| Lane clock skew | 80 ps | 22.3 ps | same |
-| Lane static drop | 0.5% (the lane's share of 3%) | 0.365% | lane sign-off 4 |
-| Top static drop | 2.5% (the top's share of 3%) | VSS 1.934% at the sequencer's window register file, VDD 1.626% (2.569% on VSS on `top route 7`, before the M8 and M9 change) | sign-off of `top route 8` after its ECO 2 (`runs/top_eco_3_signoff.txt`) |
-| Lane DRC, LVS (trace), routing | clean | 0, pass, 0 router violations | same |
-| Top timing before detailed routing, core_clk WNS | no worse than -50 ps | -77.5 ps after the tree with `scan_en` held low (one endpoint, `u_lane3/scan_in[0]`); -37.3 ps after the repairs on the global route's parasitics | tree and global route of `top route 8` (*Top, clock balance and repairs at global route*) |
-| Top setup / hold, func and shift, routed | met at SS and FF | after ECO 2: setup -127.0 ps at SS (52 endpoints, -1.384 ns in all, lane 0's steering into the event output through an ECO wire buffer); hold -1.7 ps at SS, -17.4 ps at TT, -37.6 ps at FF (48 endpoints, `evt_axis_tready` into the event output's keep registers). After the first ECO: setup -142.5 ps (327 endpoints), hold -56.1 ps at FF. Before either: setup -71.4 ps (72 endpoints), hold -78.0 ps at FF (116 endpoints) | sign-off of `top route 8` after its ECO 2 (`runs/top_eco_3_signoff.txt`) and after its first (`runs/top_route_8_signoff.txt`); before the ECO, the same sign-off run in a clone on the routed database |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical (51 slew pins up to 0.570 ns at SS), clocks (3 clock pins up to 210.9 ps at TT; port-register skew passes); static drop, die-area goal, DRC, LVS, routing, grid, equivalence, crossings, bench, gate simulation and mutants pass, 26 checks in all | sign-off of `top route 8` after its ECO 2 (`runs/top_eco_3_signoff.txt`) |
-| Top routing | no overflow, no violation | 0 overflow at global route (796,182 um), 0 router violations after the route and after each ECO | `top route 8` and its ECOs |
-| Trunk arrivals at the six gates | within 40 ps | 56.9 ps at SS, 46.1 ps at FF after ECO 2, which kept the trunk's wires; 55.7 / 45.2 ps after the first, 56.6 / 46.0 ps before either. The band gates arrive 20 to 38 ps before the lane gates | `make gate-report` on `top route 8` after its ECOs and before them |
-| Trunk, pin to gate | 300 ps planned | 359.2 to 397.5 ps at SS after ECO 2 | same |
-| Gate enable setup at each gate's arrival | met | at least +16.4 ps at SS (packet-buffer gate), at least +372.7 ps at FF, after ECO 2; lane 3 +73.6 ps at SS | same |
-| `core_clk` insertion / block skew / region skew | 600 / 100 / 80 ps | after ECO 2, 1,071.3 / 316.7 ps, the four trunk registers at 754.6 ps setting the block skew; regions seq 126.1 (the leaf splits moved the event clock's leaf driver), pbuf 56.7, lanes 25.1 ps. After the first ECO 1,018.4 / 263.6 ps, seq 71.6, pbuf 58.2 ps | `make clock-targets` on `top route 8` after its ECOs, flat, extracted parasitics |
-| `rx_clk` insertion / skew | 350 / 80 ps | 135.8 to 136.1 / 10.4 ps inside each lane | `make clock-targets` on `top route 8` after its ECO 2, boundary nets annotated on both sides |
-| Flat timing, func | met at SS and FF | setup -284.7 ps at SS (a configuration write into lane 3 over a 75.6 fF net, which sign-off's lane view checks at zero input slew), +63.3 ps at FF; hold -1.7 ps at SS, -36.5 ps at FF; lane-boundary nets annotated on both sides. After the first ECO: setup -156.1 ps, hold -47.4 ps at FF | `make flat-timing` on `top route 8` after its ECO 2, and after its first |
-| Decision rate, four ports of minimum-size packets | at most 2.0 cycles a decision | 2.00 | bench `workload` |
-| Latency, in-order packet | at most 7 core cycles | 6 | bench `workload` |
-| Bench | every run passes | 12 of 12, with the cases of design review V11 to V14 and the spill register | `make function` at `161bd49` |
-| Mutants, top | 26 of 30 and 14 of 20 caught | 29 of 30 and 18 of 20 | `make function` at `161bd49` |
-| Coverage | 90% lines and branches | 99.2% lines, 98.0% branches | `make coverage` in CI |
-| Lane cells (logic, buffers and ties aside) | about 23,000 | 22,650 at 20 match entries | lane sign-off (size) |
+| Lane setup / hold, func and shift | met at SS and FF | +23.1 ps at SS / +11.1 ps at FF | lane sign-off in `make signoff 3` (`runs/lane_signoff_5.txt`), `9a7fcc6` |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks with the lock and the die-area goal, and 28 with the release bars; mutants 27 of 30 caught | same, and the release run `runs/lane_release_2.txt` on the same lane |
+| Lane mutants after the release | 26 of 30 | 30 of 30 and 20 of 20, with the trailer, staging and receive-reset cases | `signoff run --only design,bench,mutants` on the bench after `9a7fcc6` (run record *Top, mutant check*) |
+| Lane `core_clk` / `rx_clk` insertion from the lane pin | 180 ps planned region tree / 350 ps | 168.1 ps / 118.3 ps, mean arrival at the port registers at SS | lane sign-off in `make signoff 3` (port-register skew), `9a7fcc6` |
+| Lane clock skew | 80 ps | 22.3 ps | lane sign-off of `make signoff 2` (*Lane, routed ECO and sign-off*); the lane inputs are unchanged since, and the lane of `make signoff 3` gave the same recorded figures |
+| Lane static drop | 0.5% (the lane's share of 3%) | 0.365% on VSS, 0.328% on VDD | lane sign-off in `make signoff 3`, `9a7fcc6` |
+| Top static drop | 2.5% (the top's share of 3%) | VSS 1.935% at the sequencer's window register file, VDD 1.627% | top sign-off in `make signoff 3` (`runs/top_signoff_3.txt`), `9a7fcc6` |
+| Lane DRC, LVS (trace), routing | clean | 0, pass, 0 router violations | lane sign-off in `make signoff 3`, `9a7fcc6` |
+| Top timing before detailed routing, core_clk WNS | no worse than -50 ps | -38.1 ps after setup repair on the global route's parasitics, `scan_en` held low (the stage's last report, after its hold delay cells, read -1,627.6 ps on a path not traced); -76.9 ps on the routed database before the ECO; hold -56.0 ps at FF | `top-final` in `make signoff 3` (*Make signoff, third run*), `9a7fcc6` |
+| Top setup / hold, func and shift, routed | met at SS and FF | setup -96.8 ps at SS (60 endpoints, -1.612 ns in all, `u_core.u_seq.header_channel[18]` to `channel_synchronized` with 138 ps of skew inside the sequencer region); hold +7.9 ps at SS, -21.7 ps at TT, -39.6 ps at FF (124 endpoints, `evt_axis_tready` into the event output's skid registers) | top sign-off in `make signoff 3` (`runs/top_signoff_3.txt`), `9a7fcc6` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical (49 slew pins up to 0.448 ns at SS), clocks (6 clock pins up to 66.3 ps at TT; port-register skew 60.6 ps at FF, 32 registers), routing (1 M3 spacing violation); static drop, die-area goal, DRC, LVS, grid, equivalence, crossings, bench, gate simulation, coverage and mutants (29 of 30) pass, 25 checks in all | same |
+| Top release sign-off | SIGNOFF PASS with the release bars | SIGNOFF FAIL, 26 checks pass with the record of 17 figures; routing, slack, clocks and electrical fail as in the plain sign-off | `signoff run --release` on the results of `make signoff 3` (`runs/top_release_2.txt`), `9a7fcc6` |
+| Top routing | no overflow, no violation | 0 overflow at global route (796,182 um), 0 router violations after the route, 1 after the ECO (M3 spacing at the descriptor SRAM's top edge) | `make signoff 3`, `9a7fcc6` |
+| Trunk arrivals at the six gates | within 40 ps | 53.3 ps at SS, 42.8 ps at FF. The band gates arrive 20 to 35 ps before the lane gates | `make gate-report` in `make signoff 3` (`runs/gate_report_1.txt`), `9a7fcc6` |
+| Trunk, pin to gate | 300 ps planned | 358.7 to 393.6 ps at SS | same |
+| Gate enable setup at each gate's arrival | met | at least +18.6 ps at SS (packet-buffer gate), lane 3 +81.1 ps; at least +374.9 ps at FF | same |
+| `core_clk` insertion / block skew / region skew | 600 / 100 / 80 ps | 982.5 / 228.5 ps, the four trunk registers at 754.0 ps setting the block skew; regions seq 97.5, pbuf 75.8, lanes 25.1 ps | `make clock-targets` in `make signoff 3` (`runs/clock_targets_1.txt`), flat, extracted parasitics, `9a7fcc6` |
+| `rx_clk` insertion / skew | 350 / 80 ps | 135.8 to 136.1 / 10.4 ps inside each lane | same |
+| Flat timing, func | met at SS and FF | setup -189.2 ps at SS (a configuration write into lane 3, which sign-off's lane view checks at zero input slew), +35.1 ps at FF; hold +7.9 ps at SS, -22.8 ps at FF; lane-boundary nets annotated on both sides | `make flat-timing` in `make signoff 3` (`runs/flat_timing_1.txt`), `9a7fcc6` |
+| Hand-off views | every check passes | lane: LEF, netlists, GDS and Liberty at SS, TT and FF in both modes within 5 ps of flat timing; top: LEF, netlists and GDS pass, Liberty misses 5 ps on receive and scan ports (35 of 78 margins at SS, up to 79.5 ps) | `make views`, `make views-check` in `make signoff 3`, `9a7fcc6` |
+| Decision rate, four ports of minimum-size packets | at most 2.0 cycles a decision | 2.00 | bench `workload`, top sign-off in `make signoff 3` |
+| Latency, in-order packet | at most 7 core cycles | 6 | same |
+| Bench | every run passes | 12 of 12, with the cases of design review V11 to V14 and the spill register | top sign-off in `make signoff 3`, `9a7fcc6` |
+| Mutants, top | 26 of 30 and 14 of 20 caught | 29 of 30 and 18 of 20 | same |
+| Coverage | 90% lines and branches | 99.2% lines, 98.1% branches | same |
+| Lane cells (logic, buffers and ties aside) | about 23,000 | 22,650 at 20 match entries | lane sign-off in `make signoff 3` (size) |
 | Lane start utilization | 58% | 58.4% (taps counted) | `make lane-targets` |
-| Top start utilization | 52% | 53.0% on the frozen outline with the V13 RTL (53.6% in the placed database); 52.4% before the V13 change | `make top-targets` on a placement at `f315b02` (frozen outline); `make signoff 2` |
+| Top start utilization | 52% | 53.0% on the frozen outline (53.6% in the placed database) | `make top-targets` in `make signoff 3`, `9a7fcc6` |
 | Channels between lanes | at most 12 um | 11.93 to 11.95 um | same |
-| SLVT share | at most 28% of cells | lane 5.1%, top 5.4%, block 5.2% (placed databases) | `make top-targets` in `make signoff 2` |
-| Outline | 2:1 | 355.86 x 177.93 um, 2.000:1 | `make top-targets` in `make signoff 2` |
-| Die area, lane / top | at most 6,920 / 63,600 um2 | lane 6,873 um2; top 63,318 um2 (355.86 x 177.93 um, the frozen outline) | lane sign-off 4; sign-off of `top route 8` after its ECO 2 |
-| Scan chains, shift simulation | every chain shifts | 12 of 12 at the top on the placed databases (2,585 s), 2 of 2 in the lane (`make signoff 2`); 12 of 12 on the ECO databases of `top sign-off 2` (2,636 s) | `make top-scan-sim`, `make lane-scan-sim` |
+| SLVT share | at most 28% of cells | lane 5.1%, top 6.4%, block 5.5% (placed databases) | same |
+| Outline | 2:1 | 355.86 x 177.93 um, 2.000:1 | same |
+| Die area, lane / top | at most 6,920 / 63,600 um2 | lane 6,873 um2; top 63,318 um2 (the frozen outline) | lane and top sign-off in `make signoff 3`, `9a7fcc6` |
+| Power, block at TT on the workload | estimate | 117.1 mW, each lane 10.36 mW | top sign-off in `make signoff 3`, `9a7fcc6` |
+| Scan chains, shift simulation | every chain shifts | 12 of 12 at the top on the placed databases (2,340 s), 2 of 2 in the lane | `make top-scan-sim`, `make lane-scan-sim` in `make signoff 3`, `9a7fcc6` |
 
 The 256x128 SRAMs could not be turned to fit the planned south band (run
 record *Turned SRAM trial*), so the floorplan uses the plan's fallback with
@@ -72,79 +74,89 @@ upright SRAMs and a 353 x 177 um die.
 
 ## Release 1.0
 
-Release 1.0 has not been made. The release run (`signoff run --release`),
-in which nothing may stay open, passes at `fh_lane` at commit `6cd6de4`
-(`runs/lane_release_1.txt`, 28 checks) and fails at `fh_top` at commit
-`46e1e1c` on slack, clock slew and slew, with 27 checks passed
-(`runs/top_release_1.txt`), for the reasons in the open list below. The top
-after its ECO 2 fails the plain sign-off on the same three checks
-(`runs/top_eco_3_signoff.txt`), so the release run was not repeated on it.
-`make signoff` from a clean checkout of one commit has not run to its end,
-so no commit stands as the release.
+Release 1.0 is commit `9a7fcc6`. `make signoff` from a clean checkout of it
+ran to its end on 2026-12-26 (`make signoff 3`, 15,371 s, exit code 1), and
+every top figure of this README is from that run. The commits after it add
+the run's records and bench cases only. The release sign-off
+(`signoff run --release`) passes at `fh_lane` with 28 checks
+(`runs/lane_release_2.txt`) and fails at `fh_top` on routing, slack, clocks and electrical, with 26 checks passed
+(`runs/top_release_2.txt`).
 
-What is closed: the RTL with the design review's V11 to V14 cases on the
-bench, the lane partition signed off with its release bars, and at the top
-its port-register skew, DRC, LVS, routing, its static drop (1.934% on VSS)
-and its die-area goal. What stays open: the top's setup, hold, slew and
-clock slew, the core clock's insertion, block skew, sequencer region skew
-and trunk window, the start utilization of the top, and the full `make
-signoff` run.
+What is closed: the RTL with the design review's V11 to V13 cases on the
+bench and V14 measured at line rate, the lane partition signed off with its
+release bars and its hand-off views checked, and at the top its DRC, LVS,
+static drop (1.935%), die-area goal, gate enables at every gate, the
+`rx_clk` targets, the LEF and netlist views, the gate report and the
+integration notes (`doc/integration.rst`). What stays open: the top's setup,
+hold, slew, clock slew, port-register skew and one router violation, the
+core clock's insertion, block skew, sequencer region skew and trunk window,
+the top's Liberty views against flat timing, flat setup into lane 3, and
+the start utilization of the top. Each stands in `signoff/pending` and in
+the open items below.
 
 ## Open items
 
-- The top fails sign-off after ECO 2 of `top route 8`
-  (`runs/top_eco_3_signoff.txt`): setup -127.0 ps at SS on 52 endpoints,
-  hold -37.6 ps at FF on 48 endpoints (`evt_axis_tready` into the event
-  output's keep registers), 51 slew pins up to 0.570 ns at SS, and 3 clock
-  pins up to 210.9 ps at TT. Before any ECO the same checks read -71.4 ps
-  of setup and -78.0 ps of hold at FF. The ECO's round on the extraction
-  ended at -29.1 ps, but it counts the nets that it makes as wireless, and
-  its wire buffers on long nets were too weak for the wire they kept
-  (`wire18979`, a BUFx2 on 57 fF). A second round on estimates for the
-  changed nets and the extraction of the rest read those nets better, but
-  its global routes stopped or left 358 router violations (run record *Top,
-  ECO on the extraction and estimates*). A second pass (`make top-eco2`) on
-  ECO 2's extraction, which sees those nets with their wires, read setup
-  -70.9 ps on 135 endpoints, hold -39.4 ps at FF and 20 slew pins up to
-  0.336 ns, but left two M3 spacing violations at SRAM edges
-  (`runs/top_eco_3_pass2_signoff.txt`), so ECO 2 stays the final top. The
-  hold misses are output registers whose setup slack is smaller than the
-  hold they lack, at every pin of their paths: the
-  port's budget (at most 500 ps, at least 0 outside) and 5% of OCV on about
-  1 ns of insertion leave no window. Rows `signoff_*` in `signoff/pending`.
-- The core clock misses its insertion (1,071 ps against 600), its block skew
-  (317 ps against 100, set by the four registers on the ungated trunk at
-  755 ps), the sequencer region's skew (126 ps against 80, after ECO 2
-  moved the event clock's leaf driver) and the trunk window (56.9 ps at
-  SS against 40). After the first ECO they read 1,018, 264, 72 and 55.7 ps.
-  Three attempts:
+- The release top fails sign-off (`runs/top_signoff_3.txt`): setup -96.8 ps
+  at SS on 60 endpoints, hold -39.6 ps at FF on 124 endpoints
+  (`evt_axis_tready` into the event output's skid registers), 49 slew pins
+  up to 0.448 ns at SS, 6 clock pins up to 66.3 ps at TT, port-register skew
+  60.6 ps at FF, and one M3 spacing violation. The worst setup path loses
+  138 ps to skew inside the sequencer region: its launch register hangs
+  below a capture gate and eight balance buffers that the region balance
+  added at global route. The ECO's round read -15.7 ps of setup, but it
+  counts the nets that it makes as wireless. The hold misses are output
+  registers whose setup slack is smaller than the hold they lack at every
+  pin of their paths (790 path ends in the ECO): the port's budget (at
+  most 500 ps, at least 0 outside) and 5% of OCV on about 1 ns of insertion
+  leave no window. On ECO 2 of `top route 8`, the earlier final top, the
+  same checks read -127.0 ps, -37.6 ps, 51 slew pins up to 0.570 ns and 3
+  clock pins up to 210.9 ps, with port-register skew and routing passing
+  (`runs/top_eco_3_signoff.txt`). Rows `signoff_*` in `signoff/pending`.
+- The core clock misses its insertion (982.5 ps against 600), its block
+  skew (228.5 ps against 100, set by the four registers on the ungated trunk
+  at 754.0 ps), the sequencer region's skew (97.5 ps against 80) and the
+  trunk window (53.3 ps at SS and 42.8 at FF against 40). Three attempts:
   the flow's tree builder under the regional gates (`top route 6`: 900 /
   623 ps), the project's trunk and region balance on placement estimates
   (`top route 7`: 873 / 149 ps before its ECO), and the balance again on
-  global-route parasitics (`top route 8`: every region within 72 ps, but
-  padded to its latest group at 981 ps). The trunk's registers stay at the
-  tree stage's delay, because the gates' enable starts at the reset
-  synchronizer and misses setup by 572 ps when it is delayed with them. What
-  limits insertion is the depth of the region trees (about 390 ps from gate
-  to register at the tree stage) and the padding to the latest group. Rows
-  `clock_*` and `gate_report` in `signoff/pending`.
-- Clock slew: 3 clock pins up to 210.9 ps at TT against 60 ps, the worst at
-  `u_core.u_seq.header_seq[252]`, after ECO 2's leaf splits (45
-  pins before). The group of sinks that stays on a split net's driver can
-  still lie far from it, and three slow nets were left whole because a pad
-  buffer of the region balance feeds them. The splits now also run at global
-  route, in place of the earlier rule there, but no run has built the top
-  with them yet.
+  global-route parasitics with the leaf splits there (`top route 8` and the
+  release run: every region within 98 ps, but padded to its latest group
+  at 982 ps). The trunk's registers stay at the tree stage's delay, because
+  the gates' enable starts at the reset synchronizer and misses setup by
+  572 ps when it is delayed with them. What limits insertion is the depth
+  of the region trees (about 390 ps from gate to register at the tree
+  stage) and the padding to the latest group. Rows `clock_*` and
+  `gate_report` in `signoff/pending`.
+- The ECO's detailed route left one M3 spacing violation at the descriptor
+  SRAM's top edge (`u_core.u_desc.u_macro` and `net19033` at 239.553,
+  85.111 um), the class of the two that the second ECO pass (`make
+  top-eco2`, outside `make signoff`) left on ECO 2 of `top route 8`: a via's
+  M3 enclosure on the M2 track just above an SRAM's top edge, 13 nm from
+  the SRAM's M3 obstruction. Two repairs were tried on the second pass's
+  database. With the wires of the two nets removed and routed again on
+  their guides, the router put the same via elsewhere along the edges (3
+  violations). With the wires of 281 more nets, whose pins span a box within
+  2 um of a violation, removed as well, the router's first pass left 2,626
+  violations, and the run was stopped at 23 GB. Row `signoff_routing`.
 - The top's start utilization is 53.0% against 52% on the frozen outline:
   within the 63,600 um2 goal no outline on the row grid gives 52% with 12 um
   channels (row `fh_top_utilization`).
-- `make signoff` has not run to its end on one commit. In this record the
-  lane's results are those of `make signoff 2` and the top was built step by
-  step in a clone at the scripts of this commit.
+- Flat timing reads setup -189.2 ps at SS on a configuration write from
+  `u_apb.bus_wdata[2]` into lane 3 (-284.7 ps on ECO 2 of `top route 8`).
+  Sign-off times the lane from its Liberty view, whose setup checks are
+  scalar at zero input slew, and does not see it. Hold reads -22.8 ps at FF
+  on `evt_axis_tready`, as in sign-off. In the release run `make
+  flat-timing` printed its figures and ended with 0 whatever its slack.
+  Since then it judges them (`scripts/flat_judge.py`, with `make
+  flat-judge-selftest` in CI) and fails on a miss, and its row
+  `flat_timing` in `signoff/pending` was written by that judgement from the
+  release run's summary.
 - The top's Liberty views differ from flat timing beyond the 5 ps tolerance
-  on the scan ports and the receive ports, because the lane's Liberty view
-  has scalar setup and hold checks taken at zero input slew (`make
-  views-check`). The lane's views pass.
+  on the scan ports and the receive ports (`make views-check`: 35 of 78
+  margins at SS, 19 at TT, 7 at FF, up to 79.5 ps on `scan_in[7]`), for the
+  same reason: the lane's view has scalar setup and hold checks taken at
+  zero input slew. The APB, event and time-count ports agree within 1 ps,
+  and the lane's views pass. Row `views_check`.
 - Design review V14: the bench measures header waits with four lanes freeing
   at once and with a standby commit among them (worst 11 cycles against 60),
   but never with all five requesters pending together. A probe outside the
@@ -178,21 +190,22 @@ signoff` run.
   (the first acts only before the first core reset, the second only while the
   match table is still empty after a core reset), and `timer_expire`'s wrap,
   which needs an output stall of more than 2^23 cycles and is checked outside
-  CI by `make timer-wrap`. Run record *Top, mutant check*.
-- The second ECO pass (`make top-eco2`) reached its end once, on ECO 2's
-  results, with two router violations at SRAM edges, and `make signoff`
-  leaves it out. Both are M2-to-M3 vias on the M2 track just above the top
-  edge of an SRAM (y = 85.131 um), whose M3 enclosure ends 13 nm from the
-  SRAM's M3 obstruction. Two repairs were tried on that database. With the
-  wires of the two nets removed and routed again on their guides, the router
-  put the same via elsewhere along the edges (3 violations). With the wires
-  of 281 more nets, whose pins span a box within 2 um of a violation, removed
-  as well, the router's first pass left 2,626 violations, and the run was
-  stopped while it used 23 GB beside the release run.
-- Flat timing reads setup -284.7 ps at SS on a configuration write from
-  `u_apb.bus_wdata[2]` into lane 3, over a 75.6 fF net with 596.8 ps on the
-  wire. Sign-off times the lane from its Liberty view, whose setup checks
-  are scalar at zero input slew, and does not see it.
+  CI by `make timer-wrap`. Run record *Top, mutant check*. The lane's
+  check in the release run left three survivors (27 of 30): the write side
+  of the same handshake and two in the payload stage. Each was seen at the
+  ports under the specification, and the bench cases added after the
+  release catch all three (30 of 30 and 20 of 20, `signoff run
+  signoff/fh_lane.toml --only design,bench,mutants`). One of them, the
+  staging case, rests on reading the crossing FIFO's closing entry as a
+  beat of the frame; read as empty, its bound is 8 bytes lower and the
+  mutant meets it.
+- The receive counters are not checked around a receive reset. On the RTL,
+  the tail of a frame that runs through a receive reset counts once in
+  `RX_FRAMES` and `RX_DROPPED`, while *Hiunchuli-FH interface* counts in
+  `RX_FRAMES` only frames that start while the receive side is out of reset.
+  This was seen in a traced run (run record *Top, mutant check*, section
+  *Write-side reset handshake*) and is not yet settled as a fault of the
+  RTL or of the interface.
 
 ## Layout of the repository
 
@@ -225,16 +238,17 @@ CI calls:
 It runs `signoff run signoff/fh_top.toml --only lock,design,bench,mutants`, the
 four-state check, the lane flow through global placement, `signoff run --early`
 on each level, the floorplan check, and last `signoff run signoff/fh_top.toml
---only coverage`, and the test of the ECO's SPEF filter (`make
-eco-selftest`). The bench builds in about 15 seconds, and coverage takes
-about half a minute, the mutant check about four and a half minutes. On this
-machine a CI run from a clean clone took 624 s at `6fcac18`.
+--only coverage`, the test of the ECO's SPEF filter (`make eco-selftest`) and
+the self-test of the flat timing judgement (`make flat-judge-selftest`). The
+bench builds in about 15 seconds, and coverage takes about half a minute, the
+mutant check about four and a half minutes. On this machine a CI run from a
+clean clone took CI_SECONDS s at `CI_COMMIT`.
 
 Outside CI:
 
 | Target | What it does |
 |---|---|
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command on both levels and the scripts below, with steps that do not need each other side by side, one log a step in `build/signoff_logs` (hours) |
+| `make signoff` | every level from a clean checkout to GDS, then the sign-off command on both levels and the scripts below, with steps that do not need each other side by side, one log a step in `build/signoff_logs` (4 hours 16 minutes in `make signoff 3`) |
 | `make lane-eco`, `make lane-views` | the lane's routed ECO and its timing views, one corner a session |
 | `make top-place`, `make top-cts`, `make top-final`, `make top-eco` | the top's placement with setup repair; trunk and trees; global route with the leaf splits, the clock balance and one round of repairs on its parasitics (`flow/fh_top/post_global_route.tcl`), detailed route and GDS; and the timing ECO on the routed top (clock nets with slow register pins split, a round on the extraction with delay cells up the hold paths, the power grid built again, a detailed route that keeps every untouched net's wires; its own GDS). `ECO_DRY_RUN=1` stops the ECO script before detailed routing, so the target's report and GDS steps then find no database |
 | `make top-eco2` | a second ECO pass on the first pass's results, without clock repairs and without a global route of every net; not part of `make signoff` |
@@ -242,8 +256,9 @@ Outside CI:
 | `make lane-targets`, `make top-targets`, `make target-selftest` | utilization, outline, channels, SLVT, layers, floorplan and scan checks |
 | `make lane-scan-sim`, `make top-scan-sim`, `make scan-sim-selftest` | scan shift through every chain |
 | `make gate-report`, `make gate-report-selftest` | trunk arrival and enable slack at the six regional gates, SS and FF |
-| `make flat-timing`, `make clock-targets`, `make flat-selftest` | flat timing across the hierarchy; insertion and skew targets |
+| `make flat-timing`, `make clock-targets`, `make flat-selftest`, `make flat-judge-selftest` | flat timing across the hierarchy, failing on a negative setup or hold slack in any mode and corner with the row `flat_timing` in `signoff/pending`; insertion and skew targets; the self-tests |
 | `make views`, `make views-check`, `make views-selftest` | the hand-off views of both levels from the signed-off databases (GDS, LEF, Liberty at SS, TT and FF for func and shift with early copies for hold, netlists, SPEF, SDC) into `build/views`, their checks against the blocks and flat timing, and the checks' self-test |
+| `make top-image` | the layout picture of a top database (`TOP_IMAGE_ODB`) into `runs/` at 1,000 pixels; the release picture is `make top-image TOP_IMAGE_ODB=build/fh_top/results/asap7/fh_top/eco/6_final.odb TOP_IMAGE_NAME=release_1` (needs ImageMagick's `convert`) |
 | `make forwarding-proof` | the proof that one forwarding register keeps the window current |
 | `make model` | the Murphi models (needs `rumur`) |
 | `make free-engine-proof` | a search from reset and a k-induction proof that the free engine's five requesters are never pending together (design review V14); both miss on this RTL, the search with a trace at 30 cycles (about two minutes) |
