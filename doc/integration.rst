@@ -619,7 +619,7 @@ Rows named in the last column stand in the sign-off's list of open items.
      - same run, row ``signoff_clocks``
    * - Routing
      - The ECO's detailed route of the top ended with one M3 metal spacing violation at the top edge of the descriptor SRAM (``u_core.u_desc.u_macro`` and ``net19033``, at x = 239.54 um, y = 85.10 um). The sign-off's routing check fails on it. Its drc check passes, but the deck ran on 130 of the die's 648 windows and reported no M3 spacing marker, so it neither confirms nor clears that spot.
-     - same run, routing check of the top sign-off
+     - same run, row ``signoff_routing``
    * - Trunk arrivals at the six gates
      - Spread 53.3 ps at SS and 42.8 ps at FF against 40 ps. Every gate enable meets setup, the packet-buffer gate's by 18.6 ps at SS.
      - ``make gate-report`` in the same run, row ``gate_report``
@@ -628,13 +628,13 @@ Rows named in the last column stand in the sign-off's list of open items.
      - ``make clock-targets`` in the same run, rows ``clock_*``
    * - Configuration writes into the lanes
      - Flat timing reads setup -189.2 ps at SS from ``u_apb.bus_wdata[2]`` into lane 3 (``u_lane3/u_regs.request_data[2]``, 14 of 1,340 endpoints into the lanes). The lane's Liberty view checks ``cfg_wdata`` at zero input slew, so sign-off and a top built on the view do not see it.
-     - ``make flat-timing`` in the same run
+     - ``make flat-timing`` in the same run, row ``flat_timing``
    * - Start utilization
      - 53.0% against 52% at the top's floorplan (53.6% after placement).
      - ``make top-targets`` in the same run, row ``fh_top_utilization``
    * - Timing views of the top
      - The top's Liberty models differ from flat timing by more than 5 ps on 35 of 78 margins at SS, 19 at TT and 7 at FF, on receive and scan ports (see Views).
-     - ``make views-check`` in the same run
+     - ``make views-check`` in the same run, row ``views_check``
    * - Overruns of 2^24 or more numbers
      - Every channel can owe an overrun's gap at the same time, whatever the length of an output stall. A gap of 2^24 or more numbers waits in one spill register, and a second such overrun of another channel while that register is taken is freed and counted in ``OVERRUNS``, and its numbers are not reported.
      - *Design review*, row V13; bench ``gaps``

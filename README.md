@@ -242,7 +242,7 @@ on each level, the floorplan check, and last `signoff run signoff/fh_top.toml
 the self-test of the flat timing judgement (`make flat-judge-selftest`). The
 bench builds in about 15 seconds, and coverage takes about half a minute, the
 mutant check about four and a half minutes. On this machine a CI run from a
-clean clone took CI_SECONDS s at `CI_COMMIT`.
+clean clone took 698 s at `98e2da2`, with an empty HOME.
 
 Outside CI:
 
