@@ -38,8 +38,38 @@ if {[info exists ::env(FH_ECO_LAYER_ADJUSTMENTS)]} {
     set_global_routing_layer_adjustment $layers $adjustment
   }
 }
+# New clock nets route on the clock layers of the flow's global route
+if {[eco_setting FH_CLOCK_ROUTING_LAYERS]} {
+  set_routing_layers -clock $::env(FH_CLOCK_ROUTING_LAYERS)
+}
 set_dont_use $::env(DONT_USE_CELLS)
 eco_report "before"
+
+# Placement estimates for the nets whose pins changed since a record, and
+# the extraction again for every other net
+proc eco_clock_estimate {block old_pins source_spef} {
+  set changed {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $old_pins $name] || [dict get $old_pins $name] ne [net_pins $net]} {
+      lappend changed $name
+    }
+  }
+  estimate_parasitics -placement
+  set changed_file $::env(RESULTS_DIR)/eco_clock_changed_nets.txt
+  set stream [open $changed_file w]
+  puts $stream [join $changed "\n"]
+  close $stream
+  set kept_spef $::env(RESULTS_DIR)/eco_clock_unchanged.spef
+  eco_note [exec python3 $::env(FH_ROOT)/flow/common/spef_filter.py $source_spef $changed_file $kept_spef]
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $kept_spef
+  }
+  eco_report "extraction for the unchanged nets, placement estimates for the [llength $changed] changed ones"
+}
 
 # Record cells and net pins
 set block [ord::get_db_block]
@@ -60,16 +90,50 @@ if {[info exists ::env(ECO_GRT_ROUNDS)]} {
 set start_cells [cell_record $block]
 set start_pins [pin_record $block]
 set grt_incremental 0
-if {[eco_setting ECO_CLOCK_SLEW] || [eco_setting ECO_PORT_SKEW]} {
+# ECO_FIRST_ROUTE = full makes the first round end in a global route of
+# every net instead of an incremental route begun ahead of its repairs. With
+# the incremental route open, repair_timing stopped with GRT-0703 (a route
+# with no segment at a pin) in two runs of the second pass with clock
+# repeaters, 230 iterations in. The detailed route then follows the new
+# guides, with every data wire cleared (ECO_KEEP_WIRES = 0).
+set first_full [expr {[eco_setting ECO_FIRST_ROUTE] && $::env(ECO_FIRST_ROUTE) eq "full"}]
+if {[eco_setting ECO_CLOCK_SLEW] || [eco_setting ECO_PORT_SKEW] || [eco_setting ECO_CLOCK_NET_SLEW]} {
   # Without further rounds the incremental global route begins here, so that
   # it knows the nets that the clock repairs make. With them, the global
   # route of every net after the first round routes those nets.
-  if {$grt_rounds == 0} {
+  if {$grt_rounds == 0 && !$first_full} {
     global_route -start_incremental
     set grt_incremental 1
   }
   eco_clock_fixes $block
   eco_report "after the clock repairs"
+
+  # Estimate the clock nets that the repairs changed
+  # The extraction holds no wire of a new net and the old wires of a
+  # changed one, so the data repairs would read the moved sinks' clocks as
+  # if their wires were gone. With ECO_CLOCK_ESTIMATE = 1 those nets take
+  # placement estimates (clock wires at ECO_CLOCK_ESTIMATE_LAYER's
+  # resistance, where given) and every other net its extraction again.
+  # On nine long clock nets of the release top, the platform's clock wire
+  # estimate read 26 to 103 ps of mean wire delay at SS where the
+  # extraction read 54 to 115, and the M5 estimate 13 to 46: with M5 the
+  # pads of the first trial made up for wire that was not saved.
+  if {[eco_setting ECO_CLOCK_ESTIMATE] && $::env(ECO_CLOCK_ESTIMATE)} {
+    if {[eco_setting ECO_CLOCK_ESTIMATE_LAYER]} {
+      set_wire_rc -clock -layer $::env(ECO_CLOCK_ESTIMATE_LAYER)
+    }
+    eco_legalize_new $block $start_cells "clock repairs"
+    eco_clock_estimate $block $start_pins $source_spef
+    # Pads give the repeated groups their slow-corner arrival back
+    if {[eco_setting ECO_CLOCK_PAD_CELL] && [info exists ::eco_repeaters] && [llength $::eco_repeaters]} {
+      set pads [eco_clock_repeater_pads $block]
+      eco_note "clock: $pads pads ahead of the repeaters"
+      if {$pads > 0} {
+        eco_legalize_new $block $start_cells "clock pads"
+        eco_clock_estimate $block $start_pins $source_spef
+      }
+    }
+  }
 }
 
 # First round on the extracted parasitics
@@ -78,6 +142,12 @@ if {[eco_setting ECO_CLOCK_SLEW] || [eco_setting ECO_PORT_SKEW]} {
 # the round only legalizes its cells, since every wire is removed and every
 # net routed again right after it.
 set first_route [expr {$grt_rounds > 0 ? "none" : "ahead"}]
+if {$first_full} {
+  if {$grt_rounds > 0} {
+    error "eco: ECO_FIRST_ROUTE = full and ECO_GRT_ROUNDS exclude each other"
+  }
+  set first_route full
+}
 set mixed_rounds 0
 if {[eco_setting ECO_MIXED_ROUNDS]} {
   set mixed_rounds $::env(ECO_MIXED_ROUNDS)
@@ -225,6 +295,11 @@ if {$rebuild_grid && $grt_rounds == 0} {
   eco_rebuild_grid
 }
 
+# Keep the repaired database ahead of detailed routing, so that a route can
+# be run again from it
+write_db $::env(RESULTS_DIR)/6_0_eco_preroute.odb
+eco_note "wrote $::env(RESULTS_DIR)/6_0_eco_preroute.odb"
+
 # Route in detail
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
@@ -255,8 +330,16 @@ if {$keep_wires} {
     if {![llength $pins]} {
       break
     }
-    set pin_name [string map {\\ ""} [lindex $pins end]]
+    # The database keeps the escapes of the log's name, as in
+    # u_core.u_seq.op_seq\[16\]$_DFF_P_/SI: in a second ECO pass on the
+    # release top the plain name found no pin, and every data wire was
+    # cleared instead. The name is looked up as written, then plain.
+    set pin_name [lindex $pins end]
     set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+      set pin_name [string map {\\ ""} $pin_name]
+      set iterm [$block findITerm $pin_name]
+    }
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
       break
     }

@@ -232,8 +232,19 @@ proc eco_round {block label route {old_cells ""} {old_pins ""}} {
     global_route -start_incremental
     set ::grt_incremental 1
   }
-  eco_note "$label: repair_design with a $::slew_margin% slew margin"
-  repair_design -slew_margin $::slew_margin -cap_margin $::slew_margin -verbose
+  # ECO_MAX_WIRE_LENGTH (um) buffers long nets whatever their estimated
+  # slew. repair_design judges a net on its own placement estimate, which
+  # reads the long resistive nets short: in the second pass on the release
+  # top, a 137 um net of the worst setup path kept 0.38 ns of slew at
+  # sign-off after the pass's repair_design.
+  set wire_args {}
+  set wire_text ""
+  if {[eco_setting ECO_MAX_WIRE_LENGTH]} {
+    set wire_args [list -max_wire_length $::env(ECO_MAX_WIRE_LENGTH)]
+    set wire_text " and nets of at most $::env(ECO_MAX_WIRE_LENGTH) um"
+  }
+  eco_note "$label: repair_design with a $::slew_margin% slew margin$wire_text"
+  repair_design -slew_margin $::slew_margin -cap_margin $::slew_margin {*}$wire_args -verbose
   eco_report "$label: after repair_design"
 
   # Hold the ports that no sign-off mode leaves free
@@ -515,8 +526,15 @@ proc eco_clock_fixes {block} {
     eco_note "clock: $delayed delay cells added"
   }
 
+  # Repeaters on long clock nets first, on the extraction; the leaf splits
+  # then leave the nets that the repeaters changed, whose slews the
+  # extraction no longer holds.
+  set repeated {}
+  if {[eco_setting ECO_CLOCK_NET_SLEW]} {
+    set repeated [eco_clock_repeaters $block]
+  }
   if {[eco_setting ECO_CLOCK_SLEW]} {
-    eco_split_leaves $block $::env(ECO_CLOCK_SLEW)
+    eco_split_leaves $block $::env(ECO_CLOCK_SLEW) $repeated
   }
 }
 
@@ -569,7 +587,7 @@ proc eco_sink_groups {sinks span} {
 # registers), and on top route 8 a leaf buffer drove 13 capture registers
 # over 75 x 49 um (219 ps at TT), which the older rule, moving only part of
 # a net's sinks, left alone.
-proc eco_split_leaves {block limit} {
+proc eco_split_leaves {block limit {skip {}}} {
   set dbu [$block getDbUnitsPerMicron]
   set span [expr {int(30 * $dbu)}]
   if {[eco_setting ECO_CLOCK_SPAN]} {
@@ -585,6 +603,9 @@ proc eco_split_leaves {block limit} {
     }
   }
   foreach net $nets {
+    if {[lsearch -exact $skip [$net getName]] >= 0} {
+      continue
+    }
     set driver ""
     set sinks {}
     foreach iterm [$net getITerms] {
@@ -705,4 +726,256 @@ proc eco_split_leaves {block limit} {
     }
   }
   eco_note "clock: $split clock nets split, $moved sinks moved"
+}
+
+# Repeaters on long clock nets
+# A clock net of the region trees that reaches sinks far from its driver
+# is slow at the far end: ASAP7's resistive wires gave 416 ps of slew at
+# SS on the packet-buffer pads of one 17-sink net spanning 159 um, and
+# 403 ps on the split leaves of one capture-gate net spanning 150 um, in
+# the release top's sign-off (make signoff 3). Copies of the driver placed
+# at their sinks (eco_split_leaves) leave that wire on the net ahead of
+# them. A repeater halves it instead.
+# A net is taken where one of its load pins reads more than
+# ECO_CLOCK_NET_SLEW ps at the slow corner, or where a register or macro
+# clock pin reads more than ECO_CLOCK_SLEW and the net's driver is fed by
+# a pad buffer of the region balance, which eco_split_leaves leaves whole.
+# Its loads are cut into groups of at most ECO_CLOCK_SPAN um; each group
+# whose centre lies more than ECO_CLOCK_REPEATER_REACH um from the driver
+# moves to a repeater (ECO_CLOCK_REPEATER_CELL) half way between the two.
+# A moved group thus gains one buffer stage and loses half its wire.
+# Returns the names of the nets that it changed or made.
+proc eco_clock_repeaters {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  set net_limit $::env(ECO_CLOCK_NET_SLEW)
+  set pin_limit ""
+  if {[eco_setting ECO_CLOCK_SLEW]} {
+    set pin_limit $::env(ECO_CLOCK_SLEW)
+  }
+  set span [expr {int(30 * $dbu)}]
+  if {[eco_setting ECO_CLOCK_SPAN]} {
+    set span [expr {int($::env(ECO_CLOCK_SPAN) * $dbu)}]
+  }
+  set reach [expr {int($::env(ECO_CLOCK_REPEATER_REACH) * $dbu)}]
+  set cell $::env(ECO_CLOCK_REPEATER_CELL)
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    error "eco: no repeater cell $cell"
+  }
+  set changed {}
+  set ::eco_repeaters {}
+  set index 1
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch] && ![$net isSpecial]} {
+      lappend nets $net
+    }
+  }
+  set taken 0
+  set moved 0
+  foreach net $nets {
+    set driver ""
+    set loads {}
+    set block_load 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        lappend loads $iterm
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+          set block_load 1
+        }
+      }
+    }
+    if {$driver eq "" || $block_load || [$driver isDoNotTouch] || [llength $loads] < 1} {
+      continue
+    }
+    set driver_master [[$driver getMaster] getName]
+    if {![string match BUF* $driver_master] && ![string match ICG* $driver_master]} {
+      continue
+    }
+    # The worst load pin, and the worst register or macro clock pin
+    set worst_load 0.0
+    set worst_sink 0.0
+    foreach iterm $loads {
+      set inst [$iterm getInst]
+      set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq ""} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew > $worst_load} {
+        set worst_load $slew
+      }
+      if {([[$inst getMaster] getType] eq "BLOCK" || [regexp {^(SDF|DFF)} [[$inst getMaster] getName]])
+          && $slew > $worst_sink} {
+        set worst_sink $slew
+      }
+    }
+    set padded 0
+    if {[string match BUF* $driver_master]} {
+      foreach iterm [[[$driver findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set upstream [[[$iterm getInst] getMaster] getName]
+          set padded [expr {$upstream ne $driver_master && ![string match ICG* $upstream]}]
+        }
+      }
+    }
+    set reason ""
+    if {$worst_load > $net_limit} {
+      set reason [format "a load pin at %.1f ps" $worst_load]
+    } elseif {$pin_limit ne "" && $padded && $worst_sink > $pin_limit} {
+      set reason [format "a clock pin at %.1f ps behind a pad buffer" $worst_sink]
+    } else {
+      continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    set repeated 0
+    foreach group [eco_sink_groups $loads $span] {
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $group {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set centre_x [expr {$sum_x / [llength $group]}]
+      set centre_y [expr {$sum_y / [llength $group]}]
+      if {abs($centre_x - $driver_x) + abs($centre_y - $driver_y) <= $reach} {
+        continue
+      }
+      # The group's mean clock arrival at the slow corner before the change
+      set arrivals {}
+      foreach iterm $group {
+        set arrival [eco_clock_arrival [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+        if {$arrival ne ""} {
+          lappend arrivals [lindex $arrival 1]
+        }
+      }
+      while {[$block findInst eco_repeater_$index] ne "NULL"} {
+        incr index
+      }
+      set name eco_repeater_$index
+      incr index
+      set repeater [odb::dbInst_create $block $master $name]
+      set output [odb::dbNet_create $block ${name}_clk]
+      $output setSigType CLOCK
+      [$repeater findITerm A] connect $net
+      [$repeater findITerm Y] connect $output
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $output
+        incr moved
+      }
+      $repeater setSourceType TIMING
+      $repeater setLocation [expr {($driver_x + $centre_x) / 2}] [expr {($driver_y + $centre_y) / 2}]
+      $repeater setPlacementStatus PLACED
+      lappend changed [$output getName]
+      if {[llength $arrivals]} {
+        lappend ::eco_repeaters [list $name [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+      }
+      incr repeated
+    }
+    if {$repeated} {
+      incr taken
+      lappend changed [$net getName]
+      eco_note "clock: [$net getName] ($reason, [llength $loads] loads from $driver_master\
+        [$driver getName]): $repeated repeaters"
+    }
+  }
+  eco_note "clock: $taken clock nets repeated, $moved loads moved"
+  return $changed
+}
+
+# Pads ahead of the repeaters
+# A repeater takes resistive wire out of a group's clock path. Wire delay
+# hardly changes between the corners while cell delay halves from SS to FF,
+# so the release top's sign-off read the event output's registers 83 ps
+# ahead of the port registers' mean arrival at SS and 135 ps behind it at
+# FF (make signoff 3), and evt_axis_tready missed hold there by 39.6 ps.
+# Each repeated group therefore keeps its slow-corner arrival: the wire
+# delay that the repeater saves is given back as pad buffers
+# (ECO_CLOCK_PAD_CELL, ECO_CLOCK_PAD_DELAY ps each at the slow corner),
+# chained ahead of the repeater, and the fast corner keeps the difference.
+# It reads the arrivals on the parasitics in place, so the caller
+# estimates the changed nets first. Returns the number of pads.
+proc eco_clock_repeater_pads {block} {
+  set master [[ord::get_db] findMaster $::env(ECO_CLOCK_PAD_CELL)]
+  if {$master eq "NULL"} {
+    error "eco: no pad cell $::env(ECO_CLOCK_PAD_CELL)"
+  }
+  set pad_delay $::env(ECO_CLOCK_PAD_DELAY)
+  set pads 0
+  set index 1
+  foreach entry $::eco_repeaters {
+    lassign $entry name before
+    set repeater [$block findInst $name]
+    set output [[$repeater findITerm Y] getNet]
+    set arrivals {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        set arrival [eco_clock_arrival [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+        if {$arrival ne ""} {
+          lappend arrivals [lindex $arrival 1]
+        }
+      }
+    }
+    if {![llength $arrivals]} {
+      error "eco: no clock arrival behind $name"
+    }
+    set after [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    # Whole pads only, rounded down: a group left early at SS costs setup
+    # into it, one padded late costs hold at FF, where the first trial
+    # missed by 75.2 ps on placement estimates that read the repeated nets
+    # short.
+    set count [expr {int(floor(($before - $after) / $pad_delay))}]
+    if {$count > 8} {
+      set count 8
+    }
+    set input [$repeater findITerm A]
+    set net [$input getNet]
+    lassign [$repeater getLocation] x y
+    for {set i 0} {$i < $count} {incr i} {
+      while {[$block findInst eco_clock_pad_$index] ne "NULL"} {
+        incr index
+      }
+      set pad [odb::dbInst_create $block $master eco_clock_pad_$index]
+      set pad_net [odb::dbNet_create $block eco_clock_pad_${index}_clk]
+      $pad_net setSigType CLOCK
+      incr index
+      [$pad findITerm A] connect $net
+      [$pad findITerm Y] connect $pad_net
+      $pad setSourceType TIMING
+      $pad setLocation $x $y
+      $pad setPlacementStatus PLACED
+      set net $pad_net
+      incr pads
+    }
+    if {$count > 0} {
+      $input disconnect
+      $input connect $net
+    }
+    eco_note [format "clock: %s, group at %.1f ps before and %.1f ps after at the slow corner, %d pads" \
+      $name $before $after [expr {max($count, 0)}]]
+  }
+  return $pads
+}
+
+# Legalize the cells added since a record, with every other cell locked
+proc eco_legalize_new {block old_cells label} {
+  set held 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $old_cells [$inst getName]] && ![$inst isFixed]} {
+      $inst setPlacementStatus LOCKED
+      incr held
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $old_cells $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus [lindex [dict get $old_cells $name] 3]
+    }
+  }
+  eco_note "$label: new cells legalized with $held cells locked"
 }
