@@ -65,27 +65,41 @@ top-eco: $(TOP_LANE_STUB)
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	echo "top-eco: $$(( $$(date +%s) - $$(cat $(TOP_ECO_RESULTS)/eco_start) )) s to $(TOP_ECO_RESULTS)/6_final.gds"
 
-# Second ECO pass
-# It starts from the first pass's routed results and repairs on their
-# extraction. With no global route of every net (ECO_GRT_ROUNDS = 0), it
-# builds the grid again and routes in detail on the first pass's global
-# routes, so that its repairs are judged on the routes that sign-off reads.
-# It makes no clock repairs: a split leaf's new nets have no wire in the
-# extraction, and without a round on global-route parasitics to judge them,
-# a pass with the clock repairs moved the east bank SRAMs' clock to a buffer
-# at the die's edge and ended at -247.5 ps of setup and -171.7 ps of hold
-# (first run of the second pass, run record *Top, second ECO pass*).
-# One run of this pass has reached its end with these settings, from the
-# results of ECO 2 of top route 8, and it left two router violations at SRAM
-# edges (run record *Top, ECO on the extraction and estimates*). The first
-# pass's results are therefore the top's final ones, and `make signoff` does
-# not run it.
+# Second ECO pass, on the first pass's routed and extracted results
+# Sign-off of the release top (make signoff 3) read 49 slew misses, setup
+# and hold misses and 32 port registers over the skew limit after the first
+# pass. Twenty of the slew misses were at the far ends of long clock nets of
+# the region trees (up to 416 ps at SS on 159 um nets), and most of the
+# others on long data nets that repair_design had read short on its own
+# estimates, among them a 137 um net of the worst setup path.
+# This pass repeats those clock nets (eco_clock_repeaters in
+# flow/common/eco_lib.tcl), estimates the changed clock nets from the
+# placement and reads the extraction for the rest, buffers every data net
+# over 100 um, repairs setup and hold on the first pass's extraction, routes
+# every net globally and every data net again in detail, the clock nets
+# that it left alone keeping their wires.
+# Pads that give repeated groups their slow-corner arrival back
+# (ECO_CLOCK_PAD_CELL) are left out: on placement estimates the routed
+# groups came 30 to 96 ps later than the pass had reckoned, and hold at FF
+# went from -39.6 to -75.2 ps (run record *Top, second ECO pass with clock
+# repeaters*). A route on the kept data wires stopped twice with DRT-1231
+# on untouched pins and left 238 router violations in that trial, hence
+# ECO_KEEP_WIRES = 0, and repair_timing stopped with GRT-0703 twice with an
+# incremental global route open, hence ECO_FIRST_ROUTE = full.
+# With these settings, on the first-pass results of make signoff 3, sign-off
+# read fewer slew pins and hold misses than after the first pass, but more
+# setup misses, and slew up to 0.58 ns at the inputs of the hold delay cells
+# that it added after its repair_design (trial 4 of the record). The first
+# pass's results therefore stay the top's final ones, and make signoff does
+# not run this pass.
+TOP_ECO2_SETTINGS = ECO_GRT_ROUNDS=0 ECO_PORT_SKEW= ECO_CLOCK_SLEW=50 \
+  ECO_CLOCK_NET_SLEW=200 ECO_CLOCK_REPEATER_REACH=20 ECO_CLOCK_REPEATER_CELL=BUFx16f_ASAP7_75t_L \
+  ECO_CLOCK_ESTIMATE=1 ECO_MAX_WIRE_LENGTH=100 ECO_KEEP_WIRES=0 ECO_FIRST_ROUTE=full
 TOP_FINAL_VARIANT := eco
 TOP_FINAL_RESULTS := $(TOP_WORK)/results/asap7/fh_top/$(TOP_FINAL_VARIANT)
 top-eco2:
 	$(MAKE) --no-print-directory top-eco TOP_ECO_VARIANT=eco2 \
-	  TOP_ECO_SOURCE=$(TOP_WORK)/results/asap7/fh_top/eco ECO_GRT_ROUNDS=0 \
-	  ECO_CLOCK_SLEW= ECO_PORT_SKEW=
+	  TOP_ECO_SOURCE=$(TOP_WORK)/results/asap7/fh_top/eco $(TOP_ECO2_SETTINGS)
 
 # Connect the supply pins of the ECO result's dont_touch cells
 # The ECO script now does this itself. The target serves an ECO database

@@ -377,3 +377,13 @@ with 5% OCV and the locked uncertainties, unless the row says otherwise.
      - 0 router violations after the route, 1 M3 spacing after the ECO; DRC passes
      - 6,780.6 (sign-off)
      - *Make signoff, third run*; ``runs/top_signoff_3.txt``
+   * - top ECO 4, trial 4
+     - ``fh_top``, second ECO pass on the first-pass results of make signoff 3
+     - clock repeaters, wire-length bound, global route of every net, detailed route of every data net, GDS, full sign-off
+     - -29.1 (ECO round, wireless new nets, ``scan_en`` low); -68.0 (sign-off, SS)
+     - -2.44 (sign-off)
+     - +15.0 (ECO round, FF); -37.8 (sign-off, FF); -6.7 (sign-off, SS)
+     - 0 at the pass's global route
+     - 1 M3 spacing at the packet-buffer SRAM of bank 4
+     - see the record
+     - *Top, second ECO pass with clock repeaters*; ``runs/top_eco_4_signoff.txt``

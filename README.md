@@ -112,6 +112,25 @@ the open items below.
   same checks read -127.0 ps, -37.6 ps, 51 slew pins up to 0.570 ns and 3
   clock pins up to 210.9 ps, with port-register skew and routing passing
   (`runs/top_eco_3_signoff.txt`). Rows `signoff_*` in `signoff/pending`.
+  After the release, a second ECO pass (`make top-eco2`, outside `make
+  signoff`) was tried on the release run's first-pass results: repeaters on
+  the long clock nets of the region trees, whose resistive wire gave the
+  far loads up to 416 ps of slew and put the event output's registers
+  ahead of the port registers' mean at SS and behind it at FF, and
+  buffering of every data net over 100 um. Its sign-off (trial 4 of run
+  record *Top, second ECO pass with clock repeaters*,
+  `runs/top_eco_4_signoff.txt`) read hold -37.8 ps at FF on 29 endpoints
+  (124 before) and -6.7 ps at SS, 27 slew pins at SS (49 before) but up to
+  0.581 ns at the inputs of hold delay cells that the pass added after its
+  slew repair, setup -68.0 ps on 136 endpoints (-2.44 ns; a repair buffer
+  that the pass judged without wire), port-register skew within its
+  limit, and 3 clock pins at 64.2 ps. Flat setup into the lanes went from
+  -189.2 to -58.2 ps, the sequencer region's skew from 97.5 to 58.3 ps, but
+  the packet-buffer region's from 75.8 to 97.0 ps, and the packet-buffer
+  gate's enable from +18.6 to -50.6 ps at SS. The first pass's results
+  therefore stay the top's final ones. The pass's own repairs count the
+  nets that they make, the clock repeaters' among them, as wireless; a
+  round on the routed pass's extraction is the next step.
 - The core clock misses its insertion (982.5 ps against 600), its block
   skew (228.5 ps against 100, set by the four registers on the ungated trunk
   at 754.0 ps), the sequencer region's skew (97.5 ps against 80) and the
@@ -129,8 +148,9 @@ the open items below.
   `gate_report` in `signoff/pending`.
 - The ECO's detailed route left one M3 spacing violation at the descriptor
   SRAM's top edge (`u_core.u_desc.u_macro` and `net19033` at 239.553,
-  85.111 um), the class of the two that the second ECO pass (`make
-  top-eco2`, outside `make signoff`) left on ECO 2 of `top route 8`: a via's
+  85.111 um), the class of the two that an earlier form of the second ECO
+  pass left on ECO 2 of `top route 8`, and of the one that the second pass
+  with clock repeaters left at the packet-buffer SRAM of bank 4: a via's
   M3 enclosure on the M2 track just above an SRAM's top edge, 13 nm from
   the SRAM's M3 obstruction. Two repairs were tried on the second pass's
   database. With the wires of the two nets removed and routed again on
