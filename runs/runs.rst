@@ -384,6 +384,6 @@ with 5% OCV and the locked uncertainties, unless the row says otherwise.
      - -2.44 (sign-off)
      - +15.0 (ECO round, FF); -37.8 (sign-off, FF); -6.7 (sign-off, SS)
      - 0 at the pass's global route
-     - 1 M3 spacing at the packet-buffer SRAM of bank 4
-     - see the record
+     - 1 M3 spacing at the packet-buffer SRAM of bank 4; DRC passes
+     - 7,020.3 (sign-off)
      - *Top, second ECO pass with clock repeaters*; ``runs/top_eco_4_signoff.txt``

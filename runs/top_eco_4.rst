@@ -184,6 +184,12 @@ trial tree, ``runs/top_eco_4_signoff.txt``), against the release top's
      - 1 M3 spacing, descriptor SRAM
      - 1 M3 spacing, packet-buffer SRAM of bank 4 (``net10627`` at 260.901, 85.111 um)
 
+DRC, LVS, static drop, equivalence, gate-level simulation, the bench and the
+mutant check pass as before. Cell area grew from 6,780.6 to 7,020.3 um2 and
+wire from 698,950 to 720,350 um. In the trial tree ``levels`` fails, since
+no run of the lane's sign-off stood there, and ``record`` compares with the
+release figures.
+
 The worst setup path now runs from ``u_core.u_seq.result_shift[0]`` to
 ``u_core.u_seq.steer_start[1]`` through ``rebuffer20795``, a BUFx2 that the
 pass's setup repair put on a net that it counted as wireless: routed, it

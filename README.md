@@ -45,6 +45,7 @@ is the release run on commit `9a7fcc6`.
 | Top setup / hold, func and shift, routed | met at SS and FF | setup -96.8 ps at SS (60 endpoints, -1.612 ns in all, `u_core.u_seq.header_channel[18]` to `channel_synchronized` with 138 ps of skew inside the sequencer region); hold +7.9 ps at SS, -21.7 ps at TT, -39.6 ps at FF (124 endpoints, `evt_axis_tready` into the event output's skid registers) | top sign-off in `make signoff 3` (`runs/top_signoff_3.txt`), `9a7fcc6` |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical (49 slew pins up to 0.448 ns at SS), clocks (6 clock pins up to 66.3 ps at TT; port-register skew 60.6 ps at FF, 32 registers), routing (1 M3 spacing violation); static drop, die-area goal, DRC, LVS, grid, equivalence, crossings, bench, gate simulation, coverage and mutants (29 of 30) pass, 25 checks in all | same |
 | Top release sign-off | SIGNOFF PASS with the release bars | SIGNOFF FAIL, 26 checks pass with the record of 17 figures; routing, slack, clocks and electrical fail as in the plain sign-off | `signoff run --release` on the results of `make signoff 3` (`runs/top_release_2.txt`), `9a7fcc6` |
+| Top after a second ECO pass (trial, outside `make signoff`) | SIGNOFF PASS | not adopted: hold -37.8 ps at FF on 29 endpoints, 27 slew pins, port-register skew met, 3 clock pins at 64.2 ps, 1 M3 spacing violation, but setup -68.0 ps on 136 endpoints and the packet-buffer gate enable -50.6 ps at SS | `make top-eco2` settings run on the first-pass results of `make signoff 3`, trial 4 of *Top, second ECO pass with clock repeaters* (`runs/top_eco_4_signoff.txt`), scripts of `adff641` |
 | Top routing | no overflow, no violation | 0 overflow at global route (796,182 um), 0 router violations after the route, 1 after the ECO (M3 spacing at the descriptor SRAM's top edge) | `make signoff 3`, `9a7fcc6` |
 | Trunk arrivals at the six gates | within 40 ps | 53.3 ps at SS, 42.8 ps at FF. The band gates arrive 20 to 35 ps before the lane gates | `make gate-report` in `make signoff 3` (`runs/gate_report_1.txt`), `9a7fcc6` |
 | Trunk, pin to gate | 300 ps planned | 358.7 to 393.6 ps at SS | same |
@@ -76,8 +77,14 @@ upright SRAMs and a 353 x 177 um die.
 
 Release 1.0 is commit `9a7fcc6`. `make signoff` from a clean checkout of it
 ran to its end on 2026-12-26 (`make signoff 3`, 15,371 s, exit code 1), and
-every top figure of this README is from that run. The commits after it add
-the run's records and bench cases only. The release sign-off
+every top figure of this README is from that run, except the rows that name
+a later run. The commits after it add the run's records, bench cases, the
+flat-timing judgement and a second ECO pass that `make signoff` does not
+run (`make top-eco2`). The ECO scripts that the first pass shares with it
+changed as well: the first pass now routes the nets of its clock repairs on
+the clock layers, writes its repaired database ahead of detailed routing
+and finds a DRT-1231 pin by its escaped name. `make signoff` has not been
+run at the head of main. The release sign-off
 (`signoff run --release`) passes at `fh_lane` with 28 checks
 (`runs/lane_release_2.txt`) and fails at `fh_top` on routing, slack, clocks and electrical, with 26 checks passed
 (`runs/top_release_2.txt`).
@@ -262,7 +269,8 @@ on each level, the floorplan check, and last `signoff run signoff/fh_top.toml
 the self-test of the flat timing judgement (`make flat-judge-selftest`). The
 bench builds in about 15 seconds, and coverage takes about half a minute, the
 mutant check about four and a half minutes. On this machine a CI run from a
-clean clone took 698 s at `98e2da2`, with an empty HOME.
+clean clone took 698 s at `98e2da2` and 851 s at `f51fda6` (beside a
+sign-off run), with an empty HOME.
 
 Outside CI:
 
@@ -271,7 +279,7 @@ Outside CI:
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command on both levels and the scripts below, with steps that do not need each other side by side, one log a step in `build/signoff_logs` (4 hours 16 minutes in `make signoff 3`) |
 | `make lane-eco`, `make lane-views` | the lane's routed ECO and its timing views, one corner a session |
 | `make top-place`, `make top-cts`, `make top-final`, `make top-eco` | the top's placement with setup repair; trunk and trees; global route with the leaf splits, the clock balance and one round of repairs on its parasitics (`flow/fh_top/post_global_route.tcl`), detailed route and GDS; and the timing ECO on the routed top (clock nets with slow register pins split, a round on the extraction with delay cells up the hold paths, the power grid built again, a detailed route that keeps every untouched net's wires; its own GDS). `ECO_DRY_RUN=1` stops the ECO script before detailed routing, so the target's report and GDS steps then find no database |
-| `make top-eco2` | a second ECO pass on the first pass's results, without clock repairs and without a global route of every net; not part of `make signoff` |
+| `make top-eco2` | a second timing ECO on the first pass's routed results, outside `make signoff`: repeaters on long clock nets, data nets over 100 um buffered, a round on the extraction, a global route of every net and a detailed route of every data net (run record *Top, second ECO pass with clock repeaters*; not adopted) |
 | `make top-supplies`, `make supply-selftest` | supply pins of the ECO database's dont_touch cells, and the check's self-test |
 | `make lane-targets`, `make top-targets`, `make target-selftest` | utilization, outline, channels, SLVT, layers, floorplan and scan checks |
 | `make lane-scan-sim`, `make top-scan-sim`, `make scan-sim-selftest` | scan shift through every chain |
