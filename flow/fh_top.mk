@@ -68,7 +68,7 @@ top-eco: $(TOP_LANE_STUB)
 # Second ECO pass, on the first pass's routed and extracted results
 # Sign-off of the release top (make signoff 3) read 49 slew misses, setup
 # and hold misses and 32 port registers over the skew limit after the first
-# pass. Twenty of the slew misses were at the far ends of long clock nets of
+# pass. Seventeen of the slew misses were at the far ends of long clock nets of
 # the region trees (up to 416 ps at SS on 159 um nets), and most of the
 # others on long data nets that repair_design had read short on its own
 # estimates, among them a 137 um net of the worst setup path.
@@ -80,7 +80,7 @@ top-eco: $(TOP_LANE_STUB)
 # that it left alone keeping their wires.
 # Pads that give repeated groups their slow-corner arrival back
 # (ECO_CLOCK_PAD_CELL) are left out: on placement estimates the routed
-# groups came 30 to 96 ps later than the pass had reckoned, and hold at FF
+# groups came 11 to 96 ps later than the pass had reckoned, and hold at FF
 # went from -39.6 to -75.2 ps (run record *Top, second ECO pass with clock
 # repeaters*). A route on the kept data wires stopped twice with DRT-1231
 # on untouched pins and left 238 router violations in that trial, hence

@@ -13,7 +13,7 @@ part of a ``make signoff`` run.
 Causes read from the release sign-off
 -------------------------------------
 
-- Slew: 20 of the 49 pins at SS are inputs of clock buffers at the far ends
+- Slew: 17 of the 49 pins at SS are inputs of clock buffers at the far ends
   of long clock nets of the region trees: ``clknet_3_7_0_pbuf_clk_regs`` (17
   loads over 159 um of half-perimeter, 375 um of wire of which 113 um on M2
   and M3, 416 ps at its farthest load), the capture gate's
@@ -46,8 +46,9 @@ and the net's driver is fed by a pad buffer of the region balance, which the
 leaf split leaves whole. It cuts the loads into groups of at most 30 um and
 moves each group whose centre lies more than 20 um from the driver to a
 BUFx16f half way between the two. On the release results it took 8 nets and
-moved 46 loads to 26 repeaters, among them the three lane and packet-buffer
-leaves behind pad buffers whose clock pins read 68 to 72 ps at SS.
+moved 46 loads to 26 repeaters. Four of the nets are leaves behind pad
+buffers (lanes 0 and 3's head registers, a packet-buffer leaf and an event
+output entry), whose clock pins read 50.8 to 72.2 ps at SS.
 
 Trial 1: repeaters and pads on M5 estimates, untouched data wires kept
 ----------------------------------------------------------------------
@@ -60,16 +61,20 @@ arrival back, as counted on placement estimates of the changed clock nets
 hold at FF on its estimates. The detailed route on the kept data wires
 stopped twice with DRT-1231 on untouched pins
 (``u_core.u_seq.op_seq[16]$_DFF_P_/SI`` after 24 minutes,
-``u_core.u_evt_out.skid_data[75]$_DFFE_PP_/SE`` after another 24); the
-first retry had failed before this pass too, since the script looked the
-pin up without the escapes that the database keeps, which is now mended.
-The third route ended with 238 router violations (57 M2 shorts among
+``u_core.u_evt_out.skid_data[75]$_DFFE_PP_/SE`` after another 24), and
+each retry cleared the wires of the pin's net. In an earlier run of the
+second pass with its former settings (no clock repairs; the run was
+stopped during its full route), the same DRT-1231 had cleared every data
+wire instead, since
+the script looked the pin up without the escapes that the database keeps;
+that lookup is mended. The third route ended with 238 router violations (57 M2 shorts among
 them), 4,925 s after the start.
 
 ``signoff run --only slack,electrical,clocks,routing`` on its results:
 
 - clocks and routing pass (clock slew and port-register skew within their
-  limits; sign-off's routing check reads no violation);
+  limits; sign-off's routing check reads no violation where the router
+  counted 238; the DRC deck was not run on this trial);
 - slew: 13 pins at SS, up to 0.393 ns (``place11620/A``; ``net11752``'s
   clones still 0.38 ns);
 - setup: -67.8 ps at SS, 47 endpoints, -1.457 ns in all, still
@@ -78,9 +83,9 @@ them), 4,925 s after the start.
   ``evt_axis_tready`` to ``evt_axis_tkeep[13]``.
 
 The pads had made hold worse. On the routed results, the repeated groups'
-mean arrivals at SS read 21 to 95 ps later than the pass had reckoned after
-its pads (``eco_repeater_9``, the group of ``evt_axis_tkeep[13]``: 829.7 ps
-before, 924.4 ps routed with 3 pads). The driver's net still spans its
+mean arrivals at SS read 11 to 96 ps later than the pass had reckoned after
+its pads, counting 19 ps a pad (``eco_repeater_9``, the group of
+``evt_axis_tkeep[13]``: 829.7 ps before, 924.4 ps routed with 3 pads). The driver's net still spans its
 whole region with the repeaters as loads (``clknet_4_13__leaf_seq_clk_regs``:
 141 um of wire, 47 um of it on M2 and M3, 75.7 ps of wire at FF to the first
 pad).
@@ -88,7 +93,7 @@ pad).
 Estimates of long clock nets
 ----------------------------
 
-Mean and worst wire delay across nine clock nets of the release top at SS
+Mean and worst wire delay across five of nine clock nets measured on the release top at SS
 (ps, load arrival less driver arrival), with the extraction and with
 placement estimates at several clock wire resistances:
 

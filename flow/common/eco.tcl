@@ -114,10 +114,9 @@ if {[eco_setting ECO_CLOCK_SLEW] || [eco_setting ECO_PORT_SKEW] || [eco_setting 
   # if their wires were gone. With ECO_CLOCK_ESTIMATE = 1 those nets take
   # placement estimates (clock wires at ECO_CLOCK_ESTIMATE_LAYER's
   # resistance, where given) and every other net its extraction again.
-  # On nine long clock nets of the release top, the platform's clock wire
-  # estimate read 26 to 103 ps of mean wire delay at SS where the
-  # extraction read 54 to 115, and the M5 estimate 13 to 46: with M5 the
-  # pads of the first trial made up for wire that was not saved.
+  # On the four longest clock nets of the release top (125 to 159 um), the
+  # platform's clock wire estimate read 26 to 103 ps of mean wire delay at
+  # SS where the extraction read 54 to 115, and the M5 estimate 13 to 46.
   if {[eco_setting ECO_CLOCK_ESTIMATE] && $::env(ECO_CLOCK_ESTIMATE)} {
     if {[eco_setting ECO_CLOCK_ESTIMATE_LAYER]} {
       set_wire_rc -clock -layer $::env(ECO_CLOCK_ESTIMATE_LAYER)
