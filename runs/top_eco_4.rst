@@ -205,7 +205,9 @@ and ``eco_hold_up_109718529`` (0.512 ns), added after the pass's
 ``evt_axis_tkeep[13]``: its clock pin now reads 612.7 ps at FF behind
 ``eco_repeater_9``, 30 ps earlier than before, against a mean of 499.4 ps.
 
-The project's scripts on the same results, in the trial tree:
+The project's scripts on the same results, in the trial tree (each writes
+its rows of ``signoff/pending`` there; the rows of this repository stay
+those of the release top):
 
 - ``make flat-timing``: func setup -68.0 ps at SS (-189.2 before; into the
   lanes -58.2 ps on 2 endpoints, out of them -2.9 ps), hold -30.8 ps at FF
@@ -215,6 +217,10 @@ The project's scripts on the same results, in the trial tree:
   (75.8), lanes 20.2 ps (25.1).
 - ``make gate-report``: the packet-buffer gate's enable misses by 50.6 ps at
   SS (+18.6 ps before); the other five enables hold at least 64.3 ps at SS.
+  The trunk's arrivals at the six gates spread 54.5 ps at SS and 43.9 ps at
+  FF (53.3 and 42.8 before).
+
+Their summary lines are in ``runs/top_eco_4_scripts.txt``.
 
 What it shows: the repeaters and the wire-length bound remove the causes
 that they aim at (port-register skew passes, the sequencer region meets its
