@@ -220,7 +220,14 @@ those of the release top):
   The trunk's arrivals at the six gates spread 54.5 ps at SS and 43.9 ps at
   FF (53.3 and 42.8 before).
 
-Their summary lines are in ``runs/top_eco_4_scripts.txt``.
+Their summary lines are in ``runs/top_eco_4_scripts.txt``. The
+packet-buffer enable's path (a timing report on the trial's database and
+extraction at SS) runs from ``u_core_reset_sync.rst`` through eleven
+buffers of the core reset's fan-out, two of them (``wire20103`` and
+``wire19878``, 83.6 ps together) added by the wire-length bound, and through
+``place13599``, which drives 43 loads in 102.4 ps, to ``gate_enable_pbuf``.
+The enable's net and the reset's fan-out share those buffers, so the bound
+needs an exception for the gate enables, or their own driver.
 
 What it shows: the repeaters and the wire-length bound remove the causes
 that they aim at (port-register skew passes, the sequencer region meets its
