@@ -222,7 +222,7 @@ those of the release top):
 
 Their summary lines are in ``runs/top_eco_4_scripts.txt``. The
 packet-buffer enable's path (a timing report on the trial's database and
-extraction at SS) runs from ``u_core_reset_sync.rst`` through eleven
+extraction at SS) runs from ``u_core_reset_sync.rst`` through nine
 buffers of the core reset's fan-out, two of them (``wire20103`` and
 ``wire19878``, 83.6 ps together) added by the wire-length bound, and through
 ``place13599``, which drives 43 loads in 102.4 ps, to ``gate_enable_pbuf``.
