@@ -387,3 +387,13 @@ with 5% OCV and the locked uncertainties, unless the row says otherwise.
      - 1 M3 spacing at the packet-buffer SRAM of bank 4; DRC passes
      - 7,020.3 (sign-off)
      - *Top, second ECO pass with clock repeaters*; ``runs/top_eco_4_signoff.txt``
+   * - top ECO 4, trial 5
+     - ``fh_top``, third ECO pass on trial 4's routed results and extraction
+     - leaf splits, a round on the extraction and a round on mixed parasitics, repair_design after the hold cells, global route of every net, detailed route of every data net, GDS, full sign-off
+     - -37.9 (ECO's second round, ``scan_en`` low); -56.3 (sign-off, SS)
+     - -3.37 (sign-off)
+     - -1.0 (ECO's second round, FF); -30.5 (sign-off, FF); met at SS
+     - 0 at the pass's global routes
+     - 1 M3 spacing at the descriptor SRAM; DRC passes
+     - 7,080.6 (sign-off)
+     - *Top, second ECO pass with clock repeaters*; ``runs/top_eco_5_signoff.txt``

@@ -239,3 +239,69 @@ first pass's results therefore stay the top's final ones, and ``make
 signoff`` does not run this pass. The next step is a round on the routed
 pass's own extraction, so that the repairs see the wires of their new
 nets, with the packet-buffer groups padded on that extraction.
+
+Trial 5: a third pass on trial 4's extraction
+---------------------------------------------
+
+The pass started from trial 4's routed database and its extraction, which
+equals sign-off's (the two SPEF files differ only in their date line): the
+pass's first report read setup and hold as trial 4's sign-off had (hold
+-37.6 ps at FF, 27 slew pins at SS). Settings as ``make top-eco2``, with
+no new clock repeaters (``ECO_CLOCK_NET_SLEW`` unset), a round on the
+extraction whose hold repair waits for the next round and a second round
+on mixed parasitics (``ECO_MIXED_ROUNDS = 1``), setup margins of 30 ps,
+slew margins of 20%, and ``repair_design`` once more after the hold cells
+(``ECO_REPAIR_AFTER_HOLD = 1``, new in ``flow/common/eco_lib.tcl``). The
+leaf splits moved 10 sinks on 2 nets, among them the three lane-3 head
+registers that sign-off had read at 64.2 ps of clock slew at TT (68.2 ps
+at SS on trial 4's extraction). Both rounds' ``repair_design`` left 13
+slew misses that the extraction shows and their own estimates do not.
+The round on the extraction took setup with ``scan_en`` low from -68.0 to
+-39.3 ps, the mixed round ended at -37.9 ps with hold at -1.0 ps at FF
+(82 path ends with no pin that has the setup slack for a delay cell), and
+the detailed route of every data net ended with one violation. The pass
+took 3,659 s to its GDS.
+
+Sign-off (``runs/top_eco_5_signoff.txt``) against trial 4's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Trial 4
+     - Trial 5
+   * - setup at SS
+     - -68.0 ps, 136 endpoints, -2.44 ns
+     - -56.3 ps, 161 endpoints, -3.37 ns
+   * - hold at FF / TT / SS
+     - -37.8 (29) / -25.0 (14) / -6.7 (3)
+     - -30.5 (6) / -17.6 (4) / met
+   * - slew at SS / TT / FF
+     - 27 / 10 / 4 pins, up to 0.581 ns
+     - 15 / 5 / 3 pins, up to 0.379 ns
+   * - clock slew and port-register skew
+     - 3 pins at 64.2 ps at TT; skew met
+     - met
+   * - routing
+     - 1 M3 spacing at bank 4's SRAM
+     - 1 M3 spacing at the descriptor SRAM (``net21086`` at 243.081, 85.111 um)
+
+The ``clocks`` check passes for the first time on the top. DRC, LVS,
+static drop, equivalence, gate-level simulation, the bench and the mutant
+check pass. Cell area 7,080.6 um2, wire 721,200 um. The worst setup path
+now starts at the window SRAM's ``rdata_out[39]`` and ends at
+``u_core.u_seq.g_apply_ne[1].carry``; the worst hold path runs from
+``u_core.u_seq.header_stamp[154]`` into lane 3's steering register
+``head_data[38]`` (scan input). The worst slew pin is ``wire20055/A``, the
+input of a buffer of ``repair_design``'s wire-length repair whose net from
+its BUFx4 driver spans 85 um (half-perimeter, on trial 4's database).
+The trial tree's ``levels`` and ``record`` fail as in trial 4.
+
+What it shows: a pass on the routed extraction mends what the earlier
+pass misjudged (hold endpoints at FF from 29 to 6, slew pins from 27 to
+15, the clock checks), but every full data route moves the wires that the
+repairs were judged on, and the setup misses spread (161 endpoints). The
+three passes chained would also take about 2.8 hours of ECO in ``make
+signoff``. The trial stays outside ``make signoff``; the cause of the
+trunk's slew and window, found meanwhile, is in run record *Top, trunk
+routes*.

@@ -294,6 +294,16 @@ proc eco_round {block label route {old_cells ""} {old_pins ""}} {
   }
   if {![info exists ::eco_round_hold] || $::eco_round_hold} {
     eco_hold_cells $label
+    # Repair slew and capacitance again after the hold cells
+    # ECO_REPAIR_AFTER_HOLD = 1: in the second pass on the release top, the
+    # inputs of two delay cells that its hold repair added after its
+    # repair_design read 0.58 and 0.51 ns of slew at sign-off, on the net
+    # of a register's output that it had left long.
+    if {[eco_setting ECO_REPAIR_AFTER_HOLD] && $::env(ECO_REPAIR_AFTER_HOLD)} {
+      eco_note "$label: repair_design again after the hold cells"
+      repair_design -slew_margin $::slew_margin -cap_margin $::slew_margin {*}$wire_args -verbose
+      eco_report "$label: after repair_design following the hold cells"
+    }
   }
   if {[llength $held_ports]} {
     unset_case_analysis $held_ports
