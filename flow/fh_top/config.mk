@@ -145,6 +145,13 @@ export FH_GRT_CLOCK_TCL = $(FH_ROOT)/flow/fh_top/region_balance.tcl $(FH_ROOT)/f
 export FH_GRT_CLOCK_SLEW = 55
 export FH_CLOCK_ROUTING_LAYERS = M4-M7
 export FH_GRT_PLAIN_TREE = 1
+# The trunk's H and drops take the routes of flow/fh_top/trunk_route.tcl, on
+# M6 rows over the lanes, the H's one gcell row above the lane row's lowest
+# row and the drops' three. Left to the router they went round the rows
+# under the lane edge (run record *Top, trunk routes*).
+export FH_TRUNK_ROUTE = 1
+export FH_TRUNK_ROUTE_H_ROWS = 1
+export FH_TRUNK_ROUTE_DROP_ROWS = 3
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose -allow_congestion
 export SKIP_INCREMENTAL_REPAIR = 1
 # Antennas are repaired after detailed routing only. The kit has no diode

@@ -40,6 +40,19 @@ if { [info exists ::env(FH_HOLD_CELLS)] } {
 estimate_parasitics -global_routing
 eco_report "global route, before the clock balance"
 
+# The trunk's own routes
+# FH_TRUNK_ROUTE = 1 puts the routes of flow/fh_top/trunk_route.tcl in place
+# of the global router's for the trunk's H and drops, so that the clock
+# balance and the repairs below read them, and makes them the detailed
+# router's guides at the end.
+if { [info exists ::env(FH_TRUNK_ROUTE)] && $::env(FH_TRUNK_ROUTE) } {
+  source $::env(FH_ROOT)/scripts/top_util.tcl
+  source $::env(FH_ROOT)/flow/fh_top/trunk_route.tcl
+  set ::trunk_routes [trunk_route_apply $::env(RESULTS_DIR)]
+  estimate_parasitics -global_routing
+  eco_report "global route, with the trunk's own routes"
+}
+
 source $::env(FH_ROOT)/scripts/top_util.tcl
 set block [ord::get_db_block]
 set ::env(FH_CLOCK_PARASITICS) global_routing
@@ -93,4 +106,7 @@ eco_report "global route, after the repairs"
 eco_check_guides $block "global route"
 
 # Guides for the detailed router
+if { [info exists ::trunk_routes] } {
+  trunk_route_guides $::trunk_routes
+}
 write_guides $::env(RESULTS_DIR)/route.guide

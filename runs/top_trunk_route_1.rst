@@ -1,0 +1,170 @@
+Top, trunk routes
+=================
+
+Why the trunk window and the trunk's slew miss on the release top, and a
+route of the trunk's own for its H and drops (``flow/fh_top/trunk_route.tcl``,
+``FH_TRUNK_ROUTE``), tried on the release run's tree database.
+
+Cause
+-----
+
+Sign-off of the second ECO pass's trial 4 (*Top, second ECO pass with
+clock repeaters*), whose clock nets kept the release top's wires, read
+0.329 ns of slew at SS at ``trunk_east/A``, the input of the H's east leg
+buffer. A report on that database and its extraction at SS (a script in a
+scratch folder, not committed) read at the three loads of ``trunk_h_clk``,
+the H's centre net: 268 ps at ``trunk_band/A``, 302 ps at ``trunk_west/A``
+and 329 ps at ``trunk_east/A``, with 71 fF of wire (28 fF to ground, 43 fF
+coupling) and 6.8 kohm of wire resistance in all. The cells stand 91 um
+apart along each leg. The routed net, read from that database's DEF,
+leaves ``trunk_h`` (178.1, 86.7 um) southward on M5 to y 38 um, runs east
+through the band on M4 in steps to x 226 um, north on M7 to y 111 um over
+lane 2, east on M6 to x 267.6 um, and south on M5 to ``trunk_east`` at
+y 86.9 um: about 220 um of wire for the 91 um leg.
+
+The global router chose that route, not the detailed router: the guides
+of ``trunk_h_clk`` in the release run's ``route.guide`` take the same way.
+In the gcell rows just under the lane edge, where the H's cells stand (one
+row under the lane row, 2 um below its edge), the routed top carries 1,085
+to 1,287 um of M4 and about 1,000 um of M6 per 1 um row over the 91 um
+between ``trunk_h`` and ``trunk_east`` (y 85 to 87 um), the lanes' pin nets;
+over the lanes (y 89 to 92 um), where the lane's abstract blocks only M1
+to M5, M6 carries 142 to 264 um per row.
+
+Global routes of the release run's tree database (``4_cts.odb``) with the
+flow's layer settings, one variant each, in a scratch script (trunk guide
+wire in um, slew and late arrival in ps at SS on global-route parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - ``trunk_h_clk`` / west drop / east drop guide
+     - slew at west / east / band leg input
+     - gate arrivals, lanes 0-3, seq, pbuf
+   * - as built
+     - 381.3 / 140.2 / 197.8
+     - 292.6 / 311.0 / 262.8
+     - 379.5, 379.6, 410.3, 390.1, 364.7, 364.8
+   * - trunk nets without their non-default rule
+     - the same guides
+     - 222.9 / 253.8 / 196.6
+     - 349.8, 350.6, 386.5, 367.6, 337.6, 337.7
+   * - H cells 2.7 um lower
+     - 356.2 / 145.9 / 150.5
+     - 248.1 / 269.1 / 220.7
+     - 370.4, 371.7, 385.0, 376.4, 355.6, 355.7
+   * - H cells 16.2 um lower
+     - 264.5 / 156.2 / 255.4
+     - 172.1 / 164.2 / 151.2
+     - 341.9, 335.4, 367.0, 336.4, 323.5, 323.6
+   * - H cells 27 um lower
+     - 294.7 / 159.6 / 208.6
+     - 159.2 / 191.7 / 145.0
+     - 323.5, 322.8, 359.8, 351.3, 312.5, 312.6
+
+No placement of the H's cells gives the router a straight way: wherever
+they stand, the legs and the drops still go round, and lane 2's gate keeps
+107 to 138 ps of clock slew.
+
+Trunk routes
+------------
+
+``trunk_route_apply`` writes the global router's segments
+(``write_global_route_segments``), puts routes of its own in place of those
+of ``trunk_h_clk``, ``trunk_west_clk`` and ``trunk_east_clk`` and reads them
+back (``read_global_route_segments``), so that the global-route parasitics
+of the clock balance and the repairs read them. Each pin rises on M7, in
+the nearest gcell column free of M7 supply straps, to one M6 row over the
+lanes: the H's one row above the lowest gcell row wholly over the lanes
+(89.775 um), the drops' three rows above it (90.915 um), both clear of the
+M6 supply straps at 86.9 and 92.3 um. The H's branch to the band buffer
+runs down on M7 from the centre buffer's rise to the M6 row at 39.615 um,
+chosen so that its wire (97.5 um) equals the longer leg's, and west to the
+band buffer. After the repairs' incremental global route, which keeps
+those routes, ``trunk_route_guides`` writes them as the nets' guides for
+the detailed router. The run is split into pieces between the rises, since
+the global-route parasitics join segments only at their ends: a first try
+with one piece per run read the nets as open (13 fF of wire on
+``trunk_h_clk``, every lane gate at the same arrival).
+
+On the release run's global-route database (``5_1_grt.odb``), with the
+routes put in place in a scratch session, global-route parasitics at SS
+read 75.8, 75.3 and 74.5 ps of slew at the west, east and band leg inputs
+(281.5, 320.7 and 252.3 ps before), and the six gates at 281.9, 281.8,
+281.0, 281.0, 282.7 and 283.0 ps (353.3 to 392.2 ps before): 2.0 ps apart,
+and 70 to 110 ps earlier. The incremental global route after a change in
+the same session kept the routes, and wrote them as the guides (38 on
+``trunk_h_clk``).
+
+Routed trial
+------------
+
+``make top-final`` with ``FH_TRUNK_ROUTE = 1`` ran in a trial tree from
+the release run's tree database (``4_cts.odb`` of *Make signoff, third
+run*; placement, trunk and trees unchanged), 8 threads, 6,561 s to its GDS.
+
+Global route stage (``5_1_grt.log``), against the release run's:
+
+- with the trunk's routes in place, setup read -911.2 ps with ``scan_en``
+  free (-982.5 ps before them; the constraints leave ``scan_en`` free for
+  the flow's hold repair); the region balance padded the sequencer and
+  packet-buffer regions to 787.4 ps, and the lane clock script gave each
+  lane 5 delay buffers;
+- setup repair with ``scan_en`` held low ended at -25.4 ps (release -38.1);
+- the delay cells up the hold paths took hold at FF to +15.0 ps with 660
+  cells and left no path end without a pin that has the setup slack
+  (release: -56.0 ps after 1,566 cells, 717 path ends without);
+- detailed route: 0 violations after 36 minutes.
+
+The detailed router followed the guides: on the routed database,
+``trunk_h_clk`` has 287.2 um of wire (228.8 um on M6, 56.9 um on M7) for
+the three legs of 97.5 um each, and the west and east drops 100.9 and
+101.4 um.
+
+``make gate-report`` on that routed database and its extraction
+(``runs/gate_report_2.txt``): every target met. The trunk's arrivals at
+the six gates spread 19.3 ps at SS and 18.0 ps at FF, the common run's
+OCV removed (53.3 and 42.8 ps on the release top); late arrivals alone
+11.4 and 12.3 ps. The gates' late arrivals at SS are 278.4 to 289.8 ps
+from the clock pin (350.8 to 386.4 ps on trial 4's database), within the
+plan's 278 to 398 ps. Every enable meets setup at SS and FF, the
+packet-buffer gate's by the least, 10.9 ps at SS.
+
+``make clock-targets`` on the same database (``runs/clock_targets_2.txt``,
+flat with the lane's routed netlist):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target (SS)
+     - Limit
+     - Release top
+     - Trunk-route trial, before its ECO
+   * - ``core_clk`` insertion
+     - 600 ps
+     - 982.5 ps
+     - 814.2 ps
+   * - block skew
+     - 100 ps
+     - 228.5 ps
+     - 130.3 ps (the four trunk registers at 683.9 ps; the six regions alone 48.3 ps)
+   * - sequencer region
+     - 80 ps
+     - 97.5 ps
+     - 47.6 ps
+   * - packet-buffer region
+     - 80 ps
+     - 75.8 ps
+     - 26.7 ps
+   * - lanes
+     - 80 ps
+     - 25.1 ps
+     - 25.1 ps
+   * - ``rx_clk`` insertion / skew
+     - 350 / 80 ps
+     - met
+     - 135.8 to 136.1 / 10.4 ps
+
+The flow's own report after the route (``6_report``) read hold -2.8 ps at
+FF (-62.2 ps on the release run's routed database) and 37 slew pins (49).

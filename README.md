@@ -46,9 +46,12 @@ is the release run on commit `9a7fcc6`.
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical (49 slew pins up to 0.448 ns at SS), clocks (6 clock pins up to 66.3 ps at TT; port-register skew 60.6 ps at FF, 32 registers), routing (1 M3 spacing violation); static drop, die-area goal, DRC, LVS, grid, equivalence, crossings, bench, gate simulation, coverage and mutants (29 of 30) pass, 25 checks in all | same |
 | Top release sign-off | SIGNOFF PASS with the release bars | SIGNOFF FAIL, 26 checks pass with the record of 17 figures; routing, slack, clocks and electrical fail as in the plain sign-off | `signoff run --release` on the results of `make signoff 3` (`runs/top_release_2.txt`), `9a7fcc6` |
 | Top after a second ECO pass (trial, outside `make signoff`) | SIGNOFF PASS | not adopted: hold -37.8 ps at FF on 29 endpoints, 27 slew pins, port-register skew met, 3 clock pins at 64.2 ps, 1 M3 spacing violation, but setup -68.0 ps on 136 endpoints and the packet-buffer gate enable -50.6 ps at SS | `make top-eco2` settings run on the first-pass results of `make signoff 3`, trial 4 of *Top, second ECO pass with clock repeaters* (`runs/top_eco_4_signoff.txt`), scripts of `adff641` |
+| Top after a third ECO pass (trial, outside `make signoff`) | SIGNOFF PASS | not adopted: the clocks check passes, hold -30.5 ps at FF on 6 endpoints, 15 slew pins up to 0.379 ns, 1 M3 spacing violation, setup -56.3 ps on 161 endpoints | a pass on trial 4's routed extraction, trial 5 of *Top, second ECO pass with clock repeaters* (`runs/top_eco_5_signoff.txt`), scripts of `2602e67` |
 | Top routing | no overflow, no violation | 0 overflow at global route (796,182 um), 0 router violations after the route, 1 after the ECO (M3 spacing at the descriptor SRAM's top edge) | `make signoff 3`, `9a7fcc6` |
 | Trunk arrivals at the six gates | within 40 ps | 53.3 ps at SS, 42.8 ps at FF. The band gates arrive 20 to 35 ps before the lane gates | `make gate-report` in `make signoff 3` (`runs/gate_report_1.txt`), `9a7fcc6` |
 | Trunk, pin to gate | 300 ps planned | 358.7 to 393.6 ps at SS | same |
+| Trunk with its own routes (trial, routed top before its ECO) | within 40 ps; every enable met | 19.3 ps at SS, 18.0 ps at FF; gates at 278.4 to 289.8 ps at SS; every enable met, the packet-buffer gate's by 10.9 ps at SS | `make gate-report` on `make top-final` with `FH_TRUNK_ROUTE = 1` from the release run's tree database (`runs/gate_report_2.txt`, run record *Top, trunk routes*) |
+| `core_clk` targets with the trunk's own routes (same trial) | 600 / 100 / 80 ps | insertion 814.2 ps, block skew 130.3 ps (the four trunk registers at 683.9 ps; the six regions alone 48.3 ps), regions seq 47.6, pbuf 26.7, lanes 25.1 ps | `make clock-targets` on the same database (`runs/clock_targets_2.txt`) |
 | Gate enable setup at each gate's arrival | met | at least +18.6 ps at SS (packet-buffer gate), lane 3 +81.1 ps; at least +374.9 ps at FF | same |
 | `core_clk` insertion / block skew / region skew | 600 / 100 / 80 ps | 982.5 / 228.5 ps, the four trunk registers at 754.0 ps setting the block skew; regions seq 97.5, pbuf 75.8, lanes 25.1 ps | `make clock-targets` in `make signoff 3` (`runs/clock_targets_1.txt`), flat, extracted parasitics, `9a7fcc6` |
 | `rx_clk` insertion / skew | 350 / 80 ps | 135.8 to 136.1 / 10.4 ps inside each lane | same |
@@ -83,8 +86,11 @@ flat-timing judgement and a second ECO pass that `make signoff` does not
 run (`make top-eco2`). The ECO scripts that the first pass shares with it
 changed as well: the first pass now routes the nets of its clock repairs on
 the clock layers, writes its repaired database ahead of detailed routing
-and finds a DRT-1231 pin by its escaped name. `make signoff` has not been
-run at the head of main. The release sign-off
+and finds a DRT-1231 pin by its escaped name. The top's global route stage
+now gives the core clock trunk's H and drops routes of their own
+(`FH_TRUNK_ROUTE`, run record *Top, trunk routes*), so the top that `make
+signoff` builds at the head of main differs from the release top from
+that stage on. `make signoff` has not been run at the head of main. The release sign-off
 (`signoff run --release`) passes at `fh_lane` with 28 checks
 (`runs/lane_release_2.txt`) and fails at `fh_top` on routing, slack, clocks and electrical, with 26 checks passed
 (`runs/top_release_2.txt`).
@@ -135,9 +141,11 @@ the open items below.
   -189.2 to -58.2 ps, the sequencer region's skew from 97.5 to 58.3 ps, but
   the packet-buffer region's from 75.8 to 97.0 ps, and the packet-buffer
   gate's enable from +18.6 to -50.6 ps at SS. The first pass's results
-  therefore stay the top's final ones. The pass's own repairs count the
-  nets that they make, the clock repeaters' among them, as wireless; a
-  round on the routed pass's extraction is the next step.
+  therefore stay the top's final ones. A third pass on that trial's
+  routed extraction (trial 5, `runs/top_eco_5_signoff.txt`) passed the
+  clocks check and read hold -30.5 ps at FF on 6 endpoints and 15 slew
+  pins, but setup -56.3 ps on 161 endpoints: each full data route moves
+  the wires that the repairs were judged on.
 - The core clock misses its insertion (982.5 ps against 600), its block
   skew (228.5 ps against 100, set by the four registers on the ungated trunk
   at 754.0 ps), the sequencer region's skew (97.5 ps against 80) and the
