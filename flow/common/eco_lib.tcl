@@ -208,6 +208,121 @@ proc eco_hold_upstream {label} {
     that has the setup slack)"
 }
 
+# Larger drivers for the slew misses that repair_design leaves
+# ECO_SLEW_DRIVERS = 1: repair_design judges a net on its own placement
+# estimate, which reads long resistive nets short, so on the extraction of
+# the second pass's trial 4 it left 13 slew misses that sign-off then read
+# (trial 5 of run record *Top, second ECO pass with clock repeaters*: 15
+# pins at SS, up to 0.379 ns, at the far ends of nets of 58 to 108 um from
+# BUFx2 to BUFx5 drivers and from scan flops' QN). Here each miss that the
+# timing report shows, on the parasitics in place, takes the next larger
+# cell of its driver's family (the same function and threshold voltage),
+# up to three steps, a step a pass. Only the driver's master changes, so
+# the net keeps its wires' parasitics; the round then legalizes the cell
+# and routes its nets again. Clock nets, ports and dont_touch cells are
+# left alone.
+proc eco_slew_driver_next {master_name} {
+  if {![regexp {^(.+)x(\d+)(f?)_(ASAP7_75t_\w+)$} $master_name -> base drive fast suffix]} {
+    return ""
+  }
+  set best ""
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set name [$master getName]
+      if {![regexp "^${base}x(\\d+)(f?)_${suffix}\$" $name -> other_drive other_fast]} {
+        continue
+      }
+      if {$other_drive <= $drive} {
+        continue
+      }
+      # The flow bars the scan flops (SDF*) so that its repairs make none;
+      # ECO_SLEW_DRIVER_ALLOW names those that may replace a scan flop of
+      # the same family here.
+      set barred 0
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $name]} {
+          set barred 1
+        }
+      }
+      if {[eco_setting ECO_SLEW_DRIVER_ALLOW]} {
+        foreach pattern $::env(ECO_SLEW_DRIVER_ALLOW) {
+          if {[string match $pattern $name]} {
+            set barred 0
+          }
+        }
+      }
+      if {$barred} {
+        continue
+      }
+      if {$best eq "" || $other_drive < [lindex $best 0]} {
+        set best [list $other_drive $name]
+      }
+    }
+  }
+  return [lindex $best 1]
+}
+
+proc eco_slew_drivers {label} {
+  if {![eco_setting ECO_SLEW_DRIVERS] || !$::env(ECO_SLEW_DRIVERS)} {
+    return
+  }
+  set db [ord::get_db]
+  set swapped 0
+  set skipped {}
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -format end
+    set text [sta::redirect_string_end]
+    set drivers [dict create]
+    foreach line [split $text "\n"] {
+      if {![regexp {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+} $line -> pin_name]} {
+        continue
+      }
+      set pin [get_pins -quiet $pin_name]
+      if {$pin eq ""} {
+        error "eco: no pin $pin_name of the slew report"
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+        continue
+      }
+      set driver ""
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            set driver [$other getInst]
+          }
+        }
+      }
+      if {$driver eq "" || [$driver isDoNotTouch]} {
+        lappend skipped $pin_name
+        continue
+      }
+      dict set drivers [$driver getName] $driver
+    }
+    set pass_swapped 0
+    dict for {name inst} $drivers {
+      set old [[$inst getMaster] getName]
+      set next [eco_slew_driver_next $old]
+      if {$next eq ""} {
+        lappend skipped $name
+        continue
+      }
+      $inst swapMaster [$db findMaster $next]
+      eco_note "$label: slew driver $name from $old to $next"
+      incr pass_swapped
+    }
+    incr swapped $pass_swapped
+    if {!$pass_swapped} {
+      break
+    }
+  }
+  eco_report "$label: after $swapped larger slew drivers ([llength [lsort -unique $skipped]] left alone)"
+}
+
 # Cap on each repair_timing call's iterations, where the caller sets
 # ::repair_max_iterations
 proc eco_iteration_cap {} {
@@ -246,6 +361,7 @@ proc eco_round {block label route {old_cells ""} {old_pins ""}} {
   eco_note "$label: repair_design with a $::slew_margin% slew margin$wire_text"
   repair_design -slew_margin $::slew_margin -cap_margin $::slew_margin {*}$wire_args -verbose
   eco_report "$label: after repair_design"
+  eco_slew_drivers $label
 
   # Hold the ports that no sign-off mode leaves free
   # The top's flow constraints leave scan_en free for the tree's hold repair.
