@@ -397,3 +397,13 @@ with 5% OCV and the locked uncertainties, unless the row says otherwise.
      - 1 M3 spacing at the descriptor SRAM; DRC passes
      - 7,080.6 (sign-off)
      - *Top, second ECO pass with clock repeaters*; ``runs/top_eco_5_signoff.txt``
+   * - top trunk-route trial
+     - ``fh_top``, global route and detailed route from the tree database of make signoff 3 with the trunk's own routes
+     - ``make top-final`` with ``FH_TRUNK_ROUTE = 1``, gate report, clock targets, full sign-off before any ECO
+     - -25.4 (global route, ``scan_en`` low); -34.0 (sign-off, SS)
+     - -0.739 (sign-off)
+     - +15.0 (global route, FF); -4.7 (sign-off, FF)
+     - 0 router violations after the route
+     - routing met; DRC passes
+     - 6,681.3 (sign-off)
+     - *Top, trunk routes*; ``runs/top_trunk_route_1_signoff.txt``, ``runs/gate_report_2.txt``, ``runs/clock_targets_2.txt``

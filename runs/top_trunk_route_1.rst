@@ -168,3 +168,63 @@ flat with the lane's routed netlist):
 
 The flow's own report after the route (``6_report``) read hold -2.8 ps at
 FF (-62.2 ps on the release run's routed database) and 37 slew pins (49).
+
+Sign-off of the routed trial, before any ECO
+--------------------------------------------
+
+``signoff run signoff/fh_top.toml -j 6`` on that routed database, in a
+trial tree (``runs/top_trunk_route_1_signoff.txt``), against the release
+top after its ECO (``runs/top_signoff_3.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release top, after its ECO
+     - Trunk-route trial, routed, no ECO
+   * - setup at SS
+     - -96.8 ps, 60 endpoints, -1.612 ns
+     - -34.0 ps, 47 endpoints, -0.739 ns
+   * - hold at FF / TT
+     - -39.6 (124) / -21.7 (10)
+     - -4.7 (6) / met
+   * - slew at SS / TT / FF
+     - 49 / 31 / 29 pins, up to 0.448 ns
+     - 37 / 1 / 1 pins, up to 0.372 ns
+   * - clock slew at TT
+     - 6 pins, up to 66.3 ps
+     - 7 pins, up to 70.2 ps (lane 3's steering registers ``head_data``)
+   * - port-register skew
+     - 60.6 ps at FF
+     - met
+   * - routing
+     - 1 M3 spacing after the ECO
+     - met (0 violations)
+
+The worst setup path starts at the sequencer's window SRAM
+(``u_core.u_window_seq.u_macro/rdata_out[49]`` to
+``u_core.u_seq.event_count[0]``); the hold misses are the event output's
+keep registers from ``evt_axis_tready`` again, by 4.7 ps.
+
+DRC, LVS, static drop, equivalence, gate-level simulation, the bench and
+the mutant check pass; ``levels`` and ``record`` fail as in the other
+trial trees. Cell area 6,681.3 um2 (6,780.6 on the release top), wire
+693,580 um (698,950).
+
+ECO on the trial
+----------------
+
+The first ECO pass with the settings of that time (``make top-eco``, data
+wires kept) split 2 clock nets and repaired on the extraction to setup
+-17.6 ps with ``scan_en`` low and hold +10.0 ps at FF (27 path ends with
+no pin that has the setup slack), 7 slew misses left by its
+``repair_design``. Its detailed route on the kept wires stopped after 12
+minutes with DRT-1231 at ``u_core.u_seq.header_stamp[163]/SE``, an
+untouched pin; the retry cleared that net's wires, and the route then
+stayed at 5,048 violations from its fourth to its sixteenth iteration
+(2,549 shorts, 1,523 end-of-line keep-outs, on 100 nets and more). The
+pass was stopped before its GDS. The second ECO pass's trial 1 had stuck
+the same way at 238. The top's ECO therefore routes every data net again
+(``ECO_KEEP_WIRES = 0``), as the later passes did, and its slew misses on
+the extraction take larger drivers (``ECO_SLEW_DRIVERS``): on the routed
+trial that took them from 7 to 1 before the setup repair.

@@ -305,7 +305,10 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
 # A pin with no access point (DRT-1231) on the kept wires first loses its
 # own net's wires, twice at most, before every data wire goes. On top route
 # 8 it was an untouched scan enable pin beside new cells. The pin's name is
-# read from this run's log.
+# read from this run's log. After such a retry the route stuck at 238
+# violations (trial 1 of the second pass) and at 5,048 (the first pass on
+# the trunk-route trial), so the top routes every data net again instead
+# (ECO_KEEP_WIRES = 0 in flow/fh_top/config.mk).
 set routed 0
 if {$keep_wires} {
   set log_stem 6_0_eco

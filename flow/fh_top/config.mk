@@ -174,15 +174,26 @@ export ECO_SLEW_MARGIN = 10
 # route of top route 8 the setup repair took 2,986 s for about 2,900, and the
 # hold repair 21 minutes, most of them without gain.
 export ECO_MAX_ITERATIONS = 600
-# One round on the extraction, whose changed nets are routed again on their
-# own: the repairs at global route (flow/fh_top/post_global_route.tcl) leave
-# the ECO only the misses that detailed routing adds, and the nets that the
-# round leaves alone keep their wires, the clock's in any case. A round on global-route
-# parasitics would need a global route of every net from no wires, which
-# routed the trunk again (top route 7).
+# One round on the extraction, whose changed nets are routed again
+# globally on their own: the repairs at global route
+# (flow/fh_top/post_global_route.tcl) leave the ECO only the misses that
+# detailed routing adds, and the clock nets that the round leaves alone keep
+# their wires. A round on global-route parasitics would need a global route
+# of every net from no wires, which routed the trunk again (top route 7).
 export ECO_GRT_ROUNDS = 0
 export ECO_KEEP_CLOCK_WIRES = 1
-export ECO_KEEP_WIRES = 1
+# Every data net is routed again in detail, the clock's keeping their wires.
+# On kept data wires the route stopped with DRT-1231 (a pin without access
+# point) on untouched pins in two of three runs, and after the retry that
+# clears the pin's net it ended stuck at 238 and at 5,048 violations (the
+# second pass's trial 1, and the first pass on the trunk-route trial, run
+# record *Top, trunk routes*); every route of all data nets ended with one
+# violation or none.
+export ECO_KEEP_WIRES = 0
+# Larger drivers for the slew misses that repair_design leaves on the
+# extraction (flow/common/eco_lib.tcl), scan flops within their family
+export ECO_SLEW_DRIVERS = 1
+export ECO_SLEW_DRIVER_ALLOW = SDFH*
 # The port-register delay cells of flow/common/eco.tcl run at global route
 # instead: after detailed routing they put the latest port register 184 ps
 # behind the mean (top route 7). The leaf splits run in both places, since

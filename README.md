@@ -161,6 +161,19 @@ the open items below.
   of the region trees (about 390 ps from gate to register at the tree
   stage) and the padding to the latest group. Rows `clock_*` and
   `gate_report` in `signoff/pending`.
+  A fourth attempt found the cause of the trunk window: the global router
+  had taken the H's legs and drops round the crowded rows under the lane
+  edge (about 220 um of wire for a 91 um leg, 268 to 329 ps of slew at the
+  leg buffers' inputs). With routes of the project's own over the lanes
+  (`FH_TRUNK_ROUTE`, run record *Top, trunk routes*), a routed trial from
+  the release run's tree database met every gate-report target (window
+  19.3 ps at SS and 18.0 ps at FF, every enable met) and the region skews,
+  and took insertion to 814.2 ps and block skew to 130.3 ps
+  (`runs/gate_report_2.txt`, `runs/clock_targets_2.txt`). The block skew
+  is now set by the four trunk registers at 683.9 ps against regions at
+  765.9 to 814.2 ps; padding them delays the gate enables, whose least
+  slack is 10.9 ps at SS (packet-buffer gate), so the enables need a path
+  of their own first. Insertion stays set by the region trees' depth.
 - The ECO's detailed route left one M3 spacing violation at the descriptor
   SRAM's top edge (`u_core.u_desc.u_macro` and `net19033` at 239.553,
   85.111 um), the class of the two that an earlier form of the second ECO
@@ -286,7 +299,7 @@ Outside CI:
 |---|---|
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command on both levels and the scripts below, with steps that do not need each other side by side, one log a step in `build/signoff_logs` (4 hours 16 minutes in `make signoff 3`) |
 | `make lane-eco`, `make lane-views` | the lane's routed ECO and its timing views, one corner a session |
-| `make top-place`, `make top-cts`, `make top-final`, `make top-eco` | the top's placement with setup repair; trunk and trees; global route with the leaf splits, the clock balance and one round of repairs on its parasitics (`flow/fh_top/post_global_route.tcl`), detailed route and GDS; and the timing ECO on the routed top (clock nets with slow register pins split, a round on the extraction with delay cells up the hold paths, the power grid built again, a detailed route that keeps every untouched net's wires; its own GDS). `ECO_DRY_RUN=1` stops the ECO script before detailed routing, so the target's report and GDS steps then find no database |
+| `make top-place`, `make top-cts`, `make top-final`, `make top-eco` | the top's placement with setup repair; trunk and trees; global route with the trunk's own routes (`flow/fh_top/trunk_route.tcl`), the leaf splits, the clock balance and one round of repairs on its parasitics (`flow/fh_top/post_global_route.tcl`), detailed route and GDS; and the timing ECO on the routed top (clock nets with slow register pins split, a round on the extraction with larger drivers for the slew misses that its slew repair leaves and delay cells up the hold paths, the power grid built again, a detailed route of every data net with the clock nets keeping their wires; its own GDS). `ECO_DRY_RUN=1` stops the ECO script before detailed routing, so the target's report and GDS steps then find no database |
 | `make top-eco2` | a second timing ECO on the first pass's routed results, outside `make signoff`: repeaters on long clock nets, data nets over 100 um buffered, a round on the extraction, a global route of every net and a detailed route of every data net (run record *Top, second ECO pass with clock repeaters*; not adopted) |
 | `make top-supplies`, `make supply-selftest` | supply pins of the ECO database's dont_touch cells, and the check's self-test |
 | `make lane-targets`, `make top-targets`, `make target-selftest` | utilization, outline, channels, SLVT, layers, floorplan and scan checks |
