@@ -228,3 +228,6 @@ the same way at 238. The top's ECO therefore routes every data net again
 (``ECO_KEEP_WIRES = 0``), as the later passes did, and its slew misses on
 the extraction take larger drivers (``ECO_SLEW_DRIVERS``): on the routed
 trial that took them from 7 to 1 before the setup repair.
+
+The routed top of this trial, before any ECO, is drawn in
+``runs/top_trunk_route_1.png`` (``make top-image`` on its ``6_final.odb``).
