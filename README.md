@@ -46,6 +46,7 @@ is the release run on commit `9a7fcc6`.
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical (49 slew pins up to 0.448 ns at SS), clocks (6 clock pins up to 66.3 ps at TT; port-register skew 60.6 ps at FF, 32 registers), routing (1 M3 spacing violation); static drop, die-area goal, DRC, LVS, grid, equivalence, crossings, bench, gate simulation, coverage and mutants (29 of 30) pass, 25 checks in all | same |
 | Top release sign-off | SIGNOFF PASS with the release bars | SIGNOFF FAIL, 26 checks pass with the record of 17 figures; routing, slack, clocks and electrical fail as in the plain sign-off | `signoff run --release` on the results of `make signoff 3` (`runs/top_release_2.txt`), `9a7fcc6` |
 | Top after a second ECO pass (trial, outside `make signoff`) | SIGNOFF PASS | not adopted: hold -37.8 ps at FF on 29 endpoints, 27 slew pins, port-register skew met, 3 clock pins at 64.2 ps, 1 M3 spacing violation, but setup -68.0 ps on 136 endpoints and the packet-buffer gate enable -50.6 ps at SS | `make top-eco2` settings run on the first-pass results of `make signoff 3`, trial 4 of *Top, second ECO pass with clock repeaters* (`runs/top_eco_4_signoff.txt`), scripts of `adff641` |
+| Top with the trunk's own routes (trial, routed, before any ECO) | SIGNOFF PASS | not signed off: setup -34.0 ps at SS on 47 endpoints, hold -4.7 ps at FF on 6, routing clean, port-register skew met, 37 slew pins at SS up to 0.372 ns, 7 clock pins at TT up to 70.2 ps; DRC, LVS, drop, equivalence, gate simulation and mutants pass | `make top-final` with `FH_TRUNK_ROUTE = 1` from the tree database of `make signoff 3`, sign-off in a trial tree (`runs/top_trunk_route_1_signoff.txt`, run record *Top, trunk routes*) |
 | Top after a third ECO pass (trial, outside `make signoff`) | SIGNOFF PASS | not adopted: the clocks check passes, hold -30.5 ps at FF on 6 endpoints, 15 slew pins up to 0.379 ns, 1 M3 spacing violation, setup -56.3 ps on 161 endpoints | a pass on trial 4's routed extraction, trial 5 of *Top, second ECO pass with clock repeaters* (`runs/top_eco_5_signoff.txt`), scripts of `2602e67` |
 | Top routing | no overflow, no violation | 0 overflow at global route (796,182 um), 0 router violations after the route, 1 after the ECO (M3 spacing at the descriptor SRAM's top edge) | `make signoff 3`, `9a7fcc6` |
 | Trunk arrivals at the six gates | within 40 ps | 53.3 ps at SS, 42.8 ps at FF. The band gates arrive 20 to 35 ps before the lane gates | `make gate-report` in `make signoff 3` (`runs/gate_report_1.txt`), `9a7fcc6` |
