@@ -407,3 +407,13 @@ with 5% OCV and the locked uncertainties, unless the row says otherwise.
      - routing met; DRC passes
      - 6,681.3 (sign-off)
      - *Top, trunk routes*; ``runs/top_trunk_route_1_signoff.txt``, ``runs/gate_report_2.txt``, ``runs/clock_targets_2.txt``
+   * - top trunk-route trial, ECO
+     - ``fh_top``, first ECO pass on the routed trunk-route trial
+     - leaf splits, a round on the extraction with larger slew drivers, detailed route of every data net, GDS, full sign-off, gate report, clock targets
+     - -17.6 (ECO round, ``scan_en`` low); -49.1 (sign-off, SS)
+     - -0.510 (sign-off)
+     - +10.0 (ECO round, FF); -53.2 (sign-off, SS), -44.6 (FF), into the split leaf's queue registers
+     - 0 at the pass's global route
+     - 1 M3 spacing at the descriptor SRAM; DRC passes
+     - 6,716.2 (sign-off)
+     - *Top, trunk routes*; ``runs/top_trunk_route_2_signoff.txt``

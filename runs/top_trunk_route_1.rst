@@ -231,3 +231,55 @@ trial that took them from 7 to 1 before the setup repair.
 
 The routed top of this trial, before any ECO, is drawn in
 ``runs/top_trunk_route_1.png`` (``make top-image`` on its ``6_final.odb``).
+
+The pass then ran again from the routed trial with every data net routed
+again and the larger slew drivers (``ECO_KEEP_WIRES = 0``,
+``ECO_SLEW_DRIVERS = 1``), 3,725 s to its GDS; its detailed route ended
+with one violation, an M3 spacing at the descriptor SRAM's top edge
+(``net12746`` at 240.912, 85.104 um), the class that every ECO route of
+the top has left. Its round split 2 clock nets as before: 4 of the 10
+sinks of the event output's entry-2 leaf (``clknet_4_12_0_...entry_clk``)
+moved to ``eco_leaf_42``, and the 3 sinks of a sequencer capture leaf to
+``eco_leaf_43``. The round counted the new leaf nets without wire.
+
+Sign-off of that ECO (``runs/top_trunk_route_2_signoff.txt``), and
+``make gate-report`` and ``make clock-targets`` on its results in the
+trial tree (not committed; their summary lines are quoted below), against
+the routed trial before the ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before the ECO
+     - After the ECO
+   * - setup at SS
+     - -34.0 ps, 47 endpoints, -0.739 ns
+     - -49.1 ps, 29 endpoints, -0.510 ns
+   * - hold at SS / TT / FF
+     - met / met / -4.7 ps (6)
+     - -53.2 (4) / -46.1 (8) / -44.6 ps (12), into ``u_core.u_evt_out.queue_data``
+   * - slew at SS / TT / FF
+     - 37 / 1 / 1 pins, up to 0.372 ns
+     - 18 / 1 / 1 pins, up to 0.471 ns
+   * - clock slew at TT
+     - 7 pins, up to 70.2 ps
+     - 12 pins, up to 150.3 ps (``queue_data[299]``)
+   * - trunk window (gate report)
+     - 19.3 / 18.0 ps, every enable met
+     - 19.2 / 18.1 ps, every enable met
+   * - insertion / sequencer region skew
+     - 814.2 / 47.6 ps
+     - 899.9 / 130.6 ps (``queue_data[299]`` latest)
+
+DRC, LVS, static drop, equivalence, gate-level simulation, the bench and
+the mutant check pass. Cell area 6,716.2 um2, wire 693,570 um.
+
+The split made the damage: the four queue registers behind
+``eco_leaf_42`` are clocked at 899.9 ps with 150 ps of clock slew, and
+the hold misses run into them. The leaf splits therefore run at global
+route only, where the region balance follows them (``ECO_CLOCK_SLEW``
+left empty for the top's ECO).
+A third run of the pass with the splits left out (the settings now in
+``flow/fh_top/config.mk``) was started on the routed trial; it had not
+ended when this record was written.

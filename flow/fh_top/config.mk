@@ -196,13 +196,17 @@ export ECO_SLEW_DRIVERS = 1
 export ECO_SLEW_DRIVER_ALLOW = SDFH*
 # The port-register delay cells of flow/common/eco.tcl run at global route
 # instead: after detailed routing they put the latest port register 184 ps
-# behind the mean (top route 7). The leaf splits run in both places, since
+# behind the mean (top route 7). The leaf splits ran in both places, since
 # the region balance at global route pads whole leaf groups after its own
 # splits: on top route 8, 45 register clock pins read up to 217 ps at TT.
-# Sinks are grouped within 30 um, and the limit at the slow corner stays
-# 10 ps under the specification's 60 ps at TT, which the slow corner
-# exceeded by 1 to 5% on those pins.
-export ECO_CLOCK_SLEW = 50
+# They now run at global route only (FH_GRT_CLOCK_SLEW), where the balance
+# follows them. In the ECO on the trunk-route trial a split moved 4 of 10
+# event-output queue registers to a copy of their leaf buffer, whose new
+# net the round counted without wire: routed, they were clocked at 899.9 ps
+# against at most 814.2 before, the sequencer region's skew rose from 47.6
+# to 130.6 ps, and hold at SS read -53.2 ps into them (run record *Top,
+# trunk routes*). No top has been built with this setting yet.
+export ECO_CLOCK_SLEW =
 export ECO_CLOCK_SPAN = 30
 export ECO_PORT_SKEW =
 # No further round on mixed parasitics (ECO_MIXED_ROUNDS), in which every

@@ -301,7 +301,7 @@ Outside CI:
 |---|---|
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command on both levels and the scripts below, with steps that do not need each other side by side, one log a step in `build/signoff_logs` (4 hours 16 minutes in `make signoff 3`) |
 | `make lane-eco`, `make lane-views` | the lane's routed ECO and its timing views, one corner a session |
-| `make top-place`, `make top-cts`, `make top-final`, `make top-eco` | the top's placement with setup repair; trunk and trees; global route with the trunk's own routes (`flow/fh_top/trunk_route.tcl`), the leaf splits, the clock balance and one round of repairs on its parasitics (`flow/fh_top/post_global_route.tcl`), detailed route and GDS; and the timing ECO on the routed top (clock nets with slow register pins split, a round on the extraction with larger drivers for the slew misses that its slew repair leaves and delay cells up the hold paths, the power grid built again, a detailed route of every data net with the clock nets keeping their wires; its own GDS). `ECO_DRY_RUN=1` stops the ECO script before detailed routing, so the target's report and GDS steps then find no database |
+| `make top-place`, `make top-cts`, `make top-final`, `make top-eco` | the top's placement with setup repair; trunk and trees; global route with the trunk's own routes (`flow/fh_top/trunk_route.tcl`), the leaf splits, the clock balance and one round of repairs on its parasitics (`flow/fh_top/post_global_route.tcl`), detailed route and GDS; and the timing ECO on the routed top (a round on the extraction with larger drivers for the slew misses that its slew repair leaves and delay cells up the hold paths, the power grid built again, a detailed route of every data net with the clock nets keeping their wires; its own GDS). `ECO_DRY_RUN=1` stops the ECO script before detailed routing, so the target's report and GDS steps then find no database |
 | `make top-eco2` | a second timing ECO on the first pass's routed results, outside `make signoff`: repeaters on long clock nets, data nets over 100 um buffered, a round on the extraction, a global route of every net and a detailed route of every data net (run record *Top, second ECO pass with clock repeaters*; not adopted) |
 | `make top-supplies`, `make supply-selftest` | supply pins of the ECO database's dont_touch cells, and the check's self-test |
 | `make lane-targets`, `make top-targets`, `make target-selftest` | utilization, outline, channels, SLVT, layers, floorplan and scan checks |
