@@ -89,9 +89,12 @@ changed as well: the first pass now routes the nets of its clock repairs on
 the clock layers, writes its repaired database ahead of detailed routing
 and finds a DRT-1231 pin by its escaped name. The top's global route stage
 now gives the core clock trunk's H and drops routes of their own
-(`FH_TRUNK_ROUTE`, run record *Top, trunk routes*), so the top that `make
-signoff` builds at the head of main differs from the release top from
-that stage on. `make signoff` has not been run at the head of main. The release sign-off
+(`FH_TRUNK_ROUTE`, run record *Top, trunk routes*), and the top's ECO
+routes every data net again, gives the slew misses that its slew repair
+leaves larger drivers and leaves the leaf splits to the global route
+stage, so the top that `make signoff` builds at the head of main differs
+from the release top from the global route on. No top has yet been built
+with the ECO's settings of the head. `make signoff` has not been run at the head of main. The release sign-off
 (`signoff run --release`) passes at `fh_lane` with 28 checks
 (`runs/lane_release_2.txt`) and fails at `fh_top` on routing, slack, clocks and electrical, with 26 checks passed
 (`runs/top_release_2.txt`).
