@@ -295,7 +295,7 @@ the self-test of the flat timing judgement (`make flat-judge-selftest`). The
 bench builds in about 15 seconds, and coverage takes about half a minute, the
 mutant check about four and a half minutes. On this machine a CI run from a
 clean clone took 698 s at `98e2da2`, 851 s at `f51fda6` (beside a
-sign-off run) 809 s at `015b678` and 768 s at `8109a7b` (each beside an ECO's
+sign-off run), 809 s at `015b678` and 768 s at `8109a7b` (each beside an ECO's
 detailed route), with an empty HOME.
 
 Outside CI:
