@@ -417,3 +417,13 @@ with 5% OCV and the locked uncertainties, unless the row says otherwise.
      - 1 M3 spacing at the descriptor SRAM; DRC passes
      - 6,716.2 (sign-off)
      - *Top, trunk routes*; ``runs/top_trunk_route_2_signoff.txt``
+   * - top trunk-route trial, ECO with the head's settings
+     - ``fh_top``, first ECO pass on the routed trunk-route trial, leaf splits left out
+     - a round on the extraction with larger slew drivers, detailed route of every data net, GDS, partial sign-off (parasitics, slack, electrical, clocks, routing)
+     - -17.6 (ECO round, ``scan_en`` low); -29.0 (sign-off, SS)
+     - -0.483 (sign-off)
+     - +10.0 (ECO round, FF); -5.9 (sign-off, FF, 1 endpoint)
+     - 0 at the pass's global route
+     - 0 router violations; routing check met; DRC not run
+     - not read (partial sign-off)
+     - *Top, trunk routes*; ``runs/top_trunk_route_3_signoff.txt``

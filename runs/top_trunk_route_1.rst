@@ -281,5 +281,23 @@ the hold misses run into them. The leaf splits therefore run at global
 route only, where the region balance follows them (``ECO_CLOCK_SLEW``
 left empty for the top's ECO).
 A third run of the pass with the splits left out (the settings now in
-``flow/fh_top/config.mk``) was started on the routed trial; it had not
-ended when this record was written.
+``flow/fh_top/config.mk``, ``make top-eco`` in the trial tree) took 3,296 s
+to its GDS, its detailed route ending with no violation. Its round read
+as the second run's (setup -17.6 ps with ``scan_en`` low, hold +10.0 ps at
+FF, 1 slew miss after the larger drivers). A partial sign-off (``signoff
+run signoff/fh_top.toml -j 8 --only parasitics,slack,electrical,clocks,routing``,
+``runs/top_trunk_route_3_signoff.txt``):
+
+- setup -29.0 ps at SS on 26 endpoints (-0.483 ns), from the window SRAM's
+  ``rdata_out[28]`` to ``u_core.u_seq.event_count[0]``;
+- hold -5.9 ps at FF and -0.3 ps at TT on one endpoint, lane 3's
+  ``head_data[3]`` into the event output's ``queue_bytes[5]`` scan input;
+  met at SS;
+- slew: 20 pins at SS (up to 0.474 ns at ``place12150/A``), 5 at TT, 3 at FF;
+- routing: no violation;
+- clocks: port-register skew met; clock slew 73.6 ps at TT on 8 pins,
+  lane 3's steering registers ``head_data`` behind a pad buffer, whose leaf
+  the splits at global route leave whole.
+
+DRC, LVS, drop, equivalence, simulation and mutants were not run on this
+result.

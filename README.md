@@ -47,6 +47,7 @@ is the release run on commit `9a7fcc6`.
 | Top release sign-off | SIGNOFF PASS with the release bars | SIGNOFF FAIL, 26 checks pass with the record of 17 figures; routing, slack, clocks and electrical fail as in the plain sign-off | `signoff run --release` on the results of `make signoff 3` (`runs/top_release_2.txt`), `9a7fcc6` |
 | Top after a second ECO pass (trial, outside `make signoff`) | SIGNOFF PASS | not adopted: hold -37.8 ps at FF on 29 endpoints, 27 slew pins, port-register skew met, 3 clock pins at 64.2 ps, 1 M3 spacing violation, but setup -68.0 ps on 136 endpoints and the packet-buffer gate enable -50.6 ps at SS | `make top-eco2` settings run on the first-pass results of `make signoff 3`, trial 4 of *Top, second ECO pass with clock repeaters* (`runs/top_eco_4_signoff.txt`), scripts of `adff641` |
 | Top with the trunk's own routes (trial, routed, before any ECO) | SIGNOFF PASS | not signed off: setup -34.0 ps at SS on 47 endpoints, hold -4.7 ps at FF on 6, routing clean, port-register skew met, 37 slew pins at SS up to 0.372 ns, 7 clock pins at TT up to 70.2 ps; DRC, LVS, drop, equivalence, gate simulation and mutants pass | `make top-final` with `FH_TRUNK_ROUTE = 1` from the tree database of `make signoff 3`, sign-off in a trial tree (`runs/top_trunk_route_1_signoff.txt`, run record *Top, trunk routes*) |
+| Top with the trunk's own routes after its ECO (trial, head's settings) | SIGNOFF PASS | not signed off (partial sign-off): setup -29.0 ps at SS on 26 endpoints, hold -5.9 ps at FF on 1 endpoint, routing clean, port-register skew met, 20 slew pins at SS up to 0.474 ns, 8 clock pins at TT up to 73.6 ps; the other checks not run | `make top-eco` on the routed trunk-route trial, `signoff run --only parasitics,slack,electrical,clocks,routing` (`runs/top_trunk_route_3_signoff.txt`) |
 | Top after a third ECO pass (trial, outside `make signoff`) | SIGNOFF PASS | not adopted: the clocks check passes, hold -30.5 ps at FF on 6 endpoints, 15 slew pins up to 0.379 ns, 1 M3 spacing violation, setup -56.3 ps on 161 endpoints | a pass on trial 4's routed extraction, trial 5 of *Top, second ECO pass with clock repeaters* (`runs/top_eco_5_signoff.txt`), scripts of `2602e67` |
 | Top routing | no overflow, no violation | 0 overflow at global route (796,182 um), 0 router violations after the route, 1 after the ECO (M3 spacing at the descriptor SRAM's top edge) | `make signoff 3`, `9a7fcc6` |
 | Trunk arrivals at the six gates | within 40 ps | 53.3 ps at SS, 42.8 ps at FF. The band gates arrive 20 to 35 ps before the lane gates | `make gate-report` in `make signoff 3` (`runs/gate_report_1.txt`), `9a7fcc6` |
@@ -93,8 +94,9 @@ now gives the core clock trunk's H and drops routes of their own
 routes every data net again, gives the slew misses that its slew repair
 leaves larger drivers and leaves the leaf splits to the global route
 stage, so the top that `make signoff` builds at the head of main differs
-from the release top from the global route on. No top has yet been built
-with the ECO's settings of the head. `make signoff` has not been run at the head of main. The release sign-off
+from the release top from the global route on. Those settings have been
+run only in a trial from the release run's tree database (run record
+*Top, trunk routes*). `make signoff` has not been run at the head of main. The release sign-off
 (`signoff run --release`) passes at `fh_lane` with 28 checks
 (`runs/lane_release_2.txt`) and fails at `fh_top` on routing, slack, clocks and electrical, with 26 checks passed
 (`runs/top_release_2.txt`).
