@@ -120,6 +120,15 @@ export TOP_REGION_PAD_BUFFER = BUFx2_ASAP7_75t_L
 export TOP_REGION_LEAF_PAD_BUFFER = BUFx8_ASAP7_75t_L
 export TOP_REGION_TOLERANCE_PS = 10
 export TOP_REGION_TARGET_PS =
+# The sequencer's window SRAM is read 40 ps ahead of its region's target, a
+# useful skew inside the region's 80 ps. On the trunk-route trial's ECO
+# (partial sign-off 3 of run record *Top, trunk routes*) its read clock
+# arrived at 793.5 ps at SS, at the region's late end, and its read data
+# missed setup by up to 29.0 ps into the sequencer's event count, while its
+# read inputs kept 124.6 ps of setup slack. Only the read clock moves; its
+# write clock and the window state SRAM (37.8 ps of read slack) stay at the
+# target.
+export TOP_REGION_EARLY_PINS = u_core.u_window_seq.u_macro/rclk 40
 # Mean core_clk arrival at the lane's registers from its pin, at SS, from the
 # lane's sign-off run on its ECO database
 export TOP_LANE_TREE_PS = 168

@@ -31,13 +31,34 @@ set ::tolerance $::env(TOP_REGION_TOLERANCE_PS)
 set_propagated_clock [all_clocks]
 top_clock_begin
 
+# Clock pins that the balance leaves early, by a set amount
+# TOP_REGION_EARLY_PINS lists pairs of a clock pin and the ps by which it
+# stays ahead of the target: its arrival counts that much later while the
+# regions are padded, so that its chain is that much shorter. The target is
+# chosen on the true arrivals.
+set ::early_pins [dict create]
+if { [info exists ::env(TOP_REGION_EARLY_PINS)] } {
+  foreach {name offset} $::env(TOP_REGION_EARLY_PINS) {
+    if { [$::block findITerm $name] == "NULL" } {
+      utl::error FLW 784 "No clock pin $name of TOP_REGION_EARLY_PINS"
+    }
+    dict set ::early_pins $name $offset
+  }
+}
+set ::early_active 0
+
 # Read a clock pin's late arrival at the slow corner in ps
 proc balance_arrival { iterm } {
-  set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set pin [get_pins -quiet $name]
   if { $pin eq "" } {
     utl::error FLW 781 "No timing pin for [[$iterm getInst] getName]"
   }
-  return [get_property $pin arrival_max_rise]
+  set arrival [get_property $pin arrival_max_rise]
+  if { $::early_active && [dict exists $::early_pins $name] } {
+    set arrival [expr { $arrival + [dict get $::early_pins $name] }]
+  }
+  return $arrival
 }
 
 # Build one node of a region's tree
@@ -237,6 +258,9 @@ if { [info exists ::env(TOP_REGION_TARGET_PS)] && $::env(TOP_REGION_TARGET_PS) n
 }
 puts [format "Region balance: target %.1f ps, latest group %.1f ps" $::target $latest]
 balance_report before
+dict for {name offset} $::early_pins {
+  puts [format "Region balance: %s kept %.1f ps ahead of the target" $name $offset]
+}
 
 # Measure one pad buffer's delay
 # A buffer is put ahead of the earliest subtree and kept, and its delay
@@ -267,6 +291,7 @@ puts [format "Region balance: one %s adds %.1f ps" $::env(TOP_REGION_PAD_BUFFER)
 # pads three quarters of each need, and two more passes follow.
 set passes 2
 set ::pad_share 1.0
+set ::early_active 1
 if { [top_clock_parasitics_mode] eq "global_routing" } {
   set passes 3
 }
@@ -285,7 +310,12 @@ for { set pass 1 } { $pass <= $passes } { incr pass } {
   top_clock_update
   puts "Region balance: pass $pass added [expr { $::pad_count - $start }] pad buffers"
 }
+set ::early_active 0
 balance_report after
+dict for {name offset} $::early_pins {
+  set iterm [$::block findITerm $name]
+  puts [format "Region balance: %s at %.1f ps" $name [balance_arrival $iterm]]
+}
 
 # Delay the trunk's own registers to the target
 # A chain's delay depends on its end's load, so it is measured and extended
