@@ -113,6 +113,99 @@ group and the lanes were padded up to it, so the insertion rose by about
 15.0 ps over, with 155 path ends whose setup slack left no room for a
 delay cell.
 
+Routed trial
+------------
+
+The same trial tree then ran the detailed route (ORFS ``do-5_2_route`` to
+``do-5_route``, 8 threads, 2,853 s with the machine shared) and the finish
+stage. The router ended with 4 violations, M3 spacing between wires of
+``_21171_``, ``_18848_`` and ``net16761`` and the descriptor SRAM at its top
+edge (y = 85.104 um), the class that earlier ECO routes left once; the
+trunk-route trial's route had ended with none. Figures before any ECO, from
+``signoff run signoff/fh_top.toml -j 4 --only
+parasitics,slack,electrical,clocks,routing`` in a sign-off tree, ``make
+gate-report`` and ``make clock-targets`` in the trial tree, against the
+trunk-route trial before its ECO (``runs/top_trunk_route_1_signoff.txt``,
+``runs/gate_report_2.txt``, ``runs/clock_targets_2.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Trunk-route trial, routed
+     - With the early read clock, routed
+   * - setup at SS
+     - -34.0 ps, 47 endpoints, -0.739 ns
+     - -33.0 ps, 18 endpoints, -0.187 ns
+       (``u_core.u_pbuf_bank1.u_macro/rd_out[49]`` to
+       ``u_core.u_pbuf.u_read.total[6]``)
+   * - hold at TT / FF
+     - met / -4.7 ps (6)
+     - -8.0 ps (3) / -29.6 ps (68, -0.35 ns), ``evt_axis_tready`` into
+       ``u_core.u_evt_out.evt_axis_tkeep``
+   * - slew at SS
+     - 37 pins, up to 0.372 ns
+     - 41 pins, up to 0.379 ns (``place12814/Y``)
+   * - clock slew at TT
+     - 7 pins, up to 70.2 ps
+     - 12 pins, up to 97.9 ps (``u_core.u_evt_out.queue_data[304]``)
+   * - port-register skew
+     - met
+     - met (36.9 ps at FF)
+   * - routing
+     - met
+     - 4 M3 spacing violations at the descriptor SRAM
+   * - trunk window, SS; least enable slack
+     - 19.3 ps; +10.9 ps (packet buffer)
+     - 20.5 ps; +20.4 ps (lane 3)
+   * - ``core_clk`` insertion / block skew
+     - 814.2 / 130.3 ps
+     - 867.4 / 182.9 ps (``regions_running`` at 684.5 ps to lane 3's
+       ``head_data[19]``)
+   * - region skew: sequencer, packet buffer
+     - 47.6, 26.7 ps
+     - 74.7 ps (the window SRAM's ``rclk`` at 792.8 ps is its earliest
+       pin), 33.9 ps
+
+The window SRAM left the setup report: the worst path now starts at a
+packet-buffer SRAM, and the endpoints and total both fell. The rest went
+the other way, with the 44.9 ps rise of the balance target at global
+route: the insertion and block skew rose by about 53 ps, the sequencer
+region's spread by 27 ps (the early read clock at one end, lane 3's
+steering registers at the other), hold at FF fell to -29.6 ps on the
+event output's keep registers, and 12 clock pins read over 60 ps. Which of
+these the early read clock caused, and which came with the late group at
+global route, one trial does not tell apart.
+
+Leaves behind a balance pad
+--------------------------
+
+At global route the leaf splits (``FH_GRT_CLOCK_SLEW``) leave a net whole
+where its leaf buffer is fed by a balance pad (BUFx2), since copies of the
+leaf buffer would load that pad. Three nets were left whole that way in
+both trials above: the leaves of lane 0's and lane 3's steering registers
+(``clknet_4_9_0_...g_lane[0].u_steer.head_clk``,
+``clknet_4_10_0_...g_lane[3].u_steer.head_clk``) and of the event output's
+entry 2 (``clknet_4_14_0_...g_entry[2].entry_clk``). Lane 3's steering
+registers are the 8 clock pins at up to 73.6 ps at TT of the trunk-route
+trial's ECO, and the event output's queue registers the 12 pins at up to
+97.9 ps of the routed trial above. With ``ECO_CLOCK_PAD_UPSIZE = 1``
+(``flow/common/eco_lib.tcl``, set in ``flow/fh_top/config.mk``) such a pad,
+when the leaf buffer is its one load, first takes the leaf buffer's size
+(BUFx16f), is legalized with the other new cells, and the leaf is split;
+the region balance that follows pads the groups again.
+
+A third trial ran the global route stage again on the tree database of
+the trial above, with this setting. The three pads were resized and their
+leaves split (lane 0's into 4 groups, lane 3's and entry 2's likewise).
+The balance target stayed at 832.3 ps and the sequencer's group means at
+792.8 to 864.0 ps. Setup after the repair read +0.8 ps (+10.6 ps without
+the setting) and hold -7.4 ps at FF as before, with 228 path ends without
+setup room for a delay cell (155). The clock slews that the split is for
+are not read at global route: a placement estimate of the same databases
+read lane 3's steering registers at 37.0 ps at SS with the leaf whole, far
+below what the routed trials read. This setting has not been routed.
+
 ECO pass on kept wires
 ----------------------
 

@@ -765,11 +765,38 @@ proc eco_split_leaves {block limit {skip {}}} {
     # groups only where that net's driver is a clock buffer of the driver's
     # size or a clock gate. Copies behind a pad buffer of the region balance
     # put 262 ps on that pad in one trial on top route 8.
+    #
+    # ECO_CLOCK_PAD_UPSIZE = 1: where the driver is the one load of a pad
+    # buffer of the region balance, that pad first takes the driver's size,
+    # and the balance that follows pads the group again. On the trunk-route
+    # trial the three nets left whole this way held lane 3's steering
+    # registers, whose clock pins then read up to 73.6 ps at TT at sign-off
+    # (run record *Top, trunk routes*).
     if {[llength $groups] > 1} {
       set upstream ""
-      foreach iterm [[[$driver findITerm A] getNet] getITerms] {
+      set upstream_inst ""
+      set upstream_net [[$driver findITerm A] getNet]
+      set upstream_loads 0
+      foreach iterm [$upstream_net getITerms] {
         if {[$iterm isOutputSignal]} {
-          set upstream [[$iterm getInst] getMaster]
+          set upstream_inst [$iterm getInst]
+          set upstream [$upstream_inst getMaster]
+        } else {
+          incr upstream_loads
+        }
+      }
+      if {$upstream ne "" && [eco_setting ECO_CLOCK_PAD_UPSIZE] && $::env(ECO_CLOCK_PAD_UPSIZE)
+          && [string match *balance_* [$upstream_inst getName]] && $upstream_loads == 1
+          && [$upstream getName] ne [[$driver getMaster] getName] && ![$upstream_inst isDoNotTouch]} {
+        eco_note "clock: pad [$upstream_inst getName] ahead of [$driver getName] from [$upstream getName]\
+          to [[$driver getMaster] getName]"
+        $upstream_inst swapMaster [$driver getMaster]
+        set upstream [$driver getMaster]
+        # The global route stage's clock scripts legalize only the cells
+        # that they did not find at their start (scripts/top_util.tcl), so
+        # the resized pad is taken off that list to be legalized too.
+        if {[info exists ::top_clock_cells]} {
+          dict unset ::top_clock_cells [$upstream_inst getName]
         }
       }
       if {$upstream eq "" || ([$upstream getName] ne [[$driver getMaster] getName]

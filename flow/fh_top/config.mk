@@ -152,6 +152,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(FH_ROOT)/flow/fh_top/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FH_ROOT)/flow/fh_top/post_global_route.tcl
 export FH_GRT_CLOCK_TCL = $(FH_ROOT)/flow/fh_top/region_balance.tcl $(FH_ROOT)/flow/fh_top/lane_clock_delay.tcl
 export FH_GRT_CLOCK_SLEW = 55
+# A leaf whose buffer is the one load of a balance pad is split too, the pad
+# first taking the leaf buffer's size (flow/common/eco_lib.tcl)
+export ECO_CLOCK_PAD_UPSIZE = 1
 export FH_CLOCK_ROUTING_LAYERS = M4-M7
 export FH_GRT_PLAIN_TREE = 1
 # The trunk's H and drops take the routes of flow/fh_top/trunk_route.tcl, on
