@@ -197,7 +197,8 @@ the region balance that follows pads the groups again.
 
 A third trial ran the global route stage again on the tree database of
 the trial above, with this setting. The three pads were resized and their
-leaves split (lane 0's into 4 groups, lane 3's and entry 2's likewise).
+leaves split: lane 0's 7 sinks into 4 groups, lane 3's 6 into 2 and entry
+2's 7 into 3.
 The balance target stayed at 832.3 ps and the sequencer's group means at
 792.8 to 864.0 ps. Setup after the repair read +0.8 ps (+10.6 ps without
 the setting) and hold -7.4 ps at FF as before, with 228 path ends without
