@@ -427,3 +427,33 @@ with 5% OCV and the locked uncertainties, unless the row says otherwise.
      - 0 router violations; routing check met; DRC not run
      - not read (partial sign-off)
      - *Top, trunk routes*; ``runs/top_trunk_route_3_signoff.txt``
+   * - make signoff 4
+     - ``fh_top`` from a clean clone of ``3f8a79e``, with the trunk's own routes and the ECO of every data net
+     - global route with the trunk's routes, detailed route, ECO, GDS, full sign-off, gate report, clock targets, flat timing, views
+     - -25.4 (global route, ``scan_en`` low); -34.0 (routed, before the ECO); -17.6 (ECO round); -30.5 (sign-off, SS)
+     - -0.474 (sign-off)
+     - +15.0 (global route, FF); +9.9 (ECO round, FF); -5.3 (sign-off, FF, 1 endpoint)
+     - 0 after global route, 796,182 um
+     - 0 router violations after the route and after the ECO; routing and DRC pass
+     - 6,715.6 (sign-off)
+     - *Make signoff, fourth run*; ``runs/top_signoff_4.txt``, ``runs/gate_report_3.txt``, ``runs/clock_targets_3.txt``, ``runs/flat_timing_2.txt``
+   * - window read clock trial
+     - ``fh_top``, tree and global route stages from the release placement with ``TOP_REGION_EARLY_PINS``, then detailed route
+     - detailed route, partial sign-off (parasitics, slack, electrical, clocks, routing) before any ECO, gate report, clock targets
+     - +19.0 (global route after setup repair, ``scan_en`` low); +10.6 (after its hold cells); -33.0 (sign-off, SS)
+     - -0.187 (sign-off)
+     - -7.4 (global route, FF); -29.6 (sign-off, FF)
+     - 0 after global route, 801,956 um
+     - 4 M3 spacing violations at the descriptor SRAM's top edge
+     - not read (partial sign-off)
+     - *Top, window SRAM read clock*
+   * - pad upsize trial
+     - ``fh_top``, global route stage on the window trial's tree database with ``ECO_CLOCK_PAD_UPSIZE = 1``
+     - global route with its repairs
+     - +0.8 (after setup repair, ``scan_en`` low)
+     - 0
+     - -7.4 (FF)
+     - 0 at the stage's global route, 801,956 um
+     - not routed
+     - not read
+     - *Top, window SRAM read clock*

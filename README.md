@@ -9,70 +9,76 @@ duplicates, cuts in-order packets straight through, parks early packets in a
 32 KB buffer of eight 256x128 SRAMs, flags gaps on timeout, and delivers one
 128-bit event stream in sequence order per channel.
 
-The block is **not signed off**. Release 1.0 is commit `9a7fcc6`, and its
-`make signoff` from a clean checkout ran to its end in 4 hours 16 minutes
-(`make signoff 3`, run record *Make signoff, third run*). The lane partition
-gives SIGNOFF PASS in that run, and also with the release bars
-(`runs/lane_release_2.txt`). The top is routed to GDS and through its timing
-ECO, but its sign-off fails on setup (-96.8 ps at SS), hold (-39.6 ps at
-FF, `evt_axis_tready` into the event output), slew (49 pins), clock slew (6
-pins up to 66.3 ps), port-register skew (60.6 ps at FF) and one router
-violation at an SRAM edge. DRC, LVS, static drop, equivalence, gate-level
-simulation, mutants and the die-area goal pass, 25 checks in all
-(`runs/top_signoff_3.txt`). The release section and the open items below
-say what stands.
+The block is **not signed off**. Release 1.0 is commit `9a7fcc6` (section
+*Release 1.0*). The latest `make signoff` from a clean checkout ran on
+commit `3f8a79e` to its end in 4 hours 25 minutes (`make signoff 4`, run
+record *Make signoff, fourth run*). The lane partition gives SIGNOFF PASS
+there, as in the release run. The top, now built with the core clock
+trunk's own routes, is routed clean to GDS through its timing ECO and
+meets the gate report (trunk window 20.5 ps at SS), the region skews and
+the port-register skew, but its sign-off fails on setup (-30.5 ps at SS on
+26 endpoints, from the sequencer's window SRAM), hold (-5.3 ps at FF on one
+scan input), slew (12 pins at SS) and clock slew (7 pins up to 72.3 ps at
+TT). Routing, DRC, LVS, static drop, equivalence, gate-level simulation,
+mutants and the die-area goal pass, 26 checks in all
+(`runs/top_signoff_4.txt`). The core clock's insertion (818.5 ps against
+600) and block skew (133.0 ps against 100) stay missed. The head of main
+changes the top's tree and global route stages after that run (run record
+*Top, window SRAM read clock*). The open items below say what stands.
 
-![Routed top of make signoff 3, the release top, after its timing ECO](runs/release_1.png)
+![Routed top of make signoff 4 after its timing ECO](runs/make_signoff_4.png)
 
 ## Targets
 
 Figures are at SS (0.63 V, 100 C) with 5% OCV and the locked uncertainties
 unless a row says otherwise, or from the bench on RTL. Each row names the run
 that gave it and its commit; the run records are in `runs/`. `make signoff 3`
-is the release run on commit `9a7fcc6`.
+is the release run on commit `9a7fcc6`; `make signoff 4` is the latest run
+from a clean checkout, on commit `3f8a79e`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Lane setup / hold, func and shift | met at SS and FF | +23.1 ps at SS / +11.1 ps at FF | lane sign-off in `make signoff 3` (`runs/lane_signoff_5.txt`), `9a7fcc6` |
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks with the lock and the die-area goal, and 28 with the release bars; mutants 27 of 30 caught | same, and the release run `runs/lane_release_2.txt` on the same lane |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks with the lock and the die-area goal, and 28 with the release bars; mutants 27 of 30 caught | lane sign-off in `make signoff 3` and again in `make signoff 4` (`runs/lane_signoff_6.txt`, same figures), and the release run `runs/lane_release_2.txt` on the release lane |
 | Lane mutants after the release | 26 of 30 | 30 of 30 and 20 of 20, with the trailer, staging and receive-reset cases | `signoff run --only design,bench,mutants` on the bench after `9a7fcc6` (run record *Top, mutant check*) |
 | Lane `core_clk` / `rx_clk` insertion from the lane pin | 180 ps planned region tree / 350 ps | 168.1 ps / 118.3 ps, mean arrival at the port registers at SS | lane sign-off in `make signoff 3` (port-register skew), `9a7fcc6` |
 | Lane clock skew | 80 ps | 22.3 ps | lane sign-off of `make signoff 2` (*Lane, routed ECO and sign-off*); the lane inputs are unchanged since, and the lane of `make signoff 3` gave the same recorded figures |
 | Lane static drop | 0.5% (the lane's share of 3%) | 0.365% on VSS, 0.328% on VDD | lane sign-off in `make signoff 3`, `9a7fcc6` |
-| Top static drop | 2.5% (the top's share of 3%) | VSS 1.935% at the sequencer's window register file, VDD 1.627% | top sign-off in `make signoff 3` (`runs/top_signoff_3.txt`), `9a7fcc6` |
+| Top static drop | 2.5% (the top's share of 3%) | VSS 1.932% at the sequencer's window register file, VDD 1.624% | top sign-off in `make signoff 4` (run record *Make signoff, fourth run*), `3f8a79e` (`runs/top_signoff_4.txt`) |
 | Lane DRC, LVS (trace), routing | clean | 0, pass, 0 router violations | lane sign-off in `make signoff 3`, `9a7fcc6` |
-| Top timing before detailed routing, core_clk WNS | no worse than -50 ps | -38.1 ps after setup repair on the global route's parasitics, `scan_en` held low (the stage's last report, after its hold delay cells, read -1,627.6 ps on a path not traced); -76.9 ps on the routed database before the ECO; hold -56.0 ps at FF | `top-final` in `make signoff 3` (*Make signoff, third run*), `9a7fcc6` |
-| Top setup / hold, func and shift, routed | met at SS and FF | setup -96.8 ps at SS (60 endpoints, -1.612 ns in all, `u_core.u_seq.header_channel[18]` to `channel_synchronized` with 138 ps of skew inside the sequencer region); hold +7.9 ps at SS, -21.7 ps at TT, -39.6 ps at FF (124 endpoints, `evt_axis_tready` into the event output's skid registers) | top sign-off in `make signoff 3` (`runs/top_signoff_3.txt`), `9a7fcc6` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical (49 slew pins up to 0.448 ns at SS), clocks (6 clock pins up to 66.3 ps at TT; port-register skew 60.6 ps at FF, 32 registers), routing (1 M3 spacing violation); static drop, die-area goal, DRC, LVS, grid, equivalence, crossings, bench, gate simulation, coverage and mutants (29 of 30) pass, 25 checks in all | same |
+| Top timing before detailed routing, core_clk WNS | no worse than -50 ps | -25.4 ps after setup repair on the global route's parasitics, `scan_en` held low, hold +15.0 ps at FF after its delay cells; -34.0 ps on the routed database before the ECO | `top-final` in `make signoff 4` (run record *Make signoff, fourth run*), `3f8a79e` |
+| Top setup / hold, func and shift, routed | met at SS and FF | setup -30.5 ps at SS (26 endpoints, -0.474 ns in all, 23 of the trial's 26 from the window SRAM's read data); hold met at SS and TT, -5.3 ps at FF on 1 endpoint (lane 3's `head_data[3]` into the event output's `queue_bytes[5]` scan input) | top sign-off in `make signoff 4` (run record *Make signoff, fourth run*), `3f8a79e` (`runs/top_signoff_4.txt`) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical (12 slew pins up to 0.458 ns at SS), clocks (7 clock pins up to 72.3 ps at TT, lane 3's steering registers; port-register skew met); routing, static drop, die-area goal, DRC, LVS, grid, equivalence, crossings, bench, gate simulation, coverage and mutants (29 of 30) pass, 26 checks in all | same |
 | Top release sign-off | SIGNOFF PASS with the release bars | SIGNOFF FAIL, 26 checks pass with the record of 17 figures; routing, slack, clocks and electrical fail as in the plain sign-off | `signoff run --release` on the results of `make signoff 3` (`runs/top_release_2.txt`), `9a7fcc6` |
 | Top after a second ECO pass (trial, outside `make signoff`) | SIGNOFF PASS | not adopted: hold -37.8 ps at FF on 29 endpoints, 27 slew pins, port-register skew met, 3 clock pins at 64.2 ps, 1 M3 spacing violation, but setup -68.0 ps on 136 endpoints and the packet-buffer gate enable -50.6 ps at SS | `make top-eco2` settings run on the first-pass results of `make signoff 3`, trial 4 of *Top, second ECO pass with clock repeaters* (`runs/top_eco_4_signoff.txt`), scripts of `adff641` |
 | Top with the trunk's own routes (trial, routed, before any ECO) | SIGNOFF PASS | not signed off: setup -34.0 ps at SS on 47 endpoints, hold -4.7 ps at FF on 6, routing clean, port-register skew met, 37 slew pins at SS up to 0.372 ns, 7 clock pins at TT up to 70.2 ps; DRC, LVS, drop, equivalence, gate simulation and mutants pass | `make top-final` with `FH_TRUNK_ROUTE = 1` from the tree database of `make signoff 3`, sign-off in a trial tree (`runs/top_trunk_route_1_signoff.txt`, run record *Top, trunk routes*) |
 | Top with the trunk's own routes after its ECO (trial, head's settings) | SIGNOFF PASS | not signed off (partial sign-off): setup -29.0 ps at SS on 26 endpoints, hold -5.9 ps at FF on 1 endpoint, routing clean, port-register skew met, 20 slew pins at SS up to 0.474 ns, 8 clock pins at TT up to 73.6 ps; the other checks not run | `make top-eco` on the routed trunk-route trial, `signoff run --only parasitics,slack,electrical,clocks,routing` (`runs/top_trunk_route_3_signoff.txt`) |
+| Top with the window SRAM read clock 40 ps early (trial, routed, before any ECO) | SIGNOFF PASS | not adopted into a signed run yet: setup +19.0 ps after repair at global route (-25.4 without), and routed -33.0 ps at SS on 18 endpoints (-0.187 ns) with the window SRAM gone from the report; but hold -29.6 ps at FF on 68 endpoints, 41 slew pins, 12 clock pins up to 97.9 ps, 4 M3 spacing violations, insertion 867.4 ps and block skew 182.9 ps, with a balance target 44.9 ps later at global route | `TOP_REGION_EARLY_PINS` from the release placement, partial sign-off in a trial tree, run record *Top, window SRAM read clock* |
 | Top after a third ECO pass (trial, outside `make signoff`) | SIGNOFF PASS | not adopted: the clocks check passes, hold -30.5 ps at FF on 6 endpoints, 15 slew pins up to 0.379 ns, 1 M3 spacing violation, setup -56.3 ps on 161 endpoints | a pass on trial 4's routed extraction, trial 5 of *Top, second ECO pass with clock repeaters* (`runs/top_eco_5_signoff.txt`), scripts of `2602e67` |
-| Top routing | no overflow, no violation | 0 overflow at global route (796,182 um), 0 router violations after the route, 1 after the ECO (M3 spacing at the descriptor SRAM's top edge) | `make signoff 3`, `9a7fcc6` |
-| Trunk arrivals at the six gates | within 40 ps | 53.3 ps at SS, 42.8 ps at FF. The band gates arrive 20 to 35 ps before the lane gates | `make gate-report` in `make signoff 3` (`runs/gate_report_1.txt`), `9a7fcc6` |
-| Trunk, pin to gate | 300 ps planned | 358.7 to 393.6 ps at SS | same |
+| Top routing | no overflow, no violation | 0 overflow at global route (796,182 um), 0 router violations after the route and after the ECO; the routing check passes | `make signoff 4` (run record *Make signoff, fourth run*), `3f8a79e` |
+| Trunk arrivals at the six gates | within 40 ps | 20.5 ps at SS, 19.2 ps at FF | `make gate-report` in `make signoff 4` (run record *Make signoff, fourth run*), `3f8a79e` (`runs/gate_report_3.txt`) |
+| Trunk, pin to gate | 278 to 398 ps | 278.1 to 290.7 ps at SS | same |
 | Trunk with its own routes (trial, routed top before its ECO) | within 40 ps; every enable met | 19.3 ps at SS, 18.0 ps at FF; gates at 278.4 to 289.8 ps at SS; every enable met, the packet-buffer gate's by 10.9 ps at SS | `make gate-report` on `make top-final` with `FH_TRUNK_ROUTE = 1` from the release run's tree database (`runs/gate_report_2.txt`, run record *Top, trunk routes*) |
 | `core_clk` targets with the trunk's own routes (same trial) | 600 / 100 / 80 ps | insertion 814.2 ps, block skew 130.3 ps (the four trunk registers at 683.9 ps; the six regions alone 48.3 ps), regions seq 47.6, pbuf 26.7, lanes 25.1 ps | `make clock-targets` on the same database (`runs/clock_targets_2.txt`) |
-| Gate enable setup at each gate's arrival | met | at least +18.6 ps at SS (packet-buffer gate), lane 3 +81.1 ps; at least +374.9 ps at FF | same |
-| `core_clk` insertion / block skew / region skew | 600 / 100 / 80 ps | 982.5 / 228.5 ps, the four trunk registers at 754.0 ps setting the block skew; regions seq 97.5, pbuf 75.8, lanes 25.1 ps | `make clock-targets` in `make signoff 3` (`runs/clock_targets_1.txt`), flat, extracted parasitics, `9a7fcc6` |
+| Gate enable setup at each gate's arrival | met | at least +18.0 ps at SS (packet-buffer gate), lane 3 +49.2 ps; at least +374.4 ps at FF | same |
+| `core_clk` insertion / block skew / region skew | 600 / 100 / 80 ps | 818.5 / 133.0 ps, the four trunk registers at 685.5 ps setting the block skew; regions seq 47.5, pbuf 25.9, lanes 25.1 ps | `make clock-targets` in `make signoff 4` (run record *Make signoff, fourth run*), `3f8a79e` (`runs/clock_targets_3.txt`), flat, extracted parasitics |
 | `rx_clk` insertion / skew | 350 / 80 ps | 135.8 to 136.1 / 10.4 ps inside each lane | same |
-| Flat timing, func | met at SS and FF | setup -189.2 ps at SS (a configuration write into lane 3, which sign-off's lane view checks at zero input slew), +35.1 ps at FF; hold +7.9 ps at SS, -22.8 ps at FF; lane-boundary nets annotated on both sides | `make flat-timing` in `make signoff 3` (`runs/flat_timing_1.txt`), `9a7fcc6` |
-| Hand-off views | every check passes | lane: LEF, netlists, GDS and Liberty at SS, TT and FF in both modes within 5 ps of flat timing; top: LEF, netlists and GDS pass, Liberty misses 5 ps on receive and scan ports (35 of 78 margins at SS, up to 79.5 ps) | `make views`, `make views-check` in `make signoff 3`, `9a7fcc6` |
-| Decision rate, four ports of minimum-size packets | at most 2.0 cycles a decision | 2.00 | bench `workload`, top sign-off in `make signoff 3` |
+| Flat timing, func | met at SS and FF | setup -107.3 ps at SS (a configuration write into lane 3, which sign-off's lane view checks at zero input slew), +91.0 ps at FF; hold +3.1 ps at SS, -5.3 ps at FF; lane-boundary nets annotated on both sides | `make flat-timing` in `make signoff 4` (run record *Make signoff, fourth run*), `3f8a79e` (`runs/flat_timing_2.txt`) |
+| Hand-off views | every check passes | lane: LEF, netlists, GDS and Liberty at SS, TT and FF in both modes within 5 ps of flat timing; top: LEF, netlists and GDS pass, Liberty misses 5 ps on receive and scan ports (12 of 78 margins at SS, 12 at TT, 7 at FF, up to 58.8 ps) | `make views`, `make views-check` in `make signoff 4` (run record *Make signoff, fourth run*), `3f8a79e` |
+| Decision rate, four ports of minimum-size packets | at most 2.0 cycles a decision | 2.00 | bench `workload`, top sign-off in `make signoff 4` |
 | Latency, in-order packet | at most 7 core cycles | 6 | same |
-| Bench | every run passes | 12 of 12, with the cases of design review V11 to V14 and the spill register | top sign-off in `make signoff 3`, `9a7fcc6` |
+| Bench | every run passes | 12 of 12, with the cases of design review V11 to V14 and the spill register | top sign-off in `make signoff 4` (run record *Make signoff, fourth run*), `3f8a79e` |
 | Mutants, top | 26 of 30 and 14 of 20 caught | 29 of 30 and 18 of 20 | same |
-| Coverage | 90% lines and branches | 99.2% lines, 98.1% branches | same |
+| Coverage | 90% lines and branches | 99.4% lines, 98.4% branches | same |
 | Lane cells (logic, buffers and ties aside) | about 23,000 | 22,650 at 20 match entries | lane sign-off in `make signoff 3` (size) |
 | Lane start utilization | 58% | 58.4% (taps counted) | `make lane-targets` |
-| Top start utilization | 52% | 53.0% on the frozen outline (53.6% in the placed database) | `make top-targets` in `make signoff 3`, `9a7fcc6` |
+| Top start utilization | 52% | 53.0% on the frozen outline (53.6% in the placed database) | `make top-targets` in `make signoff 3`; the same in `make signoff 4` |
 | Channels between lanes | at most 12 um | 11.93 to 11.95 um | same |
 | SLVT share | at most 28% of cells | lane 5.1%, top 6.4%, block 5.5% (placed databases) | same |
 | Outline | 2:1 | 355.86 x 177.93 um, 2.000:1 | same |
-| Die area, lane / top | at most 6,920 / 63,600 um2 | lane 6,873 um2; top 63,318 um2 (the frozen outline) | lane and top sign-off in `make signoff 3`, `9a7fcc6` |
-| Power, block at TT on the workload | estimate | 117.1 mW, each lane 10.36 mW | top sign-off in `make signoff 3`, `9a7fcc6` |
-| Scan chains, shift simulation | every chain shifts | 12 of 12 at the top on the placed databases (2,340 s), 2 of 2 in the lane | `make top-scan-sim`, `make lane-scan-sim` in `make signoff 3`, `9a7fcc6` |
+| Die area, lane / top | at most 6,920 / 63,600 um2 | lane 6,873 um2; top 63,318 um2 (the frozen outline) | lane and top sign-off in `make signoff 4` (run record *Make signoff, fourth run*), `3f8a79e` |
+| Power, block at TT on the workload | estimate | 116.9 mW, each lane 10.36 mW | top and lane sign-off in `make signoff 4` (run record *Make signoff, fourth run*), `3f8a79e` |
+| Scan chains, shift simulation | every chain shifts | 12 of 12 at the top on the placed databases (2,206 s), 2 of 2 in the lane | `make top-scan-sim`, `make lane-scan-sim` in `make signoff 4` (run record *Make signoff, fourth run*), `3f8a79e` |
 
 The 256x128 SRAMs could not be turned to fit the planned south band (run
 record *Turned SRAM trial*), so the floorplan uses the plan's fallback with
@@ -81,9 +87,10 @@ upright SRAMs and a 353 x 177 um die.
 ## Release 1.0
 
 Release 1.0 is commit `9a7fcc6`. `make signoff` from a clean checkout of it
-ran to its end on 2026-12-26 (`make signoff 3`, 15,371 s, exit code 1), and
-every top figure of this README is from that run, except the rows that name
-a later run. The commits after it add the run's records, bench cases, the
+ran to its end on 2026-12-26 (`make signoff 3`, 15,371 s, exit code 1).
+The release figures are those of that run (`runs/top_signoff_3.txt`,
+`runs/top_release_2.txt`); the targets table above now gives the later
+`make signoff 4` where its rows say so. The commits after it add the run's records, bench cases, the
 flat-timing judgement and a second ECO pass that `make signoff` does not
 run (`make top-eco2`). The ECO scripts that the first pass shares with it
 changed as well: the first pass now routes the nets of its clock repairs on
@@ -93,10 +100,14 @@ now gives the core clock trunk's H and drops routes of their own
 (`FH_TRUNK_ROUTE`, run record *Top, trunk routes*), and the top's ECO
 routes every data net again, gives the slew misses that its slew repair
 leaves larger drivers and leaves the leaf splits to the global route
-stage, so the top that `make signoff` builds at the head of main differs
-from the release top from the global route on. Those settings have been
-run only in a trial from the release run's tree database (run record
-*Top, trunk routes*). `make signoff` has not been run at the head of main. The release sign-off
+stage, so the top that `make signoff` builds after the release differs
+from the release top from the global route on. `make signoff 4` ran those
+settings from a clean checkout of `3f8a79e` (run record *Make signoff,
+fourth run*). The commits after it keep the window SRAM's read clock
+40 ps ahead of its region (`TOP_REGION_EARLY_PINS`) and split the leaves
+behind balance pads (`ECO_CLOCK_PAD_UPSIZE`); those were run only in
+trials (run record *Top, window SRAM read clock*), and `make signoff`
+has not been run at the head of main. The release sign-off
 (`signoff run --release`) passes at `fh_lane` with 28 checks
 (`runs/lane_release_2.txt`) and fails at `fh_top` on routing, slack, clocks and electrical, with 26 checks passed
 (`runs/top_release_2.txt`).
@@ -115,6 +126,24 @@ the open items below.
 
 ## Open items
 
+- The top of `make signoff 4` fails sign-off (`runs/top_signoff_4.txt`):
+  setup -30.5 ps at SS on 26 endpoints, from the window SRAM's read data
+  into the sequencer's event count, whose read clock the region balance
+  puts at the region's late end; hold -5.3 ps at FF on one scan input; 12
+  slew pins up to 0.458 ns at SS, at the far ends of nets that the ECO
+  buffered on the extraction and that its full data route then took round
+  the crowded rows under the lanes at about twice their span (the ECO
+  counts its new nets without wire); 7 clock pins up to 72.3 ps at TT,
+  lane 3's steering registers on a leaf that the global route stage left
+  whole behind a balance pad. Rows `signoff_*` in `signoff/pending`. Two
+  changes on the head of main answer the first and the last
+  (`TOP_REGION_EARLY_PINS`, `ECO_CLOCK_PAD_UPSIZE`, run record *Top, window
+  SRAM read clock*); a routed trial of the first took the window SRAM out
+  of the setup report, but came with hold -29.6 ps at FF and 53 ps more
+  insertion, from a balance target 44.9 ps later at global route whose
+  cause is not traced. An ECO pass on kept wires, which would keep the
+  wires that the repairs are judged on, stopped twice on DRT-1231 at
+  untouched scan-enable pins and was left at 2,254 violations.
 - The release top fails sign-off (`runs/top_signoff_3.txt`): setup -96.8 ps
   at SS on 60 endpoints, hold -39.6 ps at FF on 124 endpoints
   (`evt_axis_tready` into the event output's skid registers), 49 slew pins
@@ -152,8 +181,11 @@ the open items below.
   clocks check and read hold -30.5 ps at FF on 6 endpoints and 15 slew
   pins, but setup -56.3 ps on 161 endpoints: each full data route moves
   the wires that the repairs were judged on.
-- The core clock misses its insertion (982.5 ps against 600), its block
-  skew (228.5 ps against 100, set by the four registers on the ungated trunk
+- The core clock misses its insertion (818.5 ps against 600 in `make
+  signoff 4`, 982.5 in the release run) and its block skew (133.0 ps
+  against 100 in `make signoff 4`, set by the trunk registers at 685.5 ps;
+  the gate report and the region skews are met there). In the release run
+  the block skew was 228.5 ps against 100, set by the four registers on the ungated trunk
   at 754.0 ps), the sequencer region's skew (97.5 ps against 80) and the
   trunk window (53.3 ps at SS and 42.8 at FF against 40). Three attempts:
   the flow's tree builder under the regional gates (`top route 6`: 900 /
@@ -180,7 +212,10 @@ the open items below.
   765.9 to 814.2 ps; padding them delays the gate enables, whose least
   slack is 10.9 ps at SS (packet-buffer gate), so the enables need a path
   of their own first. Insertion stays set by the region trees' depth.
-- The ECO's detailed route left one M3 spacing violation at the descriptor
+- Routing is clean in `make signoff 4`, but the class below came back in
+  the window read clock trial's route (4 violations at the descriptor
+  SRAM's top edge, before any ECO). In the release run the ECO's detailed
+  route left one M3 spacing violation at the descriptor
   SRAM's top edge (`u_core.u_desc.u_macro` and `net19033` at 239.553,
   85.111 um), the class of the two that an earlier form of the second ECO
   pass left on ECO 2 of `top route 8`, and of the one that the second pass
@@ -195,7 +230,10 @@ the open items below.
 - The top's start utilization is 53.0% against 52% on the frozen outline:
   within the 63,600 um2 goal no outline on the row grid gives 52% with 12 um
   channels (row `fh_top_utilization`).
-- Flat timing reads setup -189.2 ps at SS on a configuration write from
+- Flat timing reads setup -107.3 ps at SS in `make signoff 4` on a
+  configuration write from `u_apb.bus_addr[0]` into lane 3, and hold
+  -5.3 ps at FF on the path that sign-off reads (`runs/flat_timing_2.txt`).
+  In the release run it read setup -189.2 ps on a write from
   `u_apb.bus_wdata[2]` into lane 3 (-284.7 ps on ECO 2 of `top route 8`).
   Sign-off times the lane from its Liberty view, whose setup checks are
   scalar at zero input slew, and does not see it. Hold reads -22.8 ps at FF
@@ -206,8 +244,9 @@ the open items below.
   `flat_timing` in `signoff/pending` was written by that judgement from the
   release run's summary.
 - The top's Liberty views differ from flat timing beyond the 5 ps tolerance
-  on the scan ports and the receive ports (`make views-check`: 35 of 78
-  margins at SS, 19 at TT, 7 at FF, up to 79.5 ps on `scan_in[7]`), for the
+  on the scan ports and the receive ports (`make views-check` in `make
+  signoff 4`: 12 of 78 margins at SS, 12 at TT, 7 at FF, up to 58.8 ps on
+  `scan_in[7]`; 35, 19 and 7, up to 79.5 ps, in the release run), for the
   same reason: the lane's view has scalar setup and hold checks taken at
   zero input slew. The APB, event and time-count ports agree within 1 ps,
   and the lane's views pass. Row `views_check`.
