@@ -90,7 +90,8 @@ Release 1.0 is commit `9a7fcc6`. `make signoff` from a clean checkout of it
 ran to its end on 2026-12-26 (`make signoff 3`, 15,371 s, exit code 1).
 The release figures are those of that run (`runs/top_signoff_3.txt`,
 `runs/top_release_2.txt`); the targets table above now gives the later
-`make signoff 4` where its rows say so. The commits after it add the run's records, bench cases, the
+`make signoff 4` where its rows say so. The commits after the release add the
+release run's records, bench cases, the
 flat-timing judgement and a second ECO pass that `make signoff` does not
 run (`make top-eco2`). The ECO scripts that the first pass shares with it
 changed as well: the first pass now routes the nets of its clock repairs on
@@ -337,7 +338,8 @@ bench builds in about 15 seconds, and coverage takes about half a minute, the
 mutant check about four and a half minutes. On this machine a CI run from a
 clean clone took 698 s at `98e2da2`, 851 s at `f51fda6` (beside a
 sign-off run), 809 s at `015b678` and 768 s at `8109a7b` (each beside an ECO's
-detailed route), with an empty HOME.
+detailed route), and 725 s at `9f55765` (beside a trial's ECO), with an
+empty HOME.
 
 Outside CI:
 
