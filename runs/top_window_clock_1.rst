@@ -177,6 +177,20 @@ event output's keep registers, and 12 clock pins read over 60 ps. Which of
 these the early read clock caused, and which came with the late group at
 global route, one trial does not tell apart.
 
+ECO on the routed trial
+-----------------------
+
+``make top-eco`` with the settings of the head ran on the routed trial
+once ``make signoff 4`` had ended its own ECO. Its round read the trial's
+extraction as sign-off had (setup -33.0 ps with ``scan_en`` held low, 41
+slew misses), brought the slew misses to 0 by ``repair_design`` and larger
+drivers, setup to +16.9 ps (0 in all), and hold at FF only from -29.3 to
+-19.9 ps: its delay cells up the hold paths found 539 path ends with no pin
+that has the setup room (27 on the trunk-route trial's routed database).
+It changed 1,518 nets. Its detailed route of every data net was still
+running, at 22 violations in its later iterations, when this record was
+written, so neither its GDS nor its sign-off is known.
+
 Leaves behind a balance pad
 --------------------------
 
