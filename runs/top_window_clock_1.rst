@@ -187,9 +187,44 @@ slew misses), brought the slew misses to 0 by ``repair_design`` and larger
 drivers, setup to +16.9 ps (0 in all), and hold at FF only from -29.3 to
 -19.9 ps: its delay cells up the hold paths found 539 path ends with no pin
 that has the setup room (27 on the trunk-route trial's routed database).
-It changed 1,518 nets. Its detailed route of every data net was still
-running, at 22 violations in its later iterations, when this record was
-written, so neither its GDS nor its sign-off is known.
+It changed 1,518 nets, and took 5,519 s to its GDS with the machine
+shared; its detailed route of every data net ended with 2 violations.
+
+A partial sign-off of that result (``signoff run signoff/fh_top.toml -j 4
+--only parasitics,slack,electrical,clocks,routing`` in a sign-off tree),
+against the top of ``make signoff 4`` (``runs/top_signoff_4.txt``), which
+ran the same ECO settings without the early read clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``make signoff 4``
+     - Early read clock, after the ECO
+   * - setup at SS
+     - -30.5 ps, 26 endpoints, -0.474 ns
+     - -1.0 ps, 1 endpoint (window SRAM ``rdata_out[32]`` to
+       ``u_core.u_seq.event_count[1]``)
+   * - hold at TT / FF
+     - met / -5.3 ps (1)
+     - -3.7 ps (1, a sequencer scan input) / -20.3 ps (8, -0.071 ns),
+       ``evt_axis_tready`` into ``u_core.u_evt_out.evt_axis_tkeep``
+   * - slew at SS
+     - 12 pins, up to 0.458 ns
+     - 6 pins, up to 0.329 ns (``place12764/Y``)
+   * - clock slew at TT
+     - 7 pins, up to 72.3 ps
+     - 13 pins, up to 99.3 ps (``u_core.u_evt_out.queue_data[304]``)
+   * - routing
+     - met
+     - 2 M3 spacing violations at the top edge of the packet-buffer SRAM
+       of bank 4
+
+Setup and slew come close to their limits with the early read clock;
+hold at FF, the event output's clock slew and the SRAM-edge spacing class
+do not, and the figures of the clock targets and the other checks were not
+run on this result. The pad upsize of the next section is meant for the
+clock-slew pins and has not been routed.
 
 Leaves behind a balance pad
 --------------------------

@@ -53,7 +53,7 @@ from a clean checkout, on commit `3f8a79e`.
 | Top after a second ECO pass (trial, outside `make signoff`) | SIGNOFF PASS | not adopted: hold -37.8 ps at FF on 29 endpoints, 27 slew pins, port-register skew met, 3 clock pins at 64.2 ps, 1 M3 spacing violation, but setup -68.0 ps on 136 endpoints and the packet-buffer gate enable -50.6 ps at SS | `make top-eco2` settings run on the first-pass results of `make signoff 3`, trial 4 of *Top, second ECO pass with clock repeaters* (`runs/top_eco_4_signoff.txt`), scripts of `adff641` |
 | Top with the trunk's own routes (trial, routed, before any ECO) | SIGNOFF PASS | not signed off: setup -34.0 ps at SS on 47 endpoints, hold -4.7 ps at FF on 6, routing clean, port-register skew met, 37 slew pins at SS up to 0.372 ns, 7 clock pins at TT up to 70.2 ps; DRC, LVS, drop, equivalence, gate simulation and mutants pass | `make top-final` with `FH_TRUNK_ROUTE = 1` from the tree database of `make signoff 3`, sign-off in a trial tree (`runs/top_trunk_route_1_signoff.txt`, run record *Top, trunk routes*) |
 | Top with the trunk's own routes after its ECO (trial, head's settings) | SIGNOFF PASS | not signed off (partial sign-off): setup -29.0 ps at SS on 26 endpoints, hold -5.9 ps at FF on 1 endpoint, routing clean, port-register skew met, 20 slew pins at SS up to 0.474 ns, 8 clock pins at TT up to 73.6 ps; the other checks not run | `make top-eco` on the routed trunk-route trial, `signoff run --only parasitics,slack,electrical,clocks,routing` (`runs/top_trunk_route_3_signoff.txt`) |
-| Top with the window SRAM read clock 40 ps early (trial, routed, before any ECO) | SIGNOFF PASS | not adopted into a signed run yet: setup +19.0 ps after repair at global route (-25.4 without), and routed -33.0 ps at SS on 18 endpoints (-0.187 ns) with the window SRAM gone from the report; but hold -29.6 ps at FF on 68 endpoints, 41 slew pins, 12 clock pins up to 97.9 ps, 4 M3 spacing violations, insertion 867.4 ps and block skew 182.9 ps, with a balance target 44.9 ps later at global route | `TOP_REGION_EARLY_PINS` from the release placement, partial sign-off in a trial tree, run record *Top, window SRAM read clock* |
+| Top with the window SRAM read clock 40 ps early (trial, routed, and after its ECO) | SIGNOFF PASS | not yet in a `make signoff` run: before the ECO setup -33.0 ps on 18 endpoints, insertion 867.4 ps and block skew 182.9 ps (a balance target 44.9 ps later at global route); after the ECO setup -1.0 ps on 1 endpoint, 6 slew pins up to 0.329 ns, but hold -20.3 ps at FF on 8 endpoints, 13 clock pins up to 99.3 ps and 2 M3 spacing violations | `TOP_REGION_EARLY_PINS` from the release placement, partial sign-offs in trial trees, run record *Top, window SRAM read clock* |
 | Top after a third ECO pass (trial, outside `make signoff`) | SIGNOFF PASS | not adopted: the clocks check passes, hold -30.5 ps at FF on 6 endpoints, 15 slew pins up to 0.379 ns, 1 M3 spacing violation, setup -56.3 ps on 161 endpoints | a pass on trial 4's routed extraction, trial 5 of *Top, second ECO pass with clock repeaters* (`runs/top_eco_5_signoff.txt`), scripts of `2602e67` |
 | Top routing | no overflow, no violation | 0 overflow at global route (796,182 um), 0 router violations after the route and after the ECO; the routing check passes | `make signoff 4` (run record *Make signoff, fourth run*), `3f8a79e` |
 | Trunk arrivals at the six gates | within 40 ps | 20.5 ps at SS, 19.2 ps at FF | `make gate-report` in `make signoff 4` (run record *Make signoff, fourth run*), `3f8a79e` (`runs/gate_report_3.txt`) |
@@ -139,10 +139,12 @@ the open items below.
   whole behind a balance pad. Rows `signoff_*` in `signoff/pending`. Two
   changes on the head of main answer the first and the last
   (`TOP_REGION_EARLY_PINS`, `ECO_CLOCK_PAD_UPSIZE`, run record *Top, window
-  SRAM read clock*); a routed trial of the first took the window SRAM out
-  of the setup report, but came with hold -29.6 ps at FF and 53 ps more
-  insertion, from a balance target 44.9 ps later at global route whose
-  cause is not traced. An ECO pass on kept wires, which would keep the
+  SRAM read clock*); a routed trial of the first, through the same ECO,
+  read setup -1.0 ps on one endpoint and 6 slew pins up to 0.329 ns, but
+  hold -20.3 ps at FF on 8 endpoints, 13 clock pins up to 99.3 ps and 2
+  M3 spacing violations at an SRAM edge, with 53 ps more insertion before
+  the ECO from a balance target 44.9 ps later at global route whose cause
+  is not traced. An ECO pass on kept wires, which would keep the
   wires that the repairs are judged on, stopped twice on DRT-1231 at
   untouched scan-enable pins and was left at 2,254 violations.
 - The release top fails sign-off (`runs/top_signoff_3.txt`): setup -96.8 ps
