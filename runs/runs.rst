@@ -457,3 +457,13 @@ with 5% OCV and the locked uncertainties, unless the row says otherwise.
      - not routed
      - not read
      - *Top, window SRAM read clock*
+   * - window read clock trial, ECO
+     - ``fh_top``, first ECO pass with the head's settings on the routed window read clock trial
+     - a round on the extraction, detailed route of every data net, GDS, partial sign-off (parasitics, slack, electrical, clocks, routing)
+     - +16.9 (ECO round, ``scan_en`` low); -1.0 (sign-off, SS, 1 endpoint)
+     - -0.001 (sign-off)
+     - -19.9 (ECO round, FF); -20.3 (sign-off, FF, 8 endpoints)
+     - 0 at the pass's global route
+     - 2 M3 spacing violations at the packet-buffer SRAM of bank 4
+     - not read (partial sign-off)
+     - *Top, window SRAM read clock*
