@@ -467,3 +467,13 @@ with 5% OCV and the locked uncertainties, unless the row says otherwise.
      - 2 M3 spacing violations at the packet-buffer SRAM of bank 4
      - not read (partial sign-off)
      - *Top, window SRAM read clock*
+   * - clock repeater trial
+     - ``fh_top``, global route stage on the window trial's tree database with the head's settings and repeaters on long clock nets (``FH_GRT_CLOCK_NET_SLEW = 80``)
+     - global route with its repairs; the detailed route was killed for memory
+     - +3.3 (after setup repair, ``scan_en`` low)
+     - 0
+     - +11.2 (FF, after the delay cells); +5.7 (FF, after the incremental route)
+     - 0 at the stage's global route, 801,956 um
+     - not routed
+     - not read
+     - *Top, clock repeaters at global route*

@@ -152,6 +152,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(FH_ROOT)/flow/fh_top/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FH_ROOT)/flow/fh_top/post_global_route.tcl
 export FH_GRT_CLOCK_TCL = $(FH_ROOT)/flow/fh_top/region_balance.tcl $(FH_ROOT)/flow/fh_top/lane_clock_delay.tcl
 export FH_GRT_CLOCK_SLEW = 55
+# Repeaters on region-tree nets with a load pin over 80 ps at SS, for
+# groups whose centre lies over 20 um from the driver
+# (flow/fh_top/post_global_route.tcl)
+export FH_GRT_CLOCK_NET_SLEW = 80
+export FH_GRT_CLOCK_REPEATER_REACH = 20
+export FH_GRT_CLOCK_REPEATER_CELL = BUFx16f_ASAP7_75t_L
 # A leaf whose buffer is the one load of a balance pad is split too, the pad
 # first taking the leaf buffer's size (flow/common/eco_lib.tcl)
 export ECO_CLOCK_PAD_UPSIZE = 1

@@ -64,10 +64,28 @@ set ::env(FH_CLOCK_PARASITICS) global_routing
 # balance below counts the copies. Sign-off holds clock slew to 60 ps at the
 # typical corner. Top route 8 was built with the earlier rule, which moved
 # only the slow sinks of a net that also had fast ones.
+#
+# FH_GRT_CLOCK_NET_SLEW (ps, at the slow corner) first puts repeaters on the
+# long nets of the region trees (eco_clock_repeaters), with
+# FH_GRT_CLOCK_REPEATER_REACH and FH_GRT_CLOCK_REPEATER_CELL. On the window
+# read clock trial's ECO a level-4 buffer of the sequencer's register tree
+# drove six leaf buffers 100 to 125 um away (136.5 um span, 178.8 ps of
+# slew at SS at its far end) and the capture gate's level-3 net of stream 4
+# spanned 139.6 um (182.6 ps). Their groups came out late on the global
+# route's parasitics and set the balance target; and since a wire's delay
+# hardly changes between the corners while a cell's halves, the event
+# output's registers below the first net were clocked 25 ps ahead of the
+# port mean at SS and 58 ps behind it at FF, and evt_axis_tready missed
+# hold into them by 20.3 ps at FF with 48 ps of setup to give.
 if { [info exists ::env(FH_GRT_CLOCK_SLEW)] && $::env(FH_GRT_CLOCK_SLEW) ne "" } {
   set saved [array get ::env ECO_*]
   array unset ::env ECO_PORT_SKEW
   set ::env(ECO_CLOCK_SLEW) $::env(FH_GRT_CLOCK_SLEW)
+  if { [info exists ::env(FH_GRT_CLOCK_NET_SLEW)] && $::env(FH_GRT_CLOCK_NET_SLEW) ne "" } {
+    set ::env(ECO_CLOCK_NET_SLEW) $::env(FH_GRT_CLOCK_NET_SLEW)
+    set ::env(ECO_CLOCK_REPEATER_REACH) $::env(FH_GRT_CLOCK_REPEATER_REACH)
+    set ::env(ECO_CLOCK_REPEATER_CELL) $::env(FH_GRT_CLOCK_REPEATER_CELL)
+  }
   top_clock_begin
   eco_clock_fixes $block
   top_clock_end

@@ -235,6 +235,20 @@ proc balance_regions {} {
   return $roots
 }
 
+# Return each group below a measured node as its mean, the instance that
+# drives it and its number of clock pins
+proc balance_groups { node } {
+  set groups {}
+  set driver [[[dict get $node input] getInst] getName]
+  if { [dict get $node own] ne "" } {
+    lappend groups [list [dict get $node own] $driver [llength [dict get $node sinks]]]
+  }
+  foreach child [dict get $node children] {
+    lappend groups {*}[balance_groups $child]
+  }
+  return $groups
+}
+
 # Report the spread of each region's groups
 proc balance_report { label } {
   foreach {region node} [balance_regions] {
@@ -258,6 +272,18 @@ if { [info exists ::env(TOP_REGION_TARGET_PS)] && $::env(TOP_REGION_TARGET_PS) n
 }
 puts [format "Region balance: target %.1f ps, latest group %.1f ps" $::target $latest]
 balance_report before
+
+# Name the latest groups, which set the target when none is given
+set named {}
+foreach {region node} $roots {
+  foreach group [balance_groups $node] {
+    lappend named [list $region {*}$group]
+  }
+}
+foreach group [lrange [lsort -real -decreasing -index 1 $named] 0 7] {
+  lassign $group region mean driver count
+  puts [format "Region balance: late group %s %.1f ps, %d clock pins below %s" $region $mean $count $driver]
+}
 dict for {name offset} $::early_pins {
   puts [format "Region balance: %s kept %.1f ps ahead of the target" $name $offset]
 }
