@@ -468,12 +468,12 @@ with 5% OCV and the locked uncertainties, unless the row says otherwise.
      - not read (partial sign-off)
      - *Top, window SRAM read clock*
    * - clock repeater trial
-     - ``fh_top``, global route stage on the window trial's tree database with the head's settings and repeaters on long clock nets (``FH_GRT_CLOCK_NET_SLEW = 80``)
-     - global route with its repairs; the detailed route was killed for memory
-     - +3.3 (after setup repair, ``scan_en`` low)
-     - 0
-     - +11.2 (FF, after the delay cells); +5.7 (FF, after the incremental route)
+     - ``fh_top``, global route stage on the window trial's tree database with the head's settings and repeaters on long clock nets (``FH_GRT_CLOCK_NET_SLEW = 80``), then detailed route with M2 and M3 strips along the SRAM edges
+     - detailed route, partial sign-off (parasitics, slack, electrical, clocks, routing) before any ECO, gate report, clock targets
+     - +3.3 (after setup repair, ``scan_en`` low); -22.5 (sign-off, SS, 14 endpoints)
+     - -0.156 (sign-off)
+     - +11.2 (FF, after the delay cells); +5.7 (FF, after the incremental route); -12.4 (sign-off, FF, 8 endpoints)
      - 0 at the stage's global route, 801,956 um
-     - not routed
-     - not read
+     - 3 M3 spacing violations at the M3 strip above the SRAMs
+     - not read (partial sign-off)
      - *Top, clock repeaters at global route*

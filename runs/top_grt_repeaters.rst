@@ -144,5 +144,69 @@ Detailed route
 
 The trial's first detailed route (8 threads) was killed by the kernel's
 out-of-memory handler 22 minutes in, at 24.6 GB, while ``make signoff 5``
-ran the lane's sign-off beside it. A second attempt waits for that run's
-ECO to end.
+ran the lane's sign-off beside it. The second (8 threads, ORFS
+``do-5_2_route`` to ``do-5_route``, then ``do-finish``) ran with the SRAM
+edge blockages of ``flow/fh_top/pre_detail_route.tcl`` as first written,
+one M2 pitch (0.036 um) on M2 and on M3 along each SRAM's top and bottom
+edge, while ``make signoff 5``'s own detailed route was held stopped for
+its last 9.5 minutes. It took 3,284 s with a peak of 27.1 GB and ended
+with 3 violations: M3 spacing between vias' M3 ends and the new M3 strip,
+13 nm above it at y = 85.153 um (the descriptor SRAM and packet-buffer
+bank 4).
+The strip on M3 had only moved the misses of the window trial's route
+(4, 7 nm above the SRAM's own M3 blockage) one track up, so the script now
+blocks M2 alone: the track next to the edge stays free and the first via
+to M3 lands one pitch further off. That form has not been routed yet.
+
+Figures before any ECO, from ``signoff run signoff/fh_top.toml -j 4
+--only parasitics,slack,electrical,clocks,routing`` in a sign-off tree and
+``make gate-report`` and ``make clock-targets`` in the trial tree, against
+the window read clock trial before its ECO (run record *Top, window SRAM
+read clock*), which had the same tree database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Window read clock trial, routed
+     - With the repeaters, routed
+   * - setup at SS
+     - -33.0 ps, 18 endpoints, -0.187 ns
+     - -22.5 ps, 14 endpoints, -0.156 ns
+       (``u_core.u_seq.header_seq[146]`` to
+       ``u_core.u_seq.op_seq_below[58]``)
+   * - hold at SS / TT / FF
+     - met / -8.0 ps (3) / -29.6 ps (68, -0.35 ns)
+     - +10.4 / +12.6 / -12.4 ps (8, -0.040 ns), ``time_count[0]`` into
+       ``u_time.time_count_q[0]``
+   * - slew at SS
+     - 41 pins, up to 0.379 ns
+     - 55 pins, up to 0.368 ns (``place12814/Y``); none at TT and FF
+   * - clock slew at TT
+     - 12 pins, up to 97.9 ps
+     - 3 pins, up to 74.2 ps (``u_core.u_seq.header_seq[199]``)
+   * - port-register skew (limit 50 ps)
+     - met (36.9 ps at FF)
+     - met (34.4 ps at FF)
+   * - routing
+     - 4 M3 spacing violations at the descriptor SRAM
+     - 3 M3 spacing violations at the M3 strip
+   * - trunk window SS / FF; least enable slack
+     - 20.5 ps; +20.4 ps
+     - 20.0 / 18.5 ps; +26.4 ps at SS (packet buffer), lane 3 +29.6 ps
+   * - ``core_clk`` insertion / block skew
+     - 867.4 / 182.9 ps
+     - 845.1 / 161.4 ps (``regions_running`` at 683.7 ps to
+       ``u_apb.response_data[1]``)
+   * - region skew: sequencer, packet buffer, lanes
+     - 74.7, 33.9, 25.1 ps
+     - 75.3 ps (the window SRAM's ``rclk`` at 769.8 ps is its earliest
+       pin), 41.3, 25.1 ps
+
+The hold misses at FF fell from 68 to 8 and no longer include the event
+output's keep registers; those left start at the time-count input. Clock
+slew fell to 3 pins. Insertion and block skew fell by 22 ps with the lower
+balance target, but stay over 600 and 100 ps; the latest sink is now an
+APB response register on ``core_clk``. Setup at SS and the slew misses at
+the far ends of data nets are for the ECO. The trial's ECO has not been
+run.

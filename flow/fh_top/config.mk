@@ -146,6 +146,10 @@ export FH_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t
 # parasitics is skipped for its run time, so setup misses left after the
 # tree stand until sign-off.
 export PRE_GLOBAL_ROUTE_TCL = $(FH_ROOT)/flow/fh_top/pre_global_route.tcl
+# M2 blockages along the SRAMs' top and bottom edges, one M2 pitch
+# high, ahead of the detailed route (flow/fh_top/pre_detail_route.tcl)
+export PRE_DETAIL_ROUTE_TCL = $(FH_ROOT)/flow/fh_top/pre_detail_route.tcl
+export FH_SRAM_EDGE_BLOCKAGE_UM = 0.036
 # Balance the clock again and repair timing on global-route parasitics
 # (flow/fh_top/post_global_route.tcl), so that the detailed router routes the
 # repaired block once
