@@ -476,4 +476,4 @@ with 5% OCV and the locked uncertainties, unless the row says otherwise.
      - 0 at the stage's global route, 801,956 um
      - 3 M3 spacing violations at the M3 strip above the SRAMs
      - not read (partial sign-off)
-     - *Top, clock repeaters at global route*
+     - *Top, clock repeaters at global route*; ``runs/top_repeaters_1_signoff.txt``

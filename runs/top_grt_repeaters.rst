@@ -159,7 +159,8 @@ blocks M2 alone: the track next to the edge stays free and the first via
 to M3 lands one pitch further off. That form has not been routed yet.
 
 Figures before any ECO, from ``signoff run signoff/fh_top.toml -j 4
---only parasitics,slack,electrical,clocks,routing`` in a sign-off tree and
+--only parasitics,slack,electrical,clocks,routing`` in a sign-off tree
+(``runs/top_repeaters_1_signoff.txt``) and
 ``make gate-report`` and ``make clock-targets`` in the trial tree, against
 the window read clock trial before its ECO (run record *Top, window SRAM
 read clock*), which had the same tree database:
