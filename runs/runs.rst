@@ -477,3 +477,13 @@ with 5% OCV and the locked uncertainties, unless the row says otherwise.
      - 3 M3 spacing violations at the M3 strip above the SRAMs
      - not read (partial sign-off)
      - *Top, clock repeaters at global route*; ``runs/top_repeaters_1_signoff.txt``
+   * - make signoff 5
+     - ``fh_top`` from a clean clone of ``bf8b83d``, with the window read clock 40 ps early and the balance pads' upsize at global route
+     - global route, detailed route, GDS, ECO round (the run had not ended when recorded)
+     - +0.8 (global route, ``scan_en`` low); +16.9 (ECO round)
+     - 0 (ECO round)
+     - -7.3 (global route, FF); -19.1 (ECO round, FF)
+     - 0 after global route, 801,956 um
+     - 4 M3 spacing violations at the descriptor SRAM after the route; the ECO's route had not ended
+     - not read
+     - *Make signoff, fifth run*

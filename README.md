@@ -23,8 +23,11 @@ TT). Routing, DRC, LVS, static drop, equivalence, gate-level simulation,
 mutants and the die-area goal pass, 26 checks in all
 (`runs/top_signoff_4.txt`). The core clock's insertion (818.5 ps against
 600) and block skew (133.0 ps against 100) stay missed. The head of main
-changes the top's tree and global route stages after that run (run record
-*Top, window SRAM read clock*). The open items below say what stands.
+changes the top's tree, global route and detailed route stages after that
+run (run records *Top, window SRAM read clock* and *Top, clock repeaters at
+global route*); `make signoff 5`, on commit `bf8b83d` with the first two of
+those changes, is recorded as far as it had run (run record *Make signoff,
+fifth run*). The open items below say what stands.
 
 ![Routed top of make signoff 4 after its timing ECO](runs/make_signoff_4.png)
 
@@ -39,7 +42,7 @@ from a clean checkout, on commit `3f8a79e`.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Lane setup / hold, func and shift | met at SS and FF | +23.1 ps at SS / +11.1 ps at FF | lane sign-off in `make signoff 3` (`runs/lane_signoff_5.txt`), `9a7fcc6` |
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks with the lock and the die-area goal, and 28 with the release bars; mutants 27 of 30 caught | lane sign-off in `make signoff 3` and again in `make signoff 4` (`runs/lane_signoff_6.txt`, same figures), and the release run `runs/lane_release_2.txt` on the release lane |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks with the lock and the die-area goal, and 28 with the release bars; mutants 27 of 30 caught | lane sign-off in `make signoff 3` and again in `make signoff 4` and `make signoff 5` (`runs/lane_signoff_6.txt`, `runs/lane_signoff_7.txt`, same figures), and the release run `runs/lane_release_2.txt` on the release lane |
 | Lane mutants after the release | 26 of 30 | 30 of 30 and 20 of 20, with the trailer, staging and receive-reset cases | `signoff run --only design,bench,mutants` on the bench after `9a7fcc6` (run record *Top, mutant check*) |
 | Lane `core_clk` / `rx_clk` insertion from the lane pin | 180 ps planned region tree / 350 ps | 168.1 ps / 118.3 ps, mean arrival at the port registers at SS | lane sign-off in `make signoff 3` (port-register skew), `9a7fcc6` |
 | Lane clock skew | 80 ps | 22.3 ps | lane sign-off of `make signoff 2` (*Lane, routed ECO and sign-off*); the lane inputs are unchanged since, and the lane of `make signoff 3` gave the same recorded figures |
@@ -54,6 +57,7 @@ from a clean checkout, on commit `3f8a79e`.
 | Top with the trunk's own routes (trial, routed, before any ECO) | SIGNOFF PASS | not signed off: setup -34.0 ps at SS on 47 endpoints, hold -4.7 ps at FF on 6, routing clean, port-register skew met, 37 slew pins at SS up to 0.372 ns, 7 clock pins at TT up to 70.2 ps; DRC, LVS, drop, equivalence, gate simulation and mutants pass | `make top-final` with `FH_TRUNK_ROUTE = 1` from the tree database of `make signoff 3`, sign-off in a trial tree (`runs/top_trunk_route_1_signoff.txt`, run record *Top, trunk routes*) |
 | Top with the trunk's own routes after its ECO (trial, head's settings) | SIGNOFF PASS | not signed off (partial sign-off): setup -29.0 ps at SS on 26 endpoints, hold -5.9 ps at FF on 1 endpoint, routing clean, port-register skew met, 20 slew pins at SS up to 0.474 ns, 8 clock pins at TT up to 73.6 ps; the other checks not run | `make top-eco` on the routed trunk-route trial, `signoff run --only parasitics,slack,electrical,clocks,routing` (`runs/top_trunk_route_3_signoff.txt`) |
 | Top with the window SRAM read clock 40 ps early (trial, routed, and after its ECO) | SIGNOFF PASS | not yet in a `make signoff` run: before the ECO setup -33.0 ps on 18 endpoints, insertion 867.4 ps and block skew 182.9 ps (a balance target 44.9 ps later at global route); after the ECO setup -1.0 ps on 1 endpoint, 6 slew pins up to 0.329 ns, but hold -20.3 ps at FF on 8 endpoints, 13 clock pins up to 99.3 ps and 2 M3 spacing violations | `TOP_REGION_EARLY_PINS` from the release placement, partial sign-offs in trial trees, run record *Top, window SRAM read clock* |
+| Top with repeaters on long clock nets at global route (trial, routed, before any ECO) | SIGNOFF PASS | not yet in a `make signoff` run: setup -22.5 ps at SS on 14 endpoints, hold -12.4 ps at FF on 8 endpoints (68 on the window trial before its ECO), 3 clock pins up to 74.2 ps, 55 slew pins up to 0.368 ns at SS, 3 M3 spacing violations at an M3 strip above the SRAMs that the head no longer draws; insertion 845.1 ps, block skew 161.4 ps; gate report met | `FH_GRT_CLOCK_NET_SLEW` at global route on the window trial's tree database, partial sign-off in a trial tree (`runs/top_repeaters_1_signoff.txt`), run record *Top, clock repeaters at global route* |
 | Top after a third ECO pass (trial, outside `make signoff`) | SIGNOFF PASS | not adopted: the clocks check passes, hold -30.5 ps at FF on 6 endpoints, 15 slew pins up to 0.379 ns, 1 M3 spacing violation, setup -56.3 ps on 161 endpoints | a pass on trial 4's routed extraction, trial 5 of *Top, second ECO pass with clock repeaters* (`runs/top_eco_5_signoff.txt`), scripts of `2602e67` |
 | Top routing | no overflow, no violation | 0 overflow at global route (796,182 um), 0 router violations after the route and after the ECO; the routing check passes | `make signoff 4` (run record *Make signoff, fourth run*), `3f8a79e` |
 | Trunk arrivals at the six gates | within 40 ps | 20.5 ps at SS, 19.2 ps at FF | `make gate-report` in `make signoff 4` (run record *Make signoff, fourth run*), `3f8a79e` (`runs/gate_report_3.txt`) |
@@ -106,9 +110,13 @@ from the release top from the global route on. `make signoff 4` ran those
 settings from a clean checkout of `3f8a79e` (run record *Make signoff,
 fourth run*). The commits after it keep the window SRAM's read clock
 40 ps ahead of its region (`TOP_REGION_EARLY_PINS`) and split the leaves
-behind balance pads (`ECO_CLOCK_PAD_UPSIZE`); those were run only in
-trials (run record *Top, window SRAM read clock*), and `make signoff`
-has not been run at the head of main. The release sign-off
+behind balance pads (`ECO_CLOCK_PAD_UPSIZE`), which `make signoff 5` runs
+on `bf8b83d` (run record *Make signoff, fifth run*); the commits after
+that put repeaters on the long clock nets of the region trees at global
+route (`FH_GRT_CLOCK_NET_SLEW`) and M2 blockages along the SRAMs' edges
+ahead of the detailed route (`FH_SRAM_EDGE_BLOCKAGE_UM`), run only in a
+trial so far (run record *Top, clock repeaters at global route*), and
+`make signoff` has not been run at the head of main. The release sign-off
 (`signoff run --release`) passes at `fh_lane` with 28 checks
 (`runs/lane_release_2.txt`) and fails at `fh_top` on routing, slack, clocks and electrical, with 26 checks passed
 (`runs/top_release_2.txt`).
@@ -144,7 +152,19 @@ the open items below.
   hold -20.3 ps at FF on 8 endpoints, 13 clock pins up to 99.3 ps and 2
   M3 spacing violations at an SRAM edge, with 53 ps more insertion before
   the ECO from a balance target 44.9 ps later at global route whose cause
-  is not traced. An ECO pass on kept wires, which would keep the
+  is not traced. That target came from the leaf splits of the stream-4
+  capture gate's tree, below a 140 um clock net with 183 ps of slew at SS;
+  the event output's registers sat below another 137 um net, whose wire
+  put them ahead of the port mean at SS and behind it at FF. Repeaters on
+  such nets at global route, ahead of the balance (run record *Top, clock
+  repeaters at global route*), lowered the target by 27.8 ps, and the
+  routed trial before any ECO read hold -12.4 ps at FF on 8 endpoints
+  (68 before), 3 clock pins up to 74.2 ps (12), setup -22.5 ps on 14
+  endpoints (18) and 55 slew pins (41); its ECO has not been run. The
+  M3 spacing misses at the SRAMs' top edges come from vias on the first M2
+  track above the edge: a strip on M2 and M3 moved them onto the strip's
+  edge (3 in that trial), and the head now blocks M2 alone, which has not
+  been routed yet. An ECO pass on kept wires, which would keep the
   wires that the repairs are judged on, stopped twice on DRT-1231 at
   untouched scan-enable pins and was left at 2,254 violations.
 - The release top fails sign-off (`runs/top_signoff_3.txt`): setup -96.8 ps
