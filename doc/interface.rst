@@ -52,7 +52,7 @@ time ports are timed against the mean clock arrival at their registers.
    * - ``rxN_axis_tkeep[7:0]``
      - in
      - ``rx_clkN``
-     - valid bytes; all ones except on the last beat, where the valid bytes are contiguous from byte 0
+     - valid bytes; all ones except on the last beat, which holds 1 to 8 valid bytes, contiguous from byte 0
    * - ``rxN_axis_tvalid``
      - in
      - ``rx_clkN``
@@ -168,7 +168,9 @@ fragment (MF 0 and offset 0), protocol 17, a UDP length of 24 to 1,480 bytes
 (16 to 1,472 bytes of payload), and an IPv4 group and UDP port that match a
 valid entry of the lane's match table. Every other frame is discarded by the
 lane and counted in ``PARSE_DISCARDS``. A frame shorter than 7 beats is
-discarded the same way. The IPv4 header checksum is not checked. Bytes past the
+discarded the same way. A frame that ends inside its feed header is carried and
+ends bad, and the missing bytes of its sequence number and message count are
+free. The IPv4 header checksum is not checked. Bytes past the
 UDP length (Ethernet padding) are not carried.
 
 The UDP payload begins with the feed header:
@@ -226,7 +228,8 @@ last, whose valid bytes are contiguous from byte 0.
      - for a gap, the number of missing sequence numbers; else 0
 
 A gap event is two beats, with ``tlast`` on beat 1. ``evt_axis_tuser`` is 0 on
-every beat but the last beat of a packet whose frame ended bad.
+every beat but the last beat of a packet whose frame ended bad. On that last
+beat the 1 to 16 valid bytes are free.
 
 Beats of different ``tid`` interleave freely. Within one ``tid`` an event's
 beats are contiguous. For each channel the events appear in sequence order,
@@ -242,10 +245,12 @@ Registers are 32 bits wide and word aligned. An access to a top register
 completes in about 5 ``apb_clk`` cycles from its setup phase, and a lane
 register takes a few ``core_clk`` cycles more. Reads of unused bits return 0.
 Writes to read-only registers are ignored. An access to an address outside
-the map completes with ``apb_pslverr`` set and read data 0. Counters wrap. The
-top counters and the lane's core-side counters are 32 bits and are cleared by
-``core_rst_n``. The receive-side counters are 16 bits and are cleared by their
-port's ``rx_rst_nN`` only.
+the map completes with ``apb_pslverr`` set and read data 0. Top offsets without
+a register (0x000C and 0x0030 to 0x0FFC) are outside the map. Counters wrap.
+The top counters and the lane's core-side counters are 32 bits and are cleared
+by ``core_rst_n``. The receive-side counters (``RX_FRAMES``, ``RX_DROPPED`` and
+``RX_TRUNCATED``) are 16 bits and are cleared by their port's ``rx_rst_nN``
+only.
 
 .. list-table:: Top registers (``apb_paddr`` 0x0000 to 0x0FFF, core domain)
    :header-rows: 1
@@ -264,7 +269,7 @@ port's ``rx_rst_nN`` only.
      - ``GAP_TIMEOUT``
      - RW
      - 0x00002000
-     - bits 22:0: gap timeout in core cycles, 16 to 2^23 - 1; a write below 16 sets 16
+     - bits 22:0: gap timeout in core cycles, 16 to 2^23 - 1. A value below 16 in bits 22:0 sets 16, and bits 31:23 are ignored. A write applies to deadlines set after it.
    * - 0x0008
      - ``FREE_CELLS``
      - RO
@@ -341,7 +346,7 @@ Each lane's registers lie at 0x1000 + 0x1000 x n for lane n, and take the low
      - ``RX_DROPPED``
      - RO
      - 0
-     - frames dropped whole at their start (crossing FIFO short of room), or cut off by a reset of either side
+     - frames dropped whole at their start (crossing FIFO short of room, or started while the crossing FIFO's reset handshake holds the writer), or cut off by a reset of either side
    * - 0x808
      - ``RX_TRUNCATED``
      - RO
@@ -431,7 +436,8 @@ frame gives one header and at least one payload beat. The header of the next
 packet may be offered while payload beats of the previous one are still
 pending. The top must send no new ``cfg_req`` until the ``cfg_ack`` of the previous
 one, and sends none while the lane's core side is in reset, which it does not
-acknowledge.
+acknowledge. The lane's core side leaves reset within four ``core_clk`` edges
+after ``core_rst_n`` rises, and the top sends no ``cfg_req`` before the fifth.
 
 Where requests meet
 -------------------

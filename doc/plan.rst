@@ -84,7 +84,8 @@ Clocks and modes
      - 300 / 10 ps
 
 The three kinds of clock are asynchronous to each other, and so are the four
-receive clocks. In ``shift`` mode ``scan_en`` is 1, every clock runs at 100 MHz
+receive clocks. In ``func`` mode every clock runs at its rated frequency without
+stopping. In ``shift`` mode ``scan_en`` is 1, every clock runs at 100 MHz
 and every clock gate is held open through its test enable. Each scan chain lies
 in one clock domain, so there are no lockup latches, and no chain ends on the
 first stage of a synchronizer. At the top the chains are stitched by location
@@ -293,7 +294,7 @@ four capture registers. Odd slots take one step, in this priority:
    * - release
      - A synchronized channel with bit 0 set, not busy and owing no gap, picked only while the stream-4 event register is free. Its descriptor slot is read, the packet is sent on stream 4, NE advances by one, the bitmap shifts, and the channel is busy until the event's last beat.
    * - timer
-     - The scan visits one channel. If its bitmap is empty, flushing is cleared and nothing else happens. If the deadline has passed, the sticky flag expired is set. If the channel is synchronized, either armed and expired or flushing, not busy, bit 0 is clear and no lane's in-flight register holds the channel's NE, a gap event covers the hole from NE up to the first set bit or the lowest sequence number at or above NE held by an in-flight register of the channel, whichever is lower. NE moves there and the channel is busy for the gap event.
+     - The scan visits the next channel in every step slot that no other step takes. If its bitmap is empty, flushing is cleared and nothing else happens. If the deadline has passed, the sticky flag expired is set. If the channel is synchronized, either armed and expired or flushing, not busy, bit 0 is clear and no lane's in-flight register holds the channel's NE, a gap event covers the hole from NE up to the first set bit or the lowest sequence number at or above NE held by an in-flight register of the channel, whichever is lower. NE moves there and the channel is busy for the gap event. On an idle sequencer the scan comes round every 128 cycles (64 channels, one step slot in two cycles), so a gap follows its deadline within about 130 cycles. Under load the delay is free.
 
 Whenever NE advances, the timer is restarted with the full timeout (expired
 cleared) if the bitmap is still non-empty, and disarmed if it is empty. Any step
