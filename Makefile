@@ -61,6 +61,12 @@ header-wait:
 xcheck:
 	tests/xcheck/run_xcheck.sh
 
+# Lane cases at the partition ports
+.PHONY: lane-cases
+
+lane-cases:
+	tests/lane/run_cases.sh
+
 # Proof that one forwarding register keeps every window read current
 .PHONY: forwarding-proof
 
@@ -154,7 +160,7 @@ scan-sim-selftest:
 
 # Coverage runs last, so that the flow is still checked while a failing bench
 # run keeps coverage from being judged
-ci: function xcheck lane-gp floorplan-check early-lane early-top coverage eco-selftest flat-judge-selftest
+ci: function xcheck lane-cases lane-gp floorplan-check early-lane early-top coverage eco-selftest flat-judge-selftest
 
 # The timing ECO's SPEF filter on a small file, and on a cut and an unmapped one
 .PHONY: eco-selftest

@@ -78,12 +78,14 @@ set_input_delay {*}$core_outside -max 400 [get_ports {time_count[*]}]
 set_input_delay {*}$core_outside -min 0 [get_ports {time_count[*]}]
 
 # MAC receive streams
-# The receive registers lie inside the lanes, so each rx_clk has no register of
-# its own at this level and its budget counts from the clock edge.
+# The MAC's budget counts from the rx_clkN edge at the block's pin, so these
+# ports and the receive chains' scan ports take the clock alone. The mean
+# arrival would put the reference on a lane's receive register wherever the
+# lanes are netlists, as in flat timing, and move it by the lane's tree.
 foreach lane $lanes {
   set rx_inputs [get_ports "rx${lane}_axis_tdata\[*\] rx${lane}_axis_tkeep\[*\] rx${lane}_axis_tvalid
                             rx${lane}_axis_tlast rx${lane}_axis_tuser"]
-  set rx_outside($lane) [at_mean_arrival rx_clk$lane]
+  set rx_outside($lane) [list -clock rx_clk$lane]
   set_input_delay {*}$rx_outside($lane) -max 1000 $rx_inputs
   set_input_delay {*}$rx_outside($lane) -min 0 $rx_inputs
 }

@@ -341,12 +341,12 @@ Each lane's registers lie at 0x1000 + 0x1000 x n for lane n, and take the low
      - ``RX_FRAMES``
      - RO
      - 0
-     - frames started while the receive side is out of reset, dropped frames included
+     - frames started while the receive side is out of reset, dropped frames included. Only a beat outside a frame starts one, so the rest of a frame that a receive reset cut off is not counted.
    * - 0x804
      - ``RX_DROPPED``
      - RO
      - 0
-     - frames dropped whole at their start (crossing FIFO short of room, or started while the crossing FIFO's reset handshake holds the writer), or cut off by a reset of either side
+     - frames dropped whole at their start (crossing FIFO short of room, or started while the crossing FIFO's reset handshake holds the writer), or cut off by a core reset
    * - 0x808
      - ``RX_TRUNCATED``
      - RO
@@ -371,7 +371,10 @@ Each lane's registers lie at 0x1000 + 0x1000 x n for lane n, and take the low
 Entries i from ``MATCH_ENTRIES`` to 255 and other unused offsets read 0 and
 ignore writes, without an error. The receive-side counters are 16 bits wide,
 held in Gray code in the receive domain, and read through synchronizers, so a
-read may return a value up to 4 counts old.
+read may return a value up to 4 counts old. They read 0 while the core side
+sees the port's receive reset. While the crossing FIFO's reset handshake holds
+its reader, as during a core reset and until the handshake ends, they keep
+their last value, and the frames counted meanwhile appear once it ends.
 
 When two valid entries match one frame, the lowest index wins. A write to the
 table while frames flow takes effect between frames or within one, so a frame

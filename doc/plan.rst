@@ -118,9 +118,14 @@ pipelines (under 10 ns).
    * - ``core_rst_n``
      - Resets the sequencer, packet buffer, event output, top registers, every lane's parser, match table, staging and lane registers, and the read side of every crossing FIFO. Every channel becomes unsynchronized and every parked packet is lost. ``evt_axis_tvalid`` is 0 from the first cycle in which the synchronized reset is active, and an event in progress is cut off without its last beat. Each lane's receive side sees the reset, drops the frame in progress and every frame that starts until the core side is ready again, and counts each in ``RX_DROPPED``. The APB bridge completes every access during the reset with ``apb_pslverr``.
    * - ``rx_rst_nN``
-     - Resets lane N's receive side and its crossing FIFO as one unit. The core side sees the reset, ends a packet in progress with ``pld_error`` on a closing beat, and then waits. Frames on port N are ignored until the reset has ended and both sides of the FIFO have seen it end, and the writer then starts at the next frame start. The sequencer and other lanes are not affected.
+     - Resets lane N's receive side and its crossing FIFO as one unit. The core side sees the reset, ends a packet in progress with ``pld_error`` on a closing beat, and then waits. Frames on port N are ignored until the reset has ended and both sides of the FIFO have seen it end, and the writer then starts at the next frame start. The receive side follows ``tlast`` throughout the reset, so the rest of a frame that started before or during the reset is ignored and not counted. ``RX_FRAMES``, ``RX_DROPPED`` and ``RX_TRUNCATED`` read 0 while the core side sees the reset. The sequencer and other lanes are not affected.
    * - ``apb_rst_n``
      - Resets the APB side of the register bridge. An access in progress is abandoned, and the core side drops its request or its pending response. Core registers keep their values.
+
+While ``core_rst_n`` and ``rx_rst_nN`` are both asserted, as at power-up, an
+idle cycle on port N also ends the frame that the receive side follows, so the
+first frame after power-up is taken from any start state. A frame whose beats
+pause while both resets are asserted has its rest taken as a new frame.
 
 After ``core_rst_n`` or ``rx_rst_nN`` ends, the lane takes frames again once
 its FIFO has finished its handshake, within 25 ns. Beat 6 "leaves the crossing
@@ -140,17 +145,17 @@ A lane processes one port. Its units, in data-flow order:
    * - Unit
      - Function
    * - ``fh_lane_rx``
-     - Registers the receive stream and writes the crossing FIFO. A frame that does not fit is dropped whole at its start: at a frame start the writer needs 8 free entries, else the frame is dropped and counted. A frame that fills the FIFO part way is closed in the one entry held back for it, with last and error set, and the rest of the frame up to ``tlast`` is discarded and counted.
+     - Registers the receive stream and writes the crossing FIFO. It follows ``tlast`` on every beat, in reset too, and only a beat outside a frame starts one. A frame that does not fit is dropped whole at its start: at a frame start the writer needs 8 free entries, else the frame is dropped and counted. A frame that fills the FIFO part way is closed in the one entry held back for it, with last and error set, and the rest of the frame up to ``tlast`` is discarded and counted. A receive reset clears the three receive counters from its third ``rx_clk`` edge, two cycles after the FIFO's reset request.
    * - ``fh_cdc_fifo``
      - 16 entries of 74 bits (data, keep, last, error), Gray pointers and two-flop synchronizers. It is reset as one unit: each side's reset is synchronized into the other, both pointers are held at zero until each side has seen the other's reset end, and the writer then restarts at a frame start.
    * - ``fh_lane_parse``
-     - Parses Ethernet, an optional 802.1Q tag, IPv4, UDP and the feed header on 64-bit beats, and stamps the frame's first beat with ``time_count``.
+     - Parses Ethernet, an optional 802.1Q tag, IPv4, UDP and the feed header on 64-bit beats, and stamps the frame's first beat with ``time_count``. It holds up to two headers (see `Header wait`_).
    * - ``fh_lane_match``
-     - ``MATCH_ENTRIES`` entries of {IPv4 group, UDP port, channel, valid}, compared in parallel once the UDP port is in. The lowest matching index wins.
+     - ``MATCH_ENTRIES`` entries of {IPv4 group, UDP port, channel, valid}, compared in parallel once the UDP port is in. The lowest matching index wins, and its channel is registered with the result in the same edge, so a table write after the compare cannot change the frame's channel.
    * - ``fh_lane_stage``
      - Realigns the UDP payload to 128-bit beats, drops Ethernet padding, and holds at least 8 beats until the top takes them. It checks that the frame held the UDP length; a frame that ends short, or with ``tuser``, ends with ``pld_error``.
    * - ``fh_lane_regs``
-     - Match-table registers and counters on the core-domain configuration bus.
+     - Match-table registers and counters on the core-domain configuration bus. The copies of the receive counters are cleared while the core side sees the receive reset, and held while the crossing FIFO's handshake holds its reader.
 
 With or without the VLAN tag, the sequence number and message count end in beat
 6 of the frame (bytes 48 to 55), so the lane can offer the header one cycle after
@@ -424,35 +429,47 @@ finds the spill register free.
 Header wait
 ~~~~~~~~~~~
 
-A header that must park is decided only once its lane's in-flight register is
-free, which is at the end step of the lane's previous park, or, when that end
-step freed the packet, once the free engine has taken its cells. While the
-header waits, the lane's payload port is stopped. The lane still reads its
-crossing FIFO until the parser reaches beat 6 of the next frame or the staging
-is full, and the FIFO then fills by one entry every 2.56 ns. The FIFO holds 16
-entries, one of them kept back to close a frame, and a frame that starts with
-more than 8 entries used is dropped. Once the lane has stopped reading, the
-FIFO therefore absorbs 15 beat times (38 cycles) at line rate, and only 11.5
-beat times (29 cycles) when the next frame starts with 9 or more entries used.
+A header waits in one of two places. A header that must park is taken into the
+top's capture register at once, and decided there only once its lane's
+in-flight register is free, which is at the end step of the lane's previous
+park, or, when that end step freed the packet, once the free engine has taken
+its cells. A header after a cut-through stays in the lane's header register
+until the cut-through's commit step frees the capture register. While a
+header waits, the lane's payload port is stopped for that packet.
 
-.. list-table:: Longest header wait without loss at line rate
+The lane holds two headers, the header register and a second one in the
+parser's own registers. With one header waiting, the parser reads on through
+the next frame, puts that frame's header in the second place at beat 6, and
+stops on the frame's last beat. It holds that beat in the crossing FIFO's read
+register, so that the frame behind it keeps its first beat, and so its stamp,
+in the FIFO. From then on the FIFO fills by one entry every 2.56 ns. It holds
+16 entries, one of them kept back to close a frame, a frame that starts with
+more than 8 entries used is dropped, and the writer sees the reader's progress
+only through the read pointer's synchronizer. Behind a park the header
+register is free, so the lane reads one frame further.
+
+.. list-table:: Longest header wait in the lane without loss at line rate
    :header-rows: 1
 
    * - Frames
-     - Lane reads on for
-     - FIFO absorbs
-     - Header may wait
-   * - 64 bytes
-     - 10.5 beat times, to beat 6 of the next frame
-     - 15 beat times, until the frame after next starts with 10 entries used
-     - 65 cycles
+     - Lane reads on to
+     - Longest wait
+   * - 64 bytes (8 beats), one every 10.5 beat times
+     - the last beat of the next frame
+     - 72 cycles, with a frame lost from 74
    * - 30 beats (the worst long frame)
-     - about 15 beat times, until the staging is full
-     - 11.5 beat times, until the next frame starts with 9 entries used
-     - about 68 cycles
+     - the point where the payload stage is full
+     - 76 cycles, with a frame lost from 78
 
-The sequencer must therefore decide a waiting header within 60 cycles. No step
-waits on the output, so its share is bounded as follows:
+The waits are those of the lane testbench's header-wait case (``make
+lane-cases``), which holds ``hdr_ready`` low from the cycle in which
+``hdr_valid`` rises, with that packet's payload not taken, in steps of 2
+cycles. They include the crossing latency and the writer's lag behind the
+reader.
+
+The sequencer must therefore decide a waiting header within 60 cycles, which
+leaves 12 cycles for taking the header after the decision. No step waits on
+the output, so its share is bounded as follows:
 
 .. list-table:: Header wait in the sequencer
    :header-rows: 1
@@ -472,8 +489,8 @@ The release reader takes the link-table port ahead of the free engine, for
 about 2 cycles in 16, which brings the worst wait to about 58 cycles. That is
 still within the 60-cycle limit.
 
-A header after a cut-through waits for the commit step instead. The commit is
-held while a standby copy's cells wait for the free engine, where the standby
+A header after a cut-through waits for the commit step. The commit is held
+while a standby copy's cells wait for the free engine, where the standby
 is the requester served last. No commit step is requested while such a
 hand-over waits, so held commits take no step slots from the end steps, and
 the wait stays within the same limit.

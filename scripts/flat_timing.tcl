@@ -117,6 +117,22 @@ foreach lane {0 1 2 3} {
   }
 }
 
+# Report the MAC receive inputs
+# Their budget counts from the rx_clkN edge at the block's pin, as the SDC sets it.
+foreach lane {0 1 2 3} {
+  set rx_ports [get_ports "rx${lane}_axis_*"]
+  foreach delay {max min} check {setup hold} {
+    lassign [flat_slacks $delay -from $rx_ports] worst total failing count
+    if { $count == 0 } {
+      flat_fail "no $check path from rx${lane}_axis_*"
+    }
+    puts [format "Flat timing: %s from rx%d_axis_*, WNS %s ps, %d of %d endpoints failing" \
+      $check $lane [flat_figure $worst] $failing $count]
+    report_checks -path_delay $delay -from $rx_ports -group_path_count 1 \
+      -format full_clock_expanded -digits 1 > $report_dir/${check}_rx${lane}_inputs.txt
+  }
+}
+
 # Write the summary line
 set line [format "%-5s %-4s setup WNS %8.1f ps TNS %9.3f ns  hold WNS %8.1f ps TNS %9.3f ns  crossing WNS (ps)%s" \
   $flat_mode $flat_corner {*}$setup {*}$hold $crossing_line]

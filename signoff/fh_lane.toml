@@ -80,7 +80,7 @@ reason = "the FIFO's reset handshake, single-bit levels held until acknowledged"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_rx.u_dropped.gray", "u_rx.u_frames.gray", "u_rx.u_truncated.gray"]
-reason = "receive counters, Gray coded, read in core_clk through two-flop synchronizers"
+reason = "receive counters, each bit into a two-flop synchronizer. A count moves one Gray bit, and a receive reset clears the counters two rx_clk cycles after the FIFO's reset request, on which the core side clears its copies"
 
 [[crossing]]
 scheme = "qualified"

@@ -38,6 +38,8 @@ package fh_tb_pkg;
     int reset_mark;
     bit eligible;
     bit done;
+    bit open_end;
+    bit continued;
     fh_copy copy;
 
     function new();

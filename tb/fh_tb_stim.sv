@@ -184,7 +184,7 @@ package fh_tb_stim_pkg;
       pins.rx_tdata[n] = data;
       pins.rx_tkeep[n] = keep;
       pins.rx_tvalid[n] = 1;
-      pins.rx_tlast[n] = (b == last_beat);
+      pins.rx_tlast[n] = (b == last_beat) && !frame.open_end;
       pins.rx_tuser[n] = (b == last_beat) ? frame.user : rand32() % 2;
       lane_on_pins[n] = frame;
       lane_pin_beat[n] = b;
@@ -212,12 +212,15 @@ package fh_tb_stim_pkg;
         frame.t_first = $realtime;
         frame.start_ok = lane_open(n);
         frame.reset_mark = lane_mark[n];
-        lane_frames[n]++;
-        if (frame.carried) begin
-          lane_carried[n]++;
-          frame.copy = model.start_copy(frame.channel, frame.seq, n, frame.good, frame.start_ok, frame.first_in);
-        end else begin
-          lane_discards[n]++;
+        // The second part of a frame sent in two parts starts no frame
+        if (!frame.continued) begin
+          lane_frames[n]++;
+          if (frame.carried) begin
+            lane_carried[n]++;
+            frame.copy = model.start_copy(frame.channel, frame.seq, n, frame.good, frame.start_ok, frame.first_in);
+          end else begin
+            lane_discards[n]++;
+          end
         end
       end
       if (b == 6) begin

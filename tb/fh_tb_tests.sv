@@ -12,6 +12,8 @@ package fh_tb_tests_pkg;
   class fh_tb_tests extends fh_tb_env;
 
     localparam int TRUNCATION_ROUNDS = 520;
+    localparam int RACE_ROUNDS = 24;
+    localparam int RACE_SPAN = 6;
 
     // Cleared by a function call, because Verilator carried the value set just before the
     // trial loop, which waits on the clock, past the loop
@@ -1502,6 +1504,93 @@ package fh_tb_tests_pkg;
       $display("registers: match table of lane %0d read back", lane);
     endtask
 
+    // Frame of a feed whose entry a test writes itself, on a given lane and channel
+    function fh_frame entry_frame(int lane, int feed, int address, int channel, u64 seq, bit vlan);
+      fh_packet target;
+      fh_frame frame;
+      target = model.packet(channel, seq, 24, 5);
+      frame = build_frame(lane, feed, address, channel, seq, target.length, target.count, vlan, FRAME_GOOD, 0);
+      frame.good = 1;
+      frame.idle_after = 3;
+      return frame;
+    endfunction
+
+    task wait_frame_done(fh_frame frame);
+      while (!frame.done) begin
+        wait_rx(1);
+      end
+    endtask
+
+    // Lane 0's entry for feed A is rewritten while one of A's frames is parsed, once a round: to another
+    // port with channel 50, or to channel 50 with the valid bit clear. Either entry may classify the frame,
+    // so it comes out on channel 10 or not at all, and a second copy after the entry is restored fills it.
+    // Channel 50 runs on lane 1 throughout, with numbers far below A's, and must come out whole.
+    task entry_rewrite_race(int rounds);
+      localparam int ENTRY = 5;
+      localparam int ADDRESS = 30;
+      bit [31:0] restore;
+      bit [31:0] rewrite;
+      u64 a_seq;
+      u64 b_seq;
+      bit feeding;
+      string expected_a;
+      string expected_b;
+      restore = {1'b1, 9'd0, 6'd10, feed_port(0, ADDRESS)};
+      reg_write(lane_reg(0, 12'(8 * ENTRY)), feed_group(0, ADDRESS));
+      reg_write(lane_reg(0, 12'(8 * ENTRY + 4)), restore);
+      reg_write(lane_reg(1, 12'(8 * ENTRY)), feed_group(1, 50));
+      reg_write(lane_reg(1, 12'(8 * ENTRY + 4)), {1'b1, 9'd0, 6'd50, feed_port(1, 50)});
+      a_seq = (64'd1 << 40) - 64'd3;
+      b_seq = 64'd1000;
+      expected_a = "";
+      expected_b = "";
+      feeding = 1;
+      fork
+        while (feeding) begin
+          fh_frame frame;
+          frame = entry_frame(1, 1, 50, 50, b_seq, b_seq[0]);
+          queue_frame(frame, lane_j[0]);
+          expected_b = {expected_b, $sformatf(" P%0d", b_seq)};
+          b_seq++;
+          wait_frame_done(frame);
+          wait_rx(20 + rand_below(20));
+        end
+        begin
+          for (int round = 0; round < rounds; round++) begin
+            fh_frame frame;
+            if (round % 2 == 0) begin
+              rewrite = {1'b1, 9'd0, 6'd50, feed_port(0, ADDRESS) + 16'd1};
+            end else begin
+              rewrite = {1'b0, 9'd0, 6'd50, feed_port(0, ADDRESS)};
+            end
+            frame = entry_frame(0, 0, ADDRESS, 10, a_seq, round % 4 >= 2);
+
+            // Start the frame 0 to 5 rx cycles after the write's APB edge. The rounds' phase against
+            // apb_clk drifts, so the table update falls from after beat 6 to before the port compare.
+            @(negedge pins.apb_clk);
+            frame.start_j = lane_j[0] + round % RACE_SPAN;
+            lane_reserved[0] = frame;
+            reg_write(lane_reg(0, 12'(8 * ENTRY + 4)), rewrite);
+            wait_frame_done(frame);
+            wait_rx(10);
+            reg_write(lane_reg(0, 12'(8 * ENTRY + 4)), restore);
+            frame = entry_frame(0, 0, ADDRESS, 10, a_seq, 0);
+            queue_frame(frame, lane_j[0]);
+            wait_frame_done(frame);
+            expected_a = {expected_a, $sformatf(" P%0d", a_seq)};
+            a_seq++;
+          end
+          feeding = 0;
+        end
+      join
+      wait_sent();
+      drain(1000, "entry rewrites");
+      expect_log(10, expected_a);
+      expect_log(50, expected_b);
+      reg_write(lane_reg(0, 12'(8 * ENTRY + 4)), 0);
+      reg_write(lane_reg(1, 12'(8 * ENTRY + 4)), 0);
+    endtask
+
     task test_apb();
       bit [31:0] value;
       bit [31:0] top_reads [12];
@@ -1630,6 +1719,7 @@ package fh_tb_tests_pkg;
       wait_sent();
       drain(1000, "match priority");
       expect_log(44, " P900 P901 P902");
+      entry_rewrite_race(RACE_ROUNDS);
 
       // Accesses during a core reset are refused and write nothing
       fork
@@ -1729,7 +1819,7 @@ package fh_tb_tests_pkg;
     function void check_ignored_frames(string where);
       foreach (ignored_channel[i]) begin
         if (packet_came_out(ignored_channel[i], ignored_seq[i])) begin
-          fail($sformatf("%s: channel %0d packet %0d came out of a frame sent in the first cycle after the reset",
+          fail($sformatf("%s: channel %0d packet %0d came out of a frame that the lane must ignore",
                          where, ignored_channel[i], ignored_seq[i]));
         end else begin
           $display("check: %s, channel %0d packet %0d inside the ignored frame stayed out", where, ignored_channel[i],
@@ -1774,6 +1864,120 @@ package fh_tb_tests_pkg;
                  lane, c, frame.seq, nested_beat);
       end
       lane_quiet_to[lane] = lane_j[lane] - 1;
+    endtask
+
+    task wait_lane_rx(int lane, int count);
+      repeat (count) @(negedge pins.rx_clk[lane]);
+    endtask
+
+    task expect_rx_counts(int lane, int frames, string where);
+      bit [31:0] counted;
+      bit [31:0] dropped;
+      reg_read(lane_reg(lane, LANE_RX_FRAMES), counted);
+      reg_read(lane_reg(lane, LANE_RX_DROPPED), dropped);
+      if (counted != frames || dropped != 0) begin
+        fail($sformatf("lane %0d %s: RX_FRAMES %0d, RX_DROPPED %0d, expected %0d and 0", lane, where, counted, dropped,
+                       frames));
+      end else begin
+        $display("check: lane %0d %s: RX_FRAMES %0d, RX_DROPPED 0", lane, where, counted);
+      end
+    endtask
+
+    // A maximum frame that starts 20 beats before a receive reset or 10 beats into it and runs past its
+    // end, then three frames 50 core cycles after it. Only the three count, and all three come out.
+    task reset_across_long_frame(int lane, bit start_in_reset);
+      int c;
+      u64 seq;
+      fh_packet target;
+      fh_frame frame;
+      c = lane + 4;
+      seq = next_seq[c];
+      next_seq[c] += 4;
+      target = model.packet(c, seq, 1472, 7);
+      frame = build_frame(lane, 0, c, c, seq, target.length, target.count, 0, FRAME_GOOD, 0);
+      frame.good = 1;
+      frame.idle_after = 2;
+      if (!start_in_reset) begin
+        frame.start_j = lane_j[lane] + 2;
+        lane_reserved[lane] = frame;
+        wait_mid_frame(lane, 20, 400);
+        $display("reset: rx_rst_n%0d 20 beats into a maximum frame of channel %0d packet %0d", lane, c, seq);
+        pulse_rx_reset(lane, RX_RESET_MIN);
+      end else begin
+        fork
+          pulse_rx_reset(lane, RX_RESET_MIN);
+          begin
+            wait_lane_rx(lane, 10);
+            frame.start_j = lane_j[lane] + 1;
+            lane_reserved[lane] = frame;
+            $display("reset: maximum frame of channel %0d packet %0d starts 10 beats into rx_rst_n%0d", c, seq, lane);
+          end
+        join
+      end
+      wait_frame_done(frame);
+      wait_core(50);
+      for (int k = 1; k <= 3; k++) begin
+        void'(send_copy(0, c, seq + k, 20, 0, 0, 0));
+      end
+      wait_sent();
+      drain(1200, "frames after a reset across a maximum frame");
+      expect_rx_counts(lane, 3, "after a reset across a maximum frame");
+      for (int k = 1; k <= 3; k++) begin
+        if (!packet_came_out(c, seq + k)) begin
+          fail($sformatf("channel %0d packet %0d after the receive reset did not come out", c, seq + k));
+        end
+      end
+    endtask
+
+    // A frame whose first 24 beats are not IPv4 and whose beats from 24 on hold a whole good copy. The port
+    // goes idle after beat 23, the receive reset falls 4 cycles later, and the rest follows 40 cycles after
+    // it ends. The rest belongs to a frame that started before the reset, so it must not come out or count.
+    task reset_inside_frame(int lane);
+      fh_frame whole;
+      fh_frame head;
+      fh_frame tail;
+      int c;
+      u64 seq;
+      c = lane + 4;
+      whole = nested_frame(lane, c, 24);
+      whole.bytes[12] = 8'h08;
+      whole.bytes[13] = 8'h06;
+      head = new();
+      tail = new();
+      foreach (whole.bytes[i]) begin
+        if (i < 8 * 24) begin
+          head.bytes.push_back(whole.bytes[i]);
+        end else begin
+          tail.bytes.push_back(whole.bytes[i]);
+        end
+      end
+      head.lane = lane;
+      head.open_end = 1;
+      tail.lane = lane;
+      tail.continued = 1;
+      tail.idle_after = 2;
+      head.start_j = lane_j[lane] + 2;
+      lane_reserved[lane] = head;
+      wait_frame_done(head);
+      wait_lane_rx(lane, 3);
+      $display("reset: rx_rst_n%0d in the idle cycles after beat 23 of a frame holding channel %0d packet %0d",
+               lane, c, whole.seq);
+      pulse_rx_reset(lane, RX_RESET_MIN);
+      wait_lane_rx(lane, 40);
+      tail.start_j = lane_j[lane] + 1;
+      lane_reserved[lane] = tail;
+      wait_frame_done(tail);
+      wait_core(50);
+      seq = next_seq[c];
+      next_seq[c]++;
+      void'(send_copy(0, c, seq, 20, 0, 0, 0));
+      wait_sent();
+      drain(1200, "frame after the rest of a frame cut by a reset");
+      expect_rx_counts(lane, 1, "after the rest of a frame cut by a reset");
+      if (!packet_came_out(c, seq)) begin
+        fail($sformatf("channel %0d packet %0d after the rest of the cut frame did not come out", c, seq));
+      end
+      check_ignored_frames("rest of a frame after a receive reset");
     endtask
 
     task test_reset_alone();
@@ -1849,6 +2053,12 @@ package fh_tb_tests_pkg;
         model.check_complete($sformatf("reset round %0d", round));
         check_ignored_frames($sformatf("reset round %0d", round));
       end
+
+      // Receive resets across frame boundaries on lane 0
+      reset_across_long_frame(0, 0);
+      reset_across_long_frame(0, 1);
+      reset_inside_frame(0);
+      model.check_complete("receive resets across frame boundaries");
     endtask
 
     // No lane carries a frame between a core reset and the next programming of its table.

@@ -10,10 +10,12 @@ module fh_cdc_fifo (
   input  logic        write_error,
   output logic        write_hold,
   output logic [4:0]  write_used,
+  output logic        write_far_reset,
   input  logic        read_clk,
   input  logic        read_rst,
   input  logic        read_take,
   output logic        read_hold,
+  output logic        read_far_reset,
   output logic        read_valid,
   output logic [63:0] read_data,
   output logic [7:0]  read_keep,
@@ -57,7 +59,8 @@ module fh_cdc_fifo (
     .request         (write_request),
     .acknowledge     (write_acknowledge),
     .hold            (write_hold),
-    .pointer_clear   (write_clear)
+    .pointer_clear   (write_clear),
+    .far_reset       (write_far_reset)
   );
 
   // A write-side pointer change lags its request by one rx_clk cycle, so four core_clk
@@ -70,7 +73,8 @@ module fh_cdc_fifo (
     .request         (read_request),
     .acknowledge     (read_acknowledge),
     .hold            (read_hold),
-    .pointer_clear   (read_clear)
+    .pointer_clear   (read_clear),
+    .far_reset       (read_far_reset)
   );
 
   // Write side

@@ -47,11 +47,13 @@ module fh_lane #(
   logic                           write_error;
   logic                           write_hold;
   logic [4:0]                     write_used;
+  logic                           core_reset_seen;
   logic [15:0]                    frames_gray;
   logic [15:0]                    dropped_gray;
   logic [15:0]                    truncated_gray;
 
   logic                           fifo_hold;
+  logic                           rx_reset_seen;
   logic                           beat_valid;
   logic [63:0]                    beat_data;
   logic [7:0]                     beat_keep;
@@ -98,46 +100,49 @@ module fh_lane #(
 
   // Receive side
   fh_lane_rx u_rx (
-    .clk            (rx_clk),
-    .rst            (rx_rst),
-    .rx_axis_tdata  (rx_axis_tdata),
-    .rx_axis_tkeep  (rx_axis_tkeep),
-    .rx_axis_tvalid (rx_axis_tvalid),
-    .rx_axis_tlast  (rx_axis_tlast),
-    .rx_axis_tuser  (rx_axis_tuser),
-    .write_hold     (write_hold),
-    .write_used     (write_used),
-    .write_enable   (write_enable),
-    .write_data     (write_data),
-    .write_keep     (write_keep),
-    .write_last     (write_last),
-    .write_error    (write_error),
-    .frames_gray    (frames_gray),
-    .dropped_gray   (dropped_gray),
-    .truncated_gray (truncated_gray)
+    .clk             (rx_clk),
+    .rst             (rx_rst),
+    .rx_axis_tdata   (rx_axis_tdata),
+    .rx_axis_tkeep   (rx_axis_tkeep),
+    .rx_axis_tvalid  (rx_axis_tvalid),
+    .rx_axis_tlast   (rx_axis_tlast),
+    .rx_axis_tuser   (rx_axis_tuser),
+    .write_hold      (write_hold),
+    .write_used      (write_used),
+    .core_reset_seen (core_reset_seen),
+    .write_enable    (write_enable),
+    .write_data      (write_data),
+    .write_keep      (write_keep),
+    .write_last      (write_last),
+    .write_error     (write_error),
+    .frames_gray     (frames_gray),
+    .dropped_gray    (dropped_gray),
+    .truncated_gray  (truncated_gray)
   );
 
   // Crossing into core_clk
   fh_cdc_fifo u_fifo (
-    .write_clk    (rx_clk),
-    .write_rst    (rx_rst),
-    .write_enable (write_enable),
-    .write_data   (write_data),
-    .write_keep   (write_keep),
-    .write_last   (write_last),
-    .write_error  (write_error),
-    .write_hold   (write_hold),
-    .write_used   (write_used),
-    .read_clk     (core_clk),
-    .read_rst     (core_rst),
-    .read_take    (beat_take),
-    .read_hold    (fifo_hold),
-    .read_valid   (beat_valid),
-    .read_data    (beat_data),
-    .read_keep    (beat_keep),
-    .read_last    (beat_last),
-    .read_error   (beat_error),
-    .read_start   (frame_first)
+    .write_clk       (rx_clk),
+    .write_rst       (rx_rst),
+    .write_enable    (write_enable),
+    .write_data      (write_data),
+    .write_keep      (write_keep),
+    .write_last      (write_last),
+    .write_error     (write_error),
+    .write_hold      (write_hold),
+    .write_used      (write_used),
+    .write_far_reset (core_reset_seen),
+    .read_clk        (core_clk),
+    .read_rst        (core_rst),
+    .read_take       (beat_take),
+    .read_hold       (fifo_hold),
+    .read_far_reset  (rx_reset_seen),
+    .read_valid      (beat_valid),
+    .read_data       (beat_data),
+    .read_keep       (beat_keep),
+    .read_last       (beat_last),
+    .read_error      (beat_error),
+    .read_start      (frame_first)
   );
 
   // Header parser
@@ -234,6 +239,8 @@ module fh_lane #(
     .frames_gray    (frames_gray),
     .dropped_gray   (dropped_gray),
     .truncated_gray (truncated_gray),
+    .rx_reset_seen  (rx_reset_seen),
+    .fifo_hold      (fifo_hold),
     .discard_count  (discard_count),
     .header_count   (header_count)
   );

@@ -25,13 +25,9 @@ module fh_lane_match #(
   logic [LEAVES-1:0][5:0]   node_channel;
 
   // Compare every entry with the key
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      hit <= '0;
-    end else if (key_capture) begin
-      for (int entry = 0; entry < MATCH_ENTRIES; entry++) begin
-        hit[entry] <= match_valid[entry] & (match_group[entry] == key_group) & (match_port[entry] == key_port);
-      end
+  always_comb begin
+    for (int entry = 0; entry < MATCH_ENTRIES; entry++) begin
+      hit[entry] = match_valid[entry] & (match_group[entry] == key_group) & (match_port[entry] == key_port);
     end
   end
 
@@ -53,7 +49,21 @@ module fh_lane_match #(
     end
   end
 
-  assign found   = node_found[0];
-  assign channel = node_channel[0];
+  // Register the result with the key.
+  // The channel is taken in the same edge as the compare, so that a table write
+  // during the frame gives it one entry, old or new, and never a mix of the two.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      found <= 1'b0;
+    end else if (key_capture) begin
+      found <= node_found[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (key_capture) begin
+      channel <= node_channel[0];
+    end
+  end
 
 endmodule

@@ -46,6 +46,11 @@ module fh_lane_parse (
   logic        abort_pending;
   logic        abort_request;
   logic        header_stall;
+  logic        header_load;
+  logic        header_free;
+  logic        header_pending;
+  logic        pending_load;
+  logic        pending_move;
   logic        advance;
   logic        take_beat;
   logic        take_abort;
@@ -78,8 +83,11 @@ module fh_lane_parse (
   // Close a frame that the write side's reset cut off
   assign abort_request = frame_active & (fifo_hold | abort_pending);
 
-  // Stall beat 6 while the header register is full, and any beat while the stage is short of room
-  assign header_stall = (beat_index == 4'd6) & hdr_valid;
+  // Stall while the stage is short of room, and on the header queue.
+  // A second header waits in the parser's own registers, so the frame behind it
+  // stays in the crossing FIFO: its first beat must not leave the FIFO, which
+  // would restamp it, and beat 6 goes to the queue only if the frame goes on.
+  assign header_stall = header_pending ? closing : (beat_index == 4'd6) & hdr_valid & closing;
   assign advance      = stage_ready & !header_stall;
   assign take_beat    = beat_valid & !abort_request & advance;
   assign take_abort   = abort_request & advance;
@@ -151,8 +159,18 @@ module fh_lane_parse (
   end
 
   // Collect the group, length and sequence bytes
+  // A waiting second header keeps its beat 6 bytes in the group field, which is
+  // free once the key is compared, and with a tag also in the sequence bytes
+  // that the tag leaves unused.
   always_ff @(posedge clk) begin
-    if (take_beat) begin
+    if (pending_load) begin
+      if (vlan_tagged) begin
+        sequence_high[31:0] <= {beat_byte[0], beat_byte[1], beat_byte[2], beat_byte[3]};
+        group_field         <= {beat_byte[4], beat_byte[5], beat_byte[6], beat_byte[7]};
+      end else begin
+        group_field <= {beat_byte[0], beat_byte[1], beat_byte[2], beat_byte[3]};
+      end
+    end else if (take_beat) begin
       if (beat_index == 4'd3) begin
         group_field[31:16] <= {beat_byte[6], beat_byte[7]};
       end
@@ -188,19 +206,39 @@ module fh_lane_parse (
   assign decision  = frame_ok & match_found & !abort_request;
   assign carry_now = (beat_index == 4'd6) ? decision : carried;
 
-  // Load the header from beat 6
+  // Queue two headers: the header register, and a second one held in the parser
+  assign header_load  = take & (beat_index == 4'd6);
+  assign header_free  = !hdr_valid | hdr_ready;
+  assign pending_load = header_load & !header_free & decision;
+  assign pending_move = header_pending & hdr_ready;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      hdr_valid <= 1'b0;
-    end else if (take && (beat_index == 4'd6)) begin
-      hdr_valid <= decision;
-    end else if (hdr_ready) begin
-      hdr_valid <= 1'b0;
+      hdr_valid      <= 1'b0;
+      header_pending <= 1'b0;
+    end else begin
+      if (header_load && header_free) begin
+        hdr_valid <= decision;
+      end else if (hdr_ready && !header_pending) begin
+        hdr_valid <= 1'b0;
+      end
+      if (pending_load) begin
+        header_pending <= 1'b1;
+      end else if (pending_move) begin
+        header_pending <= 1'b0;
+      end
     end
   end
 
+  // Load the header from beat 6, or from the second header once the first is taken
   always_ff @(posedge clk) begin
-    if (take && (beat_index == 4'd6)) begin
+    if (pending_move) begin
+      hdr_channel <= match_channel;
+      hdr_length  <= payload_length;
+      hdr_stamp   <= frame_stamp;
+      hdr_seq     <= {sequence_high, group_field[31:16]};
+      hdr_count   <= group_field[15:0];
+    end else if (header_load && header_free) begin
       hdr_channel <= match_channel;
       hdr_length  <= payload_length;
       hdr_stamp   <= frame_stamp;

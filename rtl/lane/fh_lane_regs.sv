@@ -18,6 +18,8 @@ module fh_lane_regs #(
   input  logic [15:0]                    frames_gray,
   input  logic [15:0]                    dropped_gray,
   input  logic [15:0]                    truncated_gray,
+  input  logic                           rx_reset_seen,
+  input  logic                           fifo_hold,
   input  logic                           discard_count,
   input  logic                           header_count
 );
@@ -133,10 +135,19 @@ module fh_lane_regs #(
     .sync_out (truncated_seen)
   );
 
+  // Clear the copies while the receive side is in reset, and hold them while the FIFO holds the reader.
+  // The receive side clears its Gray codes after the FIFO's reset request, so a copy never takes the
+  // partly cleared code that the synchronizers can show during the jump.
   always_ff @(posedge clk) begin
-    frames_total    <= gray_to_binary(frames_seen);
-    dropped_total   <= gray_to_binary(dropped_seen);
-    truncated_total <= gray_to_binary(truncated_seen);
+    if (rx_reset_seen) begin
+      frames_total    <= '0;
+      dropped_total   <= '0;
+      truncated_total <= '0;
+    end else if (!fifo_hold) begin
+      frames_total    <= gray_to_binary(frames_seen);
+      dropped_total   <= gray_to_binary(dropped_seen);
+      truncated_total <= gray_to_binary(truncated_seen);
+    end
   end
 
   // Count discarded frames and headers sent

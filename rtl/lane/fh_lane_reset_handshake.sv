@@ -10,10 +10,10 @@ module fh_lane_reset_handshake #(
   output logic request,
   output logic acknowledge,
   output logic hold,
-  output logic pointer_clear
+  output logic pointer_clear,
+  output logic far_reset
 );
 
-  logic                   far_reset;
   logic                   far_acknowledge_seen;
   logic                   waiting;
   logic [CLEAR_DELAY-1:0] hold_history;

@@ -10,6 +10,7 @@ module fh_lane_rx (
   input  logic        rx_axis_tuser,
   input  logic        write_hold,
   input  logic [4:0]  write_used,
+  input  logic        core_reset_seen,
   output logic        write_enable,
   output logic [63:0] write_data,
   output logic [7:0]  write_keep,
@@ -34,6 +35,9 @@ module fh_lane_rx (
   logic [7:0]  beat_keep;
   logic        beat_last;
   logic        beat_user;
+  logic        frame_open;
+  logic [1:0]  reset_history;
+  logic        counter_clear;
   logic        start_room;
   logic        body_room;
   logic        close_frame;
@@ -43,25 +47,31 @@ module fh_lane_rx (
 
   // Register the receive stream
   always_ff @(posedge clk) begin
-    if (rst) begin
-      beat_valid <= 1'b0;
-    end else begin
-      beat_valid <= rx_axis_tvalid;
-    end
+    beat_valid <= rx_axis_tvalid;
+    beat_data  <= rx_axis_tdata;
+    beat_keep  <= rx_axis_tkeep;
+    beat_last  <= rx_axis_tlast;
+    beat_user  <= rx_axis_tuser;
   end
 
+  // Follow the port's frames, in reset too.
+  // While the core side is also in reset an idle cycle closes the frame, so that the tracker is
+  // defined by the first frame after power-up.
   always_ff @(posedge clk) begin
-    beat_data <= rx_axis_tdata;
-    beat_keep <= rx_axis_tkeep;
-    beat_last <= rx_axis_tlast;
-    beat_user <= rx_axis_tuser;
+    if (beat_valid) begin
+      frame_open <= !beat_last;
+    end else if (rst && core_reset_seen) begin
+      frame_open <= 1'b0;
+    end
   end
 
   // A frame starts with 8 free entries, and the body keeps one entry back for closing
   assign start_room = write_used <= 5'd8;
   assign body_room  = write_used <= 5'd14;
 
-  // Decide each beat
+  // Decide each beat out of reset.
+  // A frame starts only on a beat that opens one, so the tail of a frame that the reset cut off
+  // is ignored up to its tlast.
   always_comb begin
     state_next     = state;
     write_enable   = 1'b0;
@@ -69,48 +79,50 @@ module fh_lane_rx (
     count_frame    = 1'b0;
     count_drop     = 1'b0;
     count_truncate = 1'b0;
-    case (state)
-      IDLE: begin
-        if (beat_valid) begin
-          count_frame = 1'b1;
-          if (write_hold || !start_room) begin
+    if (!rst) begin
+      case (state)
+        IDLE: begin
+          if (beat_valid && !frame_open) begin
+            count_frame = 1'b1;
+            if (write_hold || !start_room) begin
+              count_drop = 1'b1;
+              if (!beat_last) begin
+                state_next = DISCARD;
+              end
+            end else begin
+              write_enable = 1'b1;
+              if (!beat_last) begin
+                state_next = WRITE;
+              end
+            end
+          end
+        end
+        WRITE: begin
+          if (write_hold) begin
             count_drop = 1'b1;
-            if (!beat_last) begin
+            if (beat_valid && beat_last) begin
+              state_next = IDLE;
+            end else begin
               state_next = DISCARD;
             end
-          end else begin
+          end else if (beat_valid) begin
             write_enable = 1'b1;
-            if (!beat_last) begin
-              state_next = WRITE;
+            if (beat_last) begin
+              state_next = IDLE;
+            end else if (!body_room) begin
+              close_frame    = 1'b1;
+              count_truncate = 1'b1;
+              state_next     = DISCARD;
             end
           end
         end
-      end
-      WRITE: begin
-        if (write_hold) begin
-          count_drop = 1'b1;
+        default: begin
           if (beat_valid && beat_last) begin
             state_next = IDLE;
-          end else begin
-            state_next = DISCARD;
-          end
-        end else if (beat_valid) begin
-          write_enable = 1'b1;
-          if (beat_last) begin
-            state_next = IDLE;
-          end else if (!body_room) begin
-            close_frame    = 1'b1;
-            count_truncate = 1'b1;
-            state_next     = DISCARD;
           end
         end
-      end
-      default: begin
-        if (beat_valid && beat_last) begin
-          state_next = IDLE;
-        end
-      end
-    endcase
+      endcase
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -127,24 +139,33 @@ module fh_lane_rx (
   assign write_last  = beat_last | close_frame;
   assign write_error = (beat_last & beat_user) | close_frame;
 
+  // Clear the counters from the third cycle of the reset.
+  // The core side clears its copies on the crossing FIFO's reset request, which rises one cycle into
+  // the reset. The Gray codes jump two cycles after it, so the core side sees the request first.
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[0], rst};
+  end
+
+  assign counter_clear = rst & reset_history[1];
+
   // Count frames for the lane registers
   fh_lane_gray_counter #(.WIDTH(16)) u_frames (
     .clk       (clk),
-    .rst       (rst),
+    .rst       (counter_clear),
     .increment (count_frame),
     .gray      (frames_gray)
   );
 
   fh_lane_gray_counter #(.WIDTH(16)) u_dropped (
     .clk       (clk),
-    .rst       (rst),
+    .rst       (counter_clear),
     .increment (count_drop),
     .gray      (dropped_gray)
   );
 
   fh_lane_gray_counter #(.WIDTH(16)) u_truncated (
     .clk       (clk),
-    .rst       (rst),
+    .rst       (counter_clear),
     .increment (count_truncate),
     .gray      (truncated_gray)
   );

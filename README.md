@@ -27,7 +27,12 @@ changes the top's tree, global route and detailed route stages after that
 run (run records *Top, window SRAM read clock* and *Top, clock repeaters at
 global route*); `make signoff 5`, on commit `bf8b83d` with the first two of
 those changes, is recorded as far as it had run (run record *Make signoff,
-fifth run*). The open items below say what stands.
+fifth run*). The head also mends four lane defects (the match table read
+after its compare, frame boundaries across a receive reset, the header wait
+that the lane absorbs, and the receive counters across a receive reset) and
+times the MAC inputs from the `rx_clkN` edge at the block's pin in flat
+timing; those changes have not yet been laid out or signed off. The open
+items below say what stands.
 
 ![Routed top of make signoff 4 after its timing ECO](runs/make_signoff_4.png)
 
@@ -75,7 +80,7 @@ from a clean checkout, on commit `3f8a79e`.
 | Mutants, top | 26 of 30 and 14 of 20 caught | 29 of 30 and 18 of 20 | same |
 | Coverage | 90% lines and branches | 99.4% lines, 98.4% branches | same |
 | Lane cells (logic, buffers and ties aside) | about 23,000 | 22,650 at 20 match entries | lane sign-off in `make signoff 3` (size) |
-| Lane start utilization | 58% | 58.4% (taps counted) | `make lane-targets` |
+| Lane start utilization | 58% | 58.1% (taps counted) with the lane mends of the head (58.4% before them) | `make floorplan-check` on the working tree that became the head's lane RTL |
 | Top start utilization | 52% | 53.0% on the frozen outline (53.6% in the placed database) | `make top-targets` in `make signoff 3`; the same in `make signoff 4` |
 | Channels between lanes | at most 12 um | 11.93 to 11.95 um | same |
 | SLVT share | at most 28% of cells | lane 5.1%, top 6.4%, block 5.5% (placed databases) | same |
@@ -288,7 +293,9 @@ the open items below.
   header-wait`, 24 runs, 19.5 million cycles) at most three were pending
   together and the worst header wait was 16 cycles against 60, but no run
   built the chain of held-back commits that five would need, so the bound
-  is not proved.
+  is not proved. The lane absorbs a header wait of 72 cycles at line rate
+  on 64-byte frames and 76 on 30-beat frames (`make lane-cases`), so a
+  wait within the 60-cycle budget loses no frame.
 - The random stress (`make stress`, run record *Top, random stress with
   output stalls*) ran 232 runs with long and bad frames, losses and output
   stalls that fill the packet buffer. No number was delivered twice,
@@ -315,14 +322,6 @@ the open items below.
   staging case, rests on reading the crossing FIFO's closing entry as a
   beat of the frame; read as empty, its bound is 8 bytes lower and the
   mutant meets it.
-- The receive counters are not checked around a receive reset. On the RTL,
-  the tail of a frame that runs through a receive reset counts once in
-  `RX_FRAMES` and `RX_DROPPED`, while *Hiunchuli-FH interface* counts in
-  `RX_FRAMES` only frames that start while the receive side is out of reset.
-  This was seen in a traced run (run record *Top, mutant check*, section
-  *Write-side reset handshake*) and is not yet settled as a fault of the
-  RTL or of the interface.
-
 ## Layout of the repository
 
 | Folder | Contents |
@@ -333,7 +332,7 @@ the open items below.
 | `constraints/` | SDC of each level; the mode (`func`, `shift`) is chosen by `SIGNOFF_MODE` |
 | `flow/`, `scripts/` | OpenROAD-flow-scripts settings and the project's hooks: synthesis, floorplan, pins, power grid, scan, placement |
 | `signoff/` | sign-off configuration of each level; the `*.limits.toml` files are the locked limits |
-| `tests/` | the four-state check, test inputs (`tests/cases/`) and the self-tests of the project's scripts |
+| `tests/` | the four-state check, the lane cases (`tests/lane/`, `make lane-cases`), test inputs (`tests/cases/`) and the self-tests of the project's scripts |
 | `doc/` | the specification, the interface, the design review |
 | `runs/` | run records, report excerpts and pictures |
 
@@ -352,7 +351,11 @@ CI calls:
     make ci
 
 It runs `signoff run signoff/fh_top.toml --only lock,design,bench,mutants`, the
-four-state check, the lane flow through global placement, `signoff run --early`
+four-state check, the lane testbench's cases (`make lane-cases`: the match-table
+write during a parse, frame boundaries across a receive reset, the longest
+header wait at line rate, and the receive counters across a receive reset with
+skewed Gray bits, about two minutes in Icarus Verilog), the lane flow through
+global placement, `signoff run --early`
 on each level, the floorplan check, and last `signoff run signoff/fh_top.toml
 --only coverage`, the test of the ECO's SPEF filter (`make eco-selftest`) and
 the self-test of the flat timing judgement (`make flat-judge-selftest`). The
