@@ -73,6 +73,8 @@ module fh_lane #(
   logic [MATCH_ENTRIES-1:0]       match_valid;
 
   logic                           stage_ready;
+  logic                           stage_room;
+  logic                           stage_open;
   logic                           window_shift;
   logic                           payload_start;
   logic [10:0]                    payload_length;
@@ -164,6 +166,8 @@ module fh_lane #(
     .match_found    (match_found),
     .match_channel  (match_channel_picked),
     .stage_ready    (stage_ready),
+    .stage_room     (stage_room),
+    .stage_open     (stage_open),
     .window_shift   (window_shift),
     .payload_start  (payload_start),
     .payload_length (payload_length),
@@ -214,6 +218,8 @@ module fh_lane #(
     .finish_bytes   (finish_bytes),
     .finish_error   (finish_error),
     .stage_ready    (stage_ready),
+    .stage_room     (stage_room),
+    .stage_open     (stage_open),
     .pld_valid      (pld_valid),
     .pld_ready      (pld_ready),
     .pld_data       (pld_data),

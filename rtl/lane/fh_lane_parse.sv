@@ -18,6 +18,8 @@ module fh_lane_parse (
   input  logic        match_found,
   input  logic [5:0]  match_channel,
   input  logic        stage_ready,
+  input  logic        stage_room,
+  input  logic        stage_open,
   output logic        window_shift,
   output logic        payload_start,
   output logic [10:0] payload_length,
@@ -46,6 +48,7 @@ module fh_lane_parse (
   logic        abort_pending;
   logic        abort_request;
   logic        header_stall;
+  logic        stage_allows;
   logic        header_load;
   logic        header_free;
   logic        header_pending;
@@ -88,7 +91,7 @@ module fh_lane_parse (
   // stays in the crossing FIFO: its first beat must not leave the FIFO, which
   // would restamp it, and beat 6 goes to the queue only if the frame goes on.
   assign header_stall = header_pending ? closing : (beat_index == 4'd6) & hdr_valid & closing;
-  assign advance      = stage_ready & !header_stall;
+  assign advance      = stage_allows & !header_stall;
   assign take_beat    = beat_valid & !abort_request & advance;
   assign take_abort   = abort_request & advance;
   assign take         = take_beat | take_abort;
@@ -205,6 +208,17 @@ module fh_lane_parse (
   // Carry the frame if every check passed and an entry matched
   assign decision  = frame_ok & match_found & !abort_request;
   assign carry_now = (beat_index == 4'd6) ? decision : carried;
+
+  // Ask the stage for room only for the words that this beat brings
+  always_comb begin
+    if (carry_now && closing && (beat_index >= 4'd6)) begin
+      stage_allows = stage_ready;
+    end else if (carry_now && ((beat_index == 4'd7) || (beat_index == 4'd9))) begin
+      stage_allows = stage_room;
+    end else begin
+      stage_allows = stage_open;
+    end
+  end
 
   // Queue two headers: the header register, and a second one held in the parser
   assign header_load  = take & (beat_index == 4'd6);

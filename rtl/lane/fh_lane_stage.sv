@@ -14,6 +14,8 @@ module fh_lane_stage (
   input  logic [3:0]   finish_bytes,
   input  logic         finish_error,
   output logic         stage_ready,
+  output logic         stage_room,
+  output logic         stage_open,
   output logic         pld_valid,
   input  logic         pld_ready,
   output logic [127:0] pld_data,
@@ -244,10 +246,13 @@ module fh_lane_stage (
     end
   end
 
-  // Take a beat only with room for the two words it may bring.
-  // A last beat that spills a second word blocks the next beat until that word is formed.
+  // Report room for the two words that a closing beat may bring, and for one word.
+  // A last beat that spills a second word blocks every beat until that word is
+  // formed, since the word is taken from the window that the next beat shifts.
   assign outstanding = stored + {3'd0, pack_valid} + {3'd0, pack_hold} + {3'd0, act_emit | act_finish} + {3'd0, tail_pending};
   assign tail_block  = (act_finish & tail_possible) | tail_pending;
   assign stage_ready = (outstanding <= 4'(DEPTH - 2)) & !tail_block;
+  assign stage_room  = (outstanding <= 4'(DEPTH - 1)) & !tail_block;
+  assign stage_open  = !tail_block;
 
 endmodule
