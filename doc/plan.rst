@@ -145,7 +145,7 @@ A lane processes one port. Its units, in data-flow order:
    * - Unit
      - Function
    * - ``fh_lane_rx``
-     - Registers the receive stream and writes the crossing FIFO. It follows ``tlast`` on every beat, in reset too, and only a beat outside a frame starts one. A frame that does not fit is dropped whole at its start: at a frame start the writer needs 8 free entries, else the frame is dropped and counted. A frame that fills the FIFO part way is closed in the one entry held back for it, with last and error set, and the rest of the frame up to ``tlast`` is discarded and counted. A receive reset clears the three receive counters from its third ``rx_clk`` edge, two cycles after the FIFO's reset request.
+     - Registers the receive stream and writes the crossing FIFO. It follows ``tlast`` on every beat, in reset too, and only a beat outside a frame starts one. A frame that does not fit is dropped whole at its start: at a frame start the writer needs 7 free entries, else the frame is dropped and counted. A frame that fills the FIFO part way is closed in the one entry held back for it, with last and error set, and the rest of the frame up to ``tlast`` is discarded and counted. A receive reset clears the three receive counters from its third ``rx_clk`` edge, two cycles after the FIFO's reset request.
    * - ``fh_cdc_fifo``
      - 16 entries of 74 bits (data, keep, last, error), Gray pointers and two-flop synchronizers. It is reset as one unit: each side's reset is synchronized into the other, both pointers are held at zero until each side has seen the other's reset end, and the writer then restarts at a frame start.
    * - ``fh_lane_parse``
@@ -444,7 +444,7 @@ stops on the frame's last beat. It holds that beat in the crossing FIFO's read
 register, so that the frame behind it keeps its first beat, and so its stamp,
 in the FIFO. From then on the FIFO fills by one entry every 2.56 ns. It holds
 16 entries, one of them kept back to close a frame, a frame that starts with
-more than 8 entries used is dropped, and the writer sees the reader's progress
+more than 9 entries used is dropped, and the writer sees the reader's progress
 only through the read pointer's synchronizer. Behind a park the header
 register is free, so the lane reads one frame further.
 
@@ -457,18 +457,26 @@ register is free, so the lane reads one frame further.
    * - 64 bytes (8 beats), one every 10.5 beat times
      - the last beat of the next frame
      - 72 cycles, with a frame lost from 74
-   * - 30 beats (the worst long frame)
+   * - 9 beats
+     - the last beat of the next frame
+     - 76 cycles, with a frame lost from 77
+   * - 30 beats
      - the point where the payload stage is full
-     - 76 cycles, with a frame lost from 78
+     - 82 cycles, with a frame lost from 84
+   * - 32 and 35 beats
+     - the point where the payload stage is full
+     - no loss up to 80 cycles, the end of the sweep
 
 The waits are those of the lane testbench's header-wait case (``make
 lane-cases``), which holds ``hdr_ready`` low from the cycle in which
 ``hdr_valid`` rises, with that packet's payload not taken, in steps of 2
-cycles. They include the crossing latency and the writer's lag behind the
-reader.
+cycles (1 cycle from 56 to 80 for 9, 32 and 35 beats). They include the
+crossing latency and the writer's lag behind the reader. Over every length
+from 8 to 40 beats, and at 60, 100 and 185 beats, the shortest wait with a
+loss was 74 cycles (run record *Lane, four defects mended on the RTL*).
 
 The sequencer must therefore decide a waiting header within 60 cycles, which
-leaves 12 cycles for taking the header after the decision. No step waits on
+leaves 12 cycles for taking the header and its payload after the decision. No step waits on
 the output, so its share is bounded as follows:
 
 .. list-table:: Header wait in the sequencer

@@ -29,6 +29,19 @@ package fh_tb_env_pkg;
   localparam bit [11:0] LANE_HEADERS = 12'h810;
   localparam bit [11:0] LANE_MATCH_ENTRIES = 12'h814;
 
+  // Event as it left the block, bad ends included
+  class fh_seen_event;
+    int tid;
+    int kind;
+    int channel;
+    u64 seq;
+    int count;
+    int length;
+    u64 stamp;
+    u64 start;
+    bit bad;
+  endclass
+
   class fh_tb_env extends fh_tb_stim;
 
     bit monitor_on;
@@ -54,6 +67,12 @@ package fh_tb_env_pkg;
     int stall_min;
     int stall_span;
     int stall_cycles;
+
+    // Event recorder for directed cases
+    bit record_on;
+    fh_seen_event seen_events [$];
+    fh_seen_event seen_open [8];
+    int seen_beat [8];
 
     // APB master
     bit [31:0] apb_data;
@@ -133,6 +152,9 @@ package fh_tb_env_pkg;
       if (transfer) begin
         model.beat(pins.evt_tid, pins.evt_tdata, pins.evt_tkeep, pins.evt_tlast, pins.evt_tuser, pins.time_count,
                    !prev_transfer);
+        if (record_on) begin
+          record_beat(pins.evt_tid, pins.evt_tdata, pins.evt_tlast, pins.evt_tuser, pins.time_count);
+        end
       end
       if (pins.evt_tvalid) begin
         last_busy_cycle = cycle;
@@ -145,6 +167,42 @@ package fh_tb_env_pkg;
       prev_last = pins.evt_tlast;
       prev_tid = pins.evt_tid;
       prev_user = pins.evt_tuser;
+    endfunction
+
+    // Keep each event's header fields, its stamp and how it ended
+    function void record_beat(int tid, bit [127:0] data, bit last, bit user, u64 now);
+      fh_seen_event item;
+      if (seen_open[tid] == null) begin
+        item = new();
+        item.tid = tid;
+        item.kind = data[7:0];
+        item.channel = data[21:16];
+        item.count = data[47:32];
+        item.length = data[58:48];
+        item.seq = data[127:64];
+        item.start = now;
+        seen_open[tid] = item;
+        seen_beat[tid] = 1;
+        return;
+      end
+      item = seen_open[tid];
+      if (seen_beat[tid] == 1) begin
+        item.stamp = data[63:0];
+      end
+      seen_beat[tid]++;
+      if (last) begin
+        item.bad = user;
+        seen_events.push_back(item);
+        seen_open[tid] = null;
+      end
+    endfunction
+
+    function void start_recording();
+      seen_events.delete();
+      foreach (seen_open[i]) begin
+        seen_open[i] = null;
+      end
+      record_on = 1;
     endfunction
 
     // Count the cycle and check the event stream at each falling core_clk edge

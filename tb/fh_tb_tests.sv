@@ -892,12 +892,163 @@ package fh_tb_tests_pkg;
       next_seq[other] = other_seq + 1;
     endtask
 
+    // Headers held in one lane behind a stalled cut-through, sent on feed A alone, so a lost or mixed
+    // header has no other copy to stand in for it. The stall holds the first cut-through's commit, and
+    // the second header waits in the lane while the frames behind it arrive. With a third frame of 8
+    // beats, its header takes the lane's second place and the fourth frame waits in the crossing FIFO.
+    // With a third frame of 7 beats, which ends inside its feed header, the parser stops on its beat 6
+    // and the good copy of the same number follows it. The fifth frame comes alone, well after.
+    task held_headers(int channel, bit short_third, int release_ns, int vlan);
+      localparam int FRAMES = 5;
+      fh_frame frame [FRAMES];
+      fh_seen_event seen [$];
+      u64 frame_seq [FRAMES];
+      int frame_length [FRAMES];
+      bit [31:0] count_start [10];
+      bit [31:0] count_end [10];
+      bit [31:0] expected [10];
+      string names [10];
+      int lane;
+      int mark;
+      int latency [FRAMES];
+      int alone;
+      int held_wait;
+      int second_margin;
+      u64 seq;
+
+      lane = feed_lane(0, channel);
+      seq = next_seq[channel];
+      $display("case: headers held in lane %0d behind a stalled cut-through, %0s third frame, tag %0d, stall end %0d ns",
+               lane, short_third ? "7-beat" : "8-beat", vlan, release_ns);
+      sync_channel(channel, seq);
+      mark = log_mark(channel);
+
+      // Give every frame its own count and length
+      for (int i = 0; i < FRAMES; i++) begin
+        frame_seq[i] = seq + 1 + i;
+        if (short_third && i >= 3) begin
+          frame_seq[i] = seq + i;
+        end
+        frame_length[i] = (short_third && i == 3) ? frame_length[2] : 16 + (i % 3);
+        void'(model.packet(channel, frame_seq[i], frame_length[i], 100 + 17 * i + int'(seq % 50)));
+      end
+
+      // Read the counters before the frames
+      names = '{"HEADERS", "PARSE_DISCARDS", "RX_DROPPED", "RX_TRUNCATED", "CUT_THROUGH", "PARKED", "RELEASED",
+                "DUPLICATES", "BAD_ENDS", "GAPS"};
+      read_held_counters(lane, count_start);
+
+      // Stall the output, then send four frames back to back and a fifth after a pause
+      start_recording();
+      ready_low = 1;
+      directed_vlan = vlan;
+      for (int i = 0; i < 4; i++) begin
+        frame[i] = send_copy(0, channel, frame_seq[i], frame_length[i], 0, (short_third && i == 2) ? 56 : 0, 0);
+      end
+      frame[4] = send_copy(0, channel, frame_seq[4], frame_length[4], 0, 0, 70);
+      directed_vlan = -1;
+      while (frame[0].t_first == 0.0) begin
+        wait_core(1);
+      end
+      while ($realtime < frame[0].t_first + release_ns) begin
+        wait_core(1);
+      end
+      ready_low = 0;
+      wait_sent();
+      drain(200, "headers held in a lane");
+      record_on = 0;
+
+      // Every header comes out once, in order, with its own fields
+      if (short_third) begin
+        expect_log(channel, $sformatf(" P%0d P%0d P%0d! P%0d P%0d", seq + 1, seq + 2, seq + 3, seq + 3, seq + 4), mark);
+      end else begin
+        expect_log(channel, $sformatf(" P%0d P%0d P%0d P%0d P%0d", seq + 1, seq + 2, seq + 3, seq + 4, seq + 5), mark);
+      end
+      foreach (seen_events[i]) begin
+        if (seen_events[i].channel == channel) begin
+          seen.push_back(seen_events[i]);
+        end
+      end
+      if (seen.size() != FRAMES) begin
+        fail($sformatf("lane %0d: %0d events of channel %0d for %0d frames", lane, seen.size(), channel, FRAMES));
+        next_seq[channel] = frame_seq[FRAMES - 1] + 1;
+        return;
+      end
+      for (int i = 0; i < FRAMES; i++) begin
+        fh_packet target;
+        target = model.find(channel, frame_seq[i]);
+        if (seen[i].tid != lane || seen[i].kind != TYPE_CUT || seen[i].seq != frame_seq[i]
+            || seen[i].count != target.count || seen[i].length != frame_length[i] || seen[i].bad != !frame[i].good) begin
+          fail($sformatf("lane %0d frame %0d: event tid %0d type %0d seq %0d count %0d length %0d bad %0d, sent seq %0d count %0d length %0d bad %0d",
+                         lane, i, seen[i].tid, seen[i].kind, seen[i].seq, seen[i].count, seen[i].length, seen[i].bad,
+                         frame_seq[i], target.count, frame_length[i], !frame[i].good));
+        end
+        latency[i] = int'(longint'(seen[i].stamp) - longint'(frame[i].first_in));
+      end
+
+      // Stamps: the first three frames and the last reach a parser that reads on, so each is stamped as
+      // long after its first beat came in as the first one. The frame behind the held headers waits in
+      // the FIFO, and no frame's first beat leaves before every beat of the frame ahead has left.
+      foreach (latency[i]) begin
+        if ((i <= 2 || i == 4) && (latency[i] < latency[0] - 2 || latency[i] > latency[0] + 2)) begin
+          fail($sformatf("lane %0d frame %0d: stamp %0d cycles after its first beat came in, the first frame's %0d",
+                         lane, i, latency[i], latency[0]));
+        end
+        if (i > 0 && longint'(seen[i].stamp - seen[i - 1].stamp) < frame[i - 1].beats()) begin
+          fail($sformatf("lane %0d frame %0d: stamp %0d only %0d cycles after the stamp of the %0d-beat frame ahead",
+                         lane, i, seen[i].stamp, longint'(seen[i].stamp - seen[i - 1].stamp), frame[i - 1].beats()));
+        end
+      end
+
+      // Waits beyond the lone fifth frame: the second header's, and the third's behind the second
+      alone = int'(seen[4].start - seen[4].stamp);
+      held_wait = int'(seen[1].start - seen[1].stamp) - alone;
+      second_margin = int'(longint'(seen[1].start) - longint'(seen[2].stamp) - alone);
+      $display("check: lane %0d stamps %0d %0d %0d %0d %0d cycles after the first beats, second header waited %0d cycles, the third %0d cycles behind it",
+               lane, latency[0], latency[1], latency[2], latency[3], latency[4], held_wait, second_margin);
+      if (second_margin <= 0) begin
+        fail($sformatf("lane %0d: the third header was not ready while the second waited", lane));
+      end
+
+      // Counters move by the frames sent
+      read_held_counters(lane, count_end);
+      expected = '{FRAMES, 0, 0, 0, FRAMES, 0, 0, 0, short_third, 0};
+      foreach (names[i]) begin
+        if (count_end[i] - count_start[i] != expected[i]) begin
+          fail($sformatf("lane %0d held headers: %s went from %0d to %0d, expected +%0d", lane, names[i], count_start[i],
+                         count_end[i], expected[i]));
+        end
+      end
+      next_seq[channel] = frame_seq[FRAMES - 1] + 1;
+    endtask
+
+    task read_held_counters(int lane, output bit [31:0] values [10]);
+      reg_read(lane_reg(lane, LANE_HEADERS), values[0]);
+      reg_read(lane_reg(lane, LANE_PARSE_DISCARDS), values[1]);
+      reg_read(lane_reg(lane, LANE_RX_DROPPED), values[2]);
+      reg_read(lane_reg(lane, LANE_RX_TRUNCATED), values[3]);
+      reg_read(REG_CUT_THROUGH, values[4]);
+      reg_read(REG_PARKED, values[5]);
+      reg_read(REG_RELEASED, values[6]);
+      reg_read(REG_DUPLICATES, values[7]);
+      reg_read(REG_BAD_ENDS, values[8]);
+      reg_read(REG_GAPS, values[9]);
+    endtask
+
     task test_stalls();
       bit [31:0] truncated;
       bit [31:0] dropped;
       bit [31:0] total_truncated;
       program_channels(16);
       set_timeout(3000);
+
+      // Headers held in a lane, on every lane, before frames may be closed early
+      for (int lane = 0; lane < 4; lane++) begin
+        held_headers(8 + lane, 0, 76, lane % 2);
+        held_headers(8 + lane, 0, 88, 1 - lane % 2);
+        held_headers(8 + lane, 1, 80, 1 - lane % 2);
+        held_headers(8 + lane, 1, 90, lane % 2);
+      end
       model.truncation_allowed = 1;
 
       // A long stall during a cut-through closes the frame early; feed B's copy follows

@@ -65,8 +65,8 @@ module fh_lane_rx (
     end
   end
 
-  // A frame starts with 8 free entries, and the body keeps one entry back for closing
-  assign start_room = write_used <= 5'd8;
+  // A frame starts with 7 free entries, and the body keeps one entry back for closing
+  assign start_room = write_used <= 5'd9;
   assign body_room  = write_used <= 5'd14;
 
   // Decide each beat out of reset.

@@ -135,6 +135,10 @@ module fh_lane_cases_tb;
   logic [63:0] header_seq [$];
   int          header_channel [$];
   longint      header_time [$];
+  logic [15:0] header_count [$];
+  logic [10:0] header_length [$];
+  logic [63:0] header_stamp [$];
+  logic        payload_error_seen [$];
   int          headers_taken = 0;
   int          payloads_done = 0;
   int          payload_errors = 0;
@@ -154,10 +158,14 @@ module fh_lane_cases_tb;
       header_seq.push_back(hdr_seq);
       header_channel.push_back(int'(hdr_channel));
       header_time.push_back($time);
+      header_count.push_back(hdr_count);
+      header_length.push_back(hdr_length);
+      header_stamp.push_back(hdr_stamp);
       headers_taken++;
     end
     if (pld_valid === 1'b1 && pld_ready && pld_last) begin
       payloads_done++;
+      payload_error_seen.push_back(pld_error);
       if (pld_error) begin
         payload_errors++;
       end
@@ -308,6 +316,7 @@ module fh_lane_cases_tb;
 
   logic [7:0]  frame_byte [0:4095];
   int          frame_length = 0;
+  longint      frame_start_count = 0;
 
   task automatic frame_clear();
     frame_length = 0;
@@ -409,6 +418,9 @@ module fh_lane_cases_tb;
       rx_axis_tvalid = 1'b1;
       rx_axis_tuser = 1'b0;
       rx_axis_tlast = beat == beats - 1;
+      if (beat == 0) begin
+        frame_start_count = longint'(time_count);
+      end
       for (int lane_byte = 0; lane_byte < 8; lane_byte++) begin
         position = 8 * beat + lane_byte;
         rx_axis_tkeep[lane_byte] = position < frame_length;
@@ -733,6 +745,20 @@ module fh_lane_cases_tb;
   localparam int WAIT_HOLDS = 5;
   localparam int WAIT_LIMIT = 65;
 
+  // Frame lengths swept in single cycles around the limit: 9 beats, the worst short frame, and
+  // 32 and 35 beats, where the tail of a long frame meets the FIFO's start rule
+  localparam int FINE_FIRST = 56;
+  localparam int FINE_LAST = 80;
+  localparam int FINE_LENGTHS = 3;
+
+  function automatic int fine_beats(input int length);
+    case (length)
+      0:       return 9;
+      1:       return 32;
+      default: return 35;
+    endcase
+  endfunction
+
   bit          stream_run = 1'b0;
   logic [63:0] stream_seq = 64'd0;
 
@@ -758,7 +784,8 @@ module fh_lane_cases_tb;
     end
   endtask
 
-  task automatic header_wait_sweep(input int beats, output int longest_clean, output int failed_within);
+  task automatic header_wait_sweep(input int beats, input int first_wait, input int last_wait, input int step,
+                                   output int longest_clean, output int failed_within);
     logic [31:0] dropped_before;
     logic [31:0] truncated_before;
     logic [31:0] dropped_now;
@@ -782,7 +809,7 @@ module fh_lane_cases_tb;
     checked = header_seq.size();
     expected = (checked > 0) ? header_seq[checked - 1] + 64'd1 : 64'd1;
 
-    for (int wait_cycles = WAIT_FIRST; wait_cycles <= WAIT_LAST; wait_cycles += WAIT_STEP) begin
+    for (int wait_cycles = first_wait; wait_cycles <= last_wait; wait_cycles += step) begin
       int lost_holds = 0;
       int dropped_sum = 0;
       int truncated_sum = 0;
@@ -834,11 +861,97 @@ module fh_lane_cases_tb;
     stream_run = 1'b0;
     wait_core(200);
     if (first_loss == 0) begin
-      $display("%s: %0d-beat frames: no loss up to %0d cycles", case_name, beats, WAIT_LAST);
+      $display("%s: %0d-beat frames: no loss up to %0d cycles", case_name, beats, last_wait);
+      longest_clean = last_wait;
     end else begin
       $display("%s: %0d-beat frames: longest hold without loss %0d cycles, first loss at %0d cycles",
                case_name, beats, longest_clean, first_loss);
     end
+  endtask
+
+  // A 7-beat frame, which ends inside its feed header, behind a held header, and an 8-beat frame
+  // behind it. The parser must stop on the short frame's beat 6 until the held header moves, so the
+  // short frame keeps its own stamp, sequence number and count, and the frame behind it keeps its
+  // first beat in the crossing FIFO. A frame that reaches a parser that reads on is stamped as long
+  // after its first beat went on the pins as the held frame was.
+  localparam int SHORT_FIRST = 28;
+  localparam int SHORT_LAST = 52;
+  localparam int SHORT_STEP = 4;
+
+  task automatic short_behind_hold(input int hold, input bit vlan, input logic [63:0] first_seq,
+                                   output int failures);
+    logic [31:0] dropped_before;
+    logic [31:0] truncated_before;
+    logic [31:0] dropped_now;
+    logic [31:0] truncated_now;
+    longint      start_count [3];
+    longint      latency [3];
+    int          first_header;
+    int          first_payload;
+    int          beats [3];
+
+    failures = 0;
+    cfg_read_word(RX_DROPPED, dropped_before);
+    cfg_read_word(RX_TRUNCATED, truncated_before);
+    first_header = header_seq.size();
+    first_payload = payload_error_seen.size();
+    hold_cycles = hold;
+    hold_armed = 1'b1;
+
+    // Send the held frame, the short one and the one behind, two idle cycles apart
+    for (int index = 0; index < 3; index++) begin
+      frame_clear();
+      frame_add_feed(GROUP, PORT, first_seq + 64'(index), 16'(11 + index), 18, vlan, 0);
+      if (index == 1) begin
+        frame_length = 56;
+      end
+      beats[index] = frame_beats();
+      rx_send_frame();
+      start_count[index] = frame_start_count;
+      rx_idle(2);
+    end
+    wait_core(300);
+    cfg_read_word(RX_DROPPED, dropped_now);
+    cfg_read_word(RX_TRUNCATED, truncated_now);
+
+    // Check every header and how each packet ended
+    if (header_seq.size() != first_header + 3 || payload_error_seen.size() != first_payload + 3) begin
+      report_error($sformatf("hold %0d: %0d headers and %0d payload ends for 3 frames", hold,
+                             header_seq.size() - first_header, payload_error_seen.size() - first_payload));
+      failures++;
+      return;
+    end
+    for (int index = 0; index < 3; index++) begin
+      int taken;
+      taken = first_header + index;
+      latency[index] = longint'(header_stamp[taken]) - start_count[index];
+      if (header_seq[taken] != first_seq + 64'(index) || header_channel[taken] != int'(CHANNEL_OLD)
+          || header_count[taken] != 16'(11 + index) || header_length[taken] != 11'd18
+          || payload_error_seen[first_payload + index] != (index == 1)) begin
+        report_error($sformatf("hold %0d frame %0d: seq %0d channel %0d count %0d length %0d pld_error %0d, sent seq %0d channel %0d count %0d length 18",
+                               hold, index, header_seq[taken], header_channel[taken], header_count[taken],
+                               header_length[taken], payload_error_seen[first_payload + index],
+                               first_seq + 64'(index), CHANNEL_OLD, 11 + index));
+        failures++;
+      end
+    end
+    if (latency[1] < latency[0] - 2 || latency[1] > latency[0] + 2) begin
+      report_error($sformatf("hold %0d: short frame stamped %0d cycles after its first beat, the held frame %0d",
+                             hold, latency[1], latency[0]));
+      failures++;
+    end
+    if (longint'(header_stamp[first_header + 2] - header_stamp[first_header + 1]) < beats[1]) begin
+      report_error($sformatf("hold %0d: frame behind stamped %0d cycles after the %0d-beat short frame", hold,
+                             longint'(header_stamp[first_header + 2] - header_stamp[first_header + 1]), beats[1]));
+      failures++;
+    end
+    if (dropped_now != dropped_before || truncated_now != truncated_before) begin
+      report_error($sformatf("hold %0d: RX_DROPPED +%0d, RX_TRUNCATED +%0d", hold, dropped_now - dropped_before,
+                             truncated_now - truncated_before));
+      failures++;
+    end
+    $display("%s: 7-beat frame behind a header held %0d cycles, tag %0d: stamps %0d, %0d and %0d cycles after the first beats, %0d failures",
+             case_name, hold, vlan, latency[0], latency[1], latency[2], failures);
   endtask
 
   task automatic case_header_wait();
@@ -846,6 +959,10 @@ module fh_lane_cases_tb;
     int longest_long;
     int failed_short;
     int failed_long;
+    int failed_behind;
+    int trial_failures;
+    int failed_fine;
+    int longest_fine [FINE_LENGTHS];
 
     power_up();
     wait_core(40);
@@ -853,15 +970,33 @@ module fh_lane_cases_tb;
     cfg_write_word(MATCH_GROUP_0 + 12'h008, GROUP);
     cfg_write_word(MATCH_CTRL_0 + 12'h008, control_word(OTHER_PORT, CHANNEL_OLD + 6'd1, 1'b1));
     wait_core(20);
-    header_wait_sweep(8, longest_short, failed_short);
-    header_wait_sweep(30, longest_long, failed_long);
+    header_wait_sweep(8, WAIT_FIRST, WAIT_LAST, WAIT_STEP, longest_short, failed_short);
+    header_wait_sweep(30, WAIT_FIRST, WAIT_LAST, WAIT_STEP, longest_long, failed_long);
+    failed_fine = 0;
+    for (int length = 0; length < FINE_LENGTHS; length++) begin
+      int longest;
+      header_wait_sweep(fine_beats(length), FINE_FIRST, FINE_LAST, 1, longest, trial_failures);
+      longest_fine[length] = longest;
+      failed_fine += trial_failures;
+    end
 
-    if (failed_short == 0 && failed_long == 0 && error_count == 0) begin
-      $display("LANE CASE %s PASS: longest hold without loss 8 beats %0d, 30 beats %0d cycles (limit %0d)",
-               case_name, longest_short, longest_long, WAIT_LIMIT);
+    // Sweep the hold over a short frame behind the held header
+    failed_behind = 0;
+    for (int hold = SHORT_FIRST; hold <= SHORT_LAST; hold += SHORT_STEP) begin
+      short_behind_hold(hold, hold % 8 == 0, 64'h0123_4567_89AB_0000 + 64'(16 * hold), trial_failures);
+      if (trial_failures != 0) begin
+        failed_behind++;
+      end
+    end
+
+    if (failed_short == 0 && failed_long == 0 && failed_fine == 0 && failed_behind == 0 && error_count == 0) begin
+      $display("LANE CASE %s PASS: longest hold without loss 8 beats %0d, 30 beats %0d, 9 beats %0d, 32 beats %0d, 35 beats %0d cycles (limit %0d), 7-beat frame behind every hold from %0d to %0d cycles",
+               case_name, longest_short, longest_long, longest_fine[0], longest_fine[1], longest_fine[2], WAIT_LIMIT,
+               SHORT_FIRST, SHORT_LAST);
     end else begin
-      $display("LANE CASE %s FAIL: longest hold without loss 8 beats %0d, 30 beats %0d cycles, holds up to %0d with loss %0d and %0d, other errors %0d",
-               case_name, longest_short, longest_long, WAIT_LIMIT, failed_short, failed_long, error_count);
+      $display("LANE CASE %s FAIL: longest hold without loss 8 beats %0d, 30 beats %0d, 9 beats %0d, 32 beats %0d, 35 beats %0d cycles, holds up to %0d with loss %0d, %0d and %0d, 7-beat frame trials failed %0d, other errors %0d",
+               case_name, longest_short, longest_long, longest_fine[0], longest_fine[1], longest_fine[2], WAIT_LIMIT,
+               failed_short, failed_long, failed_fine, failed_behind, error_count);
     end
   endtask
 

@@ -7,7 +7,7 @@ set -o pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 rtl=${LANE_CASES_RTL:-$root/rtl}
 work=${LANE_CASES_WORK:-$root/build/lane_cases}
-case_timeout=${LANE_CASES_TIMEOUT:-180}
+case_timeout=${LANE_CASES_TIMEOUT:-400}
 cases=(match_race rx_reset_boundary header_wait counter_reset)
 
 fail() {
