@@ -98,9 +98,10 @@ State when this record was written
 
 The run had not ended when this record was written, at 07:15 UTC; the
 steps after the ECO (flat timing, clock targets, gate report, views, the
-views check and the top's sign-off) had not started. Its remaining figures
-are for the next record. The header, the step table and the figures above
-are those of the steps that had ended.
+views check and the top's sign-off) had not started. The header, the step
+table and the figures above are those of the steps that had ended. The
+build folder was not kept when the machine was replaced, so the rest of the
+run has no record and its ECO, sign-off and scripts were not seen.
 
 Not run
 -------

@@ -479,7 +479,7 @@ with 5% OCV and the locked uncertainties, unless the row says otherwise.
      - *Top, clock repeaters at global route*; ``runs/top_repeaters_1_signoff.txt``
    * - make signoff 5
      - ``fh_top`` from a clean clone of ``bf8b83d``, with the window read clock 40 ps early and the balance pads' upsize at global route
-     - global route, detailed route, GDS, ECO round (the run had not ended when recorded)
+     - global route, detailed route, GDS, ECO round (the run had not ended when recorded, and its build folder was lost with the machine)
      - +0.8 (global route, ``scan_en`` low); +16.9 (ECO round)
      - 0 (ECO round)
      - -7.3 (global route, FF); -19.1 (ECO round, FF)

@@ -294,8 +294,10 @@ the open items below.
   together and the worst header wait was 16 cycles against 60, but no run
   built the chain of held-back commits that five would need, so the bound
   is not proved. The lane absorbs a header wait of 72 cycles at line rate
-  on 64-byte frames and 76 on 30-beat frames (`make lane-cases`), so a
-  wait within the 60-cycle budget loses no frame.
+  on 64-byte frames, 76 on 9-beat and 82 on 30-beat frames (`make
+  lane-cases`), and no frame length from 8 to 40 beats lost a frame below
+  74 cycles (run record *Lane, four defects mended on the RTL*), so a wait
+  within the 60-cycle budget loses no frame.
 - The random stress (`make stress`, run record *Top, random stress with
   output stalls*) ran 232 runs with long and bad frames, losses and output
   stalls that fill the packet buffer. No number was delivered twice,
@@ -321,7 +323,10 @@ the open items below.
   signoff/fh_lane.toml --only design,bench,mutants`). One of them, the
   staging case, rests on reading the crossing FIFO's closing entry as a
   beat of the frame; read as empty, its bound is 8 bytes lower and the
-  mutant meets it.
+  mutant meets it. The lane's mutant check on the head leaves one more,
+  the payload stage's room count one word high, which only shortens the
+  header wait that the lane absorbs and still meets the 65-cycle limit of
+  the lane case (run record *Lane, four defects mended on the RTL*).
 ## Layout of the repository
 
 | Folder | Contents |
