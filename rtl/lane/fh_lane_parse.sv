@@ -220,11 +220,13 @@ module fh_lane_parse (
     end
   end
 
-  // Queue two headers: the header register, and a second one held in the parser
+  // Queue two headers: the header register, and a second one held in the parser.
+  // A header enters the header register only in a cycle in which it is empty, so
+  // that hdr_ready, which arrives late in the cycle, drives the valid flag alone.
   assign header_load  = take & (beat_index == 4'd6);
-  assign header_free  = !hdr_valid | hdr_ready;
+  assign header_free  = !hdr_valid;
   assign pending_load = header_load & !header_free & decision;
-  assign pending_move = header_pending & hdr_ready;
+  assign pending_move = header_pending & header_free;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -233,7 +235,9 @@ module fh_lane_parse (
     end else begin
       if (header_load && header_free) begin
         hdr_valid <= decision;
-      end else if (hdr_ready && !header_pending) begin
+      end else if (pending_move) begin
+        hdr_valid <= 1'b1;
+      end else if (hdr_ready) begin
         hdr_valid <= 1'b0;
       end
       if (pending_load) begin
@@ -244,7 +248,7 @@ module fh_lane_parse (
     end
   end
 
-  // Load the header from beat 6, or from the second header once the first is taken
+  // Load the header from beat 6, or from the second header once the first has gone
   always_ff @(posedge clk) begin
     if (pending_move) begin
       hdr_channel <= match_channel;
