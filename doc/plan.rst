@@ -459,7 +459,7 @@ register is free, so the lane reads one frame further.
      - 72 cycles, with a frame lost from 74
    * - 9 beats
      - the last beat of the next frame
-     - 76 cycles, with a frame lost from 77
+     - 75 cycles, with a frame lost from 76
    * - 30 beats
      - the point where the payload stage is full
      - 82 cycles, with a frame lost from 84

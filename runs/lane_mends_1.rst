@@ -2,7 +2,7 @@ Lane, four defects mended on the RTL
 ====================================
 
 Four lane defects were mended in one change of the RTL (commits ``65d754f``,
-``b168d35`` and ``f61f824``), each shown by a lane case (``make lane-cases``) that fails
+``b168d35``, ``f61f824`` and ``ae3f902``), each shown by a lane case (``make lane-cases``) that fails
 on the RTL before it, ``d95a17b``, and passes after. The same change times the
 MAC inputs from the ``rx_clkN`` edge at the block's pin in flat timing; that
 part is shown only by ``make flat-timing`` on a routed top, which had not run
@@ -16,7 +16,7 @@ Cases
 
    * - Case
      - ``d95a17b``
-     - ``f61f824``
+     - ``ae3f902``
    * - ``match_race``: one ``MATCH_CTRL[0]`` write swept over 60 half-cycles of beats 4 to 6 of a frame's parse, 720 frames
      - 94 frames offered on channel 50, the new entry's channel with the old entry's match
      - none; 402 on channel 10, 318 without a header
@@ -25,7 +25,7 @@ Cases
      - a: 3 and 0; b: no header; the first frame after reset taken in 3 of 3
    * - ``header_wait``: 64-byte frames at line rate, ``hdr_ready`` held low for W cycles with the payload not taken
      - a frame lost from W = 54 or 56, longest wait without loss 52 to 54 cycles
-     - longest wait without loss 72 cycles on 64-byte frames, 76 on 9-beat, 82 on 30-beat, over 80 on 32- and 35-beat frames
+     - longest wait without loss 72 cycles on 64-byte frames, 75 on 9-beat, 82 on 30-beat, over 80 on 32- and 35-beat frames
    * - ``counter_reset``: a receive reset while the core side samples ``RX_FRAMES`` every cycle, Gray bits up to 900 ps apart, ten core clock phases
      - values that never existed at 8 of 10 phases (count 1,000) and 9 of 10 (count 10,922)
      - none
@@ -89,7 +89,7 @@ longer frames, 8 holds a wait, lane-alone harness outside the repository:
    * - Frames
      - First wait with a loss, ``65d754f``
      - ``b168d35`` (steps of 1)
-     - ``f61f824`` (steps of 2, 62 to 76)
+     - ``f61f824`` and ``ae3f902``, the same (steps of 2, 62 to 76)
    * - 8 beats (64 bytes)
      - 74 (steps of 2)
      - 73
@@ -119,7 +119,16 @@ The lane case's own sweep on ``f61f824`` agrees: 8 beats 72, 9 beats 76, 30
 beats 82 and 32 and 35 beats over 80 cycles without loss, against the limit
 of 65. On ``b168d35`` it had read 61 cycles for 9-beat frames.
 
-Checks on ``f61f824``
+The lane's sign-off in ``make signoff 6`` on ``f61f824`` then missed setup by
+0.5 ps at SS on ``hdr_ready`` to ``u_parse.hdr_seq[10]``, with the next
+header endpoints within 4.1 ps. ``hdr_ready`` has 400 ps of the period
+inside the lane, and it selected the load of all 161 header bits when the
+second header moved up as the first was taken. A header now enters the
+header register only in a cycle in which it is empty (``ae3f902``), one cycle
+later than before when two are queued. The lane case then read 8 beats 72,
+9 beats 75, 30 beats 82 and 32 and 35 beats over 80 cycles.
+
+Checks on ``ae3f902``
 ---------------------
 
 ``make lane-cases`` and ``make xcheck`` pass. ``signoff run

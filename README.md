@@ -294,7 +294,7 @@ the open items below.
   together and the worst header wait was 16 cycles against 60, but no run
   built the chain of held-back commits that five would need, so the bound
   is not proved. The lane absorbs a header wait of 72 cycles at line rate
-  on 64-byte frames, 76 on 9-beat and 82 on 30-beat frames (`make
+  on 64-byte frames, 75 on 9-beat and 82 on 30-beat frames (`make
   lane-cases`), and no frame length from 8 to 40 beats lost a frame below
   74 cycles (run record *Lane, four defects mended on the RTL*), so a wait
   within the 60-cycle budget loses no frame.
