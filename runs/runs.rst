@@ -487,3 +487,13 @@ with 5% OCV and the locked uncertainties, unless the row says otherwise.
      - 4 M3 spacing violations at the descriptor SRAM after the route; the ECO's route had not ended
      - not read
      - *Make signoff, fifth run*
+   * - make signoff 6
+     - ``fh_lane`` from a clean clone of ``ae3f902``, the mended lane RTL
+     - lane to GDS, its ECO and sign-off; the top placed, its tree built and its global route stage started when recorded
+     - -34.6 (lane ECO before its repairs), +5.5 (after them); -28.2 (lane sign-off, SS, 45 endpoints, ``pld_ready``)
+     - -1.513 (ECO before), -0.474 (sign-off)
+     - +15.0 (ECO, FF); +12.3 (sign-off, FF)
+     - not read
+     - 0 router violations (routing check passes); DRC passes
+     - 3,974 (lane sign-off)
+     - *Make signoff, sixth run*; ``runs/lane_signoff_8.txt``

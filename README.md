@@ -29,10 +29,17 @@ global route*); `make signoff 5`, on commit `bf8b83d` with the first two of
 those changes, is recorded as far as it had run (run record *Make signoff,
 fifth run*). The head also mends four lane defects (the match table read
 after its compare, frame boundaries across a receive reset, the header wait
-that the lane absorbs, and the receive counters across a receive reset) and
-times the MAC inputs from the `rx_clkN` edge at the block's pin in flat
-timing; those changes have not yet been laid out or signed off. The open
-items below say what stands.
+that the lane absorbs, and the receive counters across a receive reset; run
+record *Lane, four defects mended on the RTL*) and times the MAC inputs from
+the `rx_clkN` edge at the block's pin in flat timing. `make signoff 6`, on
+commit `ae3f902`, laid the mended lane out, and its sign-off fails on setup
+(-28.2 ps at SS on 45 endpoints, from `pld_ready`) and slew (21 pins at SS up
+to 0.350 ns), both on the payload stage's output enable net, while the other
+checks it ran pass (`runs/lane_signoff_8.txt`, run record *Make signoff,
+sixth run*). The lanes of the release and of `make signoff 3` to `5`, on the
+RTL before the mends, gave SIGNOFF PASS. The top of `make signoff 6` had not
+reached its sign-off when this was written. The open items below say what
+stands.
 
 ![Routed top of make signoff 4 after its timing ECO](runs/make_signoff_4.png)
 
@@ -41,13 +48,16 @@ items below say what stands.
 Figures are at SS (0.63 V, 100 C) with 5% OCV and the locked uncertainties
 unless a row says otherwise, or from the bench on RTL. Each row names the run
 that gave it and its commit; the run records are in `runs/`. `make signoff 3`
-is the release run on commit `9a7fcc6`; `make signoff 4` is the latest run
-from a clean checkout, on commit `3f8a79e`.
+is the release run on commit `9a7fcc6`; `make signoff 4`, on commit `3f8a79e`,
+is the latest run from a clean checkout that reached the top's sign-off, and
+`make signoff 6`, on commit `ae3f902`, the latest, recorded through the lane's
+sign-off.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Lane setup / hold, func and shift | met at SS and FF | +23.1 ps at SS / +11.1 ps at FF | lane sign-off in `make signoff 3` (`runs/lane_signoff_5.txt`), `9a7fcc6` |
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks with the lock and the die-area goal, and 28 with the release bars; mutants 27 of 30 caught | lane sign-off in `make signoff 3` and again in `make signoff 4` and `make signoff 5` (`runs/lane_signoff_6.txt`, `runs/lane_signoff_7.txt`, same figures), and the release run `runs/lane_release_2.txt` on the release lane |
+| Lane sign-off, mended RTL | SIGNOFF PASS | SIGNOFF FAIL: slack (setup -28.2 ps at SS in func, 45 endpoints, `pld_ready` to `u_stage.pld_data[115]`) and electrical (slew 21 pins at SS, 42 at TT, 58 at FF, up to 0.378 ns, on the same enable net); 25 checks pass, among them routing, DRC, LVS, static drop, equivalence, gate simulation, bench, coverage, mutants (survivors 7 and 19) and the die-area goal; hold +12.3 ps at FF | lane sign-off in `make signoff 6` (`runs/lane_signoff_8.txt`), `ae3f902` |
+| Lane sign-off, before the mends | SIGNOFF PASS | SIGNOFF PASS, 27 checks with the lock and the die-area goal, and 28 with the release bars; mutants 27 of 30 caught | lane sign-off in `make signoff 3` and again in `make signoff 4` and `make signoff 5` (`runs/lane_signoff_6.txt`, `runs/lane_signoff_7.txt`, same figures), and the release run `runs/lane_release_2.txt` on the release lane |
 | Lane mutants after the release | 26 of 30 | 30 of 30 and 20 of 20, with the trailer, staging and receive-reset cases | `signoff run --only design,bench,mutants` on the bench after `9a7fcc6` (run record *Top, mutant check*) |
 | Lane `core_clk` / `rx_clk` insertion from the lane pin | 180 ps planned region tree / 350 ps | 168.1 ps / 118.3 ps, mean arrival at the port registers at SS | lane sign-off in `make signoff 3` (port-register skew), `9a7fcc6` |
 | Lane clock skew | 80 ps | 22.3 ps | lane sign-off of `make signoff 2` (*Lane, routed ECO and sign-off*); the lane inputs are unchanged since, and the lane of `make signoff 3` gave the same recorded figures |
@@ -80,7 +90,7 @@ from a clean checkout, on commit `3f8a79e`.
 | Mutants, top | 26 of 30 and 14 of 20 caught | 29 of 30 and 18 of 20 | same |
 | Coverage | 90% lines and branches | 99.4% lines, 98.4% branches | same |
 | Lane cells (logic, buffers and ties aside) | about 23,000 | 22,650 at 20 match entries | lane sign-off in `make signoff 3` (size) |
-| Lane start utilization | 58% | 58.1% (taps counted) with the lane mends of the head (58.4% before them) | `make floorplan-check` on the working tree that became the head's lane RTL |
+| Lane start utilization | 58% | 58.4% (taps counted) on the mended lane, 3,807.0 um2 of cells over 6,519.2 um2 | `make lane-targets` in `make signoff 6`, `ae3f902` |
 | Top start utilization | 52% | 53.0% on the frozen outline (53.6% in the placed database) | `make top-targets` in `make signoff 3`; the same in `make signoff 4` |
 | Channels between lanes | at most 12 um | 11.93 to 11.95 um | same |
 | SLVT share | at most 28% of cells | lane 5.1%, top 6.4%, block 5.5% (placed databases) | same |
@@ -139,6 +149,20 @@ the start utilization of the top. Each stands in `signoff/pending` and in
 the open items below.
 
 ## Open items
+
+- The mended lane fails its sign-off in `make signoff 6` (`ae3f902`) on
+  one net. `pld_ready` reaches the enable of the payload stage's 128
+  `pld_data` bits through a BUFx24 with 75 loads, whose far loads see
+  0.350 ns of slew at SS, so setup misses by 28.2 ps on 45 endpoints and
+  21 pins break the slew limit. The lane's ECO round saw 2 slew misses and
+  +5.5 ps before its detailed route of every data net. The third start of
+  the same run, on `f61f824`, missed only on `hdr_ready` by 0.5 ps, which
+  `ae3f902` mends. The enable net is next: split it by RTL or by a second
+  ECO pass on the routed lane with the sign-off's slew limit; then the top
+  and flat timing of the MAC inputs (rows `fh_lane_signoff_slack`,
+  `fh_lane_signoff_electrical`). Flat timing of the MAC inputs from the
+  `rx_clkN` pin edge has not run, since no top has been routed on the new
+  constraints.
 
 - The top of `make signoff 4` fails sign-off (`runs/top_signoff_4.txt`):
   setup -30.5 ps at SS on 26 endpoints, from the window SRAM's read data
