@@ -65,6 +65,13 @@ export SCAN_ENABLE_PORT = scan_en
 # The flow erases MIN_BUF_CELL_AND_PORTS before placement, so the scan port
 # buffer is named here.
 export SCAN_BUFFER_CELL = BUFx2_ASAP7_75t_L
+# The design repairs at placement and at global route split nets of more than
+# LANE_MAX_FANOUT loads and keep a slew margin (in percent of the Liberty
+# limit), since both estimates read long nets' slew low (flow/fh_lane/fanout.tcl).
+export LANE_MAX_FANOUT = 32
+export PRE_RESIZE_TCL = $(FH_ROOT)/flow/fh_lane/fanout.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FH_ROOT)/flow/fh_lane/fanout.tcl
+export SLEW_MARGIN = 20
 
 # Clock tree
 # The flow's repair after the tree is replaced by the project's own, which
