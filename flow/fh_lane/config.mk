@@ -67,11 +67,14 @@ export SCAN_ENABLE_PORT = scan_en
 export SCAN_BUFFER_CELL = BUFx2_ASAP7_75t_L
 # The design repairs at placement and at global route split nets of more than
 # LANE_MAX_FANOUT loads and keep a slew margin (in percent of the Liberty
-# limit), since both estimates read long nets' slew low (flow/fh_lane/fanout.tcl).
+# limit), since both estimates read long nets' slew low (flow/fh_lane/fanout.tcl):
+# on the lane of ae3f902 the routed extraction read up to 1.45 times the global
+# route's slew on a net, and the fanout repair's buffers of 32 loads came out
+# at up to 255 ps against 256 ps with a margin of 20.
 export LANE_MAX_FANOUT = 32
 export PRE_RESIZE_TCL = $(FH_ROOT)/flow/fh_lane/fanout.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FH_ROOT)/flow/fh_lane/fanout.tcl
-export SLEW_MARGIN = 20
+export SLEW_MARGIN = 30
 
 # Clock tree
 # The flow's repair after the tree is replaced by the project's own, which
