@@ -67,14 +67,14 @@ export SCAN_ENABLE_PORT = scan_en
 export SCAN_BUFFER_CELL = BUFx2_ASAP7_75t_L
 # The design repairs at placement and at global route split nets of more than
 # LANE_MAX_FANOUT loads and keep a slew margin (in percent of the Liberty
-# limit), since both estimates read long nets' slew low (flow/fh_lane/fanout.tcl):
-# on the lane of ae3f902 the routed extraction read up to 1.45 times the global
-# route's slew on a net, and the fanout repair's buffers of 32 loads came out
-# at up to 255 ps against 256 ps with a margin of 20.
+# limit), since both estimates read long nets' slew low (flow/fh_lane/fanout.tcl).
+# From the placement of ae3f902, a margin of 20 left global route at -0.9 ps of
+# setup and 265 ps of slew at worst; a margin of 30 gave -33.1 ps on an output
+# and 313 ps on buffers that the global route stage's own fanout repair added.
 export LANE_MAX_FANOUT = 32
 export PRE_RESIZE_TCL = $(FH_ROOT)/flow/fh_lane/fanout.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FH_ROOT)/flow/fh_lane/fanout.tcl
-export SLEW_MARGIN = 30
+export SLEW_MARGIN = 20
 
 # Clock tree
 # The flow's repair after the tree is replaced by the project's own, which
@@ -91,4 +91,6 @@ export HOLD_SLACK_MARGIN = 15
 # again afterwards, so both keep a margin.
 export ECO_SETUP_MARGIN = 20
 export ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
-export ECO_SLEW_MARGIN = 10
+# The ECO routes every data net again, which moved one net's slew from
+# 270 ps on the flow's extraction to 350 ps at sign-off on the lane of ae3f902.
+export ECO_SLEW_MARGIN = 20
