@@ -12,7 +12,7 @@ PYTHON_EXE ?= python3
 # Liberty files of one corner (SLOW or FAST), as the flow reads them
 lane_libs = $(shell $(LANE_ORFS) print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES: //p')
 
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-eco lane-views lane-views-only lane-gp lane-clean
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-eco lane-eco-split lane-views lane-views-only lane-gp lane-clean
 
 lane-synth:
 	$(LANE_ORFS) synth
@@ -33,24 +33,48 @@ lane-route:
 lane-final:
 	$(LANE_ORFS) finish
 
-# Timing ECO on the routed lane
-# The ECO reads the routed lane and writes the fill stage of its own variant,
-# from which the flow's final report and GDS steps run as usual.
+# Timing ECO on the routed lane, in two passes
+# The first pass (variant eco1) repairs slew, setup and hold on the routed
+# lane's extraction and routes every data net again; the flow's final report
+# extracts the result. The second (variant eco, the lane's final results)
+# reads that extraction, splits the loads of each data net whose slew at SS
+# exceeds LANE_SPLIT_SLEW ps into groups behind new buffers, keeps every
+# other net's wires and routes the changed nets alone. On the lane of 4dd30c3
+# the first pass left 4 pins at 0.331 to 0.335 ns against sign-off's 0.32 ns,
+# all loads of one buffer that its repair_design had placed.
+LANE_ECO1_VARIANT := eco1
 LANE_ECO_VARIANT := eco
 LANE_ECO_HOME ?= $(LANE_WORK)
+LANE_ECO1_RESULTS = $(LANE_ECO_HOME)/results/asap7/fh_lane/$(LANE_ECO1_VARIANT)
 LANE_ECO_RESULTS = $(LANE_ECO_HOME)/results/asap7/fh_lane/$(LANE_ECO_VARIANT)
+LANE_ECO1_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(LANE_CONFIG) \
+                 WORK_HOME=$(LANE_ROOT)/$(LANE_ECO_HOME) FLOW_VARIANT=$(LANE_ECO1_VARIANT) NUM_CORES=8
 LANE_ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(LANE_CONFIG) \
                 WORK_HOME=$(LANE_ROOT)/$(LANE_ECO_HOME) FLOW_VARIANT=$(LANE_ECO_VARIANT) NUM_CORES=8
+LANE_SPLIT_SLEW ?= 288
+LANE_SPLIT_ARGS = ECO_REPAIRS=0 ECO_KEEP_WIRES=1 ECO_SPLIT_SLEW=$(LANE_SPLIT_SLEW) \
+                  ECO_SPLIT_LOADS=6 ECO_SPLIT_CELL=BUFx4f_ASAP7_75t_R
 
 $(LANE_RESULTS)/6_final.spef:
 	$(MAKE) --no-print-directory lane-final
 
 lane-eco: $(LANE_RESULTS)/6_final.spef
-	mkdir -p $(LANE_ECO_RESULTS)
+	mkdir -p $(LANE_ECO1_RESULTS) $(LANE_ECO_RESULTS)
 	date +%s > $(LANE_ECO_RESULTS)/eco_start
-	$(LANE_ECO_ORFS) run RUN_SCRIPT=$(LANE_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	$(LANE_ECO1_ORFS) run RUN_SCRIPT=$(LANE_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_SOURCE_ODB=$(LANE_ROOT)/$(LANE_RESULTS)/6_final.odb \
 	  ECO_SOURCE_SPEF=$(LANE_ROOT)/$(LANE_RESULTS)/6_final.spef
+	$(LANE_ECO1_ORFS) do-6_report
+	cp $(LANE_ECO1_RESULTS)/6_1_fill.sdc $(LANE_ECO1_RESULTS)/6_final.sdc
+	$(MAKE) --no-print-directory lane-eco-split
+
+# The second pass alone, on the first pass's results
+lane-eco-split:
+	mkdir -p $(LANE_ECO_RESULTS)
+	test -f $(LANE_ECO_RESULTS)/eco_start || date +%s > $(LANE_ECO_RESULTS)/eco_start
+	$(LANE_ECO_ORFS) run RUN_SCRIPT=$(LANE_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_SOURCE_ODB=$(LANE_ROOT)/$(LANE_ECO1_RESULTS)/6_final.odb \
+	  ECO_SOURCE_SPEF=$(LANE_ROOT)/$(LANE_ECO1_RESULTS)/6_final.spef $(LANE_SPLIT_ARGS)
 	$(LANE_ECO_ORFS) do-6_report do-gds
 	echo "lane-eco: $$(( $$(date +%s) - $$(cat $(LANE_ECO_RESULTS)/eco_start) )) s to $(LANE_ECO_RESULTS)/6_final.gds"
 

@@ -323,6 +323,107 @@ proc eco_slew_drivers {label} {
   eco_report "$label: after $swapped larger slew drivers ([llength [lsort -unique $skipped]] left alone)"
 }
 
+# Split the loads of nets whose slew reads high on the parasitics in place
+# ECO_SPLIT_SLEW (ps at the slow corner) names the slew above which a data
+# net's loads are divided into groups of at most ECO_SPLIT_LOADS by repeated
+# halving along the longer side of their spread, each group behind one
+# ECO_SPLIT_CELL placed at its centre. repair_design builds its buffers on a
+# wire estimate, which reads a spread net short: on the lane of 4dd30c3 the
+# first pass's own slew buffer drove 15 loads over 22 x 34 um, and sign-off
+# read 0.335 ns at its far loads against 0.32. Clock nets, nets driven by a
+# port or a dont_touch cell, and nets of one load are left alone and counted.
+proc eco_split_groups {loads count} {
+  if {$count <= 1 || [llength $loads] <= 1} {
+    return [list $loads]
+  }
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    lappend xs [lindex $load 1]
+    lappend ys [lindex $load 2]
+  }
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$span_x >= $span_y ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  set first_count [expr {$count / 2}]
+  set cut [expr {int(round([llength $sorted] * double($first_count) / $count))}]
+  set cut [expr {max(1, min([llength $sorted] - 1, $cut))}]
+  return [concat [eco_split_groups [lrange $sorted 0 [expr {$cut - 1}]] $first_count] \
+    [eco_split_groups [lrange $sorted $cut end] [expr {$count - $first_count}]]]
+}
+
+proc eco_split_slew {block label} {
+  if {![eco_setting ECO_SPLIT_SLEW]} {
+    return
+  }
+  set threshold $::env(ECO_SPLIT_SLEW)
+  set group_size $::env(ECO_SPLIT_LOADS)
+  set cell $::env(ECO_SPLIT_CELL)
+  set nets {}
+  set worst 0
+  set left 0
+  foreach sta_net [get_nets *] {
+    set net [sta::sta_to_db_net $sta_net]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set net_worst 0
+    set driver ""
+    set loads {}
+    foreach pin [get_pins -quiet -of_objects $sta_net] {
+      set slew [get_property $pin slew_max]
+      if {$slew > $net_worst} {
+        set net_worst $slew
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        set box [$iterm getBBox]
+        lappend loads [list $pin [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+    if {$net_worst > $worst} {
+      set worst $net_worst
+    }
+    if {$net_worst <= $threshold} {
+      continue
+    }
+    if {$driver eq "" || [$driver isDoNotTouch] || [llength [$net getBTerms]] || [llength $loads] < 2} {
+      incr left
+      eco_note "$label: net [$net getName] at [format %.1f $net_worst] ps left alone"
+      continue
+    }
+    lappend nets [list $net $loads $net_worst $sta_net]
+  }
+  eco_note "$label: worst slew [format %.1f $worst] ps; [llength $nets] nets over $threshold ps to split, $left left alone"
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set added 0
+  foreach entry $nets {
+    lassign $entry net loads net_worst sta_net
+    set count [expr {max(2, int(ceil([llength $loads] / double($group_size))))}]
+    set groups [eco_split_groups $loads $count]
+    foreach group $groups {
+      set pins {}
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        lappend pins [lindex $load 0]
+        set sum_x [expr {$sum_x + [lindex $load 1]}]
+        set sum_y [expr {$sum_y + [lindex $load 2]}]
+      }
+      set x [expr {$sum_x / double([llength $group]) / $dbu}]
+      set y [expr {$sum_y / double([llength $group]) / $dbu}]
+      while {[$block findInst eco_split_[incr added]] ne "NULL"} {}
+      insert_buffer -buffer_cell $cell -net $sta_net -load_pins $pins \
+        -location [list $x $y] -buffer_name eco_split_$added -net_name eco_split_net_$added
+    }
+    eco_note "$label: net [$net getName] at [format %.1f $net_worst] ps: [llength $loads] loads in [llength $groups] groups"
+  }
+  eco_report "$label: after $added split buffers"
+}
+
 # Cap on each repair_timing call's iterations, where the caller sets
 # ::repair_max_iterations
 proc eco_iteration_cap {} {
@@ -358,10 +459,16 @@ proc eco_round {block label route {old_cells ""} {old_pins ""}} {
     set wire_args [list -max_wire_length $::env(ECO_MAX_WIRE_LENGTH)]
     set wire_text " and nets of at most $::env(ECO_MAX_WIRE_LENGTH) um"
   }
-  eco_note "$label: repair_design with a $::slew_margin% slew margin$wire_text"
-  repair_design -slew_margin $::slew_margin -cap_margin $::slew_margin {*}$wire_args -verbose
-  eco_report "$label: after repair_design"
+  # ECO_REPAIRS = 0 leaves out repair_design and the setup and hold repairs,
+  # for a pass that only splits nets (ECO_SPLIT_SLEW).
+  set repairs [expr {![eco_setting ECO_REPAIRS] || $::env(ECO_REPAIRS)}]
+  if {$repairs} {
+    eco_note "$label: repair_design with a $::slew_margin% slew margin$wire_text"
+    repair_design -slew_margin $::slew_margin -cap_margin $::slew_margin {*}$wire_args -verbose
+    eco_report "$label: after repair_design"
+  }
   eco_slew_drivers $label
+  eco_split_slew $block $label
 
   # Hold the ports that no sign-off mode leaves free
   # The top's flow constraints leave scan_en free for the tree's hold repair.
@@ -375,9 +482,11 @@ proc eco_round {block label route {old_cells ""} {old_pins ""}} {
   }
 
   # Repair setup
-  eco_note "$label: repair_timing -setup with a $::setup_margin ps margin"
-  repair_timing -setup -setup_margin $::setup_margin -repair_tns 100 -verbose {*}[eco_iteration_cap]
-  eco_report "$label: after setup repair"
+  if {$repairs} {
+    eco_note "$label: repair_timing -setup with a $::setup_margin ps margin"
+    repair_timing -setup -setup_margin $::setup_margin -repair_tns 100 -verbose {*}[eco_iteration_cap]
+    eco_report "$label: after setup repair"
+  }
 
   # Repair hold at the fast corner
   # repair_timing keeps setup slack while it pads hold. A round whose new
@@ -385,7 +494,9 @@ proc eco_round {block label route {old_cells ""} {old_pins ""}} {
   # next round, since its setup slack counts those nets as wireless: on top
   # route 8 such a round put hold buffers on paths that sign-off then read
   # 142.5 ps short of setup.
-  if {![info exists ::eco_round_hold] || $::eco_round_hold} {
+  if {!$repairs} {
+    eco_note "$label: no setup or hold repair (ECO_REPAIRS = 0)"
+  } elseif {![info exists ::eco_round_hold] || $::eco_round_hold} {
     eco_hold_upstream $label
     set hold_slack [sta::worst_slack -corner fast -min]
     eco_note "$label: hold [in_ns $hold_slack] ns at fast before its repair"
@@ -408,7 +519,7 @@ proc eco_round {block label route {old_cells ""} {old_pins ""}} {
     global_route -start_incremental
     set ::grt_incremental 1
   }
-  if {![info exists ::eco_round_hold] || $::eco_round_hold} {
+  if {$repairs && (![info exists ::eco_round_hold] || $::eco_round_hold)} {
     eco_hold_cells $label
     # Repair slew and capacitance again after the hold cells
     # ECO_REPAIR_AFTER_HOLD = 1: in the second pass on the release top, the
