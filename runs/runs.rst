@@ -497,3 +497,13 @@ with 5% OCV and the locked uncertainties, unless the row says otherwise.
      - 0 router violations (routing check passes); DRC passes
      - 3,974 (lane sign-off)
      - *Make signoff, sixth run*; ``runs/lane_signoff_8.txt``
+   * - make signoff 7
+     - ``fh_lane`` from a clean clone of ``4dd30c3``, a fanout limit and a slew margin in the lane's design repairs; the ECO's second pass of ``629a609`` on its results
+     - lane to GDS, its ECO in two passes and sign-off; the top placed, its tree built and its global route stage running when recorded
+     - +3.6 (lane global route, func); -13.9 (lane ECO before), +20.1 (after); +20.3 (lane sign-off, first pass); +20.6 (lane sign-off, second pass, SS)
+     - 0 (lane sign-off)
+     - +15.0 (ECO, FF); +11.3 (sign-off, FF)
+     - not read
+     - 0 router violations after both passes (routing check passes); DRC passes
+     - 4,073.8 (lane sign-off, second pass)
+     - *Make signoff, seventh run*; ``runs/lane_signoff_9_pass1.txt``, ``runs/lane_signoff_9.txt``

@@ -1,19 +1,19 @@
 name,figure,value
 fh_lane,bench_decision_cycles,2
 fh_lane,bench_latency_cycles,6
-fh_lane,cell_area_um2,3973.98
+fh_lane,cell_area_um2,4073.83
 fh_lane,core_area_um2,6519.24
 fh_lane,die_area_um2,6873.13
 fh_lane,excepted_endpoints,556
 fh_lane,exceptions,7
-fh_lane,hold_slack_ns,0.012322
+fh_lane,hold_slack_ns,0.011337
 fh_lane,max_delays_ns,1.5
 fh_lane,period_ns,1
-fh_lane,power_mw,10.2727
-fh_lane,setup_slack_ns,-0.028249
+fh_lane,power_mw,10.3938
+fh_lane,setup_slack_ns,0.020578
 fh_lane,synth_cells,26369
 fh_lane,timed_endpoints,20006
-fh_lane,wire_length_um,201142
+fh_lane,wire_length_um,207974
 fh_top,bench_decision_cycles,2
 fh_top,bench_latency_cycles,6
 fh_top,cell_area_um2,6715.59

@@ -32,13 +32,16 @@ after its compare, frame boundaries across a receive reset, the header wait
 that the lane absorbs, and the receive counters across a receive reset; run
 record *Lane, four defects mended on the RTL*) and times the MAC inputs from
 the `rx_clkN` edge at the block's pin in flat timing. `make signoff 6`, on
-commit `ae3f902`, laid the mended lane out, and its sign-off fails on setup
-(-28.2 ps at SS on 45 endpoints, from `pld_ready`) and slew (21 pins at SS up
-to 0.350 ns), both on the payload stage's output enable net, while the other
-checks it ran pass (`runs/lane_signoff_8.txt`, run record *Make signoff,
-sixth run*). The lanes of the release and of `make signoff 3` to `5`, on the
-RTL before the mends, gave SIGNOFF PASS. The top of `make signoff 6` had not
-reached its sign-off when this was written. The open items below say what
+commit `ae3f902`, laid the mended lane out, and its sign-off failed on one
+enable net with 75 loads (setup -28.2 ps and slew 0.350 ns at SS). With a
+fanout limit and a slew margin in the lane's design repairs and a second
+ECO pass that splits the loads of nets over 288 ps, the mended lane gives
+SIGNOFF PASS with 27 checks (setup +20.6 ps at SS, hold +11.3 ps at FF,
+slew 0.271 ns at worst; `runs/lane_signoff_9.txt`, run record *Make
+signoff, seventh run*, `make signoff 7` on `4dd30c3` with the second pass of
+`629a609`). The lanes of the release and of `make signoff 3` to `5`, on the
+RTL before the mends, gave SIGNOFF PASS as well. The top of `make signoff
+7` had not reached its sign-off when this was written. The open items below say what
 stands.
 
 ![Routed top of make signoff 4 after its timing ECO](runs/make_signoff_4.png)
@@ -55,15 +58,15 @@ sign-off.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Lane setup / hold, func and shift | met at SS and FF | +23.1 ps at SS / +11.1 ps at FF | lane sign-off in `make signoff 3` (`runs/lane_signoff_5.txt`), `9a7fcc6` |
-| Lane sign-off, mended RTL | SIGNOFF PASS | SIGNOFF FAIL: slack (setup -28.2 ps at SS in func, 45 endpoints, `pld_ready` to `u_stage.pld_data[115]`) and electrical (slew 21 pins at SS, 42 at TT, 58 at FF, up to 0.378 ns, on the same enable net); 25 checks pass, among them routing, DRC, LVS, static drop, equivalence, gate simulation, bench, coverage, mutants (survivors 7 and 19) and the die-area goal; hold +12.3 ps at FF | lane sign-off in `make signoff 6` (`runs/lane_signoff_8.txt`), `ae3f902` |
+| Lane setup / hold, func and shift | met at SS and FF | +20.6 ps at SS / +11.3 ps at FF | lane sign-off on the second ECO pass of `make signoff 7` (`runs/lane_signoff_9.txt`), `4dd30c3` with `629a609` |
+| Lane sign-off, mended RTL | SIGNOFF PASS | SIGNOFF PASS, 27 checks with the lock and the die-area goal; mutants with survivors 7 and 19; slew 0.271 ns at worst at SS; after the first ECO pass SIGNOFF FAIL on 4 slew pins at SS up to 0.335 ns (`runs/lane_signoff_9_pass1.txt`), and in `make signoff 6` (`ae3f902`) on setup -28.2 ps and slew 0.350 ns on one enable net (`runs/lane_signoff_8.txt`) | lane sign-off on the second ECO pass of `make signoff 7` (`runs/lane_signoff_9.txt`), `4dd30c3` with `629a609` |
 | Lane sign-off, before the mends | SIGNOFF PASS | SIGNOFF PASS, 27 checks with the lock and the die-area goal, and 28 with the release bars; mutants 27 of 30 caught | lane sign-off in `make signoff 3` and again in `make signoff 4` and `make signoff 5` (`runs/lane_signoff_6.txt`, `runs/lane_signoff_7.txt`, same figures), and the release run `runs/lane_release_2.txt` on the release lane |
 | Lane mutants after the release | 26 of 30 | 30 of 30 and 20 of 20, with the trailer, staging and receive-reset cases | `signoff run --only design,bench,mutants` on the bench after `9a7fcc6` (run record *Top, mutant check*) |
-| Lane `core_clk` / `rx_clk` insertion from the lane pin | 180 ps planned region tree / 350 ps | 168.1 ps / 118.3 ps, mean arrival at the port registers at SS | lane sign-off in `make signoff 3` (port-register skew), `9a7fcc6` |
-| Lane clock skew | 80 ps | 22.3 ps | lane sign-off of `make signoff 2` (*Lane, routed ECO and sign-off*); the lane inputs are unchanged since, and the lane of `make signoff 3` gave the same recorded figures |
-| Lane static drop | 0.5% (the lane's share of 3%) | 0.365% on VSS, 0.328% on VDD | lane sign-off in `make signoff 3`, `9a7fcc6` |
+| Lane `core_clk` / `rx_clk` insertion from the lane pin | 180 ps planned region tree / 350 ps | 170.9 ps / 123.8 ps, mean arrival at the port registers at SS | lane sign-off on the second ECO pass of `make signoff 7` (`runs/lane_signoff_9.txt`), `4dd30c3` with `629a609` (port-register skew) |
+| Lane clock skew | 80 ps | 26.1 ps | lane sign-off on the second ECO pass of `make signoff 7` (`runs/lane_signoff_9.txt`), `4dd30c3` with `629a609` |
+| Lane static drop | 0.5% (the lane's share of 3%) | 0.383% on VSS, 0.364% on VDD | lane sign-off on the second ECO pass of `make signoff 7` (`runs/lane_signoff_9.txt`), `4dd30c3` with `629a609` |
 | Top static drop | 2.5% (the top's share of 3%) | VSS 1.932% at the sequencer's window register file, VDD 1.624% | top sign-off in `make signoff 4` (run record *Make signoff, fourth run*), `3f8a79e` (`runs/top_signoff_4.txt`) |
-| Lane DRC, LVS (trace), routing | clean | 0, pass, 0 router violations | lane sign-off in `make signoff 3`, `9a7fcc6` |
+| Lane DRC, LVS (trace), routing | clean | 0, pass, 0 router violations | lane sign-off on the second ECO pass of `make signoff 7` (`runs/lane_signoff_9.txt`), `4dd30c3` with `629a609` |
 | Top timing before detailed routing, core_clk WNS | no worse than -50 ps | -25.4 ps after setup repair on the global route's parasitics, `scan_en` held low, hold +15.0 ps at FF after its delay cells; -34.0 ps on the routed database before the ECO | `top-final` in `make signoff 4` (run record *Make signoff, fourth run*), `3f8a79e` |
 | Top setup / hold, func and shift, routed | met at SS and FF | setup -30.5 ps at SS (26 endpoints, -0.474 ns in all, 23 of the trial's 26 from the window SRAM's read data); hold met at SS and TT, -5.3 ps at FF on 1 endpoint (lane 3's `head_data[3]` into the event output's `queue_bytes[5]` scan input) | top sign-off in `make signoff 4` (run record *Make signoff, fourth run*), `3f8a79e` (`runs/top_signoff_4.txt`) |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical (12 slew pins up to 0.458 ns at SS), clocks (7 clock pins up to 72.3 ps at TT, lane 3's steering registers; port-register skew met); routing, static drop, die-area goal, DRC, LVS, grid, equivalence, crossings, bench, gate simulation, coverage and mutants (29 of 30) pass, 26 checks in all | same |
@@ -89,8 +92,8 @@ sign-off.
 | Bench | every run passes | 12 of 12, with the cases of design review V11 to V14 and the spill register | top sign-off in `make signoff 4` (run record *Make signoff, fourth run*), `3f8a79e` |
 | Mutants, top | 26 of 30 and 14 of 20 caught | 29 of 30 and 18 of 20 | same |
 | Coverage | 90% lines and branches | 99.4% lines, 98.4% branches | same |
-| Lane cells (logic, buffers and ties aside) | about 23,000 | 22,650 at 20 match entries | lane sign-off in `make signoff 3` (size) |
-| Lane start utilization | 58% | 58.4% (taps counted) on the mended lane, 3,807.0 um2 of cells over 6,519.2 um2 | `make lane-targets` in `make signoff 6`, `ae3f902` |
+| Lane cells (logic, buffers and ties aside) | about 23,000 | 22,926 at 20 match entries (28,233 placed) | lane sign-off on the second ECO pass of `make signoff 7` (`runs/lane_signoff_9.txt`), `4dd30c3` with `629a609` (size) |
+| Lane start utilization | 58% | 58.4% (taps counted) on the mended lane, 3,807.0 um2 of cells over 6,519.2 um2 | `make lane-targets` in `make signoff 6`, `ae3f902`, and the same in `make signoff 7` |
 | Top start utilization | 52% | 53.0% on the frozen outline (53.6% in the placed database) | `make top-targets` in `make signoff 3`; the same in `make signoff 4` |
 | Channels between lanes | at most 12 um | 11.93 to 11.95 um | same |
 | SLVT share | at most 28% of cells | lane 5.1%, top 6.4%, block 5.5% (placed databases) | same |
@@ -150,19 +153,14 @@ the open items below.
 
 ## Open items
 
-- The mended lane fails its sign-off in `make signoff 6` (`ae3f902`) on
-  one net. `pld_ready` reaches the enable of the payload stage's 128
-  `pld_data` bits through a BUFx24 with 75 loads, whose far loads see
-  0.350 ns of slew at SS, so setup misses by 28.2 ps on 45 endpoints and
-  21 pins break the slew limit. The lane's ECO round saw 2 slew misses and
-  +5.5 ps before its detailed route of every data net. The third start of
-  the same run, on `f61f824`, missed only on `hdr_ready` by 0.5 ps, which
-  `ae3f902` mends. The enable net is next: split it by RTL or by a second
-  ECO pass on the routed lane with the sign-off's slew limit; then the top
-  and flat timing of the MAC inputs (rows `fh_lane_signoff_slack`,
-  `fh_lane_signoff_electrical`). Flat timing of the MAC inputs from the
-  `rx_clkN` pin edge has not run, since no top has been routed on the new
-  constraints.
+- The top has not been laid out and signed off on the mended lane yet.
+  `make signoff 7` placed it (start utilization 53.0%) and built its tree
+  on the first ECO pass's lane views, and its global route stage was
+  running when this was written; the lane's results and views of the
+  second pass replaced the first's in that run's build folder before the
+  top's detailed route (run record *Make signoff, seventh run*). Flat
+  timing of the MAC inputs from the `rx_clkN` pin edge has not run, since
+  no top has been routed on the new constraints.
 
 - The top of `make signoff 4` fails sign-off (`runs/top_signoff_4.txt`):
   setup -30.5 ps at SS on 26 endpoints, from the window SRAM's read data
@@ -400,7 +398,7 @@ Outside CI:
 | Target | What it does |
 |---|---|
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command on both levels and the scripts below, with steps that do not need each other side by side, one log a step in `build/signoff_logs` (4 hours 16 minutes in `make signoff 3`) |
-| `make lane-eco`, `make lane-views` | the lane's routed ECO and its timing views, one corner a session |
+| `make lane-eco`, `make lane-eco-split`, `make lane-views` | the lane's routed ECO in two passes (repairs on the extraction and a route of every data net, then the data nets over 288 ps at SS split into groups behind new buffers, every other wire kept; the second pass alone is `make lane-eco-split`) and its timing views, one corner a session |
 | `make top-place`, `make top-cts`, `make top-final`, `make top-eco` | the top's placement with setup repair; trunk and trees; global route with the trunk's own routes (`flow/fh_top/trunk_route.tcl`), the leaf splits, the clock balance and one round of repairs on its parasitics (`flow/fh_top/post_global_route.tcl`), detailed route and GDS; and the timing ECO on the routed top (a round on the extraction with larger drivers for the slew misses that its slew repair leaves and delay cells up the hold paths, the power grid built again, a detailed route of every data net with the clock nets keeping their wires; its own GDS). `ECO_DRY_RUN=1` stops the ECO script before detailed routing, so the target's report and GDS steps then find no database |
 | `make top-eco2` | a second timing ECO on the first pass's routed results, outside `make signoff`: repeaters on long clock nets, data nets over 100 um buffered, a round on the extraction, a global route of every net and a detailed route of every data net (run record *Top, second ECO pass with clock repeaters*; not adopted) |
 | `make top-supplies`, `make supply-selftest` | supply pins of the ECO database's dont_touch cells, and the check's self-test |
