@@ -13,10 +13,11 @@ margin in place of 10%.
 After the lane's sign-off failed on 4 slew pins, the ECO's second pass
 (``make lane-eco-split``, commit ``629a609``) ran on this run's lane results
 in a separate tree, and its results and views replaced the lane's in this
-run's build folder at 22:00 UTC, while the top's global route stage ran
-(section *Lane, second ECO pass*). The top's placement, tree and global
-route read the first pass's lane views; its detailed route, ECO, GDS,
-flat timing, views and sign-off read the second pass's lane.
+run's build folder at 22:00 UTC, three minutes into the top's detailed
+route (section *Lane, second ECO pass*). The top's placement, tree, global
+route and detailed route read the first pass's lane views (the LEF is the
+same); its final report, GDS, ECO, flat timing, views and sign-off read the
+second pass's lane.
 
 .. list-table::
    :header-rows: 1
@@ -45,9 +46,25 @@ flat timing, views and sign-off read the second pass's lane.
    * - ``top-cts``
      - 0
      - 569
-   * - ``top-final`` from 21:24:00
-     - running when this record was written
-     -
+   * - ``top-final`` (global route with its repairs, detailed route, GDS)
+     - 0
+     - 6,271
+   * - ``top-eco``
+     - 0
+     - 4,237
+   * - ``flat-timing``, ``clock-targets``, ``gate-report``
+     - 2, 2, 0
+     - 301, 137, 58
+   * - ``views``, ``views-check``
+     - 0, 2 (the top's Liberty views against flat timing)
+     - 382, 550
+   * - top sign-off (``-j 8 --record``)
+     - 1, SIGNOFF FAIL, 25 checks pass
+     - 1,592
+
+The command's exit code is 1 after 16,680 s (4 hours 38 minutes), since the
+lane's sign-off on the first pass, ``top-targets``, ``flat-timing``,
+``clock-targets``, ``views-check`` and the top's sign-off failed.
 
 Lane flow
 ---------
@@ -144,6 +161,74 @@ RTL*. The second pass's Liberty views differ from the first's by at most
 2.5 ps at SS, 1.7 ps at FF and 1.9 ps at TT over 717 arcs
 (``scripts/views/model_difference.py``), and its LEF is the same.
 
+Top
+---
+
+The top's global route stage balanced the clock and repaired on the global
+route's parasitics: with ``scan_en`` held low, setup -134.7 ps before and
++18.5 ps after the setup repair, hold +3.5 ps at FF after the delay cells, 0
+overflow and 800,639 um of wire (``make signoff 4``: -25.4 ps, +15.0 ps,
+796,182 um). The detailed route took 65 minutes (26.1 GB peak) and ended
+with 0 violations.
+
+The ECO's round read setup -37.8 ps with ``scan_en`` held low, hold
+-23.8 ps at FF and 41 slew misses before its repairs, and +17.2 ps, hold
+-10.9 ps at FF and 4 slew misses after them (374 delay cells up the hold
+paths on the first pass, 5 larger slew drivers). It changed 1,946 nets and
+routed every data net again; its detailed route ended with 0 violations.
+
+The top's sign-off (``runs/top_signoff_5.txt``) passes 25 checks, among them
+the lock, routing, DRC, LVS (trace), static drop (1.923% on VSS at the window
+SRAM, 1.613% on VDD), equivalence, crossings, bench (20 of 20), gate-level
+simulation, coverage, mutants (survivors 27, 97 and 99) and the goals. It
+fails on four:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``make signoff 4``
+     - This run
+   * - setup, func, SS
+     - -30.5 ps, 26 endpoints, -0.474 ns
+     - -73.7 ps, 30 endpoints, -0.743 ns (``u_core.u_seq.header_seq[218]`` to ``op_seq_below[58]``)
+   * - hold, FF
+     - -5.3 ps, 1 endpoint
+     - -8.5 ps, 1 endpoint (``evt_axis_tready`` to ``u_core.u_evt_out.evt_axis_tkeep[3]``)
+   * - slew at SS
+     - 12 pins up to 0.458 ns
+     - 6 pins up to 0.351 ns (``place11535/A``)
+   * - clocks
+     - 7 clock pins up to 72.3 ps at TT
+     - clock slew met; ``core_clk`` port-register skew 50.4 ps at FF against 50 ps (7 of 368 port registers, ``u_core.u_evt_out.skid_user``)
+   * - levels
+     - pass
+     - fail: no lane sign-off in this build folder had judged the lane GDS, since the second pass was signed off in another folder
+
+The ``levels`` miss comes from this run's procedure: the lane GDS it checks
+is the second pass's (the same file as in ``runs/lane_signoff_9.txt``), and
+the lane sign-off held in this build folder was the first pass's.
+
+Flat timing (``runs/flat_timing_3.txt``) reads setup -73.7 ps at SS (the same
+path as sign-off) and hold -8.7 ps at FF, both failing. The MAC inputs are
+now timed from ``-clock rx_clkN`` at the block's pin, with no reference pin:
+their hold is met at FF by 8.3 ps (lane 1) to 10.1 ps (lane 3), and at SS by
+52.8 to 63.4 ps; their setup by at least 1,032.9 ps at SS against the 1,000 ps
+input delay. ``make clock-targets`` (``runs/clock_targets_4.txt``) reads
+``core_clk`` insertion 786.6 ps against 600 (818.5 before) and block skew
+98.0 ps against 100 (133.0 before, now met); the sequencer region's skew is
+81.7 ps against 80, the other regions 28.3 to 30.9 ps. The gate report
+(``runs/gate_report_4.txt``) meets every target: trunk arrivals within
+25.6 ps at SS and 24.4 ps at FF, gates at 267.0 to 284.7 ps at SS, the least
+enable slack +25.9 ps at SS (lane 3). The hand-off views of both levels were
+written; their check passes for the lane and misses for the top's Liberty
+views on 12 receive-port margins of lanes 0 and 1 in each corner and mode, up
+to 25.9 ps at SS (``make signoff 4``: 12, 12 and 7 margins with scan ports,
+up to 58.8 ps). The top's power at TT on the workload reads 75.6 mW (116.9 mW
+in ``make signoff 4``); the cause of that difference has not been traced.
+
+``runs/make_signoff_7.png`` is the routed top after its ECO.
+
 Earlier starts
 --------------
 
@@ -156,13 +241,11 @@ global route on the output ``pld_data[33]`` and 313 ps of slew on buffers
 that the global route stage's own fanout repair had added, where 20% had
 read -0.9 ps and 265 ps with ``scan_en`` free.
 
-State when this record was written
-----------------------------------
-
-The record was written at 22:10 UTC, with the top's global route stage
-running.
-
 Not run
 -------
 
 - The release sign-off (``signoff run --release``) on these results.
+- A ``make signoff`` from a clean checkout of ``629a609`` or later, which
+  runs the ECO's second pass inside ``make lane-eco``: the top of this run
+  was placed, its tree built and routed on the first pass's lane views.
+- A repair of the top's misses.

@@ -499,11 +499,11 @@ with 5% OCV and the locked uncertainties, unless the row says otherwise.
      - *Make signoff, sixth run*; ``runs/lane_signoff_8.txt``
    * - make signoff 7
      - ``fh_lane`` from a clean clone of ``4dd30c3``, a fanout limit and a slew margin in the lane's design repairs; the ECO's second pass of ``629a609`` on its results
-     - lane to GDS, its ECO in two passes and sign-off; the top placed, its tree built and its global route stage running when recorded
-     - +3.6 (lane global route, func); -13.9 (lane ECO before), +20.1 (after); +20.3 (lane sign-off, first pass); +20.6 (lane sign-off, second pass, SS)
-     - 0 (lane sign-off)
-     - +15.0 (ECO, FF); +11.3 (sign-off, FF)
-     - not read
-     - 0 router violations after both passes (routing check passes); DRC passes
-     - 4,073.8 (lane sign-off, second pass)
+     - lane to GDS, its ECO in two passes and sign-off; the top to GDS, its ECO, flat timing, clock targets, gate report, views and sign-off
+     - lane: +3.6 (global route, func), -13.9 (ECO before), +20.1 (after), +20.6 (sign-off, second pass, SS); top: +18.5 (global route, ``scan_en`` low), -37.8 (ECO before), +17.2 (after), -73.7 (sign-off, SS, 30 endpoints)
+     - lane 0 (sign-off); top -0.743 (sign-off)
+     - lane +11.3 (sign-off, FF); top +3.5 (global route, FF), -10.9 (ECO, FF), -8.5 (sign-off, FF, 1 endpoint)
+     - top 0 after global route, 800,639 um
+     - 0 router violations in both lane passes and both top routes (routing checks pass); DRC passes at both levels
+     - lane 4,073.8, top 6,752.1 (sign-off)
      - *Make signoff, seventh run*; ``runs/lane_signoff_9_pass1.txt``, ``runs/lane_signoff_9.txt``

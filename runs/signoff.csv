@@ -16,16 +16,16 @@ fh_lane,timed_endpoints,20006
 fh_lane,wire_length_um,207974
 fh_top,bench_decision_cycles,2
 fh_top,bench_latency_cycles,6
-fh_top,cell_area_um2,6715.59
+fh_top,cell_area_um2,6752.09
 fh_top,core_area_um2,62169.8
 fh_top,die_area_um2,63318.2
 fh_top,excepted_endpoints,368
 fh_top,exceptions,7
-fh_top,hold_slack_ns,-0.005283
+fh_top,hold_slack_ns,-0.008526
 fh_top,max_delays_ns,1
 fh_top,period_ns,1
-fh_top,power_mw,116.88
-fh_top,setup_slack_ns,-0.03046
+fh_top,power_mw,75.6053
+fh_top,setup_slack_ns,-0.073708
 fh_top,synth_cells,40447
 fh_top,timed_endpoints,31382
-fh_top,wire_length_um,693239
+fh_top,wire_length_um,700496

@@ -11,40 +11,29 @@ duplicates, cuts in-order packets straight through, parks early packets in a
 
 The block is **not signed off**. Release 1.0 is commit `9a7fcc6` (section
 *Release 1.0*). The latest `make signoff` from a clean checkout ran on
-commit `3f8a79e` to its end in 4 hours 25 minutes (`make signoff 4`, run
-record *Make signoff, fourth run*). The lane partition gives SIGNOFF PASS
-there, as in the release run. The top, now built with the core clock
-trunk's own routes, is routed clean to GDS through its timing ECO and
-meets the gate report (trunk window 20.5 ps at SS), the region skews and
-the port-register skew, but its sign-off fails on setup (-30.5 ps at SS on
-26 endpoints, from the sequencer's window SRAM), hold (-5.3 ps at FF on one
-scan input), slew (12 pins at SS) and clock slew (7 pins up to 72.3 ps at
-TT). Routing, DRC, LVS, static drop, equivalence, gate-level simulation,
-mutants and the die-area goal pass, 26 checks in all
-(`runs/top_signoff_4.txt`). The core clock's insertion (818.5 ps against
-600) and block skew (133.0 ps against 100) stay missed. The head of main
-changes the top's tree, global route and detailed route stages after that
-run (run records *Top, window SRAM read clock* and *Top, clock repeaters at
-global route*); `make signoff 5`, on commit `bf8b83d` with the first two of
-those changes, is recorded as far as it had run (run record *Make signoff,
-fifth run*). The head also mends four lane defects (the match table read
-after its compare, frame boundaries across a receive reset, the header wait
-that the lane absorbs, and the receive counters across a receive reset; run
-record *Lane, four defects mended on the RTL*) and times the MAC inputs from
-the `rx_clkN` edge at the block's pin in flat timing. `make signoff 6`, on
-commit `ae3f902`, laid the mended lane out, and its sign-off failed on one
-enable net with 75 loads (setup -28.2 ps and slew 0.350 ns at SS). With a
-fanout limit and a slew margin in the lane's design repairs and a second
-ECO pass that splits the loads of nets over 288 ps, the mended lane gives
-SIGNOFF PASS with 27 checks (setup +20.6 ps at SS, hold +11.3 ps at FF,
-slew 0.271 ns at worst; `runs/lane_signoff_9.txt`, run record *Make
-signoff, seventh run*, `make signoff 7` on `4dd30c3` with the second pass of
-`629a609`). The lanes of the release and of `make signoff 3` to `5`, on the
-RTL before the mends, gave SIGNOFF PASS as well. The top of `make signoff
-7` had not reached its sign-off when this was written. The open items below say what
+commit `4dd30c3` to its end in 4 hours 38 minutes (`make signoff 7`, run
+record *Make signoff, seventh run*), on the RTL that mends four lane defects
+(the match table read after its compare, frame boundaries across a receive
+reset, the header wait that the lane absorbs, and the receive counters
+across a receive reset; run record *Lane, four defects mended on the RTL*)
+and with the MAC inputs timed from the `rx_clkN` edge at the block's pin.
+Its lane failed sign-off on 4 slew pins after the first ECO pass; the
+lane ECO's second pass (`make lane-eco-split`, commit `629a609`), run by
+hand on that run's lane results, splits the loads of nets over 288 ps, and
+that lane gives SIGNOFF PASS with 27 checks (setup +20.6 ps at SS, hold
++11.3 ps at FF, slew 0.271 ns at worst; `runs/lane_signoff_9.txt`). Its
+results replaced the first pass's in the run's build folder three minutes
+into the top's detailed route. On that lane the top is routed clean to GDS through
+its ECO and meets the gate report, the block skew (98.0 ps) and, in flat
+timing, the MAC inputs' hold (+8.3 ps at FF at worst), but its sign-off
+fails on setup (-73.7 ps at SS on 30 endpoints in the sequencer), hold
+(-8.5 ps at FF on one endpoint from `evt_axis_tready`), slew (6 pins up to
+0.351 ns at SS), the port-register skew (50.4 ps at FF against 50) and the
+levels check, with 25 checks passing (`runs/top_signoff_5.txt`). The
+core clock's insertion (786.6 ps against 600) stays missed. The open items below say what
 stands.
 
-![Routed top of make signoff 4 after its timing ECO](runs/make_signoff_4.png)
+![Routed top of make signoff 7 after its timing ECO](runs/make_signoff_7.png)
 
 ## Targets
 
@@ -52,9 +41,9 @@ Figures are at SS (0.63 V, 100 C) with 5% OCV and the locked uncertainties
 unless a row says otherwise, or from the bench on RTL. Each row names the run
 that gave it and its commit; the run records are in `runs/`. `make signoff 3`
 is the release run on commit `9a7fcc6`; `make signoff 4`, on commit `3f8a79e`,
-is the latest run from a clean checkout that reached the top's sign-off, and
-`make signoff 6`, on commit `ae3f902`, the latest, recorded through the lane's
-sign-off.
+was the run before the lane mends that reached the top's sign-off, and
+`make signoff 7`, on commit `4dd30c3` with the lane's second ECO pass of
+`629a609` run on its results, is the latest, on the mended lane.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -65,11 +54,11 @@ sign-off.
 | Lane `core_clk` / `rx_clk` insertion from the lane pin | 180 ps planned region tree / 350 ps | 170.9 ps / 123.8 ps, mean arrival at the port registers at SS | lane sign-off on the second ECO pass of `make signoff 7` (`runs/lane_signoff_9.txt`), `4dd30c3` with `629a609` (port-register skew) |
 | Lane clock skew | 80 ps | 26.1 ps | lane sign-off on the second ECO pass of `make signoff 7` (`runs/lane_signoff_9.txt`), `4dd30c3` with `629a609` |
 | Lane static drop | 0.5% (the lane's share of 3%) | 0.383% on VSS, 0.364% on VDD | lane sign-off on the second ECO pass of `make signoff 7` (`runs/lane_signoff_9.txt`), `4dd30c3` with `629a609` |
-| Top static drop | 2.5% (the top's share of 3%) | VSS 1.932% at the sequencer's window register file, VDD 1.624% | top sign-off in `make signoff 4` (run record *Make signoff, fourth run*), `3f8a79e` (`runs/top_signoff_4.txt`) |
+| Top static drop | 2.5% (the top's share of 3%) | VSS 1.923% at the sequencer's window register file, VDD 1.613% | top sign-off in `make signoff 7` (run record *Make signoff, seventh run*), `4dd30c3` with the lane of `629a609` (`runs/top_signoff_5.txt`) |
 | Lane DRC, LVS (trace), routing | clean | 0, pass, 0 router violations | lane sign-off on the second ECO pass of `make signoff 7` (`runs/lane_signoff_9.txt`), `4dd30c3` with `629a609` |
-| Top timing before detailed routing, core_clk WNS | no worse than -50 ps | -25.4 ps after setup repair on the global route's parasitics, `scan_en` held low, hold +15.0 ps at FF after its delay cells; -34.0 ps on the routed database before the ECO | `top-final` in `make signoff 4` (run record *Make signoff, fourth run*), `3f8a79e` |
-| Top setup / hold, func and shift, routed | met at SS and FF | setup -30.5 ps at SS (26 endpoints, -0.474 ns in all, 23 of the trial's 26 from the window SRAM's read data); hold met at SS and TT, -5.3 ps at FF on 1 endpoint (lane 3's `head_data[3]` into the event output's `queue_bytes[5]` scan input) | top sign-off in `make signoff 4` (run record *Make signoff, fourth run*), `3f8a79e` (`runs/top_signoff_4.txt`) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical (12 slew pins up to 0.458 ns at SS), clocks (7 clock pins up to 72.3 ps at TT, lane 3's steering registers; port-register skew met); routing, static drop, die-area goal, DRC, LVS, grid, equivalence, crossings, bench, gate simulation, coverage and mutants (29 of 30) pass, 26 checks in all | same |
+| Top timing before detailed routing, core_clk WNS | no worse than -50 ps | +18.5 ps after setup repair on the global route's parasitics, `scan_en` held low, hold +3.5 ps at FF after its delay cells; -37.8 ps on the routed database before the ECO | `top-final` in `make signoff 7` (run record *Make signoff, seventh run*), `4dd30c3` |
+| Top setup / hold, func and shift, routed | met at SS and FF | setup -73.7 ps at SS (30 endpoints, -0.743 ns in all, `u_core.u_seq.header_seq[218]` to `op_seq_below[58]`); hold met at SS and TT, -8.5 ps at FF on 1 endpoint (`evt_axis_tready` to `u_core.u_evt_out.evt_axis_tkeep[3]`) | top sign-off in `make signoff 7` (run record *Make signoff, seventh run*), `4dd30c3` with the lane of `629a609` (`runs/top_signoff_5.txt`) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical (6 slew pins up to 0.351 ns at SS), clocks (`core_clk` port-register skew 50.4 ps at FF against 50; clock slew met), levels (no lane sign-off of the lane GDS in that build folder); routing, static drop, goals, DRC, LVS, grid, equivalence, crossings, bench, gate simulation, coverage and mutants (29 of 30, 18 of 20) pass, 25 checks in all | top sign-off in `make signoff 7` (run record *Make signoff, seventh run*), `4dd30c3` with the lane of `629a609` (`runs/top_signoff_5.txt`) |
 | Top release sign-off | SIGNOFF PASS with the release bars | SIGNOFF FAIL, 26 checks pass with the record of 17 figures; routing, slack, clocks and electrical fail as in the plain sign-off | `signoff run --release` on the results of `make signoff 3` (`runs/top_release_2.txt`), `9a7fcc6` |
 | Top after a second ECO pass (trial, outside `make signoff`) | SIGNOFF PASS | not adopted: hold -37.8 ps at FF on 29 endpoints, 27 slew pins, port-register skew met, 3 clock pins at 64.2 ps, 1 M3 spacing violation, but setup -68.0 ps on 136 endpoints and the packet-buffer gate enable -50.6 ps at SS | `make top-eco2` settings run on the first-pass results of `make signoff 3`, trial 4 of *Top, second ECO pass with clock repeaters* (`runs/top_eco_4_signoff.txt`), scripts of `adff641` |
 | Top with the trunk's own routes (trial, routed, before any ECO) | SIGNOFF PASS | not signed off: setup -34.0 ps at SS on 47 endpoints, hold -4.7 ps at FF on 6, routing clean, port-register skew met, 37 slew pins at SS up to 0.372 ns, 7 clock pins at TT up to 70.2 ps; DRC, LVS, drop, equivalence, gate simulation and mutants pass | `make top-final` with `FH_TRUNK_ROUTE = 1` from the tree database of `make signoff 3`, sign-off in a trial tree (`runs/top_trunk_route_1_signoff.txt`, run record *Top, trunk routes*) |
@@ -77,21 +66,21 @@ sign-off.
 | Top with the window SRAM read clock 40 ps early (trial, routed, and after its ECO) | SIGNOFF PASS | not yet in a `make signoff` run: before the ECO setup -33.0 ps on 18 endpoints, insertion 867.4 ps and block skew 182.9 ps (a balance target 44.9 ps later at global route); after the ECO setup -1.0 ps on 1 endpoint, 6 slew pins up to 0.329 ns, but hold -20.3 ps at FF on 8 endpoints, 13 clock pins up to 99.3 ps and 2 M3 spacing violations | `TOP_REGION_EARLY_PINS` from the release placement, partial sign-offs in trial trees, run record *Top, window SRAM read clock* |
 | Top with repeaters on long clock nets at global route (trial, routed, before any ECO) | SIGNOFF PASS | not yet in a `make signoff` run: setup -22.5 ps at SS on 14 endpoints, hold -12.4 ps at FF on 8 endpoints (68 on the window trial before its ECO), 3 clock pins up to 74.2 ps, 55 slew pins up to 0.368 ns at SS, 3 M3 spacing violations at an M3 strip above the SRAMs that the head no longer draws; insertion 845.1 ps, block skew 161.4 ps; gate report met | `FH_GRT_CLOCK_NET_SLEW` at global route on the window trial's tree database, partial sign-off in a trial tree (`runs/top_repeaters_1_signoff.txt`), run record *Top, clock repeaters at global route* |
 | Top after a third ECO pass (trial, outside `make signoff`) | SIGNOFF PASS | not adopted: the clocks check passes, hold -30.5 ps at FF on 6 endpoints, 15 slew pins up to 0.379 ns, 1 M3 spacing violation, setup -56.3 ps on 161 endpoints | a pass on trial 4's routed extraction, trial 5 of *Top, second ECO pass with clock repeaters* (`runs/top_eco_5_signoff.txt`), scripts of `2602e67` |
-| Top routing | no overflow, no violation | 0 overflow at global route (796,182 um), 0 router violations after the route and after the ECO; the routing check passes | `make signoff 4` (run record *Make signoff, fourth run*), `3f8a79e` |
-| Trunk arrivals at the six gates | within 40 ps | 20.5 ps at SS, 19.2 ps at FF | `make gate-report` in `make signoff 4` (run record *Make signoff, fourth run*), `3f8a79e` (`runs/gate_report_3.txt`) |
-| Trunk, pin to gate | 278 to 398 ps | 278.1 to 290.7 ps at SS | same |
+| Top routing | no overflow, no violation | 0 overflow at global route (800,639 um), 0 router violations after the route and after the ECO; the routing check passes | `make signoff 7` (run record *Make signoff, seventh run*), `4dd30c3` |
+| Trunk arrivals at the six gates | within 40 ps | 25.6 ps at SS, 24.4 ps at FF | `make gate-report` in `make signoff 7` (run record *Make signoff, seventh run*), `4dd30c3` (`runs/gate_report_4.txt`) |
+| Trunk, pin to gate | 278 to 398 ps | 267.0 to 284.7 ps at SS: the four lane gates (267.0 to 272.9 ps) lie below the range, which the gate report does not judge | same |
 | Trunk with its own routes (trial, routed top before its ECO) | within 40 ps; every enable met | 19.3 ps at SS, 18.0 ps at FF; gates at 278.4 to 289.8 ps at SS; every enable met, the packet-buffer gate's by 10.9 ps at SS | `make gate-report` on `make top-final` with `FH_TRUNK_ROUTE = 1` from the release run's tree database (`runs/gate_report_2.txt`, run record *Top, trunk routes*) |
 | `core_clk` targets with the trunk's own routes (same trial) | 600 / 100 / 80 ps | insertion 814.2 ps, block skew 130.3 ps (the four trunk registers at 683.9 ps; the six regions alone 48.3 ps), regions seq 47.6, pbuf 26.7, lanes 25.1 ps | `make clock-targets` on the same database (`runs/clock_targets_2.txt`) |
-| Gate enable setup at each gate's arrival | met | at least +18.0 ps at SS (packet-buffer gate), lane 3 +49.2 ps; at least +374.4 ps at FF | same |
-| `core_clk` insertion / block skew / region skew | 600 / 100 / 80 ps | 818.5 / 133.0 ps, the four trunk registers at 685.5 ps setting the block skew; regions seq 47.5, pbuf 25.9, lanes 25.1 ps | `make clock-targets` in `make signoff 4` (run record *Make signoff, fourth run*), `3f8a79e` (`runs/clock_targets_3.txt`), flat, extracted parasitics |
-| `rx_clk` insertion / skew | 350 / 80 ps | 135.8 to 136.1 / 10.4 ps inside each lane | same |
-| Flat timing, func | met at SS and FF | setup -107.3 ps at SS (a configuration write into lane 3, which sign-off's lane view checks at zero input slew), +91.0 ps at FF; hold +3.1 ps at SS, -5.3 ps at FF; lane-boundary nets annotated on both sides | `make flat-timing` in `make signoff 4` (run record *Make signoff, fourth run*), `3f8a79e` (`runs/flat_timing_2.txt`) |
-| Hand-off views | every check passes | lane: LEF, netlists, GDS and Liberty at SS, TT and FF in both modes within 5 ps of flat timing; top: LEF, netlists and GDS pass, Liberty misses 5 ps on receive and scan ports (12 of 78 margins at SS, 12 at TT, 7 at FF, up to 58.8 ps) | `make views`, `make views-check` in `make signoff 4` (run record *Make signoff, fourth run*), `3f8a79e` |
-| Decision rate, four ports of minimum-size packets | at most 2.0 cycles a decision | 2.00 | bench `workload`, top sign-off in `make signoff 4` |
+| Gate enable setup at each gate's arrival | met | at least +25.9 ps at SS (lane 3), at least +350.7 ps at FF | `make gate-report` in `make signoff 7`, `4dd30c3` (`runs/gate_report_4.txt`) |
+| `core_clk` insertion / block skew / region skew | 600 / 100 / 80 ps | 786.6 / 98.0 ps; regions seq 81.7, pbuf 30.9, lanes 28.3 ps | `make clock-targets` in `make signoff 7` (run record *Make signoff, seventh run*), `4dd30c3` (`runs/clock_targets_4.txt`), flat, extracted parasitics |
+| `rx_clk` insertion / skew | 350 / 80 ps | 142.2 to 142.5 / 12.1 ps inside each lane | same |
+| Flat timing, func | met at SS and FF | setup -73.7 ps at SS (the sign-off's path), +70.2 ps at FF; hold +18.7 ps at SS, -8.7 ps at FF; MAC inputs from the `rx_clkN` pin edge: hold +8.3 to +10.1 ps at FF and +52.8 to +63.4 ps at SS, setup at least +1,032.9 ps at SS | `make flat-timing` in `make signoff 7` (run record *Make signoff, seventh run*), `4dd30c3` (`runs/flat_timing_3.txt`) |
+| Hand-off views | every check passes | lane: LEF, netlists, GDS and Liberty at SS, TT and FF in both modes within 5 ps of flat timing; top: LEF, netlists and GDS pass, Liberty misses 5 ps on 12 receive-port margins of lanes 0 and 1 in each corner and mode, up to 25.9 ps at SS | `make views`, `make views-check` in `make signoff 7` (run record *Make signoff, seventh run*), `4dd30c3` |
+| Decision rate, four ports of minimum-size packets | at most 2.0 cycles a decision | 2.00 | bench `workload`, top sign-off in `make signoff 7` |
 | Latency, in-order packet | at most 7 core cycles | 6 | same |
-| Bench | every run passes | 12 of 12, with the cases of design review V11 to V14 and the spill register | top sign-off in `make signoff 4` (run record *Make signoff, fourth run*), `3f8a79e` |
+| Bench | every run passes | 12 of 12, with the cases of design review V11 to V14, the spill register, and the lane's item 1 and item 2 cases (`apb`, `reset_alone`) | top sign-off in `make signoff 7` (run record *Make signoff, seventh run*), `4dd30c3` |
 | Mutants, top | 26 of 30 and 14 of 20 caught | 29 of 30 and 18 of 20 | same |
-| Coverage | 90% lines and branches | 99.4% lines, 98.4% branches | same |
+| Coverage | 90% lines and branches | 99.4% lines, 98.5% branches | same |
 | Lane cells (logic, buffers and ties aside) | about 23,000 | 22,926 at 20 match entries (28,233 placed) | lane sign-off on the second ECO pass of `make signoff 7` (`runs/lane_signoff_9.txt`), `4dd30c3` with `629a609` (size) |
 | Lane start utilization | 58% | 58.4% (taps counted) on the mended lane, 3,807.0 um2 of cells over 6,519.2 um2 | `make lane-targets` in `make signoff 6`, `ae3f902`, and the same in `make signoff 7` |
 | Top start utilization | 52% | 53.0% on the frozen outline (53.6% in the placed database) | `make top-targets` in `make signoff 3`; the same in `make signoff 4` |
@@ -99,8 +88,8 @@ sign-off.
 | SLVT share | at most 28% of cells | lane 5.1%, top 6.4%, block 5.5% (placed databases) | same |
 | Outline | 2:1 | 355.86 x 177.93 um, 2.000:1 | same |
 | Die area, lane / top | at most 6,920 / 63,600 um2 | lane 6,873 um2; top 63,318 um2 (the frozen outline) | lane and top sign-off in `make signoff 4` (run record *Make signoff, fourth run*), `3f8a79e` |
-| Power, block at TT on the workload | estimate | 116.9 mW, each lane 10.36 mW | top and lane sign-off in `make signoff 4` (run record *Make signoff, fourth run*), `3f8a79e` |
-| Scan chains, shift simulation | every chain shifts | 12 of 12 at the top on the placed databases (2,206 s), 2 of 2 in the lane | `make top-scan-sim`, `make lane-scan-sim` in `make signoff 4` (run record *Make signoff, fourth run*), `3f8a79e` |
+| Power, block at TT on the workload | estimate | 75.6 mW at the top (116.9 mW in `make signoff 4`, a difference not traced), each lane 10.39 mW | top and lane sign-off in `make signoff 7` (run record *Make signoff, seventh run*) |
+| Scan chains, shift simulation | every chain shifts | 12 of 12 at the top on the placed databases (2,094 s), 2 of 2 in the lane | `make top-scan-sim`, `make lane-scan-sim` in `make signoff 7` (run record *Make signoff, seventh run*), `4dd30c3` |
 
 The 256x128 SRAMs could not be turned to fit the planned south band (run
 record *Turned SRAM trial*), so the floorplan uses the plan's fallback with
@@ -153,16 +142,33 @@ the open items below.
 
 ## Open items
 
-- The top has not been laid out and signed off on the mended lane yet.
-  `make signoff 7` placed it (start utilization 53.0%) and built its tree
-  on the first ECO pass's lane views, and its global route stage was
-  running when this was written; the lane's results and views of the
-  second pass replaced the first's in that run's build folder before the
-  top's detailed route (run record *Make signoff, seventh run*). Flat
-  timing of the MAC inputs from the `rx_clkN` pin edge has not run, since
-  no top has been routed on the new constraints.
+- The top of `make signoff 7` (`4dd30c3`, on the lane of the second ECO
+  pass of `629a609`) fails sign-off (`runs/top_signoff_5.txt`): setup
+  -73.7 ps at SS on 30 endpoints (-0.743 ns in all), from the sequencer's
+  `header_seq` to `op_seq_below`, where `make signoff 4` missed by 30.5 ps
+  from the window SRAM's read data; hold -8.5 ps at FF on one endpoint,
+  `evt_axis_tready` into the event output's `evt_axis_tkeep[3]`; 6 slew
+  pins up to 0.351 ns at SS (12 up to 0.458 ns before); the `core_clk`
+  port-register skew 50.4 ps at FF against 50 ps (7 of 368 registers, the
+  event output's skid register), while clock slew now passes; and the
+  levels check, which found no lane sign-off in that run's build folder for
+  the lane GDS, since the second pass's lane was signed off in another
+  folder (`runs/lane_signoff_9.txt`) and copied in after the run's own lane
+  sign-off. The ECO round left hold at -10.9 ps at FF on its own
+  parasitics. `core_clk` insertion is 786.6 ps against 600 and the
+  sequencer region's skew 81.7 ps against 80; the block skew is met (98.0
+  ps). Flat timing fails on the same setup path and on hold -8.7 ps at FF;
+  the MAC inputs, now timed from the `rx_clkN` edge at the pin, meet hold
+  by 8.3 ps at FF and setup by at least 1,032.9 ps at SS
+  (`runs/flat_timing_3.txt`). The top's Liberty views miss flat timing by
+  more than 5 ps on 12 receive-port margins of lanes 0 and 1 in each corner
+  and mode, up to 25.9 ps at SS. The top's power at TT on the workload
+  reads 75.6 mW against 116.9 mW in `make signoff 4`; the cause of that
+  difference has not been traced. Rows `signoff_*`, `views_check`,
+  `flat_timing`, `clock_*` in `signoff/pending`; run record *Make signoff,
+  seventh run*.
 
-- The top of `make signoff 4` fails sign-off (`runs/top_signoff_4.txt`):
+- The top of `make signoff 4` failed sign-off (`runs/top_signoff_4.txt`):
   setup -30.5 ps at SS on 26 endpoints, from the window SRAM's read data
   into the sequencer's event count, whose read clock the region balance
   puts at the region's late end; hold -5.3 ps at FF on one scan input; 12
