@@ -207,7 +207,11 @@ fails on four:
 
 The ``levels`` miss comes from this run's procedure: the lane GDS it checks
 is the second pass's (the same file as in ``runs/lane_signoff_9.txt``), and
-the lane sign-off held in this build folder was the first pass's.
+the lane sign-off held in this build folder was the first pass's. The lane's
+sign-off then ran again in this build folder on the second pass (SIGNOFF
+PASS, 28 checks with the record), and ``signoff run signoff/fh_top.toml
+--only levels`` with its own output folder passed (``runs/top_levels_5.txt``,
+00:48 to 01:09 UTC). No full top sign-off ran after it.
 
 Flat timing (``runs/flat_timing_3.txt``) reads setup -73.7 ps at SS (the same
 path as sign-off) and hold -8.7 ps at FF, both failing. The MAC inputs are

@@ -154,7 +154,8 @@ the open items below.
   levels check, which found no lane sign-off in that run's build folder for
   the lane GDS, since the second pass's lane was signed off in another
   folder (`runs/lane_signoff_9.txt`) and copied in after the run's own lane
-  sign-off. The ECO round left hold at -10.9 ps at FF on its own
+  sign-off; once that lane's sign-off had run in the run's own folder,
+  `signoff run --only levels` passed there (`runs/top_levels_5.txt`). The ECO round left hold at -10.9 ps at FF on its own
   parasitics. `core_clk` insertion is 786.6 ps against 600 and the
   sequencer region's skew 81.7 ps against 80; the block skew is met (98.0
   ps). Flat timing fails on the same setup path and on hold -8.7 ps at FF;
