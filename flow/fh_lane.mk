@@ -39,9 +39,9 @@ lane-final:
 # extracts the result. The second (variant eco, the lane's final results)
 # reads that extraction, splits the loads of each data net whose slew at SS
 # exceeds LANE_SPLIT_SLEW ps into groups behind new buffers, keeps every
-# other net's wires and routes the changed nets alone. On the lane of 4dd30c3
-# the first pass left 4 pins at 0.331 to 0.335 ns against sign-off's 0.32 ns,
-# all loads of one buffer that its repair_design had placed.
+# other net's wires and routes the changed nets alone. The second pass is
+# needed because the first pass's repair_design places its buffers on a wire
+# estimate, which reads the slew of a widely spread net low.
 LANE_ECO1_VARIANT := eco1
 LANE_ECO_VARIANT := eco
 LANE_ECO_HOME ?= $(LANE_WORK)

@@ -328,10 +328,10 @@ proc eco_slew_drivers {label} {
 # net's loads are divided into groups of at most ECO_SPLIT_LOADS by repeated
 # halving along the longer side of their spread, each group behind one
 # ECO_SPLIT_CELL placed at its centre. repair_design builds its buffers on a
-# wire estimate, which reads a spread net short: on the lane of 4dd30c3 the
-# first pass's own slew buffer drove 15 loads over 22 x 34 um, and sign-off
-# read 0.335 ns at its far loads against 0.32. Clock nets, nets driven by a
-# port or a dont_touch cell, and nets of one load are left alone and counted.
+# wire estimate, which reads a spread net short, so the far loads of a buffer
+# that it places can exceed the slew limit once routed. Clock nets, nets
+# driven by a port or a dont_touch cell, and nets of one load are left alone
+# and counted.
 proc eco_split_groups {loads count} {
   if {$count <= 1 || [llength $loads] <= 1} {
     return [list $loads]

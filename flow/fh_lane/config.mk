@@ -68,9 +68,7 @@ export SCAN_BUFFER_CELL = BUFx2_ASAP7_75t_L
 # The design repairs at placement and at global route split nets of more than
 # LANE_MAX_FANOUT loads and keep a slew margin (in percent of the Liberty
 # limit), since both estimates read long nets' slew low (flow/fh_lane/fanout.tcl).
-# From the placement of ae3f902, a margin of 20 left global route at -0.9 ps of
-# setup and 265 ps of slew at worst; a margin of 30 gave -33.1 ps on an output
-# and 313 ps on buffers that the global route stage's own fanout repair added.
+# A larger margin adds buffers on the outputs' paths and costs them setup.
 export LANE_MAX_FANOUT = 32
 export PRE_RESIZE_TCL = $(FH_ROOT)/flow/fh_lane/fanout.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FH_ROOT)/flow/fh_lane/fanout.tcl
@@ -91,6 +89,4 @@ export HOLD_SLACK_MARGIN = 15
 # again afterwards, so both keep a margin.
 export ECO_SETUP_MARGIN = 20
 export ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
-# The ECO routes every data net again, which moved one net's slew from
-# 270 ps on the flow's extraction to 350 ps at sign-off on the lane of ae3f902.
 export ECO_SLEW_MARGIN = 20

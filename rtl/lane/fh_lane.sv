@@ -84,6 +84,7 @@ module fh_lane #(
   logic                           finish_far;
   logic [3:0]                     finish_bytes;
   logic                           finish_error;
+  logic                           header_offer;
   logic                           discard_count;
   logic                           header_count;
 
@@ -178,6 +179,7 @@ module fh_lane #(
     .finish_bytes   (finish_bytes),
     .finish_error   (finish_error),
     .hdr_valid      (hdr_valid),
+    .header_offer   (header_offer),
     .hdr_ready      (hdr_ready),
     .hdr_channel    (hdr_channel),
     .hdr_seq        (hdr_seq),
@@ -217,6 +219,7 @@ module fh_lane #(
     .finish_far     (finish_far),
     .finish_bytes   (finish_bytes),
     .finish_error   (finish_error),
+    .header_offer   (header_offer),
     .stage_ready    (stage_ready),
     .stage_room     (stage_room),
     .stage_open     (stage_open),

@@ -30,6 +30,7 @@ module fh_lane_parse (
   output logic [3:0]  finish_bytes,
   output logic        finish_error,
   output logic        hdr_valid,
+  output logic        header_offer,
   input  logic        hdr_ready,
   output logic [5:0]  hdr_channel,
   output logic [63:0] hdr_seq,
@@ -227,6 +228,7 @@ module fh_lane_parse (
   assign header_free  = !hdr_valid;
   assign pending_load = header_load & !header_free & decision;
   assign pending_move = header_pending & header_free;
+  assign header_offer = (header_load & header_free & decision) | pending_move;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -13,6 +13,7 @@ module fh_lane_stage (
   input  logic         finish_far,
   input  logic [3:0]   finish_bytes,
   input  logic         finish_error,
+  input  logic         header_offer,
   output logic         stage_ready,
   output logic         stage_room,
   output logic         stage_open,
@@ -64,6 +65,9 @@ module fh_lane_stage (
   logic [3:0]   stored;
   logic [3:0]   outstanding;
   logic         load_output;
+  logic         first_next;
+  logic [3:0]   headers_ahead;
+  logic         first_allowed;
 
   // Shift the last three beats through the window.
   // Bytes 0 and 1 of the oldest beat never start a word, so they are not kept.
@@ -205,7 +209,24 @@ module fh_lane_stage (
     end
   end
 
-  assign load_output = (stored != 4'd0) & (!pld_valid | pld_ready);
+  // Hold a packet's first word until the cycle after its header is offered.
+  // The stage keeps the words of a packet whose header waits in the parser, and
+  // hdr_ready and pld_ready are separate handshakes at the lane's ports.
+  assign first_allowed = !first_next | (headers_ahead != 4'd0);
+  assign load_output   = (stored != 4'd0) & (!pld_valid | pld_ready) & first_allowed;
+
+  // Count the headers offered whose packet's first word is not yet offered
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      first_next    <= 1'b1;
+      headers_ahead <= '0;
+    end else begin
+      if (load_output) begin
+        first_next <= storage[read_pointer][133];
+      end
+      headers_ahead <= headers_ahead + {3'd0, header_offer} - {3'd0, load_output & first_next};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
