@@ -153,7 +153,7 @@ A lane processes one port. Its units, in data-flow order:
    * - ``fh_lane_match``
      - ``MATCH_ENTRIES`` entries of {IPv4 group, UDP port, channel, valid}, compared in parallel once the UDP port is in. The lowest matching index wins, and its channel is registered with the result in the same edge, so a table write after the compare cannot change the frame's channel.
    * - ``fh_lane_stage``
-     - Realigns the UDP payload to 128-bit beats, drops Ethernet padding, and holds at least 8 beats until the top takes them. It checks that the frame held the UDP length; a frame that ends short, or with ``tuser``, ends with ``pld_error``.
+     - Realigns the UDP payload to 128-bit beats, drops Ethernet padding, and holds at least 8 beats until the top takes them. It checks that the frame held the UDP length; a frame that ends short, or with ``tuser``, ends with ``pld_error``. A packet's first beat is offered no earlier than the cycle after its header, so the beats of a packet whose header waits in the parser stay in the stage.
    * - ``fh_lane_regs``
      - Match-table registers and counters on the core-domain configuration bus. The copies of the receive counters are cleared while the core side sees the receive reset, and held while the crossing FIFO's handshake holds its reader.
 

@@ -148,10 +148,15 @@ module fh_lane_cases_tb;
   int          hold_remaining = 0;
   logic        header_moved = 1'b0;
   logic        hdr_valid_before = 1'b0;
+  bit          ready_free = 1'b0;
+  logic        free_hdr_ready = 1'b0;
+  logic        free_pld_ready = 1'b0;
 
   // Take headers as the top does, only once the previous packet has ended.
   // A hold keeps hdr_ready low from the first cycle a header is offered and leaves that packet's
   // payload waiting. A header can follow the one just taken without a cycle of hdr_valid low.
+  // With ready_free set, the case drives hdr_ready and pld_ready apart through free_hdr_ready
+  // and free_pld_ready.
   always @(posedge core_clk) begin
     header_moved = hdr_valid === 1'b1 && hdr_ready;
     if (header_moved) begin
@@ -180,8 +185,13 @@ module fh_lane_cases_tb;
       hold_armed = 1'b0;
       hold_remaining = hold_cycles;
     end
-    hdr_ready = !header_block && hold_remaining == 0 && payloads_done == headers_taken;
-    pld_ready = !(hold_remaining > 0 && payloads_done == headers_taken);
+    if (ready_free) begin
+      hdr_ready = free_hdr_ready;
+      pld_ready = free_pld_ready;
+    end else begin
+      hdr_ready = !header_block && hold_remaining == 0 && payloads_done == headers_taken;
+      pld_ready = !(hold_remaining > 0 && payloads_done == headers_taken);
+    end
   end
 
   function automatic int find_header(input logic [63:0] seq);
@@ -192,6 +202,47 @@ module fh_lane_cases_tb;
     end
     return -1;
   endfunction
+
+  // ---------------------------------------------------------------------------
+  // Port order monitor
+
+  // A packet's first payload beat must be offered in a later cycle than its header, so a first
+  // beat offered in its header's own cycle is an error as well. The counts start again while
+  // core_rst_n is low, since the lane's outputs follow its reset only a few cycles later.
+  int   headers_offered = 0;
+  int   first_beats_offered = 0;
+  int   order_errors = 0;
+  logic payload_open = 1'b0;
+  logic offer_valid_before = 1'b0;
+  logic offer_moved_before = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n !== 1'b1) begin
+      headers_offered = 0;
+      first_beats_offered = 0;
+      payload_open = 1'b0;
+      offer_valid_before = 1'b0;
+      offer_moved_before = 1'b0;
+    end else begin
+      if (pld_valid === 1'b1 && !payload_open) begin
+        if (headers_offered <= first_beats_offered) begin
+          order_errors++;
+          report_error($sformatf("cycle %0d: first payload beat of packet %0d offered after %0d headers, hdr_valid %b",
+                                 time_count, first_beats_offered + 1, headers_offered, hdr_valid));
+        end
+        first_beats_offered++;
+        payload_open = 1'b1;
+      end
+      if (pld_valid === 1'b1 && pld_ready === 1'b1 && pld_last === 1'b1) begin
+        payload_open = 1'b0;
+      end
+      if (hdr_valid === 1'b1 && (!offer_valid_before || offer_moved_before)) begin
+        headers_offered++;
+      end
+      offer_valid_before = hdr_valid === 1'b1;
+      offer_moved_before = hdr_valid === 1'b1 && hdr_ready === 1'b1;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Configuration requests, one outstanding
@@ -1190,6 +1241,449 @@ module fh_lane_cases_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Item 5: header before payload with separate handshakes
+
+  localparam int ORDER_HOLD = 80;
+  localparam int ORDER_WATCH = 400;
+  localparam int ORDER_FIRST_BEATS = 9;
+  localparam int ORDER_LAST_BEATS = 16;
+  localparam int RANDOM_CYCLES = 200_000;
+  localparam int RANDOM_REPORT = 25_000;
+
+  // Frames sent, in order, with their payload bytes in one queue
+  logic [63:0] sent_seq [$];
+  logic [15:0] sent_count [$];
+  int          sent_channel [$];
+  int          sent_length [$];
+  longint      sent_time [$];
+  logic [7:0]  sent_byte [$];
+
+  // Payloads taken, in order, with their bytes in one queue
+  bit          payload_check = 1'b0;
+  int          taken_length [$];
+  int          taken_beats [$];
+  logic        taken_error [$];
+  logic [7:0]  taken_byte [$];
+  int          packet_bytes = 0;
+  int          packet_beats = 0;
+
+  int          headers_checked = 0;
+  int          packets_checked = 0;
+  int          packets_bad = 0;
+  int          frames_missing = 0;
+  longint      stamp_before = 0;
+
+  // Note the frame just built as one that the ports must give back
+  task automatic expect_frame(input logic [63:0] seq, input logic [15:0] count, input int channel,
+                              input int payload_length, input bit vlan);
+    int first;
+    first = vlan ? 46 : 42;
+    sent_seq.push_back(seq);
+    sent_count.push_back(count);
+    sent_channel.push_back(channel);
+    sent_length.push_back(payload_length);
+    sent_time.push_back(longint'(time_count));
+    for (int index = 0; index < payload_length; index++) begin
+      sent_byte.push_back(frame_byte[first + index]);
+    end
+  endtask
+
+  // Drop the oldest frame sent
+  task automatic forget_sent();
+    logic [7:0] unused;
+    repeat (sent_length[0]) unused = sent_byte.pop_front();
+    void'(sent_seq.pop_front());
+    void'(sent_count.pop_front());
+    void'(sent_channel.pop_front());
+    void'(sent_length.pop_front());
+    void'(sent_time.pop_front());
+  endtask
+
+  // Pair each header taken with the next payload taken and check both against the frame sent
+  task automatic check_packets();
+    while (headers_checked < header_seq.size() && taken_length.size() > 0) begin
+      int          found;
+      int          taken;
+      int          beats;
+      logic        bad;
+      int          wrong;
+      int          first_wrong;
+      logic [7:0]  expected;
+      logic [7:0]  actual;
+      logic [63:0] seq;
+
+      seq = header_seq[headers_checked];
+      taken = taken_length.pop_front();
+      beats = taken_beats.pop_front();
+      bad = taken_error.pop_front();
+      found = -1;
+      for (int index = 0; index < sent_seq.size() && found < 0; index++) begin
+        if (sent_seq[index] == seq) begin
+          found = index;
+        end
+      end
+
+      if (found < 0) begin
+        report_error($sformatf("header %0d has seq %0d, which is no frame still awaited", headers_checked, seq));
+        repeat (taken) actual = taken_byte.pop_front();
+      end else begin
+        // Skip the frames that gave no header
+        repeat (found) begin
+          forget_sent();
+          frames_missing++;
+        end
+
+        // Check the header fields
+        if (header_channel[headers_checked] != sent_channel[0] || header_count[headers_checked] != sent_count[0]
+            || int'(header_length[headers_checked]) != sent_length[0]) begin
+          report_error($sformatf("seq %0d: header channel %0d count 0x%04h length %0d, sent channel %0d count 0x%04h length %0d",
+                                 seq, header_channel[headers_checked], header_count[headers_checked],
+                                 header_length[headers_checked], sent_channel[0], sent_count[0], sent_length[0]));
+        end
+        if (longint'(header_stamp[headers_checked]) < sent_time[0]
+            || longint'(header_stamp[headers_checked]) <= stamp_before) begin
+          report_error($sformatf("seq %0d: stamp %0d, frame built at %0d, stamp before %0d", seq,
+                                 header_stamp[headers_checked], sent_time[0], stamp_before));
+        end
+        stamp_before = longint'(header_stamp[headers_checked]);
+
+        // Compare the payload, up to the last beat of a packet that ended bad
+        if (!bad && taken != sent_length[0]) begin
+          report_error($sformatf("seq %0d: %0d payload bytes taken, %0d sent", seq, taken, sent_length[0]));
+        end
+        wrong = 0;
+        first_wrong = -1;
+        for (int index = 0; index < taken; index++) begin
+          actual = taken_byte.pop_front();
+          if (index < sent_length[0] && (!bad || index < 16 * (beats - 1))) begin
+            expected = sent_byte[index];
+            if (actual != expected) begin
+              wrong++;
+              if (first_wrong < 0) begin
+                first_wrong = index;
+              end
+            end
+          end
+        end
+        if (wrong != 0) begin
+          report_error($sformatf("seq %0d: %0d of %0d payload bytes wrong, the first at byte %0d", seq, wrong, taken,
+                                 first_wrong));
+        end
+        if (bad) begin
+          packets_bad++;
+        end
+        forget_sent();
+      end
+      headers_checked++;
+      packets_checked++;
+    end
+  endtask
+
+  // Take payload beats and check their byte counts
+  always @(posedge core_clk) begin
+    if (payload_check && pld_valid === 1'b1 && pld_ready === 1'b1) begin
+      if (pld_bytes == 5'd0 || pld_bytes > 5'd16 || (!pld_last && pld_bytes != 5'd16)) begin
+        report_error($sformatf("payload beat with pld_bytes %0d and pld_last %b", pld_bytes, pld_last));
+      end
+      for (int index = 0; index < int'(pld_bytes) && index < 16; index++) begin
+        taken_byte.push_back(pld_data[8*index +: 8]);
+      end
+      packet_bytes += int'(pld_bytes);
+      packet_beats++;
+      if (pld_last) begin
+        taken_length.push_back(packet_bytes);
+        taken_beats.push_back(packet_beats);
+        taken_error.push_back(pld_error);
+        packet_bytes = 0;
+        packet_beats = 0;
+      end
+    end
+    if (payload_check) begin
+      check_packets();
+    end
+  end
+
+  // Toggle the free readies at random, each held for a run of cycles
+  int random_seed = 1;
+  int random_seed_start = 1;
+  bit ready_random = 1'b0;
+  int header_run = 0;
+  int payload_run = 0;
+
+  function automatic int random_below(input int limit);
+    return int'($unsigned($random(random_seed)) % limit);
+  endfunction
+
+  // Some header lows outlast a short packet's payload and the next frame's first words.
+  // Payload lows stay short, so few long frames fill the crossing FIFO.
+  function automatic int ready_run(input logic level, input bit header);
+    int pick;
+    pick = random_below(100);
+    if (level) begin
+      return 1 + random_below(8);
+    end else if (pick < (header ? 60 : 70)) begin
+      return 1 + random_below(4);
+    end else if (pick < (header ? 90 : 95)) begin
+      return header ? 5 + random_below(36) : 5 + random_below(11);
+    end
+    return header ? 41 + random_below(50) : 16 + random_below(15);
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (ready_random) begin
+      #(CORE_DRIVE_PS / 2);
+      if (header_run > 0) begin
+        header_run--;
+      end else begin
+        free_hdr_ready = !free_hdr_ready;
+        header_run = ready_run(free_hdr_ready, 1'b1) - 1;
+      end
+      if (payload_run > 0) begin
+        payload_run--;
+      end else begin
+        free_pld_ready = !free_pld_ready;
+        payload_run = ready_run(free_pld_ready, 1'b0) - 1;
+      end
+    end
+  end
+
+  // Idle for the FCS, preamble and gap of the frame just sent, carrying part beats to the next gap
+  int line_bytes = 0;
+
+  task automatic rx_line_gap();
+    line_bytes += frame_length + 24 - 8 * frame_beats();
+    rx_idle(line_bytes / 8);
+    line_bytes = line_bytes % 8;
+  endtask
+
+  // Part a: frame A's header held with pld_ready high while frame B, of b_beats beats, follows at
+  // line rate. Cycles are counted from the first cycle of A's header on hdr_valid.
+  task automatic order_directed(input int b_beats, input bit vlan, input logic [63:0] seq, output bit ok);
+    longint header_cycle;
+    longint b_pins;
+    longint b_offer;
+    longint release_cycle;
+    int     a_done;
+    int     sent_beats [2];
+    int     errors_before;
+    int     order_before;
+    int     checked_before;
+    int     missing_before;
+    string  a_taken;
+
+    free_hdr_ready = 1'b0;
+    free_pld_ready = 1'b1;
+    wait_core(4);
+    errors_before = error_count;
+    order_before = order_errors;
+    checked_before = packets_checked;
+    missing_before = frames_missing;
+    header_cycle = -1;
+    b_offer = -1;
+    release_cycle = -1;
+    a_done = 0;
+    a_taken = "";
+    line_bytes = 0;
+
+    fork
+      begin
+        frame_clear();
+        frame_add_feed(GROUP, PORT, seq, 16'hA000 + 16'(b_beats), 42, vlan, 0);
+        expect_frame(seq, 16'hA000 + 16'(b_beats), int'(CHANNEL_OLD), 42, vlan);
+        sent_beats[0] = frame_beats();
+        rx_send_frame();
+        rx_line_gap();
+        frame_clear();
+        frame_add_feed(GROUP, PORT, seq + 64'd1, 16'hB000 + 16'(b_beats), 28 + 8 * (b_beats - 10), vlan,
+                       74 + 8 * (b_beats - 10) + (vlan ? 4 : 0));
+        expect_frame(seq + 64'd1, 16'hB000 + 16'(b_beats), int'(CHANNEL_OLD), 28 + 8 * (b_beats - 10), vlan);
+        sent_beats[1] = frame_beats();
+        rx_send_frame();
+        b_pins = frame_start_count;
+        rx_drive_idle();
+      end
+      begin
+        // Watch the ports and let A's header go ORDER_HOLD cycles after it was offered
+        for (int cycle = 0; cycle < ORDER_WATCH; cycle++) begin
+          @(posedge core_clk);
+          if (header_cycle < 0 && hdr_valid === 1'b1) begin
+            header_cycle = longint'(time_count);
+          end
+          if (a_done == 0 && pld_valid === 1'b1 && pld_ready === 1'b1) begin
+            a_taken = {a_taken, $sformatf(" %0d", longint'(time_count) - header_cycle)};
+            a_done = pld_last;
+          end else if (a_done == 1 && b_offer < 0 && pld_valid === 1'b1) begin
+            b_offer = longint'(time_count) - header_cycle;
+          end
+          if (header_cycle >= 0 && release_cycle < 0 && longint'(time_count) - header_cycle >= ORDER_HOLD) begin
+            release_cycle = longint'(time_count) - header_cycle;
+            free_hdr_ready = 1'b1;
+          end
+        end
+      end
+    join
+    wait_core(20);
+
+    ok = error_count == errors_before && packets_checked - checked_before == 2 && frames_missing == missing_before
+         && b_offer > release_cycle;
+    $display("%s: part a, tag %0d, A %0d beats, B %0d beats: A's header on hdr_valid at cycle 0, A's payload taken at cycles%s, B's first beat on the pins at cycle %0d, B's first payload beat offered at cycle %0d, hdr_ready raised at cycle %0d, %0d packets checked, order errors %0d, other errors %0d",
+             case_name, vlan, sent_beats[0], sent_beats[1], a_taken, b_pins - header_cycle, b_offer, release_cycle,
+             packets_checked - checked_before, order_errors - order_before,
+             error_count - errors_before - (order_errors - order_before));
+  endtask
+
+  // Part b: back-to-back frames of random lengths on two entries, both readies at random
+  task automatic order_random(output int frames_sent, output int missing, output int dropped, output int truncated,
+                              output bit ok);
+    logic [31:0] dropped_before;
+    logic [31:0] truncated_before;
+    logic [31:0] dropped_now;
+    logic [31:0] truncated_now;
+    logic [63:0] seq;
+    longint      end_cycle;
+    longint      next_report;
+    int          errors_before;
+    int          order_before;
+    int          checked_before;
+    int          missing_before;
+    int          bad_before;
+    int          bad;
+
+    cfg_read_word(RX_DROPPED, dropped_before);
+    cfg_read_word(RX_TRUNCATED, truncated_before);
+    errors_before = error_count;
+    order_before = order_errors;
+    checked_before = packets_checked;
+    missing_before = frames_missing;
+    bad_before = packets_bad;
+    frames_sent = 0;
+    seq = 64'hFEDC_BA98_7654_0000;
+    line_bytes = 0;
+    header_run = 0;
+    payload_run = 0;
+    ready_random = 1'b1;
+    end_cycle = longint'(time_count) + RANDOM_CYCLES;
+    next_report = longint'(time_count) + RANDOM_REPORT;
+
+    // Send frames until the run's cycles are used up
+    while (longint'(time_count) < end_cycle) begin
+      int          pick;
+      int          payload_length;
+      bit          vlan;
+      bit          other;
+      logic [15:0] count;
+      pick = random_below(100);
+      if (pick < 70) begin
+        payload_length = 16 + random_below(100);
+      end else if (pick < 90) begin
+        payload_length = 116 + random_below(300);
+      end else begin
+        payload_length = 416 + random_below(1057);
+      end
+      vlan = random_below(2);
+      other = random_below(2);
+      count = 16'(random_below(65536));
+      seq += 64'(1 + random_below(3));
+      frame_clear();
+      frame_add_feed(GROUP, other ? OTHER_PORT : PORT, seq, count, payload_length, vlan, random_below(2) ? 64 : 0);
+      expect_frame(seq, count, other ? int'(CHANNEL_OLD) + 1 : int'(CHANNEL_OLD), payload_length, vlan);
+      rx_send_frame();
+      rx_line_gap();
+      frames_sent++;
+      if (longint'(time_count) >= next_report) begin
+        $display("%s: part b, %0d cycles: %0d frames sent, %0d packets checked, %0d without a header, %0d ended bad, order errors %0d",
+                 case_name, next_report - end_cycle + RANDOM_CYCLES, frames_sent, packets_checked - checked_before,
+                 frames_missing - missing_before, packets_bad - bad_before, order_errors - order_before);
+        next_report += RANDOM_REPORT;
+      end
+    end
+    rx_drive_idle();
+
+    // Drain with both readies high, then count the frames that never gave a header
+    ready_random = 1'b0;
+    wait_core(2);
+    free_hdr_ready = 1'b1;
+    free_pld_ready = 1'b1;
+    wait_core(3000);
+    while (sent_seq.size() > 0) begin
+      forget_sent();
+      frames_missing++;
+    end
+    cfg_read_word(RX_DROPPED, dropped_now);
+    cfg_read_word(RX_TRUNCATED, truncated_now);
+    dropped = int'(dropped_now - dropped_before);
+    truncated = int'(truncated_now - truncated_before);
+    missing = frames_missing - missing_before;
+    bad = packets_bad - bad_before;
+    if (headers_checked != header_seq.size() || taken_length.size() != 0 || packet_beats != 0) begin
+      report_error($sformatf("part b: %0d headers and %0d payloads left unpaired, %0d beats of an open payload",
+                             header_seq.size() - headers_checked, taken_length.size(), packet_beats));
+    end
+    if (bad > truncated || missing != dropped + truncated - bad) begin
+      report_error($sformatf("part b: %0d frames without a header and %0d ended bad, RX_DROPPED +%0d, RX_TRUNCATED +%0d",
+                             missing, bad, dropped, truncated));
+    end
+    $display("%s: part b, seed %0d: %0d frames sent in %0d cycles, %0d packets checked, %0d without a header, %0d ended bad, RX_DROPPED +%0d, RX_TRUNCATED +%0d, order errors %0d, other errors %0d",
+             case_name, random_seed_start, frames_sent, RANDOM_CYCLES, packets_checked - checked_before, missing, bad,
+             dropped, truncated, order_errors - order_before, error_count - errors_before - (order_errors - order_before));
+    ok = error_count == errors_before;
+  endtask
+
+  task automatic case_header_order();
+    int          failed_a = 0;
+    int          trials_a = 0;
+    int          order_a;
+    int          frames_sent;
+    int          missing;
+    int          dropped;
+    int          truncated;
+    bit          ok;
+    logic [63:0] seq;
+
+    if ($value$plusargs("seed=%d", random_seed_start)) begin
+      random_seed = random_seed_start;
+    end
+    random_seed_start = random_seed;
+    $display("%s: seed %0d", case_name, random_seed_start);
+
+    power_up();
+    wait_core(40);
+    program_entry_zero();
+    cfg_write_word(MATCH_GROUP_0 + 12'h008, GROUP);
+    cfg_write_word(MATCH_CTRL_0 + 12'h008, control_word(OTHER_PORT, CHANNEL_OLD + 6'd1, 1'b1));
+    wait_core(20);
+    headers_checked = header_seq.size();
+    payload_check = 1'b1;
+    ready_free = 1'b1;
+
+    // Sweep B's length with and without the tag
+    seq = 64'h0102_0304_0506_0000;
+    for (int vlan = 0; vlan < 2; vlan++) begin
+      for (int b_beats = ORDER_FIRST_BEATS; b_beats <= ORDER_LAST_BEATS; b_beats++) begin
+        order_directed(b_beats, vlan != 0, seq, ok);
+        failed_a += !ok;
+        trials_a++;
+        seq += 64'h0000_0000_0001_0010;
+        wait_core(50);
+      end
+    end
+    order_a = order_errors;
+
+    // Run free traffic
+    order_random(frames_sent, missing, dropped, truncated, ok);
+
+    if (failed_a == 0 && ok && error_count == 0) begin
+      $display("LANE CASE %s PASS: part a %0d of %0d trials, part b seed %0d with %0d frames in %0d cycles, no first payload beat before its header, %0d frames without a header for RX_DROPPED +%0d and RX_TRUNCATED +%0d",
+               case_name, trials_a, trials_a, random_seed_start, frames_sent, RANDOM_CYCLES, missing, dropped,
+               truncated);
+    end else begin
+      $display("LANE CASE %s FAIL: part a failed %0d of %0d trials with %0d order errors, part b seed %0d with %0d frames in %0d cycles gave %0d order errors, other errors %0d",
+               case_name, failed_a, trials_a, order_a, random_seed_start, frames_sent, RANDOM_CYCLES,
+               order_errors - order_a, error_count - order_errors);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Case selection
 
   initial begin
@@ -1210,6 +1704,8 @@ module fh_lane_cases_tb;
           case_header_wait();
         end else if (case_name == "counter_reset") begin
           case_counter_reset();
+        end else if (case_name == "header_order") begin
+          case_header_order();
         end else begin
           $display("LANE CASE %s FAIL: no such case", case_name);
         end

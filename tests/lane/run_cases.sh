@@ -8,7 +8,11 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 rtl=${LANE_CASES_RTL:-$root/rtl}
 work=${LANE_CASES_WORK:-$root/build/lane_cases}
 case_timeout=${LANE_CASES_TIMEOUT:-400}
-cases=(match_race rx_reset_boundary header_wait counter_reset)
+read -r -a cases <<< "${LANE_CASES:-match_race rx_reset_boundary header_wait counter_reset header_order}"
+seed_arg=()
+if [ -n "${LANE_CASES_SEED:-}" ]; then
+  seed_arg=("+seed=$LANE_CASES_SEED")
+fi
 
 fail() {
   echo "lane cases: $1"
@@ -42,7 +46,7 @@ failed=()
 for name in "${cases[@]}"; do
   echo "lane cases: running $name, log in $work/$name.log"
   start=$SECONDS
-  timeout "$case_timeout" vvp -n "$work/lane_cases.vvp" "+case=$name" 2>&1 | tee "$work/$name.log"
+  timeout "$case_timeout" vvp -n "$work/lane_cases.vvp" "+case=$name" "${seed_arg[@]}" 2>&1 | tee "$work/$name.log"
   status=$?
   result=$(grep -E "^LANE CASE $name (PASS|FAIL)" "$work/$name.log" | tail -n 1)
   if [ "$status" -eq 124 ]; then
