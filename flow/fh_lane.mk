@@ -37,22 +37,28 @@ lane-final:
 # The first pass (variant eco1) repairs slew, setup and hold on the routed
 # lane's extraction and routes every data net again; the flow's final report
 # extracts the result. The second (variant eco, the lane's final results)
-# reads that extraction, splits the loads of each data net whose slew at SS
-# exceeds LANE_SPLIT_SLEW ps into groups behind new buffers, keeps every
-# other net's wires and routes the changed nets alone. The second pass is
-# needed because the first pass's repair_design places its buffers on a wire
-# estimate, which reads the slew of a widely spread net low.
+# repairs again on that extraction, splits the loads of each data net whose
+# slew at SS exceeds LANE_SPLIT_SLEW ps into groups behind new buffers, keeps
+# every other net's wires and routes the changed nets alone. The second pass
+# is needed because the route of every data net moves the wires that the
+# first pass's repairs were judged on, and its repair_design places buffers
+# on a wire estimate, which reads the slew of a widely spread net low.
+# Both passes hold scan_en low while they repair setup, as every sign-off
+# mode holds it, so that the repairs are spent on the paths that sign-off
+# times and not on the scan enable's own paths.
 LANE_ECO1_VARIANT := eco1
 LANE_ECO_VARIANT := eco
 LANE_ECO_HOME ?= $(LANE_WORK)
 LANE_ECO1_RESULTS = $(LANE_ECO_HOME)/results/asap7/fh_lane/$(LANE_ECO1_VARIANT)
 LANE_ECO_RESULTS = $(LANE_ECO_HOME)/results/asap7/fh_lane/$(LANE_ECO_VARIANT)
 LANE_ECO1_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(LANE_CONFIG) \
-                 WORK_HOME=$(LANE_ROOT)/$(LANE_ECO_HOME) FLOW_VARIANT=$(LANE_ECO1_VARIANT) NUM_CORES=8
+                 WORK_HOME=$(LANE_ROOT)/$(LANE_ECO_HOME) FLOW_VARIANT=$(LANE_ECO1_VARIANT) NUM_CORES=8 \
+                 FH_SETUP_HELD_LOW=scan_en
 LANE_ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(LANE_CONFIG) \
-                WORK_HOME=$(LANE_ROOT)/$(LANE_ECO_HOME) FLOW_VARIANT=$(LANE_ECO_VARIANT) NUM_CORES=8
+                WORK_HOME=$(LANE_ROOT)/$(LANE_ECO_HOME) FLOW_VARIANT=$(LANE_ECO_VARIANT) NUM_CORES=8 \
+                FH_SETUP_HELD_LOW=scan_en
 LANE_SPLIT_SLEW ?= 288
-LANE_SPLIT_ARGS = ECO_REPAIRS=0 ECO_KEEP_WIRES=1 ECO_SPLIT_SLEW=$(LANE_SPLIT_SLEW) \
+LANE_SPLIT_ARGS = ECO_KEEP_WIRES=1 ECO_SPLIT_SLEW=$(LANE_SPLIT_SLEW) \
                   ECO_SPLIT_LOADS=6 ECO_SPLIT_CELL=BUFx4f_ASAP7_75t_R
 
 $(LANE_RESULTS)/6_final.spef:
