@@ -43,17 +43,16 @@ lane-final:
 # is needed because the route of every data net moves the wires that the
 # first pass's repairs were judged on, and its repair_design places buffers
 # on a wire estimate, which reads the slew of a widely spread net low.
-# Both passes hold scan_en low while they repair setup, as every sign-off
-# mode holds it, so that the repairs are spent on the paths that sign-off
-# times and not on the scan enable's own paths.
+# The second pass holds scan_en low while it repairs setup, as every
+# sign-off mode holds it, so that its repairs go to the paths that sign-off
+# times and not to the scan enable's own paths.
 LANE_ECO1_VARIANT := eco1
 LANE_ECO_VARIANT := eco
 LANE_ECO_HOME ?= $(LANE_WORK)
 LANE_ECO1_RESULTS = $(LANE_ECO_HOME)/results/asap7/fh_lane/$(LANE_ECO1_VARIANT)
 LANE_ECO_RESULTS = $(LANE_ECO_HOME)/results/asap7/fh_lane/$(LANE_ECO_VARIANT)
 LANE_ECO1_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(LANE_CONFIG) \
-                 WORK_HOME=$(LANE_ROOT)/$(LANE_ECO_HOME) FLOW_VARIANT=$(LANE_ECO1_VARIANT) NUM_CORES=8 \
-                 FH_SETUP_HELD_LOW=scan_en
+                 WORK_HOME=$(LANE_ROOT)/$(LANE_ECO_HOME) FLOW_VARIANT=$(LANE_ECO1_VARIANT) NUM_CORES=8
 LANE_ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(LANE_CONFIG) \
                 WORK_HOME=$(LANE_ROOT)/$(LANE_ECO_HOME) FLOW_VARIANT=$(LANE_ECO_VARIANT) NUM_CORES=8 \
                 FH_SETUP_HELD_LOW=scan_en
