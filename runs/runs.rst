@@ -507,3 +507,33 @@ with 5% OCV and the locked uncertainties, unless the row says otherwise.
      - 0 router violations in both lane passes and both top routes (routing checks pass); DRC passes at both levels
      - lane 4,073.8, top 6,752.1 (sign-off)
      - *Make signoff, seventh run*; ``runs/lane_signoff_9_pass1.txt``, ``runs/lane_signoff_9.txt``
+   * - make signoff 8, first start
+     - ``fh_lane`` from a clean clone of ``274e1fe``, the payload order mended, the lane ECO of ``629a609``
+     - lane to GDS and its ECO in two passes; stopped at 03:41 UTC
+     - -49.4 (global route, the flow's view with ``scan_en`` free, 862 endpoints); -17.7 (routed, func); -39.8 (ECO before, ``scan_en`` free), +3.3 (after); -19.4 (after its route of every data net, func, 7 endpoints)
+     - -0.434 (routed, func); -0.107 (after the ECO, func)
+     - +15.0 (first ECO pass, FF)
+     - not read
+     - 0 router violations after 21 iterations of the first pass's route
+     - not read
+     - *Make signoff, eighth run*, Earlier starts
+   * - make signoff 8, second start
+     - ``fh_lane`` from a clean clone of ``f958248``, ``scan_en`` held low in both ECO passes' setup repair
+     - the first ECO pass's route; stopped at 04:58 UTC in its 17th iteration
+     - -17.7 (ECO before, ``scan_en`` low), +20.1 (after)
+     - 0 (ECO after)
+     - +15.0 (ECO, FF)
+     - not read
+     - a trial of the same pass on the first start's routed lane stayed at 1 M3 spacing violation from about iteration 20 to past iteration 46
+     - not read
+     - *Make signoff, eighth run*, Earlier starts
+   * - make signoff 8
+     - ``fh_lane`` and ``fh_top`` from a clean clone of ``dded465``; both lane ECO passes inside ``make lane-eco``, the second repairing with ``scan_en`` low
+     - lane to GDS, its ECO, views, targets, scan shift and sign-off; the top placed, its tree built and its global route stage done, its detailed route running when recorded
+     - lane: -19.4 (second ECO pass before, func), +20.0 (after), +10.1 (sign-off, SS); top: -174.1 (global route, ``scan_en`` low), +14.1 (after its repair)
+     - lane 0 (sign-off)
+     - lane +15.0 (sign-off, FF); top +8.7 (global route, FF)
+     - top 0 after global route, 798,658 um
+     - 0 router violations in both lane passes; DRC passes
+     - lane 4,066.0 (sign-off)
+     - *Make signoff, eighth run*; ``runs/lane_signoff_10.txt``
