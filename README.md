@@ -178,6 +178,7 @@ upright SRAMs and a 353 x 177 um die.
 - The top's start utilization is 53.0% against 52% on the frozen outline.
   Within the 63,600 um2 die-area goal no outline on the row grid gives 52%
   with 12 um channels (row `fh_top_utilization`).
+
 ## Layout of the repository
 
 | Folder | Contents |
