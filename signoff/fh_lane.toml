@@ -98,3 +98,15 @@ scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
 reason = "raw core reset into its two-flop synchronizer"
+
+# The lane cases that use the ports alone, for coverage and mutants: the top's
+# bench takes a packet's payload only after its header, so it cannot show a
+# payload beat offered early, which header_order checks at the lane's ports.
+# counter_reset reaches inside the lane and is left out of this build.
+[[extra_bench]]
+top = "fh_lane_cases_tb"
+files = ["rtl/common/fh_sync.sv", "rtl/common/fh_reset_sync.sv", "rtl/lane/fh_cdc_fifo.sv", "rtl/lane/fh_lane.sv",
+         "rtl/lane/fh_lane_counter.sv", "rtl/lane/fh_lane_gray_counter.sv", "rtl/lane/fh_lane_match.sv",
+         "rtl/lane/fh_lane_parse.sv", "rtl/lane/fh_lane_regs.sv", "rtl/lane/fh_lane_reset_handshake.sv",
+         "rtl/lane/fh_lane_rx.sv", "rtl/lane/fh_lane_stage.sv", "tests/lane/fh_lane_cases_tb.sv"]
+plusargs = ["+case=header_order +seed=1", "+case=header_wait", "+case=match_race", "+case=rx_reset_boundary"]

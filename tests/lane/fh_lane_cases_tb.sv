@@ -120,6 +120,7 @@ module fh_lane_cases_tb;
   );
 
   string case_name;
+  bit    lane_case_failed = 1'b0;
   int    error_count = 0;
 
   task automatic report_error(input string text);
@@ -581,6 +582,7 @@ module fh_lane_cases_tb;
     end else begin
       $display("LANE CASE %s FAIL: %0d of %0d frames offered with channel 50 (channel 10 %0d, no header %0d, other errors %0d)",
                case_name, new_total, frames_total, kept_total, missing_total, error_count);
+      lane_case_failed = 1'b1;
     end
   endtask
 
@@ -784,6 +786,7 @@ module fh_lane_cases_tb;
     end else begin
       $display("LANE CASE %s FAIL: input a failed %0d of 8, input b failed %0d of 4, first frame after reset lost %0d of 3, other errors %0d",
                case_name, failed_a, failed_b, failed_c, error_count);
+      lane_case_failed = 1'b1;
     end
   endtask
 
@@ -1048,10 +1051,15 @@ module fh_lane_cases_tb;
       $display("LANE CASE %s FAIL: longest hold without loss 8 beats %0d, 30 beats %0d, 9 beats %0d, 32 beats %0d, 35 beats %0d cycles, holds up to %0d with loss %0d, %0d and %0d, 7-beat frame trials failed %0d, other errors %0d",
                case_name, longest_short, longest_long, longest_fine[0], longest_fine[1], longest_fine[2], WAIT_LIMIT,
                failed_short, failed_long, failed_fine, failed_behind, error_count);
+      lane_case_failed = 1'b1;
     end
   endtask
 
   // ---------------------------------------------------------------------------
+  // Item 4 reaches inside the lane, so it is built only with FH_LANE_CASES_INSIDE,
+  // which tests/lane/run_cases.sh defines. Without it the bench uses the ports alone.
+`ifdef FH_LANE_CASES_INSIDE
+
   // Item 4: receive counters read across a receive reset
 
   localparam int COUNTER_PHASES = 10;
@@ -1237,8 +1245,11 @@ module fh_lane_cases_tb;
       $display("LANE CASE %s FAIL: phases with a value that never existed: RX_FRAMES 1000 %0d of %0d, RX_FRAMES 10922 %0d of %0d, RX_DROPPED %0d of %0d; other errors %0d",
                case_name, failed_phases[0], COUNTER_PHASES, failed_phases[1], COUNTER_PHASES,
                failed_phases[2], COUNTER_PHASES, error_count);
+      lane_case_failed = 1'b1;
     end
   endtask
+
+`endif
 
   // ---------------------------------------------------------------------------
   // Item 5: header before payload with separate handshakes
@@ -1680,6 +1691,7 @@ module fh_lane_cases_tb;
       $display("LANE CASE %s FAIL: part a failed %0d of %0d trials with %0d order errors, part b seed %0d with %0d frames in %0d cycles gave %0d order errors, other errors %0d",
                case_name, failed_a, trials_a, order_a, random_seed_start, frames_sent, RANDOM_CYCLES,
                order_errors - order_a, error_count - order_errors);
+      lane_case_failed = 1'b1;
     end
   endtask
 
@@ -1687,34 +1699,42 @@ module fh_lane_cases_tb;
   // Case selection
 
   initial begin
-    longint limit_ns;
     if (!$value$plusargs("case=%s", case_name)) begin
       case_name = "none";
     end
+    if (case_name == "match_race") begin
+      case_match_race();
+    end else if (case_name == "rx_reset_boundary") begin
+      case_rx_reset_boundary();
+    end else if (case_name == "header_wait") begin
+      case_header_wait();
+`ifdef FH_LANE_CASES_INSIDE
+    end else if (case_name == "counter_reset") begin
+      case_counter_reset();
+`endif
+    end else if (case_name == "header_order") begin
+      case_header_order();
+    end else begin
+      $display("LANE CASE %s FAIL: no such case", case_name);
+      lane_case_failed = 1'b1;
+    end
+    if (lane_case_failed) begin
+      $display("BENCH FAIL");
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+  // Watchdog in simulated time
+  initial begin
+    longint limit_ns;
     if (!$value$plusargs("limit_ns=%d", limit_ns)) begin
       limit_ns = 2_000_000;
     end
-    fork
-      begin
-        if (case_name == "match_race") begin
-          case_match_race();
-        end else if (case_name == "rx_reset_boundary") begin
-          case_rx_reset_boundary();
-        end else if (case_name == "header_wait") begin
-          case_header_wait();
-        end else if (case_name == "counter_reset") begin
-          case_counter_reset();
-        end else if (case_name == "header_order") begin
-          case_header_order();
-        end else begin
-          $display("LANE CASE %s FAIL: no such case", case_name);
-        end
-      end
-      begin
-        #(limit_ns * 1000);
-        $display("LANE CASE %s FAIL: still running after %0d ns of simulated time", case_name, limit_ns);
-      end
-    join_any
+    #(limit_ns * 1000);
+    $display("LANE CASE %s FAIL: still running after %0d ns of simulated time", case_name, limit_ns);
+    $display("BENCH FAIL");
     $finish;
   end
 

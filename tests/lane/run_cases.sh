@@ -35,7 +35,7 @@ echo "lane cases: ${#sources[@]} source files from $rtl"
 # Compile the bench first, so that its time scale applies to the RTL
 mkdir -p "$work"
 echo "lane cases: compiling with $(iverilog -V 2>&1 | head -n 1)"
-if ! iverilog -g2012 -s fh_lane_cases_tb -o "$work/lane_cases.vvp" \
+if ! iverilog -g2012 -DFH_LANE_CASES_INSIDE -s fh_lane_cases_tb -o "$work/lane_cases.vvp" \
     "$root/tests/lane/fh_lane_cases_tb.sv" "${sources[@]}" > "$work/compile.log" 2>&1; then
   grep -E "error" "$work/compile.log" | head -n 40
   fail "compilation failed, see $work/compile.log"

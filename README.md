@@ -218,8 +218,13 @@ about half a minute and the mutant check about four and a half minutes. A CI
 run from a clean clone with an empty HOME took 844 s at `722483f`, beside a
 `make signoff` run.
 
-The lane cases drive the partition's ports alone. A monitor in every case
-checks that a packet's first payload beat is offered only after its header.
+The lane cases drive the partition's ports, and `counter_reset` also skews
+the receive counters' Gray bits inside the lane, so it is built only with
+`FH_LANE_CASES_INSIDE`, which `make lane-cases` defines. A monitor in every
+case checks that a packet's first payload beat is offered only after its
+header. The lane's sign-off builds the bench in Verilator without that
+define and runs the other four cases as a second bench of its coverage and
+mutant checks.
 
 | Case | What it checks |
 |---|---|
