@@ -14,7 +14,7 @@ TOP_LANE_VIEWS ?= $(TOP_ROOT)/build/fh_lane/views
 TOP_LANE_STUB := $(TOP_ROOT)/$(TOP_WORK)/lane_stub/fh_lane.v
 export TOP_LANE_VIEWS TOP_LANE_STUB
 
-.PHONY: top-synth top-floorplan top-place top-repair top-cts top-route top-final top-eco top-eco2 top-supplies supply-selftest top-bumps top-timing top-report top-image \
+.PHONY: top-synth top-floorplan top-place top-repair top-cts top-route top-final top-eco top-eco-fix top-supplies supply-selftest top-bumps top-timing top-report top-image \
         top-macro-trial top-clean
 
 # Write the lane's port list from its Liberty view
@@ -45,61 +45,63 @@ top-route: $(TOP_LANE_STUB)
 top-final: $(TOP_LANE_STUB)
 	$(TOP_ORFS) finish
 
-# Timing ECO on the routed top
-# As for the lane, the ECO writes the fill stage of its own variant, and the
-# flow's final report and GDS steps run from there.
-# TOP_ECO_SOURCE names the results folder that the ECO starts from: the
-# routed top by default, or an earlier ECO's variant for a further pass.
-TOP_ECO_VARIANT ?= eco
+# Timing ECO on the routed top, in two passes
+# The first pass (variant eco1) repairs slew, setup and hold on the routed
+# top's extraction, routes the nets it changed globally and every data net
+# again in detail, the clock nets that it leaves alone keeping their wires
+# (settings in flow/fh_top/config.mk). That route moves the wires on which
+# its repairs were judged, and the nets of the cells it adds count as
+# wireless while it repairs, so sign-off can read slew, setup and hold
+# misses that the pass did not see.
+# The second pass (variant eco, the top's final results) therefore reads
+# the first pass's database and extraction, gives a larger driver to each
+# clock net with a pin over TOP_FIX_CLOCK_SLEW ps at TT (sign-off's corner
+# for clock slew, which only this pass loads), repairs slew with a 20%
+# margin, setup and hold (to TOP_FIX_HOLD_MARGIN ps at FF) again, splits the
+# loads of each data net still over TOP_FIX_SPLIT_SLEW ps at SS into groups
+# of six behind new buffers, keeps every other net's wires and routes the
+# changed nets alone. It leaves the power grid as the first pass left it.
+# Each pass writes the fill stage of its own variant, and the flow's final
+# report (and, for the second, the GDS) steps run from there.
+# TOP_ECO_SOURCE names the results folder that the first pass starts from.
+TOP_ECO1_VARIANT := eco1
+TOP_ECO_VARIANT := eco
+TOP_ECO1_RESULTS := $(TOP_WORK)/results/asap7/fh_top/$(TOP_ECO1_VARIANT)
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/fh_top/$(TOP_ECO_VARIANT)
+TOP_ECO1_ORFS = $(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO1_VARIANT)
 TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT)
 TOP_ECO_SOURCE ?= $(TOP_RESULTS)
+TOP_FIX_CLOCK_SLEW ?= 57
+TOP_FIX_HOLD_MARGIN ?= 8
+TOP_FIX_SPLIT_SLEW ?= 288
+TOP_FIX_ARGS = CORNERS="slow fast typ" ECO_KEEP_WIRES=1 ECO_PDN_TCL= ECO_SLEW_MARGIN=20 \
+  ECO_HOLD_MARGIN=$(TOP_FIX_HOLD_MARGIN) ECO_HOLD_SETUP_KEEP=60 \
+  ECO_CLOCK_DRIVER_SLEW=$(TOP_FIX_CLOCK_SLEW) ECO_CLOCK_DRIVER_SCENE=typ \
+  ECO_SPLIT_SLEW=$(TOP_FIX_SPLIT_SLEW) ECO_SPLIT_LOADS=6 ECO_SPLIT_CELL=BUFx4f_ASAP7_75t_R
 
 top-eco: $(TOP_LANE_STUB)
-	mkdir -p $(TOP_ECO_RESULTS)
+	mkdir -p $(TOP_ECO1_RESULTS) $(TOP_ECO_RESULTS)
 	date +%s > $(TOP_ECO_RESULTS)/eco_start
-	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	$(TOP_ECO1_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_SOURCE_ODB=$(TOP_ROOT)/$(TOP_ECO_SOURCE)/6_final.odb \
 	  ECO_SOURCE_SPEF=$(TOP_ROOT)/$(TOP_ECO_SOURCE)/6_final.spef
+	$(TOP_ECO1_ORFS) do-6_report
+	cp $(TOP_ECO1_RESULTS)/6_1_fill.sdc $(TOP_ECO1_RESULTS)/6_final.sdc
+	$(MAKE) --no-print-directory top-eco-fix
+
+# The second pass alone, on the first pass's results
+top-eco-fix: $(TOP_LANE_STUB)
+	mkdir -p $(TOP_ECO_RESULTS)
+	test -f $(TOP_ECO_RESULTS)/eco_start || date +%s > $(TOP_ECO_RESULTS)/eco_start
+	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_SOURCE_ODB=$(TOP_ROOT)/$(TOP_ECO1_RESULTS)/6_final.odb \
+	  ECO_SOURCE_SPEF=$(TOP_ROOT)/$(TOP_ECO1_RESULTS)/6_final.spef $(TOP_FIX_ARGS)
 	$(TOP_ECO_ORFS) do-6_report do-gds
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	echo "top-eco: $$(( $$(date +%s) - $$(cat $(TOP_ECO_RESULTS)/eco_start) )) s to $(TOP_ECO_RESULTS)/6_final.gds"
 
-# Second ECO pass, on the first pass's routed and extracted results
-# Sign-off of the release top (make signoff 3) read 49 slew misses, setup
-# and hold misses and 32 port registers over the skew limit after the first
-# pass. Seventeen of the slew misses were at the far ends of long clock nets of
-# the region trees (up to 416 ps at SS on 159 um nets), and most of the
-# others on long data nets that repair_design had read short on its own
-# estimates, among them a 137 um net of the worst setup path.
-# This pass repeats those clock nets (eco_clock_repeaters in
-# flow/common/eco_lib.tcl), estimates the changed clock nets from the
-# placement and reads the extraction for the rest, buffers every data net
-# over 100 um, repairs setup and hold on the first pass's extraction, routes
-# every net globally and every data net again in detail, the clock nets
-# that it left alone keeping their wires.
-# Pads that give repeated groups their slow-corner arrival back
-# (ECO_CLOCK_PAD_CELL) are left out: on placement estimates the routed
-# groups came 11 to 96 ps later than the pass had reckoned, and hold at FF
-# went from -39.6 to -75.2 ps (run record *Top, second ECO pass with clock
-# repeaters*). A route on the kept data wires stopped twice with DRT-1231
-# on untouched pins and left 238 router violations in that trial, hence
-# ECO_KEEP_WIRES = 0, and repair_timing stopped with GRT-0703 twice with an
-# incremental global route open, hence ECO_FIRST_ROUTE = full.
-# With these settings, on the first-pass results of make signoff 3, sign-off
-# read fewer slew pins and hold misses than after the first pass, but more
-# setup misses, and slew up to 0.58 ns at the inputs of the hold delay cells
-# that it added after its repair_design (trial 4 of the record). The first
-# pass's results therefore stay the top's final ones, and make signoff does
-# not run this pass.
-TOP_ECO2_SETTINGS = ECO_GRT_ROUNDS=0 ECO_PORT_SKEW= ECO_CLOCK_SLEW=50 \
-  ECO_CLOCK_NET_SLEW=200 ECO_CLOCK_REPEATER_REACH=20 ECO_CLOCK_REPEATER_CELL=BUFx16f_ASAP7_75t_L \
-  ECO_CLOCK_ESTIMATE=1 ECO_MAX_WIRE_LENGTH=100 ECO_KEEP_WIRES=0 ECO_FIRST_ROUTE=full
 TOP_FINAL_VARIANT := eco
 TOP_FINAL_RESULTS := $(TOP_WORK)/results/asap7/fh_top/$(TOP_FINAL_VARIANT)
-top-eco2:
-	$(MAKE) --no-print-directory top-eco TOP_ECO_VARIANT=eco2 \
-	  TOP_ECO_SOURCE=$(TOP_WORK)/results/asap7/fh_top/eco $(TOP_ECO2_SETTINGS)
 
 # Connect the supply pins of the ECO result's dont_touch cells
 # The ECO script now does this itself. The target serves an ECO database

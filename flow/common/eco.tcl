@@ -97,7 +97,8 @@ set grt_incremental 0
 # repeaters, 230 iterations in. The detailed route then follows the new
 # guides, with every data wire cleared (ECO_KEEP_WIRES = 0).
 set first_full [expr {[eco_setting ECO_FIRST_ROUTE] && $::env(ECO_FIRST_ROUTE) eq "full"}]
-if {[eco_setting ECO_CLOCK_SLEW] || [eco_setting ECO_PORT_SKEW] || [eco_setting ECO_CLOCK_NET_SLEW]} {
+if {[eco_setting ECO_CLOCK_SLEW] || [eco_setting ECO_PORT_SKEW] || [eco_setting ECO_CLOCK_NET_SLEW]
+    || [eco_setting ECO_CLOCK_DRIVER_SLEW]} {
   # Without further rounds the incremental global route begins here, so that
   # it knows the nets that the clock repairs make. With them, the global
   # route of every net after the first round routes those nets.

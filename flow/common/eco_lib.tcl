@@ -640,7 +640,8 @@ proc eco_check_guides {block label} {
 # Clock repairs ahead of the data repairs
 #
 # ECO_CLOCK_SLEW splits the clock nets whose register clock pins are slow
-# (eco_split_leaves below).
+# (eco_split_leaves below), and ECO_CLOCK_DRIVER_SLEW gives such nets larger
+# drivers (eco_clock_slew_drivers below).
 # ECO_PORT_SKEW (ps, at the slow corner) delays the clock of registers on
 # port paths that arrive earlier than the mean less that much, with one
 # delay cell ahead of the register's clock pin.
@@ -773,6 +774,102 @@ proc eco_clock_fixes {block} {
   if {[eco_setting ECO_CLOCK_SLEW]} {
     eco_split_leaves $block $::env(ECO_CLOCK_SLEW) $repeated
   }
+  if {[eco_setting ECO_CLOCK_DRIVER_SLEW]} {
+    eco_clock_slew_drivers "clock"
+  }
+}
+
+# Larger drivers for clock nets with slow pins
+# ECO_CLOCK_DRIVER_SLEW (ps) is the slew above which an input pin of a clock
+# net counts as slow in the scene ECO_CLOCK_DRIVER_SCENE (the typical
+# corner, where sign-off judges the slew at registers' clock pins). The
+# driver of each such net takes the next larger cell of its family (the
+# same function and threshold voltage), up to three steps, a step a pass.
+# Only the driver's master changes, so the net keeps its wires' parasitics
+# until the round legalizes the cell and routes its nets again. Nets driven
+# by a port or a dont_touch cell, and dont_touch nets (the trunk), are left
+# alone and named. The slew is read pin by pin (report_slews), since
+# report_check_types ignores a clock-path limit from set_max_transition.
+proc eco_clock_slow_pins {limit scene} {
+  set slow {}
+  foreach sta_net [get_nets *] {
+    set net [sta::sta_to_db_net $sta_net]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach pin [get_pins -quiet -of_objects $sta_net] {
+      if {[get_property $pin direction] ne "input"} {
+        continue
+      }
+      sta::redirect_string_begin
+      report_slews -scenes $scene $pin
+      set text [sta::redirect_string_end]
+      set worst ""
+      foreach {match late} [regexp -all -inline {[-0-9.]+:([-0-9.]+)} $text] {
+        if {$worst eq "" || $late > $worst} {
+          set worst $late
+        }
+      }
+      if {$worst eq ""} {
+        error "eco: no slew read for [get_full_name $pin] in $scene: $text"
+      }
+      if {$worst > $limit} {
+        lappend slow [list $pin $net $worst]
+      }
+    }
+  }
+  return $slow
+}
+
+proc eco_clock_slew_drivers {label} {
+  set limit $::env(ECO_CLOCK_DRIVER_SLEW)
+  set scene $::env(ECO_CLOCK_DRIVER_SCENE)
+  set db [ord::get_db]
+  set swapped 0
+  set left {}
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set slow [eco_clock_slow_pins $limit $scene]
+    set drivers [dict create]
+    set worst 0
+    foreach entry $slow {
+      lassign $entry pin net slew
+      set worst [expr {max($worst, $slew)}]
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+      if {$driver eq "" || [$driver isDoNotTouch] || [$net isDoNotTouch]} {
+        lappend left "[get_full_name $pin] ([format %.1f $slew] ps)"
+        continue
+      }
+      dict set drivers [$driver getName] $driver
+    }
+    eco_note "$label: pass $pass of the clock drivers: [llength $slow] clock pins over $limit ps in\
+      $scene (worst [format %.1f $worst] ps), [dict size $drivers] drivers"
+    set pass_swapped 0
+    dict for {name inst} $drivers {
+      set old [[$inst getMaster] getName]
+      set next [eco_slew_driver_next $old]
+      if {$next eq ""} {
+        lappend left $name
+        continue
+      }
+      $inst swapMaster [$db findMaster $next]
+      eco_note "$label: clock driver $name from $old to $next"
+      incr pass_swapped
+    }
+    incr swapped $pass_swapped
+    if {!$pass_swapped} {
+      break
+    }
+  }
+  set left [lsort -unique $left]
+  if {[llength $left]} {
+    eco_note "$label: left alone: [join $left {, }]"
+  }
+  eco_report "$label: after $swapped larger clock drivers ([llength $left] left alone)"
 }
 
 # Sinks in groups of at most a span across

@@ -37,6 +37,9 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TOP_LANE_VIEWS)/fh_lane_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TOP_LANE_VIEWS)/fh_lane_fast.lib
+# The typical corner, which only the ECO's second pass loads, to judge the
+# slew at registers' clock pins where sign-off judges it
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TOP_LANE_VIEWS)/fh_lane_typ.lib
 
 # Synthesis
 # LVT comes first, so flops and clock buffers are LVT.
@@ -186,7 +189,8 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # judged at sign-off.
 export DETAILED_ROUTE_END_ITERATION = 16
 
-# Timing ECO on the routed top
+# Timing ECO on the routed top, first pass (the second pass's settings are
+# in flow/fh_top.mk)
 # The ECO's incremental global route takes the same layer adjustments as the
 # flow's global route.
 export ECO_SETUP_MARGIN = 20

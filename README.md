@@ -240,8 +240,7 @@ Outside CI:
 |---|---|
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command on both levels and the scripts below, with steps that do not need each other side by side, one log a step in `build/signoff_logs` (4 hours 38 minutes in `make signoff 7`) |
 | `make lane-eco`, `make lane-eco-split`, `make lane-views` | the lane's routed ECO in two passes, both with `scan_en` held low for setup (repairs on the extraction and a route of every data net, then repairs on that route's extraction and the data nets over 288 ps at SS split into groups behind new buffers, every other wire kept; the second pass alone is `make lane-eco-split`) and its timing views, one corner a session |
-| `make top-place`, `make top-cts`, `make top-final`, `make top-eco` | the top's placement with setup repair; trunk and trees; global route with the trunk's own routes (`flow/fh_top/trunk_route.tcl`), the leaf splits, the clock balance and one round of repairs on its parasitics (`flow/fh_top/post_global_route.tcl`), detailed route and GDS; and the timing ECO on the routed top (a round on the extraction with larger drivers for the slew misses that its slew repair leaves and delay cells up the hold paths, the power grid built again, a detailed route of every data net with the clock nets keeping their wires; its own GDS). `ECO_DRY_RUN=1` stops the ECO script before detailed routing, so the target's report and GDS steps then find no database |
-| `make top-eco2` | a second timing ECO on the first pass's routed results, outside `make signoff`: repeaters on long clock nets, data nets over 100 um buffered, a round on the extraction, a global route of every net and a detailed route of every data net (run record *Top, second ECO pass with clock repeaters*; not adopted, and run last with the scripts of `2602e67`) |
+| `make top-place`, `make top-cts`, `make top-final`, `make top-eco`, `make top-eco-fix` | the top's placement with setup repair; trunk and trees; global route with the trunk's own routes (`flow/fh_top/trunk_route.tcl`), the leaf splits, the clock balance and one round of repairs on its parasitics (`flow/fh_top/post_global_route.tcl`), detailed route and GDS; and the timing ECO on the routed top in two passes. The first pass (variant `eco1`) makes a round on the extraction with larger drivers for the slew misses that its slew repair leaves and delay cells up the hold paths, builds the power grid again and routes every data net again, the clock nets keeping their wires. The second pass (variant `eco`, the top's final results; alone `make top-eco-fix`) reads the first pass's database and extraction, gives larger drivers to clock nets with a pin over 57 ps at TT, repairs slew, setup and hold again, splits the data nets still over 288 ps at SS into groups behind new buffers, keeps every other wire and routes the changed nets alone; its own GDS. `ECO_DRY_RUN=1` stops the ECO script before detailed routing, so the target's report and GDS steps then find no database |
 | `make top-supplies`, `make supply-selftest` | supply pins of the ECO database's dont_touch cells, and the check's self-test |
 | `make lane-targets`, `make top-targets`, `make target-selftest` | utilization, outline, channels, SLVT, layers, floorplan and scan checks |
 | `make lane-scan-sim`, `make top-scan-sim`, `make scan-sim-selftest` | scan shift through every chain |
