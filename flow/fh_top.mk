@@ -45,24 +45,23 @@ top-route: $(TOP_LANE_STUB)
 top-final: $(TOP_LANE_STUB)
 	$(TOP_ORFS) finish
 
-# Timing ECO on the routed top, in two passes
+# Run the timing ECO on the routed top, in two passes
 # The first pass (variant eco1) repairs slew, setup and hold on the routed
-# top's extraction, routes the nets it changed globally and every data net
-# again in detail, the clock nets that it leaves alone keeping their wires
-# (settings in flow/fh_top/config.mk). That route moves the wires on which
-# its repairs were judged, and the nets of the cells it adds count as
-# wireless while it repairs, so sign-off can read slew, setup and hold
-# misses that the pass did not see.
-# The second pass (variant eco, the top's final results) therefore reads
-# the first pass's database and extraction, gives a larger driver to each
+# top's extraction, routes the changed nets globally and every data net
+# again in detail, and the clock nets that it leaves alone keep their wires.
+# That route moves the wires on which its repairs are judged, and the nets
+# of the cells it adds count as wireless while it repairs, so sign-off can
+# read slew, setup and hold misses that the pass does not see.
+# The second pass (variant eco, the top's final results) therefore reads the
+# first pass's database and extraction. It gives a larger driver to each
 # clock net with a pin over TOP_FIX_CLOCK_SLEW ps at TT (sign-off's corner
 # for clock slew, which only this pass loads), repairs slew with a 20%
-# margin, setup and hold (to TOP_FIX_HOLD_MARGIN ps at FF) again, splits the
-# loads of each data net still over TOP_FIX_SPLIT_SLEW ps at SS into groups
-# of six behind new buffers, keeps every other net's wires and routes the
-# changed nets alone. It leaves the power grid as the first pass left it.
-# Each pass writes the fill stage of its own variant, and the flow's final
-# report (and, for the second, the GDS) steps run from there.
+# margin and setup and hold (to TOP_FIX_HOLD_MARGIN ps at FF) again, and
+# splits the loads of each data net still over TOP_FIX_SPLIT_SLEW ps at SS
+# into groups of six behind new buffers. It keeps every other net's wires
+# and the power grid, and routes the changed nets alone.
+# Each pass writes the fill stage of its own variant, and the flow's report
+# steps (and the GDS, for the second pass) run from there.
 # TOP_ECO_SOURCE names the results folder that the first pass starts from.
 TOP_ECO1_VARIANT := eco1
 TOP_ECO_VARIANT := eco
@@ -89,7 +88,7 @@ top-eco: $(TOP_LANE_STUB)
 	cp $(TOP_ECO1_RESULTS)/6_1_fill.sdc $(TOP_ECO1_RESULTS)/6_final.sdc
 	$(MAKE) --no-print-directory top-eco-fix
 
-# The second pass alone, on the first pass's results
+# Run the second pass alone, on the first pass's results
 top-eco-fix: $(TOP_LANE_STUB)
 	mkdir -p $(TOP_ECO_RESULTS)
 	test -f $(TOP_ECO_RESULTS)/eco_start || date +%s > $(TOP_ECO_RESULTS)/eco_start
@@ -100,18 +99,19 @@ top-eco-fix: $(TOP_LANE_STUB)
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	echo "top-eco: $$(( $$(date +%s) - $$(cat $(TOP_ECO_RESULTS)/eco_start) )) s to $(TOP_ECO_RESULTS)/6_final.gds"
 
+# Final results
 TOP_FINAL_VARIANT := eco
 TOP_FINAL_RESULTS := $(TOP_WORK)/results/asap7/fh_top/$(TOP_FINAL_VARIANT)
 
 # Connect the supply pins of the ECO result's dont_touch cells
-# The ECO script now does this itself. The target serves an ECO database
-# written before that step existed.
+# The ECO script also does this. The target repairs a database written
+# without that step.
 top-supplies:
 	test -f $(TOP_ECO_RESULTS)/6_final_unconnected.odb || cp $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final_unconnected.odb
 	SUPPLY_ODB=$(TOP_ROOT)/$(TOP_ECO_RESULTS)/6_final.odb FH_ROOT=$(TOP_ROOT) \
 	  openroad -no_init -no_splash -exit scripts/connect_supplies_db.tcl
 
-# The script must stop on a database whose connection rules are cleared
+# Check that the supply script stops once the connection rules are cleared
 supply-selftest:
 	SUPPLY_SELFTEST_ODB=$(TOP_ROOT)/$(TOP_ECO_RESULTS)/6_final_unconnected.odb FH_ROOT=$(TOP_ROOT) \
 	  openroad -no_init -no_splash -exit tests/supplies/selftest.tcl
@@ -134,7 +134,6 @@ top-report: top-place
 	TOP_ODB=$(TOP_PLACED_ODB) openroad -no_init -exit scripts/top_floorplan_report.tcl
 
 # Draw the placed top and reduce it to 1000 pixels and 32 colours
-#
 # The viewer leaves out cells smaller than a few pixels, so the picture is
 # drawn at three times the width and scaled down.
 TOP_IMAGE_ODB ?= $(TOP_TIMING_ODB)

@@ -13,8 +13,7 @@ if {[info exists ::env(ECO_MAX_ITERATIONS)]} {
 }
 set start_time [clock seconds]
 
-# Shared procedures: notes, reports, one repair round, the guide check and
-# the clock repairs
+# Load the shared ECO procedures
 source $::env(FH_ROOT)/flow/common/eco_lib.tcl
 
 # Load the routed block with its parasitics
@@ -45,8 +44,7 @@ if {[eco_setting FH_CLOCK_ROUTING_LAYERS]} {
 set_dont_use $::env(DONT_USE_CELLS)
 eco_report "before"
 
-# Placement estimates for the nets whose pins changed since a record, and
-# the extraction again for every other net
+# Estimate the nets whose pins changed and read the extraction for the rest
 proc eco_clock_estimate {block old_pins source_spef} {
   set changed {}
   foreach net [$block getNets] {
@@ -71,7 +69,7 @@ proc eco_clock_estimate {block old_pins source_spef} {
   eco_report "extraction for the unchanged nets, placement estimates for the [llength $changed] changed ones"
 }
 
-# Record cells and net pins
+# Remove the fillers
 set block [ord::get_db_block]
 remove_fillers
 
@@ -87,15 +85,16 @@ set grt_rounds 0
 if {[info exists ::env(ECO_GRT_ROUNDS)]} {
   set grt_rounds $::env(ECO_GRT_ROUNDS)
 }
+
+# Record cells and net pins
 set start_cells [cell_record $block]
 set start_pins [pin_record $block]
 set grt_incremental 0
-# ECO_FIRST_ROUTE = full makes the first round end in a global route of
-# every net instead of an incremental route begun ahead of its repairs. With
-# the incremental route open, repair_timing stopped with GRT-0703 (a route
-# with no segment at a pin) in two runs of the second pass with clock
-# repeaters, 230 iterations in. The detailed route then follows the new
-# guides, with every data wire cleared (ECO_KEEP_WIRES = 0).
+# ECO_FIRST_ROUTE = full ends the first round in a global route of every net
+# instead of an incremental route begun ahead of its repairs. With clock
+# repeaters in and the incremental route open, repair_timing can stop with
+# GRT-0703 (a route with no segment at a pin). The detailed route then
+# follows the new guides with every data wire cleared (ECO_KEEP_WIRES = 0).
 set first_full [expr {[eco_setting ECO_FIRST_ROUTE] && $::env(ECO_FIRST_ROUTE) eq "full"}]
 if {[eco_setting ECO_CLOCK_SLEW] || [eco_setting ECO_PORT_SKEW] || [eco_setting ECO_CLOCK_NET_SLEW]
     || [eco_setting ECO_CLOCK_DRIVER_SLEW]} {
@@ -110,21 +109,20 @@ if {[eco_setting ECO_CLOCK_SLEW] || [eco_setting ECO_PORT_SKEW] || [eco_setting 
   eco_report "after the clock repairs"
 
   # Estimate the clock nets that the repairs changed
-  # The extraction holds no wire of a new net and the old wires of a
-  # changed one, so the data repairs would read the moved sinks' clocks as
-  # if their wires were gone. With ECO_CLOCK_ESTIMATE = 1 those nets take
-  # placement estimates (clock wires at ECO_CLOCK_ESTIMATE_LAYER's
-  # resistance, where given) and every other net its extraction again.
-  # On the four longest clock nets of the release top (125 to 159 um), the
-  # platform's clock wire estimate read 26 to 103 ps of mean wire delay at
-  # SS where the extraction read 54 to 115, and the M5 estimate 13 to 46.
+  # The extraction holds no wire of a new net and only the old wires of a
+  # changed one, so the data repairs would time the moved sinks' clocks
+  # without wire. With ECO_CLOCK_ESTIMATE = 1 those nets take placement
+  # estimates (clock wires at ECO_CLOCK_ESTIMATE_LAYER's resistance, where
+  # given) and every other net its extraction again. Both the platform's
+  # clock wire estimate and an M5 estimate read the long clock nets' wire
+  # delay below the extraction.
   if {[eco_setting ECO_CLOCK_ESTIMATE] && $::env(ECO_CLOCK_ESTIMATE)} {
     if {[eco_setting ECO_CLOCK_ESTIMATE_LAYER]} {
       set_wire_rc -clock -layer $::env(ECO_CLOCK_ESTIMATE_LAYER)
     }
     eco_legalize_new $block $start_cells "clock repairs"
     eco_clock_estimate $block $start_pins $source_spef
-    # Pads give the repeated groups their slow-corner arrival back
+    # Pad the repeated groups back to their slow-corner arrival
     if {[eco_setting ECO_CLOCK_PAD_CELL] && [info exists ::eco_repeaters] && [llength $::eco_repeaters]} {
       set pads [eco_clock_repeater_pads $block]
       eco_note "clock: $pads pads ahead of the repeaters"
@@ -136,11 +134,11 @@ if {[eco_setting ECO_CLOCK_SLEW] || [eco_setting ECO_PORT_SKEW] || [eco_setting 
   }
 }
 
-# First round on the extracted parasitics
-# The extraction knows no wire of a net that a repair creates (EST-0027), so
-# the new buffers' nets count as wireless in this round. With further rounds
-# the round only legalizes its cells, since every wire is removed and every
-# net routed again right after it.
+# Run the first round on the extracted parasitics
+# The extraction holds no wire of a net that a repair creates (EST-0027), so
+# the new buffers' nets count as wireless in this round. With further
+# global-route rounds this round only legalizes its cells, since every wire
+# is removed and every net routed again right after it.
 set first_route [expr {$grt_rounds > 0 ? "none" : "ahead"}]
 if {$first_full} {
   if {$grt_rounds > 0} {
@@ -160,18 +158,15 @@ set ::eco_round_hold [expr {$mixed_rounds == 0}]
 eco_round $block "round 1" $first_route $start_cells $start_pins
 set ::eco_round_hold 1
 
-# Further rounds on mixed parasitics
-# The first round's new nets had no wires. After its global route, every net
-# takes estimated parasitics (ECO_MIXED_SOURCE: placement, the default, or
-# global_routing), and then every net that no round changed takes its
-# extraction again (flow/common/spef_filter.py leaves the changed nets out
-# of the SPEF). On the routed database of top route 8, the global route
-# alone read 40 ps more setup slack than the extraction at an event output
-# register and 8 slew misses for 32, while the extraction read again after
-# it gave the extraction's figures exactly. Repairs on global-route
-# parasitics there stopped in the second round's repair_design with
-# RSZ-0074 (a net's route reached one of its two pins), on routes loaded
-# from the database's guides, hence the placement estimates by default.
+# Run further rounds on mixed parasitics
+# The first round's new nets have no wires. After its global route every net
+# takes estimated parasitics (ECO_MIXED_SOURCE, placement or global_routing),
+# and every net that no round changed then takes its extraction again, since
+# the global route alone reads setup and slew more optimistic than the
+# extraction. The SPEF filter leaves the changed nets out.
+# Placement is the default because repair_design on global-route parasitics
+# loaded from the database's guides can stop with RSZ-0074 (a net's route
+# reaches one of its two pins).
 set mixed_source placement
 if {[eco_setting ECO_MIXED_SOURCE]} {
   set mixed_source $::env(ECO_MIXED_SOURCE)
@@ -196,34 +191,34 @@ if {$mixed_rounds > 0} {
   }
 }
 # With global-route parasitics the repairs route their changes themselves.
-# With placement estimates the round ends in a global route of every net:
-# an incremental route begun ahead of the second round's repairs stopped in
-# repair_timing with GRT-0703 (no route segment at a pin) on top route 8.
+# With placement estimates the round ends in a global route of every net,
+# because an incremental route begun ahead of the repairs can stop
+# repair_timing with GRT-0703 (no route segment at a pin).
 set mixed_route [expr {$mixed_source eq "placement" ? "full" : "after"}]
 for {set round 1} {$round <= $mixed_rounds} {incr round} {
   eco_round $block "round [expr {$round + 1}]" $mixed_route
 }
 
-# Further rounds on global-route parasitics
+# Run further rounds on global-route parasitics
 # After the first round every net, new ones too, has a global route. Its
 # parasitics replace the extraction, and each repair then routes the nets it
 # changes again, so the buffers of the first round are judged with wires.
 set rebuild_grid [expr {[info exists ::env(ECO_PDN_TCL)] && $::env(ECO_PDN_TCL) ne ""}]
 if {$grt_rounds > 0} {
   # Route every net again in one piece, from no wires
-  # Parasitics from a global route over the detailed wires stopped with
-  # RSZ-0074 (a route that reached one of a net's two pins). Those wires
-  # would be cleared before detailed routing anyway.
+  # Global-route parasitics over the detailed wires make the repairs stop
+  # with RSZ-0074 (a route that reaches one of a net's two pins). Those wires
+  # are cleared before detailed routing anyway.
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
 
-  # Build the power grid again from the grid script
+  # Rebuild the power grid from the grid script
   # With the signal wires gone, a change to the grid reaches the routed
-  # database without a new placement. From an unchanged script the grid
-  # comes out as the floorplan built it.
+  # database without a new placement. An unchanged script gives the
+  # floorplan's grid.
   if {$rebuild_grid} {
     eco_rebuild_grid
   }
@@ -250,13 +245,12 @@ if {[info exists ::env(ECO_DRY_RUN)] && $::env(ECO_DRY_RUN)} {
 }
 
 # Remove the other signal wires too
-# With only the changed nets cleared, detailed_route stopped in its second
-# pass with DRT-1231 on an untouched scan enable pin. The whole block is
-# therefore routed again on its guides, which the changed nets now update.
-# With ECO_KEEP_CLOCK_WIRES = 1 the clock nets that the round left alone keep
-# their wires, so that the clock arrivals balanced before the routed
-# database stay as they were (after the ECO of top route 7 the trunk's east
-# leg, routed again, came out 30 ps late).
+# With only the changed nets cleared, detailed_route can stop with DRT-1231
+# on an untouched pin beside new cells, so the whole block is routed again
+# on its guides, which the changed nets update. With ECO_KEEP_CLOCK_WIRES = 1
+# the clock nets that the round left alone keep their wires, so the clock
+# arrivals balanced before routing stay as they are. A trunk leg routed
+# again can arrive about 30 ps late.
 proc eco_clear_wires {block keep_clock} {
   set cleared 0
   set kept 0
@@ -276,40 +270,38 @@ proc eco_clear_wires {block keep_clock} {
 set keep_clock [expr {[eco_setting ECO_KEEP_CLOCK_WIRES] && $::env(ECO_KEEP_CLOCK_WIRES)}]
 
 # Keep every untouched net's wires where ECO_KEEP_WIRES = 1
-# The repairs were judged on those wires' extraction. Should the router stop
-# on them (DRT-1231), the other data wires are cleared as above and the route
-# runs again.
+# The repairs are judged on those wires' extraction. If the router stops on
+# them (DRT-1231), the other data wires are cleared and the route runs again.
 set keep_wires [expr {[eco_setting ECO_KEEP_WIRES] && $::env(ECO_KEEP_WIRES)}]
 if {!$keep_wires} {
   eco_clear_wires $block $keep_clock
 }
 
-# Without a global route of every net, the grid is built again here, on the
-# guides of the last global route. A pass from a routed ECO database that
-# changes the grid (ECO_GRT_ROUNDS = 0) thus keeps every untouched net's
-# global route, and its repairs are made on the extraction of those routes.
-# After a global route of every net from no wires, repairs on its estimates
-# ended at +0.3 ps of setup where sign-off then read -25.0 ps (top sign-off
-# 2). The detailed router keeps the wires off the new supply shapes.
+# Rebuild the grid on the last global route's guides
+# Without a global route of every net the grid is built again here, so a
+# pass that changes the grid (ECO_GRT_ROUNDS = 0) keeps every untouched net's
+# global route and repairs on the extraction of those routes. Repairs on the
+# estimates of a global route of every net from no wires read setup about
+# 25 ps better than sign-off. The detailed router keeps the wires off the
+# new supply shapes.
 if {$rebuild_grid && $grt_rounds == 0} {
   eco_rebuild_grid
 }
 
-# Keep the repaired database ahead of detailed routing, so that a route can
-# be run again from it
+# Save the repaired database, so that the detailed route can be run again
+# from it
 write_db $::env(RESULTS_DIR)/6_0_eco_preroute.odb
 eco_note "wrote $::env(RESULTS_DIR)/6_0_eco_preroute.odb"
 
 # Route in detail
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-# A pin with no access point (DRT-1231) on the kept wires first loses its
-# own net's wires, twice at most, before every data wire goes. On top route
-# 8 it was an untouched scan enable pin beside new cells. The pin's name is
-# read from this run's log. After such a retry the route stuck at 238
-# violations (trial 1 of the second pass) and at 5,048 (the first pass on
-# the trunk-route trial), so the top routes every data net again instead
-# (ECO_KEEP_WIRES = 0 in flow/fh_top/config.mk).
+# Retry the route on the kept wires
+# A pin with no access point (DRT-1231) on the kept wires first loses its own
+# net's wires, twice at most, before every data wire goes. The pin's name is
+# read from this run's log. Such a retry can still leave the route stuck at
+# hundreds of violations or more, so the top's first pass routes every data
+# net again instead (ECO_KEEP_WIRES = 0).
 set routed 0
 if {$keep_wires} {
   set log_stem 6_0_eco
@@ -333,10 +325,9 @@ if {$keep_wires} {
     if {![llength $pins]} {
       break
     }
+    # Look the pin up as the log writes it, then without escapes
     # The database keeps the escapes of the log's name, as in
-    # u_core.u_seq.op_seq\[16\]$_DFF_P_/SI: in a second ECO pass on the
-    # release top the plain name found no pin, and every data wire was
-    # cleared instead. The name is looked up as written, then plain.
+    # u_core.u_seq.op_seq\[16\]$_DFF_P_/SI, so the plain name can find no pin.
     set pin_name [lindex $pins end]
     set iterm [$block findITerm $pin_name]
     if {$iterm eq "NULL"} {

@@ -1,9 +1,7 @@
-# Procedures shared by the timing ECO (flow/common/eco.tcl) and the top's
-# repairs at global route (flow/fh_top/post_global_route.tcl)
-#
-# The caller sets ::start_time, ::setup_margin, ::hold_margin, ::slew_margin
-# and ::grt_incremental, and gives the stock global_route command.
+# Shared ECO procedures
 
+# The caller sets ::start_time, ::setup_margin, ::hold_margin, ::slew_margin
+# and ::grt_incremental, and must provide the stock global_route command.
 proc eco_note {text} {
   puts "eco: \[[expr {[clock seconds] - $::start_time}] s\] $text"
 }
@@ -57,20 +55,11 @@ proc pin_record {block} {
   return $pins
 }
 
-# One round of repairs
-# Slew and capacitance first, then setup with the held ports at their
-# sign-off values, then hold at the fast corner, then legalization of the
-# new and resized cells and a global route of the nets they changed. The
-# route argument says when that route begins: ahead of the repairs, after
-# them, never, where a global route of every net follows the round, or
-# "full", a global route of every net at the end of the round.
 # Delay cells on the hold misses that repair_timing leaves
-# repair_timing -hold can stop on a few endpoints (RSZ-0064): on the top
-# sign-off 2 extraction it ended at -16.7 ps at FF on one scan input, with
-# 336 buffers added elsewhere. ECO_HOLD_DELAY_CELL (a delay cell) then goes
-# straight ahead of each endpoint pin still under ECO_HOLD_MARGIN, one cell
-# at a time and three at most, while the pin keeps ECO_HOLD_SETUP_KEEP ps
-# of setup slack. At most 50 endpoints are taken.
+# repair_timing -hold can stop with a few endpoints left (RSZ-0064), so
+# ECO_HOLD_DELAY_CELL goes straight ahead of each endpoint pin still under
+# the hold margin, one cell at a time and three at most, while the pin keeps
+# ECO_HOLD_SETUP_KEEP ps of setup slack. At most 50 endpoints are taken.
 proc eco_hold_cells {label} {
   if {![info exists ::env(ECO_HOLD_DELAY_CELL)] || $::env(ECO_HOLD_DELAY_CELL) eq ""} {
     return
@@ -109,17 +98,13 @@ proc eco_hold_cells {label} {
 # Delay cells at the start of hold misses
 # A hold miss whose endpoint has little setup slack to give can still be
 # padded further up its path, where every path through the pin has room.
-# On top route 8 the event output's registers missed hold by up to 78 ps at
-# FF from evt_axis_tready, while their other inputs left them 13 ps of
-# setup: repair_timing, which pads at the endpoint, stopped there (RSZ-0064).
-# A delay cell goes ahead of the first load pin on the worst hold path
-# whose setup slack exceeds the cell's delay at the slow corner by
-# ECO_HOLD_UPSTREAM_KEEP ps, one cell a pin in each pass, in up to
-# ECO_HOLD_UPSTREAM_PASSES passes, with timing updated after each cell.
-# ECO_HOLD_UPSTREAM_CELLS lists cells with their delays at the fast and the
-# slow corner (ps), largest first: the first whose fast delay is at most the
-# hold lack serves, or else the last. On that database one HB4xp67 for every
-# miss, however small, gave back 13 ps of setup and doubled its total.
+# repair_timing pads only at the endpoint and stops there (RSZ-0064). A
+# delay cell goes ahead of the first load pin on the worst hold path whose
+# setup slack exceeds the cell's slow-corner delay by ECO_HOLD_UPSTREAM_KEEP
+# ps, one cell a pin in each pass, in up to ECO_HOLD_UPSTREAM_PASSES passes.
+# ECO_HOLD_UPSTREAM_CELLS lists cells with their fast and slow delays (ps),
+# largest first. The first whose fast delay is at most the hold lack serves,
+# or else the last, because the largest cell on every small miss costs setup.
 proc eco_hold_upstream {label} {
   if {![eco_setting ECO_HOLD_UPSTREAM_CELLS]} {
     return
@@ -209,18 +194,15 @@ proc eco_hold_upstream {label} {
 }
 
 # Larger drivers for the slew misses that repair_design leaves
-# ECO_SLEW_DRIVERS = 1: repair_design judges a net on its own placement
-# estimate, which reads long resistive nets short, so on the extraction of
-# the second pass's trial 4 it left 13 slew misses that sign-off then read
-# (trial 5 of run record *Top, second ECO pass with clock repeaters*: 15
-# pins at SS, up to 0.379 ns, at the far ends of nets of 58 to 108 um from
-# BUFx2 to BUFx5 drivers and from scan flops' QN). Here each miss that the
-# timing report shows, on the parasitics in place, takes the next larger
-# cell of its driver's family (the same function and threshold voltage),
-# up to three steps, a step a pass. Only the driver's master changes, so
-# the net keeps its wires' parasitics; the round then legalizes the cell
-# and routes its nets again. Clock nets, ports and dont_touch cells are
-# left alone.
+# repair_design judges a net on its own placement estimate, which reads long
+# resistive nets short, so slew misses can remain at the far ends of long
+# nets, some of them driven by scan flops. With ECO_SLEW_DRIVERS = 1 each
+# miss in the timing report on the parasitics in place takes the next larger
+# cell of its driver's family (the same function and threshold voltage), up
+# to three steps, a step a pass. Only the driver's master changes, so the
+# net keeps its wires' parasitics. The round then legalizes the cell and
+# routes its nets again. Clock nets, ports and dont_touch cells are left
+# alone.
 proc eco_slew_driver_next {master_name} {
   if {![regexp {^(.+)x(\d+)(f?)_(ASAP7_75t_\w+)$} $master_name -> base drive fast suffix]} {
     return ""
@@ -433,26 +415,33 @@ proc eco_iteration_cap {} {
   return {}
 }
 
+# One round of repairs
+# Slew and capacitance first, then setup with the held ports at their
+# sign-off values, then hold at the fast corner, then legalization of the
+# new and resized cells and a global route of the nets they changed. The
+# route argument says when that route begins: "ahead" of the repairs,
+# "after" them, "none" where a global route of every net follows the round,
+# or "full" for a global route of every net at the end of the round.
 proc eco_round {block label route {old_cells ""} {old_pins ""}} {
-  # Cells and nets are compared with the state before the round, or with
-  # the one given, so that cells added ahead of the round move too.
+  # Compare with the state before the round, or with the one given, so that
+  # cells added ahead of the round move too
   if {$old_cells eq ""} {
     set old_cells [cell_record $block]
     set old_pins [pin_record $block]
   }
 
-  # Repair slew and capacitance
-  # The incremental global route may have begun ahead of the round, so that
-  # it also routes the nets that the clock repairs made.
+  # Begin the incremental route ahead of the repairs
+  # The route can already be open from before the round, so that it also
+  # routes the nets that the clock repairs made.
   if {$route eq "ahead" && !$::grt_incremental} {
     global_route -start_incremental
     set ::grt_incremental 1
   }
+
+  # Repair slew and capacitance
   # ECO_MAX_WIRE_LENGTH (um) buffers long nets whatever their estimated
-  # slew. repair_design judges a net on its own placement estimate, which
-  # reads the long resistive nets short: in the second pass on the release
-  # top, a 137 um net of the worst setup path kept 0.38 ns of slew at
-  # sign-off after the pass's repair_design.
+  # slew, since repair_design's placement estimate reads long resistive nets
+  # short and can leave them slow at sign-off.
   set wire_args {}
   set wire_text ""
   if {[eco_setting ECO_MAX_WIRE_LENGTH]} {
@@ -491,18 +480,16 @@ proc eco_round {block label route {old_cells ""} {old_pins ""}} {
   # Repair hold at the fast corner
   # repair_timing keeps setup slack while it pads hold. A round whose new
   # nets have no parasitics yet (::eco_round_hold = 0) leaves hold to the
-  # next round, since its setup slack counts those nets as wireless: on top
-  # route 8 such a round put hold buffers on paths that sign-off then read
-  # 142.5 ps short of setup.
+  # next round, since its setup slack counts those nets as wireless and hold
+  # buffers placed on that slack can cost far more setup once routed.
   if {!$repairs} {
     eco_note "$label: no setup or hold repair (ECO_REPAIRS = 0)"
   } elseif {![info exists ::eco_round_hold] || $::eco_round_hold} {
     eco_hold_upstream $label
     set hold_slack [sta::worst_slack -corner fast -min]
     eco_note "$label: hold [in_ns $hold_slack] ns at fast before its repair"
-    # ECO_HOLD_REPAIR = 0 leaves out repair_timing -hold: after the delay
-    # cells up the hold paths it left the worst hold as it was on top route
-    # 8 and took setup's total from -0.17 to -0.90 ns.
+    # ECO_HOLD_REPAIR = 0 leaves out repair_timing -hold, which after the
+    # delay cells up the hold paths gains no hold and costs total setup.
     if {$hold_slack < $::hold_margin && (![eco_setting ECO_HOLD_REPAIR] || $::env(ECO_HOLD_REPAIR))} {
       repair_timing -hold -hold_margin $::hold_margin -setup_margin 0 -verbose {*}[eco_iteration_cap]
     }
@@ -513,8 +500,8 @@ proc eco_round {block label route {old_cells ""} {old_pins ""}} {
 
   # Begin the incremental route after the repairs on global-route parasitics
   # Those repairs reroute the nets they change through an observer of their
-  # own. A route begun ahead of them added a second observer, and
-  # repair_timing then stopped with GRT-0229 (an edge usage of 65535).
+  # own. A route begun ahead of them adds a second observer, and
+  # repair_timing then stops with GRT-0229 (an edge usage of 65535).
   if {$route eq "after"} {
     global_route -start_incremental
     set ::grt_incremental 1
@@ -522,10 +509,8 @@ proc eco_round {block label route {old_cells ""} {old_pins ""}} {
   if {$repairs && (![info exists ::eco_round_hold] || $::eco_round_hold)} {
     eco_hold_cells $label
     # Repair slew and capacitance again after the hold cells
-    # ECO_REPAIR_AFTER_HOLD = 1: in the second pass on the release top, the
-    # inputs of two delay cells that its hold repair added after its
-    # repair_design read 0.58 and 0.51 ns of slew at sign-off, on the net
-    # of a register's output that it had left long.
+    # ECO_REPAIR_AFTER_HOLD = 1 covers delay cells that the hold repair puts
+    # on a long net that repair_design left, whose inputs then miss slew.
     if {[eco_setting ECO_REPAIR_AFTER_HOLD] && $::env(ECO_REPAIR_AFTER_HOLD)} {
       eco_note "$label: repair_design again after the hold cells"
       repair_design -slew_margin $::slew_margin -cap_margin $::slew_margin {*}$wire_args -verbose
@@ -601,7 +586,7 @@ proc eco_round {block label route {old_cells ""} {old_pins ""}} {
   }
 
   # Route the changed nets globally
-  # With the route argument "full" no incremental route ran, and every net
+  # With the route argument "full" no incremental route is open, and every net
   # is routed globally again. Only the changed nets lost their wires, so the
   # detailed router keeps every other net as it is.
   if {$route eq "full"} {
@@ -615,9 +600,8 @@ proc eco_round {block label route {old_cells ""} {old_pins ""}} {
 }
 
 # Stop where a net of two pins or more has no global route
-# A net made before the incremental route began got none, and the detailed
-# router then left it open: seven split clock leaves after 53 minutes of
-# detailed routing, in the first run of the second ECO pass.
+# A net made before the incremental route began gets none, and the detailed
+# router then leaves it open, which shows only after a full detailed route.
 proc eco_check_guides {block label} {
   set unguided {}
   foreach net [$block getNets] {
@@ -916,11 +900,9 @@ proc eco_sink_groups {sinks span} {
 # stays on it, and each other group gets a copy of the driver at its centre,
 # driven from the same net as the driver, so every sink keeps its level
 # count. Where the sinks already lie within the span, the slow ones alone
-# move to a copy at their centre. The tree builder had clustered registers
-# 75 um from their leaf buffer (clock slew 223 ps on the event output's skid
-# registers), and on top route 8 a leaf buffer drove 13 capture registers
-# over 75 x 49 um (219 ps at TT), which the older rule, moving only part of
-# a net's sinks, left alone.
+# move to a copy at their centre. The tree builder can cluster registers up
+# to 75 um from their leaf buffer, so a net is cut by span and not only by
+# its slow sinks.
 proc eco_split_leaves {block limit {skip {}}} {
   set dbu [$block getDbUnitsPerMicron]
   set span [expr {int(30 * $dbu)}]
@@ -969,17 +951,15 @@ proc eco_split_leaves {block limit {skip {}}} {
     set groups [eco_sink_groups $sinks $span]
     set replace 0
 
+    # Cut a net only behind a strong enough driver
     # Each copy loads the net ahead of the driver, so a net is cut into
     # groups only where that net's driver is a clock buffer of the driver's
-    # size or a clock gate. Copies behind a pad buffer of the region balance
-    # put 262 ps on that pad in one trial on top route 8.
+    # size or a clock gate. Copies behind a small pad buffer of the region
+    # balance overload that pad.
     #
-    # ECO_CLOCK_PAD_UPSIZE = 1: where the driver is the one load of a pad
-    # buffer of the region balance, that pad first takes the driver's size,
-    # and the balance that follows pads the group again. On the trunk-route
-    # trial the three nets left whole this way held lane 3's steering
-    # registers, whose clock pins then read up to 73.6 ps at TT at sign-off
-    # (run record *Top, trunk routes*).
+    # ECO_CLOCK_PAD_UPSIZE = 1 gives such a pad the driver's size first, where
+    # the driver is its one load, and the balance that follows pads the group
+    # again. Without it those nets stay whole and their clock pins stay slow.
     if {[llength $groups] > 1} {
       set upstream ""
       set upstream_inst ""
@@ -1001,8 +981,8 @@ proc eco_split_leaves {block limit {skip {}}} {
         $upstream_inst swapMaster [$driver getMaster]
         set upstream [$driver getMaster]
         # The global route stage's clock scripts legalize only the cells
-        # that they did not find at their start (scripts/top_util.tcl), so
-        # the resized pad is taken off that list to be legalized too.
+        # that they did not find at their start (::top_clock_cells), so the
+        # resized pad is taken off that list to be legalized too.
         if {[info exists ::top_clock_cells]} {
           dict unset ::top_clock_cells [$upstream_inst getName]
         }
@@ -1090,13 +1070,11 @@ proc eco_split_leaves {block limit {skip {}}} {
 }
 
 # Repeaters on long clock nets
-# A clock net of the region trees that reaches sinks far from its driver
-# is slow at the far end: ASAP7's resistive wires gave 416 ps of slew at
-# SS on the packet-buffer pads of one 17-sink net spanning 159 um, and
-# 403 ps on the split leaves of one capture-gate net spanning 150 um, in
-# the release top's sign-off (make signoff 3). Copies of the driver placed
-# at their sinks (eco_split_leaves) leave that wire on the net ahead of
-# them. A repeater halves it instead.
+# A clock net of the region trees that reaches sinks far from its driver is
+# slow at the far end, since ASAP7's wires are resistive. A net spanning
+# 150 um reads about 400 ps of slew at SS. Copies of the driver placed at
+# their sinks (eco_split_leaves) leave that wire on the net ahead of them,
+# and a repeater halves it instead.
 # A net is taken where one of its load pins reads more than
 # ECO_CLOCK_NET_SLEW ps at the slow corner, or where a register or macro
 # clock pin reads more than ECO_CLOCK_SLEW and the net's driver is fed by
@@ -1251,9 +1229,8 @@ proc eco_clock_repeaters {block} {
 # Pads ahead of the repeaters
 # A repeater takes resistive wire out of a group's clock path. Wire delay
 # hardly changes between the corners while cell delay halves from SS to FF,
-# so the release top's sign-off read the event output's registers 83 ps
-# ahead of the port registers' mean arrival at SS and 135 ps behind it at
-# FF (make signoff 3), and evt_axis_tready missed hold there by 39.6 ps.
+# so a repeated group arrives early at SS and late at FF against the port
+# registers' mean, and the port paths into it miss hold at FF.
 # Each repeated group therefore keeps its slow-corner arrival: the wire
 # delay that the repeater saves is given back as pad buffers
 # (ECO_CLOCK_PAD_CELL, ECO_CLOCK_PAD_DELAY ps each at the slow corner),
@@ -1285,10 +1262,9 @@ proc eco_clock_repeater_pads {block} {
       error "eco: no clock arrival behind $name"
     }
     set after [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    # Whole pads only, rounded down: a group left early at SS costs setup
-    # into it, one padded late costs hold at FF, where the first trial
-    # missed by 75.2 ps on placement estimates that read the repeated nets
-    # short.
+    # Round down to whole pads
+    # A group left early at SS costs setup into it, but one padded late costs
+    # hold at FF, and the placement estimates read the repeated nets short.
     set count [expr {int(floor(($before - $after) / $pad_delay))}]
     if {$count > 8} {
       set count 8

@@ -59,9 +59,9 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP
 # The outline follows from the lane's size and the synthesized area. The SRAMs
 # stand at R0 and MY, since the router reaches no pin of a turned fakeram.
 export TOP_START_UTILIZATION = 52
-# Outline fixed at RTL freeze (355.86 x 177.93 um, 63,318 um2), within the
-# top's die-area goal of 63,600 um2. The RTL change of design review V13 added
-# 236 um2 of cells, which would have grown the die to 356.94 x 178.47 um.
+# The die height holds the RTL-freeze outline (355.86 x 177.93 um, 63,318
+# um2) within the top's die-area goal of 63,600 um2, instead of following
+# the synthesized area.
 export TOP_DIE_HEIGHT = 177.93
 export TOP_LANE_ORIENT = R0 R0 MY MY
 # The die height is the stack of lane row, strips and SRAM band, and every
@@ -101,11 +101,10 @@ export TOP_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 export TOP_REGION_GATE = ICGx5_ASAP7_75t_L
 export TOP_LANE_GATE = ICGx2_ASAP7_75t_L
 export TOP_TRUNK_BAND_BUFFER = BUFx16f_ASAP7_75t_L
-# Each leg's buffer can be set on its own. On the routed trunk of top route 7
-# a BUFx8 on the east leg, read on the same extraction, brought the spread at
-# SS from 40.5 to 36.1 ps. The ECO then routed the trunk again and the east
-# leg came out 30 ps late instead (66.7 ps at SS), so both legs keep the
-# trunk buffer until the ECO keeps the trunk's routes.
+# Each leg's buffer can be set on its own. A BUFx8 on the east leg narrows
+# the spread at SS by about 4 ps only while the trunk keeps its routes, and
+# a rerouted east leg arrives about 30 ps late, so both legs keep the trunk
+# buffer.
 export TOP_TRUNK_WEST_BUFFER = BUFx16f_ASAP7_75t_L
 export TOP_TRUNK_EAST_BUFFER = BUFx16f_ASAP7_75t_L
 export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
@@ -124,16 +123,14 @@ export TOP_REGION_LEAF_PAD_BUFFER = BUFx8_ASAP7_75t_L
 export TOP_REGION_TOLERANCE_PS = 10
 export TOP_REGION_TARGET_PS =
 # The sequencer's window SRAM is read 40 ps ahead of its region's target, a
-# useful skew inside the region's 80 ps. On the trunk-route trial's ECO
-# (partial sign-off 3 of run record *Top, trunk routes*) its read clock
-# arrived at 793.5 ps at SS, at the region's late end, and its read data
-# missed setup by up to 29.0 ps into the sequencer's event count, while its
-# read inputs kept 124.6 ps of setup slack. Only the read clock moves; its
-# write clock and the window state SRAM (37.8 ps of read slack) stay at the
-# target.
+# useful skew inside the region's 80 ps. At the region's late end its read
+# data misses setup into the sequencer's event count by up to about 30 ps,
+# while its read inputs keep over 120 ps of setup slack. Only the read clock
+# moves. Its write clock and the window state SRAM, which has read slack to
+# spare, stay at the target.
 export TOP_REGION_EARLY_PINS = u_core.u_window_seq.u_macro/rclk 40
-# Mean core_clk arrival at the lane's registers from its pin, at SS, from the
-# lane's sign-off run on its ECO database
+# Mean core_clk arrival at the lane's registers from its pin, at SS, as the
+# lane's sign-off reads it on its ECO database
 export TOP_LANE_TREE_PS = 168
 export TOP_LANE_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export FH_SRAM_LEAF_ROOTS = pbuf_clk seq_clk
@@ -143,45 +140,42 @@ export HOLD_SLACK_MARGIN = 15
 export FH_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # Global route
-# The router gets 30 extra iterations, since its overflow east of the logic
-# kept falling past the tenth (965 tracks at 10, 433 at 25).
-# Setup is repaired after the tree. The second repair with global-route
-# parasitics is skipped for its run time, so setup misses left after the
-# tree stand until sign-off.
+# The router gets 30 congestion iterations, since its overflow east of the
+# logic still falls after the tenth (965 tracks at 10, 433 at 25).
+# The flow's own repair on global-route parasitics is skipped for its run
+# time (SKIP_INCREMENTAL_REPAIR).
 export PRE_GLOBAL_ROUTE_TCL = $(FH_ROOT)/flow/fh_top/pre_global_route.tcl
-# M2 blockages along the SRAMs' top and bottom edges, one M2 pitch
-# high, ahead of the detailed route (flow/fh_top/pre_detail_route.tcl)
+# M2 blockages along the SRAMs' top and bottom edges, one M2 pitch high,
+# ahead of the detailed route
 export PRE_DETAIL_ROUTE_TCL = $(FH_ROOT)/flow/fh_top/pre_detail_route.tcl
 export FH_SRAM_EDGE_BLOCKAGE_UM = 0.036
-# Balance the clock again and repair timing on global-route parasitics
-# (flow/fh_top/post_global_route.tcl), so that the detailed router routes the
-# repaired block once
+# Balance the clock again and repair timing on global-route parasitics, so
+# that the detailed router routes the repaired block once
 export POST_GLOBAL_ROUTE_TCL = $(FH_ROOT)/flow/fh_top/post_global_route.tcl
 export FH_GRT_CLOCK_TCL = $(FH_ROOT)/flow/fh_top/region_balance.tcl $(FH_ROOT)/flow/fh_top/lane_clock_delay.tcl
 export FH_GRT_CLOCK_SLEW = 55
 # Repeaters on region-tree nets with a load pin over 80 ps at SS, for
 # groups whose centre lies over 20 um from the driver
-# (flow/fh_top/post_global_route.tcl)
 export FH_GRT_CLOCK_NET_SLEW = 80
 export FH_GRT_CLOCK_REPEATER_REACH = 20
 export FH_GRT_CLOCK_REPEATER_CELL = BUFx16f_ASAP7_75t_L
 # A leaf whose buffer is the one load of a balance pad is split too, the pad
-# first taking the leaf buffer's size (flow/common/eco_lib.tcl)
+# first taking the leaf buffer's size
 export ECO_CLOCK_PAD_UPSIZE = 1
 export FH_CLOCK_ROUTING_LAYERS = M4-M7
 export FH_GRT_PLAIN_TREE = 1
-# The trunk's H and drops take the routes of flow/fh_top/trunk_route.tcl, on
-# M6 rows over the lanes, the H's one gcell row above the lane row's lowest
-# row and the drops' three. Left to the router they went round the rows
-# under the lane edge (run record *Top, trunk routes*).
+# The trunk's H and drops take the project's own routes on M6 rows over the
+# lanes, the H one gcell row above the lane row's lowest row and the drops
+# three. The global router alone takes them round the rows under the lane
+# edge.
 export FH_TRUNK_ROUTE = 1
 export FH_TRUNK_ROUTE_H_ROWS = 1
 export FH_TRUNK_ROUTE_DROP_ROWS = 3
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose -allow_congestion
 export SKIP_INCREMENTAL_REPAIR = 1
 # Antennas are repaired after detailed routing only. The kit has no diode
-# cell, and the repair after a route with overflow left the router's result
-# unusable for the parasitics estimate (EST-0005).
+# cell, and the repair after a route with overflow leaves the router's
+# result unusable for the parasitics estimate (EST-0005).
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 
 # Detailed route
@@ -189,61 +183,50 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # judged at sign-off.
 export DETAILED_ROUTE_END_ITERATION = 16
 
-# Timing ECO on the routed top, first pass (the second pass's settings are
-# in flow/fh_top.mk)
-# The ECO's incremental global route takes the same layer adjustments as the
-# flow's global route.
+# Timing ECO, first pass
+# The second pass overrides some of these on its make command line. The
+# ECO's global route takes the same layer adjustments as the flow's.
 export ECO_SETUP_MARGIN = 20
 export ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export ECO_SLEW_MARGIN = 10
-# Each repair_timing call of the ECO stops after 600 iterations. At global
-# route of top route 8 the setup repair took 2,986 s for about 2,900, and the
-# hold repair 21 minutes, most of them without gain.
+# Each repair_timing call of the ECO stops after 600 iterations. A setup
+# iteration takes about a second on the top, and the later ones gain little.
 export ECO_MAX_ITERATIONS = 600
-# One round on the extraction, whose changed nets are routed again
-# globally on their own: the repairs at global route
-# (flow/fh_top/post_global_route.tcl) leave the ECO only the misses that
-# detailed routing adds, and the clock nets that the round leaves alone keep
-# their wires. A round on global-route parasitics would need a global route
-# of every net from no wires, which routed the trunk again (top route 7).
+# One round on the extraction, whose changed nets are routed again globally
+# on their own. The repairs at global route leave the ECO only the misses
+# that detailed routing adds, and the clock nets that the round leaves alone
+# keep their wires. A round on global-route parasitics would need a global
+# route of every net from no wires, which routes the trunk again.
 export ECO_GRT_ROUNDS = 0
 export ECO_KEEP_CLOCK_WIRES = 1
-# Every data net is routed again in detail, the clock's keeping their wires.
-# On kept data wires the route stopped with DRT-1231 (a pin without access
-# point) on untouched pins in two of three runs, and after the retry that
-# clears the pin's net it ended stuck at 238 and at 5,048 violations (the
-# second pass's trial 1, and the first pass on the trunk-route trial, run
-# record *Top, trunk routes*); every route of all data nets ended with one
-# violation or none.
+# Every data net is routed again in detail, and the clock nets keep their
+# wires. On kept data wires the route can stop with DRT-1231 (a pin without
+# access point) on untouched pins, and the retry that clears the pin's net
+# can leave hundreds of violations, while a route of every data net ends
+# with one violation or none.
 export ECO_KEEP_WIRES = 0
 # Larger drivers for the slew misses that repair_design leaves on the
-# extraction (flow/common/eco_lib.tcl), scan flops within their family
+# extraction, scan flops within their family
 export ECO_SLEW_DRIVERS = 1
 export ECO_SLEW_DRIVER_ALLOW = SDFH*
-# The port-register delay cells of flow/common/eco.tcl run at global route
-# instead: after detailed routing they put the latest port register 184 ps
-# behind the mean (top route 7). The leaf splits ran in both places, since
-# the region balance at global route pads whole leaf groups after its own
-# splits: on top route 8, 45 register clock pins read up to 217 ps at TT.
-# They now run at global route only (FH_GRT_CLOCK_SLEW), where the balance
-# follows them. In the ECO on the trunk-route trial a split moved 4 of 10
-# event-output queue registers to a copy of their leaf buffer, whose new
-# net the round counted without wire: routed, they were clocked at 899.9 ps
-# against at most 814.2 before, the sequencer region's skew rose from 47.6
-# to 130.6 ps, and hold at SS read -53.2 ps into them (run record *Top,
-# trunk routes*). No top has been built with this setting yet.
+# No leaf splits or port delay cells in the ECO
+# Port-register delay cells after detailed routing put the latest port
+# register far behind the mean. A leaf split in the ECO moves registers to a
+# new net that the round counts without wire, and once routed they arrive
+# late enough to break the region's skew and hold. The leaf splits run at
+# global route only (FH_GRT_CLOCK_SLEW), where the region balance follows
+# them.
 export ECO_CLOCK_SLEW =
 export ECO_CLOCK_SPAN = 30
 export ECO_PORT_SKEW =
 # No further round on mixed parasitics (ECO_MIXED_ROUNDS), in which every
 # net that the first round changed takes estimated parasitics and every
-# other its extraction. On top route 8 such a round on global-route
-# parasitics stopped with RSZ-0074, one with an incremental global route
-# begun ahead of its repairs stopped with GRT-0703, and one ending in a
-# global route of every net left 358 router violations (run record *Top,
-# ECO on the extraction and estimates*). The first round's setup margin of
-# 20 ps allows for its new nets, which it counts without wire: they read
-# 17 ps worse on placement estimates in the trial.
+# other its extraction. Such a round on global-route parasitics can stop
+# with RSZ-0074, one with an incremental global route begun ahead of its
+# repairs with GRT-0703, and one ending in a global route of every net leaves
+# hundreds of router violations. The first round's setup margin of 20 ps
+# allows for its new nets, which it counts without wire and which read about
+# 17 ps worse on placement estimates.
 export ECO_MIXED_ROUNDS = 0
 export ECO_MIXED_SOURCE = placement
 export ECO_MIXED_SETUP_MARGIN = 25
@@ -251,12 +234,11 @@ export ECO_MIXED_SLEW_MARGIN = 20
 # No repair_timing -hold after the delay cells up the hold paths
 export ECO_HOLD_REPAIR = 0
 # Delay cells up the hold paths, where every path through the pin keeps
-# 20 ps of setup slack after the cell. On the routed database of top route
-# 8, evt_axis_tready's branch to the event output's keep register had 188 ps
-# of setup slack for a hold lack of 92 ps (with the margin) at FF, while the
-# register's other inputs left it 26 ps. HB4xp67 took 48 ps at FF and 99 ps
-# at SS on average on the paths of that database's sign-off; HB1xp67's
-# delays are taken as 20 and 45 ps.
+# 20 ps of setup slack after the cell. The hold miss from evt_axis_tready
+# into the event output's keep register has far more setup slack up its
+# branch than at the register, whose other inputs leave little. HB4xp67's
+# delays are its mean on the routed top's paths at FF and SS, and HB1xp67's
+# are estimates.
 export ECO_HOLD_UPSTREAM_CELLS = HB4xp67_ASAP7_75t_R 48 99 HB1xp67_ASAP7_75t_R 20 45
 export ECO_HOLD_UPSTREAM_KEEP = 20
 export ECO_HOLD_UPSTREAM_PASSES = 6

@@ -1,22 +1,10 @@
-# Clock balance and timing repair on global-route parasitics
-#
-# After the tree, the region balance pads the subtrees against placement
-# estimates. Routed and extracted, the registers' clocks then arrived 70 to
-# 178 ps later than those estimates, unevenly (top route 7), and the ECO that
-# repaired timing after detailed routing routed every net again, the clock's
-# too, so that what sign-off read was neither what the balance nor what the
-# repairs had judged. Here, once every net has a global route with its
-# layers, the regions and the lanes are balanced again and timing is
-# repaired on the same parasitics, and the detailed router then routes the
-# result once.
-#
-# The flow sources this script at the end of its global route step, after it
-# has written the guides, so the guides are written again at the end.
+# Clock balance and repair at global route
 
 source $::env(SCRIPTS_DIR)/util.tcl
 
-# The global route step's wrapper skips incremental routes (pre_global_route.tcl).
-# Every repair here needs them: give the stock command back.
+# Restore the stock global_route
+# The global route step wraps global_route to skip incremental routes, and
+# every repair here needs them.
 if { [info commands ::fh_global_route_stock] ne "" } {
   rename ::global_route {}
   rename ::fh_global_route_stock ::global_route
@@ -29,7 +17,7 @@ set ::slew_margin $::env(ECO_SLEW_MARGIN)
 set ::grt_incremental 0
 source $::env(FH_ROOT)/flow/common/eco_lib.tcl
 
-# Constraints as the tree stands
+# Read the constraints as the tree stands
 # Port delays count from the registers' mean clock arrival.
 set ::clock_tree_built 1
 source $::env(FH_SDC_FILE)
@@ -40,11 +28,10 @@ if { [info exists ::env(FH_HOLD_CELLS)] } {
 estimate_parasitics -global_routing
 eco_report "global route, before the clock balance"
 
-# The trunk's own routes
-# FH_TRUNK_ROUTE = 1 puts the routes of flow/fh_top/trunk_route.tcl in place
-# of the global router's for the trunk's H and drops, so that the clock
-# balance and the repairs below read them, and makes them the detailed
-# router's guides at the end.
+# Apply the trunk's own routes
+# FH_TRUNK_ROUTE = 1 puts the project's trunk routes in place of the global
+# router's for the trunk's H and drops, so that the clock balance and the
+# repairs below read them, and makes them the detailed router's guides.
 if { [info exists ::env(FH_TRUNK_ROUTE)] && $::env(FH_TRUNK_ROUTE) } {
   source $::env(FH_ROOT)/scripts/top_util.tcl
   source $::env(FH_ROOT)/flow/fh_top/trunk_route.tcl
@@ -62,21 +49,16 @@ set ::env(FH_CLOCK_PARASITICS) global_routing
 # register pins into groups of sinks, each on a copy of its buffer driven
 # from the same net (eco_split_leaves), so the level count stays and the
 # balance below counts the copies. Sign-off holds clock slew to 60 ps at the
-# typical corner. Top route 8 was built with the earlier rule, which moved
-# only the slow sinks of a net that also had fast ones.
+# typical corner.
 #
 # FH_GRT_CLOCK_NET_SLEW (ps, at the slow corner) first puts repeaters on the
 # long nets of the region trees (eco_clock_repeaters), with
-# FH_GRT_CLOCK_REPEATER_REACH and FH_GRT_CLOCK_REPEATER_CELL. On the window
-# read clock trial's ECO a level-4 buffer of the sequencer's register tree
-# drove six leaf buffers 100 to 125 um away (136.5 um span, 178.8 ps of
-# slew at SS at its far end) and the capture gate's level-3 net of stream 4
-# spanned 139.6 um (182.6 ps). Their groups came out late on the global
-# route's parasitics and set the balance target; and since a wire's delay
-# hardly changes between the corners while a cell's halves, the event
-# output's registers below the first net were clocked 25 ps ahead of the
-# port mean at SS and 58 ps behind it at FF, and evt_axis_tready missed
-# hold into them by 20.3 ps at FF with 48 ps of setup to give.
+# FH_GRT_CLOCK_REPEATER_REACH and FH_GRT_CLOCK_REPEATER_CELL. A region-tree
+# net that spans well over 100 um reads about 180 ps of slew at its far end,
+# and its late groups would set the balance target. Because a wire's delay
+# hardly changes between the corners while a cell's halves, the registers
+# below such a net would also sit early at SS and late at FF against the
+# port mean, and evt_axis_tready would miss hold into the event output.
 if { [info exists ::env(FH_GRT_CLOCK_SLEW)] && $::env(FH_GRT_CLOCK_SLEW) ne "" } {
   set saved [array get ::env ECO_*]
   array unset ::env ECO_PORT_SKEW
@@ -96,6 +78,8 @@ if { [info exists ::env(FH_GRT_CLOCK_SLEW)] && $::env(FH_GRT_CLOCK_SLEW) ne "" }
 }
 
 # Balance the regions, the trunk's registers and the lanes again
+# The balance after the tree works on placement estimates, against which
+# the routed clocks arrive 70 to 178 ps later and unevenly.
 if { [info exists ::env(FH_GRT_CLOCK_TCL)] } {
   foreach script $::env(FH_GRT_CLOCK_TCL) {
     eco_note "clock: [file tail $script]"
@@ -107,9 +91,9 @@ if { [info exists ::env(FH_GRT_CLOCK_TCL)] } {
 }
 
 # Repair on the global-route parasitics
-# One round: slew and capacitance, setup with scan_en held low, hold at the
-# fast corner, legalization of new and resized cells with the rest locked,
-# and a global route of the nets that changed.
+# One round covers slew and capacitance, setup with scan_en held low, hold
+# at the fast corner, legalization of new and resized cells with the rest
+# locked, and a global route of the nets that changed.
 unset ::env(FH_CLOCK_PARASITICS)
 
 # Clear the nets that the clock scripts' edits left marked
@@ -123,7 +107,8 @@ estimate_parasitics -global_routing
 eco_report "global route, after the repairs"
 eco_check_guides $block "global route"
 
-# Guides for the detailed router
+# Write the guides for the detailed router again
+# The flow sources this script after it has written the guides.
 if { [info exists ::trunk_routes] } {
   trunk_route_guides $::trunk_routes
 }

@@ -1,20 +1,6 @@
-# Routing blockages along the SRAMs' long edges
-#
-# The SRAMs' abstracts block M1 to M4 over their whole outline. The row halo
-# above the SRAM band leaves the first M2 track above their top edge free of
-# cells, and the detailed router ran signal wires along it: a via from that
-# track to M3 then stands 7 nm from the SRAM's M3 blockage, against 18 nm of
-# spacing. The router ended with 4 such M3 spacing violations on the window
-# read clock trial's route (the descriptor SRAM's top edge) and 2 after its
-# ECO (packet-buffer bank 4, y = 85.111 um), and could not clear them in its
-# iterations. A strip of FH_SRAM_EDGE_BLOCKAGE_UM on M2 along the top and
-# bottom edge of each SRAM keeps that track free, so that the first via to
-# M3 stands one pitch further off. A strip on M3 as well only moved the
-# misses to its own edge: the clock repeater trial's route ended with 3 M3
-# spacing violations 13 nm above it (run record *Top, clock repeaters at
-# global route*). The blockages stay in the database, so the ECO's routes
-# keep them too.
+# SRAM edge routing blockages
 
+# Find the blockage layer
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
@@ -28,13 +14,24 @@ foreach name {M2} {
   lappend layers $layer
 }
 
-# Blockages already in the database, so that a second run adds none
+# Collect the blockages already present, so that a second run adds none
 set present [dict create]
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
   dict set present [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 1
 }
 
+# Add a strip above and below each SRAM
+# The SRAMs' abstracts block M1 to M4 over their whole outline. The row halo
+# above the SRAM band leaves the first M2 track above their top edge free of
+# cells, and the detailed router runs signal wires along it. A via from that
+# track to M3 then stands 7 nm from the SRAM's M3 blockage, against 18 nm of
+# spacing, and the router cannot clear those violations in its iterations.
+# A strip of FH_SRAM_EDGE_BLOCKAGE_UM on M2 along the top and bottom edge of
+# each SRAM keeps that track free, so that the first via to M3 stands one
+# pitch further off. A strip on M3 as well only moves the violations to its
+# own edge. The blockages stay in the database, so the ECO's routes keep
+# them too.
 set srams 0
 set added 0
 foreach inst [$block getInsts] {
