@@ -55,7 +55,9 @@ top-final: $(TOP_LANE_STUB)
 # The second pass (variant eco, the top's final results) therefore reads the
 # first pass's database and extraction. It gives a larger driver to each
 # clock net with a pin over TOP_FIX_CLOCK_SLEW ps at TT (sign-off's corner
-# for clock slew, which only this pass loads), repairs slew with a 20%
+# for clock slew, which only this pass loads), moves the driver of each net
+# whose register clock pins stay over it halfway towards its loads, repairs
+# slew with a 20%
 # margin and setup and hold (to TOP_FIX_HOLD_MARGIN ps at FF) again, and
 # splits the loads of each data net still over TOP_FIX_SPLIT_SLEW ps at SS
 # into groups of six behind new buffers. It keeps every other net's wires
@@ -75,7 +77,7 @@ TOP_FIX_HOLD_MARGIN ?= 8
 TOP_FIX_SPLIT_SLEW ?= 288
 TOP_FIX_ARGS = CORNERS="slow fast typ" ECO_KEEP_WIRES=1 ECO_PDN_TCL= ECO_SLEW_MARGIN=20 \
   ECO_HOLD_MARGIN=$(TOP_FIX_HOLD_MARGIN) ECO_HOLD_SETUP_KEEP=60 \
-  ECO_CLOCK_DRIVER_SLEW=$(TOP_FIX_CLOCK_SLEW) ECO_CLOCK_DRIVER_SCENE=typ \
+  ECO_CLOCK_DRIVER_SLEW=$(TOP_FIX_CLOCK_SLEW) ECO_CLOCK_DRIVER_SCENE=typ ECO_CLOCK_DRIVER_MOVE=1 \
   ECO_SPLIT_SLEW=$(TOP_FIX_SPLIT_SLEW) ECO_SPLIT_LOADS=6 ECO_SPLIT_CELL=BUFx4f_ASAP7_75t_R
 
 top-eco: $(TOP_LANE_STUB)

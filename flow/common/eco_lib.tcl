@@ -521,13 +521,15 @@ proc eco_round {block label route {old_cells ""} {old_pins ""}} {
     unset_case_analysis $held_ports
   }
 
-  # Legalize new and resized cells
-  # Every unchanged cell is locked, so only new and resized cells move.
+  # Legalize new, resized and moved cells
+  # Every unchanged cell is locked, so only new, resized and moved cells
+  # move.
   set held 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $old_cells $name]
         && [lindex [dict get $old_cells $name] 0] eq [[$inst getMaster] getName]
+        && [lindex [dict get $old_cells $name] 1] eq [$inst getLocation]
         && ![$inst isFixed]} {
       $inst setPlacementStatus LOCKED
       incr held
@@ -761,6 +763,9 @@ proc eco_clock_fixes {block} {
   if {[eco_setting ECO_CLOCK_DRIVER_SLEW]} {
     eco_clock_slew_drivers "clock"
   }
+  if {[eco_setting ECO_CLOCK_DRIVER_MOVE] && $::env(ECO_CLOCK_DRIVER_MOVE)} {
+    eco_clock_move_drivers "clock"
+  }
 }
 
 # Larger drivers for clock nets with slow pins
@@ -854,6 +859,77 @@ proc eco_clock_slew_drivers {label} {
     eco_note "$label: left alone: [join $left {, }]"
   }
   eco_report "$label: after $swapped larger clock drivers ([llength $left] left alone)"
+}
+
+# Move the drivers of clock nets whose register clock pins stay slow
+# A larger driver does little where the slew comes from a long wire, as on
+# a repeater placed short of its sinks beside a lane. Each such driver
+# moves to the centre of its loads, so that the long wire lies ahead of it,
+# where only a buffer input sees its slew, and the round then legalizes it
+# and routes both nets again. A point between the driver's own driver and
+# its loads can fall inside a lane, from where legalizing brings the cell
+# back. Only register clock pins (CLK) over ECO_CLOCK_DRIVER_SLEW count,
+# and drivers that are dont_touch, not PLACED, or driven by a port stay
+# where they are.
+proc eco_clock_move_drivers {label} {
+  set limit $::env(ECO_CLOCK_DRIVER_SLEW)
+  set scene $::env(ECO_CLOCK_DRIVER_SCENE)
+  set drivers [dict create]
+  foreach entry [eco_clock_slow_pins $limit $scene] {
+    lassign $entry pin net slew
+    if {[[[sta::sta_to_db_pin $pin] getMTerm] getName] ne "CLK" || [$net isDoNotTouch]} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        dict set drivers [[$other getInst] getName] [list [$other getInst] [get_full_name $pin] $slew]
+      }
+    }
+  }
+  set moved 0
+  dict for {name entry} $drivers {
+    lassign $entry inst pin slew
+    set input ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input [$iterm getNet]
+      }
+    }
+    set source ""
+    if {$input ne ""} {
+      foreach other [$input getITerms] {
+        if {[$other isOutputSignal]} {
+          set source [$other getInst]
+        }
+      }
+    }
+    if {[$inst isDoNotTouch] || [$inst getPlacementStatus] ne "PLACED" || $source eq ""} {
+      eco_note "$label: clock driver $name left in place ($pin at [format %.1f $slew] ps)"
+      continue
+    }
+    set output [[$inst getFirstOutput] getNet]
+    set sum_x 0.0
+    set sum_y 0.0
+    set loads 0
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr loads
+      }
+    }
+    lassign [$inst getLocation] old_x old_y
+    set x [expr {int($sum_x / $loads)}]
+    set y [expr {int($sum_y / $loads)}]
+    $inst setLocation $x $y
+    incr moved
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    eco_note [format "%s: clock driver %s moved from (%.1f, %.1f) to (%.1f, %.1f) um (%s at %.1f ps)" \
+      $label $name [expr {double($old_x) / $dbu}] [expr {double($old_y) / $dbu}] \
+      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $pin $slew]
+  }
+  eco_note "$label: $moved clock drivers moved"
 }
 
 # Sinks in groups of at most a span across
