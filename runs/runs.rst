@@ -537,3 +537,23 @@ with 5% OCV and the locked uncertainties, unless the row says otherwise.
      - 0 router violations in both lane passes; DRC passes
      - lane 4,066.0 (sign-off)
      - *Make signoff, eighth run*; ``runs/lane_signoff_10.txt``
+   * - make signoff of ``0ee1a07``
+     - ``fh_top``, in another clean checkout, the top's ECO in one pass
+     - top sign-off, SIGNOFF FAIL (summary lines only)
+     - -88.8 (sign-off, SS, func; ``u_core.g_lane[0].u_steer.head_valid`` to ``u_core.u_evt_out.evt_axis_tdata[124]``)
+     - -1.644 (66 endpoints)
+     - -2.3 (FF, ``evt_axis_tready`` to ``u_core.u_evt_out.skid_tid[2]``)
+     - not read
+     - not read
+     - not read
+     - *Make signoff, ninth run*, Top sign-off of 0ee1a07
+   * - make signoff 9
+     - ``fh_lane`` and ``fh_top`` from a clean clone of ``0ee1a07``, from ``top-final`` on with ``95eadb9`` (the top's ECO in two passes)
+     - lane to GDS and sign-off; top routed, its first ECO pass routing when recorded; a dry run of the second pass on the routed top
+     - lane +10.1 (sign-off, SS); top: -174.1 (global route, ``scan_en`` low), +14.1 (after its repair), -38.2 (routed, first ECO pass, ``scan_en`` low), -5.2 (after its repair)
+     - lane 0 (sign-off)
+     - lane +15.0 (sign-off, FF); top +8.7 (global route, FF), -12.1 (routed, FF)
+     - top 0 after global route, 798,658 um
+     - lane DRC passes; top 2 router violations after 16 iterations of the route
+     - lane 4,066.0 (sign-off)
+     - *Make signoff, ninth run*; ``runs/lane_signoff_11.txt``

@@ -11,30 +11,35 @@ duplicates, cuts in-order packets straight through, parks early packets in a
 
 ## Status
 
-The block is **not signed off**. The head's RTL holds a packet's first
-payload beat in the lane until its header has been offered (`274e1fe`), and
-the lane ECO's second pass repairs on the first pass's extraction with
-`scan_en` held low (`dded465`). `make signoff 8` runs `dded465` from a
-clean checkout, with both lane ECO passes inside `make lane-eco`, so that
-the top is placed and routed on the final lane and both levels are signed
-off in one build folder (run record *Make signoff, eighth run*).
+The block is **not signed off**.
 
-The lane of `make signoff 8` gives SIGNOFF PASS with 27 checks, the lock
-and the die-area goal among them (`runs/lane_signoff_10.txt`): setup
-+10.1 ps at SS, hold +15.0 ps at FF, slew 0.267 ns at worst, static drop
-0.404%, power 10.44 mW at TT, 22,692 cells.
+The lane gives SIGNOFF PASS with 27 checks, the lock and the die-area goal
+among them, in `make signoff 9` on `0ee1a07` (`runs/lane_signoff_11.txt`):
+setup +10.1 ps at SS, hold +15.0 ps at FF, slew 0.267 ns at worst, static
+drop 0.404%, power 10.44 mW at TT and 22,692 cells.
 
-The top has not yet been signed off on that lane: the top's flow of `make
-signoff 8` had not ended when these results were committed (its global route stage on the final lane's views read +14.1 ps of setup at SS with `scan_en` held low and 0 overflow, and its detailed route was running). The top's figures
-below are those of `make signoff 7` (`4dd30c3`), which placed and routed
-the top on the lane views of the lane ECO's first pass and whose top
-sign-off failed on setup, hold, slew, the port-register skew and the levels
-check, with 25 checks passing (`runs/top_signoff_5.txt`). Its power
-(75.6 mW) and static drop (1.923% on VSS) count no current of the four
-lanes, since that sign-off found no lane run of the lane GDS in its build
-folder.
+The top fails sign-off. The latest top sign-off, in a `make signoff` of
+`0ee1a07` from a clean checkout, failed on four checks:
 
-![Routed top of make signoff 7 after its timing ECO](runs/make_signoff_7.png)
+| Check | Item | Limit | Measured |
+|---|---|---|---|
+| slack | setup, func, SS | 0 | -88.8 ps on 66 of 15,495 endpoints (-1.644 ns in all), `u_core.g_lane[0].u_steer.head_valid` to `u_core.u_evt_out.evt_axis_tdata[124]` |
+| slack | hold, func and shift, FF | 0 | -2.3 ps on 1 endpoint, `evt_axis_tready` to `u_core.u_evt_out.skid_tid[2]` |
+| electrical | slew, func, SS / TT / FF | 0.32 ns | 67 / 64 / 75 pins over, up to 0.622 / 0.561 / 0.529 ns (`place12041/A`), and three more items that the run's summary does not name |
+| clocks | slew at register clock pins, func and shift, TT | 60 ps | 61.2 ps on 2 of 6,659 pins (`u_core.u_seq.header_count[22]`) |
+
+Each stands in `signoff/pending` with these figures. That top had the
+first ECO pass alone. `make top-eco` now runs a second pass on the first
+pass's routed database and extraction. It also loads the typical corner,
+gives larger drivers to clock nets with slow pins at TT and moves a driver
+to the centre of its loads where its register clock pins stay slow, repairs
+slew, setup and hold again, and splits the data nets still over 288 ps at
+SS. The second pass has not yet been routed or signed off at the top. `make
+signoff 9` ran the lane to sign-off and the top through its route into the
+first ECO pass, and a dry run of the second pass on its routed top stopped
+before detailed routing (run record *Make signoff, ninth run*).
+
+![Routed top of make signoff 9, before its timing ECO](runs/make_signoff_9.png)
 
 Release 1.0 is commit `9a7fcc6`. Its `make signoff` (`make signoff 3`) gave
 SIGNOFF PASS at `fh_lane`, with the release bars as well
@@ -49,15 +54,17 @@ from the release's from the top's global route on.
 Figures are at SS (0.63 V, 100 C) with 5% OCV and the locked uncertainties
 unless a row says otherwise, or from the bench on RTL. Each row names the run
 that gave it; the report excerpts are in `runs/`, and trials outside `make
-signoff` are listed in `runs/runs.rst`. The top's rows come from `make
-signoff 7` (`4dd30c3`), whose top was placed, its tree built and routed on
-the lane views of the lane ECO's first pass, and whose top sign-off found no
-lane run of the lane GDS in its build folder. Its power and static drop
-therefore count no current of the four lanes.
+signoff` are listed in `runs/runs.rst`. The top's routed figures come from
+two runs. The top sign-off of the `make signoff` of `0ee1a07` gives the
+figures of the items that failed there (table under Status). The other
+routed rows come from `make signoff 7` (`4dd30c3`), whose top was placed and
+routed on the lane views of the lane ECO's first pass, and whose power and
+static drop count no current of the four lanes, since its sign-off found no
+lane run of the lane GDS in its build folder.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks with the lock and the die-area goal; mutants 27 of 30 and 19 of 20 caught | lane sign-off in `make signoff 8` (`runs/lane_signoff_10.txt`) |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks with the lock and the die-area goal; mutants 28 of 30 and 20 of 20 caught (27 of 30 and 19 of 20 by the top's bench alone) | lane sign-off in `make signoff 9` (`runs/lane_signoff_11.txt`) |
 | Lane setup / hold, func and shift | met at SS and FF | setup +10.1 ps at SS (`u_parse.vlan_tagged` to `u_match.channel[1]`), +114.4 ps at TT, +157.7 ps at FF; hold +15.0 ps at FF | same |
 | Lane slew | 0.32 ns | 0.267 ns at SS at worst | same |
 | Lane `core_clk` / `rx_clk` insertion from the lane pin | 180 ps planned region tree / 350 ps | 168.8 ps / 124.5 ps, mean arrival at the port registers at SS | same |
@@ -66,10 +73,11 @@ therefore count no current of the four lanes.
 | Lane power at TT on the workload | estimate | 10.44 mW | same |
 | Lane DRC, LVS (trace), routing | clean | 0, pass, 0 router violations | same |
 | Lane cells (logic, buffers and ties aside) | about 23,000 | 22,692 at 20 match entries (27,983 placed, 4,066.0 um2) | same |
-| Lane start utilization | 58% | 58.3% (taps counted) | `make lane-targets` in `make signoff 8` |
-| Top timing before detailed routing, core_clk WNS | no worse than -50 ps | +18.5 ps after setup repair on the global route's parasitics, `scan_en` held low, hold +3.5 ps at FF after its delay cells; -37.8 ps on the routed database before the ECO | `top-final` in `make signoff 7` |
-| Top setup / hold, func and shift, routed | met at SS and FF | setup -73.7 ps at SS (30 endpoints, -0.743 ns in all, `u_core.u_seq.header_seq[218]` to `op_seq_below[58]`); hold met at SS and TT, -8.5 ps at FF on 1 endpoint (`evt_axis_tready` to `u_core.u_evt_out.evt_axis_tkeep[3]`) | top sign-off in `make signoff 7` (`runs/top_signoff_5.txt`) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical (6 slew pins up to 0.351 ns at SS), clocks (`core_clk` port-register skew 50.4 ps at FF against 50; clock slew met), levels (no lane run of the lane GDS in that build folder); 25 checks pass, among them routing, static drop, goals, DRC, LVS, grid, equivalence, crossings, bench, gate simulation, coverage and mutants (29 of 30, 18 of 20) | same |
+| Lane start utilization | 58% | 58.3% (taps counted) | `make lane-targets` in `make signoff 9` |
+| Top timing before detailed routing, core_clk WNS | no worse than -50 ps | +14.1 ps after setup repair on the global route's parasitics (-174.1 ps before it), `scan_en` held low, hold +8.7 ps at FF after its delay cells, 0 overflow | global route stage of `top-final` in `make signoff 9` |
+| Top setup / hold, func and shift, routed | met at SS and FF | setup -88.8 ps at SS (66 endpoints, -1.644 ns in all, `u_core.g_lane[0].u_steer.head_valid` to `u_core.u_evt_out.evt_axis_tdata[124]`); hold -2.3 ps at FF on 1 endpoint (`evt_axis_tready` to `u_core.u_evt_out.skid_tid[2]`) | top sign-off in the `make signoff` of `0ee1a07` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on slack, electrical (slew up to 0.622 ns at SS on 67 pins) and clocks (clock slew 61.2 ps at TT on 2 register clock pins) | same |
+| Top sign-off, further checks | SIGNOFF PASS | 25 checks pass, among them routing, static drop, goals, DRC, LVS, grid, equivalence, crossings, bench, gate simulation, coverage and mutants (29 of 30, 18 of 20); `core_clk` port-register skew 50.4 ps at FF against 50 | top sign-off in `make signoff 7` (`runs/top_signoff_5.txt`) |
 | Top static drop | 2.5% (the top's share of 3%) | VSS 1.923%, VDD 1.613%, without the lanes' current | same |
 | Top routing | no overflow, no violation | 0 overflow at global route (800,639 um), 0 router violations after the route and after the ECO | `make signoff 7` |
 | Trunk arrivals at the six gates | within 40 ps | 25.6 ps at SS, 24.4 ps at FF | `make gate-report` in `make signoff 7` (`runs/gate_report_4.txt`) |
@@ -84,14 +92,14 @@ therefore count no current of the four lanes.
 | Bench | every run passes | 12 of 12 | same |
 | Mutants, top | 26 of 30 and 14 of 20 caught | 30 of 30 and 18 of 20 (two mutants set aside by the check's rule and drawn again) | same |
 | Lane cases | every case passes | 5 of 5 (`make lane-cases`); header waits of 72, 75, 82 and 80 cycles | `make lane-cases` at `722483f` |
-| Coverage | 90% lines and branches | top 99.4% lines, 98.5% branches; lane 100% lines, 99.1% branches | top sign-off in `make signoff 7`, lane sign-off in `make signoff 8` |
-| Top start utilization | 52% | 53.0% on the frozen outline (53.7% in the placed database) | `make top-targets` in `make signoff 8` |
+| Coverage | 90% lines and branches | top 99.4% lines, 98.5% branches; lane 100% lines, 99.1% branches | top sign-off in `make signoff 7`, lane sign-off in `make signoff 9` |
+| Top start utilization | 52% | 53.0% on the frozen outline (53.7% in the placed database) | `make top-targets` in `make signoff 9` |
 | Channels between lanes | at most 12 um | 11.93 to 11.95 um | same |
 | SLVT share | at most 28% of cells | lane 4.4%, top 6.3%, block 5.0% (placed databases) | same |
 | Outline | 2:1 | 355.86 x 177.93 um, 2.000:1 | same |
-| Die area, lane / top | at most 6,920 / 63,600 um2 | lane 6,873 um2; top 63,318 um2 (the frozen outline) | lane sign-off in `make signoff 8`, top sign-off in `make signoff 7` |
+| Die area, lane / top | at most 6,920 / 63,600 um2 | lane 6,873 um2; top 63,318 um2 (the frozen outline) | lane sign-off in `make signoff 9`, top sign-off in `make signoff 7` |
 | Power, block at TT on the workload | estimate | top 75.6 mW without the lanes (116.9 mW with them in `make signoff 4`) | top sign-off in `make signoff 7` |
-| Scan chains, shift simulation | every chain shifts | 12 of 12 at the top on the placed databases, 2 of 2 in the lane | `make top-scan-sim` in `make signoff 7`, `make lane-scan-sim` in `make signoff 8` |
+| Scan chains, shift simulation | every chain shifts | 12 of 12 at the top on the placed databases, 2 of 2 in the lane | `make top-scan-sim`, `make lane-scan-sim` in `make signoff 9` |
 
 The 256x128 SRAMs could not be turned to fit the planned south band (run
 record *Turned SRAM trial*), so the floorplan uses the plan's fallback with
@@ -99,32 +107,35 @@ upright SRAMs and a 353 x 177 um die.
 
 ## Open items
 
-- The top of `make signoff 7` fails sign-off (`runs/top_signoff_5.txt`).
-  Setup misses by 73.7 ps at SS on 30 endpoints (-0.743 ns in all), from
-  the sequencer's `header_seq` into `op_seq_below`. Hold misses by 8.5 ps
-  at FF on one endpoint, `evt_axis_tready` into the event output's
-  `evt_axis_tkeep[3]`: the port's budget (at most 500 ps, at least 0
-  outside) and 5% OCV on about 0.8 ns of insertion leave that path almost
-  no window. Six pins at SS exceed the 0.32 ns slew limit, up to 0.351 ns,
-  and the `core_clk` port-register skew is 50.4 ps at FF against 50 ps (7
-  of 368 registers, the event output's skid register). Rows `signoff_*` in
-  `signoff/pending`.
-- That top was placed and routed on the lane views of the lane ECO's first
-  pass, whose results were then replaced by the second pass's in its build
-  folder. Its sign-off found no lane run of the lane GDS in that folder, so
-  its levels check failed and its power (75.6 mW) and static drop (1.923%
-  on VSS) count no current of the four lanes, about 10.4 mW each. A repeat
-  of the levels check alone, after the lane's sign-off ran in that folder,
-  passed (`runs/top_levels_5.txt`), but power and drop were not judged
-  again. `make signoff 8` is the run that places and routes the top on the
-  final lane and signs off both levels in one folder (row `signoff_levels`).
-- The core clock's insertion is 786.6 ps against 600, and the sequencer
-  region's skew 81.7 ps against 80 (`runs/clock_targets_4.txt`); the block
-  skew (98.0 ps) is met. Insertion is set by the depth of the region trees,
-  about 390 ps from gate to register at the tree stage, and by the padding of
+- The top fails sign-off on setup, hold, data slew and clock slew, with
+  the figures of the table under Status (rows `fh_top:*` in
+  `signoff/pending`). These misses come from the first ECO pass: its
+  repairs count the nets of the cells that it adds as wireless, its route
+  of every data net moves the wires on which it judged the rest, and it
+  loads no typical corner, where the clock slew is judged. The second pass
+  that `make top-eco` now runs is aimed at them and has not yet been routed
+  or signed off at the top. In its own view on the routed top of `make
+  signoff 9` (a dry run, before detailed routing), its setup repair stopped
+  at its 600 iterations with -5.2 ps left on one endpoint and hold stayed at
+  -7.5 ps at FF. The two register clock pins over the clock slew limit hang
+  on a global-route repeater about 85 um from them, which the larger driver
+  alone does not bring under 57 ps at TT. The hold miss from `evt_axis_tready` lies on a path that the port's
+  budget (at most 500 ps, at least 0 outside) and 5% OCV on about 0.8 ns
+  of insertion leave almost no window.
+- The other routed top figures in Targets (static drop, power, routing,
+  trunk, clock targets, flat timing and views) come from `make signoff 7`,
+  whose top was placed and routed on the lane views of the lane ECO's
+  first pass. Its power (75.6 mW) and static drop (1.923% on VSS) count no
+  current of the four lanes, about 10.4 mW each.
+- In `make signoff 7` the core clock's insertion is 786.6 ps against 600,
+  and the sequencer region's skew 81.7 ps against 80
+  (`runs/clock_targets_4.txt`); the block skew (98.0 ps) is met. Insertion
+  is set by the depth of the region trees, about 390 ps from gate to
+  register at the tree stage, and by the padding of
   each region to its latest group (rows `clock_*`).
-- Flat timing fails on the same setup path (-73.7 ps at SS) and on hold
-  (-8.7 ps at FF). The MAC inputs, timed from the `rx_clkN` edge at the
+- Flat timing in `make signoff 7` fails on that run's worst setup path
+  (-73.7 ps at SS, `header_seq` into `op_seq_below`) and on hold (-8.7 ps
+  at FF). The MAC inputs, timed from the `rx_clkN` edge at the
   block's pin, meet hold by 8.3 ps at FF and setup by at least 1,032.9 ps
   at SS (`runs/flat_timing_3.txt`, row `flat_timing`).
 - The top's Liberty views differ from flat timing by more than 5 ps on 12
@@ -133,17 +144,18 @@ upright SRAMs and a 353 x 177 um die.
   zero input slew (row `views_check`).
 - The release sign-off (`signoff run --release`) has not run since the
   release.
-- The lane's ports are checked for payload order only by the lane cases.
-  The top's bench cannot see the order, since the top takes a packet's
-  payload only after its header, so the lane's mutant check, which runs
-  the top's bench, leaves two mutants of the new logic alive: the parser's
-  `header_load` stuck at 1 in `header_offer` (survivor 0) and the payload
-  stage's first-word flag reset to 0 (survivor 99). The lane case
-  `header_order` fails on both (15 and 16 of 16 directed trials, 168 and
-  187 order errors at random). Its random part counts a frame closed early
-  by a full crossing FIFO as a loss (with `RX_TRUNCATED`) and compares only
-  the bytes before such a frame's last beat, and it checks stamps only for
-  order and a lower bound.
+- The lane's ports are checked for payload order only by the lane cases,
+  since the top takes a packet's payload only after its header. The lane's
+  sign-off runs four of the cases as a second bench of its coverage and
+  mutant checks, and `header_order` catches the two mutants of that logic
+  which the top's bench leaves alive: the parser's `header_load` stuck at
+  1 in `header_offer` (survivor 0) and the payload stage's first-word flag
+  reset to 0 (survivor 99). By the top's bench alone, which is what binds
+  at a release, the lane's mutant check catches 27 of 30 and 19 of 20
+  (`runs/lane_signoff_11.txt`). The random part of `header_order` counts a
+  frame closed early by a full crossing FIFO as a loss (with
+  `RX_TRUNCATED`) and compares only the bytes before such a frame's last
+  beat, and it checks stamps only for order and a lower bound.
 - The other survivors are equivalent under the specification or caught
   outside CI. At the top (`signoff run --only lock,design,bench,mutants`
   at `274e1fe`): lane 1's read-side reset handshake, which acts only while
@@ -240,7 +252,7 @@ Outside CI:
 |---|---|
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command on both levels and the scripts below, with steps that do not need each other side by side, one log a step in `build/signoff_logs` (4 hours 38 minutes in `make signoff 7`) |
 | `make lane-eco`, `make lane-eco-split`, `make lane-views` | the lane's routed ECO in two passes, both with `scan_en` held low for setup (repairs on the extraction and a route of every data net, then repairs on that route's extraction and the data nets over 288 ps at SS split into groups behind new buffers, every other wire kept; the second pass alone is `make lane-eco-split`) and its timing views, one corner a session |
-| `make top-place`, `make top-cts`, `make top-final`, `make top-eco`, `make top-eco-fix` | the top's placement with setup repair; trunk and trees; global route with the trunk's own routes (`flow/fh_top/trunk_route.tcl`), the leaf splits, the clock balance and one round of repairs on its parasitics (`flow/fh_top/post_global_route.tcl`), detailed route and GDS; and the timing ECO on the routed top in two passes. The first pass (variant `eco1`) makes a round on the extraction with larger drivers for the slew misses that its slew repair leaves and delay cells up the hold paths, builds the power grid again and routes every data net again, the clock nets keeping their wires. The second pass (variant `eco`, the top's final results; alone `make top-eco-fix`) reads the first pass's database and extraction, gives larger drivers to clock nets with a pin over 57 ps at TT, repairs slew, setup and hold again, splits the data nets still over 288 ps at SS into groups behind new buffers, keeps every other wire and routes the changed nets alone; its own GDS. `ECO_DRY_RUN=1` stops the ECO script before detailed routing, so the target's report and GDS steps then find no database |
+| `make top-place`, `make top-cts`, `make top-final`, `make top-eco`, `make top-eco-fix` | the top's placement with setup repair; trunk and trees; global route with the trunk's own routes (`flow/fh_top/trunk_route.tcl`), the leaf splits, the clock balance and one round of repairs on its parasitics (`flow/fh_top/post_global_route.tcl`), detailed route and GDS; and the timing ECO on the routed top in two passes. The first pass (variant `eco1`) makes a round on the extraction with larger drivers for the slew misses that its slew repair leaves and delay cells up the hold paths, builds the power grid again and routes every data net again, the clock nets keeping their wires. The second pass (variant `eco`, the top's final results; alone `make top-eco-fix`) reads the first pass's database and extraction, gives larger drivers to clock nets with a pin over 57 ps at TT, moves the driver of a net whose register clock pins stay over 57 ps to the centre of its loads, repairs slew, setup and hold again, splits the data nets still over 288 ps at SS into groups behind new buffers, keeps every other wire and routes the changed nets alone; its own GDS. `ECO_DRY_RUN=1` stops the ECO script before detailed routing, so the target's report and GDS steps then find no database |
 | `make top-supplies`, `make supply-selftest` | supply pins of the ECO database's dont_touch cells, and the check's self-test |
 | `make lane-targets`, `make top-targets`, `make target-selftest` | utilization, outline, channels, SLVT, layers, floorplan and scan checks |
 | `make lane-scan-sim`, `make top-scan-sim`, `make scan-sim-selftest` | scan shift through every chain |
