@@ -156,6 +156,16 @@ point halfway between the repeater's own driver and its loads lies inside
 lane 1, and legalizing brought the cell back to where it stood, so the
 centre of the loads is the target.
 
+A second dry run of the whole pass with the move (``2ea313e``, 19:11 to
+19:23 UTC) read the same figures as the first, moved that one driver, and
+legalized and routed the changed nets globally:
+
+::
+
+    eco: [221 s] clock: clock driver eco_repeater_53 moved from (124.5, 87.8) to (89.9, 136.8) um (u_core.u_seq.header_count[21]$_DFF_P_/CLK at 60.2 ps)
+    eco: [617 s] round 1: 1172 nets changed, 552 of them had wires that were removed
+    eco: [730 s] round 1: every net of two pins or more has a global route
+
 In the pass's own view the setup repair stops at its 600 iterations with
 -5.2 ps left on one endpoint, and hold stays at -7.5 ps at FF, where 549 of
 the hold path ends have no pin with the setup slack for a delay cell. The
